@@ -59,7 +59,7 @@ port             dir   width  description
 req_valid        out   1      read request
 req_ready        in    1      fabric accepts the request
 req_addr         out   26     byte address ``[31:6]`` of the 64-byte block
-req_tag          out   6      tag, below ``TRACKER_ENTRIES`` (32)
+req_tag          out   6      tag, below ``TRACKER_ENTRIES`` (48)
 rsp_valid        in    1      return beat
 rsp_ready        out   1      1 whenever the lane is out of reset
 rsp_data         in    256    beat data, bytes ``32*beat`` to ``32*beat+31`` of the block
@@ -189,7 +189,7 @@ beat with any corrected word counts once as a single error.
 Lane partition ``ssb_lane``
 ---------------------------
 
-``ssb_lane`` has the parameter ``TRACKER_ENTRIES`` (default 32, accepted 16 to
+``ssb_lane`` has the parameter ``TRACKER_ENTRIES`` (default 48, accepted 16 to
 48), which is the number of requests a lane can have outstanding. Tags run from
 0 to ``TRACKER_ENTRIES-1``.
 

@@ -69,15 +69,22 @@ Tracker depth
 ~~~~~~~~~~~~~
 
 At full rate a lane issues one 64-byte request every two ``clk_mem`` cycles
-(3.764 ns). With ``TRACKER_ENTRIES`` = 32 an entry may therefore live
-32 x 3.764 = 120.4 ns. An entry lives from the request register to the
-registering of its second return beat, so the latency hidden at the fabric pins
-is 120.4 ns less the request register and the return register, one ``clk_mem``
-cycle each, which is about 116.7 ns. With fewer entries the sustained rate falls
-in proportion, because a lane can have no more than ``TRACKER_ENTRIES`` requests
-in flight: at 16 entries and the same latency a W = 16 subvolume takes about
-1,088 cycles. The count is set in ``ssb_lane`` from the first synthesis (see the
-runs record) within the accepted range of 16 to 48.
+(3.764 ns). An entry lives from the request register to the registering of its
+second return beat, so with ``E`` entries the latency hidden at the fabric pins
+is ``E`` x 3.764 ns less the request register and the return register, one
+``clk_mem`` cycle each. The architecture planned 32 entries (120.4 ns of entry
+lifetime, about 116.7 ns hidden). With fewer entries the sustained rate falls in
+proportion, because a lane can have no more than ``TRACKER_ENTRIES`` requests in
+flight: at 16 entries and the same latency a W = 16 subvolume takes about 1,056
+cycles.
+
+The first synthesis of the lane gave 12,975 cells at 16 entries, 14,087 at 32
+and 15,104 at 48 (Yosys, ASAP7 SS LVT, mapped for delay). The specification's
+estimate is 22,000 cells per lane, and the entry count is the parameter that
+moves size most, so we set ``TRACKER_ENTRIES`` to 48, the accepted value nearest
+that estimate. It hides 48 x 3.764 - 3.76 = 177 ns at the pins. The rest of the
+gap to the estimate is logic that the estimate counted and the lane does not
+need; no logic is added to reach a size.
 
 Halo latency
 ~~~~~~~~~~~~

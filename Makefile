@@ -1,0 +1,35 @@
+# YEADON-SSB build and check targets. Results go under build/.
+
+SHELL := /bin/bash
+SIGNOFF ?= signoff
+JOBS ?= 8
+
+.PHONY: help model bench bench-lane early ci signoff clean
+
+help:
+	@echo "make ci        checks that CI runs on every landing"
+	@echo "make model     Murphi models of the lane protocol (outside CI)"
+	@echo "make bench     testbench runs through signoff (top and lane)"
+	@echo "make signoff   every level from a clean checkout to GDS, then signoff"
+
+-include flow/flow.mk
+-include flow/yeadon_ssb/top.mk
+
+# VERIFICATION
+
+model:
+	$(MAKE) -C model model
+
+bench:
+	$(SIGNOFF) run signoff/yeadon_ssb.toml --only lock,design,bench --out build/signoff/yeadon_ssb.bench
+
+bench-lane:
+	$(SIGNOFF) run signoff/ssb_lane.toml --only lock,design,bench --out build/signoff/ssb_lane.bench
+
+# CI
+
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf build/flow build/signoff

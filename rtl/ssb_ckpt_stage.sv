@@ -1,0 +1,272 @@
+// Checkpoint staging: a 256x512 SRAM FIFO of quarter-beats drained to the NoC on clk_ckpt.
+module ssb_ckpt_stage (
+  input  logic         clk_core,
+  input  logic         clk_ckpt,
+  input  logic         rst_core_n,
+  input  logic         rst_mem_n,
+  input  logic         rst_ckpt_n,
+  input  logic         scan_en,
+
+  // WINDOW
+  input  logic         snapshot_start,
+  input  logic [26:0]  snapshot_base,
+  input  logic         stage_valid,
+  input  logic         stage_last,
+  input  logic [511:0] stage_data,
+  input  logic         stage_poison,
+  output logic         stage_ready,
+  output logic         ckpt_down,
+  output logic         busy,
+  output logic         abort_event,
+
+  // NOC PORT
+  output logic         ckpt_valid,
+  input  logic         ckpt_ready,
+  output logic [255:0] ckpt_data,
+  output logic [26:0]  ckpt_addr,
+  output logic         ckpt_last,
+  output logic         ckpt_poison,
+  output logic         ckpt_phase
+);
+
+  logic reset_q;
+  logic mem_abort_q;  // memory-side reset as seen in the core
+  logic ckpt_down_q;  // checkpoint-side reset as seen in the core
+  logic ckpt_down_seen_q;
+
+  always_ff @(posedge clk_core) begin
+    reset_q <= ~rst_core_n;
+    mem_abort_q <= ~rst_mem_n;
+    ckpt_down_q <= ~rst_ckpt_n;
+    ckpt_down_seen_q <= ckpt_down_q;
+  end
+
+  assign ckpt_down = ckpt_down_q;
+
+  // Drain side state, read by the core side
+  logic         drain_valid_q;
+  logic         drain_half_q;
+  logic         drain_toggle_q;  // flips when both halves of the hold row are taken
+  logic [11:0]  drain_count_q;   // transfers of the current snapshot
+  logic         drain_term_q;
+
+  // FIFO STATE
+  logic [8:0]   write_row_q;
+  logic [8:0]   read_row_q;
+  logic [8:0]   used;
+  logic [63:0]  beat_poison_q;
+  logic         read_now_q;  // the macros read row read_row_q on the next edge
+  logic         fill_q;      // the hold register takes the macro output on the next edge
+  logic         read_poison_q;
+  logic         hold_full_q;
+  logic         hold_poison_q;
+  logic [511:0] hold_data_q;
+  logic         hold_seen_q;
+  logic         consumed;
+  logic         read_next;
+  logic         flush;
+
+  // Snapshot being staged
+  logic [26:0]  base_q;
+  logic         open_q;
+  logic [8:0]   open_row_q;
+  logic         draining_q;  // its first row has been read
+  logic         draining;
+  logic         term_request_q;
+
+  assign used = write_row_q - read_row_q;
+  assign consumed = drain_toggle_q != hold_seen_q;
+  assign flush = reset_q | ckpt_down_q;
+
+  // Rows are read while the memory side is up and the hold register will be
+  // free. Reads win the single port, so writes are only offered when no read is
+  // due. A beat reserves its four rows with its first quarter.
+  assign read_next = (used != 9'd0) & (~hold_full_q | consumed) & ~read_now_q & ~fill_q & ~mem_abort_q & ~flush;
+  assign stage_ready = ~read_now_q & ~flush & ~mem_abort_q & ((write_row_q[1:0] != 2'd0) | (used <= 9'd252));
+
+  assign draining = draining_q | (read_now_q & (read_row_q == open_row_q));
+
+  always_ff @(posedge clk_core) begin
+    if (flush) begin
+      write_row_q <= 9'd0;
+      read_row_q <= 9'd0;
+      read_now_q <= 1'b0;
+      fill_q <= 1'b0;
+      hold_full_q <= 1'b0;
+      hold_seen_q <= 1'b0;
+      open_q <= 1'b0;
+      draining_q <= 1'b0;
+      term_request_q <= 1'b0;
+    end else if (mem_abort_q && open_q && draining) begin
+      // The aborted snapshot has reached the drain: drop every unread row and
+      // the hold row, and ask the drain for a terminating transfer.
+      write_row_q <= read_row_q + {8'd0, read_now_q};
+      read_row_q <= read_row_q + {8'd0, read_now_q};
+      read_now_q <= 1'b0;
+      fill_q <= 1'b0;
+      hold_full_q <= 1'b0;
+      hold_seen_q <= drain_toggle_q;
+      open_q <= 1'b0;
+      draining_q <= 1'b0;
+      term_request_q <= 1'b1;
+    end else begin
+      if (mem_abort_q && open_q) begin
+        write_row_q <= open_row_q;
+        open_q <= 1'b0;
+      end else begin
+        write_row_q <= write_row_q + {8'd0, stage_valid};
+        if (snapshot_start) begin
+          open_q <= 1'b1;
+        end else if (stage_last) begin
+          open_q <= 1'b0;
+        end
+      end
+      read_row_q <= read_row_q + {8'd0, read_now_q};
+      read_now_q <= read_next;
+      fill_q <= read_now_q;
+      if (fill_q) begin
+        hold_full_q <= 1'b1;
+      end else if (consumed) begin
+        hold_full_q <= 1'b0;
+        hold_seen_q <= drain_toggle_q;
+      end
+      if (snapshot_start) begin
+        draining_q <= 1'b0;
+      end else if (open_q && draining) begin
+        draining_q <= 1'b1;
+      end
+      term_request_q <= term_request_q & mem_abort_q;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (snapshot_start) begin
+      base_q <= snapshot_base;
+      open_row_q <= write_row_q;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (stage_valid && write_row_q[1:0] == 2'd0) begin
+      beat_poison_q[write_row_q[7:2]] <= stage_poison;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (read_now_q) begin
+      read_poison_q <= beat_poison_q[read_row_q[7:2]];
+    end
+  end
+
+  // MACROS
+  logic [7:0]   ram_addr;
+  logic         ram_ce;
+  logic [511:0] ram_data;
+
+  assign ram_ce = read_now_q | stage_valid;
+  assign ram_addr = read_now_q ? read_row_q[7:0] : write_row_q[7:0];
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    ssb_plane_ram u_ram (
+      .clk     (clk_core),
+      .addr_in (ram_addr),
+      .ce_in   (ram_ce),
+      .we_in   (stage_valid),
+      .wd_in   (stage_data[128*bank +: 128]),
+      .rd_out  (ram_data[128*bank +: 128])
+    );
+  end
+
+  // HOLD REGISTER
+  logic hold_clk;
+
+  ssb_clock_gate u_hold_gate (
+    .clk         (clk_core),
+    .enable      (fill_q),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data_q <= ram_data;
+    hold_poison_q <= read_poison_q;
+  end
+
+  // STATUS
+  logic drain_busy;
+
+  assign drain_busy = drain_valid_q | (drain_count_q != 12'd0) | drain_term_q;
+  assign busy = ((used != 9'd0) | read_now_q | fill_q | hold_full_q | open_q | drain_busy) & ~ckpt_down_q;
+  assign abort_event = ckpt_down_q & ~ckpt_down_seen_q & ((used != 9'd0) | read_now_q | fill_q | hold_full_q | open_q | drain_busy);
+
+  // DRAIN (clk_ckpt)
+  // Every clk_ckpt edge is also a clk_core edge, so the drain reads the core
+  // side flops as ordinary one-cycle paths.
+  logic         ckpt_reset_q;
+  logic         port_free;
+  logic         load_term;
+  logic         load_half;
+  logic         drain_phase_q;
+  logic [255:0] drain_data_q;
+  logic [26:0]  drain_addr_q;
+  logic         drain_last_q;
+  logic         drain_poison_q;
+
+  always_ff @(posedge clk_ckpt) begin
+    ckpt_reset_q <= ~rst_ckpt_n;
+  end
+
+  assign port_free = ~drain_valid_q | ckpt_ready;
+  assign load_term = port_free & drain_term_q;
+  assign load_half = port_free & ~drain_term_q & hold_full_q & ~consumed & ~mem_abort_q;
+
+  always_ff @(posedge clk_ckpt) begin
+    if (ckpt_reset_q) begin
+      drain_phase_q <= 1'b0;
+      drain_valid_q <= 1'b0;
+      drain_half_q <= 1'b0;
+      drain_toggle_q <= 1'b0;
+      drain_count_q <= 12'd0;
+      drain_term_q <= 1'b0;
+      drain_last_q <= 1'b0;
+      drain_poison_q <= 1'b0;
+    end else begin
+      drain_phase_q <= ~drain_phase_q;
+      drain_term_q <= ~load_term & (drain_term_q | (term_request_q & (drain_count_q != 12'd0)));
+      if (load_term) begin
+        drain_valid_q <= 1'b1;
+        drain_half_q <= 1'b0;
+        drain_count_q <= 12'd0;
+        drain_last_q <= 1'b1;
+        drain_poison_q <= 1'b1;
+      end else if (load_half) begin
+        drain_valid_q <= 1'b1;
+        drain_half_q <= ~drain_half_q;
+        drain_toggle_q <= drain_toggle_q ^ drain_half_q;
+        drain_count_q <= drain_count_q + 12'd1;
+        drain_last_q <= drain_count_q == 12'd4095;
+        drain_poison_q <= hold_poison_q;
+      end else if (ckpt_ready) begin
+        drain_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_ckpt) begin
+    if (load_term) begin
+      drain_data_q <= 256'd0;
+      drain_addr_q <= drain_addr_q + 27'd1;
+    end else if (load_half) begin
+      drain_data_q <= drain_half_q ? hold_data_q[511:256] : hold_data_q[255:0];
+      drain_addr_q <= (drain_count_q == 12'd0) ? base_q : drain_addr_q + 27'd1;
+    end
+  end
+
+  assign ckpt_valid = drain_valid_q & rst_ckpt_n;
+  assign ckpt_data = drain_data_q;
+  assign ckpt_addr = drain_addr_q;
+  assign ckpt_last = drain_last_q;
+  assign ckpt_poison = drain_poison_q;
+  assign ckpt_phase = drain_phase_q;
+
+endmodule

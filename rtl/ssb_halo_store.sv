@@ -1,0 +1,61 @@
+// Halo store: planes 24 to 31 of the last subvolume of each column, with row poison.
+module ssb_halo_store (
+  input  logic          clk,
+  input  logic          rst_core_n,
+  input  logic          ce,
+  input  logic          we,
+  input  logic [7:0]    addr,  // {column, plane - 24, beat in plane}
+  input  logic [2047:0] write_data,
+  input  logic          write_poison,
+  output logic [2047:0] read_data,
+  output logic          read_poison,
+  output logic [1:0]    column_valid
+);
+
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= ~rst_core_n;
+  end
+
+  // MACROS
+  for (genvar bank = 0; bank < 16; bank++) begin : g_bank
+    ssb_plane_ram u_ram (
+      .clk     (clk),
+      .addr_in (addr),
+      .ce_in   (ce),
+      .we_in   (we),
+      .wd_in   (write_data[128*bank +: 128]),
+      .rd_out  (read_data[128*bank +: 128])
+    );
+  end
+
+  // ROW POISON
+  logic [255:0] poison_q;
+
+  always_ff @(posedge clk) begin
+    if (ce && we) begin
+      poison_q[addr] <= write_poison;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce && !we) begin
+      read_poison <= poison_q[addr];
+    end
+  end
+
+  // COLUMN VALID
+  // A column is invalid from the write of its first halo beat until the write
+  // of its last, so an abort in between leaves it invalid.
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      column_valid <= 2'b00;
+    end else if (ce && we && addr[6:0] == 7'd0) begin
+      column_valid[addr[7]] <= 1'b0;
+    end else if (ce && we && addr[6:0] == 7'd127) begin
+      column_valid[addr[7]] <= 1'b1;
+    end
+  end
+
+endmodule

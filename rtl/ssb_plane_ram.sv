@@ -1,0 +1,20 @@
+// One 256x128 single-port SRAM macro.
+module ssb_plane_ram (
+  input  logic         clk,
+  input  logic [7:0]   addr_in,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+
+  fakeram_256x128 u_ram (
+    .clk     (clk),
+    .addr_in (addr_in),
+    .ce_in   (ce_in),
+    .we_in   (we_in),
+    .wd_in   (wd_in),
+    .rd_out  (rd_out)
+  );
+
+endmodule
