@@ -17,7 +17,8 @@ Conventions
   valid and ready outputs of each port are ANDed with the synchronized reset of
   their own domain after the last flop, so they are 0 from the moment the reset
   is asserted, even while the clock of that domain is stopped.
-- Data outputs have no reset and may be unknown while their valid is 0.
+- Data outputs have no reset and may be unknown while their valid is 0. The data
+  of a poisoned line or beat is not defined; only its poison is.
 - Addresses are byte addresses. Only the bits above the transfer size are
   carried on a port (``[31:6]`` for 64-byte requests, ``[31:5]`` for 32-byte
   checkpoint transfers).
@@ -68,6 +69,12 @@ rsp_tag          in    6      tag of the request
 rsp_beat         in    1      0 for the first 32 bytes, 1 for the second
 phase            out   1      toggles on every ``clk_mem`` edge out of reset
 ================ ===== ====== ====================================================
+
+A tag is outstanding from the edge after its request transfer to the edge that
+transfers its second beat. A return on a tag that is not outstanding, or a second
+return of a beat already received, is dropped. A copy of a beat that arrives after
+its tag has been issued again cannot be told from a beat of the new request, so
+the fabric must never send one. Byte ``j`` of a beat is ``rsp_data[8j+7:8j]``.
 
 The lane never holds ``rsp_ready`` low outside reset, because a queue slot is
 reserved for each request before it is issued. Beats of one request and of
@@ -217,7 +224,8 @@ line_poison        out   1      clk_core             a row of the block was pois
 stat_sec_count     out   16     clk_mem              beats with a corrected error, saturating
 stat_ded_count     out   16     clk_mem              beats with an uncorrectable error, saturating
 stat_drop_count    out   16     clk_mem              dropped return beats, saturating
-stat_ded_addr      out   27     clk_mem              ``[31:5]`` of the latest uncorrectable beat
+stat_ded_addr      out   27     clk_mem              ``[31:5]`` of the latest uncorrectable beat (request
+                                                         address, beat index in bit 5)
 stat_ded_pulse     out   1      clk_mem              1 for one ``clk_mem`` cycle per uncorrectable beat
 ================== ===== ====== ==================== ================================================
 
@@ -237,31 +245,31 @@ that is not listed returns 0 with ``pslverr`` = 1; writing it has no effect and
 returns ``pslverr`` = 1. Writes to read-only registers are ignored without an
 error.
 
-====== ================ ==== ========= ==========================================================
-offset name             type reset     fields
-====== ================ ==== ========= ==========================================================
+====== ================ ==== ========== ==========================================================
+offset name             type reset      fields
+====== ================ ==== ========== ==========================================================
 0x000  ID               RO   0x53534201 block identifier and version
-0x004  CTRL             RW   0         ``[0]`` ENABLE: the scheduler issues requests
-0x008  STATUS           RO   0         ``[2:0]`` descriptors in the table, ``[3]`` table full,
-                                       ``[4]`` checkpoint drain busy, ``[8]`` column 0 halo valid,
-                                       ``[9]`` column 1 halo valid
-0x00C  IRQ_STATUS       W1C  0         ``[0]`` DONE, ``[1]`` ECC_DED, ``[2]`` REPLAY_INVALID,
-                                       ``[3]`` MEM_ABORT, ``[4]`` CKPT_ABORT, ``[5]`` PUSH_REFUSED
-0x010  IRQ_ENABLE       RW   0         same bits as IRQ_STATUS
-0x014  DONE_COUNT       RO   0         ``[15:0]`` descriptors retired, wrapping
-0x020  DESC_BASE        RW   0         ``[25:0]`` ``BASE``, the stream address ``[31:6]``
-0x024  DESC_CKPT        RW   0         ``[26:0]`` snapshot address ``[31:5]``
-0x028  DESC_FLAGS       RW   0         ``[0]`` column, ``[1]`` replay, ``[2]`` checkpoint
-0x030  DESC_WIDTH0      RW   0         ``W-1`` of plane ``j`` on ``[4j+3:4j]``, planes 0 to 7
-0x034  DESC_WIDTH1      RW   0         planes 8 to 15
-0x038  DESC_WIDTH2      RW   0         planes 16 to 23
-0x03C  DESC_WIDTH3      RW   0         planes 24 to 31
-0x040  DESC_PUSH        WO   \         any write pushes the staged descriptor
-0x100  LANE_SEC(k)      RO   0         at ``0x100 + 16k``: ``[15:0]`` lane k ``stat_sec_count``
-0x104  LANE_DED(k)      RO   0         at ``0x104 + 16k``: ``[15:0]`` lane k ``stat_ded_count``
-0x108  LANE_DROP(k)     RO   0         at ``0x108 + 16k``: ``[15:0]`` lane k ``stat_drop_count``
-0x10C  LANE_DED_ADDR(k) RO   0         at ``0x10C + 16k``: ``[26:0]`` lane k ``stat_ded_addr``
-====== ================ ==== ========= ==========================================================
+0x004  CTRL             RW   0          ``[0]`` ENABLE: the scheduler issues requests
+0x008  STATUS           RO   0          ``[2:0]`` descriptors in the table, ``[3]`` table full,
+                                        ``[4]`` checkpoint drain busy, ``[8]`` column 0 halo valid,
+                                        ``[9]`` column 1 halo valid
+0x00C  IRQ_STATUS       W1C  0          ``[0]`` DONE, ``[1]`` ECC_DED, ``[2]`` REPLAY_INVALID,
+                                        ``[3]`` MEM_ABORT, ``[4]`` CKPT_ABORT, ``[5]`` PUSH_REFUSED
+0x010  IRQ_ENABLE       RW   0          same bits as IRQ_STATUS
+0x014  DONE_COUNT       RO   0          ``[15:0]`` descriptors retired, wrapping
+0x020  DESC_BASE        RW   0          ``[25:0]`` ``BASE``, the stream address ``[31:6]``
+0x024  DESC_CKPT        RW   0          ``[26:0]`` snapshot address ``[31:5]``
+0x028  DESC_FLAGS       RW   0          ``[0]`` column, ``[1]`` replay, ``[2]`` checkpoint
+0x030  DESC_WIDTH0      RW   0          ``W-1`` of plane ``j`` on ``[4j+3:4j]``, planes 0 to 7
+0x034  DESC_WIDTH1      RW   0          planes 8 to 15
+0x038  DESC_WIDTH2      RW   0          planes 16 to 23
+0x03C  DESC_WIDTH3      RW   0          planes 24 to 31
+0x040  DESC_PUSH        WO   \          any write pushes the staged descriptor
+0x100  LANE_SEC(k)      RO   0          at ``0x100 + 16k``: ``[15:0]`` lane k ``stat_sec_count``
+0x104  LANE_DED(k)      RO   0          at ``0x104 + 16k``: ``[15:0]`` lane k ``stat_ded_count``
+0x108  LANE_DROP(k)     RO   0          at ``0x108 + 16k``: ``[15:0]`` lane k ``stat_drop_count``
+0x10C  LANE_DED_ADDR(k) RO   0          at ``0x10C + 16k``: ``[26:0]`` lane k ``stat_ded_addr``
+====== ================ ==== ========== ==========================================================
 
 The DESC registers stage one descriptor and keep their values after a push, so
 a sequence that differs only in a few fields needs only those writes. The lane
@@ -354,7 +362,9 @@ IRQ_STATUS write-1-to-clear in the cycle a cause sets     the bit stays set
 replay of the column whose halo planes are being written  the replay's reads follow the earlier frame's last write
                                                           (frames are strictly ordered), so the replay sends those planes
 replay of a column whose halo is invalid                  128 poisoned halo beats, REPLAY_INVALID set, frame continues
-memory-side reset with a frame open                       the window sends one beat with ``last`` = 1, ``poison`` = 1,
+memory-side reset with a frame open                       a frame is open once its first beat is loaded; the window
+                                                          sends one beat with ``last`` = 1, ``poison`` = 1,
+                                                          ``first`` = 0, ``halo`` = 0, the frame's ``column`` and
                                                           data 0, when the stencil port is ready; every descriptor is
                                                           dropped; MEM_ABORT set if one was dropped
 memory-side reset during planes 24 to 31                  that column's halo stays invalid until a later subvolume of the
@@ -363,7 +373,8 @@ memory-side reset during a checkpointed frame             staged data not yet se
                                                           snapshot was sent, one more follows with ``last`` = 1,
                                                           ``poison`` = 1, data 0, at the next address
 checkpoint-side reset                                     staged data and the rest of the current snapshot are dropped;
-                                                          the stencil frame goes on at full rate; CKPT_ABORT set
+                                                          the stencil frame goes on at full rate; CKPT_ABORT set; the
+                                                          descriptor still retires (DONE) when its frame ends
 APB access during a core reset                            waits (``pready`` = 0), then is carried out once
 APB reset in the middle of an access                      the access takes effect once or not at all
 ========================================================= ===========================================================

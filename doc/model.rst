@@ -1,12 +1,10 @@
 YEADON-SSB models
 =================
 
-The lane's tracker and queue ordering rules were model-checked in Murphi before
-their RTL was written, and a Python reference model gives the expected port
-streams for the testbench. This note records what each model covers, what it
-found, what we decided, and the tests that follow from its counterexamples.
-``make -C model model`` runs all of it outside CI in about two and a half
-minutes. Build products go to ``build/model/``.
+The lane's tracker and queue ordering rules are model-checked in Murphi, and a
+Python reference model gives the expected port streams for the testbench.
+``make -C model model`` (or ``make model`` at the top) runs both outside CI in
+about two minutes, with build products in ``build/model/``.
 
 Reference model
 ---------------
@@ -122,14 +120,18 @@ pushed.
 edge on every second one. It has the tables of the lane partition of YEADON-SSB
 plan: the core-to-memory queue (written on ``clk_core``, read on ``clk_mem``),
 the tracker with valid, issued, slot, address and beat-received bits, the
-fabric request register, the return register (tag looked up), the syndrome
+fabric request register (loaded only when it was empty before the edge, so one
+request every two ``clk_mem`` edges), the return register, the syndrome
 register (row written, written and poison bits set, on the next ``clk_mem``
 edge), the completion pointer with its lap bit that moves up to two rows per
 ``clk_mem`` edge and includes the row written on the same edge, the read
 pointer and the credits on ``clk_core``, and the read compare against the
-completion pointer of the last ``clk_mem`` edge. The memory-side reset is
-asserted after any ``clk_core`` edge and gates the ports at once, and each side
-sees it through its own reset register stage. It is released on the
+completion pointer of the last ``clk_mem`` edge. The tag is looked up as the
+beat is taken from the port, which frees an entry on that edge, as
+``ssb_tracker`` does. A lookup from the return register one edge later is the
+alternative ``LOOKUP_AT_PORT`` = false, and it passes as well. The memory-side
+reset is asserted after any ``clk_core`` edge and gates the ports at once, and
+each side sees it through its own reset register stage. It is released on the
 ``clk_mem`` edge that completes two ``clk_mem`` edges.
 
 Both check the same properties.
@@ -144,14 +146,19 @@ Both check the same properties.
   one queue of the read pointer.
 - Deadlock: from every state every credit can come back (a liveness property).
 
-=================== ======== ============ ======= ==========
-model               states   bits a state time    result
-=================== ======== ============ ======= ==========
-``lane_protocol``   83,190   199          1 s     no error
-``lane_pipeline``   527,898  225          90 s    no error
-=================== ======== ============ ======= ==========
+========================================== ========== ======= ==========
+model                                      states     time    result
+========================================== ========== ======= ==========
+``lane_protocol``                          83,190     1 s     no error
+``lane_pipeline``                          301,936    43 s    no error
+``lane_pipeline``, row bits not reset      656,190    99 s    no error
+``lane_pipeline``, same-edge reuse         345,315    52 s    no error
+``lane_pipeline``, lookup one edge later   528,447    91 s    no error
+========================================== ========== ======= ==========
 
-Times are on two threads, most of it the liveness proof.
+A state is 199 bits in ``lane_protocol`` and 225 bits in ``lane_pipeline``.
+Times are on two threads, most of it the liveness proof. The last three rows
+are ``make -C model alternatives``, which is not part of ``make model``.
 
 The models leave out the data path (rows hold request numbers, not bits), the
 ECC logic, the aligner's discarding of rows up to the next slot boundary (every
@@ -176,11 +183,12 @@ counterexample below.
   not been received, and its request has been taken by the fabric. Without the
   last condition a return on a tag whose request still waits in the request
   register (or is being registered on that edge) is written, although the tag is
-  not outstanding at the port. This is new, and the plan's tracker needs an
-  issued bit for it (or a compare with the request register's tag).
-- A tag is outstanding from the edge of its request transfer to the edge of the
-  transfer of its second beat. A return on the same edge as its own request is
-  not allowed.
+  not outstanding at the port. The plan's tracker does not state it.
+  ``ssb_tracker`` has it as a compare with the tag of a request that is still
+  held in the request register.
+- A tag is outstanding from the edge after its request transfer to the edge of
+  the transfer of its second beat. A return on the same edge as its own request
+  is dropped, and the fabric never sends one.
 - A duplicate beat can only be told apart while its request is outstanding. A
   copy that arrives after the second beat and after the tag has been reissued
   is written as a beat of the new request. The fabric never sends one, and the
@@ -205,6 +213,9 @@ counterexample below.
   reset, and the fabric takes it.
 - Reusing an entry on the edge that frees it is also safe (alternatives run).
   The models reuse it from the next ``clk_mem`` edge.
+- The return lookup may be made at the port or from the return register. Both
+  pass, because the slot travels with the beat and the entry is freed by the
+  same lookup that accepts its second beat.
 - Inside the reset the memory side may still pop garbage from the queue whose
   write pointer the core side has already cleared. Nothing leaves the gated
   ports and its own reset stage clears it, so the models check the memory side

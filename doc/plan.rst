@@ -19,12 +19,12 @@ gives the structure, the budgets and the reasons behind them.
 Levels
 ------
 
-============== ============ ======================== =============================
-level          module       instances                memories
-============== ============ ======================== =============================
-lane partition ``ssb_lane`` ``u_lane_0``..``u_lane_7`` 4 ``fakeregfile_128x64``
-top            ``yeadon_ssb`` 1                       16 + 4 ``fakeram_256x128``
-============== ============ ======================== =============================
+============== ================ ============================ ==============================
+level          module           instances                    memories
+============== ================ ============================ ==============================
+lane partition ``ssb_lane``     ``u_lane_0`` to ``u_lane_7`` 4 ``fakeregfile_128x64`` each
+top            ``yeadon_ssb``   1                            16 + 4 ``fakeram_256x128``
+============== ================ ============================ ==============================
 
 The lane is hardened once and placed eight times. It has one parameter,
 ``TRACKER_ENTRIES``, whose default in the RTL is the hardened value, because a
@@ -140,8 +140,12 @@ Tracker and return path
 
 Each of the ``TRACKER_ENTRIES`` entries holds a valid bit, the slot, the
 address and a received bit for each beat. A return beat is registered with its
-tag and beat index, and the tag is looked up in the same cycle. A beat whose
-entry is not valid, or whose beat was already received, is dropped and counted.
+tag and beat index, and the tag is looked up in the same cycle. A beat hits
+only an entry that is valid, whose request the fabric has already taken, and
+whose beat has not been received; any other beat is dropped and counted. The
+second condition comes from the Murphi model of the lane: without it, a return
+on a tag whose request still waits in the request register is written, although
+that tag is not outstanding at the port.
 The entry is freed when its second beat is registered, in any order across
 entries. The slot travels with the beat down the ECC pipeline, so a freed entry
 can be reused at once.
@@ -195,10 +199,17 @@ pins, with the poison of the rows that the block came from.
 Memory-side reset in the lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``rst_mem_n`` clears the request queue, the tracker, the row bits, the
-completion pointer and the counters. The core side samples the synchronized
-reset and, while it is asserted, clears the read pointer, the credits, the
-plane-width tables, the aligner, the normalizers and the skid buffer. The fabric
+``rst_mem_n`` clears, on the memory side, the request queue's read pointer,
+the allocation pointer, the tracker's valid and issued bits, the fabric request
+register, the return and syndrome registers, the completion pointer and the
+counters. The row written and poison bits need no reset, because of the
+allocation bound. The core side samples the synchronized reset and, while it is
+asserted, clears the request queue's write pointer, the read pointer, the
+credits (to 64), the plane-width tables, the aligner, the normalizers and the
+skid buffer. Each side must see the reset on at least two edges of its own
+clock, so that the request register is cleared before the port gate opens; the
+Murphi model fails with one. The lists are those for which the models hold
+(YEADON-SSB models, Findings and decisions). The fabric
 endpoint is reset with the same port and drops its outstanding requests, so no
 return of an old request reaches a reused tag; one that still arrives is dropped
 as not outstanding.

@@ -50,7 +50,8 @@ counterexamples:
 	$(CHECK) $(PIPELINE) $(BUILD) $(THREADS) LATE_DUPLICATES true "data: a row was read with another request's beat"
 	$(CHECK) $(PIPELINE) $(BUILD) $(THREADS) RESET_EDGES 1 "ownership: the fabric took a tag that is outstanding"
 
-# Choices the design may take either way; both runs must pass. About six minutes.
+# Choices the design may take either way. Every run must pass.
 alternatives:
 	$(CHECK) $(PIPELINE) $(BUILD) $(THREADS) RESET_ROW_BITS false
 	$(CHECK) $(PIPELINE) $(BUILD) $(THREADS) ALLOCATE_SAME_EDGE true
+	$(CHECK) $(PIPELINE) $(BUILD) $(THREADS) LOOKUP_AT_PORT false

@@ -40,14 +40,14 @@ def decode_value(exponent, mantissa, width):
         return 0
     sign = 1 if mantissa < 0 else 0
     magnitude = abs(mantissa)
-    lead = magnitude.bit_length() - 1
-    biased = exponent + lead - (width - 1)
+    leading = magnitude.bit_length() - 1
+    biased = exponent + leading - (width - 1)
     if biased <= 0:
         return 0
     if biased >= 255:
         # Reached only by E = 255 and m = -2^(W-1).
         return NEGATIVE_INFINITY
-    fraction = (magnitude - (1 << lead)) << (23 - lead)
+    fraction = (magnitude - (1 << leading)) << (23 - leading)
     return sign << 31 | biased << 23 | fraction
 
 
@@ -56,7 +56,7 @@ def decode(bits, width):
     return [decode_value(exponent, mantissa, width) for mantissa in mantissas]
 
 
-# FP32 HELPERS
+# FP32 PATTERNS
 
 def float_bits(value):
     return struct.unpack("<I", struct.pack("<f", value))[0]

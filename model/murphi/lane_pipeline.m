@@ -20,6 +20,7 @@ const
   FABRIC_DROPS       : true;    -- the fabric endpoint drops every request and beat in rst_mem_n
   LATE_DUPLICATES    : false;   -- the fabric may repeat a beat after its request completed
   ALLOCATE_SAME_EDGE : false;   -- an entry freed on an edge can be allocated on that edge
+  LOOKUP_AT_PORT     : true;    -- the tag is looked up as the beat is taken, not one edge later
 
 type
   entry_t    : 0..ENTRIES-1;
@@ -84,7 +85,7 @@ var
   allocate   : number_t;
   tracker    : array [entry_t] of entry_r;
   request    : record valid : boolean; tag : entry_t; request : request_t; end;
-  capture    : beat_r;          -- return register
+  capture    : beat_r;          -- return register, after the lookup when it is at the port
   syndrome   : beat_r;          -- syndrome and tracker hit register
   written    : array [row_t] of boolean;
   poison     : array [row_t] of boolean;
@@ -281,7 +282,10 @@ var
   old_tracker  : array [entry_t] of entry_r;
   old_capture  : beat_r;
   old_syndrome : beat_r;
+  port         : beat_r;          -- beat on the return port at this edge
+  looked_up    : beat_r;
   old_written  : array [row_t] of boolean;
+  old_request_valid : boolean;
   old_request_tag : entry_t;
   old_request  : request_t;
   row          : row_t;
@@ -314,9 +318,30 @@ begin
   old_capture := capture;
   old_syndrome := syndrome;
   old_written := written;
+  old_request_valid := request.valid;
   if taken then
     old_request_tag := request.tag;
     old_request := request.request;
+  endif;
+
+  -- return port
+  clear_beat(port);
+  if mem_edge & kind != NO_RETURN then
+    port.valid := true;
+    switch kind
+    case GOOD:
+      port.tag := tag;
+      port.beat := beat;
+      port.data := make_data(fabric[tag].request, beat);
+    case LATE:
+      port.tag := late.tag;
+      port.beat := late.beat;
+      port.data := late.data;
+    else
+      port.tag := tag;
+      port.beat := beat;
+      port.data := GARBAGE;
+    endswitch;
   endif;
 
   -- CORE SIDE
@@ -367,21 +392,31 @@ begin
       poison[row] := data_bad(old_syndrome.data);
     endif;
 
-    -- tag lookup of the return register
-    clear_beat(syndrome);
-    if old_capture.valid then
-      if old_tracker[old_capture.tag].valid &
-         !old_tracker[old_capture.tag].received[old_capture.beat] &
-         (old_tracker[old_capture.tag].issued | !HIT_AFTER_ISSUE) then
-        syndrome.valid := true;
-        syndrome.slot := old_tracker[old_capture.tag].slot;
-        syndrome.beat := old_capture.beat;
-        syndrome.data := old_capture.data;
-        tracker[old_capture.tag].received[old_capture.beat] := true;
-        if old_tracker[old_capture.tag].received[1 - old_capture.beat] then
-          clear_entry(tracker[old_capture.tag]);
+    -- tag lookup, at the port or from the return register
+    if LOOKUP_AT_PORT then
+      looked_up := port;
+      syndrome := old_capture;
+    else
+      looked_up := old_capture;
+    endif;
+    if looked_up.valid then
+      if old_tracker[looked_up.tag].valid &
+         !old_tracker[looked_up.tag].received[looked_up.beat] &
+         (old_tracker[looked_up.tag].issued | !HIT_AFTER_ISSUE) then
+        looked_up.slot := old_tracker[looked_up.tag].slot;
+        tracker[looked_up.tag].received[looked_up.beat] := true;
+        if old_tracker[looked_up.tag].received[1 - looked_up.beat] then
+          clear_entry(tracker[looked_up.tag]);
         endif;
+        undefine looked_up.tag;
+      else
+        clear_beat(looked_up);
       endif;
+    endif;
+    if LOOKUP_AT_PORT then
+      capture := looked_up;
+    else
+      syndrome := looked_up;
     endif;
 
     -- fabric request register
@@ -412,7 +447,9 @@ begin
         free_entry := e;
       endif;
     end;
-    if queue_count(old_queue_write, old_queue_read) > 0 & free_found & !request.valid then
+    -- only into a request register that was empty before this edge, one
+    -- request every two clk_mem edges as the return port needs
+    if queue_count(old_queue_write, old_queue_read) > 0 & free_found & !old_request_valid then
       slot := old_allocate % SLOTS;
       if isundefined(queue[old_queue_read % QUEUE]) then
         assert sync_reset "order: a descriptor was popped from an empty queue";
@@ -446,13 +483,11 @@ begin
     if taken then
       assert !fabric[old_request_tag].valid "ownership: the fabric took a tag that is outstanding";
     endif;
-    clear_beat(capture);
+    if !LOOKUP_AT_PORT then
+      capture := port;
+    endif;
     switch kind
     case GOOD:
-      capture.valid := true;
-      capture.tag := tag;
-      capture.beat := beat;
-      capture.data := make_data(fabric[tag].request, beat);
       fabric[tag].sent[beat] := true;
       if fabric[tag].sent[1 - beat] then
         if LATE_DUPLICATES then
@@ -463,16 +498,7 @@ begin
         endif;
         clear_outstanding(fabric[tag]);
       endif;
-    case FREE_TAG, DUPLICATE:
-      capture.valid := true;
-      capture.tag := tag;
-      capture.beat := beat;
-      capture.data := GARBAGE;
     case LATE:
-      capture.valid := true;
-      capture.tag := late.tag;
-      capture.beat := late.beat;
-      capture.data := late.data;
       clear_beat(late);
     else
     endswitch;
