@@ -14,6 +14,7 @@ help:
 
 -include flow/flow.mk
 -include flow/yeadon_ssb/top.mk
+-include tests/fourstate/fourstate.mk
 
 # VERIFICATION
 
@@ -33,3 +34,8 @@ ci:
 
 clean:
 	rm -rf build/flow build/signoff
+
+# EARLY CONSTRAINT CHECKS
+.PHONY: lane-early top-early
+lane-early: lane-place
+	$(SIGNOFF) run signoff/ssb_lane.toml --early build/flow/ssb_lane/results/asap7/ssb_lane/base/3_place.odb --out build/signoff/ssb_lane.early

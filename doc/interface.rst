@@ -14,9 +14,9 @@ Conventions
   valid and ready are 1. Once valid is 1 it stays 1, with the other outputs of
   the port unchanged, until the transfer.
 - Port outputs are driven from flops. The only exception is the reset gate: the
-  valid and ready outputs of each port are ANDed with the synchronized reset of
-  their own domain after the last flop, so they are 0 from the moment the reset
-  is asserted, even while the clock of that domain is stopped.
+  valid, ready and phase outputs of each port are ANDed with the synchronized
+  reset of their own domain after the last flop, so they are 0 from the moment
+  the reset is asserted, even while the clock of that domain is stopped.
 - Data outputs have no reset and may be unknown while their valid is 0. The data
   of a poisoned line or beat is not defined; only its poison is.
 - Addresses are byte addresses. Only the bits above the transfer size are

@@ -267,6 +267,8 @@ module ssb_ckpt_stage (
   assign ckpt_addr = drain_addr_q;
   assign ckpt_last = drain_last_q;
   assign ckpt_poison = drain_poison_q;
-  assign ckpt_phase = drain_phase_q;
+  // Gated like valid: the flop holds its power-up value while a core reset
+  // stops clk_ckpt.
+  assign ckpt_phase = drain_phase_q & rst_ckpt_n;
 
 endmodule

@@ -68,7 +68,9 @@ module ssb_lane #(
     end
   end
 
-  assign fab_phase = phase_q;
+  // Gated like valid and ready: the flop holds its power-up value while a core
+  // reset stops clk_mem.
+  assign fab_phase = phase_q && rst_mem_n;
   assign scan_out = '0;
 
   // REQUEST ISSUE

@@ -1,0 +1,11 @@
+# RESETS
+# Both resets come from register stages behind the top's synchronizers. Each
+# also gates its domain's valid and ready outputs after the last flop, a path
+# from this north pin to output pins on both edges (rst_mem_n to fab_req_valid
+# crosses the lane), so the top gets only 25% of the period.
+set reset_share 0.25
+
+set_input_delay {*}$core_clock -max [expr {$reset_share * $core_period}] [get_ports rst_core_n]
+set_input_delay {*}$core_clock -min 0                                    [get_ports rst_core_n]
+set_input_delay {*}$mem_clock  -max [expr {$reset_share * $mem_period}]  [get_ports rst_mem_n]
+set_input_delay {*}$mem_clock  -min 0                                    [get_ports rst_mem_n]

@@ -1,0 +1,42 @@
+LANE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT   := $(abspath $(LANE_FLOW)/../..)
+include $(LANE_FLOW)/../common.mk
+
+# DESIGN
+export DESIGN_NAME     = ssb_lane
+export DESIGN_NICKNAME = ssb_lane
+export VERILOG_FILES  ?= $(addprefix $(PROJECT)/,$(shell grep -v '^\s*//' $(PROJECT)/rtl/ssb_lane.f))
+export SDC_FILE        = $(PROJECT)/constraints/ssb_lane/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# MACROS
+export MACRO_LIBS      = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# OUTLINE
+# Fixed at RTL freeze. floorplan.py derives it from the measured cell area.
+export LANE_WIDTH  ?= 62.64
+export LANE_HEIGHT ?= 125.28
+export DIE_AREA     = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
+export CORE_AREA    = $(shell $(PYTHON_EXE) $(LANE_FLOW)/floorplan.py core $(LANE_WIDTH) $(LANE_HEIGHT))
+
+# FLOORPLAN
+export FLOORPLAN_PLAN      = $(LANE_FLOW)/floorplan.py
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/place_macros.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/block_pdn.tcl
+export POST_PDN_TCL        = $(FLOW_SCRIPTS)/place_pins.tcl
+export MACRO_PLACE_HALO    = 1 1
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M5
+export MIN_CLK_ROUTING_LAYER = M4
+
+# PLACEMENT
+export PLACE_DENSITY ?= 0.62
+
+# SCAN CHAINS
+export SCAN_CHAINS     = clk_core 0 5 clk_mem 6 11
+export SCAN_MAX_LENGTH = 600

@@ -1,0 +1,161 @@
+#!/usr/bin/env python3
+
+import math
+import os
+import re
+import sys
+
+# GRID
+# Outline steps of 2.16 um keep the height a whole number of row pairs, the
+# width a whole number of sites and M5 tracks, and the 1:2 ratio exact.
+OUTLINE_STEP = 2.16
+SITE_WIDTH = 0.054
+MACRO_Y_STEP = 2.16              # rows (0.27) and the macro's M4 pin tracks (0.048)
+
+# The rails of the outer rows need room for their vias inside the die.
+CORE_MARGIN_X = 0.432
+CORE_MARGIN_Y = 0.54
+
+# TARGETS
+UTILIZATION = 0.56
+ASPECT = 2.0                     # height over width
+
+# QUEUE MACROS
+# The ASAP7 end cap is the tap cell, so every row segment, however short, is
+# tapped at both ends. The channels therefore need no minimum width for taps.
+MACRO = "fakeregfile_128x64"
+MACRO_WIDTH = 8.36
+MACRO_HEIGHT = 33.6
+MACRO_COUNT = 4
+KEEPOUT = 1.0                    # rows are cut this far around each macro
+
+# The scan swap adds 0.0729 um2 to every flop. Repair before placement added
+# 1.8% to the first placed lane, and the tap cells take 0.6% of the core.
+SCAN_GROWTH = 0.0729
+REPAIR_GROWTH = 0.02
+TAP_SHARE = 0.006
+
+
+def snap_up(value, step):
+    return math.ceil(value / step - 1e-9) * step
+
+
+def snap(value, step):
+    return round(value / step) * step
+
+
+# OUTLINE
+def derive(stat_file):
+    text = open(stat_file).read()
+    area = float(re.search(r"Chip area for module '\\?ssb_lane': ([\d.]+)", text).group(1))
+    flops = sum(int(count) for count, cell in re.findall(r"^\s+(\d+)\s+[\d.E+-]+\s+(DFFHQN\w+)", text, re.M))
+    macros = sum(int(count) for count, cell in re.findall(r"^\s+(\d+)\s+[\d.E+-]+\s+(%s)\b" % MACRO, text, re.M))
+    macro_area = macros * MACRO_WIDTH * MACRO_HEIGHT
+    cells = area - macro_area
+    placed = (cells + flops * SCAN_GROWTH) * (1 + REPAIR_GROWTH)
+    core = (placed + macro_area) / (UTILIZATION - TAP_SHARE)
+    width = snap_up(math.sqrt(core / ASPECT), OUTLINE_STEP)
+    while True:
+        left, bottom, right, top = core_area(width, ASPECT * width)
+        if (right - left) * (top - bottom) >= core:
+            break
+        width += OUTLINE_STEP
+    print(f"synthesized cells {cells:.0f} um2, {flops} flops, {macros} macros ({macro_area:.0f} um2)")
+    print(f"placed cells estimate {placed:.0f} um2, core at {UTILIZATION:.0%} {core:.0f} um2")
+    print(f"LANE_WIDTH = {width:.2f}")
+    print(f"LANE_HEIGHT = {ASPECT * width:.2f}")
+
+
+# MACRO BAND
+# Four macros side by side in the middle band: MY, R0, MY, R0 from west to
+# east, so that each pair's pin edges face one shared channel. The outer
+# macros sit on the core edge and the middle two abut, so the only rows
+# beside a macro are the two channels.
+def core_area(width, height):
+    return (CORE_MARGIN_X, CORE_MARGIN_Y, width - CORE_MARGIN_X, height - CORE_MARGIN_Y)
+
+
+def macro_slots(width, height):
+    left, bottom, right, top = core_area(width, height)
+    channel = (right - left - MACRO_COUNT * MACRO_WIDTH) / 2
+    if channel - 2 * KEEPOUT < 8.0:
+        sys.exit(f"floorplan.py: channel rows of {channel - 2 * KEEPOUT:.2f} um leave no room for the read and write logic")
+    y = snap((height - MACRO_HEIGHT) / 2, MACRO_Y_STEP)
+    west_pair = snap(left + MACRO_WIDTH + channel, SITE_WIDTH)
+    east = snap(right - MACRO_WIDTH, 0.001)
+    return [
+        (MACRO, left, y, "MY"),
+        (MACRO, west_pair, y, "R0"),
+        (MACRO, west_pair + MACRO_WIDTH, y, "MY"),
+        (MACRO, east, y, "R0"),
+    ]
+
+
+# PINS
+# South edge: the fabric port, ordered by bit. Each 64-bit word is followed
+# by its check byte, and the words of banks 0 and 1 lie under the west
+# channel, those of banks 2 and 3 under the east channel. The request and
+# tag pins, which the tracker uses, sit between them.
+def south_pins():
+    words = []
+    for word in range(4):
+        words.append([f"fab_rsp_data[{64 * word}:{64 * word + 63}]", f"fab_rsp_ecc[{8 * word}:{8 * word + 7}]"])
+    control = [
+        "fab_rsp_valid", "fab_rsp_ready", "fab_rsp_beat", "fab_rsp_tag[0:5]",
+        "fab_req_valid", "fab_req_ready", "fab_req_tag[0:5]", "fab_req_addr[0:25]",
+        "fab_phase",
+    ]
+    return words[0] + words[1] + control + words[2] + words[3]
+
+
+# North edge: the line output in two halves around the control pins, with
+# the two clock pins at the middle so that both port trees start from the
+# lane's centre line.
+def north_pins():
+    return [
+        "line_data[0:127]",
+        "line_valid", "line_ready", "line_poison",
+        "width_valid", "width_ready", "width_data[0:127]",
+        "clk_core", "clk_mem",
+        "sreq_valid", "sreq_ready", "sreq_addr[0:25]",
+        "rst_core_n", "rst_mem_n",
+        "scan_en", "scan_in[0:11]", "scan_out[0:11]",
+        "stat_ded_pulse", "stat_ded_addr[0:26]",
+        "stat_sec_count[0:15]", "stat_ded_count[0:15]", "stat_drop_count[0:15]",
+        "line_data[128:255]",
+    ]
+
+
+def tcl_list(items):
+    return "{" + " ".join("{%s}" % item if " " in item else item for item in items) + "}"
+
+
+def plan(width, height):
+    lines = ["# Generated by flow/ssb_lane/floorplan.py; do not edit."]
+    slots = " ".join("{%s %.3f %.3f %s}" % slot for slot in macro_slots(width, height))
+    lines.append(f"set plan_macro_slots {{{slots}}}")
+    margin = 1.0
+    lines.append(f"set plan_pin_edges {{")
+    lines.append(f"  {{south {{M5}} {margin} {width - margin:.3f} {tcl_list(south_pins())}}}")
+    lines.append(f"  {{north {{M5 M3}} {margin} {width - margin:.3f} {tcl_list(north_pins())}}}")
+    lines.append("}")
+    return "\n".join(lines) + "\n"
+
+
+# Without arguments the Tcl plan for LANE_WIDTH x LANE_HEIGHT is written.
+# "core WIDTH HEIGHT" gives the flow's CORE_AREA, "derive SYNTH_STAT" an
+# outline from a synthesis area report.
+def main():
+    if len(sys.argv) == 3 and sys.argv[1] == "derive":
+        derive(sys.argv[2])
+        return
+    if len(sys.argv) == 4 and sys.argv[1] == "core":
+        print(" ".join("%.3f" % value for value in core_area(float(sys.argv[2]), float(sys.argv[3]))))
+        return
+    width = float(os.environ["LANE_WIDTH"])
+    height = float(os.environ["LANE_HEIGHT"])
+    sys.stdout.write(plan(width, height))
+
+
+if __name__ == "__main__":
+    main()

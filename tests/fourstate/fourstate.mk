@@ -1,0 +1,6 @@
+# FOUR-STATE RESET CHECK
+
+.PHONY: fourstate
+
+fourstate:
+	bash tests/fourstate/run.sh
