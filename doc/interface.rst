@@ -327,7 +327,9 @@ Back-to-back subvolumes of one column without replay or checkpoint, with the
 memory answering within the latency that the tracker hides, take at most
 ``512 * max(1, (8W+8)/128)`` core cycles from one frame's first beat to the next
 frame's first beat, at the worst plane width ``W``: 512 cycles for ``W`` up to
-15 and 544 for ``W`` = 16. A replay adds 128 cycles to its frame. A checkpointed
+15 and 544 for ``W`` = 16. A replay adds 129 cycles to its frame: 128 halo
+beats, and one cycle in which the single-port halo macros turn from the
+previous frame's last halo write to the first replay read. A checkpointed
 frame runs at the NoC rate of one 32-byte transfer per ``clk_ckpt`` cycle, 4096
 ``clk_ckpt`` cycles (16,384 core cycles) per subvolume when the NoC is always
 ready.

@@ -277,7 +277,9 @@ macro ``i`` holds bits ``128i`` to ``128i+127`` of a beat, and row
 ``128*column + 16*(plane-24) + beat_in_plane`` holds one beat of planes 24 to 31.
 A poison flop for each row and a valid bit for each column sit beside it. The
 macros are single-port, and reads (replay) and writes (planes 24 to 31) never
-share a cycle because a frame's replay precedes its live beats.
+share a cycle because a frame's replay precedes its live beats. The first replay
+read waits one cycle after the previous frame's last halo write, which is the
+extra cycle in the replay cost of YEADON-SSB interface.
 
 Checkpoint staging
 ~~~~~~~~~~~~~~~~~~

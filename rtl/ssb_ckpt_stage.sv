@@ -216,13 +216,22 @@ module ssb_ckpt_stage (
     ckpt_reset_q <= ~rst_ckpt_n;
   end
 
+  // Reset straight from the synchronizer rather than the reset register stage,
+  // so that the phase toggles on the first clk_ckpt edge after the release.
+  always_ff @(posedge clk_ckpt) begin
+    if (!rst_ckpt_n) begin
+      drain_phase_q <= 1'b0;
+    end else begin
+      drain_phase_q <= ~drain_phase_q;
+    end
+  end
+
   assign port_free = ~drain_valid_q | ckpt_ready;
   assign load_term = port_free & drain_term_q;
   assign load_half = port_free & ~drain_term_q & hold_full_q & ~consumed & ~mem_abort_q;
 
   always_ff @(posedge clk_ckpt) begin
     if (ckpt_reset_q) begin
-      drain_phase_q <= 1'b0;
       drain_valid_q <= 1'b0;
       drain_half_q <= 1'b0;
       drain_toggle_q <= 1'b0;
@@ -231,7 +240,6 @@ module ssb_ckpt_stage (
       drain_last_q <= 1'b0;
       drain_poison_q <= 1'b0;
     end else begin
-      drain_phase_q <= ~drain_phase_q;
       drain_term_q <= ~load_term & (drain_term_q | (term_request_q & (drain_count_q != 12'd0)));
       if (load_term) begin
         drain_valid_q <= 1'b1;

@@ -60,8 +60,10 @@ module ssb_lane #(
 
   logic phase_q;
 
+  // Reset straight from the synchronizer rather than the reset register stage,
+  // so that the phase toggles on the first clk_mem edge after the release.
   always_ff @(posedge clk_mem) begin
-    if (mem_reset) begin
+    if (!rst_mem_n) begin
       phase_q <= 1'b0;
     end else begin
       phase_q <= !phase_q;
