@@ -39,3 +39,8 @@ clean:
 .PHONY: lane-early top-early
 lane-early: lane-place
 	$(SIGNOFF) run signoff/ssb_lane.toml --early build/flow/ssb_lane/results/asap7/ssb_lane/base/3_place.odb --out build/signoff/ssb_lane.early
+
+top-synth: lane-abstract
+
+top-early: top-synth
+	$(SIGNOFF) run signoff/yeadon_ssb.toml --early build/flow/yeadon_ssb/results/asap7/yeadon_ssb/base/1_2_yosys.v --out build/signoff/yeadon_ssb.early

@@ -41,3 +41,17 @@ lane-check: lane-place
 
 lane-clean:
 	rm -rf $(LANE_WORK)
+
+# Abstract of the placed lane for the top's early stages: LEF and one Liberty
+# view per corner, each written in a session of its own, because with several
+# corners loaded the fast view gets the slow corner's delays.
+LANE_VIEWS = $(LANE_WORK)/views
+
+.PHONY: lane-abstract
+lane-abstract: lane-place
+	mkdir -p $(LANE_VIEWS)
+	for corner in slow fast; do \
+	  $(LANE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$corner || exit 1; \
+	  cp $(LANE_RESULTS)/ssb_lane_$$corner.lib $(LANE_VIEWS)/ssb_lane_$$corner.lib; \
+	done
+	cp $(LANE_RESULTS)/ssb_lane.lef $(LANE_VIEWS)/ssb_lane.lef

@@ -73,16 +73,24 @@ module ssb_ckpt_stage (
   logic         draining_q;  // its first row has been read
   logic         draining;
   logic         term_request_q;
+  logic         start_q;  // snapshot_start, one cycle late
+  logic [26:0]  start_base_q;
+
+  // Staging write, one cycle ahead of the macros
+  logic         write_valid_q;
+  logic [7:0]   write_addr_q;
+  logic [511:0] write_data_q;
 
   assign used = write_row_q - read_row_q;
   assign consumed = drain_toggle_q != hold_seen_q;
   assign flush = reset_q | ckpt_down_q;
 
   // Rows are read while the memory side is up and the hold register will be
-  // free. Reads win the single port, so writes are only offered when no read is
-  // due. A beat reserves its four rows with its first quarter.
+  // free. Reads win the single port. A quarter reaches the macros one cycle
+  // after it is taken, so it is only taken when no read is due in that cycle.
+  // A beat reserves its four rows with its first quarter.
   assign read_next = (used != 9'd0) & (~hold_full_q | consumed) & ~read_now_q & ~fill_q & ~mem_abort_q & ~flush;
-  assign stage_ready = ~read_now_q & ~flush & ~mem_abort_q & ((write_row_q[1:0] != 2'd0) | (used <= 9'd252));
+  assign stage_ready = ~read_next & ~flush & ~mem_abort_q & ((write_row_q[1:0] != 2'd0) | (used <= 9'd252));
 
   assign draining = draining_q | (read_now_q & (read_row_q == open_row_q));
 
@@ -115,7 +123,7 @@ module ssb_ckpt_stage (
         open_q <= 1'b0;
       end else begin
         write_row_q <= write_row_q + {8'd0, stage_valid};
-        if (snapshot_start) begin
+        if (start_q) begin
           open_q <= 1'b1;
         end else if (stage_last) begin
           open_q <= 1'b0;
@@ -130,7 +138,7 @@ module ssb_ckpt_stage (
         hold_full_q <= 1'b0;
         hold_seen_q <= drain_toggle_q;
       end
-      if (snapshot_start) begin
+      if (start_q) begin
         draining_q <= 1'b0;
       end else if (open_q && draining) begin
         draining_q <= 1'b1;
@@ -139,9 +147,23 @@ module ssb_ckpt_stage (
     end
   end
 
+  // The snapshot opens one cycle after the frame start. Its first quarter can
+  // be taken in that cycle at the earliest, so write_row_q is still its first row.
   always_ff @(posedge clk_core) begin
-    if (snapshot_start) begin
-      base_q <= snapshot_base;
+    if (reset_q) begin
+      start_q <= 1'b0;
+    end else begin
+      start_q <= snapshot_start;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    start_base_q <= snapshot_base;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (start_q) begin
+      base_q <= start_base_q;
       open_row_q <= write_row_q;
     end
   end
@@ -158,21 +180,47 @@ module ssb_ckpt_stage (
     end
   end
 
+  // WRITE REGISTER
+  // Keeps the long wires from the lane columns out of the macro setup. A write
+  // still in flight when its snapshot is aborted lands in a row that the row
+  // pointers have already given up, so it is not cancelled.
+  logic write_clk;
+
+  always_ff @(posedge clk_core) begin
+    if (flush) begin
+      write_valid_q <= 1'b0;
+    end else begin
+      write_valid_q <= stage_valid;
+    end
+  end
+
+  ssb_clock_gate u_write_gate (
+    .clk         (clk_core),
+    .enable      (stage_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_addr_q <= write_row_q[7:0];
+    write_data_q <= stage_data;
+  end
+
   // MACROS
   logic [7:0]   ram_addr;
   logic         ram_ce;
   logic [511:0] ram_data;
 
-  assign ram_ce = read_now_q | stage_valid;
-  assign ram_addr = read_now_q ? read_row_q[7:0] : write_row_q[7:0];
+  assign ram_ce = read_now_q | write_valid_q;
+  assign ram_addr = read_now_q ? read_row_q[7:0] : write_addr_q;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     ssb_plane_ram u_ram (
       .clk     (clk_core),
       .addr_in (ram_addr),
       .ce_in   (ram_ce),
-      .we_in   (stage_valid),
-      .wd_in   (stage_data[128*bank +: 128]),
+      .we_in   (write_valid_q),
+      .wd_in   (write_data_q[128*bank +: 128]),
       .rd_out  (ram_data[128*bank +: 128])
     );
   end

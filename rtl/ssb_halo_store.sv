@@ -31,11 +31,29 @@ module ssb_halo_store (
   end
 
   // ROW POISON
+  // Written one cycle after the macros, which is long before the row can be
+  // replayed, to keep the stencil ready path short.
   logic [255:0] poison_q;
+  logic         poison_write_q;
+  logic [7:0]   poison_addr_q;
+  logic         poison_data_q;
 
   always_ff @(posedge clk) begin
-    if (ce && we) begin
-      poison_q[addr] <= write_poison;
+    if (reset_q) begin
+      poison_write_q <= 1'b0;
+    end else begin
+      poison_write_q <= ce & we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    poison_addr_q <= addr;
+    poison_data_q <= write_poison;
+  end
+
+  always_ff @(posedge clk) begin
+    if (poison_write_q) begin
+      poison_q[poison_addr_q] <= poison_data_q;
     end
   end
 

@@ -97,10 +97,11 @@ module ssb_regs (
   logic [5:0]  irq_status_q;
   logic [5:0]  irq_enable_q;
   logic [15:0] done_count_q;
+  logic        done_q;  // retired frame, one cycle late
   logic [5:0]  irq_cause;
   logic [5:0]  irq_clear;
 
-  assign irq_cause = {push_refused, ckpt_abort_event, mem_abort_event, replay_invalid_event, (|lane_ded_pulse) & mem_up_q, done_event};
+  assign irq_cause = {push_refused, ckpt_abort_event, mem_abort_event, replay_invalid_event, (|lane_ded_pulse) & mem_up_q, done_q};
   assign irq_clear = (write && cmd_addr == ADDR_IRQ_STATUS) ? cmd_wdata[5:0] : 6'd0;
 
   always_ff @(posedge clk) begin
@@ -109,6 +110,7 @@ module ssb_regs (
       irq_status_q <= 6'd0;
       irq_enable_q <= 6'd0;
       done_count_q <= 16'd0;
+      done_q <= 1'b0;
       desc_base <= 26'd0;
       desc_ckpt_addr <= 27'd0;
       desc_flags <= 3'd0;
@@ -145,7 +147,8 @@ module ssb_regs (
 
       // A cause in the cycle of the clearing write keeps its bit set
       irq_status_q <= (irq_status_q & ~irq_clear) | irq_cause;
-      done_count_q <= done_count_q + {15'd0, done_event};
+      done_q <= done_event;
+      done_count_q <= done_count_q + {15'd0, done_q};
       irq <= |(irq_status_q & irq_enable_q);
     end
   end

@@ -69,8 +69,8 @@ module ssb_window (
   logic [2047:0] beat_data;
   logic [7:0]    head_poison;
   logic          pop;
-  logic          live_select;
-  logic          halo_select;
+  logic [7:0]    live_select_q;  // one copy per lane column
+  logic [7:0]    halo_select_q;
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_buffer
     logic [1:0]   count_q;
@@ -125,9 +125,9 @@ module ssb_window (
       entry1_q <= {line_poison[lane], line_data[256*lane +: 256]};
     end
 
-    assign select0 = live_select & ~read_select_q;
-    assign select1 = live_select & read_select_q;
-    assign beat_data[256*lane +: 256] = ({256{select0}} & entry0_q[255:0]) | ({256{select1}} & entry1_q[255:0]) | ({256{halo_select}} & halo_read_data[256*lane +: 256]);
+    assign select0 = live_select_q[lane] & ~read_select_q;
+    assign select1 = live_select_q[lane] & read_select_q;
+    assign beat_data[256*lane +: 256] = ({256{select0}} & entry0_q[255:0]) | ({256{select1}} & entry1_q[255:0]) | ({256{halo_select_q[lane]}} & halo_read_data[256*lane +: 256]);
     assign head_poison[lane] = read_select_q ? entry1_q[256] : entry0_q[256];
     assign lane_present[lane] = count_q != 2'd0;
     assign line_ready[lane] = ready_q;
@@ -187,25 +187,41 @@ module ssb_window (
   assign frame_abort = close_abort;
   assign frame_retire = sten_valid_q & sten_ready & retire_q;
 
-  always_ff @(posedge clk) begin
+  // Next values of the flops that decide the beat selects
+  logic abort_pending_next;
+  logic dropping_next;
+  logic frame_active_next;
+  logic replay_phase_next;
+  logic replay_invalid_next;
+
+  assign abort_pending_next = ~reset_q & dropping & frame_active_q & ~close_abort;
+  assign dropping_next = ~rst_mem_n | abort_pending_next;
+
+  always_comb begin
     if (reset_q) begin
-      abort_pending_q <= 1'b0;
+      frame_active_next = 1'b0;
+    end else if (frame_start) begin
+      frame_active_next = 1'b1;
+    end else if (live_last || close_abort) begin
+      frame_active_next = 1'b0;
     end else begin
-      abort_pending_q <= dropping & frame_active_q & ~close_abort;
+      frame_active_next = frame_active_q;
     end
   end
 
   always_ff @(posedge clk) begin
+    abort_pending_q <= abort_pending_next;
+    frame_active_q <= frame_active_next;
+  end
+
+  always_ff @(posedge clk) begin
     if (reset_q) begin
-      frame_active_q <= 1'b0;
       frame_open_q <= 1'b0;
       frame_column_q <= 1'b0;
     end else if (frame_start) begin
-      frame_active_q <= 1'b1;
       frame_open_q <= 1'b0;
       frame_column_q <= frame_column;
     end else if (live_last || close_abort) begin
-      frame_active_q <= 1'b0;
       frame_open_q <= 1'b0;
     end else if (load) begin
       frame_open_q <= 1'b1;
@@ -232,20 +248,36 @@ module ssb_window (
   // last halo write has set its valid bit.
   assign replay_invalid = replay_phase_q & ~replay_checked_q & ~dropping & ~halo_column_valid[frame_column_q];
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (reset_q || abort_q || close_abort) begin
-      replay_phase_q <= 1'b0;
+      replay_phase_next = 1'b0;
     end else if (frame_start) begin
-      replay_phase_q <= frame_replay;
+      replay_phase_next = frame_replay;
     end else if (replay_last) begin
-      replay_phase_q <= 1'b0;
+      replay_phase_next = 1'b0;
+    end else begin
+      replay_phase_next = replay_phase_q;
     end
+  end
+
+  always_comb begin
+    if (reset_q || frame_start) begin
+      replay_invalid_next = 1'b0;
+    end else if (replay_phase_q && !replay_checked_q) begin
+      replay_invalid_next = ~halo_column_valid[frame_column_q];
+    end else begin
+      replay_invalid_next = replay_invalid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    replay_phase_q <= replay_phase_next;
+    replay_invalid_q <= replay_invalid_next;
   end
 
   always_ff @(posedge clk) begin
     if (reset_q || frame_start) begin
       replay_checked_q <= 1'b0;
-      replay_invalid_q <= 1'b0;
       replay_data_q <= 1'b0;
       replay_next_q <= 8'd0;
       replay_shown_q <= 7'd0;
@@ -253,7 +285,6 @@ module ssb_window (
       replay_data_q <= halo_read;
       if (replay_phase_q && !replay_checked_q) begin
         replay_checked_q <= 1'b1;
-        replay_invalid_q <= ~halo_column_valid[frame_column_q];
       end
       if (halo_read && !replay_hold) begin
         replay_next_q <= replay_next_q + 8'd1;
@@ -310,11 +341,20 @@ module ssb_window (
     end
   end
 
+  // BEAT SELECTS
+  // Decoded from the next state and kept as one flop per lane column, so no
+  // select drives more than 256 data bits. An abort beat and an invalid replay
+  // carry zero data.
+  always_ff @(posedge clk) begin
+    for (int column = 0; column < 8; column++) begin
+      live_select_q[column] <= frame_active_next & ~replay_phase_next & ~dropping_next;
+      halo_select_q[column] <= replay_phase_next & ~replay_invalid_next & ~dropping_next;
+    end
+  end
+
   // STENCIL OUTPUT REGISTER
   // The data selects come from flops, so only the clock gate enables wait for
-  // sten_ready. An abort beat and an invalid replay carry zero data.
-  assign live_select = live_phase & ~dropping;
-  assign halo_select = replay_phase_q & ~replay_invalid_q & ~dropping;
+  // sten_ready.
 
   for (genvar column = 0; column < 8; column++) begin : g_output
     logic         data_clk;

@@ -1,0 +1,83 @@
+# CLK_CORE (times in ps, loads in fF)
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+
+# CLK_MEM AND CLK_CKPT
+# test_mode holds every clock gate open, so the divided clocks are clk_core
+# passed through the same gates.
+set mem_gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *u_clock_unit*mem_gate*]
+set ckpt_gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *u_clock_unit*ckpt_gate*]
+set mem_gate_outputs [get_pins -of_objects $mem_gates -filter "direction == output"]
+set ckpt_gate_outputs [get_pins -of_objects $ckpt_gates -filter "direction == output"]
+if {[llength $mem_gate_outputs] != 9 || [llength $ckpt_gate_outputs] != 1} {
+  error "shift.sdc: expected 9 clk_mem gates and 1 clk_ckpt gate in the clock unit, found [llength $mem_gate_outputs] and [llength $ckpt_gate_outputs]"
+}
+create_generated_clock -name clk_mem -source [get_ports clk_core] -divide_by 1 $mem_gate_outputs
+create_generated_clock -name clk_ckpt -source [get_ports clk_core] -divide_by 1 $ckpt_gate_outputs
+
+# PCLK
+create_clock -name pclk -period 10000 [get_ports pclk]
+
+set_clock_uncertainty -setup 300 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# TEST CONTROLS
+# Shift: every clock gate open, resets straight from their ports, scan flops
+# take SI.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# DERATES
+# 5% on cells and nets; 10% on the SRAM macros, whose views are typical only.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+foreach macro {fakeram_256x128 fakeregfile_128x64} {
+  set cells [get_lib_cells -quiet */$macro]
+  if {[llength $cells]} {
+    set_timing_derate -early 0.90 -cell_delay $cells
+    set_timing_derate -late 1.10 -cell_delay $cells
+  }
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# PORTS
+# Every port has 2 ns of the shift cycle outside, against the clock of its
+# interface. The resets, which test_mode passes straight to the flops, count
+# against clk_core and pclk. Chains 96 and 97 hold the pclk flops (the flow's
+# SCAN_CHAINS), the other chains clk_core, clk_mem or clk_ckpt flops.
+set pclk_ports {apb_* presetn scan_in[96] scan_in[97] scan_out[96] scan_out[97]}
+set core_ports {sten_* rst_core_n rst_mem_n rst_ckpt_n}
+for {set chain 0} {$chain < 128} {incr chain} {
+  if {$chain ni {96 97}} {
+    lappend core_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+}
+foreach {clock ports} [list [at_mean_arrival clk_mem] fab* [at_mean_arrival clk_core] $core_ports \
+                            [at_mean_arrival clk_ckpt] ckpt_* [at_mean_arrival pclk] $pclk_ports] {
+  set inputs [get_ports -quiet -filter "direction == input" $ports]
+  set outputs [get_ports -quiet -filter "direction == output" $ports]
+  set_input_delay {*}$clock -max 2000 $inputs
+  set_input_delay {*}$clock -min 0 $inputs
+  set_output_delay {*}$clock -max 2000 $outputs
+  set_output_delay {*}$clock -min 0 $outputs
+}
+
+# APB CROSSINGS
+# pclk stays asynchronous to clk_core in shift too. The functional paths
+# between them run through the bridge's synchronizers or carry held data, so
+# they keep the functional bound of one core cycle without clock latency and
+# no hold check.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay 941 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]

@@ -1,0 +1,61 @@
+TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT  := $(abspath $(TOP_FLOW)/../..)
+include $(TOP_FLOW)/../common.mk
+
+# DESIGN
+export DESIGN_NAME     = yeadon_ssb
+export DESIGN_NICKNAME = yeadon_ssb
+# The lane's own files stay out, since the lane is a black box from its
+# Liberty. The clock gate wrapper is shared by both levels.
+LANE_RTL := $(shell grep -v '^\s*//' $(PROJECT)/rtl/ssb_lane.f)
+TOP_RTL  := $(filter-out $(LANE_RTL),$(shell grep -v '^\s*//' $(PROJECT)/rtl/yeadon_ssb.f)) rtl/ssb_clock_gate.sv
+export VERILOG_FILES  ?= $(addprefix $(PROJECT)/,$(TOP_RTL))
+export SDC_FILE        = $(PROJECT)/constraints/yeadon_ssb/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# LANE ABSTRACT
+# The lanes are hardened blocks, read as the lane flow's LEF and per-corner
+# Liberty. Synthesis keeps them as black boxes because their cell is in the
+# Liberty.
+LANE_ABSTRACT    ?= $(PROJECT)/build/flow/ssb_lane/views
+export LANE_LEF  ?= $(LANE_ABSTRACT)/ssb_lane.lef
+LANE_LIB_SLOW    ?= $(LANE_ABSTRACT)/ssb_lane_slow.lib
+LANE_LIB_FAST    ?= $(LANE_ABSTRACT)/ssb_lane_fast.lib
+
+# MACROS
+export RAM_LEF          = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+export MACRO_LIBS       = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS  = $(RAM_LEF) $(LANE_LEF)
+export ADDITIONAL_LIBS += $(LANE_LIB_SLOW)
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(LANE_LIB_SLOW)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(LANE_LIB_FAST)
+
+# OUTLINE
+# floorplan.py derives the 2:1 die from the lane and SRAM sizes in their LEFs.
+TOP_PLAN         = $(PYTHON_EXE) $(TOP_FLOW)/floorplan.py --lane-lef $(LANE_LEF) --ram-lef $(RAM_LEF)
+export DIE_AREA := $(shell $(TOP_PLAN) --area die)
+export CORE_AREA := $(shell $(TOP_PLAN) --area core)
+
+# FLOORPLAN
+export FOOTPRINT_TCL      = $(TOP_FLOW)/footprint.tcl
+export POST_PDN_TCL       = $(TOP_FLOW)/place_clock_unit.tcl
+export TAPCELL_TCL        = $(TOP_FLOW)/tapcell.tcl
+export PDN_TCL            = $(TOP_FLOW)/pdn.tcl
+export MACRO_PLACE_HALO   = 2 2
+export MACRO_ROWS_HALO_X  = 2
+export MACRO_ROWS_HALO_Y  = 2
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# PLACEMENT
+export PLACE_DENSITY ?= 0.55
+
+# SCAN CHAINS
+# The top's chains are 96 to 127. The synchronizer and divider flops keep
+# their asynchronous resets and stay out of scan.
+export SCAN_CHAINS     = pclk 96 97 clk_core 98 127
+export SCAN_MAX_LENGTH = 600
+export SCAN_EXCLUDE    = u_(core|mem|ckpt|apb)_reset\.|_sync\.|u_clock_unit\.
