@@ -43,15 +43,42 @@
   "bench": {
     "top": "ssb_tb",
     "files": [
+      "rtl/ssb_reset_sync.sv",
+      "rtl/ssb_sync.sv",
+      "rtl/ssb_clock_unit.sv",
+      "rtl/ssb_apb_bridge.sv",
+      "rtl/ssb_regs.sv",
+      "rtl/ssb_scheduler.sv",
+      "rtl/ssb_window.sv",
+      "rtl/ssb_plane_ram.sv",
+      "rtl/ssb_halo_store.sv",
+      "rtl/ssb_ckpt_stage.sv",
+      "rtl/yeadon_ssb.sv",
+      "tb/ssb_tb_pkg.sv",
+      "tb/ssb_tb_clock_tracker.sv",
+      "tb/ssb_tb_fabric.sv",
       "tb/ssb_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=latency +seed=1",
+      "+test=replay +seed=1",
+      "+test=checkpoint +seed=1",
+      "+test=ecc +seed=1",
+      "+test=backpressure +seed=1",
+      "+test=reset_core +seed=1",
+      "+test=reset_mem +seed=1",
+      "+test=reset_ckpt +seed=1",
+      "+test=reset_apb +seed=1",
+      "+test=protocol +seed=1"
     ],
     "instance": "dut.u_lane_0"
   },

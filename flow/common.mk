@@ -15,6 +15,8 @@ export ABC_AREA             ?= 0
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+# Only the lane abstract loads the typical corner, in a session of its own.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export ADDITIONAL_LIBS += $(MACRO_LIBS)
 
 # FLOORPLAN

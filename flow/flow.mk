@@ -50,7 +50,7 @@ LANE_VIEWS = $(LANE_WORK)/views
 .PHONY: lane-abstract
 lane-abstract: lane-place
 	mkdir -p $(LANE_VIEWS)
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  $(LANE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$corner || exit 1; \
 	  cp $(LANE_RESULTS)/ssb_lane_$$corner.lib $(LANE_VIEWS)/ssb_lane_$$corner.lib; \
 	done

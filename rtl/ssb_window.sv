@@ -83,6 +83,7 @@ module ssb_window (
     logic         entry1_clk;
     logic [256:0] entry0_q;  // {poison, line}
     logic [256:0] entry1_q;
+    logic [255:0] line_value;
     logic         select0;
     logic         select1;
 
@@ -117,12 +118,18 @@ module ssb_window (
       .gated_clk   (entry1_clk)
     );
 
+    // Bits 7 to 0 of every FP32 value are zero by the block format, since a
+    // mantissa of at most 16 bits leaves at most 15 fraction bits. The lanes
+    // drive them from ties, which have no arc in the lane's timing view, so
+    // they are not registered here.
+    assign line_value = line_data[256*lane +: 256] & {8{32'hFFFF_FF00}};
+
     always_ff @(posedge entry0_clk) begin
-      entry0_q <= {line_poison[lane], line_data[256*lane +: 256]};
+      entry0_q <= {line_poison[lane], line_value};
     end
 
     always_ff @(posedge entry1_clk) begin
-      entry1_q <= {line_poison[lane], line_data[256*lane +: 256]};
+      entry1_q <= {line_poison[lane], line_value};
     end
 
     assign select0 = live_select_q[lane] & ~read_select_q;

@@ -26,7 +26,7 @@ model = ["rtl/sim/fakeregfile_128x64.sv"]
 name = "ssb_lane"
 lef = "build/flow/ssb_lane/views/ssb_lane.lef"
 gds = "build/flow/ssb_lane/results/asap7/yeadon_ssb/base/6_final.gds"
-lib = { slow = "build/flow/ssb_lane/views/ssb_lane_slow.lib", fast = "build/flow/ssb_lane/views/ssb_lane_fast.lib" }
+lib = { slow = "build/flow/ssb_lane/views/ssb_lane_slow.lib", fast = "build/flow/ssb_lane/views/ssb_lane_fast.lib", typical = "build/flow/ssb_lane/views/ssb_lane_typical.lib" }
 
 # SCAN
 [[inserted]]

@@ -1,0 +1,56 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner (SS,
+0.63 V, 100 C) with scan flops, clock gates, the 5% derates (10% on the macros)
+and the specification's uncertainty in. Before the clock tree, clocks are ideal
+and hold is not repaired, so hold figures of placed runs are shown only for
+reference. Figures that rest on the macros' typical-only views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - L1
+     - 8f624ce
+     - ssb_lane
+     - global placement, detailed placement
+     - +84.1
+     - 0
+     - -8.2 (not repaired)
+     - not routed
+     - not routed
+     - 3,050 (55.0% utilization)
+     - ``lane_trial_placement.rst``
+   * - T1
+     - 7152694
+     - yeadon_ssb (stand-in lane abstract)
+     - detailed placement
+     - -165.9
+     - -72,856
+     - -6.0 (not repaired)
+     - not routed
+     - not routed
+     - 6,867 of cells, 88,246 of macros
+     - ``top_trial_placement.rst``
+   * - T2
+     - pipelined RTL, final form in 370f073
+     - yeadon_ssb (stand-in lane abstract)
+     - detailed placement
+     - -33.2
+     - -150
+     - -7.4 (not repaired)
+     - not routed
+     - not routed
+     - 6,969 of cells, 88,246 of macros
+     - ``top_trial_placement.rst``

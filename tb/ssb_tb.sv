@@ -1,0 +1,1254 @@
+`timescale 1ns/1ps
+
+module ssb_tb;
+  import ssb_tb_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID          = 12'h000;
+  localparam logic [11:0] REG_CTRL        = 12'h004;
+  localparam logic [11:0] REG_STATUS      = 12'h008;
+  localparam logic [11:0] REG_IRQ_STATUS  = 12'h00C;
+  localparam logic [11:0] REG_IRQ_ENABLE  = 12'h010;
+  localparam logic [11:0] REG_DONE_COUNT  = 12'h014;
+  localparam logic [11:0] REG_DESC_BASE   = 12'h020;
+  localparam logic [11:0] REG_DESC_CKPT   = 12'h024;
+  localparam logic [11:0] REG_DESC_FLAGS  = 12'h028;
+  localparam logic [11:0] REG_DESC_WIDTH0 = 12'h030;
+  localparam logic [11:0] REG_DESC_PUSH   = 12'h040;
+  localparam logic [11:0] REG_LANE        = 12'h100;
+  localparam logic [31:0] ID_VALUE        = 32'h5353_4201;
+
+  localparam int IRQ_DONE = 0;
+  localparam int IRQ_ECC_DED = 1;
+  localparam int IRQ_REPLAY_INVALID = 2;
+  localparam int IRQ_MEM_ABORT = 3;
+  localparam int IRQ_CKPT_ABORT = 4;
+  localparam int IRQ_PUSH_REFUSED = 5;
+
+  localparam int ABORT_GRACE = 6;        // clk_core cycles in which beats already on their way may still leave
+  localparam int CKPT_GRACE = 16;
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real period_ns = 0.941;
+  real core_high_ns;
+  real core_low_ns;
+  bit settings_ready = 1'b0;
+  int lane_total = 0;                    // loop bounds set at run time keep the compiler from unrolling
+  int width_registers = 0;
+
+  function automatic void read_settings();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_high_ns = $floor(period_ns * 500.0) / 1000.0;
+    core_low_ns = period_ns - core_high_ns;
+    lane_total = LANES;
+    width_registers = 4;
+    run_name = $sformatf("test=%s seed=%0d", test_name, seed);
+    random_seed(seed);
+    fabric_defaults();
+    clear_lane_counters();
+    settings_ready = 1'b1;
+  endfunction
+
+  // CLOCKS
+  logic clk_core = 1'b0;
+  logic pclk = 1'b0;
+  longint cycle = 0;
+  longint pclk_cycle = 0;
+
+  initial begin
+    read_settings();
+    forever begin
+      #(core_low_ns) clk_core = 1'b1;
+      #(core_high_ns) clk_core = 1'b0;
+    end
+  end
+
+  // pclk is asynchronous, so its phase is unrelated to clk_core.
+  initial begin
+    #3.377;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  always @(posedge clk_core) cycle <= cycle + 1;
+  always @(posedge pclk) pclk_cycle <= pclk_cycle + 1;
+
+  // RESETS AND TEST PINS
+  logic rst_core_n = 1'b0;
+  logic rst_mem_n = 1'b0;
+  logic rst_ckpt_n = 1'b0;
+  logic presetn = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [127:0] scan_in = '0;
+  wire  [127:0] scan_out;
+
+  // FABRIC PORTS
+  wire  [7:0]        fab_req_valid;
+  wire  [7:0]        fab_req_ready;
+  wire  [7:0][25:0]  fab_req_addr;
+  wire  [7:0][5:0]   fab_req_tag;
+  wire  [7:0]        fab_rsp_valid;
+  wire  [7:0]        fab_rsp_ready;
+  wire  [7:0][255:0] fab_rsp_data;
+  wire  [7:0][31:0]  fab_rsp_ecc;
+  wire  [7:0][5:0]   fab_rsp_tag;
+  wire  [7:0]        fab_rsp_beat;
+  wire  [7:0]        fab_phase;
+
+  // STENCIL, CHECKPOINT AND APB PORTS
+  wire          sten_valid;
+  logic         sten_ready = 1'b1;
+  bit           next_sten_ready = 1'b1;
+  bit           next_ckpt_ready = 1'b1;
+  wire [2047:0] sten_data;
+  wire          sten_first;
+  wire          sten_last;
+  wire          sten_halo;
+  wire          sten_column;
+  wire          sten_poison;
+  wire          ckpt_valid;
+  logic         ckpt_ready = 1'b1;
+  wire [255:0]  ckpt_data;
+  wire [26:0]   ckpt_addr;
+  wire          ckpt_last;
+  wire          ckpt_poison;
+  wire          ckpt_phase;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [11:0]  apb_paddr = '0;
+  logic [31:0]  apb_pwdata = '0;
+  wire  [31:0]  apb_prdata;
+  wire          apb_pready;
+  wire          apb_pslverr;
+  wire          apb_irq;
+
+  yeadon_ssb dut (
+    .clk_core         (clk_core),
+    .pclk             (pclk),
+    .rst_core_n       (rst_core_n),
+    .rst_mem_n        (rst_mem_n),
+    .rst_ckpt_n       (rst_ckpt_n),
+    .presetn          (presetn),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .fab0_req_valid   (fab_req_valid[0]),
+    .fab0_req_ready   (fab_req_ready[0]),
+    .fab0_req_addr    (fab_req_addr[0]),
+    .fab0_req_tag     (fab_req_tag[0]),
+    .fab0_rsp_valid   (fab_rsp_valid[0]),
+    .fab0_rsp_ready   (fab_rsp_ready[0]),
+    .fab0_rsp_data    (fab_rsp_data[0]),
+    .fab0_rsp_ecc     (fab_rsp_ecc[0]),
+    .fab0_rsp_tag     (fab_rsp_tag[0]),
+    .fab0_rsp_beat    (fab_rsp_beat[0]),
+    .fab0_phase       (fab_phase[0]),
+    .fab1_req_valid   (fab_req_valid[1]),
+    .fab1_req_ready   (fab_req_ready[1]),
+    .fab1_req_addr    (fab_req_addr[1]),
+    .fab1_req_tag     (fab_req_tag[1]),
+    .fab1_rsp_valid   (fab_rsp_valid[1]),
+    .fab1_rsp_ready   (fab_rsp_ready[1]),
+    .fab1_rsp_data    (fab_rsp_data[1]),
+    .fab1_rsp_ecc     (fab_rsp_ecc[1]),
+    .fab1_rsp_tag     (fab_rsp_tag[1]),
+    .fab1_rsp_beat    (fab_rsp_beat[1]),
+    .fab1_phase       (fab_phase[1]),
+    .fab2_req_valid   (fab_req_valid[2]),
+    .fab2_req_ready   (fab_req_ready[2]),
+    .fab2_req_addr    (fab_req_addr[2]),
+    .fab2_req_tag     (fab_req_tag[2]),
+    .fab2_rsp_valid   (fab_rsp_valid[2]),
+    .fab2_rsp_ready   (fab_rsp_ready[2]),
+    .fab2_rsp_data    (fab_rsp_data[2]),
+    .fab2_rsp_ecc     (fab_rsp_ecc[2]),
+    .fab2_rsp_tag     (fab_rsp_tag[2]),
+    .fab2_rsp_beat    (fab_rsp_beat[2]),
+    .fab2_phase       (fab_phase[2]),
+    .fab3_req_valid   (fab_req_valid[3]),
+    .fab3_req_ready   (fab_req_ready[3]),
+    .fab3_req_addr    (fab_req_addr[3]),
+    .fab3_req_tag     (fab_req_tag[3]),
+    .fab3_rsp_valid   (fab_rsp_valid[3]),
+    .fab3_rsp_ready   (fab_rsp_ready[3]),
+    .fab3_rsp_data    (fab_rsp_data[3]),
+    .fab3_rsp_ecc     (fab_rsp_ecc[3]),
+    .fab3_rsp_tag     (fab_rsp_tag[3]),
+    .fab3_rsp_beat    (fab_rsp_beat[3]),
+    .fab3_phase       (fab_phase[3]),
+    .fab4_req_valid   (fab_req_valid[4]),
+    .fab4_req_ready   (fab_req_ready[4]),
+    .fab4_req_addr    (fab_req_addr[4]),
+    .fab4_req_tag     (fab_req_tag[4]),
+    .fab4_rsp_valid   (fab_rsp_valid[4]),
+    .fab4_rsp_ready   (fab_rsp_ready[4]),
+    .fab4_rsp_data    (fab_rsp_data[4]),
+    .fab4_rsp_ecc     (fab_rsp_ecc[4]),
+    .fab4_rsp_tag     (fab_rsp_tag[4]),
+    .fab4_rsp_beat    (fab_rsp_beat[4]),
+    .fab4_phase       (fab_phase[4]),
+    .fab5_req_valid   (fab_req_valid[5]),
+    .fab5_req_ready   (fab_req_ready[5]),
+    .fab5_req_addr    (fab_req_addr[5]),
+    .fab5_req_tag     (fab_req_tag[5]),
+    .fab5_rsp_valid   (fab_rsp_valid[5]),
+    .fab5_rsp_ready   (fab_rsp_ready[5]),
+    .fab5_rsp_data    (fab_rsp_data[5]),
+    .fab5_rsp_ecc     (fab_rsp_ecc[5]),
+    .fab5_rsp_tag     (fab_rsp_tag[5]),
+    .fab5_rsp_beat    (fab_rsp_beat[5]),
+    .fab5_phase       (fab_phase[5]),
+    .fab6_req_valid   (fab_req_valid[6]),
+    .fab6_req_ready   (fab_req_ready[6]),
+    .fab6_req_addr    (fab_req_addr[6]),
+    .fab6_req_tag     (fab_req_tag[6]),
+    .fab6_rsp_valid   (fab_rsp_valid[6]),
+    .fab6_rsp_ready   (fab_rsp_ready[6]),
+    .fab6_rsp_data    (fab_rsp_data[6]),
+    .fab6_rsp_ecc     (fab_rsp_ecc[6]),
+    .fab6_rsp_tag     (fab_rsp_tag[6]),
+    .fab6_rsp_beat    (fab_rsp_beat[6]),
+    .fab6_phase       (fab_phase[6]),
+    .fab7_req_valid   (fab_req_valid[7]),
+    .fab7_req_ready   (fab_req_ready[7]),
+    .fab7_req_addr    (fab_req_addr[7]),
+    .fab7_req_tag     (fab_req_tag[7]),
+    .fab7_rsp_valid   (fab_rsp_valid[7]),
+    .fab7_rsp_ready   (fab_rsp_ready[7]),
+    .fab7_rsp_data    (fab_rsp_data[7]),
+    .fab7_rsp_ecc     (fab_rsp_ecc[7]),
+    .fab7_rsp_tag     (fab_rsp_tag[7]),
+    .fab7_rsp_beat    (fab_rsp_beat[7]),
+    .fab7_phase       (fab_phase[7]),
+    .sten_valid       (sten_valid),
+    .sten_ready       (sten_ready),
+    .sten_data        (sten_data),
+    .sten_first       (sten_first),
+    .sten_last        (sten_last),
+    .sten_halo        (sten_halo),
+    .sten_column      (sten_column),
+    .sten_poison      (sten_poison),
+    .ckpt_valid       (ckpt_valid),
+    .ckpt_ready       (ckpt_ready),
+    .ckpt_data        (ckpt_data),
+    .ckpt_addr        (ckpt_addr),
+    .ckpt_last        (ckpt_last),
+    .ckpt_poison      (ckpt_poison),
+    .ckpt_phase       (ckpt_phase),
+    .apb_psel         (apb_psel),
+    .apb_penable      (apb_penable),
+    .apb_pwrite       (apb_pwrite),
+    .apb_paddr        (apb_paddr),
+    .apb_pwdata       (apb_pwdata),
+    .apb_prdata       (apb_prdata),
+    .apb_pready       (apb_pready),
+    .apb_pslverr      (apb_pslverr),
+    .apb_irq          (apb_irq)
+  );
+
+  // DIVIDED CLOCK EDGES AND FABRIC ENDPOINTS
+  wire [7:0] mem_at_edge;
+  wire [7:0] mem_aligned;
+  wire [7:0] mem_running;
+  wire       ckpt_at_edge;
+  wire       ckpt_aligned;
+  wire       ckpt_running;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
+    ssb_tb_clock_tracker #(
+      .RATIO        (2),
+      .RESUME_LIMIT (24),
+      .NAME         ($sformatf("fab%0d", k))
+    ) u_mem_clock (
+      .clk_core     (clk_core),
+      .phase        (fab_phase[k]),
+      .hint         (fab_rsp_ready[k]),
+      .port_active  (fab_rsp_ready[k] | fab_req_valid[k]),
+      .domain_reset (!rst_mem_n || !rst_core_n),
+      .clock_stop   (!rst_core_n),
+      .at_edge      (mem_at_edge[k]),
+      .aligned      (mem_aligned[k]),
+      .running      (mem_running[k])
+    );
+
+    ssb_tb_fabric #(
+      .LANE (k)
+    ) u_fabric (
+      .clk_core   (clk_core),
+      .delay_ns   (period_ns * 0.1),
+      .cycle      (cycle),
+      .at_edge    (mem_at_edge[k]),
+      .aligned    (mem_aligned[k]),
+      .rst_core_n (rst_core_n),
+      .rst_mem_n  (rst_mem_n),
+      .req_valid  (fab_req_valid[k]),
+      .req_ready  (fab_req_ready[k]),
+      .req_addr   (fab_req_addr[k]),
+      .req_tag    (fab_req_tag[k]),
+      .rsp_valid  (fab_rsp_valid[k]),
+      .rsp_ready  (fab_rsp_ready[k]),
+      .rsp_data   (fab_rsp_data[k]),
+      .rsp_ecc    (fab_rsp_ecc[k]),
+      .rsp_tag    (fab_rsp_tag[k]),
+      .rsp_beat   (fab_rsp_beat[k])
+    );
+  end
+
+  ssb_tb_clock_tracker #(
+    .RATIO        (4),
+    .RESUME_LIMIT (40),
+    .NAME         ("ckpt"),
+    .HINT_IS_READY(1'b0)
+  ) u_ckpt_clock (
+    .clk_core     (clk_core),
+    .phase        (ckpt_phase),
+    .hint         (ckpt_valid),
+    .port_active  (ckpt_valid),
+    .domain_reset (!rst_ckpt_n || !rst_core_n),
+    .clock_stop   (!rst_core_n),
+    .at_edge      (ckpt_at_edge),
+    .aligned      (ckpt_aligned),
+    .running      (ckpt_running)
+  );
+
+  // EXPECTED STATE
+  Descriptor frames [$];                 // pushed and not retired, in push order
+  Descriptor snapshots [$];              // checkpointed descriptors whose snapshot is not finished
+  int frame_position = 0;                    // beats taken of frames[0]
+  int snapshot_position = 0;                 // transfers taken of snapshots[0]
+  bit halo_valid [2] = '{1'b0, 1'b0};
+  logic [2047:0] halo_data [2][HALO_BEATS];
+  bit halo_poison [2][HALO_BEATS];
+  bit replay_valid = 1'b0;
+  int done_expected = 0;
+  logic [7:0] irq_must = '0;
+  logic [7:0] irq_may = '0;
+  int ded_events_seen = 0;
+  int reset_epoch = 0;
+
+  // Shadow of the staged descriptor and the RW registers
+  logic [31:0] shadow_ctrl = '0;
+  logic [31:0] shadow_irq_enable = '0;
+  logic [25:0] shadow_base = '0;
+  logic [26:0] shadow_ckpt = '0;
+  logic [2:0]  shadow_flags;
+  logic [31:0] shadow_width [4];
+
+  // Frame timing
+  longint frame_start_cycle [$];
+  Descriptor frame_started [$];
+  longint last_retire_cycle = 0;
+  int frames_retired = 0;
+  int abort_beats = 0;
+  int watch_beat = -1;
+  longint watch_cycle = -1;
+
+  // Stencil port
+  int sten_ready_percent = 100;
+  bit sten_hold = 1'b0;
+  bit sten_waiting = 1'b0;
+  bit sten_offer_abort = 1'b0;
+  logic [2047:0] sten_held_data = '0;
+  logic [4:0] sten_held_flags = '0;
+  bit mem_abort_had_frames = 1'b0;
+  bit mem_abort_active = 1'b0;
+  longint mem_abort_cycle = 0;
+  int mem_abort_frames = 0;
+  Descriptor ckpt_abort_frame;
+  longint ckpt_abort_cycle_core = 0;
+  int ckpt_abort_remaining = 0;
+  bit full_rate_expected = 1'b1;
+
+  // Checkpoint port
+  int ckpt_ready_percent = 100;
+  bit ckpt_hold = 1'b0;
+  bit ckpt_waiting = 1'b0;
+  bit ckpt_offer_abort = 1'b0;
+  logic [255:0] ckpt_held_data = '0;
+  logic [28:0] ckpt_held_fields = '0;
+  bit ckpt_mem_abort_active = 1'b0;
+  longint ckpt_abort_cycle = 0;
+  longint snapshot_first_cycle = -1;
+  int snapshot_stalls = 0;
+  int snapshots_done = 0;
+  int drain_worst = 0;
+  int transfers_taken = 0;
+  bit ckpt_edge_last = 1'b0;
+  logic ckpt_valid_last = 1'b0;
+  logic [283:0] ckpt_fields_last = '0;
+  bit ckpt_reset_recent = 1'b0;
+
+  // APB master
+  bit apb_abort = 1'b0;
+  int apb_idle_percent = 0;              // chance of idle pclk cycles before an access
+  int apb_release_edges = 0;
+  int apb_accesses = 0;
+
+  function automatic void reset_expectations();
+
+    frames.delete();
+    snapshots.delete();
+    frame_position = 0;
+    snapshot_position = 0;
+    halo_valid[0] = 1'b0;
+    halo_valid[1] = 1'b0;
+    done_expected = 0;
+    irq_must = '0;
+    irq_may = '0;
+    ded_events_seen = ded_events;
+    shadow_ctrl = '0;
+    shadow_irq_enable = '0;
+    shadow_base = '0;
+    shadow_ckpt = '0;
+    shadow_flags = '0;
+    foreach (shadow_width[i]) shadow_width[i] = '0;
+    for (int k = 0; k < LANES; k++) expected_requests[k].delete();
+    clear_lane_counters();
+  endfunction
+
+  initial reset_expectations();
+
+  // RESET GATING AT THE PINS
+  // Valid and ready outputs fall with the reset itself, even while a divided clock is stopped.
+  task automatic check_gating(string reset_name);
+    #0.02;
+    if (!rst_core_n && sten_valid) fail($sformatf("sten_valid high just after %s asserted", reset_name));
+    if ((!rst_core_n || !rst_mem_n) && (fab_req_valid != '0 || fab_rsp_ready != '0))
+      fail($sformatf("fabric valid or ready high just after %s asserted", reset_name));
+    if ((!rst_core_n || !rst_ckpt_n) && ckpt_valid) fail($sformatf("ckpt_valid high just after %s asserted", reset_name));
+    if (!presetn && apb_pready) fail($sformatf("apb_pready high just after %s asserted", reset_name));
+  endtask
+
+  always @(negedge rst_core_n) begin
+    if ($realtime > 0) begin
+      on_core_reset();
+      check_gating("rst_core_n");
+    end
+  end
+
+  always @(negedge rst_mem_n) begin
+    if ($realtime > 0) begin
+      if (rst_core_n) on_mem_reset();
+      check_gating("rst_mem_n");
+    end
+  end
+
+  always @(negedge rst_ckpt_n) begin
+    if ($realtime > 0) begin
+      if (rst_core_n) on_ckpt_reset();
+      check_gating("rst_ckpt_n");
+    end
+  end
+
+  always @(negedge presetn) begin
+    if ($realtime > 0) begin
+      apb_abort = 1'b1;
+      apb_psel <= 1'b0;
+      apb_penable <= 1'b0;
+      check_gating("presetn");
+    end
+  end
+
+  function automatic void on_core_reset();
+
+    reset_epoch++;
+    reset_expectations();
+    sten_waiting = 1'b0;
+    ckpt_waiting = 1'b0;
+    mem_abort_active = 1'b0;
+    ckpt_mem_abort_active = 1'b0;
+    ckpt_abort_frame = null;
+  endfunction
+
+  function automatic void on_mem_reset();
+
+    reset_epoch++;
+    for (int k = 0; k < LANES; k++) expected_requests[k].delete();
+    clear_lane_counters();
+    if (!mem_abort_active) begin
+      mem_abort_active = 1'b1;
+      mem_abort_cycle = cycle;
+      mem_abort_frames = frames.size();
+      mem_abort_had_frames = frames.size() > 0;
+    end
+    if (!ckpt_mem_abort_active) begin
+      ckpt_mem_abort_active = 1'b1;
+      ckpt_abort_cycle = cycle;
+    end
+  endfunction
+
+  function automatic void on_ckpt_reset();
+
+    bit current;
+    ckpt_waiting = 1'b0;
+    if (snapshots.size() == 0) return;
+    current = (snapshot_position > 0) || (frames.size() == 0) || (snapshots[0] == frames[0]);
+    for (int i = 0; i < frames.size(); i++) if (frames[i] == snapshots[0]) current = current || (i == 0);
+    if (!current) return;
+    if (snapshot_position > 0 || frame_position > 0) irq_must[IRQ_CKPT_ABORT] = 1'b1;
+    else irq_may[IRQ_CKPT_ABORT] = 1'b1;
+    if (frames.size() > 0 && frames[0] == snapshots[0]) begin
+      ckpt_abort_frame = frames[0];
+      ckpt_abort_cycle_core = cycle;
+      ckpt_abort_remaining = (frames[0].replay ? 640 : 512) - frame_position;
+    end
+    snapshots.pop_front();
+    snapshot_position = 0;
+    snapshot_first_cycle = -1;
+  endfunction
+
+  // STENCIL PORT
+
+  function automatic logic [2047:0] lane_mask(logic [7:0] lanes);
+
+    logic [2047:0] mask;
+    for (int k = 0; k < LANES; k++) mask[256*k +: 256] = {256{lanes[k]}};
+    return mask;
+  endfunction
+
+  function automatic void compare_data(string where, logic [2047:0] actual, logic [2047:0] expected,
+                                       logic [2047:0] mask);
+
+    logic [2047:0] difference;
+    difference = (actual ^ expected) & mask;
+    if (difference == '0) return;
+    for (int v = 0; v < 64; v++) begin
+      if (difference[32*v +: 32] != '0) begin
+        fail($sformatf("%s: value %0d (lane %0d) is %08h, expected %08h", where, v, v / 8,
+                       actual[32*v +: 32], expected[32*v +: 32]));
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void stencil_offer();
+
+    Descriptor f;
+    int p, length, live;
+    bit halo_part, expect_poison;
+    logic [2047:0] expected, mask;
+    string where;
+
+    sten_offer_abort = 1'b0;
+    if (mem_abort_active && frames.size() > 0 && frame_position > 0 && sten_last && sten_poison && !sten_first
+        && sten_data == '0) begin
+      sten_offer_abort = 1'b1;
+      if (sten_halo) fail("stencil: abort beat marked halo");
+      if (sten_column !== frames[0].column) fail("stencil: abort beat on the wrong column");
+      return;
+    end
+    if (mem_abort_active && cycle > mem_abort_cycle + ABORT_GRACE) begin
+      fail($sformatf("stencil: beat other than the abort beat %0d cycles after rst_mem_n", cycle - mem_abort_cycle));
+      return;
+    end
+    if (frames.size() == 0) begin
+      fail("stencil: beat offered with no descriptor in the table");
+      return;
+    end
+
+    f = frames[0];
+    p = frame_position;
+    length = f.replay ? BEATS + HALO_BEATS : BEATS;
+    halo_part = f.replay && p < HALO_BEATS;
+    live = p - (f.replay ? HALO_BEATS : 0);
+    if (p == 0) begin
+      frame_start_cycle.push_back(cycle);
+      frame_started.push_back(f);
+      if (f.replay) begin
+        replay_valid = halo_valid[f.column];
+        if (!replay_valid) irq_must[IRQ_REPLAY_INVALID] = 1'b1;
+      end
+    end
+    if (halo_part) begin
+      expected = halo_data[f.column][p];
+      expect_poison = !replay_valid || halo_poison[f.column][p];
+      mask = replay_valid ? '1 : '0;
+      where = $sformatf("stencil %s halo beat %0d", f.name, p);
+    end else begin
+      expected = f.beat_data[live];
+      expect_poison = f.beat_poison(live);
+      mask = lane_mask(~f.lane_poison[live]);
+      where = $sformatf("stencil %s beat %0d", f.name, live);
+      if (live == watch_beat) watch_cycle = cycle;
+    end
+
+    if (sten_first !== (p == 0)) fail($sformatf("%s: first is %b", where, sten_first));
+    if (sten_last !== (p == length - 1)) fail($sformatf("%s: last is %b", where, sten_last));
+    if (sten_halo !== halo_part) fail($sformatf("%s: halo is %b", where, sten_halo));
+    if (sten_column !== f.column) fail($sformatf("%s: column is %b", where, sten_column));
+    if (sten_poison !== expect_poison) fail($sformatf("%s: poison is %b, expected %b", where, sten_poison, expect_poison));
+    compare_data(where, sten_data, expected, mask);
+
+    // Planes 24 to 31 enter the halo store as they are loaded into the output register.
+    if (!halo_part && live >= HALO_FIRST_BEAT) begin
+      halo_data[f.column][live - HALO_FIRST_BEAT] = sten_data;
+      halo_poison[f.column][live - HALO_FIRST_BEAT] = expect_poison;
+      halo_valid[f.column] = (live == BEATS - 1);
+    end
+  endfunction
+
+  function automatic void stencil_taken();
+
+    Descriptor f;
+    int length;
+    if (sten_offer_abort) begin
+      abort_beats++;
+      irq_must[IRQ_MEM_ABORT] = 1'b1;
+      for (int i = 0; i < mem_abort_frames && frames.size() > 0; i++) void'(frames.pop_front());
+      frame_position = 0;
+      mem_abort_active = 1'b0;
+      return;
+    end
+    if (frames.size() == 0) return;
+    f = frames[0];
+    length = f.replay ? BEATS + HALO_BEATS : BEATS;
+    frame_position++;
+    if (frame_position == length) begin
+      void'(frames.pop_front());
+      frame_position = 0;
+      done_expected++;
+      frames_retired++;
+      irq_must[IRQ_DONE] = 1'b1;
+      last_retire_cycle = cycle;
+      if (mem_abort_active && mem_abort_frames > 0) mem_abort_frames--;
+      if (ckpt_abort_frame == f) begin
+        if (full_rate_expected && cycle - ckpt_abort_cycle_core > ckpt_abort_remaining + 400)
+          fail($sformatf("stencil: %s took %0d cycles for %0d beats after rst_ckpt_n, not full rate",
+                         f.name, cycle - ckpt_abort_cycle_core, ckpt_abort_remaining));
+        ckpt_abort_frame = null;
+      end
+    end
+  endfunction
+
+  // Without an open frame a memory-side reset drops the table silently; with one it ends it by an abort beat.
+  function automatic void stencil_abort_progress();
+    if (!mem_abort_active || sten_waiting || cycle <= mem_abort_cycle + ABORT_GRACE) return;
+    if (frame_position == 0) begin
+      if (mem_abort_frames > 0) irq_must[IRQ_MEM_ABORT] = 1'b1;
+      else if (mem_abort_had_frames) irq_may[IRQ_MEM_ABORT] = 1'b1;
+      for (int i = 0; i < mem_abort_frames && frames.size() > 0; i++) void'(frames.pop_front());
+      mem_abort_active = 1'b0;
+    end else if (cycle > mem_abort_cycle + 4000) begin
+      fail("stencil: no abort beat after rst_mem_n cut an open frame");
+      mem_abort_active = 1'b0;
+    end
+  endfunction
+
+  function automatic void stencil_sample();
+
+    logic [4:0] flags;
+    flags = {sten_first, sten_last, sten_halo, sten_column, sten_poison};
+    if (!rst_core_n) begin
+      if (sten_valid) fail("sten_valid high during rst_core_n");
+      sten_waiting = 1'b0;
+    end else if (sten_valid) begin
+      if (sten_waiting) begin
+        if (sten_data !== sten_held_data || flags !== sten_held_flags)
+          fail("stencil: beat changed while waiting for sten_ready");
+      end else begin
+        stencil_offer();
+        sten_held_data = sten_data;
+        sten_held_flags = flags;
+      end
+      if (sten_ready) begin
+        stencil_taken();
+        sten_waiting = 1'b0;
+      end else begin
+        sten_waiting = 1'b1;
+      end
+    end else begin
+      if (sten_waiting) fail("stencil: sten_valid dropped before the beat was taken");
+      sten_waiting = 1'b0;
+    end
+    stencil_abort_progress();
+  endfunction
+
+  // CHECKPOINT PORT
+
+  function automatic void checkpoint_offer();
+
+    Descriptor d;
+    int n, beat, part;
+    logic [26:0] address;
+    string where;
+    ckpt_offer_abort = 1'b0;
+    if (snapshots.size() == 0) begin
+      fail($sformatf("checkpoint: transfer at %07h with no snapshot expected", ckpt_addr));
+      return;
+    end
+    d = snapshots[0];
+    n = snapshot_position;
+    address = d.snapshot + 27'(n);
+    if (ckpt_mem_abort_active && n > 0 && ckpt_last && ckpt_poison && ckpt_data == '0 && ckpt_addr == address) begin
+      ckpt_offer_abort = 1'b1;
+      return;
+    end
+    if (ckpt_mem_abort_active && cycle > ckpt_abort_cycle + CKPT_GRACE) begin
+      fail("checkpoint: transfer other than the abort transfer after rst_mem_n");
+      return;
+    end
+    beat = n / 8;
+    part = n % 8;
+    where = $sformatf("checkpoint %s transfer %0d", d.name, n);
+    if (ckpt_addr !== address) fail($sformatf("%s: address %07h, expected %07h", where, ckpt_addr, address));
+    if (ckpt_last !== (n == TRANSFERS - 1)) fail($sformatf("%s: last is %b", where, ckpt_last));
+    if (ckpt_poison !== d.beat_poison(beat)) fail($sformatf("%s: poison is %b", where, ckpt_poison));
+    if (!d.lane_poison[beat][part] && ckpt_data !== d.beat_data[beat][256*part +: 256])
+      fail($sformatf("%s: data differs from beat %0d bits %0d up", where, beat, 256 * part));
+  endfunction
+
+  function automatic void checkpoint_taken();
+
+    int span;
+    transfers_taken++;
+    if (ckpt_offer_abort) begin
+      snapshots.delete();
+      snapshot_position = 0;
+      snapshot_first_cycle = -1;
+      ckpt_mem_abort_active = 1'b0;
+      return;
+    end
+    if (snapshots.size() == 0) return;
+    if (snapshot_position == 0) begin
+      snapshot_first_cycle = cycle;
+      snapshot_stalls = 0;
+    end
+    snapshot_position++;
+    if (snapshot_position == TRANSFERS) begin
+      // clk_ckpt cycles from the first transfer to the last, less those the NoC held off
+      span = int'((cycle - snapshot_first_cycle) / 4) + 1 - snapshot_stalls;
+      if (span > drain_worst) drain_worst = span;
+      snapshots_done++;
+      note($sformatf("snapshot %s drained in %0d clk_ckpt cycles (%0d held off by the NoC)",
+                     snapshots[0].name, span, snapshot_stalls));
+      if (span > TRANSFERS) fail($sformatf("checkpoint: %s took %0d clk_ckpt cycles, the specification's rate is %0d",
+                                           snapshots[0].name, span, TRANSFERS));
+      void'(snapshots.pop_front());
+      snapshot_position = 0;
+      snapshot_first_cycle = -1;
+    end
+  endfunction
+
+  function automatic void checkpoint_abort_progress();
+    if (!ckpt_mem_abort_active || ckpt_waiting || cycle <= ckpt_abort_cycle + CKPT_GRACE) return;
+    if (snapshot_position == 0) begin
+      snapshots.delete();
+      ckpt_mem_abort_active = 1'b0;
+    end else if (cycle > ckpt_abort_cycle + 4000) begin
+      fail("checkpoint: no abort transfer after rst_mem_n cut a snapshot");
+      ckpt_mem_abort_active = 1'b0;
+    end
+  endfunction
+
+  function automatic void checkpoint_sample();
+
+    logic [28:0] fields;
+    fields = {ckpt_addr, ckpt_last, ckpt_poison};
+    if (!rst_ckpt_n || !rst_core_n) begin
+      if (ckpt_valid) fail("ckpt_valid high during reset");
+      ckpt_waiting = 1'b0;
+      return;
+    end
+    if (!ckpt_aligned) begin
+      if (ckpt_valid) fail("ckpt_valid high before ckpt_phase runs");
+      return;
+    end
+    if (!ckpt_at_edge) return;
+    if (ckpt_valid) begin
+      if (ckpt_waiting) begin
+        if (ckpt_data !== ckpt_held_data || fields !== ckpt_held_fields)
+          fail("checkpoint: transfer changed while waiting for ckpt_ready");
+      end else begin
+        checkpoint_offer();
+        ckpt_held_data = ckpt_data;
+        ckpt_held_fields = fields;
+      end
+      if (ckpt_ready) begin
+        checkpoint_taken();
+        ckpt_waiting = 1'b0;
+      end else begin
+        ckpt_waiting = 1'b1;
+        if (snapshot_first_cycle >= 0) snapshot_stalls++;
+      end
+    end else begin
+      if (ckpt_waiting) fail("checkpoint: ckpt_valid dropped before the transfer");
+      ckpt_waiting = 1'b0;
+    end
+  endfunction
+
+  // CORE EDGE MONITOR
+  always @(posedge clk_core) begin
+    logic [283:0] ckpt_fields;
+    if (settings_ready) begin
+      if (scan_out !== '0) fail("scan_out is not held low");
+
+      if (!rst_core_n && (fab_req_valid != '0 || fab_rsp_ready != '0 || ckpt_valid))
+        fail("divided-clock port active during rst_core_n");
+      if (!rst_mem_n && (fab_req_valid != '0 || fab_rsp_ready != '0)) fail("fabric port active during rst_mem_n");
+      if (!rst_ckpt_n && ckpt_valid) fail("ckpt_valid high during rst_ckpt_n");
+
+      for (int k = 1; k < LANES; k++)
+        if (mem_aligned[k] && mem_aligned[0] && mem_at_edge[k] != mem_at_edge[0])
+          fail($sformatf("fab%0d_phase and fab0_phase disagree on the clk_mem edges", k));
+      if (ckpt_aligned && mem_aligned[0] && ckpt_at_edge && !mem_at_edge[0])
+        fail("a clk_ckpt edge that is not a clk_mem edge");
+
+      // Checkpoint outputs change only after clk_ckpt edges.
+      ckpt_fields = {ckpt_data, ckpt_addr};
+      if (ckpt_aligned && !ckpt_edge_last && rst_ckpt_n && rst_core_n && ckpt_valid_last !== 1'bx) begin
+        if (ckpt_valid !== ckpt_valid_last && !(ckpt_valid == 1'b0 && ckpt_reset_recent))
+          fail("ckpt_valid changed between clk_ckpt edges");
+        if (ckpt_valid && ckpt_valid_last && ckpt_fields !== ckpt_fields_last)
+          fail("checkpoint outputs changed between clk_ckpt edges");
+      end
+      ckpt_edge_last = ckpt_at_edge;
+      ckpt_valid_last = ckpt_valid;
+      ckpt_fields_last = ckpt_fields;
+      ckpt_reset_recent = !rst_ckpt_n || !rst_core_n;
+
+      if (ded_events != ded_events_seen) begin
+        ded_events_seen = ded_events;
+        irq_must[IRQ_ECC_DED] = 1'b1;
+      end
+
+      stencil_sample();
+      checkpoint_sample();
+      checkpoint_abort_progress();
+      next_sten_ready = !sten_hold && chance(sten_ready_percent);
+      if (ckpt_at_edge) next_ckpt_ready = !ckpt_hold && chance(ckpt_ready_percent);
+    end
+  end
+
+  // Inputs change a tenth of a period after the edge, which keeps zero-delay netlists free of races.
+  always @(posedge clk_core) begin
+    #(period_ns * 0.1);
+    sten_ready <= next_sten_ready;
+    ckpt_ready <= next_ckpt_ready;
+  end
+
+  // APB MASTER
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      if (apb_pready) fail("apb_pready high during presetn");
+      apb_release_edges = 0;
+    end else begin
+      apb_release_edges++;
+      if (apb_release_edges <= 3 && apb_pready && apb_psel && apb_penable)
+        fail("apb_pready high before presetn's synchronizer released");
+    end
+    if (!rst_core_n && apb_psel && apb_penable && apb_pready) fail("APB access completed during rst_core_n");
+  end
+
+  // One process drives the APB pins; tasks hand it an access and wait for the result.
+  bit apb_request = 1'b0;
+  bit apb_request_write = 1'b0;
+  logic [11:0] apb_request_address = '0;
+  logic [31:0] apb_request_data = '0;
+  bit apb_done = 1'b0;
+  logic [31:0] apb_result_data = '0;
+  bit apb_result_error = 1'b0;
+  bit apb_result_completed = 1'b0;
+
+  initial begin : apb_server
+    int waited;
+    forever begin
+      @(posedge pclk);
+      if (apb_request) begin
+        while (apb_idle_percent > 0 && chance(apb_idle_percent)) @(posedge pclk);
+        #1.0;
+        apb_abort = 1'b0;
+        apb_psel <= 1'b1;
+        apb_penable <= 1'b0;
+        apb_pwrite <= apb_request_write;
+        apb_paddr <= apb_request_address;
+        apb_pwdata <= apb_request_data;
+        @(posedge pclk);
+        #1.0;
+        apb_penable <= 1'b1;
+        waited = 0;
+        apb_result_completed = 1'b0;
+        apb_result_error = 1'b0;
+        apb_result_data = '0;
+        forever begin
+          @(posedge pclk);
+          if (apb_abort) break;
+          if (apb_psel && apb_penable && apb_pready) begin
+            apb_result_completed = 1'b1;
+            apb_result_data = apb_prdata;
+            apb_result_error = apb_pslverr;
+            break;
+          end
+          waited++;
+          if (waited > 3000) begin
+            fail($sformatf("APB access to %03h never completed", apb_request_address));
+            break;
+          end
+        end
+        #1.0;
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+        apb_accesses++;
+        apb_request = 1'b0;
+        apb_done = 1'b1;
+      end
+    end
+  end
+
+  task automatic apb_access(bit write, logic [11:0] address, logic [31:0] wdata, output logic [31:0] rdata,
+                            output bit error, output bit completed);
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_data = wdata;
+    apb_done = 1'b0;
+    apb_request = 1'b1;
+    while (!apb_done) @(posedge pclk);
+    rdata = apb_result_data;
+    error = apb_result_error;
+    completed = apb_result_completed;
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data, bit expect_error = 1'b0);
+
+    logic [31:0] unused;
+    bit error, completed;
+    apb_access(1'b1, address, data, unused, error, completed);
+    if (completed && error !== expect_error)
+      fail($sformatf("APB write %03h: pslverr %b, expected %b", address, error, expect_error));
+    if (completed && !error) begin
+      case (address & 12'hFFC)
+        REG_CTRL:       shadow_ctrl = data & 32'h1;
+        REG_IRQ_ENABLE: shadow_irq_enable = data & 32'h3F;
+        REG_DESC_BASE:  shadow_base = data[25:0];
+        REG_DESC_CKPT:  shadow_ckpt = data[26:0];
+        REG_DESC_FLAGS: shadow_flags = data[2:0];
+        REG_DESC_WIDTH0, REG_DESC_WIDTH0 + 12'h4, REG_DESC_WIDTH0 + 12'h8, REG_DESC_WIDTH0 + 12'hC:
+          shadow_width[(address - REG_DESC_WIDTH0) >> 2] = data;
+        default: ;
+      endcase
+    end
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data, input bit expect_error = 1'b0);
+
+    bit error, completed;
+    apb_access(1'b0, address, '0, data, error, completed);
+    if (completed && error !== expect_error)
+      fail($sformatf("APB read %03h: pslverr %b, expected %b", address, error, expect_error));
+  endtask
+
+  task automatic reg_check(logic [11:0] address, logic [31:0] expected, string what, logic [31:0] mask = '1);
+
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s (%03h) reads %08h, expected %08h", what, address, data & mask, expected & mask));
+  endtask
+
+  // DESCRIPTOR PUSH
+  task automatic push(Descriptor d, output bit refused);
+    logic [31:0] data;
+    bit error, completed;
+    int epoch;
+    logic [2:0] flags;
+    logic [127:0] table_bits;
+    flags = {d.checkpoint, d.replay, d.column};
+    if (shadow_base !== d.base) reg_write(REG_DESC_BASE, 32'(d.base));
+    if (d.checkpoint && shadow_ckpt !== d.snapshot) reg_write(REG_DESC_CKPT, 32'(d.snapshot));
+    if (shadow_flags !== flags) reg_write(REG_DESC_FLAGS, 32'(flags));
+    table_bits = d.width_table();
+    for (int i = 0; i < width_registers; i++) begin
+      data = table_bits[32*i +: 32];
+      if (shadow_width[i] !== data) reg_write(REG_DESC_WIDTH0 + 12'(4 * i), data);
+    end
+
+    // Expect the requests before the push lands, because the scheduler may issue before pready returns.
+    epoch = reset_epoch;
+    for (int k = 0; k < LANES; k++)
+      for (int i = 0; i < d.request_count; i++) expected_requests[k].push_back(d.base + 26'(i));
+    frames.push_back(d);
+    if (d.checkpoint) snapshots.push_back(d);
+    stream_starts[int'(d.base)] = 1'b1;
+    apb_access(1'b1, REG_DESC_PUSH, 32'h1, data, error, completed);
+    refused = error || !completed;
+    if (refused && epoch == reset_epoch) begin
+      for (int k = 0; k < LANES; k++) repeat (d.request_count) void'(expected_requests[k].pop_back());
+      void'(frames.pop_back());
+      if (d.checkpoint) void'(snapshots.pop_back());
+    end
+    if (error) irq_must[IRQ_PUSH_REFUSED] = 1'b1;
+  endtask
+
+  task automatic push_expect(Descriptor d);
+    bit refused;
+    push(d, refused);
+    if (refused) fail($sformatf("push of %s refused", d.describe()));
+  endtask
+
+  // Keep at most four descriptors in the table.
+  task automatic push_when_room(Descriptor d);
+    while (frames.size() >= 4) @(posedge clk_core);
+    repeat (4) @(posedge clk_core);
+    push_expect(d);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_idle(int limit = 40000);
+
+    longint start;
+    start = cycle;
+    while ((frames.size() > 0 || snapshots.size() > 0 || mem_abort_active || ckpt_mem_abort_active)
+           && cycle - start < limit) @(posedge clk_core);
+    if (frames.size() > 0 || snapshots.size() > 0)
+      fail($sformatf("%0d frames and %0d snapshots still open after %0d cycles", frames.size(), snapshots.size(), limit));
+    wait_cycles(20);
+  endtask
+
+  task automatic wait_position(int position, int limit = 20000);
+    longint start;
+    start = cycle;
+    while (frames.size() > 0 && frame_position < position && cycle - start < limit) @(posedge clk_core);
+  endtask
+
+  task automatic wait_fabric_drained();
+    int busy;
+    longint start;
+    start = cycle;
+    do begin
+      @(posedge clk_core);
+      busy = 0;
+      for (int k = 0; k < LANES; k++) busy += pending_returns[k];
+    end while (busy > 0 && cycle - start < 5000);
+    if (busy > 0) fail("fabric returns still pending");
+  endtask
+
+  task automatic wait_ports_up();
+    longint start;
+    start = cycle;
+    while ((fab_rsp_ready != 8'hFF || mem_running != 8'hFF || !ckpt_running || !rst_core_n) && cycle - start < 200)
+      @(posedge clk_core);
+    if (fab_rsp_ready != 8'hFF) fail("fab_rsp_ready not high after reset");
+    if (mem_running != 8'hFF || !ckpt_running) fail("phase outputs not running after reset");
+  endtask
+
+  // REGISTER CHECKS
+  task automatic check_irq();
+    logic [31:0] status;
+    logic [7:0] allowed;
+    reg_read(REG_IRQ_STATUS, status);
+    allowed = irq_must | irq_may;
+    if ((status[7:0] & irq_must) !== irq_must || (status & ~{24'h0, allowed}) !== '0)
+      fail($sformatf("IRQ_STATUS reads %02h, expected %02h with %02h allowed", status, irq_must, irq_may));
+    repeat (3) @(posedge pclk);
+    if (apb_irq !== |(status[5:0] & shadow_irq_enable[5:0]))
+      fail($sformatf("apb_irq is %b with IRQ_STATUS %02h and IRQ_ENABLE %02h", apb_irq, status, shadow_irq_enable));
+  endtask
+
+  task automatic clear_irq();
+    reg_write(REG_IRQ_STATUS, 32'h3F);
+    irq_must = '0;
+    irq_may = '0;
+    reg_check(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing");
+  endtask
+
+  task automatic check_status_idle();
+
+    logic [31:0] expected;
+    expected = '0;
+    expected[8] = halo_valid[0];
+    expected[9] = halo_valid[1];
+    reg_check(REG_STATUS, expected, "STATUS when idle");
+    reg_check(REG_DONE_COUNT, 32'(done_expected & 16'hFFFF), "DONE_COUNT");
+  endtask
+
+  task automatic check_lane_counters();
+
+    for (int k = 0; k < lane_total; k++) begin
+      reg_check(REG_LANE + 12'(16 * k), 32'(sec_expected[k]), $sformatf("LANE_SEC(%0d)", k));
+      reg_check(REG_LANE + 12'(16 * k + 4), 32'(ded_expected[k]), $sformatf("LANE_DED(%0d)", k));
+      reg_check(REG_LANE + 12'(16 * k + 8), 32'(drop_expected[k]), $sformatf("LANE_DROP(%0d)", k));
+      reg_check(REG_LANE + 12'(16 * k + 12), 32'(ded_address_expected[k]), $sformatf("LANE_DED_ADDR(%0d)", k));
+    end
+  endtask
+
+  task automatic check_idle();
+
+    wait_idle();
+    check_status_idle();
+    check_irq();
+    check_lane_counters();
+  endtask
+
+  task automatic enable();
+    reg_write(REG_CTRL, 32'h1);
+  endtask
+
+  // RESET SEQUENCES
+  // Resets are asserted and released part way through a clk_core cycle, never on an edge.
+  task automatic reset_offset();
+    @(posedge clk_core);
+    #(period_ns * 0.3);
+  endtask
+
+  task automatic power_on_reset();
+    rst_core_n = 1'b0;
+    rst_mem_n = 1'b0;
+    rst_ckpt_n = 1'b0;
+    presetn = 1'b0;
+    wait_cycles(24);
+    repeat (5) @(posedge pclk);
+    #1.3 presetn = 1'b1;
+    reset_offset();
+    rst_core_n = 1'b1;
+    rst_mem_n = 1'b1;
+    rst_ckpt_n = 1'b1;
+    wait_ports_up();
+    repeat (4) @(posedge pclk);
+  endtask
+
+  // Step to `offset` clk_core cycles after a clk_ckpt edge, part way through the cycle.
+  task automatic align_to_ckpt(int offset);
+    longint start;
+    start = cycle;
+    while (!ckpt_at_edge && cycle - start < 100) @(posedge clk_core);
+    @(posedge clk_core);
+    repeat (offset) @(posedge clk_core);
+    #(period_ns * 0.3);
+  endtask
+
+  // DECODER AND ECC AGAINST THE REFERENCE MODEL VECTORS
+  logic [395:0] block_vectors [0:335];
+  logic [139:0] ecc_vectors [0:663];
+
+  function automatic void check_reference_vectors();
+
+    logic [255:0] line;
+    logic [63:0] corrected;
+    ecc_outcome_t outcome;
+    int bad;
+    $readmemh("tests/cases/block_decode.hex", block_vectors);
+    $readmemh("tests/cases/ecc_words.hex", ecc_vectors);
+    bad = 0;
+    foreach (block_vectors[i]) begin
+      line = decode_block(block_vectors[i][391:256], int'(block_vectors[i][395:392]) + 1);
+      if (line !== block_vectors[i][255:0]) bad++;
+    end
+    if (block_vectors[335] === 'x || bad > 0)
+      fail($sformatf("bench block decoder disagrees with block_decode.hex on %0d of 336 vectors", bad));
+    bad = 0;
+    foreach (ecc_vectors[i]) begin
+      outcome = ecc_decode(ecc_vectors[i][135:72], ecc_vectors[i][71:64], corrected);
+      if (int'(outcome) != int'(ecc_vectors[i][139:136])) bad++;
+      else if (outcome != ECC_UNCORRECTABLE && corrected !== ecc_vectors[i][63:0]) bad++;
+      else if (outcome == ECC_CLEAN && ecc_encode(ecc_vectors[i][135:72]) !== ecc_vectors[i][71:64]) bad++;
+    end
+    if (ecc_vectors[663] === 'x || bad > 0)
+      fail($sformatf("bench ECC code disagrees with ecc_words.hex on %0d of 664 vectors", bad));
+  endfunction
+
+  // A subvolume of the reference model: its returned beats and its expected window.
+  logic [127:0] file_config [0:2];
+  logic [287:0] file_beats [0:2599];
+  logic [2047:0] file_window [0:511];
+
+  function automatic Descriptor file_descriptor(string name);
+
+    Descriptor d;
+    logic [135:0] bits;
+    logic [7:0] bytes [];
+    logic [511:0] block64;
+    int rows, lines, w, bad;
+    d = new($sformatf("model_%s", name));
+    foreach (file_beats[i]) file_beats[i] = 'x;
+    $readmemh($sformatf("tests/cases/subvolume_%s_config.hex", name), file_config);
+    $readmemh($sformatf("tests/cases/subvolume_%s_beats.hex", name), file_beats);
+    $readmemh($sformatf("tests/cases/subvolume_%s_window.hex", name), file_window);
+    d.set_widths(file_config[0]);
+    d.base = file_config[1][25:0];
+    d.from_file = 1'b1;
+    if (int'(file_config[2][15:0]) != d.request_count) fail($sformatf("%s: request count differs from the bench's", d.name));
+    rows = 2 * d.request_count;
+    lines = LANES * rows;
+    if (file_beats[lines - 1] === 'x) fail($sformatf("%s: beats file is short", d.name));
+    bad = 0;
+    for (int k = 0; k < LANES; k++) begin
+      bytes = new[64 * d.request_count];
+      for (int r = 0; r < rows; r++) begin
+        if (file_beats[k * rows + r][287:256] !== ecc_encode_beat(file_beats[k * rows + r][255:0])) bad++;
+        for (int j = 0; j < 32; j++) bytes[32 * r + j] = file_beats[k * rows + r][8*j +: 8];
+      end
+      for (int i = 0; i < d.request_count; i++) begin
+        for (int j = 0; j < 64; j++) block64[8*j +: 8] = bytes[64*i + j];
+        memory[memory_key(k, d.base + 26'(i))] = block64;
+      end
+
+      // Decode the lane stream with the bench's own reading of the format.
+      for (int b = 0; b < BEATS; b++) begin
+        w = d.width[b / 16];
+        bits = '0;
+        for (int j = 0; j <= w; j++) bits[8*j +: 8] = bytes[d.block_offset[b] + j];
+        if (decode_block(bits, w) !== file_window[b][256*k +: 256]) bad++;
+      end
+    end
+    if (bad > 0) fail($sformatf("%s: bench stream decode or ECC disagrees with the model on %0d items", d.name, bad));
+    foreach (d.beat_data[b]) d.beat_data[b] = file_window[b];
+    d.compute_poison();
+    return d;
+  endfunction
+
+  // TESTS
+  `include "ssb_tb_tests.svh"
+
+  // RUN
+  task automatic finish_run();
+    wait_cycles(10);
+    note($sformatf("%0d frames, %0d abort beats, %0d checkpoint transfers, %0d APB accesses, %0d clk_core cycles",
+                   frames_retired, abort_beats, transfers_taken, apb_accesses, cycle));
+    if (latency_count > 0)
+      note($sformatf("fabric latency: mean %0d, worst %0d clk_mem cycles",
+                     latency_total / latency_count, latency_worst));
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  endtask
+
+  initial begin
+    wait (settings_ready);
+    check_reference_vectors();
+    power_on_reset();
+    case (test_name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "replay":       test_replay();
+      "checkpoint":   test_checkpoint();
+      "ecc":          test_ecc();
+      "backpressure": test_backpressure();
+      "reset_core":   test_reset_core();
+      "reset_mem":    test_reset_mem();
+      "reset_ckpt":   test_reset_ckpt();
+      "reset_apb":    test_reset_apb();
+      "protocol":     test_protocol();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // WATCHDOG
+  initial begin
+    wait (settings_ready);
+    #(60000.0 * period_ns);
+    fail($sformatf("watchdog: %s still running after 60000 clk_core cycles", test_name));
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,116 @@
+module ssb_tb_clock_tracker #(
+  parameter int RATIO = 2,               // clk_core edges per divided edge
+  parameter int RESUME_LIMIT = 24,       // clk_core cycles from reset release to a running phase
+  parameter string NAME = "clk_mem",
+  parameter bit HINT_IS_READY = 1'b1    // the hint is a ready that is high whenever the domain is out of reset
+) (
+  input  logic clk_core,
+  input  logic phase,
+  input  logic hint,                     // an output that rises only on a divided edge
+  input  logic port_active,              // valid and ready outputs of the domain, ORed
+  input  logic domain_reset,             // a reset of this domain is asserted at the pins
+  input  logic clock_stop,               // rst_core_n asserted: the divided clock stops
+  output logic at_edge,                  // the coming clk_core edge is a divided edge
+  output logic aligned,
+  output logic running
+);
+  import ssb_tb_pkg::*;
+
+  int countdown;                         // clk_core edges from this sample to the next divided edge
+  logic phase_last;
+  logic hint_last;
+  bit stopped_last;
+  bit reset_last;
+  bit waiting_resume;
+  bit restarted;                         // the release followed a clk_core reset
+  int since_release;
+  int edges_since_release;
+  bit out_of_reset;
+
+  initial begin
+    at_edge = 1'b0;
+    aligned = 1'b0;
+    running = 1'b0;
+    countdown = 0;
+    phase_last = 1'b0;
+    hint_last = 1'b0;
+    stopped_last = 1'b1;
+    reset_last = 1'b1;
+    waiting_resume = 1'b0;
+    restarted = 1'b1;
+    since_release = 0;
+    edges_since_release = 0;
+  end
+
+  always @(posedge clk_core) begin
+    bit toggled;
+    bit hint_rose;
+    bit previous_edge;
+    bit edge_now;
+
+    toggled = (phase !== phase_last);
+    hint_rose = hint && !hint_last;
+    phase_last = phase;
+    hint_last = hint;
+    previous_edge = aligned && (countdown == RATIO - 1);
+
+    // CLOCK STOPPED BY THE CORE RESET
+    if (clock_stop) begin
+      if (toggled && stopped_last) fail($sformatf("%s phase toggled while rst_core_n held the divider", NAME));
+      aligned = 1'b0;
+      running = 1'b0;
+      restarted = 1'b1;
+    end else if (!aligned) begin
+      if (toggled || hint_rose) begin
+        aligned = 1'b1;
+        countdown = RATIO - 1;
+        previous_edge = 1'b1;
+      end
+    end else begin
+      // A reset may clear the phase flop at once, so toggles are judged only out of reset.
+      if (toggled && !previous_edge && !domain_reset) fail($sformatf("%s phase toggled between divided edges", NAME));
+      if (hint_rose && !previous_edge) fail($sformatf("%s port control rose between divided edges", NAME));
+      if (running && previous_edge && !toggled && !domain_reset && !reset_last)
+        fail($sformatf("%s phase did not toggle on a divided edge", NAME));
+    end
+    edge_now = aligned && (countdown == 0);
+
+    // RESET AND RESUME
+    if (domain_reset) begin
+      running = 1'b0;
+      waiting_resume = 1'b1;
+      since_release = 0;
+      edges_since_release = 0;
+      if (port_active) fail($sformatf("%s port offers or accepts a transfer during reset", NAME));
+    end else if (waiting_resume) begin
+      since_release++;
+      if (edge_now) edges_since_release++;
+
+      // The synchronizer releases after three divided edges, so the port stays shut until then.
+      if (port_active) begin
+        if (restarted && since_release <= 2 + 2 * RATIO)
+          fail($sformatf("%s port active %0d clk_core cycles after rst_core_n ended", NAME, since_release));
+        if (!restarted && aligned && (edges_since_release < 3 || (edges_since_release == 3 && edge_now)))
+          fail($sformatf("%s port active before three divided edges after its reset ended", NAME));
+      end
+      // The phase may toggle while the synchronizer still holds the domain, so it is required only
+      // once the domain is surely out of reset.
+      out_of_reset = HINT_IS_READY ? hint : since_release > (restarted ? 4 : 0) + 4 * RATIO;
+      if (toggled && !reset_last && out_of_reset) begin
+        running = 1'b1;
+        waiting_resume = 1'b0;
+        restarted = 1'b0;
+      end else if (since_release > RESUME_LIMIT) begin
+        fail($sformatf("%s phase not toggling %0d clk_core cycles after reset", NAME, RESUME_LIMIT));
+        waiting_resume = 1'b0;
+        restarted = 1'b0;
+      end
+    end
+
+    if (aligned) countdown = (countdown == 0) ? RATIO - 1 : countdown - 1;
+    at_edge <= aligned && (countdown == 0);
+    stopped_last = clock_stop;
+    reset_last = domain_reset;
+  end
+
+endmodule

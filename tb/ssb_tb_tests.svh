@@ -1,0 +1,640 @@
+  bit background_done = 1'b0;
+
+  task automatic wait_background();
+    while (!background_done) @(posedge pclk);
+  endtask
+
+  // FRAME TIMING
+  // Core cycles from each frame's first beat to the next one's, against the specification's bound: a
+  // replay adds 128 cycles to its own frame and nothing to the frame before it.
+  function automatic int frame_timing(bit replays);
+    int measured, bound, worst;
+    Descriptor frame;
+    worst = 0;
+
+    // The first frame starts from an idle memory, before reordering has built a backlog, so it is not counted.
+    for (int i = 1; i + 1 < frame_start_cycle.size(); i++) begin
+      frame = frame_started[i];
+      if (frame.checkpoint || frame_started[i + 1].checkpoint) continue;
+      measured = int'(frame_start_cycle[i + 1] - frame_start_cycle[i]);
+      bound = frame.cycle_bound() + (frame.replay ? HALO_BEATS : 0);
+      note($sformatf("frame %s W<=%0d replay=%0d: %0d cycles, bound %0d", frame.name, frame.widest(), frame.replay,
+                     measured, bound));
+      if (measured > bound)
+        fail($sformatf("frame %s took %0d cycles to the next frame, the specification's bound is %0d", frame.name,
+                       measured, bound));
+      if (frame.replay == replays && measured > worst) worst = measured;
+    end
+    return worst;
+  endfunction
+
+  task automatic push_all(Descriptor list [$], int enable_after = 4);
+
+    foreach (list[i]) begin
+      if (i == enable_after) enable();
+      if (i < enable_after) push_expect(list[i]);
+      else push_when_room(list[i]);
+    end
+    if (list.size() <= enable_after) enable();
+  endtask
+
+  // Rows at and after the one holding the first block of halo plane 24 wait for a release.
+  task automatic hold_halo_row(Descriptor d, int spread);
+    int row;
+    row = d.row_of_beat(HALO_FIRST_BEAT);
+    if (d.block_offset[HALO_FIRST_BEAT] % 32 != 0) fail("latency test: plane 24 does not start a row");
+    for (int k = 0; k < lane_total; k++) begin
+      hold_from_row[k] = 2 * longint'(d.base) + row;
+      hold_to_row[k] = 2 * longint'(d.base + 26'(d.request_count)) - 1;
+      hold_delay[k] = (spread == 0) ? 0 : k % (spread + 1);
+      hold_delivered_cycle[k] = -1;
+    end
+    hold_release = 1'b0;
+  endtask
+
+  task automatic measure_halo_latency(Descriptor d, int spread, output int latency);
+
+    longint first, last;
+    watch_beat = HALO_FIRST_BEAT;
+    watch_cycle = -1;
+    wait_position(HALO_FIRST_BEAT);
+    wait_cycles(40);
+    if (sten_valid) fail("latency test: the window is not idle before the release");
+    hold_release = 1'b1;
+    while (watch_cycle < 0 && frames.size() > 0) @(posedge clk_core);
+    first = hold_delivered_cycle[0];
+    last = first;
+    for (int k = 1; k < LANES; k++) begin
+      if (hold_delivered_cycle[k] < first) first = hold_delivered_cycle[k];
+      if (hold_delivered_cycle[k] > last) last = hold_delivered_cycle[k];
+    end
+    if (spread == 0 && first != last) fail("latency test: the eight beats did not arrive on one clk_mem edge");
+    latency = int'(watch_cycle - 1 - first);
+    note($sformatf("%s: halo beat presented %0d clk_core cycles after the first return, %0d clk_mem cycles of spread",
+                   d.name, latency, (last - first) / 2));
+    if (latency > 20 + 2 * ((last - first) / 2))
+      fail($sformatf("halo latency %0d cycles with %0d clk_mem cycles of spread, the specification's limit is %0d",
+                     latency, (last - first) / 2, 20 + 2 * ((last - first) / 2)));
+    watch_beat = -1;
+  endtask
+
+  task automatic release_holds();
+    for (int k = 0; k < lane_total; k++) hold_from_row[k] = -1;
+    hold_release = 1'b0;
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    Descriptor list [$];
+    int worst;
+    reorder_group = 4;
+    latency_min = 54;
+    list.push_back(make_descriptor(0, 0, 0, 0, 16));
+    list.push_back(make_descriptor(0, 0, 0, 0, 16));
+    list.push_back(file_descriptor("a"));
+    list.push_back(make_descriptor(0, 0, 0, 0, 15));
+    list.push_back(make_descriptor(1, 0));
+    list.push_back(make_descriptor(2, 0));
+    list.push_back(make_descriptor(0, 0, 0, 0, 16));
+    list.push_back(make_descriptor(0, 0, 0, 0, 1));
+    list.push_back(make_descriptor(0, 0, 0, 0, 16));
+    list.push_back(file_descriptor("b"));
+    list.push_back(make_descriptor(0, 0, 0, 0, 8));
+    list.push_back(make_descriptor(0, 0, 0, 0, 16));
+    push_all(list);
+    wait_idle();
+    worst = frame_timing(1'b0);
+    $display("FIGURE subvolume_cycles %0d", worst);
+    check_idle();
+  endtask
+
+  // HALO LATENCY
+  task automatic test_latency();
+    Descriptor first, second;
+    int latency, spread_latency;
+    first = new();
+    widths_all(first, 7);
+    first.place();
+    first.generate_data();
+    hold_halo_row(first, 0);
+    push_expect(first);
+    enable();
+    measure_halo_latency(first, 0, latency);
+    $display("FIGURE halo_latency_cycles %0d", latency);
+    wait_idle();
+    release_holds();
+
+    second = new();
+    widths_all(second, 15);
+    second.column = 1'b1;
+    second.place();
+    second.generate_data();
+    hold_halo_row(second, 3);
+    push_expect(second);
+    measure_halo_latency(second, 3, spread_latency);
+    wait_idle();
+    release_holds();
+
+    push_expect(make_descriptor(2, 0, 1));
+    push_expect(make_descriptor(2, 1, 1));
+    check_idle();
+  endtask
+
+  // REPLAY AND COLUMN SWITCHING
+  task automatic test_replay();
+    Descriptor list [$];
+    int worst;
+    list.push_back(make_descriptor(2, 1, 1));          // column 1 never written
+    list.push_back(make_descriptor(1, 0));
+    list.push_back(make_descriptor(2, 0));
+    list.push_back(make_descriptor(2, 1));
+    list.push_back(make_descriptor(2, 0, 1));          // return to column 0
+    list.push_back(make_descriptor(2, 1, 1));
+    list.push_back(make_descriptor(2, 0, 1));
+    list.push_back(make_descriptor(2, 0, 1));          // replay right behind the frame that writes its halo
+    list.push_back(make_descriptor(2, 0));
+    push_all(list);
+    wait_idle();
+    worst = frame_timing(1'b1);
+    $display("FIGURE replay_cycles %0d", worst);
+    check_idle();
+  endtask
+
+  // CHECKPOINT
+  task automatic test_checkpoint();
+    Descriptor snapshot, other, replay;
+    snapshot = make_descriptor(2, 0, 0, 1);
+    snapshot.fault_at_beat(3, 400, 1, 5);              // double error in a halo-plane row
+    snapshot.fault_at_beat(3, 400, 1, 9);
+    snapshot.fault_at_beat(6, 100, 0, 17);             // single error
+    snapshot.compute_poison();
+    other = make_descriptor(2, 1);
+    replay = make_descriptor(2, 0, 1);
+    ckpt_ready_percent = 92;
+    reg_write(REG_IRQ_ENABLE, 32'h12);
+    push_expect(snapshot);
+    push_expect(other);
+    push_expect(replay);
+    enable();
+    wait_position(200);
+    reg_check(REG_STATUS, 32'h13, "STATUS during a checkpointed frame", 32'h1F);
+    wait_idle(30000);
+    $display("FIGURE checkpoint_cycles %0d", drain_worst);
+    if (snapshots_done != 1) fail("checkpoint: the snapshot did not complete");
+    check_idle();
+  endtask
+
+  // ECC
+  task automatic test_ecc();
+    Descriptor singles, doubles, other, replay;
+    singles = make_descriptor(2, 0);
+    for (int k = 0; k < lane_total; k++) singles.fault_at_beat(k, 20 + 55 * k, k % 4, (k == 0) ? 0 : (k == 1) ? 64 : 3 + 9 * k);
+    singles.fault_at_beat(0, 300, 1, 1);
+    singles.fault_at_beat(0, 300, 3, 71);               // two corrected words in one beat count once
+    singles.compute_poison();
+
+    doubles = make_descriptor(2, 0);
+    doubles.fault_at_beat(2, 50, 0, 3);
+    doubles.fault_at_beat(2, 50, 0, 5);
+    doubles.fault_at_beat(2, 420, 2, 0);                // c[7] and c[6]
+    doubles.fault_at_beat(2, 420, 2, 64);
+    doubles.fault_at_beat(5, 260, 1, 0);                // three flips with a syndrome above 71
+    doubles.fault_at_beat(5, 260, 1, 8);
+    doubles.fault_at_beat(5, 260, 1, 64);
+    doubles.fault_at_beat(6, 200, 1, 9);                // a corrected and an uncorrectable word
+    doubles.fault_at_beat(6, 200, 3, 10);
+    doubles.fault_at_beat(6, 200, 3, 12);
+    doubles.compute_poison();
+
+    other = make_descriptor(2, 1);
+    replay = make_descriptor(2, 0, 1);
+    reg_write(REG_IRQ_ENABLE, 32'h2);
+    push_expect(singles);
+    enable();
+    wait_idle();
+    check_lane_counters();
+    check_irq();
+    if (irq_must[IRQ_ECC_DED]) fail("ecc: single errors raised ECC_DED");
+    push_expect(doubles);
+    push_expect(other);
+    push_expect(replay);
+    check_idle();
+  endtask
+
+  // BACKPRESSURE ON EVERY PORT
+  task automatic test_backpressure();
+    Descriptor list [$];
+    sten_ready_percent = 60;
+    for (int k = 0; k < lane_total; k++) request_ready_percent[k] = 45 + 7 * k;
+    latency_min = 4;
+    latency_spread = 80;
+    apb_idle_percent = 40;
+    list.push_back(make_descriptor(1, 0));
+    list.push_back(make_descriptor(2, 0));
+    list.push_back(make_descriptor(0, 1, 0, 0, 16));
+    list.push_back(make_descriptor(2, 0, 1));
+    list.push_back(make_descriptor(1, 1, 1));
+    list.push_back(make_descriptor(2, 1));
+    list.push_back(make_descriptor(2, 0, 1));
+    push_all(list);
+    check_idle();
+  endtask
+
+  // PROTOCOL CORNER CASES
+  task automatic check_register_map();
+    logic [11:0] unmapped [$];
+    logic [11:0] rw_offsets [$];
+    logic [31:0] rw_masks [$];
+    logic [31:0] data;
+    reg_check(REG_ID, ID_VALUE, "ID");
+    reg_check(REG_ID + 12'h3, ID_VALUE, "ID with paddr[1:0] set");
+    reg_check(REG_CTRL, 32'h0, "CTRL after reset");
+    reg_check(REG_STATUS, 32'h0, "STATUS after reset");
+    reg_check(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after reset");
+    reg_check(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after reset");
+    reg_check(REG_DONE_COUNT, 32'h0, "DONE_COUNT after reset");
+    reg_check(REG_DESC_BASE, 32'h0, "DESC_BASE after reset");
+    reg_check(REG_DESC_CKPT, 32'h0, "DESC_CKPT after reset");
+    reg_check(REG_DESC_FLAGS, 32'h0, "DESC_FLAGS after reset");
+    for (int i = 0; i < width_registers; i++) reg_check(REG_DESC_WIDTH0 + 12'(4 * i), 32'h0, "DESC_WIDTH after reset");
+    check_lane_counters();
+
+    // RW registers keep exactly their fields
+    rw_offsets = '{REG_IRQ_ENABLE, REG_DESC_BASE, REG_DESC_CKPT, REG_DESC_FLAGS, REG_DESC_WIDTH0,
+                   REG_DESC_WIDTH0 + 12'h4, REG_DESC_WIDTH0 + 12'h8, REG_DESC_WIDTH0 + 12'hC};
+    rw_masks = '{32'h3F, 32'h03FF_FFFF, 32'h07FF_FFFF, 32'h7, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+                 32'hFFFF_FFFF};
+    foreach (rw_offsets[i]) begin
+      reg_write(rw_offsets[i], 32'hFFFF_FFFF);
+      reg_check(rw_offsets[i], rw_masks[i], "RW register after writing ones");
+      reg_write(rw_offsets[i] + 12'h2, 32'h5A5A_A5A5);
+      reg_check(rw_offsets[i], 32'h5A5A_A5A5 & rw_masks[i], "RW register after a pattern (paddr[1:0] set)");
+      reg_write(rw_offsets[i], 32'h0);
+      reg_check(rw_offsets[i], 32'h0, "RW register after writing zero");
+    end
+
+    // Read-only registers ignore writes without an error
+    reg_write(REG_ID, 32'h0);
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_DONE_COUNT, 32'hFFFF_FFFF);
+    reg_write(REG_LANE + 12'h34, 32'hFFFF_FFFF);
+    reg_check(REG_ID, ID_VALUE, "ID after a write");
+    reg_check(REG_STATUS, 32'h0, "STATUS after a write");
+    reg_check(REG_DONE_COUNT, 32'h0, "DONE_COUNT after a write");
+    reg_check(REG_LANE + 12'h34, 32'h0, "LANE_DED(3) after a write");
+
+    // Unmapped offsets read 0 with an error and ignore writes
+    unmapped = '{12'h018, 12'h01C, 12'h02C, 12'h044, 12'h048, 12'h080, 12'h0FC, 12'h180, 12'h1F0, 12'h400, 12'hFFC};
+    foreach (unmapped[i]) begin
+      reg_read(unmapped[i], data, 1'b1);
+      if (data !== 32'h0) fail($sformatf("unmapped offset %03h reads %08h", unmapped[i], data));
+      reg_write(unmapped[i], 32'hFFFF_FFFF, 1'b1);
+    end
+    reg_check(REG_CTRL, 32'h0, "CTRL after writes to unmapped offsets");
+    reg_check(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after writes to unmapped offsets");
+    reg_check(REG_DESC_FLAGS, 32'h0, "DESC_FLAGS after writes to unmapped offsets");
+  endtask
+
+  task automatic test_protocol();
+
+    Descriptor list [$];
+    Descriptor extra, first, second;
+    bit refused;
+    int taken_at_write [LANES];
+    int taken_later [LANES];
+    check_register_map();
+
+    // A full table refuses a push and stays as it was
+    for (int i = 0; i < width_registers; i++) list.push_back(make_descriptor(2, i % 2));
+    foreach (list[i]) push_expect(list[i]);
+    reg_check(REG_STATUS, 32'h0C, "STATUS with four descriptors", 32'h1F);
+    extra = make_descriptor(2, 0);
+    reg_write(REG_IRQ_ENABLE, 32'h20);
+    push(extra, refused);
+    if (!refused) fail("a push into a full table was taken");
+    reg_check(REG_STATUS, 32'h0C, "STATUS after a refused push", 32'h1F);
+    check_irq();
+    reg_write(REG_IRQ_STATUS, 32'h1F);                 // other bits leave PUSH_REFUSED set
+    reg_check(REG_IRQ_STATUS, 32'h20, "IRQ_STATUS after clearing other bits");
+    clear_irq();
+    reg_write(REG_IRQ_ENABLE, 32'h01);
+
+    // Staged registers change while the pushed copies run, with returns on free tags and duplicates
+    for (int k = 0; k < lane_total; k++) begin
+      free_tag_returns[k] = 2;
+      duplicate_returns[k] = 2;
+    end
+    enable();
+    reg_write(REG_DESC_BASE, 32'h0123_4567);
+    reg_write(REG_DESC_FLAGS, 32'h7);
+    reg_write(REG_DESC_WIDTH0 + 12'h8, 32'h1234_5678);
+    wait_idle();
+    check_idle();
+
+    // Returns on free tags below TRACKER_ENTRIES while the lanes are idle
+    free_tag_low = 1'b1;
+    for (int k = 0; k < lane_total; k++) free_tag_returns[k] = 1;
+    wait_cycles(200);
+    free_tag_low = 1'b0;
+    check_lane_counters();
+    clear_irq();
+
+    // CTRL.ENABLE cleared while requests are being issued
+    first = make_descriptor(0, 0, 0, 0, 16);
+    second = make_descriptor(0, 0, 0, 0, 16);
+    reg_write(REG_CTRL, 32'h0);
+    for (int k = 0; k < lane_total; k++) taken_at_write[k] = requests_taken[k];
+    push_expect(first);
+    push_expect(second);
+    wait_cycles(100);
+    for (int k = 0; k < lane_total; k++)
+      if (requests_taken[k] != taken_at_write[k]) fail($sformatf("fab%0d issued requests with CTRL.ENABLE clear", k));
+    enable();
+    while (requests_taken[0] < taken_at_write[0] + 60) @(posedge clk_core);
+    reg_write(REG_CTRL, 32'h0);
+    for (int k = 0; k < lane_total; k++) taken_at_write[k] = requests_taken[k];
+    wait_cycles(100);
+    for (int k = 0; k < lane_total; k++) taken_later[k] = requests_taken[k];
+    wait_cycles(300);
+    for (int k = 0; k < lane_total; k++) begin
+      if (requests_taken[k] != taken_later[k]) fail($sformatf("fab%0d still issues requests with CTRL.ENABLE clear", k));
+      if (taken_later[k] - taken_at_write[k] > 8)
+        fail($sformatf("fab%0d issued %0d requests after CTRL.ENABLE was cleared", k, taken_later[k] - taken_at_write[k]));
+    end
+    if (frames.size() != 2) fail("frames finished without their requests");
+    enable();
+    check_idle();
+  endtask
+
+  // RESET OF THE CORE
+  task automatic recover_from_core_reset();
+    wait_ports_up();
+    wait_fabric_drained();
+    enable();
+  endtask
+
+  task automatic test_reset_core();
+
+    Descriptor first, second;
+    int length;
+
+    // Mid-traffic, with an APB access waiting through the reset
+    push_expect(make_descriptor(2, 0));
+    push_expect(make_descriptor(1, 0));
+    enable();
+    wait_position(random_range(40, 480));
+    reset_offset();
+    rst_core_n = 1'b0;
+    background_done = 1'b0;
+    fork
+      begin
+        reg_check(REG_ID, ID_VALUE, "ID read across rst_core_n");
+        background_done = 1'b1;
+      end
+    join_none
+    length = random_range(8, 20);
+    #(period_ns * length);
+    rst_core_n = 1'b1;
+    wait_background();
+    wait_ports_up();
+    wait_fabric_drained();
+    check_register_map();
+    enable();
+    push_expect(make_descriptor(2, 0, 1));
+    push_expect(make_descriptor(2, 1));
+    check_idle();
+
+    // Minimum length, from random traffic, in each clk_core cycle of a clk_ckpt period
+    for (int offset = 0; offset < width_registers; offset++) begin
+      push_expect(make_descriptor(2, offset % 2));
+      wait_cycles(random_range(20, 700));
+      align_to_ckpt(offset);
+      rst_core_n = 1'b0;
+      #(period_ns * 8);
+      rst_core_n = 1'b1;
+      recover_from_core_reset();
+      push_expect(make_descriptor(2, 0));
+      wait_idle();
+    end
+
+    // All four resets together at their minimum lengths
+    for (int offset = 0; offset < width_registers; offset += 3) begin
+      push_expect(make_descriptor(2, 1));
+      wait_cycles(random_range(20, 700));
+      align_to_ckpt(offset);
+      rst_core_n = 1'b0;
+      rst_mem_n = 1'b0;
+      rst_ckpt_n = 1'b0;
+      presetn = 1'b0;
+      #(period_ns * 8);
+      rst_core_n = 1'b1;
+      rst_mem_n = 1'b1;
+      #(period_ns * 8);
+      rst_ckpt_n = 1'b1;
+      #(40.0 - period_ns * 16 + 0.2);
+      presetn = 1'b1;
+      reg_check(REG_ID, ID_VALUE, "ID in the first pclk cycle after presetn");
+      recover_from_core_reset();
+      push_expect(make_descriptor(2, 1, 1));
+      wait_idle();
+    end
+    check_idle();
+  endtask
+
+  // MEMORY-SIDE RESET
+  task automatic test_reset_mem();
+    Descriptor previous, cut, refused_one, snapshot;
+    bit refused, push_done;
+
+    // Before the halo planes: the column keeps its halo
+    previous = make_descriptor(2, 0);
+    push_expect(previous);
+    enable();
+    wait_idle();
+    cut = make_descriptor(2, 0);
+    push_expect(cut);
+    push_expect(make_descriptor(2, 0));
+    wait_position(random_range(150, 300));
+    for (int k = 0; k < lane_total; k++) stale_after_reset[k] = 1'b1;
+    reset_offset();
+    rst_mem_n = 1'b0;
+    refused_one = make_descriptor(2, 0);
+    push(refused_one, refused);
+    if (!refused) fail("a push during rst_mem_n was taken");
+    wait_cycles(random_range(8, 20));
+    #(period_ns * 0.4);
+    rst_mem_n = 1'b1;
+    while (fab_rsp_ready != 8'hFF) @(posedge clk_core);
+    push_expect(make_descriptor(2, 0, 1));
+    wait_idle();
+    check_irq();
+    check_lane_counters();
+    clear_irq();
+
+    // Within the halo planes: the column's halo becomes invalid
+    push_expect(make_descriptor(2, 0));
+    wait_position(random_range(HALO_FIRST_BEAT + 2, BEATS - 20));
+    reset_offset();
+    rst_mem_n = 1'b0;
+    #(period_ns * 8);
+    rst_mem_n = 1'b1;
+    wait_idle();
+    if (halo_valid[0]) fail("bench: column 0 halo still valid after a cut within planes 24 to 31");
+    check_status_idle();
+    push_expect(make_descriptor(2, 0, 1));
+    check_idle();
+    clear_irq();
+
+    // During a checkpointed frame
+    snapshot = make_descriptor(2, 1, 0, 1);
+    push_expect(snapshot);
+    while (snapshot_position < 100) @(posedge clk_core);
+    reset_offset();
+    rst_mem_n = 1'b0;
+    #(period_ns * 10);
+    rst_mem_n = 1'b1;
+    wait_idle();
+    check_irq();
+
+    // Minimum length, from random traffic, in each clk_core cycle of a clk_ckpt period
+    for (int offset = 0; offset < width_registers; offset++) begin
+      push_expect(make_descriptor(2, offset % 2));
+      wait_cycles(random_range(20, 700));
+      align_to_ckpt(offset);
+      rst_mem_n = 1'b0;
+      #(period_ns * 8);
+      rst_mem_n = 1'b1;
+      wait_ports_up();
+      push_expect(make_descriptor(2, offset % 2, 1));
+      wait_idle();
+    end
+    check_idle();
+  endtask
+
+  // CHECKPOINT-SIDE RESET
+  task automatic test_reset_ckpt();
+    Descriptor current;
+    push_expect(make_descriptor(2, 0, 0, 1));
+    push_expect(make_descriptor(2, 0, 0, 1));
+    enable();
+    while (snapshot_position < random_range(200, 400)) @(posedge clk_core);
+    reset_offset();
+    rst_ckpt_n = 1'b0;
+    #(period_ns * random_range(16, 40));
+    rst_ckpt_n = 1'b1;
+
+    // Minimum length in each clk_core cycle of a clk_ckpt period, each on a new snapshot
+    for (int offset = 0; offset < width_registers; offset++) begin
+      push_expect(make_descriptor(2, offset % 2, 0, 1));
+      while (snapshots.size() == 0 || snapshot_position < random_range(100, 300)) @(posedge clk_core);
+      align_to_ckpt(offset);
+      rst_ckpt_n = 1'b0;
+      #(period_ns * 16);
+      rst_ckpt_n = 1'b1;
+    end
+    wait_idle();
+    check_irq();
+    clear_irq();
+
+    // With no snapshot in progress nothing is dropped
+    reset_offset();
+    rst_ckpt_n = 1'b0;
+    #(period_ns * 16);
+    rst_ckpt_n = 1'b1;
+    wait_cycles(60);
+    check_idle();
+  endtask
+
+  // APB RESET
+  task automatic apb_reset_pulse(real length_ns);
+    presetn = 1'b0;
+    #(length_ns);
+    presetn = 1'b1;
+  endtask
+
+  task automatic test_reset_apb();
+
+    logic [31:0] data;
+    logic [31:0] previous;
+    bit error, completed;
+    Descriptor d;
+    int count_before;
+    logic [127:0] table_bits;
+
+    // Mid-traffic: the frames go on and the first access follows at once
+    push_expect(make_descriptor(2, 0));
+    push_expect(make_descriptor(2, 0));
+    enable();
+    wait_position(random_range(50, 400));
+    #(random_range(0, 9) * 1.0 + 0.3);
+    apb_reset_pulse(40.0 + random_range(0, 40));
+    reg_check(REG_CTRL, 32'h1, "CTRL in the first access after presetn");
+    push_expect(make_descriptor(2, 0, 1));
+    wait_idle();
+
+    // In each pclk cycle of a write
+    for (int step = 0; step < width_registers + 1; step++) begin
+      previous = shadow_irq_enable;
+      background_done = 1'b0;
+      fork
+        begin
+          apb_access(1'b1, REG_IRQ_ENABLE, 32'h3F & ~previous, data, error, completed);
+          background_done = 1'b1;
+        end
+      join_none
+      @(posedge pclk);
+      repeat (step) @(posedge pclk);
+      #(2.0 + step);
+      apb_reset_pulse(40.3);
+      wait_background();
+      reg_read(REG_IRQ_ENABLE, data);
+      if (data !== previous && data !== (32'h3F & ~previous))
+        fail($sformatf("IRQ_ENABLE reads %08h after a write cut by presetn", data));
+      shadow_irq_enable = data;
+    end
+
+    // In each pclk cycle of a push: it lands once or not at all
+    reg_write(REG_CTRL, 32'h0);
+    for (int step = 0; step < width_registers + 1; step++) begin
+      d = make_descriptor(2, step % 2);
+      reg_write(REG_DESC_BASE, 32'(d.base));
+      reg_write(REG_DESC_FLAGS, 32'(d.column));
+      table_bits = d.width_table();
+      for (int i = 0; i < width_registers; i++) reg_write(REG_DESC_WIDTH0 + 12'(4 * i), table_bits[32*i +: 32]);
+      reg_read(REG_STATUS, data);
+      count_before = int'(data[2:0]);
+      background_done = 1'b0;
+      fork
+        begin
+          apb_access(1'b1, REG_DESC_PUSH, 32'h1, data, error, completed);
+          background_done = 1'b1;
+        end
+      join_none
+      @(posedge pclk);
+      repeat (step) @(posedge pclk);
+      #(1.5 + step);
+      apb_reset_pulse(40.1);
+      wait_background();
+      reg_read(REG_STATUS, data);
+      if (int'(data[2:0]) == count_before + 1) begin
+        for (int k = 0; k < lane_total; k++)
+          for (int i = 0; i < d.request_count; i++) expected_requests[k].push_back(d.base + 26'(i));
+        frames.push_back(d);
+        stream_starts[int'(d.base)] = 1'b1;
+      end else if (int'(data[2:0]) != count_before) begin
+        fail($sformatf("STATUS counts %0d descriptors after a push cut by presetn, %0d before", data[2:0], count_before));
+      end
+    end
+    enable();
+    wait_idle();
+
+    // Minimum length at random points of the traffic
+    for (int i = 0; i < width_registers - 1; i++) begin
+      push_expect(make_descriptor(2, i % 2));
+      wait_cycles(random_range(20, 500));
+      #(random_range(0, 9) * 1.0 + 0.1);
+      apb_reset_pulse(40.05);
+      reg_check(REG_ID, ID_VALUE, "ID in the first access after presetn");
+    end
+    check_idle();
+  endtask
