@@ -505,13 +505,6 @@ module ssb_tb;
 
   // STENCIL PORT
 
-  function automatic logic [2047:0] lane_mask(logic [7:0] lanes);
-
-    logic [2047:0] mask;
-    for (int k = 0; k < LANES; k++) mask[256*k +: 256] = {256{lanes[k]}};
-    return mask;
-  endfunction
-
   function automatic void compare_data(string where, logic [2047:0] actual, logic [2047:0] expected,
                                        logic [2047:0] mask);
 
@@ -568,12 +561,12 @@ module ssb_tb;
     if (halo_part) begin
       expected = halo_data[f.column][p];
       expect_poison = !replay_valid || halo_poison[f.column][p];
-      mask = replay_valid ? '1 : '0;
+      mask = expect_poison ? '0 : '1;
       where = $sformatf("stencil %s halo beat %0d", f.name, p);
     end else begin
       expected = f.beat_data[live];
       expect_poison = f.beat_poison(live);
-      mask = lane_mask(~f.lane_poison[live]);
+      mask = expect_poison ? '0 : '1;                  // the data of a poisoned beat is not defined
       where = $sformatf("stencil %s beat %0d", f.name, live);
       if (live == watch_beat) watch_cycle = cycle;
     end
@@ -699,7 +692,7 @@ module ssb_tb;
     if (ckpt_addr !== address) fail($sformatf("%s: address %07h, expected %07h", where, ckpt_addr, address));
     if (ckpt_last !== (n == TRANSFERS - 1)) fail($sformatf("%s: last is %b", where, ckpt_last));
     if (ckpt_poison !== d.beat_poison(beat)) fail($sformatf("%s: poison is %b", where, ckpt_poison));
-    if (!d.lane_poison[beat][part] && ckpt_data !== d.beat_data[beat][256*part +: 256])
+    if (!d.beat_poison(beat) && ckpt_data !== d.beat_data[beat][256*part +: 256])
       fail($sformatf("%s: data differs from beat %0d bits %0d up", where, beat, 256 * part));
   endfunction
 
@@ -970,7 +963,7 @@ module ssb_tb;
 
     // Expect the requests before the push lands, because the scheduler may issue before pready returns.
     epoch = reset_epoch;
-    for (int k = 0; k < LANES; k++)
+    for (int k = 0; k < lane_total; k++)
       for (int i = 0; i < d.request_count; i++) expected_requests[k].push_back(d.base + 26'(i));
     frames.push_back(d);
     if (d.checkpoint) snapshots.push_back(d);
@@ -978,7 +971,7 @@ module ssb_tb;
     apb_access(1'b1, REG_DESC_PUSH, 32'h1, data, error, completed);
     refused = error || !completed;
     if (refused && epoch == reset_epoch) begin
-      for (int k = 0; k < LANES; k++) repeat (d.request_count) void'(expected_requests[k].pop_back());
+      for (int k = 0; k < lane_total; k++) repeat (d.request_count) void'(expected_requests[k].pop_back());
       void'(frames.pop_back());
       if (d.checkpoint) void'(snapshots.pop_back());
     end
@@ -1214,8 +1207,8 @@ module ssb_tb;
     note($sformatf("%0d frames, %0d abort beats, %0d checkpoint transfers, %0d APB accesses, %0d clk_core cycles",
                    frames_retired, abort_beats, transfers_taken, apb_accesses, cycle));
     if (latency_count > 0)
-      note($sformatf("fabric latency: mean %0d, worst %0d clk_mem cycles",
-                     latency_total / latency_count, latency_worst));
+      note($sformatf("fabric latency: mean %0d, worst %0d clk_mem cycles; fab0 idle on %0d clk_mem edges with returns due",
+                     latency_total / latency_count, latency_worst, port_idle_waiting[0]));
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", error_count);
     $finish;
@@ -1237,6 +1230,7 @@ module ssb_tb;
       "reset_ckpt":   test_reset_ckpt();
       "reset_apb":    test_reset_apb();
       "protocol":     test_protocol();
+      "counterexamples": test_counterexamples();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

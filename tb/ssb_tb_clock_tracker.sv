@@ -26,6 +26,8 @@ module ssb_tb_clock_tracker #(
   int since_release;
   int edges_since_release;
   bit out_of_reset;
+  int since_start;                       // clk_core samples since rst_core_n let the clocks run
+  int restart_offset = -1;               // divided edge position after the first restart
 
   initial begin
     at_edge = 1'b0;
@@ -40,6 +42,7 @@ module ssb_tb_clock_tracker #(
     restarted = 1'b1;
     since_release = 0;
     edges_since_release = 0;
+    since_start = 0;
   end
 
   always @(posedge clk_core) begin
@@ -65,6 +68,11 @@ module ssb_tb_clock_tracker #(
         aligned = 1'b1;
         countdown = RATIO - 1;
         previous_edge = 1'b1;
+
+        // The divided clocks restart on a fixed clk_core edge after the core synchronizer releases.
+        if (restart_offset < 0) restart_offset = (since_start - 1) % RATIO;
+        else if ((since_start - 1) % RATIO != restart_offset)
+          fail($sformatf("%s restarted on another clk_core edge after rst_core_n than before", NAME));
       end
     end else begin
       // A reset may clear the phase flop at once, so toggles are judged only out of reset.
@@ -107,6 +115,7 @@ module ssb_tb_clock_tracker #(
       end
     end
 
+    since_start = clock_stop ? 0 : since_start + 1;
     if (aligned) countdown = (countdown == 0) ? RATIO - 1 : countdown - 1;
     at_edge <= aligned && (countdown == 0);
     stopped_last = clock_stop;

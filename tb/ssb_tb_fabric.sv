@@ -35,6 +35,7 @@ module ssb_tb_fabric #(
 
   return_t pending [$];
   return_t group [$];                    // returns of the requests of a group still filling
+  int issued_since_reset;
   longint group_last;
   return_t shown;                        // beat offered on the port
   bit showing;
@@ -72,6 +73,7 @@ module ssb_tb_fabric #(
     next_tag = '0;
     next_beat = 1'b0;
     last_tag = 0;
+    issued_since_reset = 0;
     request_waiting = 1'b0;
     release_seen = 1'b0;
     edge_last = 1'b0;
@@ -101,6 +103,7 @@ module ssb_tb_fabric #(
     else if (pending.size() > 0) last_tag = pending[0].tag;
     pending.delete();
     group.delete();
+    issued_since_reset = 0;
     showing = 1'b0;
     request_waiting = 1'b0;
     foreach (outstanding[t]) outstanding[t] = 1'b0;
@@ -118,6 +121,7 @@ module ssb_tb_fabric #(
   // The lane forgets its requests in a core reset, which the endpoint does not see.
   always @(negedge rst_core_n) begin
     close_group();
+    issued_since_reset = 0;
     foreach (pending[i]) pending[i].kind = STALE;
     if (showing) shown.kind = STALE;
     request_waiting = 1'b0;
@@ -171,7 +175,16 @@ module ssb_tb_fabric #(
       default: ;
     endcase
     beats_left[entry.tag]--;
-    if (beats_left[entry.tag] == 0) outstanding[entry.tag] = 1'b0;
+    if (beats_left[entry.tag] == 0) begin
+      outstanding[entry.tag] = 1'b0;
+
+      // The tag is free and no request is due that could take it again.
+      if (late_duplicates[LANE] > 0 && expected_requests[LANE].size() == 0 && !req_valid) begin
+        late_duplicates[LANE]--;
+        pending.push_front('{tag: entry.tag, address: entry.address, beat: 1'b0, accepted: cycle,
+                             ready_at: cycle, due: cycle, kind: DUPLICATE});
+      end
+    end
 
     // A second copy of this beat while its other beat is still out keeps the tag outstanding.
     other_pending = 1'b0;
@@ -228,6 +241,7 @@ module ssb_tb_fabric #(
   function automatic void accept(logic [25:0] address, logic [5:0] tag);
     logic [25:0] expected;
     longint due;
+    int row, lap, late;
     requests_taken[LANE]++;
     if (tag >= TRACKER_ENTRIES) fail($sformatf("fab%0d request tag %0d is not below %0d", LANE, tag, TRACKER_ENTRIES));
     if (outstanding[tag]) fail($sformatf("fab%0d request reuses outstanding tag %0d", LANE, tag));
@@ -247,14 +261,22 @@ module ssb_tb_fabric #(
         group.push_back('{tag: int'(tag), address: address, beat: b[0], accepted: cycle, ready_at: 0, due: 0,
                           kind: NORMAL});
       group_last = cycle;
+      issued_since_reset++;
       if (group.size() >= 2 * reorder_group) close_group();
       return;
     end
     due = cycle + 2 * longint'(latency_min + latency_spread + 4);
-    for (int b = 0; b < 2; b++)
+    for (int b = 0; b < 2; b++) begin
+      // Slots are taken in request order, so request n of a lap fills queue rows 2n and 2n+1. A different
+      // set of rows comes back late in each lap, so the reader waits on every row.
+      row = (2 * issued_since_reset + b) % 128;
+      lap = (2 * issued_since_reset + b) / 128;
+      late = (straggler_delay > 0 && row % straggler_period == lap % straggler_period) ? straggler_delay : 0;
       pending.push_back('{tag: int'(tag), address: address, beat: b[0], accepted: cycle,
-                          ready_at: cycle + 2 * longint'(latency_min + random_below(latency_spread + 1)),
-                          due: due, kind: NORMAL});
+                          ready_at: cycle + 2 * longint'(latency_min + late + random_below(latency_spread + 1)),
+                          due: due + 2 * longint'(late), kind: NORMAL});
+    end
+    issued_since_reset++;
   endfunction
 
   // A closed group returns its beats in a random order after the latency, behind the groups before it.
@@ -314,6 +336,13 @@ module ssb_tb_fabric #(
       end
 
       if (group.size() > 0 && cycle - group_last > 16) close_group();
+      if (!showing && waiting_tag_returns[LANE] > 0 && request_waiting) begin
+        waiting_tag_returns[LANE]--;
+        shown = '{tag: int'(waiting_tag), address: waiting_address, beat: 1'b0, accepted: cycle, ready_at: cycle,
+                  due: cycle, kind: FREE_TAG};
+        showing = 1'b1;
+        offer(shown);
+      end
       if (!showing && free_tag_returns[LANE] > 0 && chance(30)) begin
         free_tag_returns[LANE]--;
         shown = '{tag: free_tag(), address: '0, beat: random_below(2) == 1, accepted: cycle, ready_at: cycle,
@@ -331,7 +360,6 @@ module ssb_tb_fabric #(
         end
       end
       if (!showing && pending.size() > 0) port_idle_waiting[LANE]++;
-      if (!showing && pending.size() == 0) port_idle_empty[LANE]++;
       next_ready = chance(request_ready_percent[LANE]);
     end
     pending_returns[LANE] = pending.size() + group.size() + int'(showing);

@@ -238,6 +238,8 @@ package ssb_tb_pkg;
   int latency_min = 48;                       // clk_mem cycles from request to return
   int latency_spread = 12;
   int reorder_group = 0;                      // 0: each beat at its own random latency; N: groups of N requests
+  int straggler_delay = 0;                    // extra clk_mem cycles for the late rows of each queue lap
+  int straggler_period = 8;                   // one row in this many is late in each lap
   bit stream_starts [int unsigned];           // BASE of every pushed descriptor
   int request_ready_percent [LANES];          // 100 keeps fab_req_ready high
   logic [25:0] expected_requests [LANES][$];  // addresses still to be requested, in order
@@ -245,6 +247,8 @@ package ssb_tb_pkg;
   int free_tag_returns [LANES];               // returns to send on tags that are not outstanding
   bit free_tag_low = 1'b0;                    // use tags below TRACKER_ENTRIES (only while the lane is idle)
   int duplicate_returns [LANES];
+  int late_duplicates [LANES];                // copies of a first beat after the second, with no request pending
+  int waiting_tag_returns [LANES];            // returns on the tag of a request held by fab_req_ready
   bit stale_after_reset [LANES];              // one old return presented as rst_mem_n ends
   longint hold_from_row [LANES];              // rows (2*address + beat) held back, -1 for none
   longint hold_to_row [LANES];
@@ -253,7 +257,6 @@ package ssb_tb_pkg;
   longint hold_delivered_cycle [LANES];
   int pending_returns [LANES];
   int port_idle_waiting [LANES];              // clk_mem edges with returns due later and none offered
-  int port_idle_empty [LANES];
   int sec_expected [LANES];
   int ded_expected [LANES];
   int drop_expected [LANES];
@@ -268,10 +271,11 @@ package ssb_tb_pkg;
       requests_taken[k] = 0;
       pending_returns[k] = 0;
       port_idle_waiting[k] = 0;
-      port_idle_empty[k] = 0;
       request_ready_percent[k] = 100;
       free_tag_returns[k] = 0;
       duplicate_returns[k] = 0;
+      late_duplicates[k] = 0;
+      waiting_tag_returns[k] = 0;
       stale_after_reset[k] = 0;
       hold_from_row[k] = -1;
       hold_to_row[k] = -1;
@@ -446,49 +450,57 @@ package ssb_tb_pkg;
       add_fault(lane, base + 26'(row / 2), row[0], word, position);
     endfunction
 
+    // WIDTH PATTERNS
+    function automatic void widths_all(int w);
+      for (int z = 0; z < PLANES; z++) width[z] = w;
+      layout();
+    endfunction
+
+    function automatic void widths_random(int low, int high);
+      for (int z = 0; z < PLANES; z++) width[z] = random_range(low, high);
+      layout();
+    endfunction
+
+    // Mixed widths with at least one plane at W = 16 and one at W = 1
+    function automatic void widths_mixed();
+      for (int z = 0; z < PLANES; z++) width[z] = random_range(1, 16);
+      width[random_below(PLANES)] = 16;
+      width[random_below(PLANES)] = 1;
+      layout();
+    endfunction
+
+    static function Descriptor create(int pattern, bit column, bit replay, bit checkpoint, int w);
+      Descriptor d;
+      d = new();
+      case (pattern)
+        0: d.widths_all(w);
+        1: d.widths_mixed();
+        2: d.widths_random(1, 15);
+        default: d.widths_random(1, 16);
+      endcase
+      d.column = column;
+      d.replay = replay;
+      d.checkpoint = checkpoint;
+      d.snapshot = 27'(random32()) & 27'h7FF_F000;
+      d.place();
+      d.generate_data();
+      return d;
+    endfunction
+
+    function automatic void fault_row(int lane, int row, int word, int position);
+      add_fault(lane, base + 26'(row / 2), row[0], word, position);
+    endfunction
+
     function automatic string describe();
       return $sformatf("%s base=%07h col=%0d replay=%0d ckpt=%0d W<=%0d requests=%0d",
                        name, base, column, replay, checkpoint, widest(), request_count);
     endfunction
   endclass
 
-  // WIDTH PATTERNS
-  function automatic void widths_all(Descriptor d, int w);
-    for (int z = 0; z < PLANES; z++) d.width[z] = w;
-    d.layout();
-  endfunction
-
-  function automatic void widths_random(Descriptor d, int low, int high);
-    for (int z = 0; z < PLANES; z++) d.width[z] = random_range(low, high);
-    d.layout();
-  endfunction
-
-  // Mixed widths with at least one plane at W = 16 and one at W = 1.
-  function automatic void widths_mixed(Descriptor d);
-    for (int z = 0; z < PLANES; z++) d.width[z] = random_range(1, 16);
-    d.width[random_below(PLANES)] = 16;
-    d.width[random_below(PLANES)] = 1;
-    d.layout();
-  endfunction
-
+  // Descriptors are made inside the class, so the simulator compiles this code once.
   function automatic Descriptor make_descriptor(int pattern, bit column, bit replay = 0, bit checkpoint = 0,
                                                 int w = 16);
-
-    Descriptor d;
-    d = new();
-    case (pattern)
-      0: widths_all(d, w);
-      1: widths_mixed(d);
-      2: widths_random(d, 1, 15);
-      default: widths_random(d, 1, 16);
-    endcase
-    d.column = column;
-    d.replay = replay;
-    d.checkpoint = checkpoint;
-    d.snapshot = 27'(random32()) & 27'h7FF_F000;
-    d.place();
-    d.generate_data();
-    return d;
+    return Descriptor::create(pattern, column, replay, checkpoint, w);
   endfunction
 
 endpackage

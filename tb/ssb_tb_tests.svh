@@ -5,8 +5,9 @@
   endtask
 
   // FRAME TIMING
-  // Core cycles from each frame's first beat to the next one's, against the specification's bound: a
-  // replay adds 128 cycles to its own frame and nothing to the frame before it.
+  // Core cycles from each frame's first beat to the next one's, against the specification's bound. A
+  // replay adds 129 cycles: its 128 halo beats, and the turn of the halo macros from the last write of the
+  // frame before it, which falls ahead of the replay's first beat.
   function automatic int frame_timing(bit replays);
     int measured, bound, worst;
     Descriptor frame;
@@ -17,7 +18,7 @@
       frame = frame_started[i];
       if (frame.checkpoint || frame_started[i + 1].checkpoint) continue;
       measured = int'(frame_start_cycle[i + 1] - frame_start_cycle[i]);
-      bound = frame.cycle_bound() + (frame.replay ? HALO_BEATS : 0);
+      bound = frame.cycle_bound() + (frame.replay ? HALO_BEATS : 0) + (frame_started[i + 1].replay ? 1 : 0);
       note($sformatf("frame %s W<=%0d replay=%0d: %0d cycles, bound %0d", frame.name, frame.widest(), frame.replay,
                      measured, bound));
       if (measured > bound)
@@ -88,7 +89,7 @@
     Descriptor list [$];
     int worst;
     reorder_group = 4;
-    latency_min = 54;
+    latency_min = 78;
     list.push_back(make_descriptor(0, 0, 0, 0, 16));
     list.push_back(make_descriptor(0, 0, 0, 0, 16));
     list.push_back(file_descriptor("a"));
@@ -113,7 +114,7 @@
     Descriptor first, second;
     int latency, spread_latency;
     first = new();
-    widths_all(first, 7);
+    first.widths_all(7);
     first.place();
     first.generate_data();
     hold_halo_row(first, 0);
@@ -125,7 +126,7 @@
     release_holds();
 
     second = new();
-    widths_all(second, 15);
+    second.widths_all(15);
     second.column = 1'b1;
     second.place();
     second.generate_data();
@@ -137,6 +138,15 @@
 
     push_expect(make_descriptor(2, 0, 1));
     push_expect(make_descriptor(2, 1, 1));
+    wait_idle();
+
+    // Memory-bound frames with late rows on every queue row and duplicates while the tracker is full
+    straggler_delay = 150;
+    straggler_period = 4;
+    for (int k = 0; k < lane_total; k++) duplicate_returns[k] = 60;
+    push_expect(make_descriptor(0, 0, 0, 0, 16));
+    push_expect(make_descriptor(0, 0, 0, 0, 16));
+    push_expect(make_descriptor(0, 1, 0, 0, 16));
     check_idle();
   endtask
 
@@ -187,10 +197,19 @@
   // ECC
   task automatic test_ecc();
     Descriptor singles, doubles, other, replay;
-    singles = make_descriptor(2, 0);
-    for (int k = 0; k < lane_total; k++) singles.fault_at_beat(k, 20 + 55 * k, k % 4, (k == 0) ? 0 : (k == 1) ? 64 : 3 + 9 * k);
-    singles.fault_at_beat(0, 300, 1, 1);
-    singles.fault_at_beat(0, 300, 3, 71);               // two corrected words in one beat count once
+    int first_request, row, lap;
+    straggler_delay = 120;
+    straggler_period = 4;
+
+    // A single error at every code position of every word in every lane, one position per row.
+    singles = make_descriptor(0, 0);
+    for (int k = 0; k < lane_total; k++)
+      for (int position = 0; position < 72; position++)
+        for (int w = 0; w < 4; w++) singles.fault_row(k, 3 * position + 1, w, (position + 9 * w + k) % 72);
+    singles.fault_at_beat(0, 500, 1, 0);                // c[7]
+    singles.fault_at_beat(1, 500, 2, 64);               // c[6]
+    singles.fault_at_beat(2, 500, 1, 1);
+    singles.fault_at_beat(2, 500, 3, 3);                // two corrected words in one beat count once
     singles.compute_poison();
 
     doubles = make_descriptor(2, 0);
@@ -204,7 +223,20 @@
     doubles.fault_at_beat(6, 200, 1, 9);                // a corrected and an uncorrectable word
     doubles.fault_at_beat(6, 200, 3, 10);
     doubles.fault_at_beat(6, 200, 3, 12);
+
+    // One queue row in four is poisoned, a different set in each lap, so every row carries poison once.
+    first_request = singles.request_count;
+    for (int k = 1; k < lane_total; k += 3)
+      for (int r = 0; r < 2 * doubles.request_count; r++) begin
+        row = (2 * first_request + r) % 128;
+        lap = (2 * first_request + r) / 128;
+        if (row % 4 == lap % 4 && r % 2 == k % 2) begin
+          doubles.fault_row(k, r, r % 4, 3 + r % 60);
+          doubles.fault_row(k, r, r % 4, 4 + r % 60);
+        end
+      end
     doubles.compute_poison();
+    for (int k = 0; k < lane_total; k++) duplicate_returns[k] = 40;
 
     other = make_descriptor(2, 1);
     replay = make_descriptor(2, 0, 1);
@@ -228,6 +260,7 @@
     for (int k = 0; k < lane_total; k++) request_ready_percent[k] = 45 + 7 * k;
     latency_min = 4;
     latency_spread = 80;
+    straggler_delay = 100;
     apb_idle_percent = 40;
     list.push_back(make_descriptor(1, 0));
     list.push_back(make_descriptor(2, 0));
@@ -636,5 +669,116 @@
       apb_reset_pulse(40.05);
       reg_check(REG_ID, ID_VALUE, "ID in the first access after presetn");
     end
+    check_idle();
+  endtask
+
+  // COUNTEREXAMPLES OF THE LANE MODELS
+  task automatic mem_reset_pulse(real length_ns);
+    rst_mem_n = 1'b0;
+    #(length_ns);
+    rst_mem_n = 1'b1;
+  endtask
+
+  task automatic test_counterexamples();
+    Descriptor first, second;
+    longint start;
+
+    // lane_completion_stops_at_unallocated_slot: 72 requests wrap the queue to slot 8
+    first = new();
+    first.widths_all(8);
+    first.place();
+    first.generate_data();
+    push_expect(first);
+    enable();
+    wait_idle();
+    wait_cycles(1000);
+    second = make_descriptor(2, 0);
+    for (int k = 0; k < lane_total; k++) begin
+      hold_from_row[k] = 2 * longint'(second.base);
+      hold_to_row[k] = 2 * longint'(second.base + 26'(second.request_count)) - 1;
+      hold_delay[k] = 0;
+    end
+    hold_release = 1'b0;
+    watch_beat = 0;
+    watch_cycle = -1;
+    push_expect(second);
+    wait_cycles(400);
+    if (watch_cycle >= 0 || sten_valid) fail("a stencil beat left before any return of its subvolume arrived");
+    hold_release = 1'b1;
+    wait_idle();
+    release_holds();
+    watch_beat = -1;
+
+    // return_on_tag_before_request
+    request_ready_percent[0] = 0;
+    waiting_tag_returns[0] = 1;
+    push_expect(make_descriptor(2, 1));
+    start = cycle;
+    while (waiting_tag_returns[0] > 0 && cycle - start < 2000) @(posedge clk_core);
+    if (waiting_tag_returns[0] > 0) fail("fab0 never held a request for the test");
+    wait_cycles(20);
+    request_ready_percent[0] = 100;
+    wait_idle();
+    check_lane_counters();
+
+    // mem_reset_with_return_in_ecc, just after a transfer and one clk_mem edge later
+    for (int shift = 0; shift < 2 * (lane_total / 4); shift += 2) begin
+      push_expect(make_descriptor(0, 0, 0, 0, 16));
+      wait_cycles(250);
+      do @(posedge clk_core); while (!(mem_at_edge[0] && fab_rsp_valid[0] && fab_rsp_ready[0]));
+      repeat (shift) @(posedge clk_core);
+      #(period_ns * 0.2);
+      mem_reset_pulse(period_ns * 8);
+      wait_ports_up();
+      push_expect(make_descriptor(2, 0));
+      wait_idle();
+    end
+
+    // mem_reset_with_request_waiting, then with the reset soon after a push
+    for (int k = 0; k < lane_total; k++) request_ready_percent[k] = 0;
+    push_expect(make_descriptor(2, 1));
+    start = cycle;
+    while (fab_req_valid != 8'hFF && cycle - start < 2000) @(posedge clk_core);
+    reset_offset();
+    rst_mem_n = 1'b0;
+    #(period_ns * 8);
+    for (int k = 0; k < lane_total; k++) request_ready_percent[k] = 100;
+    rst_mem_n = 1'b1;
+    wait_cycles(200);
+    if (fab_req_valid != '0) fail("a request left the fabric port after rst_mem_n with no descriptor pushed");
+    push_expect(make_descriptor(2, 1));
+    wait_idle();
+    for (int i = 0; i < lane_total / 2; i++) begin
+      push_expect(make_descriptor(2, 0));
+      wait_cycles(random_range(0, 60));
+      reset_offset();
+      mem_reset_pulse(period_ns * 8);
+      wait_ports_up();
+      push_expect(make_descriptor(2, 0));
+      wait_idle();
+    end
+
+    // mem_reset_restores_credits and stale_return_after_mem_reset
+    push_expect(make_descriptor(0, 1, 0, 0, 16));
+    push_expect(make_descriptor(0, 1, 0, 0, 16));
+    wait_position(random_range(30, 120));
+    for (int k = 0; k < lane_total; k++) stale_after_reset[k] = 1'b1;
+    reset_offset();
+    mem_reset_pulse(period_ns * 8);
+    wait_ports_up();
+    push_expect(make_descriptor(0, 1, 0, 0, 16));
+    wait_idle();
+    check_lane_counters();
+
+    // duplicate_return: one copy between the beats of a request, one after them while no request is due
+    for (int k = 0; k < lane_total; k++) begin
+      duplicate_returns[k] = 1;
+      late_duplicates[k] = 1;
+    end
+    push_expect(make_descriptor(2, 0));
+    wait_idle();
+    wait_cycles(200);
+    for (int k = 0; k < lane_total; k++)
+      if (late_duplicates[k] > 0 || duplicate_returns[k] > 0) fail($sformatf("fab%0d did not send its duplicates", k));
     check_idle();
   endtask
