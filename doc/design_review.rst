@@ -20,7 +20,7 @@ their record in ``runs/``. A row whose cover is not yet in place says so.
      - W = 16 at 120 ns latency: entries freed in order after the queue write live 127.5 ns, so 32 entries give 576 cycles per subvolume and a late return idles the port
      - high
      - entries freed out of order when the second beat is registered; row state beside the completion pointer; hidden latency stated (plan, Tracker depth)
-     - bench ``test=workload`` (reordering memory at the hidden latency, ``FIGURE subvolume_cycles``); the rate at 16 entries is not run by the bench, which cannot override the parameter
+     - bench ``test=workload`` (reordering memory at the hidden latency, ``FIGURE subvolume_cycles``); ``tests/tracker_rate`` rebuilds the same run at 16 entries, where the worst subvolume takes 1586 cycles against 541 at 48 (run R1)
    * - DR-2
      - a replay on every subvolume takes 640 cycles; a checkpointed subvolume drains in about 16,400 cycles
      - high
@@ -76,3 +76,33 @@ their record in ``runs/``. A row whose cover is not yet in place says so.
      - medium
      - macro clocks early on the register tree, write masks tied, outline from the routed cell area
      - hold-buffer count and utilization in each level's run record; needs routing, not yet run
+   * - R2-1
+     - a lane has 32 requests outstanding and ``rst_core_n`` alone is pulsed; the lane's tracker is cleared but the fabric endpoint, reset only by ``rst_mem_n``, keeps its requests, and after release its old beats match the reissued tags and are written as new blocks without poison
+     - high
+     - each lane drives ``fab<k>_rst_n`` from a ``clk_mem`` flop of its memory-side reset, which the top asserts for ``rst_core_n`` as well as ``rst_mem_n``; it is low for at least 3 ``clk_mem`` cycles, the endpoint drops its requests while it is low, and the lane offers and accepts nothing meanwhile (interface, Fabric port of lane k)
+     - four-state run (each ``fab<k>_rst_n`` known after reset and 0 while the memory side is in reset, ``req_valid`` and ``rsp_ready`` 0 while it is low); bench fabric model, which drops its requests on ``fab<k>_rst_n`` and checks its low time, under ``test=reset_core`` and ``test=reset_mem``
+   * - R2-2
+     - ``fab<k>_phase`` has 1.0 ns outside the block in a 1.882 ns period, so a route of 0.5 ns or 1.0 ns outside shows its toggle at core edge 1 or 2, both meeting timing, and the fabric's divider can align one core cycle off; ``ckpt_phase`` has four such alignments
+     - high
+     - forward ``fab<k>_clk`` and ``ckpt_clk`` from gates matched to the internal ones and time the ports against them (plan, Clocks and modes); not built in this revision
+     - open: needs the forwarded clocks and a timing run against them; nothing covers it yet
+   * - R2-3
+     - ``rst_mem_n`` alone falls just before a ``clk_mem`` edge; the asynchronously asserted synchronizer output reaches the D inputs of synchronous-reset pointer flops inside their setup window, so a pointer is left half cleared while the ``clk_core`` compare, not in reset, reads unwritten rows; a core reset drops ``sten_valid`` in mid-cycle; neither STA nor the crossing check times that arc
+     - high
+     - every pin sampled as data on ``clk_core`` (``presetn`` on ``pclk``), release registers on each domain's own clock, no asynchronous clear after the first stage; the divider stops only once the divided resets are asserted; internal resets timed as data at both levels, only the pin to the first stage bounded by ``set_max_delay`` (plan, Resets); the lane uses both reset pins only as synchronous inputs and has no asynchronous clear (plan, Memory-side reset in the lane)
+     - ``signoff run --early`` on the top's synthesized netlist, with OpenSTA reports of the reset paths; four-state run at the minimum lengths; assertion ``gates_closed_while_stopped`` in ``ssb_clock_unit`` under the bench's reset runs
+   * - R2-4
+     - a memory-side reset cuts a subvolume of column A before plane 24, or drops one that was prefetched; the valid bit, cleared only by the write of plane 24, still marks the halo of the subvolume before it, so the next replay of A sends planes from 32 planes back as clean data
+     - high
+     - the scheduler clears the valid bit of the open frame's column and of every dropped descriptor's column while the reset is seen in the core, before any frame can start; the replay is then poisoned and sets REPLAY_INVALID (interface, Frames and descriptors)
+     - reference model self-test ``test_abort_clears_halo``; the bench's ``test=reset_mem`` does not yet check the case, so the RTL is not covered in the repository
+   * - R2-5
+     - a core reset in mid-frame clears the window's beat count, so the promised end beat is never sent and the engine, which is not reset, counts the next frame's beats into the open one
+     - high
+     - after every core reset the window loads one end beat (``last`` and ``poison`` set, zero data, column 0) in its first cycle out of reset, from a flag that is the reset delayed by one cycle; the engine discards it when no frame is open (interface, End beats after a reset)
+     - reference model self-test ``test_core_reset_end_beat``; the bench's ``test=reset_core`` does not yet check the beat, so the RTL is not covered in the repository
+   * - R2-6
+     - written bits are cleared only when a slot is allocated again, so a completion pointer bounded by the written bits alone runs past the allocation point into rows of the previous lap, once all 64 slots are allocated and written while the line port stalls or once the lane idles after 64 requests, and old blocks are decoded as new ones without poison
+     - high
+     - none in the RTL: the completion pointer already stopped at the allocation boundary, twice the slot pointer with lap bits; the stop, full and empty, and the single read of every row are now stated (plan, Prefetch queue and completion)
+     - assertions ``complete_within_boundary`` (``ssb_row_state``) and ``row_read_once`` (``ssb_lane``) in every bench run, none fired; ``test=checkpoint`` stalls every lane at the stop with a written bit of the previous lap beyond it; with the stop taken out of the RTL both assertions fire in ``test=workload`` and ``test=checkpoint``; Murphi ``lane_pipeline`` with ``ALLOCATION_BOUND``

@@ -14,9 +14,10 @@ Conventions
   valid and ready are 1. Once valid is 1 it stays 1, with the other outputs of
   the port unchanged, until the transfer.
 - Port outputs are driven from flops. The only exception is the reset gate: the
-  valid, ready and phase outputs of each port are ANDed with the synchronized
-  reset of their own domain after the last flop, so they are 0 from the moment
-  the reset is asserted, even while the clock of that domain is stopped.
+  valid, ready and phase outputs of each port are ANDed with the internal reset
+  of their own domain after the last flop, so they are 0 from the cycle in which
+  the synchronized reset is asserted (YEADON-SSB plan, Resets), even while the
+  clock of that domain is stopped.
 - Data outputs have no reset and may be unknown while their valid is 0. The data
   of a poisoned line or beat is not defined; only its poison is.
 - Addresses are byte addresses. Only the bits above the transfer size are
@@ -25,6 +26,13 @@ Conventions
 - Edges of ``clk_mem`` and ``clk_ckpt`` coincide with edges of ``clk_core``. The
   phase outputs (``fab<k>_phase``, ``ckpt_phase``) tell the outside which
   ``clk_core`` edges these are.
+- Forwarded clocks are not built in this revision. The rule is that the block
+  drives ``fab<k>_clk`` and ``ckpt_clk`` from clock gates matched to the internal
+  ``clk_mem`` and ``clk_ckpt`` gates, and that the fabric and checkpoint ports are
+  timed against them, because a phase output with 1.0 ns (1.5 ns) outside the
+  block can be seen one core edge off. Until then the ports are timed against
+  the internal clocks, and the outside must align its divider to the phase
+  outputs with its own margin.
 
 Top level ``yeadon_ssb``
 ------------------------
@@ -37,10 +45,10 @@ port            dir   width  description
 =============== ===== ====== =====================================================
 clk_core        in    1      core clock, 0.941 ns
 pclk            in    1      APB clock, 10 ns, asynchronous to ``clk_core``
-rst_core_n      in    1      core reset, active low, asynchronous assertion
-rst_mem_n       in    1      memory-side reset, active low
-rst_ckpt_n      in    1      checkpoint-side reset, active low
-presetn         in    1      APB reset, active low
+rst_core_n      in    1      core reset, active low, sampled on ``clk_core``
+rst_mem_n       in    1      memory-side reset, active low, sampled on ``clk_core``
+rst_ckpt_n      in    1      checkpoint-side reset, active low, sampled on ``clk_core``
+presetn         in    1      APB reset, active low, sampled on ``pclk``
 test_mode       in    1      1 in scan modes: every clock gate on, resets direct
 scan_en         in    1      1 during scan shift
 scan_in         in    128    chain inputs, lane k on ``[12k+11:12k]``, top on ``[127:96]``
@@ -68,6 +76,7 @@ rsp_ecc          in    32     check byte ``i`` (``[8i+7:8i]``) protects ``rsp_da
 rsp_tag          in    6      tag of the request
 rsp_beat         in    1      0 for the first 32 bytes, 1 for the second
 phase            out   1      toggles on every ``clk_mem`` edge out of reset
+rst_n            out   1      reset of the fabric endpoint, active low, ``clk_mem``
 ================ ===== ====== ====================================================
 
 A tag is outstanding from the edge after its request transfer to the edge that
@@ -80,6 +89,20 @@ The lane never holds ``rsp_ready`` low outside reset, because a queue slot is
 reserved for each request before it is issued. Beats of one request and of
 different requests may return in any order.
 
+The fabric endpoint of pseudo-channel k is reset by ``fab<k>_rst_n``. While it is
+low the endpoint must drop every outstanding request and offer no response, and
+it must keep no beat for later. The lane drives it as follows:
+
+- ``fab<k>_rst_n`` is 0 whenever lane k's memory side is in reset, which a core
+  reset causes as well as ``rst_mem_n``. It is gated like the valid outputs, so
+  it falls as soon as the lane's memory-side reset is asserted and stays 0 while
+  ``clk_mem`` is stopped.
+- It rises on the first ``clk_mem`` edge after the lane's memory side leaves
+  reset, and is 0 for at least 3 ``clk_mem`` cycles each time.
+- While it is 0, ``req_valid`` and ``rsp_ready`` are 0. ``rsp_ready`` rises on the
+  same edge as ``fab<k>_rst_n``, and ``req_valid`` one ``clk_mem`` edge later at
+  the earliest.
+
 Stencil port (``sten_``, ``clk_core``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -90,10 +113,11 @@ valid        out   1      beat available
 ready        in    1      engine takes the beat
 data         out   2048   64 FP32 values, value ``v`` on ``[32v+31:32v]``
 first        out   1      first beat of a frame
-last         out   1      last beat of a frame
+last         out   1      last beat of a frame, or the end beat after a reset
 halo         out   1      beat is replayed from the halo store
 column       out   1      column of the frame
-poison       out   1      the beat holds data from a bad ECC word or an invalid halo
+poison       out   1      the beat holds data from a bad ECC word or an invalid
+                          halo, or is an end beat after a reset
 ============ ===== ====== =======================================================
 
 Checkpoint port (``ckpt_``, ``clk_ckpt``)
@@ -206,7 +230,8 @@ port               dir   width  clock                description
 clk_core           in    1                           from the lane's ``clk_core`` gate at the top
 clk_mem            in    1                           from the lane's ``clk_mem`` gate at the top
 rst_core_n         in    1      clk_core             synchronized core reset
-rst_mem_n          in    1      clk_mem              synchronized memory-side reset
+rst_mem_n          in    1      clk_mem              synchronized memory-side reset, also asserted by the
+                                                         core reset; low across at least 3 ``clk_mem`` edges
 scan_en            in    1
 scan_in            in    12                          chains 0 to 5 ``clk_core``, 6 to 11 ``clk_mem``
 scan_out           out   12
@@ -311,7 +336,14 @@ Each descriptor gives one stencil frame:
 Live beats of planes 24 to 31 (beats 384 to 511) are written to the halo store
 of the descriptor's column, with their poison, in the cycle they are loaded into
 the stencil output register. The column's halo is invalid from its first such
-write until its last (beat 511), and at reset.
+write until its last (beat 511). It is also invalid after a core reset, and
+after a memory-side reset that cuts short or drops a descriptor of that column,
+whatever plane the frame had reached and even if the frame had sent no beat. It
+stays invalid until a later subvolume of the column writes beat 511, so a
+replay after an abort never sends the planes of an older subvolume as clean
+data.
+Software that restarts a column after a memory-side reset must start it with a
+descriptor without replay, or accept the poisoned halo beats and REPLAY_INVALID.
 
 With ``checkpoint`` = 1, each live beat is also staged for the NoC. Beat ``b``
 becomes the eight transfers ``n = 8b`` to ``8b+7`` with ``ckpt_addr`` =
@@ -319,6 +351,25 @@ becomes the eight transfers ``n = 8b`` to ``8b+7`` with ``ckpt_addr`` =
 and the beat's poison. Transfer 4095 carries ``ckpt_last``. The stencil frame of a
 checkpointed descriptor is paced by the NoC, because the staging store holds only
 64 beats.
+
+End beats after a reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine is not reset by the block, so a frame that a reset cuts short is
+closed by an end beat on the stencil port. Every end beat has ``sten_last`` = 1,
+``sten_poison`` = 1, ``sten_first`` = 0, ``sten_halo`` = 0 and ``sten_data`` all
+zeros.
+
+- After every core reset, including the first after power-up, the window sends
+  exactly one end beat with ``sten_column`` = 0 before the first beat of any new
+  frame. It is offered as soon as the core side leaves reset and is held until
+  the engine takes it. It is sent whether or not a frame was open, because the
+  core reset clears the record of the frame.
+- After a memory-side reset with a frame open, the window sends one end beat
+  with the frame's ``sten_column`` (see Outcomes where requests meet).
+
+An engine that has no frame open discards an end beat. An engine with a frame
+open ends the frame there and treats it as poisoned.
 
 Timing of the frame
 ~~~~~~~~~~~~~~~~~~~
@@ -351,9 +402,11 @@ return on a tag that is not outstanding                   dropped, ``stat_drop_c
 second return of the same beat of an outstanding tag      dropped, ``stat_drop_count`` + 1, first data kept
 both beats of a request in one order or the other         both rows written; the entry is freed by the second
 returns of different requests in any order                rows complete in stream order; lines leave in order
+line port stalled until all 64 slots are allocated and    rows complete only up to the first row of the next slot to be
+written, or the lane idle after 64 requests               allocated; each line leaves once, from the rows written for it
 return beat during a memory-side reset                    not accepted (``rsp_ready`` = 0)
-return beat of a request issued before a memory reset     the fabric endpoint is reset with ``rst_mem_n`` and drops it;
-                                                          if it still arrives its tag is not outstanding (dropped)
+return beat of a request issued before a reset of the     the fabric endpoint is reset by ``fab<k>_rst_n`` and drops it;
+lane's memory side (core or memory-side reset)            if it still arrives its tag is not outstanding (dropped)
 uncorrectable word in a beat                              row poisoned, every line with a block from that row poisoned,
                                                           ``stat_ded_*`` updated, ECC_DED set
 push while the table holds 4 descriptors                  refused, ``pslverr`` = 1, PUSH_REFUSED set, table unchanged
@@ -369,8 +422,15 @@ memory-side reset with a frame open                       a frame is open once i
                                                           ``first`` = 0, ``halo`` = 0, the frame's ``column`` and
                                                           data 0, when the stencil port is ready; every descriptor is
                                                           dropped; MEM_ABORT set if one was dropped
-memory-side reset during planes 24 to 31                  that column's halo stays invalid until a later subvolume of the
-                                                          column completes
+memory-side reset that cuts short or drops a descriptor   the halo of the descriptor's column is invalid until a later
+                                                          subvolume of the column completes, at whatever plane the frame
+                                                          was cut and also for a descriptor dropped before its first
+                                                          beat; a later replay of that column sends 128 poisoned halo
+                                                          beats and sets REPLAY_INVALID
+core reset, with or without a frame open                  one end beat (``last`` = 1, ``poison`` = 1, ``first`` = 0,
+                                                          ``halo`` = 0, ``column`` = 0, data 0) is offered as soon as the
+                                                          core side leaves reset, before any new frame; both columns'
+                                                          halos are invalid
 memory-side reset during a checkpointed frame             staged data not yet sent is dropped; if a transfer of the
                                                           snapshot was sent, one more follows with ``last`` = 1,
                                                           ``poison`` = 1, data 0, at the next address
@@ -384,26 +444,26 @@ APB reset in the middle of an access                      the access takes effec
 Resets
 ------
 
-Each reset is asserted asynchronously and released by a synchronizer of its own
-domain after three edges of that domain's clock. In ``test_mode`` the
-synchronizers pass the reset port straight through.
+The four reset pins may be asserted and released at any time, in any order and
+without relation to the clocks. Each is sampled as data by a synchronizer of the
+clock named above, so both of its edges take effect on clock edges. The minimum
+low time is 6 ``clk_core`` cycles for ``rst_core_n`` and ``rst_ckpt_n``, 4
+``clk_core`` cycles for ``rst_mem_n`` and 3 ``pclk`` cycles for ``presetn``. After a pin falls, the
+valid, ready and phase outputs of its domain are 0 within these times:
 
-============ =============================== =============================================================
-reset        minimum assertion               effect
-============ =============================== =============================================================
-rst_core_n   8 ``clk_core`` cycles           everything: all four domains' logic except the APB bridge's
-                                             pclk side. ``clk_mem`` and ``clk_ckpt`` stop while it is
-                                             asserted and restart on the first ``clk_core`` edge after its
-                                             synchronizer releases; the memory and checkpoint sides then
-                                             stay in reset for three of their own edges.
-rst_mem_n    4 ``clk_mem`` cycles            the lanes' memory side (tracker, return path, row state,
-                                             counters) and, seen in the core, the lanes' read side, the
-                                             plane-width tables, every descriptor and the open frame
-rst_ckpt_n   4 ``clk_ckpt`` cycles           the NoC drain register and port, and, seen in the core, the
-                                             staging store and the current snapshot
-presetn      4 ``pclk`` cycles               the APB bridge's pclk side; the core side follows through the
-                                             handshake
-============ =============================== =============================================================
+============ ====================== ============================================
+pin          domain                 outputs at 0 at most this long after the pin
+============ ====================== ============================================
+rst_core_n   core                   5 ``clk_core`` cycles
+rst_core_n   memory, checkpoint     as for their own pins below
+rst_mem_n    memory                 6 ``clk_core`` cycles
+rst_ckpt_n   checkpoint             8 ``clk_core`` cycles
+presetn      APB                    5 ``pclk`` cycles
+============ ====================== ============================================
+
+The release, the restart of the divided clocks after a core reset and the
+effect of each reset are specified in YEADON-SSB plan, Resets. In ``test_mode``
+the reset pins act directly.
 
 While a domain is in reset, no port of that domain accepts or offers a
 transfer. The first access after a reset ends may come in the first cycle of

@@ -164,11 +164,35 @@ Four ``fakeregfile_128x64`` macros side by side, behind ``ssb_queue_ram``, form
 (``rclk``). Rows are written whole, so the write mask is tied high.
 
 Beside the queue, a written bit and a poison bit for each row are kept in
-``clk_mem`` flops. The completion pointer, with a lap bit, advances over written
-rows in order, up to two rows per ``clk_mem`` cycle, and only over rows of slots
-that the memory side has allocated in the current lap. Without that bound a row
-whose slot is still waiting in the request queue would show the written bit of
-the previous lap. Its next value includes the row written on the same edge.
+``clk_mem`` flops. A written bit is set by the beat that writes the row and
+cleared when the row's slot is allocated again, so it can still be set from the
+previous lap.
+
+The completion pointer and the read pointer are row counts of 8 bits, the row in
+bits ``[6:0]`` and a lap bit in bit 7. The allocation pointer counts slots in 7
+bits, the slot in ``[5:0]`` and a lap bit in bit 6, and twice its value is the
+allocation boundary, the first row of the next slot to be allocated. These rules
+hold at every edge:
+
+- The completion pointer advances over written rows in order, up to two rows per
+  ``clk_mem`` cycle, and stops at the allocation boundary. It never passes it.
+  Its next value includes the row written on the same edge.
+- The rows from the boundary on still carry written bits of the previous lap.
+  Without the stop, a lane whose 64 slots are all allocated and written while
+  the line port stalls, or that goes idle after 64 requests, would complete and
+  read rows of the previous lap as new data.
+- The read side has a row to read when the read pointer differs from the
+  completion pointer (all 8 bits). The completion pointer is never more than 128
+  rows ahead of the read pointer, because a slot is allocated only against a
+  credit that returns after the aligner has taken both of its rows. Equal
+  pointers are empty, and a difference of 128 is full.
+- The read pointer moves past each row once per write of that row. A row that
+  the aligner does not take is read again at the same address, which does not
+  move the pointer.
+
+The assertions ``complete_within_boundary`` in ``ssb_row_state`` and
+``row_read_once`` in ``ssb_lane`` check the stop and the single read in
+simulation.
 
 Read side
 ~~~~~~~~~
@@ -209,10 +233,22 @@ credits (to 64), the plane-width tables, the aligner, the normalizers and the
 skid buffer. Each side must see the reset on at least two edges of its own
 clock, so that the request register is cleared before the port gate opens; the
 Murphi model fails with one. The lists are those for which the models hold
-(YEADON-SSB models, Findings and decisions). The fabric
-endpoint is reset with the same port and drops its outstanding requests, so no
+(YEADON-SSB models, Findings and decisions).
+
+The lane drives the fabric endpoint's reset, ``fab_rst_n``, from a ``clk_mem``
+flop of ``rst_mem_n``, gated by ``rst_mem_n`` like the valid outputs. The top
+asserts the lane's ``rst_mem_n`` for a core reset as well as for a memory-side
+reset, so a core reset alone also empties the endpoint, which keeps its clock.
+The endpoint drops every outstanding request while ``fab_rst_n`` is low, so no
 return of an old request reaches a reused tag; one that still arrives is dropped
-as not outstanding.
+as not outstanding. The same flop opens ``rsp_ready``, so the lane takes no beat
+before the endpoint has left reset.
+
+Both reset pins are data from the top's reset registers, ``rst_core_n`` on
+``clk_core`` and ``rst_mem_n`` on ``clk_mem`` (see Resets). The lane
+uses them only as synchronous inputs: the two register stages, the phase flop's
+synchronous reset, the ``fab_rst_n`` flop and the port gates. No lane flop has
+an asynchronous clear.
 
 Top level
 ---------
@@ -230,14 +266,15 @@ side by side at the lane's clock pins, and the top's own ``clk_core`` and
 exactly one gate, in both modes and at both corners, and the 60 ps crossing
 offset is left to tree balance. The divider flops stay out of the clock path.
 
-There is one synchronizer for each reset, behind ``ssb_reset_sync``: asynchronous
-assertion, release after three edges of its own clock, and a bypass to the port
-in ``test_mode``. ``rst_core_n`` holds the counter with the gates closed, so the
-divided clocks stop, and it asserts the memory and checkpoint synchronizers as
-well. Functional flops use synchronous resets taken from a register stage after
-the synchronizers, because ASAP7 scan flops have no asynchronous reset. The
-valid and ready outputs of every port are gated by the synchronizer output of
-their domain.
+There is one synchronizer for each reset pin behind ``ssb_reset_sync``: a
+two-flop ``ssb_sync`` on free ``clk_core`` (``pclk`` for ``presetn``) followed by
+a three-flop release register on the clock of the reset's own domain. The core
+reset holds the counter at 0, which closes the divided gates, once the memory
+and checkpoint resets have been asserted. Functional flops use synchronous
+resets taken from a register stage in each unit, because ASAP7 scan flops have no
+asynchronous reset. The valid and ready outputs of every port are gated by the
+internal reset of their domain. The sequence and its timing are given under
+Resets.
 
 APB bridge and registers
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,7 +307,11 @@ Window assembly and halo store
 
 Each lane's line enters a two-entry input buffer at the top. When all eight
 buffers hold a line and the stencil output register is free, the window loads
-the 2048-bit beat into the output register and pops the buffers. A replay
+the 2048-bit beat into the output register and pops the buffers. The beat is an
+and-or of the buffer heads and the halo read data, with its live and halo
+selects decoded a cycle early into one flop per lane column, so that no select
+crosses the die or drives more than 256 bits. Yosys merges flops with equal
+inputs into one, so these flops carry keep. A replay
 first sends the 128 halo beats of its column, read from the halo store one per
 cycle. The halo store is 16 ``fakeram_256x128`` macros behind ``ssb_plane_ram``:
 macro ``i`` holds bits ``128i`` to ``128i+127`` of a beat, and row
@@ -280,6 +321,25 @@ macros are single-port, and reads (replay) and writes (planes 24 to 31) never
 share a cycle because a frame's replay precedes its live beats. The first replay
 read waits one cycle after the previous frame's last halo write, which is the
 extra cycle in the replay cost of YEADON-SSB interface.
+
+A column's valid bit is cleared by the write of its first halo beat and set by
+the write of its last. A memory-side reset clears it as well for the column of
+the open frame, at any plane, and for the column of every descriptor that the
+scheduler drops from its table, prefetched or not. The scheduler raises these
+clears while the reset is seen in the core, and no frame can start then, so a
+later replay always finds the bit cleared and is poisoned. Without the clear,
+a subvolume aborted before plane 24 would leave the halo of the subvolume
+before it marked valid, and the next replay would send planes from 32 planes
+back as clean data.
+
+The engine is not reset with the block, so a frame cut short by a core reset
+must still be ended. The window has no state that survives the core reset, so
+the flag that owes the end beat is simply the core reset delayed by one cycle.
+In the first cycle out of reset the output register is empty and the beat
+selects are off, so the end beat loads zero data through the existing path,
+and only the clock gate enable and the flag flops see the extra term. A frame
+cannot load its first beat before the next cycle, because that needs the frame
+state that the reset cleared.
 
 Checkpoint staging
 ~~~~~~~~~~~~~~~~~~
@@ -325,19 +385,164 @@ divided clock after reset, so the memory fabric and the NoC can align their own
 divided clocks with the block's. Fabric ports are constrained against
 ``clk_mem`` and the checkpoint port against ``clk_ckpt``.
 
+A phase output alone does not fix the alignment. ``fab<k>_phase`` has the same
+1.0 ns budget outside the block as the other fabric outputs, in a 1.882 ns
+period, so depending on the route and the corner the fabric can see a toggle
+one core edge earlier or later and align its divider one core cycle off, with
+both sides meeting timing. ``ckpt_phase`` has four possible alignments. The rule
+is therefore that the block forwards the clocks themselves: ``fab<k>_clk`` from a
+``clk_mem`` gate matched to lane ``k``'s pair and ``ckpt_clk`` from a gate matched
+to the ``clk_ckpt`` gate, with the fabric and checkpoint ports constrained
+against these forwarded clocks and the outside port registers clocked by them.
+This is not built in the present revision. The ports still carry only the
+phase outputs and are constrained against the internal clocks.
+
 Resets
 ------
 
-The effect and the minimum length of each reset are given in YEADON-SSB
-interface. The lengths follow from the synchronizers and the reset register
-stage: each functional flop needs two edges of its own clock while the
-synchronized reset is low (one for the register stage, one for itself), and the
-core must see a memory or checkpoint reset for at least two core cycles to drop
-the matching state. A core reset stops the divided clocks, so the memory and
-checkpoint sides are reset on their first three edges after the core
-synchronizer releases, while their own synchronizers still hold. The port gating
-keeps every valid and ready output at 0 through the whole sequence, including
-the time in which those flops have not yet seen an edge.
+Every reset pin is sampled on ``clk_core``, which runs freely in functional
+mode, and ``presetn`` on ``pclk``. Both edges of every reset are synchronous. The
+first flop of each synchronizer takes the pin as data, and no other flop in the
+block has an asynchronous clear. Each synchronizer ends in a three-flop release
+register on the clock of its own domain, whose output is the internal reset of
+that domain. The internal resets reach the units' register stages, the lanes'
+reset pins and every port gate as ordinary timed data, at both levels. We chose
+this over asynchronous assertion because a clear that reaches a
+synchronous-reset flop inside its setup window, or a port gate in mid-cycle, is
+timed neither by STA nor by the crossing check, and RTL simulation shows it as a
+clean edge.
+
+============ ============ ============ ==============================================
+pin          sampled on   register on  internal resets that it asserts
+============ ============ ============ ==============================================
+rst_core_n   ``clk_core`` ``clk_core`` core, memory and checkpoint; divider stopped
+rst_mem_n    ``clk_core`` ``clk_mem``  memory
+rst_ckpt_n   ``clk_core`` ``clk_ckpt`` checkpoint
+presetn      ``pclk``     ``pclk``     APB
+============ ============ ============ ==============================================
+
+The memory and checkpoint release registers run on their own clocks and not on
+``clk_core``. Their outputs gate fabric and checkpoint outputs that have 1.0 ns
+and 1.5 ns outside the block. A change launched on the ``clk_core`` edge between
+two ``clk_mem`` edges would have 941 ps to reach the register outside, less than
+the outside alone takes. No multicycle path is allowed between the three clocks,
+so the registers sit in the domains whose ports they gate.
+
+Sequence
+~~~~~~~~
+
+Edges are counted from edge ``S``, the first edge of the sampling clock at which
+the first stage takes the pin's new level. Because the first stage may go
+metastable, ``S`` is the first or the second edge after the pin changes at the
+synchronizer.
+
+- Assertion: the synchronized level is low after edge ``S+1``. The core and APB
+  resets fall after edge ``S+2``. The memory and checkpoint resets fall after the
+  first edge of their own clock from ``S+2`` on (``S+2`` or ``S+3`` for
+  ``clk_mem``, ``S+2`` to ``S+5`` for ``clk_ckpt``). From then on the valid,
+  ready and phase outputs of the domain are 0, because the port gates take the
+  internal reset directly. Each unit registers the reset once more and clears
+  its flops on the next edge but one.
+- A core reset also asserts the memory and checkpoint resets. The divider is
+  held at 0 once all three internal resets are low, so ``clk_mem`` and
+  ``clk_ckpt`` stop after the ``clk_ckpt`` edge that asserted the checkpoint
+  reset, at ``S+5`` at the latest. Their port gates are then already closed and
+  stay closed while the clocks stand.
+- Release: every release register fills on three edges of its own clock that
+  see the synchronized level high. The core and APB resets rise after edge
+  ``S+4``, so ``S+5`` is the first edge out of reset.
+- After a core reset the divider runs again from ``S+5``. The first ``clk_mem``
+  edge is ``S+6`` and the first ``clk_ckpt`` edge ``S+8``. The memory reset rises
+  after ``S+10`` (first working ``clk_mem`` edge ``S+12``) and the checkpoint
+  reset after ``S+16`` (first working ``clk_ckpt`` edge ``S+20``).
+- After a memory reset alone the memory reset rises after ``S+6`` or ``S+7``,
+  depending on the divider's phase. After a checkpoint reset alone it rises
+  after ``S+10`` to ``S+13``.
+
+So every flop sees its own domain's reset low on at least three of its own
+edges, also after a core reset that stopped its clock. This covers the units'
+register stages and the lane's ``fab_rst_n`` flop, which must hold the fabric
+endpoint in reset for three ``clk_mem`` cycles.
+
+In ``test_mode`` the internal resets are taken straight from the pins (the
+memory and checkpoint resets ANDed with ``rst_core_n``), so that a tester
+controls them in capture. The synchronizer, release register and divider flops
+are not on a scan chain.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+=========== ===================== ==============================================
+pin         minimum low time      effect
+=========== ===================== ==============================================
+rst_core_n  6 ``clk_core`` cycles everything except the APB bridge's ``pclk``
+                                  side, as a core, memory and checkpoint reset
+rst_mem_n   4 ``clk_core`` cycles the lanes' memory side and, through the lanes'
+                                  core-side reset, their read side, plane-width
+                                  tables and decoder; at the top every descriptor
+                                  and the open frame; the fabric endpoints
+                                  through ``fab<k>_rst_n``
+rst_ckpt_n  6 ``clk_core`` cycles the NoC drain register and port and, seen in
+                                  the core, the staging store and the current
+                                  snapshot
+presetn     3 ``pclk`` cycles     the APB bridge's ``pclk`` side; the core side
+                                  follows through the handshake
+=========== ===================== ==============================================
+
+A reset pin is bounded to one core cycle from the pin to the first stage, with
+no hold check, so a pulse can shrink by up to one cycle on the way, and a sample
+at either end of it may resolve either way. A pulse of ``N`` cycles therefore
+holds the synchronized level low for at least ``N-2`` consecutive cycles of the
+sampling clock. That level must be seen by at least one edge of the release
+register's own clock, which then needs three more edges to fill:
+
+- ``presetn`` and the core reset itself: one ``pclk`` (``clk_core``) cycle, so 3
+  cycles at the pin.
+- ``rst_mem_n``: two ``clk_core`` cycles to include a ``clk_mem`` edge, so 4.
+- ``rst_ckpt_n``: four ``clk_core`` cycles to include a ``clk_ckpt`` edge, so 6.
+- ``rst_core_n``: the same 6, because it reaches the memory and checkpoint
+  release registers through the same sampled level. A shorter core pulse can
+  reset the core side alone, with the checkpoint side left running.
+
+There is no maximum.
+
+Timing of the internal resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The internal resets are timed like any other register output, with no
+exception. At the lane's pins they are budgeted as follows:
+
+- ``rst_core_n`` arrives at most 25% of the core period (235 ps) after its
+  ``clk_core`` edge, and ``rst_mem_n`` at most 25% of the ``clk_mem`` period
+  (470 ps) after its ``clk_mem`` edge. The top spends this on the register's
+  clock-to-output and on the route from the clock unit in the middle of the band
+  to the north pins of lanes 0 and 7, about 280 um away.
+- The lane spends the rest on the path through the port gate to its own output
+  pins: 941 - 235 - 376 = 330 ps to the line port, which has 40% outside, and
+  1882 - 470 - 1020 = 392 ps across the lane to the fabric pins.
+
+At the top, the core reset gates the stencil port, which has 350 ps outside,
+and the checkpoint reset gates the checkpoint port, which has 1.5 ns of a
+3.764 ns period.
+
+Reset of one domain
+~~~~~~~~~~~~~~~~~~~
+
+- A core reset restarts the whole block except the ``pclk`` side of the APB
+  bridge. An APB access waits with ``pready`` at 0 and is carried out after the
+  core leaves reset. The window sends its end beat after every core reset.
+- A memory-side reset alone leaves ``clk_mem`` running. The lanes drop their
+  requests, rows and decoded lines, and the top drops every descriptor, ends an
+  open frame with an end beat and clears the halo valid bit of every column it
+  cut short. The fabric endpoints are reset through ``fab<k>_rst_n``.
+- A checkpoint reset alone drops the staged data and the rest of the current
+  snapshot. The stencil frame goes on at full rate.
+- An APB reset alone ends the ``pclk`` side of an access. The access takes
+  effect once or not at all, and the core side completes its half of the
+  handshake.
+
+The outcomes at the ports are listed in YEADON-SSB interface, Outcomes where
+requests meet.
 
 Floorplan
 ---------

@@ -197,6 +197,58 @@ def test_window_sequence(wrong):
     assert model.registers.done_count == 3
 
 
+def test_abort_clears_halo(wrong):
+    widths = [2] * 32
+    subvolume = stream.Subvolume.random(widths, 21)
+    memory = window.Memory()
+    memory.place(subvolume, 0x2000)
+    column_a = window.Descriptor(0x2000, widths, column=0)
+    replay_a = window.Descriptor(0x2000, widths, column=0, replay=True)
+    column_b = window.Descriptor(0x2000, widths, column=1)
+
+    # cut before plane 24, then a replay of the same column
+    model = window.Window(memory).run([column_a, column_a, window.MemReset(beats=100), replay_a])
+    replay = model.stencil[512 + 101:]
+    assert len(replay) == 640 and all(beat.halo and beat.poison for beat in replay[:128])
+    assert "REPLAY_INVALID" in model.registers.irq
+
+    # dropped before its first beat, while the other column runs
+    model = window.Window(memory).run([column_a, column_b, window.MemReset(beats=50, dropped=[column_a]), replay_a])
+    assert all(beat.halo and beat.poison for beat in model.stencil[512 + 51:][:128])
+
+    # a frame of the column cut before any beat
+    model = window.Window(memory).run([column_a, column_a, window.MemReset(beats=0), replay_a])
+    assert len(model.stencil) == 512 + 640 and all(beat.poison for beat in model.stencil[512:640])
+
+    # the other column keeps its halo
+    model = window.Window(memory).run([column_a, column_b, window.MemReset(beats=50),
+                                       window.Descriptor(0x2000, widths, column=0, replay=True)])
+    assert not any(beat.poison for beat in model.stencil[512 + 51:][:128])
+
+
+def test_core_reset_end_beat(wrong):
+    widths = [5] * 32
+    subvolume = stream.Subvolume.random(widths, 22)
+    memory = window.Memory()
+    memory.place(subvolume, 0x3000)
+    descriptor = window.Descriptor(0x3000, widths, column=1)
+    model = window.Window(memory).run([window.CoreReset(), descriptor, window.CoreReset(beats=200), descriptor,
+                                       window.Descriptor(0x3000, widths, column=1, replay=True)])
+    frame = model.stencil
+    assert len(frame) == 1 + 200 + 1 + 512 + 640
+    for end in (frame[0], frame[201]):
+        assert end.last and end.poison and end.data == 0 and end.checked
+        assert not end.first and not end.halo and end.column == 0
+    assert frame[1].first and frame[202].first and frame[202].column == 1
+    assert frame[202 + 512].halo and not any(beat.poison for beat in frame[202 + 512:][:128])
+    assert model.registers.done_count == 2
+
+    # a core reset leaves both halos invalid
+    model = window.Window(memory).run([descriptor, window.CoreReset(),
+                                       window.Descriptor(0x3000, widths, column=1, replay=True)])
+    assert len(model.stencil) == 512 + 1 + 640 and all(beat.poison for beat in model.stencil[513:641])
+
+
 TESTS = [
     test_check_bytes,
     test_single_and_double_errors,
@@ -209,6 +261,8 @@ TESTS = [
     test_lane_stream,
     test_lane_out_of_order,
     test_window_sequence,
+    test_abort_clears_halo,
+    test_core_reset_end_beat,
 ]
 
 

@@ -23,7 +23,20 @@ class MemReset:
     """rst_mem_n after `beats` beats of the preceding descriptor's frame were loaded.
 
     `transfers` is the number of its checkpoint transfers that the NoC took
-    before the reset. beats = None is a reset with no descriptor in the table.
+    before the reset. beats = None is a reset with no frame started. `dropped`
+    lists the descriptors that were pushed after it and waited in the table.
+    """
+    beats: int = None
+    transfers: int = 0
+    dropped: list = field(default_factory=list)
+
+
+@dataclass
+class CoreReset:
+    """rst_core_n after `beats` beats of the preceding descriptor's frame were loaded.
+
+    beats = None is a reset with no frame started, which is also how a sequence
+    begins after power-up. `transfers` is as for MemReset.
     """
     beats: int = None
     transfers: int = 0
@@ -44,7 +57,8 @@ class StencilBeat:
     column: int
     poison: bool
     checked: bool                  # data is defined by the specification
-    source: tuple                  # ("live", descriptor, beat), ("halo", column, beat) or ("abort",)
+    source: tuple                  # ("live", descriptor, beat), ("halo", column, beat) or ("abort",),
+                                   # which is also the end beat after a core reset
 
 
 @dataclass
@@ -150,13 +164,16 @@ class Window:
         for position, item in enumerate(items):
             following = items[position + 1] if position + 1 < len(items) else None
             if isinstance(item, Descriptor):
-                cut = following if isinstance(following, (MemReset, CheckpointReset)) else None
-                if isinstance(cut, MemReset) and cut.beats is None:
+                cut = following if isinstance(following, (MemReset, CheckpointReset, CoreReset)) else None
+                if isinstance(cut, (MemReset, CoreReset)) and cut.beats is None:
                     cut = None
                 self.descriptor(index, item, cut)
                 index += 1
             elif isinstance(item, MemReset) and item.beats is None:
+                self.drop(item.dropped)
                 self.clear_lanes()
+            elif isinstance(item, CoreReset) and item.beats is None:
+                self.core_reset()
             elif position == 0 or not isinstance(items[position - 1], Descriptor):
                 raise ValueError(f"{item} must follow a descriptor")
         return self
@@ -164,13 +181,26 @@ class Window:
     def clear_lanes(self):
         self.registers.lanes = [lane_model.Counters() for _ in range(stream.LANES)]
 
+    def drop(self, descriptors):
+        """Descriptors dropped by a memory-side reset before their first beat."""
+        for descriptor in descriptors:
+            self.halo_valid[descriptor.column] = False
+        if descriptors:
+            self.registers.irq.add("MEM_ABORT")
+
+    def core_reset(self):
+        """Everything is reset, and the window sends one end beat before any new frame."""
+        self.halo_valid = [False, False]
+        self.registers = Registers()
+        self.stencil.append(StencilBeat(0, False, True, False, 0, True, True, ("abort",)))
+
     def descriptor(self, index, descriptor, cut):
         beats = self.frame(index, descriptor)
         halo_offset = HALO_BEATS if descriptor.replay else 0
         loaded = len(beats)
-        if isinstance(cut, MemReset):
+        if isinstance(cut, (MemReset, CoreReset)):
             if not 0 <= cut.beats < len(beats):
-                raise ValueError("a memory reset must cut the frame before its last beat")
+                raise ValueError("a reset must cut the frame before its last beat")
             loaded = cut.beats
 
         # Stencil port and halo writes
@@ -188,7 +218,7 @@ class Window:
         if descriptor.checkpoint:
             live_loaded = max(0, loaded - halo_offset)
             transfers = 8 * live_loaded
-            if isinstance(cut, (MemReset, CheckpointReset)):
+            if isinstance(cut, (MemReset, CheckpointReset, CoreReset)):
                 if cut.transfers > transfers:
                     raise ValueError("more transfers than staged beats")
                 transfers = cut.transfers
@@ -204,10 +234,16 @@ class Window:
                 self.checkpoint.append(CheckpointTransfer(
                     descriptor.checkpoint_address + transfers, 0, True, True, True, ("abort",)))
 
+        # Frame cut by a reset
+        if isinstance(cut, CoreReset):
+            self.core_reset()
+            return
         if isinstance(cut, MemReset):
             if loaded > 0:
                 self.stencil.append(StencilBeat(0, False, True, False, descriptor.column, True, True, ("abort",)))
+            self.halo_valid[descriptor.column] = False
             self.registers.irq.add("MEM_ABORT")
+            self.drop(cut.dropped)
             self.clear_lanes()
             return
         if any(counters.ded for counters in self.registers.lanes):

@@ -1,30 +1,18 @@
-// Clock dividers and the matched clock gates of the lanes and the top.
+// Clock dividers, reset synchronizers and the matched clock gates of the lanes and the top.
 module ssb_clock_unit (
   input  logic       clk_core,
-  input  logic       rst_core_n,  // core reset synchronizer output
+  input  logic       rst_core_n,  // reset pins
+  input  logic       rst_mem_n,
+  input  logic       rst_ckpt_n,
   input  logic       test_mode,
   output logic [7:0] lane_clk_core,
   output logic [7:0] lane_clk_mem,
   output logic       top_clk_core,
-  output logic       top_clk_mem,
-  output logic       clk_ckpt
+  output logic       clk_ckpt,
+  output logic       core_rst_n,  // internal resets, each from its own domain's register
+  output logic       mem_rst_n,
+  output logic       ckpt_rst_n
 );
-
-  // DIVIDER
-  // A gate enable set after edge n lets edge n+1 through. count_q[0] is 1 after
-  // every odd edge, so it serves directly as the clk_mem enable.
-  logic [1:0] count_q;
-  logic       ckpt_enable_q;
-
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      count_q <= 2'd0;
-      ckpt_enable_q <= 1'b0;
-    end else begin
-      count_q <= count_q + 2'd1;
-      ckpt_enable_q <= count_q == 2'd2;
-    end
-  end
 
   // ALWAYS-ON ENABLE
   // The core gates take their enable from a flop rather than a tie, because a
@@ -39,6 +27,10 @@ module ssb_clock_unit (
   end
 
   // TOP GATES
+  logic top_clk_mem;  // memory reset register only
+  logic mem_enable;
+  logic ckpt_enable_q;
+
   ssb_clock_gate u_top_core_gate (
     .clk         (clk_core),
     .enable      (core_enable_q),
@@ -48,7 +40,7 @@ module ssb_clock_unit (
 
   ssb_clock_gate u_top_mem_gate (
     .clk         (clk_core),
-    .enable      (count_q[0]),
+    .enable      (mem_enable),
     .test_enable (test_mode),
     .gated_clk   (top_clk_mem)
   );
@@ -73,10 +65,79 @@ module ssb_clock_unit (
 
     ssb_clock_gate u_mem_gate (
       .clk         (clk_core),
-      .enable      (count_q[0]),
+      .enable      (mem_enable),
       .test_enable (test_mode),
       .gated_clk   (lane_clk_mem[lane])
     );
   end
+
+  // RESETS
+  // Every pin is sampled on free clk_core, and each reset register runs on its
+  // own domain's clock. The memory and checkpoint registers must not be on
+  // clk_core, because their port gates drive fabric and checkpoint outputs
+  // that have 1.0 ns and 1.5 ns outside the block, more than one core cycle.
+  logic core_sampled_n;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  ssb_reset_sync u_core_reset (
+    .sample_clk (top_clk_core),
+    .clk        (top_clk_core),
+    .pin_n      (rst_core_n),
+    .enable_n   (1'b1),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_core_n),
+    .sampled_n  (core_sampled_n),
+    .rst_n      (core_rst_n)
+  );
+
+  ssb_reset_sync u_mem_reset (
+    .sample_clk (top_clk_core),
+    .clk        (top_clk_mem),
+    .pin_n      (rst_mem_n),
+    .enable_n   (core_sampled_n),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_mem_n && rst_core_n),
+    .sampled_n  (),
+    .rst_n      (mem_rst_n)
+  );
+
+  ssb_reset_sync u_ckpt_reset (
+    .sample_clk (top_clk_core),
+    .clk        (clk_ckpt),
+    .pin_n      (rst_ckpt_n),
+    .enable_n   (core_sampled_n),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_ckpt_n && rst_core_n),
+    .sampled_n  (),
+    .rst_n      (ckpt_rst_n)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // DIVIDER
+  // A gate enable set after edge n lets edge n+1 through. count_q[0] is 1 after
+  // every odd edge, so it serves directly as the clk_mem enable. A core reset
+  // holds the counter at 0, which closes both divided gates, but only once the
+  // memory and checkpoint reset registers have been cleared on edges of their
+  // own clocks, so that their port gates stay closed while the clocks stand.
+  logic [1:0] count_q;
+  logic       divider_stop;
+
+  assign divider_stop = !core_rst_n && !mem_rst_n && !ckpt_rst_n;
+
+  always_ff @(posedge clk_core) begin
+    if (divider_stop) begin
+      count_q <= 2'd0;
+      ckpt_enable_q <= 1'b0;
+    end else begin
+      count_q <= count_q + 2'd1;
+      ckpt_enable_q <= count_q == 2'd2;
+    end
+  end
+
+  assign mem_enable = count_q[0];
+
+  // The divided clocks stand only with their port gates closed
+  gates_closed_while_stopped: assert property (@(posedge clk_core) disable iff (test_mode)
+    !(count_q == 2'd0 && $past(count_q) == 2'd0) || (!mem_rst_n && !ckpt_rst_n));
 
 endmodule

@@ -5,6 +5,7 @@ module ssb_halo_store (
   input  logic          ce,
   input  logic          we,
   input  logic [7:0]    addr,  // {column, plane - 24, beat in plane}
+  input  logic [1:0]    column_clear,
   input  logic [2047:0] write_data,
   input  logic          write_poison,
   output logic [2047:0] read_data,
@@ -65,10 +66,12 @@ module ssb_halo_store (
 
   // COLUMN VALID
   // A column is invalid from the write of its first halo beat until the write
-  // of its last, so an abort in between leaves it invalid.
+  // of its last. An abort clears it at any plane, and never meets a halo write.
   always_ff @(posedge clk) begin
     if (reset_q) begin
       column_valid <= 2'b00;
+    end else if (column_clear != 2'b00) begin
+      column_valid <= column_valid & ~column_clear;
     end else if (ce && we && addr[6:0] == 7'd0) begin
       column_valid[addr[7]] <= 1'b0;
     end else if (ce && we && addr[6:0] == 7'd127) begin

@@ -24,6 +24,7 @@ module ssb_lane #(
   input  logic [5:0]   fab_rsp_tag,
   input  logic         fab_rsp_beat,
   output logic         fab_phase,
+  output logic         fab_rst_n,
 
   input  logic         sreq_valid,
   output logic         sreq_ready,
@@ -74,6 +75,16 @@ module ssb_lane #(
   // reset stops clk_mem.
   assign fab_phase = phase_q && rst_mem_n;
   assign scan_out = '0;
+
+  // FABRIC ENDPOINT RESET
+
+  // The same flop opens rsp_ready, so the lane takes no beat before the
+  // endpoint has left reset and dropped its old requests.
+  logic fab_open_q;
+
+  always_ff @(posedge clk_mem) fab_open_q <= rst_mem_n;
+
+  assign fab_rst_n = fab_open_q && rst_mem_n;
 
   // REQUEST ISSUE
 
@@ -126,7 +137,7 @@ module ssb_lane #(
   ) u_tracker (
     .clk_mem         (clk_mem),
     .mem_reset       (mem_reset),
-    .mem_port_enable (rst_mem_n),
+    .port_open       (fab_rst_n),
     .scan_en         (scan_en),
     .entry_free      (entry_free),
     .free_tag        (free_tag),
@@ -307,5 +318,35 @@ module ssb_lane #(
     .line_data        (line_data),
     .line_poison      (line_poison)
   );
+
+  // ASSERTIONS
+
+  // Each row's writes and fresh reads are counted modulo 2, so a read must
+  // find one write more than reads. These flops feed only the assertion and
+  // leave with it in synthesis.
+  logic [127:0] write_lap_q;
+  logic [127:0] read_lap_q;
+  logic         fresh_read;
+
+  assign fresh_read = ram_read && !(landing && !take);
+
+  always_ff @(posedge clk_mem) begin
+    if (mem_reset) begin
+      write_lap_q <= '0;
+    end else if (write_valid) begin
+      write_lap_q[write_row] <= !write_lap_q[write_row];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      read_lap_q <= '0;
+    end else if (fresh_read) begin
+      read_lap_q[ram_read_row] <= !read_lap_q[ram_read_row];
+    end
+  end
+
+  row_read_once: assert property (@(posedge clk_core) disable iff (core_reset)
+    !fresh_read || write_lap_q[ram_read_row] != read_lap_q[ram_read_row]);
 
 endmodule

@@ -75,4 +75,9 @@ module ssb_row_state (
 
   assign complete_ptr = complete_q;
 
+  // ASSERTIONS
+
+  complete_within_boundary: assert property (@(posedge clk_mem) disable iff (mem_reset)
+    8'(boundary - complete_q) <= 8'd128);
+
 endmodule

@@ -26,6 +26,9 @@ module ssb_scheduler (
   input  logic          frame_retire,
   input  logic          frame_abort,
 
+  // HALO STORE
+  output logic [1:0]    halo_clear,  // columns whose halo an abort leaves stale
+
   // LANES
   output logic [7:0]    sreq_valid,
   input  logic [7:0]    sreq_ready,
@@ -124,6 +127,31 @@ module ssb_scheduler (
   assign frame_replay = flags[3*start_q[1:0] + 1];
   assign frame_checkpoint = flags[3*start_q[1:0] + 2];
   assign frame_ckpt_addr = ckpt_addr[27*start_q[1:0] +: 27];
+
+  // HALO CLEAR
+  // The column of every descriptor that an abort drops or cuts short loses its
+  // halo, because a later replay of that column would otherwise send the planes
+  // of an older subvolume as clean data. Waiting entries are dropped in the first
+  // cycle of abort_q, and the open frame, entry start_q - 1, when the window
+  // closes it. No frame starts before both, so no replay can see the old bit.
+  logic [2:0] waiting;
+  logic [1:0] open_entry;
+  logic [3:0] entry_waiting;
+  logic [3:0] entry_column;
+
+  assign waiting = tail_q - start_q;
+  assign open_entry = start_q[1:0] - 2'd1;
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_waiting
+    logic [1:0] age;
+
+    assign age = 2'(entry) - start_q[1:0];
+    assign entry_waiting[entry] = {1'b0, age} < waiting;
+    assign entry_column[entry] = flags[3*entry];
+  end
+
+  assign halo_clear[0] = (abort_q & |(entry_waiting & ~entry_column)) | (frame_abort & ~entry_column[open_entry]);
+  assign halo_clear[1] = (abort_q & |(entry_waiting & entry_column)) | (frame_abort & entry_column[open_entry]);
 
   // REQUEST COUNT
   // S is summed one plane per cycle. The sum starts at 3, so that S/4 rounded

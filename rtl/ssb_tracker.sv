@@ -4,7 +4,7 @@ module ssb_tracker #(
 ) (
   input  logic        clk_mem,
   input  logic        mem_reset,
-  input  logic        mem_port_enable,  // rst_mem_n
+  input  logic        port_open,        // fab_rst_n
   input  logic        scan_en,
 
   output logic        entry_free,
@@ -75,14 +75,13 @@ module ssb_tracker #(
 
   // RETURN LOOKUP AT THE PORT
 
-  logic               ready_q;
   logic [ENTRIES-1:0] tag_match;
   logic [ENTRIES-1:0] expected;
   logic               hit;
   logic [ENTRIES-1:0] hit_mask;
   logic [ENTRIES-1:0] complete_mask;
 
-  assign fab_rsp_ready = ready_q && mem_port_enable;
+  assign fab_rsp_ready = port_open;
   assign beat_load = fab_rsp_valid && fab_rsp_ready;
 
   // Tags at or above ENTRIES match no entry and are dropped.
@@ -118,12 +117,6 @@ module ssb_tracker #(
 
   logic [5:0] tag_q;
   logic       beat_q;
-
-  // The port ready is a register stage of the reset pin of its own, so the
-  // port opens on the first edge after the release.
-  always_ff @(posedge clk_mem) begin
-    ready_q <= mem_port_enable;
-  end
 
   always_ff @(posedge clk_mem) begin
     if (mem_reset) begin

@@ -54,12 +54,14 @@ module ssb_window (
 
   logic reset_q;
   logic abort_q;  // memory-side reset as seen in the core
+  logic end_owed_q;  // reset_q one cycle late
   logic abort_pending_q;
   logic dropping;
 
   always_ff @(posedge clk) begin
     reset_q <= ~rst_core_n;
     abort_q <= ~rst_mem_n;
+    end_owed_q <= reset_q;
   end
 
   // INPUT BUFFERS
@@ -164,6 +166,7 @@ module ssb_window (
   logic load_live;
   logic load_halo;
   logic load_abort;
+  logic load_end;
   logic load;
   logic live_last;
   logic replay_last;
@@ -183,7 +186,13 @@ module ssb_window (
   assign load_live = live_phase & all_present & (~stage_q | staged_q) & out_free & ~dropping;
   assign load_halo = replay_phase_q & replay_checked_q & (replay_invalid_q | replay_data_q) & out_free & ~dropping;
   assign load_abort = dropping & frame_active_q & frame_open_q & out_free;
-  assign load = load_live | load_halo | load_abort;
+
+  // The engine may still hold a frame that a core reset cut short, so the first
+  // cycle out of reset loads an end beat. The reset has emptied the output
+  // register and turned the beat selects off, so it needs no ready and carries
+  // zero data. No frame can load a beat in the same cycle.
+  assign load_end = end_owed_q & ~reset_q;
+  assign load = load_live | load_halo | load_abort | load_end;
   assign pop = load_live;
 
   assign live_last = load_live & (live_index_q == 9'd511);
@@ -350,10 +359,12 @@ module ssb_window (
 
   // BEAT SELECTS
   // Decoded from the next state and kept as one flop per lane column, so no
-  // select drives more than 256 data bits. An abort beat and an invalid replay
-  // carry zero data.
-  always_ff @(posedge clk) begin
-    for (int column = 0; column < 8; column++) begin
+  // select drives more than 256 data bits. Yosys merges flops with equal inputs
+  // into one, so the blocks carry keep. An abort beat and an invalid replay
+  // carry zero data, and so does the end beat after a core reset.
+  for (genvar column = 0; column < 8; column++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk) begin
       live_select_q[column] <= frame_active_next & ~replay_phase_next & ~dropping_next;
       halo_select_q[column] <= replay_phase_next & ~replay_invalid_next & ~dropping_next;
     end
@@ -392,11 +403,11 @@ module ssb_window (
       retire_q <= 1'b0;
     end else if (load) begin
       sten_valid_q <= 1'b1;
-      sten_first <= ~frame_open_q;
-      sten_last <= load_abort | live_last;
+      sten_first <= ~frame_open_q & ~load_end;
+      sten_last <= load_abort | load_end | live_last;
       sten_halo <= load_halo;
       sten_column <= frame_column_q;
-      sten_poison <= load_abort | (load_live & (|head_poison)) | (load_halo & (replay_invalid_q | halo_read_poison));
+      sten_poison <= load_abort | load_end | (load_live & (|head_poison)) | (load_halo & (replay_invalid_q | halo_read_poison));
       retire_q <= live_last;
     end else if (sten_ready) begin
       sten_valid_q <= 1'b0;

@@ -27,6 +27,7 @@ module yeadon_ssb (
   input  logic [5:0]   fab0_rsp_tag,
   input  logic         fab0_rsp_beat,
   output logic         fab0_phase,
+  output logic         fab0_rst_n,
 
   // FABRIC PORT 1
   output logic         fab1_req_valid,
@@ -40,6 +41,7 @@ module yeadon_ssb (
   input  logic [5:0]   fab1_rsp_tag,
   input  logic         fab1_rsp_beat,
   output logic         fab1_phase,
+  output logic         fab1_rst_n,
 
   // FABRIC PORT 2
   output logic         fab2_req_valid,
@@ -53,6 +55,7 @@ module yeadon_ssb (
   input  logic [5:0]   fab2_rsp_tag,
   input  logic         fab2_rsp_beat,
   output logic         fab2_phase,
+  output logic         fab2_rst_n,
 
   // FABRIC PORT 3
   output logic         fab3_req_valid,
@@ -66,6 +69,7 @@ module yeadon_ssb (
   input  logic [5:0]   fab3_rsp_tag,
   input  logic         fab3_rsp_beat,
   output logic         fab3_phase,
+  output logic         fab3_rst_n,
 
   // FABRIC PORT 4
   output logic         fab4_req_valid,
@@ -79,6 +83,7 @@ module yeadon_ssb (
   input  logic [5:0]   fab4_rsp_tag,
   input  logic         fab4_rsp_beat,
   output logic         fab4_phase,
+  output logic         fab4_rst_n,
 
   // FABRIC PORT 5
   output logic         fab5_req_valid,
@@ -92,6 +97,7 @@ module yeadon_ssb (
   input  logic [5:0]   fab5_rsp_tag,
   input  logic         fab5_rsp_beat,
   output logic         fab5_phase,
+  output logic         fab5_rst_n,
 
   // FABRIC PORT 6
   output logic         fab6_req_valid,
@@ -105,6 +111,7 @@ module yeadon_ssb (
   input  logic [5:0]   fab6_rsp_tag,
   input  logic         fab6_rsp_beat,
   output logic         fab6_phase,
+  output logic         fab6_rst_n,
 
   // FABRIC PORT 7
   output logic         fab7_req_valid,
@@ -118,6 +125,7 @@ module yeadon_ssb (
   input  logic [5:0]   fab7_rsp_tag,
   input  logic         fab7_rsp_beat,
   output logic         fab7_phase,
+  output logic         fab7_rst_n,
 
   // STENCIL PORT
   output logic          sten_valid,
@@ -154,62 +162,39 @@ module yeadon_ssb (
   logic [7:0] lane_clk_core;
   logic [7:0] lane_clk_mem;
   logic       top_clk_core;
-  logic       top_clk_mem;
   logic       clk_ckpt;
-  // The synchronizer outputs clear the divider and the handshake synchronizers
-  // asynchronously, and every other flop takes them through a register stage.
-  /* verilator lint_off SYNCASYNCNET */
   logic       core_rst_n;
   logic       mem_rst_n;
   logic       ckpt_rst_n;
   logic       apb_rst_n;
-  /* verilator lint_on SYNCASYNCNET */
-  logic       mem_rst_source_n;
-  logic       ckpt_rst_source_n;
 
   ssb_clock_unit u_clock_unit (
     .clk_core      (clk_core),
-    .rst_core_n    (core_rst_n),
+    .rst_core_n    (rst_core_n),
+    .rst_mem_n     (rst_mem_n),
+    .rst_ckpt_n    (rst_ckpt_n),
     .test_mode     (test_mode),
     .lane_clk_core (lane_clk_core),
     .lane_clk_mem  (lane_clk_mem),
     .top_clk_core  (top_clk_core),
-    .top_clk_mem   (top_clk_mem),
-    .clk_ckpt      (clk_ckpt)
+    .clk_ckpt      (clk_ckpt),
+    .core_rst_n    (core_rst_n),
+    .mem_rst_n     (mem_rst_n),
+    .ckpt_rst_n    (ckpt_rst_n)
   );
 
-  ssb_reset_sync u_core_reset (
-    .clk       (top_clk_core),
-    .arst_n    (rst_core_n),
-    .test_mode (test_mode),
-    .rst_n     (core_rst_n)
-  );
-
-  // A core reset stops the divided clocks, so it also holds the memory and
-  // checkpoint synchronizers until their clocks run again.
-  assign mem_rst_source_n = rst_mem_n & core_rst_n;
-  assign ckpt_rst_source_n = rst_ckpt_n & core_rst_n;
-
-  ssb_reset_sync u_mem_reset (
-    .clk       (top_clk_mem),
-    .arst_n    (mem_rst_source_n),
-    .test_mode (test_mode),
-    .rst_n     (mem_rst_n)
-  );
-
-  ssb_reset_sync u_ckpt_reset (
-    .clk       (clk_ckpt),
-    .arst_n    (ckpt_rst_source_n),
-    .test_mode (test_mode),
-    .rst_n     (ckpt_rst_n)
-  );
-
+  /* verilator lint_off PINCONNECTEMPTY */
   ssb_reset_sync u_apb_reset (
-    .clk       (pclk),
-    .arst_n    (presetn),
-    .test_mode (test_mode),
-    .rst_n     (apb_rst_n)
+    .sample_clk (pclk),
+    .clk        (pclk),
+    .pin_n      (presetn),
+    .enable_n   (1'b1),
+    .test_mode  (test_mode),
+    .test_rst_n (presetn),
+    .sampled_n  (),
+    .rst_n      (apb_rst_n)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // LANE INTERFACES
   logic [7:0]    sreq_valid;
@@ -248,6 +233,7 @@ module yeadon_ssb (
     .fab_rsp_tag     (fab0_rsp_tag),
     .fab_rsp_beat    (fab0_rsp_beat),
     .fab_phase       (fab0_phase),
+    .fab_rst_n       (fab0_rst_n),
     .sreq_valid      (sreq_valid[0]),
     .sreq_ready      (sreq_ready[0]),
     .sreq_addr       (sreq_addr[25:0]),
@@ -284,6 +270,7 @@ module yeadon_ssb (
     .fab_rsp_tag     (fab1_rsp_tag),
     .fab_rsp_beat    (fab1_rsp_beat),
     .fab_phase       (fab1_phase),
+    .fab_rst_n       (fab1_rst_n),
     .sreq_valid      (sreq_valid[1]),
     .sreq_ready      (sreq_ready[1]),
     .sreq_addr       (sreq_addr[51:26]),
@@ -320,6 +307,7 @@ module yeadon_ssb (
     .fab_rsp_tag     (fab2_rsp_tag),
     .fab_rsp_beat    (fab2_rsp_beat),
     .fab_phase       (fab2_phase),
+    .fab_rst_n       (fab2_rst_n),
     .sreq_valid      (sreq_valid[2]),
     .sreq_ready      (sreq_ready[2]),
     .sreq_addr       (sreq_addr[77:52]),
@@ -356,6 +344,7 @@ module yeadon_ssb (
     .fab_rsp_tag     (fab3_rsp_tag),
     .fab_rsp_beat    (fab3_rsp_beat),
     .fab_phase       (fab3_phase),
+    .fab_rst_n       (fab3_rst_n),
     .sreq_valid      (sreq_valid[3]),
     .sreq_ready      (sreq_ready[3]),
     .sreq_addr       (sreq_addr[103:78]),
@@ -392,6 +381,7 @@ module yeadon_ssb (
     .fab_rsp_tag     (fab4_rsp_tag),
     .fab_rsp_beat    (fab4_rsp_beat),
     .fab_phase       (fab4_phase),
+    .fab_rst_n       (fab4_rst_n),
     .sreq_valid      (sreq_valid[4]),
     .sreq_ready      (sreq_ready[4]),
     .sreq_addr       (sreq_addr[129:104]),
@@ -428,6 +418,7 @@ module yeadon_ssb (
     .fab_rsp_tag     (fab5_rsp_tag),
     .fab_rsp_beat    (fab5_rsp_beat),
     .fab_phase       (fab5_phase),
+    .fab_rst_n       (fab5_rst_n),
     .sreq_valid      (sreq_valid[5]),
     .sreq_ready      (sreq_ready[5]),
     .sreq_addr       (sreq_addr[155:130]),
@@ -464,6 +455,7 @@ module yeadon_ssb (
     .fab_rsp_tag     (fab6_rsp_tag),
     .fab_rsp_beat    (fab6_rsp_beat),
     .fab_phase       (fab6_phase),
+    .fab_rst_n       (fab6_rst_n),
     .sreq_valid      (sreq_valid[6]),
     .sreq_ready      (sreq_ready[6]),
     .sreq_addr       (sreq_addr[181:156]),
@@ -500,6 +492,7 @@ module yeadon_ssb (
     .fab_rsp_tag     (fab7_rsp_tag),
     .fab_rsp_beat    (fab7_rsp_beat),
     .fab_phase       (fab7_phase),
+    .fab_rst_n       (fab7_rst_n),
     .sreq_valid      (sreq_valid[7]),
     .sreq_ready      (sreq_ready[7]),
     .sreq_addr       (sreq_addr[207:182]),
@@ -538,6 +531,7 @@ module yeadon_ssb (
   logic [2:0]   table_count;
   logic         ckpt_busy;
   logic [1:0]   halo_valid;
+  logic [1:0]   halo_clear;
   logic         mem_abort_event;
   logic         replay_invalid;
   logic         snapshot_drop;
@@ -631,6 +625,7 @@ module yeadon_ssb (
     .frame_start      (frame_start),
     .frame_retire     (frame_retire),
     .frame_abort      (frame_abort),
+    .halo_clear       (halo_clear),
     .sreq_valid       (sreq_valid),
     .sreq_ready       (sreq_ready),
     .sreq_addr        (sreq_addr),
@@ -704,6 +699,7 @@ module yeadon_ssb (
     .ce           (halo_ce),
     .we           (halo_we),
     .addr         (halo_addr),
+    .column_clear (halo_clear),
     .write_data   (halo_write_data),
     .write_poison (halo_write_poison),
     .read_data    (halo_read_data),

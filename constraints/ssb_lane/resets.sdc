@@ -1,7 +1,8 @@
 # RESETS
-# Both resets come from register stages behind the top's synchronizers. Each
-# also gates its domain's valid and ready outputs after the last flop, a path
-# from this north pin to output pins on both edges (rst_mem_n to fab_req_valid
+# rst_core_n comes from a clk_core register and rst_mem_n from a clk_mem
+# register in the top's clock unit, both ordinary synchronous data. Each also
+# gates its domain's valid and ready outputs after the last flop, a path from
+# this north pin to output pins on both edges (rst_mem_n to fab_req_valid
 # crosses the lane), so the top gets only 25% of the period.
 set reset_share 0.25
 

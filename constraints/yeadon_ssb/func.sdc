@@ -97,33 +97,50 @@ set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # SCAN CHAIN PORTS
 # With scan_en at 0 the chain inputs are still held to the scan flops' SI
-# checks, which keeps their hold repair in the functional run. A third of the
-# cycle is given to the tester side. Chains 96 and 97 hold the pclk flops (the
-# flow's SCAN_CHAINS), the others clk_core, clk_mem or clk_ckpt flops.
-set pclk_scan_ports {scan_in[96] scan_in[97] scan_out[96] scan_out[97]}
-set core_scan_ports {}
+# checks, which keeps their hold repair in the functional run. A third of each
+# chain's clock is given to the tester side. Each chain stays in one domain:
+# lane k has chains 12k to 12k+5 on clk_core and 12k+6 to 12k+11 on clk_mem,
+# and the top has 96 and 97 on pclk, 98 to 125 on clk_core and 126 and 127 on
+# clk_ckpt (the flows' SCAN_CHAINS).
+set scan_ports [dict create clk_core {} clk_mem {} clk_ckpt {} pclk {}]
 for {set chain 0} {$chain < 128} {incr chain} {
-  if {$chain ni {96 97}} {
-    lappend core_scan_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+  if {$chain < 96} {
+    set clock [expr {$chain % 12 < 6 ? "clk_core" : "clk_mem"}]
+  } elseif {$chain < 98} {
+    set clock pclk
+  } elseif {$chain < 126} {
+    set clock clk_core
+  } else {
+    set clock clk_ckpt
   }
+  dict lappend scan_ports $clock "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-foreach {clock ports budget} [list $core_clock $core_scan_ports 310 $apb_clock $pclk_scan_ports 3300] {
+foreach {clock budget} {clk_core 310 clk_mem 620 clk_ckpt 1250 pclk 3300} {
+  set ports [dict get $scan_ports $clock]
   set inputs [get_ports -filter "direction == input" $ports]
   set outputs [get_ports -filter "direction == output" $ports]
-  set_input_delay {*}$clock -max $budget $inputs
-  set_input_delay {*}$clock -min 0 $inputs
-  set_output_delay {*}$clock -max $budget $outputs
-  set_output_delay {*}$clock -min 0 $outputs
+  set scan_clock [at_mean_arrival $clock]
+  set_input_delay {*}$scan_clock -max $budget $inputs
+  set_input_delay {*}$scan_clock -min 0 $inputs
+  set_output_delay {*}$scan_clock -max $budget $outputs
+  set_output_delay {*}$scan_clock -min 0 $outputs
 }
 
 # RESETS
-# Each reset port is asserted asynchronously into its domain's synchronizer,
-# so it is bounded to one core cycle from the port with no hold check.
+# The four reset pins are asynchronous. In this mode each reaches only the first
+# stage of its synchronizer, which samples it as data, so the path is bounded to
+# one core cycle without clock latency and has no hold check. The internal
+# resets leave release registers on their own domains' clocks and are timed as
+# ordinary data.
 set reset_ports [get_ports {rst_core_n rst_mem_n rst_ckpt_n presetn}]
+set reset_first_stages [get_cells -hierarchical *_reset*u_sync*meta_q*]
+if {[llength $reset_first_stages] != 4} {
+  error "func.sdc: expected 4 reset synchronizer first stages, found [llength $reset_first_stages]"
+}
 set_input_delay 0 -clock clk_core [get_ports {rst_core_n rst_mem_n rst_ckpt_n}]
 set_input_delay 0 -clock pclk [get_ports presetn]
-set_max_delay 941 -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
+set_max_delay 941 -ignore_clock_latency -from $reset_ports -to $reset_first_stages
+set_false_path -hold -from $reset_ports -to $reset_first_stages
 
 # APB CROSSINGS
 # pclk is asynchronous to clk_core. Every path between them runs through the

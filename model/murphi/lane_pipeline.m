@@ -17,7 +17,7 @@ const
   RESET_REQUEST_REG  : true;    -- rst_mem_n clears the fabric request register
   RESET_CORE_SIDE    : true;    -- the core side clears read pointer, credits and queue pointer
   RESET_ROW_BITS     : true;    -- rst_mem_n clears the written and poison bits
-  FABRIC_DROPS       : true;    -- the fabric endpoint drops every request and beat in rst_mem_n
+  FABRIC_DROPS       : true;    -- the fabric endpoint drops every request and beat in fab_rst_n
   LATE_DUPLICATES    : false;   -- the fabric may repeat a beat after its request completed
   ALLOCATE_SAME_EDGE : false;   -- an entry freed on an edge can be allocated on that edge
   LOOKUP_AT_PORT     : true;    -- the tag is looked up as the beat is taken, not one edge later

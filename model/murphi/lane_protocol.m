@@ -16,7 +16,7 @@ const
   RESET_RETURN_PIPE : true;     -- rst_mem_n drops the beats between tag lookup and queue write
   RESET_REQUEST_REG : true;     -- rst_mem_n drops the fabric request register
   RESET_CORE_SIDE   : true;     -- the core side drops read pointer, credits and queue pointer
-  FABRIC_DROPS      : true;     -- the fabric endpoint drops every request and beat in rst_mem_n
+  FABRIC_DROPS      : true;     -- the fabric endpoint drops every request and beat in fab_rst_n
   LATE_DUPLICATES   : false;    -- the fabric may repeat a beat after its request completed
 
 type

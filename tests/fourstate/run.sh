@@ -68,8 +68,9 @@ sed '/^ *specify/,/^ *endspecify/d' "$plane_model" > "$work/fakeram_256x128.v"
 grep -q '^module fakeram_256x128' "$work/fakeram_256x128.v" || fail "fakeram_256x128 not found in $plane_model"
 
 # COMPILE
-# The testbench goes first so that its timescale covers the RTL.
-if ! iverilog -g2012 -s ssb_fourstate_tb -o "$work/fourstate.vvp" \
+# The testbench goes first so that its timescale covers the RTL. Icarus cannot
+# run concurrent assertions, which the Verilator bench checks, so they are off.
+if ! iverilog -g2012 -gno-assertions -s ssb_fourstate_tb -o "$work/fourstate.vvp" \
     tests/fourstate/ssb_fourstate_tb.sv "${sources[@]}" "$queue_model" \
     "$work/fakeram_256x128.v" "$work/icg_cell.v" > "$work/compile.log" 2>&1; then
   grep -v 'sorry: constant selects in always_\* processes' "$work/compile.log"

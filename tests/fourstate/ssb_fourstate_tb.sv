@@ -6,10 +6,16 @@ module ssb_fourstate_tb;
   localparam real CORE_PERIOD = 0.941;
   localparam real APB_PERIOD = 10.0;
   localparam real ASSERT_TIME = 5.3;     // inputs are unknown until here
-  localparam real CORE_RESET_END = ASSERT_TIME + 8 * CORE_PERIOD;
-  localparam real MEM_RESET_END = ASSERT_TIME + 4 * 2 * CORE_PERIOD;
-  localparam real CKPT_RESET_END = ASSERT_TIME + 4 * 4 * CORE_PERIOD;
-  localparam real APB_RESET_END = ASSERT_TIME + 4 * APB_PERIOD;
+  localparam real CORE_RESET_END = ASSERT_TIME + 6 * CORE_PERIOD;
+  localparam real MEM_RESET_END = ASSERT_TIME + 4 * CORE_PERIOD;
+  localparam real CKPT_RESET_END = ASSERT_TIME + 6 * CORE_PERIOD;
+  localparam real APB_RESET_END = ASSERT_TIME + 3 * APB_PERIOD;
+
+  // Cycles of the sampling clock from a pin to its domain's port gates
+  localparam int  CORE_LATENCY = 5;
+  localparam int  MEM_LATENCY = 6;
+  localparam int  CKPT_LATENCY = 8;
+  localparam int  APB_LATENCY = 5;
   localparam int  SETTLE_CYCLES = 300;   // clk_core cycles after the last release
   localparam int  APB_TIMEOUT = 64;      // pclk cycles
   localparam logic [31:0] ID_VALUE = 32'h5353_4201;
@@ -62,6 +68,7 @@ module ssb_fourstate_tb;
   wire [7:0][5:0]     fab_req_tag;
   wire [7:0]          fab_rsp_ready;
   wire [7:0]          fab_phase;
+  wire [7:0]          fab_rst_n;
   wire                sten_valid;
   wire [2047:0]       sten_data;
   wire                sten_first;
@@ -104,6 +111,7 @@ module ssb_fourstate_tb;
     .fab0_rsp_tag     (fab_rsp_tag[0]),
     .fab0_rsp_beat    (fab_rsp_beat[0]),
     .fab0_phase       (fab_phase[0]),
+    .fab0_rst_n       (fab_rst_n[0]),
 
     .fab1_req_valid   (fab_req_valid[1]),
     .fab1_req_ready   (fab_req_ready[1]),
@@ -116,6 +124,7 @@ module ssb_fourstate_tb;
     .fab1_rsp_tag     (fab_rsp_tag[1]),
     .fab1_rsp_beat    (fab_rsp_beat[1]),
     .fab1_phase       (fab_phase[1]),
+    .fab1_rst_n       (fab_rst_n[1]),
 
     .fab2_req_valid   (fab_req_valid[2]),
     .fab2_req_ready   (fab_req_ready[2]),
@@ -128,6 +137,7 @@ module ssb_fourstate_tb;
     .fab2_rsp_tag     (fab_rsp_tag[2]),
     .fab2_rsp_beat    (fab_rsp_beat[2]),
     .fab2_phase       (fab_phase[2]),
+    .fab2_rst_n       (fab_rst_n[2]),
 
     .fab3_req_valid   (fab_req_valid[3]),
     .fab3_req_ready   (fab_req_ready[3]),
@@ -140,6 +150,7 @@ module ssb_fourstate_tb;
     .fab3_rsp_tag     (fab_rsp_tag[3]),
     .fab3_rsp_beat    (fab_rsp_beat[3]),
     .fab3_phase       (fab_phase[3]),
+    .fab3_rst_n       (fab_rst_n[3]),
 
     .fab4_req_valid   (fab_req_valid[4]),
     .fab4_req_ready   (fab_req_ready[4]),
@@ -152,6 +163,7 @@ module ssb_fourstate_tb;
     .fab4_rsp_tag     (fab_rsp_tag[4]),
     .fab4_rsp_beat    (fab_rsp_beat[4]),
     .fab4_phase       (fab_phase[4]),
+    .fab4_rst_n       (fab_rst_n[4]),
 
     .fab5_req_valid   (fab_req_valid[5]),
     .fab5_req_ready   (fab_req_ready[5]),
@@ -164,6 +176,7 @@ module ssb_fourstate_tb;
     .fab5_rsp_tag     (fab_rsp_tag[5]),
     .fab5_rsp_beat    (fab_rsp_beat[5]),
     .fab5_phase       (fab_phase[5]),
+    .fab5_rst_n       (fab_rst_n[5]),
 
     .fab6_req_valid   (fab_req_valid[6]),
     .fab6_req_ready   (fab_req_ready[6]),
@@ -176,6 +189,7 @@ module ssb_fourstate_tb;
     .fab6_rsp_tag     (fab_rsp_tag[6]),
     .fab6_rsp_beat    (fab_rsp_beat[6]),
     .fab6_phase       (fab_phase[6]),
+    .fab6_rst_n       (fab_rst_n[6]),
 
     .fab7_req_valid   (fab_req_valid[7]),
     .fab7_req_ready   (fab_req_ready[7]),
@@ -188,6 +202,7 @@ module ssb_fourstate_tb;
     .fab7_rsp_tag     (fab_rsp_tag[7]),
     .fab7_rsp_beat    (fab_rsp_beat[7]),
     .fab7_phase       (fab_phase[7]),
+    .fab7_rst_n       (fab_rst_n[7]),
 
     .sten_valid       (sten_valid),
     .sten_ready       (sten_ready),
@@ -250,21 +265,39 @@ module ssb_fourstate_tb;
   initial #APB_RESET_END presetn = 1'b1;
 
   // DOMAINS IN RESET
-  // A domain is in reset from its port assertion until its own synchronizer
-  // releases, which for the divided clocks is after the core restarts them.
+  // Both edges of every reset are synchronous, so a domain counts as in reset
+  // once its pin has been low for the synchronizer latency, and stays so while
+  // its internal reset is low. For the divided domains that lasts until three
+  // of their own edges after the core restarts them.
+  int   core_low_cycles = 0;
+  int   mem_low_cycles = 0;
+  int   ckpt_low_cycles = 0;
+  int   apb_low_cycles = 0;
   logic core_in_reset;
   logic mem_in_reset;
   logic ckpt_in_reset;
   logic apb_in_reset;
 
-  assign core_in_reset = !(rst_core_n === 1'b1 && u_dut.core_rst_n === 1'b1);
-  assign mem_in_reset = core_in_reset || !(rst_mem_n === 1'b1 && u_dut.mem_rst_n === 1'b1);
-  assign ckpt_in_reset = core_in_reset || !(rst_ckpt_n === 1'b1 && u_dut.ckpt_rst_n === 1'b1);
-  assign apb_in_reset = !(presetn === 1'b1 && u_dut.apb_rst_n === 1'b1);
+  always @(posedge clk_core) begin
+    core_low_cycles <= rst_core_n === 1'b0 ? core_low_cycles + 1 : 0;
+    mem_low_cycles <= rst_mem_n === 1'b0 ? mem_low_cycles + 1 : 0;
+    ckpt_low_cycles <= rst_ckpt_n === 1'b0 ? ckpt_low_cycles + 1 : 0;
+  end
+
+  always @(posedge pclk) begin
+    apb_low_cycles <= presetn === 1'b0 ? apb_low_cycles + 1 : 0;
+  end
+
+  assign core_in_reset = core_low_cycles >= CORE_LATENCY || u_dut.core_rst_n === 1'b0;
+  assign mem_in_reset = core_low_cycles >= MEM_LATENCY || mem_low_cycles >= MEM_LATENCY
+                        || u_dut.mem_rst_n === 1'b0;
+  assign ckpt_in_reset = core_low_cycles >= CKPT_LATENCY || ckpt_low_cycles >= CKPT_LATENCY
+                         || u_dut.ckpt_rst_n === 1'b0;
+  assign apb_in_reset = apb_low_cycles >= APB_LATENCY || u_dut.apb_rst_n === 1'b0;
 
   // CHECK RECORDS
-  localparam int KNOWN_CHECKS = 37;
-  localparam int ZERO_CHECKS = 19;
+  localparam int KNOWN_CHECKS = 45;
+  localparam int ZERO_CHECKS = 43;
 
   string known_name [KNOWN_CHECKS];
   string known_condition [KNOWN_CHECKS];
@@ -272,6 +305,7 @@ module ssb_fourstate_tb;
   int    known_errors [KNOWN_CHECKS];
   real   known_first_error [KNOWN_CHECKS];
   string zero_name [ZERO_CHECKS];
+  string zero_condition [ZERO_CHECKS];
   int    zero_samples [ZERO_CHECKS];
   int    zero_errors [ZERO_CHECKS];
   real   zero_first_error [ZERO_CHECKS];
@@ -302,6 +336,12 @@ module ssb_fourstate_tb;
     zero_name[16] = "sten_valid";
     zero_name[17] = "ckpt_valid";
     zero_name[18] = "apb_pready";
+    for (int lane = 0; lane < 8; lane++) begin
+      known_name[37 + lane] = $sformatf("fab%0d_rst_n", lane);
+      zero_name[19 + lane] = known_name[37 + lane];
+      zero_name[27 + lane] = $sformatf("fab%0d_req_valid", lane);
+      zero_name[35 + lane] = $sformatf("fab%0d_rsp_ready", lane);
+    end
     for (int index = 0; index < KNOWN_CHECKS; index++) begin
       known_condition[index] = "";
       known_samples[index] = 0;
@@ -313,6 +353,10 @@ module ssb_fourstate_tb;
     known_condition[31] = "ckpt_valid";
     known_condition[32] = "ckpt_valid";
     for (int index = 0; index < ZERO_CHECKS; index++) begin
+      zero_condition[index] = "in reset";
+      if (index >= 27) begin
+        zero_condition[index] = $sformatf("while fab%0d_rst_n is 0", (index - 27) % 8);
+      end
       zero_samples[index] = 0;
       zero_errors[index] = 0;
     end
@@ -343,16 +387,20 @@ module ssb_fourstate_tb;
   endtask
 
   // SAMPLING
-  // Controls are the valid and ready outputs, the phase outputs and the APB
-  // response and interrupt. The beat flags of the stencil and checkpoint ports
-  // belong to the beat, which the interface lets be unknown while its valid is
-  // 0, so they are checked only where valid is 1. Data, addresses and tags are
-  // not checked. Each output is checked from the point where every reset of
-  // its domain has been asserted for its minimum length.
-  localparam real MEM_START = CORE_RESET_END > MEM_RESET_END ? CORE_RESET_END : MEM_RESET_END;
-  localparam real CORE_START = CORE_RESET_END;
-  localparam real CKPT_START = CORE_RESET_END > CKPT_RESET_END ? CORE_RESET_END : CKPT_RESET_END;
-  localparam real APB_START = APB_RESET_END;
+  // Controls are the valid and ready outputs, the phase outputs, the fabric
+  // resets and the APB response and interrupt. The beat flags of the stencil and
+  // checkpoint ports belong to the beat, which the interface lets be unknown
+  // while its valid is 0, so they are checked only where valid is 1. Data,
+  // addresses and tags are not checked. Each output is checked once every reset
+  // pin of its domain has been low for its minimum length and released, and the
+  // synchronizer latency has passed, because outputs that the reset does not
+  // gate are cleared only on the register stage's edge.
+  localparam real MEM_START = (CORE_RESET_END > MEM_RESET_END ? CORE_RESET_END : MEM_RESET_END)
+                              + MEM_LATENCY * CORE_PERIOD;
+  localparam real CORE_START = CORE_RESET_END + CORE_LATENCY * CORE_PERIOD;
+  localparam real CKPT_START = (CORE_RESET_END > CKPT_RESET_END ? CORE_RESET_END : CKPT_RESET_END)
+                               + CKPT_LATENCY * CORE_PERIOD;
+  localparam real APB_START = APB_RESET_END + APB_LATENCY * APB_PERIOD;
 
   always @(negedge clk_core) begin
     for (int lane = 0; lane < 8; lane++) begin
@@ -361,6 +409,10 @@ module ssb_fourstate_tb;
       check_known(16 + lane, MEM_START, 1'b1, fab_phase[lane]);
       check_zero(lane, mem_in_reset, fab_req_valid[lane]);
       check_zero(8 + lane, mem_in_reset, fab_rsp_ready[lane]);
+      check_known(37 + lane, MEM_START, 1'b1, fab_rst_n[lane]);
+      check_zero(19 + lane, mem_in_reset, fab_rst_n[lane]);
+      check_zero(27 + lane, fab_rst_n[lane] === 1'b0, fab_req_valid[lane]);
+      check_zero(35 + lane, fab_rst_n[lane] === 1'b0, fab_rsp_ready[lane]);
     end
     check_known(24, CORE_START, 1'b1, sten_valid);
     check_known(25, CORE_START, sten_valid, sten_first);
@@ -444,7 +496,7 @@ module ssb_fourstate_tb;
     end
 
     for (int index = 0; index < ZERO_CHECKS; index++) begin
-      text = $sformatf("%s 0 in reset (%0d cycles)", zero_name[index], zero_samples[index]);
+      text = $sformatf("%s 0 %s (%0d cycles)", zero_name[index], zero_condition[index], zero_samples[index]);
       if (zero_errors[index] != 0) begin
         text = $sformatf("%s, not 0 in %0d from %.3f ns", text, zero_errors[index], zero_first_error[index]);
       end
