@@ -45,7 +45,7 @@ their record in ``runs/``. A row whose cover is not yet in place says so.
      - a core reset stops the divided clocks; synchronous-reset flops keep random state and port controls are unknown
      - high
      - the core reset asserts every synchronizer; port valid and ready gated after the last flop
-     - bench reset runs at minimum length from a random start; the four-state Icarus run is not yet in the repository
+     - bench reset runs at minimum length from a random start; four-state Icarus run (``make fourstate``), in which every control output is known after each reset
    * - DR-7
      - a stale return after a memory reset lands on a reused tag
      - high
