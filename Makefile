@@ -15,6 +15,7 @@ help:
 -include flow/flow.mk
 -include flow/yeadon_ssb/top.mk
 -include tests/fourstate/fourstate.mk
+-include flow/checks.mk
 
 # VERIFICATION
 
@@ -26,6 +27,11 @@ bench:
 
 bench-lane:
 	$(SIGNOFF) run signoff/ssb_lane.toml --only lock,design,bench --out build/signoff/ssb_lane.bench
+
+# RELEASE RUN
+
+signoff:
+	bash scripts/signoff.sh
 
 # CI
 
