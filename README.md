@@ -74,6 +74,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs:
 Other targets: `make model` (Murphi, outside CI), `make bench`,
 `make lane-report` (placed slack and counts).
 
+`make own-checks` runs the project's own checks (flat timing, clock skew, insertion delay, crossing offset, utilization and outlines, SLVT share, scan flush) on the final results of both levels, and `make own-tests` shows each of them failing on a bad input.
+
 ## Status
 
 Open items stand in `signoff/pending`. This is the trial netlist: the RTL of
