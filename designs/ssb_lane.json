@@ -78,7 +78,8 @@
       "+test=reset_mem +seed=1",
       "+test=reset_ckpt +seed=1",
       "+test=reset_apb +seed=1",
-      "+test=protocol +seed=1"
+      "+test=protocol +seed=1",
+      "+test=counterexamples +seed=1"
     ],
     "instance": "dut.u_lane_0"
   },

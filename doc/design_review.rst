@@ -80,29 +80,29 @@ their record in ``runs/``. A row whose cover is not yet in place says so.
      - a lane has 32 requests outstanding and ``rst_core_n`` alone is pulsed; the lane's tracker is cleared but the fabric endpoint, reset only by ``rst_mem_n``, keeps its requests, and after release its old beats match the reissued tags and are written as new blocks without poison
      - high
      - each lane drives ``fab<k>_rst_n`` from a ``clk_mem`` flop of its memory-side reset, which the top asserts for ``rst_core_n`` as well as ``rst_mem_n``; it is low for at least 3 ``clk_mem`` cycles, the endpoint drops its requests while it is low, and the lane offers and accepts nothing meanwhile (interface, Fabric port of lane k)
-     - four-state run (each ``fab<k>_rst_n`` known after reset and 0 while the memory side is in reset, ``req_valid`` and ``rsp_ready`` 0 while it is low); bench fabric model, which drops its requests on ``fab<k>_rst_n`` and checks its low time, under ``test=reset_core`` and ``test=reset_mem``
+     - bench ``test=reset_core``: a core reset with at least 32 requests outstanding at every port and a push waiting in the APB handshake (refused, as the memory side is still held), then CTRL and a push at once; every ``fab<k>_rst_n`` must fall and the endpoints end empty, and no old beat may reach the new frame; the fabric model drops its requests and offers nothing while ``fab<k>_rst_n`` is low and checks its low time, ``req_valid`` and ``rsp_ready`` at 0 meanwhile and ``rsp_ready`` rising with it, in every run; four-state run (each ``fab<k>_rst_n`` known after reset and 0 while the memory side is in reset, ``req_valid`` and ``rsp_ready`` 0 while it is low). On the RTL of e3b2cfb (``fab<k>_rst_n`` taken as ``rst_mem_n``) the run fails: each endpoint keeps 45 to 48 returns through the core reset, the restart reissues tags still outstanding there, and 256 beats of the restarted frame carry wrong data without poison
    * - R2-2
      - ``fab<k>_phase`` has 1.0 ns outside the block in a 1.882 ns period, so a route of 0.5 ns or 1.0 ns outside shows its toggle at core edge 1 or 2, both meeting timing, and the fabric's divider can align one core cycle off; ``ckpt_phase`` has four such alignments
      - high
      - forward ``fab<k>_clk`` and ``ckpt_clk`` from gates matched to the internal ones and time the ports against them (plan, Clocks and modes); not built in this revision
-     - open: needs the forwarded clocks and a timing run against them; nothing covers it yet
+     - open, not built: a timing run of the fabric and checkpoint ports against the forwarded clocks at both corners; RTL simulation cannot show it
    * - R2-3
      - ``rst_mem_n`` alone falls just before a ``clk_mem`` edge; the asynchronously asserted synchronizer output reaches the D inputs of synchronous-reset pointer flops inside their setup window, so a pointer is left half cleared while the ``clk_core`` compare, not in reset, reads unwritten rows; a core reset drops ``sten_valid`` in mid-cycle; neither STA nor the crossing check times that arc
      - high
      - every pin sampled as data on ``clk_core`` (``presetn`` on ``pclk``), release registers on each domain's own clock, no asynchronous clear after the first stage; the divider stops only once the divided resets are asserted; internal resets timed as data at both levels, only the pin to the first stage bounded by ``set_max_delay`` (plan, Resets); the lane uses both reset pins only as synchronous inputs and has no asynchronous clear (plan, Memory-side reset in the lane)
-     - ``signoff run --early`` on the top's synthesized netlist, with OpenSTA reports of the reset paths; four-state run at the minimum lengths; assertion ``gates_closed_while_stopped`` in ``ssb_clock_unit`` under the bench's reset runs
+     - bench reset sweeps in ``test=reset_core``, ``test=reset_mem`` and ``test=reset_ckpt``: each pin alone, in each ``clk_core`` cycle of a ``clk_ckpt`` period and early, mid and late in the cycle, 3 to 6 cycles long, in mid-traffic; the edge at which each domain's gates close and open again is checked against plan, Resets; RTL simulation shows no metastability or setup on these arcs, which the timing runs cover (``signoff run --early`` with the reset path reports); four-state run at the minimum lengths; assertion ``gates_closed_while_stopped`` under every bench run. On the RTL of e3b2cfb the sweeps fail: ``sten_valid`` and the phase outputs fall in mid-cycle
    * - R2-4
      - a memory-side reset cuts a subvolume of column A before plane 24, or drops one that was prefetched; the valid bit, cleared only by the write of plane 24, still marks the halo of the subvolume before it, so the next replay of A sends planes from 32 planes back as clean data
      - high
      - the scheduler clears the valid bit of the open frame's column and of every dropped descriptor's column while the reset is seen in the core, before any frame can start; the replay is then poisoned and sets REPLAY_INVALID (interface, Frames and descriptors)
-     - reference model self-test ``test_abort_clears_halo``; the bench's ``test=reset_mem`` does not yet check the case, so the RTL is not covered in the repository
+     - bench ``test=reset_mem``: both halos valid, then a cut at plane 10 alone, a cut with B and a replay retry in the table, and a prefetched subvolume dropped before its first beat; STATUS halo bits and a replay of each invalid column (128 poisoned beats, REPLAY_INVALID) are checked; reference model self-test ``test_abort_clears_halo``. On the RTL of e3b2cfb the run fails: column 0 stays valid after the cut at plane 10 and its replay is clean
    * - R2-5
      - a core reset in mid-frame clears the window's beat count, so the promised end beat is never sent and the engine, which is not reset, counts the next frame's beats into the open one
      - high
      - after every core reset the window loads one end beat (``last`` and ``poison`` set, zero data, column 0) in its first cycle out of reset, from a flag that is the reset delayed by one cycle; the engine discards it when no frame is open (interface, End beats after a reset)
-     - reference model self-test ``test_core_reset_end_beat``; the bench's ``test=reset_core`` does not yet check the beat, so the RTL is not covered in the repository
+     - every bench run expects the end beat after the power-up reset; ``test=reset_core`` cuts a frame at beat 200 with ``sten_ready`` low, so the end beat must wait unchanged, and every core reset of its sweep checks that the beat is offered on sample 6 to 8 after the pin; reference model self-test ``test_core_reset_end_beat``. On the RTL of e3b2cfb ``test=workload`` and ``test=reset_core`` fail: no end beat is sent
    * - R2-6
      - written bits are cleared only when a slot is allocated again, so a completion pointer bounded by the written bits alone runs past the allocation point into rows of the previous lap, once all 64 slots are allocated and written while the line port stalls or once the lane idles after 64 requests, and old blocks are decoded as new ones without poison
      - high
      - none in the RTL: the completion pointer already stopped at the allocation boundary, twice the slot pointer with lap bits; the stop, full and empty, and the single read of every row are now stated (plan, Prefetch queue and completion)
-     - assertions ``complete_within_boundary`` (``ssb_row_state``) and ``row_read_once`` (``ssb_lane``) in every bench run, none fired; ``test=checkpoint`` stalls every lane at the stop with a written bit of the previous lap beyond it; with the stop taken out of the RTL both assertions fire in ``test=workload`` and ``test=checkpoint``; Murphi ``lane_pipeline`` with ``ALLOCATION_BOUND``
+     - bench ``test=backpressure``: a lane idle after its first 64 requests, then the stencil port held until every lane has taken at least 64 requests and all returns are written, released 400 cycles later; each line is checked against its own data; ``test=checkpoint`` stalls every lane at the stop with a written bit of the previous lap beyond it; assertions ``complete_within_boundary`` (``ssb_row_state``) and ``row_read_once`` (``ssb_lane``) in every bench run, none fired; with the stop taken out of the RTL both assertions fire in ``test=workload`` and ``test=checkpoint``; Murphi ``lane_pipeline`` with ``ALLOCATION_BOUND``. The run also passes on the RTL of e3b2cfb

@@ -25,8 +25,8 @@ step() {
 # signoff writes PARTIAL on a clean --only or --early run and exits 0; FAIL and ERROR exit non-zero
 step lock signoff lock
 step model-selftest python3 -m model.selftest
-step bench-top signoff run signoff/yeadon_ssb.toml --only lock,design,bench${CI_MUTANTS:+,mutants} --out build/signoff/yeadon_ssb.ci
-step bench-lane signoff run signoff/ssb_lane.toml --only lock,design,bench --out build/signoff/ssb_lane.ci
+step bench-top signoff run signoff/yeadon_ssb.toml --only lock,design,bench,coverage,mutants --out build/signoff/yeadon_ssb.ci
+step bench-lane signoff run signoff/ssb_lane.toml --only lock,design,bench,coverage --out build/signoff/ssb_lane.ci
 step fourstate make fourstate
 step lane-place make lane-place
 step lane-floorplan-check make lane-check

@@ -98,6 +98,7 @@ module ssb_tb;
   wire  [7:0][5:0]   fab_rsp_tag;
   wire  [7:0]        fab_rsp_beat;
   wire  [7:0]        fab_phase;
+  wire  [7:0]        fab_rst_n;
 
   // STENCIL, CHECKPOINT AND APB PORTS
   wire          sten_valid;
@@ -149,6 +150,7 @@ module ssb_tb;
     .fab0_rsp_tag     (fab_rsp_tag[0]),
     .fab0_rsp_beat    (fab_rsp_beat[0]),
     .fab0_phase       (fab_phase[0]),
+    .fab0_rst_n       (fab_rst_n[0]),
     .fab1_req_valid   (fab_req_valid[1]),
     .fab1_req_ready   (fab_req_ready[1]),
     .fab1_req_addr    (fab_req_addr[1]),
@@ -160,6 +162,7 @@ module ssb_tb;
     .fab1_rsp_tag     (fab_rsp_tag[1]),
     .fab1_rsp_beat    (fab_rsp_beat[1]),
     .fab1_phase       (fab_phase[1]),
+    .fab1_rst_n       (fab_rst_n[1]),
     .fab2_req_valid   (fab_req_valid[2]),
     .fab2_req_ready   (fab_req_ready[2]),
     .fab2_req_addr    (fab_req_addr[2]),
@@ -171,6 +174,7 @@ module ssb_tb;
     .fab2_rsp_tag     (fab_rsp_tag[2]),
     .fab2_rsp_beat    (fab_rsp_beat[2]),
     .fab2_phase       (fab_phase[2]),
+    .fab2_rst_n       (fab_rst_n[2]),
     .fab3_req_valid   (fab_req_valid[3]),
     .fab3_req_ready   (fab_req_ready[3]),
     .fab3_req_addr    (fab_req_addr[3]),
@@ -182,6 +186,7 @@ module ssb_tb;
     .fab3_rsp_tag     (fab_rsp_tag[3]),
     .fab3_rsp_beat    (fab_rsp_beat[3]),
     .fab3_phase       (fab_phase[3]),
+    .fab3_rst_n       (fab_rst_n[3]),
     .fab4_req_valid   (fab_req_valid[4]),
     .fab4_req_ready   (fab_req_ready[4]),
     .fab4_req_addr    (fab_req_addr[4]),
@@ -193,6 +198,7 @@ module ssb_tb;
     .fab4_rsp_tag     (fab_rsp_tag[4]),
     .fab4_rsp_beat    (fab_rsp_beat[4]),
     .fab4_phase       (fab_phase[4]),
+    .fab4_rst_n       (fab_rst_n[4]),
     .fab5_req_valid   (fab_req_valid[5]),
     .fab5_req_ready   (fab_req_ready[5]),
     .fab5_req_addr    (fab_req_addr[5]),
@@ -204,6 +210,7 @@ module ssb_tb;
     .fab5_rsp_tag     (fab_rsp_tag[5]),
     .fab5_rsp_beat    (fab_rsp_beat[5]),
     .fab5_phase       (fab_phase[5]),
+    .fab5_rst_n       (fab_rst_n[5]),
     .fab6_req_valid   (fab_req_valid[6]),
     .fab6_req_ready   (fab_req_ready[6]),
     .fab6_req_addr    (fab_req_addr[6]),
@@ -215,6 +222,7 @@ module ssb_tb;
     .fab6_rsp_tag     (fab_rsp_tag[6]),
     .fab6_rsp_beat    (fab_rsp_beat[6]),
     .fab6_phase       (fab_phase[6]),
+    .fab6_rst_n       (fab_rst_n[6]),
     .fab7_req_valid   (fab_req_valid[7]),
     .fab7_req_ready   (fab_req_ready[7]),
     .fab7_req_addr    (fab_req_addr[7]),
@@ -226,6 +234,7 @@ module ssb_tb;
     .fab7_rsp_tag     (fab_rsp_tag[7]),
     .fab7_rsp_beat    (fab_rsp_beat[7]),
     .fab7_phase       (fab_phase[7]),
+    .fab7_rst_n       (fab_rst_n[7]),
     .sten_valid       (sten_valid),
     .sten_ready       (sten_ready),
     .sten_data        (sten_data),
@@ -252,6 +261,45 @@ module ssb_tb;
     .apb_irq          (apb_irq)
   );
 
+  // INTERNAL RESETS
+  // Every reset pin is sampled on clk_core as data. The bench never moves a pin on an edge, so S, the edge at
+  // which the synchronizer takes the new level, is the first edge after the pin. The internal resets then fall
+  // after edge S+2 (core), S+2 or S+3 (memory, on a clk_mem edge) and S+2 to S+5 (checkpoint, on a clk_ckpt
+  // edge). A monitor sampling on an edge sees the state after the edge before, and samples[i] holds the pin
+  // as the edge i+1 earlier took it, so a domain is surely gated once its pin was low 3, 4 or 6 edges back.
+  logic [7:0] core_samples = '0;
+  logic [7:0] mem_samples = '0;
+  logic [7:0] ckpt_samples = '0;
+  logic [2:0] apb_samples = '0;
+  wire        core_held = !core_samples[2];
+  wire        mem_held = !mem_samples[3] || !core_samples[3];
+  wire        ckpt_held = !ckpt_samples[5] || !core_samples[5];
+  wire        apb_held = !apb_samples[2];
+
+  // A domain may already be shut once its pin was low 3 edges back; the clock trackers stop judging its phase
+  // from then on and wait for it to come back.
+  wire        core_maybe = !core_samples[2];
+  wire        mem_maybe = !mem_samples[2] || core_maybe;
+  wire        ckpt_maybe = !ckpt_samples[2] || core_maybe;
+
+  // Expectations follow a reset once its domain is surely gated, so transfers made before then still count.
+  wire        core_seen = !core_samples[3] && core_samples[4];
+  wire        mem_seen = !mem_samples[3] && mem_samples[4];
+  wire        ckpt_seen = !ckpt_samples[5] && ckpt_samples[6];
+  wire        core_ckpt_seen = !core_samples[5] && core_samples[6];
+  wire        divider_held = !core_samples[5];
+
+  always @(posedge clk_core) begin
+    core_samples <= {core_samples[6:0], rst_core_n};
+    mem_samples <= {mem_samples[6:0], rst_mem_n};
+    ckpt_samples <= {ckpt_samples[6:0], rst_ckpt_n};
+  end
+
+  always @(posedge pclk) apb_samples <= {apb_samples[1:0], presetn};
+
+  // Outputs are judged once the power-up reset has reached every flop.
+  always @(posedge clk_core) if (cycle == 12) ports_judged = 1'b1;
+
   // DIVIDED CLOCK EDGES AND FABRIC ENDPOINTS
   wire [7:0] mem_at_edge;
   wire [7:0] mem_aligned;
@@ -264,14 +312,16 @@ module ssb_tb;
     ssb_tb_clock_tracker #(
       .RATIO        (2),
       .RESUME_LIMIT (24),
-      .NAME         ($sformatf("fab%0d", k))
+      .NAME         ($sformatf("fab%0d", k)),
+      .GATE_CHECKS  (1'b0)
     ) u_mem_clock (
       .clk_core     (clk_core),
       .phase        (fab_phase[k]),
       .hint         (fab_rsp_ready[k]),
       .port_active  (fab_rsp_ready[k] | fab_req_valid[k]),
-      .domain_reset (!rst_mem_n || !rst_core_n),
-      .clock_stop   (!rst_core_n),
+      .domain_reset (mem_maybe || !fab_rst_n[k]),
+      .domain_shut  (mem_held),
+      .clock_stop   (divider_held),
       .at_edge      (mem_at_edge[k]),
       .aligned      (mem_aligned[k]),
       .running      (mem_running[k])
@@ -280,23 +330,23 @@ module ssb_tb;
     ssb_tb_fabric #(
       .LANE (k)
     ) u_fabric (
-      .clk_core   (clk_core),
-      .delay_ns   (period_ns * 0.1),
-      .cycle      (cycle),
-      .at_edge    (mem_at_edge[k]),
-      .aligned    (mem_aligned[k]),
-      .rst_core_n (rst_core_n),
-      .rst_mem_n  (rst_mem_n),
-      .req_valid  (fab_req_valid[k]),
-      .req_ready  (fab_req_ready[k]),
-      .req_addr   (fab_req_addr[k]),
-      .req_tag    (fab_req_tag[k]),
-      .rsp_valid  (fab_rsp_valid[k]),
-      .rsp_ready  (fab_rsp_ready[k]),
-      .rsp_data   (fab_rsp_data[k]),
-      .rsp_ecc    (fab_rsp_ecc[k]),
-      .rsp_tag    (fab_rsp_tag[k]),
-      .rsp_beat   (fab_rsp_beat[k])
+      .clk_core       (clk_core),
+      .delay_ns       (period_ns * 0.1),
+      .cycle          (cycle),
+      .at_edge        (mem_at_edge[k]),
+      .aligned        (mem_aligned[k]),
+      .endpoint_rst_n (fab_rst_n[k]),
+      .reset_ns       (period_ns * 6.0),
+      .req_valid      (fab_req_valid[k]),
+      .req_ready      (fab_req_ready[k]),
+      .req_addr       (fab_req_addr[k]),
+      .req_tag        (fab_req_tag[k]),
+      .rsp_valid      (fab_rsp_valid[k]),
+      .rsp_ready      (fab_rsp_ready[k]),
+      .rsp_data       (fab_rsp_data[k]),
+      .rsp_ecc        (fab_rsp_ecc[k]),
+      .rsp_tag        (fab_rsp_tag[k]),
+      .rsp_beat       (fab_rsp_beat[k])
     );
   end
 
@@ -310,8 +360,9 @@ module ssb_tb;
     .phase        (ckpt_phase),
     .hint         (ckpt_valid),
     .port_active  (ckpt_valid),
-    .domain_reset (!rst_ckpt_n || !rst_core_n),
-    .clock_stop   (!rst_core_n),
+    .domain_reset (ckpt_maybe),
+    .domain_shut  (ckpt_held),
+    .clock_stop   (divider_held),
     .at_edge      (ckpt_at_edge),
     .aligned      (ckpt_aligned),
     .running      (ckpt_running)
@@ -354,6 +405,10 @@ module ssb_tb;
   bit sten_hold = 1'b0;
   bit sten_waiting = 1'b0;
   bit sten_offer_abort = 1'b0;
+  bit sten_offer_end = 1'b0;
+  bit end_beat_due = 1'b1;               // owed after every core reset, the power-up reset too
+  longint end_beat_cycle = 0;            // clk_core cycle in which the core reset was seen to end
+  int end_beats = 0;
   logic [2047:0] sten_held_data = '0;
   logic [4:0] sten_held_flags = '0;
   bit mem_abort_had_frames = 1'b0;
@@ -393,9 +448,7 @@ module ssb_tb;
   function automatic void reset_expectations();
 
     frames.delete();
-    snapshots.delete();
     frame_position = 0;
-    snapshot_position = 0;
     halo_valid[0] = 1'b0;
     halo_valid[1] = 1'b0;
     done_expected = 0;
@@ -414,56 +467,121 @@ module ssb_tb;
 
   initial reset_expectations();
 
-  // RESET GATING AT THE PINS
-  // Valid and ready outputs fall with the reset itself, even while a divided clock is stopped.
-  task automatic check_gating(string reset_name);
-    #0.02;
-    if (!rst_core_n && sten_valid) fail($sformatf("sten_valid high just after %s asserted", reset_name));
-    if ((!rst_core_n || !rst_mem_n) && (fab_req_valid != '0 || fab_rsp_ready != '0))
-      fail($sformatf("fabric valid or ready high just after %s asserted", reset_name));
-    if ((!rst_core_n || !rst_ckpt_n) && ckpt_valid) fail($sformatf("ckpt_valid high just after %s asserted", reset_name));
-    if (!presetn && apb_pready) fail($sformatf("apb_pready high just after %s asserted", reset_name));
+  // RESET LATENCY AT THE PINS
+  // Sample n is taken at edge E1+n, E1 being the first clk_core edge after the pin moves, and sees the state
+  // after edge E1+n-1. The first synchronizer stage may resolve late, so S is E1 or E1+1 and every window below
+  // allows both. The figures follow the plan's Resets section.
+  localparam int DOMAIN_UP_SAMPLE = 2;         // every internal reset is still high (falls after S+2 at the earliest)
+  localparam int CORE_SHUT_SAMPLE = 4;         // core reset low after S+2
+  localparam int MEM_SHUT_SAMPLE = 5;          // memory reset low after S+2 or S+3
+  localparam int CKPT_SHUT_SAMPLE = 7;         // checkpoint reset low after S+2 to S+5
+  localparam int CORE_END_BEAT [2] = '{6, 8};  // out of reset from S+5, end beat loaded on S+5 or S+6
+  localparam int CORE_FABRIC_UP [2] = '{13, 14};  // first working clk_mem edge S+12
+  localparam int CORE_CKPT_UP [2] = '{21, 22};    // first working clk_ckpt edge S+20
+  localparam int MEM_FABRIC_UP [2] = '{9, 11};    // memory reset up after S+6 or S+7, fab_rst_n one clk_mem edge later
+  localparam int CKPT_PHASE_UP [2] = '{15, 19};   // checkpoint reset up after S+10 to S+13, phase on the next clk_ckpt edge
+
+  task automatic check_assertion(string reset_name, bit core, bit mem, bit ckpt);
+    logic [7:0] endpoint_up;
+    logic [7:0] ready_up;
+    for (int n = 0; n <= CKPT_SHUT_SAMPLE; n++) begin
+      @(posedge clk_core);
+      if (n == 0) begin
+        endpoint_up = fab_rst_n;
+        ready_up = fab_rsp_ready;
+      end
+      if (n == DOMAIN_UP_SAMPLE && mem && ports_judged
+          && ((fab_rst_n & endpoint_up) != endpoint_up || (fab_rsp_ready & ready_up) != ready_up))
+        fail($sformatf("fab_rst_n or rsp_ready fell before edge S+2 after %s", reset_name));
+      if (n == CORE_SHUT_SAMPLE && core && sten_valid)
+        fail($sformatf("sten_valid still high after edge S+2 of %s", reset_name));
+      if (n == MEM_SHUT_SAMPLE && mem && (fab_rst_n != '0 || fab_req_valid != '0 || fab_rsp_ready != '0 || fab_phase != '0))
+        fail($sformatf("fabric reset, valid, ready or phase still high after edge S+3 of %s", reset_name));
+      if (n == CKPT_SHUT_SAMPLE && ckpt && (ckpt_valid || ckpt_phase))
+        fail($sformatf("ckpt_valid or ckpt_phase still high after edge S+5 of %s", reset_name));
+    end
   endtask
 
-  always @(negedge rst_core_n) begin
-    if ($realtime > 0) begin
-      on_core_reset();
-      check_gating("rst_core_n");
-    end
-  end
+  // Release of a reset pulsed alone, with the other pins high
+  bit release_checks = 1'b0;
 
-  always @(negedge rst_mem_n) begin
-    if ($realtime > 0) begin
-      if (rst_core_n) on_mem_reset();
-      check_gating("rst_mem_n");
-    end
-  end
+  function automatic void check_window(string what, int sample, int window [2], string reset_name);
+    if (sample < window[0] || sample > window[1])
+      fail($sformatf("%s at sample %0d after %s rose, the plan gives samples %0d to %0d", what, sample, reset_name,
+                     window[0], window[1]));
+  endfunction
 
-  always @(negedge rst_ckpt_n) begin
-    if ($realtime > 0) begin
-      if (rst_core_n) on_ckpt_reset();
-      check_gating("rst_ckpt_n");
+  task automatic check_release(string reset_name, bit core, bit mem, bit ckpt);
+    int endpoint_sample, phase_sample, end_beat_sample;
+    int endpoint_low, phase_low, valid_low;
+    endpoint_sample = -1;
+    phase_sample = -1;
+    end_beat_sample = -1;
+    endpoint_low = 0;
+    phase_low = 0;
+    valid_low = 0;
+
+    // A short pulse can end before its domain is shut, so each rise counts only after the output was seen low
+    // (the phase for longer than its own low half).
+    for (int n = 0; n <= CORE_CKPT_UP[1] + 2; n++) begin
+      @(posedge clk_core);
+      if (endpoint_sample < 0 && fab_rst_n == 8'hFF && endpoint_low > 0) endpoint_sample = n;
+      if (phase_sample < 0 && ckpt_phase && phase_low > 4) phase_sample = n;
+      if (end_beat_sample < 0 && sten_valid && valid_low > 0) end_beat_sample = n;
+      endpoint_low = (fab_rst_n != 8'hFF) ? endpoint_low + 1 : 0;
+      phase_low = ckpt_phase ? 0 : phase_low + 1;
+      valid_low = sten_valid ? 0 : valid_low + 1;
     end
-  end
+    if (core) begin
+      check_window("fab_rst_n rose", endpoint_sample, CORE_FABRIC_UP, reset_name);
+      check_window("ckpt_phase rose", phase_sample, CORE_CKPT_UP, reset_name);
+      check_window("the end beat was offered", end_beat_sample, CORE_END_BEAT, reset_name);
+    end else if (mem) begin
+      check_window("fab_rst_n rose", endpoint_sample, MEM_FABRIC_UP, reset_name);
+    end else if (ckpt) begin
+      check_window("ckpt_phase rose", phase_sample, CKPT_PHASE_UP, reset_name);
+    end
+  endtask
+
+  always @(negedge rst_core_n) if ($realtime > 0) check_assertion("rst_core_n", 1'b1, 1'b1, 1'b1);
+  always @(negedge rst_mem_n) if ($realtime > 0) check_assertion("rst_mem_n", 1'b0, 1'b1, 1'b0);
+  always @(negedge rst_ckpt_n) if ($realtime > 0) check_assertion("rst_ckpt_n", 1'b0, 1'b0, 1'b1);
+  always @(posedge rst_core_n) if (release_checks) check_release("rst_core_n", 1'b1, 1'b0, 1'b0);
+  always @(posedge rst_mem_n) if (release_checks) check_release("rst_mem_n", 1'b0, 1'b1, 1'b0);
+  always @(posedge rst_ckpt_n) if (release_checks) check_release("rst_ckpt_n", 1'b0, 1'b0, 1'b1);
 
   always @(negedge presetn) begin
     if ($realtime > 0) begin
       apb_abort = 1'b1;
       apb_psel <= 1'b0;
       apb_penable <= 1'b0;
-      check_gating("presetn");
     end
   end
+
+  function automatic void follow_resets();
+    if (core_seen) on_core_reset();
+    else if (mem_seen && !core_held) on_mem_reset();
+    if (core_ckpt_seen) clear_snapshots();
+    else if (ckpt_seen && !core_held) on_ckpt_reset();
+  endfunction
 
   function automatic void on_core_reset();
 
     reset_epoch++;
     reset_expectations();
+    end_beat_due = 1'b1;
     sten_waiting = 1'b0;
-    ckpt_waiting = 1'b0;
     mem_abort_active = 1'b0;
+  endfunction
+
+  // The checkpoint side of a core reset, once the checkpoint port is surely shut
+  function automatic void clear_snapshots();
+    snapshots.delete();
+    snapshot_position = 0;
+    ckpt_waiting = 1'b0;
     ckpt_mem_abort_active = 1'b0;
     ckpt_abort_frame = null;
+    snapshot_first_cycle = -1;
   endfunction
 
   function automatic void on_mem_reset();
@@ -529,6 +647,15 @@ module ssb_tb;
     string where;
 
     sten_offer_abort = 1'b0;
+    sten_offer_end = 1'b0;
+    if (end_beat_due) begin
+      sten_offer_end = 1'b1;
+      if (sten_last !== 1'b1 || sten_poison !== 1'b1 || sten_first !== 1'b0 || sten_halo !== 1'b0
+          || sten_column !== 1'b0 || sten_data !== '0)
+        fail($sformatf("stencil: the first beat after a core reset is not the end beat (first %b last %b halo %b column %b poison %b)",
+                       sten_first, sten_last, sten_halo, sten_column, sten_poison));
+      return;
+    end
     if (mem_abort_active && frames.size() > 0 && frame_position > 0 && sten_last && sten_poison && !sten_first
         && sten_data == '0) begin
       sten_offer_abort = 1'b1;
@@ -590,10 +717,15 @@ module ssb_tb;
 
     Descriptor f;
     int length;
+    if (sten_offer_end) begin
+      end_beats++;
+      end_beat_due = 1'b0;
+      return;
+    end
     if (sten_offer_abort) begin
       abort_beats++;
       irq_must[IRQ_MEM_ABORT] = 1'b1;
-      for (int i = 0; i < mem_abort_frames && frames.size() > 0; i++) void'(frames.pop_front());
+      drop_frames();
       frame_position = 0;
       mem_abort_active = 1'b0;
       return;
@@ -620,12 +752,29 @@ module ssb_tb;
   endfunction
 
   // Without an open frame a memory-side reset drops the table silently; with one it ends it by an abort beat.
+  // A memory-side reset drops every descriptor in the table, and each one leaves its column's halo invalid.
+  function automatic void drop_frames();
+    for (int i = 0; i < mem_abort_frames && frames.size() > 0; i++) begin
+      halo_valid[frames[0].column] = 1'b0;
+      void'(frames.pop_front());
+    end
+  endfunction
+
+  // The end beat is offered as soon as the core side leaves reset, taken or not.
+  function automatic void end_beat_progress();
+    if (core_held || !end_beat_due) begin
+      end_beat_cycle = cycle;
+    end else if (!sten_valid && cycle == end_beat_cycle + 9) begin
+      fail("stencil: no end beat within 8 clk_core cycles of the end of the core reset");
+    end
+  endfunction
+
   function automatic void stencil_abort_progress();
     if (!mem_abort_active || sten_waiting || cycle <= mem_abort_cycle + ABORT_GRACE) return;
     if (frame_position == 0) begin
       if (mem_abort_frames > 0) irq_must[IRQ_MEM_ABORT] = 1'b1;
       else if (mem_abort_had_frames) irq_may[IRQ_MEM_ABORT] = 1'b1;
-      for (int i = 0; i < mem_abort_frames && frames.size() > 0; i++) void'(frames.pop_front());
+      drop_frames();
       mem_abort_active = 1'b0;
     end else if (cycle > mem_abort_cycle + 4000) begin
       fail("stencil: no abort beat after rst_mem_n cut an open frame");
@@ -637,7 +786,7 @@ module ssb_tb;
 
     logic [4:0] flags;
     flags = {sten_first, sten_last, sten_halo, sten_column, sten_poison};
-    if (!rst_core_n) begin
+    if (core_held) begin
       if (sten_valid) fail("sten_valid high during rst_core_n");
       sten_waiting = 1'b0;
     end else if (sten_valid) begin
@@ -659,6 +808,7 @@ module ssb_tb;
       if (sten_waiting) fail("stencil: sten_valid dropped before the beat was taken");
       sten_waiting = 1'b0;
     end
+    end_beat_progress();
     stencil_abort_progress();
   endfunction
 
@@ -743,7 +893,7 @@ module ssb_tb;
 
     logic [28:0] fields;
     fields = {ckpt_addr, ckpt_last, ckpt_poison};
-    if (!rst_ckpt_n || !rst_core_n) begin
+    if (ckpt_held) begin
       if (ckpt_valid) fail("ckpt_valid high during reset");
       ckpt_waiting = 1'b0;
       return;
@@ -778,13 +928,12 @@ module ssb_tb;
   // CORE EDGE MONITOR
   always @(posedge clk_core) begin
     logic [283:0] ckpt_fields;
-    if (settings_ready) begin
+    if (settings_ready && ports_judged) begin
       if (scan_out !== '0) fail("scan_out is not held low");
 
-      if (!rst_core_n && (fab_req_valid != '0 || fab_rsp_ready != '0 || ckpt_valid))
-        fail("divided-clock port active during rst_core_n");
-      if (!rst_mem_n && (fab_req_valid != '0 || fab_rsp_ready != '0)) fail("fabric port active during rst_mem_n");
-      if (!rst_ckpt_n && ckpt_valid) fail("ckpt_valid high during rst_ckpt_n");
+      follow_resets();
+      if (mem_held && (fab_req_valid != '0 || fab_rsp_ready != '0)) fail("fabric port active during rst_mem_n");
+      if (ckpt_held && ckpt_valid) fail("ckpt_valid high during rst_ckpt_n");
 
       for (int k = 1; k < LANES; k++)
         if (mem_aligned[k] && mem_aligned[0] && mem_at_edge[k] != mem_at_edge[0])
@@ -794,7 +943,7 @@ module ssb_tb;
 
       // Checkpoint outputs change only after clk_ckpt edges.
       ckpt_fields = {ckpt_data, ckpt_addr};
-      if (ckpt_aligned && !ckpt_edge_last && rst_ckpt_n && rst_core_n && ckpt_valid_last !== 1'bx) begin
+      if (ckpt_aligned && !ckpt_edge_last && !ckpt_held && ckpt_valid_last !== 1'bx) begin
         if (ckpt_valid !== ckpt_valid_last && !(ckpt_valid == 1'b0 && ckpt_reset_recent))
           fail("ckpt_valid changed between clk_ckpt edges");
         if (ckpt_valid && ckpt_valid_last && ckpt_fields !== ckpt_fields_last)
@@ -803,7 +952,12 @@ module ssb_tb;
       ckpt_edge_last = ckpt_at_edge;
       ckpt_valid_last = ckpt_valid;
       ckpt_fields_last = ckpt_fields;
-      ckpt_reset_recent = !rst_ckpt_n || !rst_core_n;
+      ckpt_reset_recent = ckpt_held;
+
+      if (poison_refresh) begin
+        poison_refresh = 1'b0;
+        foreach (frames[i]) frames[i].compute_poison();
+      end
 
       if (ded_events != ded_events_seen) begin
         ded_events_seen = ded_events;
@@ -828,15 +982,15 @@ module ssb_tb;
   // APB MASTER
 
   always @(posedge pclk) begin
-    if (!presetn) begin
-      if (apb_pready) fail("apb_pready high during presetn");
+    if (apb_held) begin
+      if (apb_pready && ports_judged) fail("apb_pready high during presetn");
       apb_release_edges = 0;
     end else begin
       apb_release_edges++;
       if (apb_release_edges <= 3 && apb_pready && apb_psel && apb_penable)
         fail("apb_pready high before presetn's synchronizer released");
     end
-    if (!rst_core_n && apb_psel && apb_penable && apb_pready) fail("APB access completed during rst_core_n");
+    if (core_held && apb_psel && apb_penable && apb_pready) fail("APB access completed during rst_core_n");
   end
 
   // One process drives the APB pins; tasks hand it an access and wait for the result.
@@ -1109,13 +1263,14 @@ module ssb_tb;
   endtask
 
   // Step to `offset` clk_core cycles after a clk_ckpt edge, part way through the cycle.
-  task automatic align_to_ckpt(int offset);
+  task automatic align_to_ckpt(int offset, real fraction = 0.3);
     longint start;
     start = cycle;
     while (!ckpt_at_edge && cycle - start < 100) @(posedge clk_core);
+    if (!ckpt_at_edge) fail("bench: clk_ckpt edges not found for a reset");
     @(posedge clk_core);
     repeat (offset) @(posedge clk_core);
-    #(period_ns * 0.3);
+    #(period_ns * fraction);
   endtask
 
   // DECODER AND ECC AGAINST THE REFERENCE MODEL VECTORS
@@ -1204,8 +1359,8 @@ module ssb_tb;
   // RUN
   task automatic finish_run();
     wait_cycles(10);
-    note($sformatf("%0d frames, %0d abort beats, %0d checkpoint transfers, %0d APB accesses, %0d clk_core cycles",
-                   frames_retired, abort_beats, transfers_taken, apb_accesses, cycle));
+    note($sformatf("%0d frames, %0d abort beats, %0d end beats, %0d checkpoint transfers, %0d APB accesses, %0d clk_core cycles",
+                   frames_retired, abort_beats, end_beats, transfers_taken, apb_accesses, cycle));
     if (latency_count > 0)
       note($sformatf("fabric latency: mean %0d, worst %0d clk_mem cycles; fab0 idle on %0d clk_mem edges with returns due",
                      latency_total / latency_count, latency_worst, port_idle_waiting[0]));

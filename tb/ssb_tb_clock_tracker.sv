@@ -2,13 +2,15 @@ module ssb_tb_clock_tracker #(
   parameter int RATIO = 2,               // clk_core edges per divided edge
   parameter int RESUME_LIMIT = 24,       // clk_core cycles from reset release to a running phase
   parameter string NAME = "clk_mem",
-  parameter bit HINT_IS_READY = 1'b1    // the hint is a ready that is high whenever the domain is out of reset
+  parameter bit HINT_IS_READY = 1'b1,   // the hint is a ready that is high whenever the domain is out of reset
+  parameter bit GATE_CHECKS = 1'b1      // judge the port's opening here (the fabric model judges its own)
 ) (
   input  logic clk_core,
   input  logic phase,
   input  logic hint,                     // an output that rises only on a divided edge
   input  logic port_active,              // valid and ready outputs of the domain, ORed
-  input  logic domain_reset,             // a reset of this domain is asserted at the pins
+  input  logic domain_reset,             // a reset of this domain may already act
+  input  logic domain_shut,              // the domain's port gates are surely closed
   input  logic clock_stop,               // rst_core_n asserted: the divided clock stops
   output logic at_edge,                  // the coming clk_core edge is a divided edge
   output logic aligned,
@@ -59,7 +61,7 @@ module ssb_tb_clock_tracker #(
 
     // CLOCK STOPPED BY THE CORE RESET
     if (clock_stop) begin
-      if (toggled && stopped_last) fail($sformatf("%s phase toggled while rst_core_n held the divider", NAME));
+      if (toggled && stopped_last && ports_judged) fail($sformatf("%s phase toggled while rst_core_n held the divider", NAME));
       aligned = 1'b0;
       running = 1'b0;
       restarted = 1'b1;
@@ -89,13 +91,14 @@ module ssb_tb_clock_tracker #(
       waiting_resume = 1'b1;
       since_release = 0;
       edges_since_release = 0;
-      if (port_active) fail($sformatf("%s port offers or accepts a transfer during reset", NAME));
+      if (port_active && domain_shut && ports_judged && GATE_CHECKS)
+        fail($sformatf("%s port offers or accepts a transfer during reset", NAME));
     end else if (waiting_resume) begin
       since_release++;
       if (edge_now) edges_since_release++;
 
       // The synchronizer releases after three divided edges, so the port stays shut until then.
-      if (port_active) begin
+      if (port_active && GATE_CHECKS) begin
         if (restarted && since_release <= 2 + 2 * RATIO)
           fail($sformatf("%s port active %0d clk_core cycles after rst_core_n ended", NAME, since_release));
         if (!restarted && aligned && (edges_since_release < 3 || (edges_since_release == 3 && edge_now)))

@@ -6,8 +6,8 @@ module ssb_tb_fabric #(
   input  longint       cycle,
   input  logic         at_edge,          // this clk_core edge is a clk_mem edge
   input  logic         aligned,
-  input  logic         rst_core_n,
-  input  logic         rst_mem_n,
+  input  logic         endpoint_rst_n,   // fab<k>_rst_n from the lane
+  input  real          reset_ns,         // fab<k>_rst_n low time, at least 3 clk_mem cycles
   input  logic         req_valid,
   output logic         req_ready,
   input  logic [25:0]  req_addr,
@@ -97,8 +97,11 @@ module ssb_tb_fabric #(
   endfunction
 
   // ENDPOINT RESET
-  // The fabric endpoint is reset with rst_mem_n and drops every outstanding request.
-  always @(negedge rst_mem_n) begin
+  // While fab<k>_rst_n is low the endpoint drops every outstanding request and offers nothing.
+  realtime reset_fall;
+  bit endpoint_low;
+
+  function automatic void endpoint_reset();
     if (showing) last_tag = shown.tag;
     else if (pending.size() > 0) last_tag = pending[0].tag;
     pending.delete();
@@ -109,23 +112,25 @@ module ssb_tb_fabric #(
     foreach (outstanding[t]) outstanding[t] = 1'b0;
     next_valid = 1'b0;
     pending_returns[LANE] = 0;
+  endfunction
+
+  initial endpoint_low = 1'b0;
+
+  always @(negedge endpoint_rst_n) begin
+    endpoint_reset();
+    endpoint_low = 1'b1;
+    reset_fall = $realtime;
+    endpoint_resets[LANE]++;
   end
 
-  always @(posedge rst_mem_n) begin
-    if (stale_after_reset[LANE] && rst_core_n) begin
+  always @(posedge endpoint_rst_n) begin
+    if (endpoint_low && ports_judged && $realtime - reset_fall < reset_ns - 0.01)
+      fail($sformatf("fab%0d_rst_n low for %0.3f ns, less than 3 clk_mem cycles", LANE, $realtime - reset_fall));
+    endpoint_low = 1'b0;
+    if (stale_after_reset[LANE]) begin
       stale_after_reset[LANE] = 1'b0;
       stale_offer = 1'b1;
     end
-  end
-
-  // The lane forgets its requests in a core reset, which the endpoint does not see.
-  always @(negedge rst_core_n) begin
-    close_group();
-    issued_since_reset = 0;
-    foreach (pending[i]) pending[i].kind = STALE;
-    if (showing) shown.kind = STALE;
-    request_waiting = 1'b0;
-    foreach (outstanding[t]) outstanding[t] = 1'b0;
   end
 
   // RETURNS
@@ -255,6 +260,12 @@ module ssb_tb_fabric #(
     end
     outstanding[tag] = 1'b1;
     beats_left[tag] = 2;
+    if (ded_tag_shots[LANE] > 0 && int'(tag) == ded_tag_target[LANE]) begin
+      ded_tag_shots[LANE]--;
+      add_fault(LANE, address, 1'b0, 1, 6);
+      add_fault(LANE, address, 1'b0, 1, 11);
+      poison_refresh = 1'b1;
+    end
     if (reorder_group > 0) begin
       if (stream_starts.exists(int'(address))) close_group();
       for (int b = 0; b < 2; b++)
@@ -294,13 +305,21 @@ module ssb_tb_fabric #(
   always @(posedge clk_core) begin
     int index;
     bit resets_high;
-    resets_high = rst_mem_n && rst_core_n;
+    resets_high = endpoint_rst_n === 1'b1;
     if (hold_release && !release_seen) begin
       release_seen = 1'b1;
       release_cycle = cycle;
     end
     if (!hold_release) release_seen = 1'b0;
-    if (stale_offer && rst_mem_n) begin
+    if (!resets_high) begin
+      endpoint_reset();
+      if (ports_judged && (req_valid !== 1'b0 || rsp_ready !== 1'b0))
+        fail($sformatf("fab%0d offers or accepts a transfer while fab%0d_rst_n is low", LANE, LANE));
+    end else if (!resets_high_last && ports_judged) begin
+      if (rsp_ready !== 1'b1) fail($sformatf("fab%0d_rsp_ready did not rise with fab%0d_rst_n", LANE, LANE));
+      if (req_valid !== 1'b0) fail($sformatf("fab%0d_req_valid rose with fab%0d_rst_n", LANE, LANE));
+    end
+    if (stale_offer && resets_high) begin
       stale_offer = 1'b0;
       shown = '{tag: last_tag, address: '0, beat: 1'b0, accepted: cycle, ready_at: cycle, due: cycle, kind: STALE};
       showing = 1'b1;
@@ -313,20 +332,20 @@ module ssb_tb_fabric #(
       if (rsp_ready !== rsp_ready_last) fail($sformatf("fab%0d_rsp_ready changed between clk_mem edges", LANE));
     end
 
-    if (rst_mem_n && at_edge) begin
+    if (resets_high && at_edge) begin
       if (rsp_valid && rsp_ready) begin
         if (showing) delivered(shown);
         showing = 1'b0;
         next_valid = 1'b0;
       end
 
-      if (request_waiting && rst_core_n) begin
+      if (request_waiting) begin
         if (!req_valid) fail($sformatf("fab%0d_req_valid dropped before fab%0d_req_ready", LANE, LANE));
         else if (req_addr !== waiting_address || req_tag !== waiting_tag)
           fail($sformatf("fab%0d request changed while waiting for ready", LANE));
       end
       request_waiting = 1'b0;
-      if (req_valid && rst_core_n) begin
+      if (req_valid) begin
         if (req_ready) accept(req_addr, req_tag);
         else begin
           request_waiting = 1'b1;

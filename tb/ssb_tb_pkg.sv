@@ -261,6 +261,11 @@ package ssb_tb_pkg;
   int ded_expected [LANES];
   int drop_expected [LANES];
   logic [26:0] ded_address_expected [LANES];
+  int endpoint_resets [LANES];                // falls of fab<k>_rst_n
+  int ded_tag_target [LANES];                 // a double error goes into the next request on this tag
+  int ded_tag_shots [LANES];
+  bit poison_refresh = 1'b0;                  // faults were added after descriptors were made
+  bit ports_judged = 1'b0;                    // the power-up reset has reached every flop
   int ded_events = 0;
   int latency_worst = 0;
   longint latency_total = 0;
@@ -269,6 +274,9 @@ package ssb_tb_pkg;
   function automatic void fabric_defaults();
     for (int k = 0; k < LANES; k++) begin
       requests_taken[k] = 0;
+      endpoint_resets[k] = 0;
+      ded_tag_target[k] = -1;
+      ded_tag_shots[k] = 0;
       pending_returns[k] = 0;
       port_idle_waiting[k] = 0;
       request_ready_percent[k] = 100;
@@ -469,6 +477,20 @@ package ssb_tb_pkg;
       layout();
     endfunction
 
+    // Plane 31 at W = 16 and S = 1 mod 4, so the last block starts in the odd row of a slot and ends in the
+    // first row of the next one.
+    function automatic void widths_slot_spill();
+      int units_left;
+      for (int z = 0; z < PLANES - 1; z++) width[z] = random_range(1, 16);
+      width[PLANES - 1] = 16;
+      units_left = 0;
+      for (int z = 0; z < PLANES; z++) units_left += width[z] + 1;
+      units_left = (units_left - 1) % 4;
+      if (width[0] > units_left) width[0] -= units_left;
+      else width[0] += 4 - units_left;
+      layout();
+    endfunction
+
     static function Descriptor create(int pattern, bit column, bit replay, bit checkpoint, int w);
       Descriptor d;
       d = new();
@@ -476,6 +498,7 @@ package ssb_tb_pkg;
         0: d.widths_all(w);
         1: d.widths_mixed();
         2: d.widths_random(1, 15);
+        4: d.widths_slot_spill();
         default: d.widths_random(1, 16);
       endcase
       d.column = column;

@@ -196,7 +196,7 @@
 
   // ECC
   task automatic test_ecc();
-    Descriptor singles, doubles, other, replay;
+    Descriptor singles, doubles, other, replay, deep;
     int first_request, row, lap;
     straggler_delay = 120;
     straggler_period = 4;
@@ -251,11 +251,98 @@
     push_expect(other);
     push_expect(replay);
     check_idle();
+
+    // Double errors on the last tags, which are in use only with 44 or more requests outstanding, at two bases
+    // whose bits are complements. Each is its lane's latest, so LANE_DED_ADDR shows every address bit of those
+    // tracker entries as 0 once and as 1 once.
+    latency_min = 130;
+    latency_spread = 0;
+    straggler_delay = 0;
+    for (int k = 0; k < lane_total; k++) duplicate_returns[k] = 0;
+    for (int shot = 0; shot < 2; shot++) begin
+      deep = new();
+      deep.widths_all(16);
+      deep.base = shot ? 26'h2AA_AA00 : 26'h155_5500;
+      deep.column = shot[0];
+      deep.generate_data();
+      for (int k = 0; k < lane_total; k++) begin
+        ded_tag_target[k] = shot ? 47 - k : 40 + k;
+        ded_tag_shots[k] = 1;
+      end
+      push_expect(deep);
+      wait_idle();
+      for (int k = 0; k < lane_total; k++)
+        if (ded_tag_shots[k] > 0) fail($sformatf("bench: fab%0d never issued tag %0d", k, ded_tag_target[k]));
+      check_lane_counters();
+    end
+
+    // Half the rows poisoned at random while the stencil port takes one beat in two, so the queue stays full
+    // and each row's poison bit is read long after later rows were written.
+    latency_min = 48;
+    latency_spread = 12;
+    sten_ready_percent = 50;
+    deep = make_descriptor(0, 0, 0, 0, 16);
+    for (int k = 0; k < lane_total; k++)
+      for (int r = 0; r < 2 * deep.request_count; r++)
+        if (chance(50)) begin
+          deep.fault_row(k, r, r % 4, 3 + r % 60);
+          deep.fault_row(k, r, r % 4, 4 + r % 60);
+        end
+    deep.compute_poison();
+    push_expect(deep);
+    wait_idle();
+    sten_ready_percent = 100;
+    check_idle();
+  endtask
+
+  // QUEUE FULL OR IDLE AT A LAP BOUNDARY
+  // The completion pointer must stop at the first row of the next slot to allocate, where the rows still
+  // carry written bits of the lap before. Every line is checked against its own data, so a row read twice or
+  // before its new data shows as a wrong or extra line.
+  task automatic idle_after_first_lap();
+    Descriptor lap;
+    lap = new();
+    lap.widths_all(7);                                 // exactly 64 requests
+    lap.place();
+    lap.generate_data();
+    if (lap.request_count != 64) fail("bench: the lap descriptor does not take 64 requests");
+    push_expect(lap);
+    enable();
+    wait_idle();
+    wait_cycles(1500);
+    if (sten_valid) fail("stencil: a beat left a lane that went idle after 64 requests");
+  endtask
+
+  task automatic stall_until_queue_full();
+    Descriptor full;
+    int taken_before [LANES];
+    int quiet;
+    longint start;
+    full = make_descriptor(0, 0, 0, 0, 16);
+    for (int k = 0; k < LANES; k++) taken_before[k] = requests_taken[k];
+    sten_hold = 1'b1;
+    push_expect(full);
+    start = cycle;
+    quiet = 0;
+    while (quiet < 300 && cycle - start < 8000) begin
+      @(posedge clk_core);
+      quiet++;
+      for (int k = 0; k < lane_total; k++) if (pending_returns[k] != 0 || fab_req_valid[k]) quiet = 0;
+    end
+    for (int k = 0; k < lane_total; k++)
+      if (requests_taken[k] - taken_before[k] < 64)
+        fail($sformatf("fab%0d took %0d requests with the stencil port stalled, the queue holds 64 slots", k,
+                       requests_taken[k] - taken_before[k]));
+    wait_cycles(400);
+    sten_hold = 1'b0;
+    wait_idle();
   endtask
 
   // BACKPRESSURE ON EVERY PORT
   task automatic test_backpressure();
     Descriptor list [$];
+    idle_after_first_lap();
+    stall_until_queue_full();
     sten_ready_percent = 60;
     for (int k = 0; k < lane_total; k++) request_ready_percent[k] = 45 + 7 * k;
     latency_min = 4;
@@ -266,7 +353,7 @@
     list.push_back(make_descriptor(2, 0));
     list.push_back(make_descriptor(0, 1, 0, 0, 16));
     list.push_back(make_descriptor(2, 0, 1));
-    list.push_back(make_descriptor(1, 1, 1));
+    list.push_back(make_descriptor(4, 1, 1));          // last block runs into the next slot
     list.push_back(make_descriptor(2, 1));
     list.push_back(make_descriptor(2, 0, 1));
     push_all(list);
@@ -399,6 +486,51 @@
     check_idle();
   endtask
 
+  // RESET SWEEP
+  // Each reset alone, in each clk_core cycle of a clk_ckpt period and early, in the middle and late in the
+  // cycle, from the traffic of a fresh descriptor. The pulse lasts the minimum of 3 clk_core cycles or up to
+  // 3 more, so the release also falls in every cycle. RTL simulation shows no metastability, so only the
+  // port-to-effect latency of the plan's Resets section is judged here.
+  task automatic pulse_reset(int which, real length_ns);
+    release_checks = 1'b1;
+    case (which)
+      0: rst_core_n = 1'b0;
+      1: rst_mem_n = 1'b0;
+      default: rst_ckpt_n = 1'b0;
+    endcase
+    #(length_ns);
+    case (which)
+      0: rst_core_n = 1'b1;
+      1: rst_mem_n = 1'b1;
+      default: rst_ckpt_n = 1'b1;
+    endcase
+    #(period_ns * 0.5);
+    release_checks = 1'b0;
+  endtask
+
+  task automatic reset_sweep(int which);
+    real fractions [3];
+    fractions = '{0.05, 0.5, 0.95};
+    for (int offset = 0; offset < width_registers; offset++) begin
+      for (int f = 0; f < 3; f++) begin
+        if (which == 2) begin
+          push_expect(make_descriptor(2, offset % 2, 0, 1));
+          while (snapshots.size() == 0 || snapshot_position < random_range(20, 150)) @(posedge clk_core);
+        end else begin
+          push_expect(make_descriptor(2, f % 2));
+          wait_cycles(random_range(20, 400));
+        end
+        align_to_ckpt(offset, fractions[f]);
+        pulse_reset(which, period_ns * (3 + (offset + f) % 4));
+        wait_cycles(24);
+        if (which == 0) recover_from_core_reset();
+        else wait_ports_up();
+        if (which != 2) wait_idle();
+      end
+    end
+    wait_idle();
+  endtask
+
   // RESET OF THE CORE
   task automatic recover_from_core_reset();
     wait_ports_up();
@@ -406,16 +538,84 @@
     enable();
   endtask
 
+  // Core reset alone with many requests outstanding at the fabric: the endpoint must be reset with the lane,
+  // so no old return lands on a reissued tag. Software restarts at once, without waiting for the fabric.
+  task automatic core_reset_with_requests_out();
+    Descriptor first, restart;
+    int resets_before [LANES];
+    int busy;
+    longint start;
+    bit refused;
+
+    // Half the rows of every lap come back late, so old beats on the lowest tags are still due when the
+    // restart reissues those tags.
+    latency_min = 90;
+    latency_spread = 10;
+    straggler_delay = 200;
+    straggler_period = 2;
+    first = make_descriptor(0, 0, 0, 0, 16);
+    restart = new("reset_value");              // the staged descriptor as a core reset leaves it
+    restart.widths_all(1);
+    restart.base = '0;
+    restart.generate_data();
+    push_expect(first);
+    enable();
+    start = cycle;
+    do begin
+      @(posedge clk_core);
+      busy = 1000;
+      for (int k = 0; k < lane_total; k++) if (pending_returns[k] < busy) busy = pending_returns[k];
+    end while (busy < 64 && cycle - start < 3000);
+    if (busy < 64) fail("bench: fewer than 32 requests outstanding at every fabric port");
+    for (int k = 0; k < LANES; k++) resets_before[k] = endpoint_resets[k];
+    reset_offset();
+    rst_core_n = 1'b0;
+    while (!core_held || core_samples[4]) @(posedge clk_core);
+
+    // A push that waits through the core reset is carried out while the memory side is still held, so it is
+    // refused.
+    background_done = 1'b0;
+    fork
+      begin
+        bit push_refused;
+        push(restart, push_refused);
+        if (!push_refused) fail("a push waiting through rst_core_n was taken with the memory side in reset");
+        background_done = 1'b1;
+      end
+    join_none
+    while (!(apb_psel && apb_penable)) @(posedge pclk);
+    repeat (2) @(posedge pclk);
+    #(period_ns * 0.3);
+    rst_core_n = 1'b1;
+    wait_background();
+    for (int k = 0; k < lane_total; k++) begin
+      if (endpoint_resets[k] == resets_before[k]) fail($sformatf("fab%0d_rst_n did not fall for rst_core_n", k));
+      if (pending_returns[k] != 0) fail($sformatf("fab%0d endpoint kept %0d returns through the core reset", k,
+                                                  pending_returns[k]));
+    end
+    enable();
+    push(restart, refused);
+    if (refused) fail("push after rst_core_n refused");
+    check_idle();
+    clear_irq();
+    latency_min = 48;
+    latency_spread = 12;
+    straggler_delay = 0;
+    straggler_period = 8;
+  endtask
+
   task automatic test_reset_core();
 
     Descriptor first, second;
     int length;
 
-    // Mid-traffic, with an APB access waiting through the reset
+    // Mid-frame with 200 of 512 beats taken and an APB access waiting through the reset. The end beat is
+    // offered while the engine holds sten_ready low, and must wait for it unchanged.
     push_expect(make_descriptor(2, 0));
     push_expect(make_descriptor(1, 0));
     enable();
-    wait_position(random_range(40, 480));
+    wait_position(200);
+    sten_hold = 1'b1;
     reset_offset();
     rst_core_n = 1'b0;
     background_done = 1'b0;
@@ -425,9 +625,12 @@
         background_done = 1'b1;
       end
     join_none
-    length = random_range(8, 20);
+    length = random_range(4, 20);
     #(period_ns * length);
     rst_core_n = 1'b1;
+    wait_cycles(30);
+    if (!sten_valid || !end_beat_due) fail("stencil: end beat not offered and held while sten_ready is low");
+    sten_hold = 1'b0;
     wait_background();
     wait_ports_up();
     wait_fabric_drained();
@@ -437,18 +640,8 @@
     push_expect(make_descriptor(2, 1));
     check_idle();
 
-    // Minimum length, from random traffic, in each clk_core cycle of a clk_ckpt period
-    for (int offset = 0; offset < width_registers; offset++) begin
-      push_expect(make_descriptor(2, offset % 2));
-      wait_cycles(random_range(20, 700));
-      align_to_ckpt(offset);
-      rst_core_n = 1'b0;
-      #(period_ns * 8);
-      rst_core_n = 1'b1;
-      recover_from_core_reset();
-      push_expect(make_descriptor(2, 0));
-      wait_idle();
-    end
+    core_reset_with_requests_out();
+    reset_sweep(0);
 
     // All four resets together at their minimum lengths
     for (int offset = 0; offset < width_registers; offset += 3) begin
@@ -459,12 +652,12 @@
       rst_mem_n = 1'b0;
       rst_ckpt_n = 1'b0;
       presetn = 1'b0;
-      #(period_ns * 8);
+      #(period_ns * 3);
       rst_core_n = 1'b1;
       rst_mem_n = 1'b1;
-      #(period_ns * 8);
+      #(period_ns * 3);
       rst_ckpt_n = 1'b1;
-      #(40.0 - period_ns * 16 + 0.2);
+      #(30.0 - period_ns * 6 + 0.2);
       presetn = 1'b1;
       reg_check(REG_ID, ID_VALUE, "ID in the first pclk cycle after presetn");
       recover_from_core_reset();
@@ -475,43 +668,99 @@
   endtask
 
   // MEMORY-SIDE RESET
-  task automatic test_reset_mem();
-    Descriptor previous, cut, refused_one, snapshot;
-    bit refused, push_done;
-
-    // Before the halo planes: the column keeps its halo
-    previous = make_descriptor(2, 0);
-    push_expect(previous);
-    enable();
+  // Both columns hold the halo of a completed subvolume.
+  task automatic fill_both_halos();
+    push_expect(make_descriptor(2, 0));
+    push_expect(make_descriptor(2, 1));
     wait_idle();
+    if (!halo_valid[0] || !halo_valid[1]) fail("bench: halos not valid after two complete frames");
+    check_status_idle();
+  endtask
+
+  task automatic mem_reset_at_position(int position, int length);
+    wait_position(position);
+    reset_offset();
+    rst_mem_n = 1'b0;
+    #(period_ns * length);
+    rst_mem_n = 1'b1;
+    wait_ports_up();
+    wait_idle();
+  endtask
+
+  // A replay of each column after an abort must be poisoned and reported.
+  task automatic replay_after_abort(string what);
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    if (status[9:8] !== {halo_valid[1], halo_valid[0]})
+      fail($sformatf("%s: STATUS halo valid bits %02b, expected %b%b", what, status[9:8], halo_valid[1], halo_valid[0]));
+    check_irq();
+    clear_irq();
+    if (!halo_valid[0]) push_expect(make_descriptor(2, 0, 1));
+    if (!halo_valid[1]) push_expect(make_descriptor(2, 1, 1));
+    wait_idle();
+    check_irq();
+    if (!irq_must[IRQ_REPLAY_INVALID]) fail($sformatf("%s: bench expected an invalid replay", what));
+    clear_irq();
+  endtask
+
+  task automatic test_reset_mem();
+    Descriptor cut, other, retry, prefetched, refused_one, snapshot;
+    bit refused;
+    enable();
+
+    // An abort before plane 24: the column's older halo must not stay valid
+    fill_both_halos();
     cut = make_descriptor(2, 0);
     push_expect(cut);
-    push_expect(make_descriptor(2, 0));
-    wait_position(random_range(150, 300));
+    mem_reset_at_position(160, 8);
+    if (halo_valid[0] || !halo_valid[1]) fail("bench: only column 0 should be invalid after its frame was cut at plane 10");
+    replay_after_abort("abort at plane 10");
+
+    // The same with the other column and a retry with replay waiting in the table, and a push refused
+    fill_both_halos();
+    cut = make_descriptor(2, 0);
+    other = make_descriptor(2, 1);
+    retry = make_descriptor(2, 0, 1);
+    push_expect(cut);
+    push_expect(other);
+    push_expect(retry);
+    wait_position(160);
     for (int k = 0; k < lane_total; k++) stale_after_reset[k] = 1'b1;
     reset_offset();
     rst_mem_n = 1'b0;
     refused_one = make_descriptor(2, 0);
     push(refused_one, refused);
     if (!refused) fail("a push during rst_mem_n was taken");
-    wait_cycles(random_range(8, 20));
+    wait_cycles(random_range(4, 20));
     #(period_ns * 0.4);
     rst_mem_n = 1'b1;
-    while (fab_rsp_ready != 8'hFF) @(posedge clk_core);
-    push_expect(make_descriptor(2, 0, 1));
+    wait_ports_up();
     wait_idle();
-    check_irq();
+    if (halo_valid[0] || halo_valid[1]) fail("bench: both columns should be invalid after their descriptors were dropped");
     check_lane_counters();
-    clear_irq();
+    replay_after_abort("abort with the table full");
+
+    // A prefetched subvolume dropped before its first beat
+    fill_both_halos();
+    cut = make_descriptor(0, 1, 0, 0, 16);
+    prefetched = make_descriptor(2, 0);
+    push_expect(cut);
+    push_expect(prefetched);
+    while (frames.size() == 2 && frames[0] == cut && expected_requests[0].size() + 2 > prefetched.request_count)
+      @(posedge clk_core);
+    if (frames.size() != 2 || frame_position == 0) fail("bench: the prefetched subvolume was not caught before its first beat");
+    reset_offset();
+    rst_mem_n = 1'b0;
+    #(period_ns * 3);
+    rst_mem_n = 1'b1;
+    wait_ports_up();
+    wait_idle();
+    if (halo_valid[0]) fail("bench: column 0 should be invalid after its prefetched subvolume was dropped");
+    replay_after_abort("prefetched subvolume dropped");
 
     // Within the halo planes: the column's halo becomes invalid
     push_expect(make_descriptor(2, 0));
-    wait_position(random_range(HALO_FIRST_BEAT + 2, BEATS - 20));
-    reset_offset();
-    rst_mem_n = 1'b0;
-    #(period_ns * 8);
-    rst_mem_n = 1'b1;
-    wait_idle();
+    mem_reset_at_position(random_range(HALO_FIRST_BEAT + 2, BEATS - 20), 4);
     if (halo_valid[0]) fail("bench: column 0 halo still valid after a cut within planes 24 to 31");
     check_status_idle();
     push_expect(make_descriptor(2, 0, 1));
@@ -528,19 +777,9 @@
     rst_mem_n = 1'b1;
     wait_idle();
     check_irq();
+    clear_irq();
 
-    // Minimum length, from random traffic, in each clk_core cycle of a clk_ckpt period
-    for (int offset = 0; offset < width_registers; offset++) begin
-      push_expect(make_descriptor(2, offset % 2));
-      wait_cycles(random_range(20, 700));
-      align_to_ckpt(offset);
-      rst_mem_n = 1'b0;
-      #(period_ns * 8);
-      rst_mem_n = 1'b1;
-      wait_ports_up();
-      push_expect(make_descriptor(2, offset % 2, 1));
-      wait_idle();
-    end
+    reset_sweep(1);
     check_idle();
   endtask
 
@@ -556,15 +795,7 @@
     #(period_ns * random_range(16, 40));
     rst_ckpt_n = 1'b1;
 
-    // Minimum length in each clk_core cycle of a clk_ckpt period, each on a new snapshot
-    for (int offset = 0; offset < width_registers; offset++) begin
-      push_expect(make_descriptor(2, offset % 2, 0, 1));
-      while (snapshots.size() == 0 || snapshot_position < random_range(100, 300)) @(posedge clk_core);
-      align_to_ckpt(offset);
-      rst_ckpt_n = 1'b0;
-      #(period_ns * 16);
-      rst_ckpt_n = 1'b1;
-    end
+    reset_sweep(2);
     wait_idle();
     check_irq();
     clear_irq();
@@ -572,7 +803,7 @@
     // With no snapshot in progress nothing is dropped
     reset_offset();
     rst_ckpt_n = 1'b0;
-    #(period_ns * 16);
+    #(period_ns * 3);
     rst_ckpt_n = 1'b1;
     wait_cycles(60);
     check_idle();
@@ -600,7 +831,7 @@
     enable();
     wait_position(random_range(50, 400));
     #(random_range(0, 9) * 1.0 + 0.3);
-    apb_reset_pulse(40.0 + random_range(0, 40));
+    apb_reset_pulse(30.0 + random_range(0, 40));
     reg_check(REG_CTRL, 32'h1, "CTRL in the first access after presetn");
     push_expect(make_descriptor(2, 0, 1));
     wait_idle();
@@ -618,7 +849,7 @@
       @(posedge pclk);
       repeat (step) @(posedge pclk);
       #(2.0 + step);
-      apb_reset_pulse(40.3);
+      apb_reset_pulse(30.3);
       wait_background();
       reg_read(REG_IRQ_ENABLE, data);
       if (data !== previous && data !== (32'h3F & ~previous))
@@ -646,7 +877,7 @@
       @(posedge pclk);
       repeat (step) @(posedge pclk);
       #(1.5 + step);
-      apb_reset_pulse(40.1);
+      apb_reset_pulse(30.1);
       wait_background();
       reg_read(REG_STATUS, data);
       if (int'(data[2:0]) == count_before + 1) begin
@@ -666,7 +897,7 @@
       push_expect(make_descriptor(2, i % 2));
       wait_cycles(random_range(20, 500));
       #(random_range(0, 9) * 1.0 + 0.1);
-      apb_reset_pulse(40.05);
+      apb_reset_pulse(30.05);
       reg_check(REG_ID, ID_VALUE, "ID in the first access after presetn");
     end
     check_idle();
