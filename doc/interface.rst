@@ -260,7 +260,8 @@ the valid is 1. The lane holds up to two plane-width tables, the current
 subvolume's and the next one's, and frees a table after the last block of its
 subvolume. The scheduler sends a subvolume's table before its first request.
 The lane's lines come out in stream order, 512 per subvolume. The status
-outputs are cleared by ``rst_mem_n``.
+outputs are cleared by the lane's memory-side reset, which ``rst_core_n`` and
+``rst_mem_n`` both assert.
 
 APB registers
 -------------
@@ -268,7 +269,7 @@ APB registers
 Offsets are in bytes. Reset values are after ``rst_core_n``. Reading an offset
 that is not listed returns 0 with ``pslverr`` = 1; writing it has no effect and
 returns ``pslverr`` = 1. Writes to read-only registers are ignored without an
-error.
+error. Bits that no field names read 0 and ignore writes.
 
 ====== ================ ==== ========== ==========================================================
 offset name             type reset      fields
@@ -298,8 +299,8 @@ offset name             type reset      fields
 
 The DESC registers stage one descriptor and keep their values after a push, so
 a sequence that differs only in a few fields needs only those writes. The lane
-counters are read as they stand in the lane (they are cleared by ``rst_mem_n``
-only).
+counters are read as they stand in the lane. They are cleared with the lane's
+memory side, by ``rst_mem_n`` or ``rst_core_n``, and not by ``presetn``.
 
 Interrupt causes:
 
