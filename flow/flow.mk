@@ -7,6 +7,7 @@ LANE_CONFIG  ?= flow/ssb_lane/config.mk
 LANE_WORK    ?= build/flow/ssb_lane
 LANE_RESULTS  = $(LANE_WORK)/results/asap7/ssb_lane/base
 LANE_REPORTS  = $(LANE_WORK)/reports/asap7/ssb_lane/base
+LANE_LOGS     = $(LANE_WORK)/logs/asap7/ssb_lane/base
 
 # The platform bars SDF* and ICG*, which the scan swap and the RTL's clock
 # gates need, and lets Yosys map flops to DFFHQx4, which has no scan twin.
@@ -18,7 +19,7 @@ LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(LANE_CONFIG) WORK_HOME=$(LANE_WORK) \
 	NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(FLOW_DONT_USE_CELLS)'
 
-.PHONY: lane-synth lane-floorplan lane-place lane-report lane-check lane-clean
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final lane-report lane-check lane-clean
 
 lane-synth:
 	$(LANE_ORFS) synth
@@ -28,6 +29,26 @@ lane-floorplan: lane-synth
 
 lane-place: lane-floorplan
 	$(LANE_ORFS) place
+
+lane-cts: lane-place
+	$(LANE_ORFS) cts
+
+# Detailed routing starts only from a global route without overflow (global
+# routing stops on overflow) whose setup and hold are within these limits (ps).
+GRT_SETUP_LIMIT ?= -30
+GRT_HOLD_LIMIT  ?= -5
+
+lane-grt: lane-cts
+	$(LANE_ORFS) grt
+	$(PYTHON_EXE) flow/scripts/judge_global_route.py $(LANE_LOGS)/5_1_grt.json \
+	  --setup-limit $(GRT_SETUP_LIMIT) --hold-limit $(GRT_HOLD_LIMIT)
+
+lane-route: lane-grt
+	$(LANE_ORFS) route
+
+# Fill, final report and GDS
+lane-final: lane-route
+	$(LANE_ORFS) finish
 
 # Slack, area, counts and the worst paths of the placed lane
 lane-report: lane-place
@@ -55,3 +76,33 @@ lane-abstract: lane-place
 	  cp $(LANE_RESULTS)/ssb_lane_$$corner.lib $(LANE_VIEWS)/ssb_lane_$$corner.lib; \
 	done
 	cp $(LANE_RESULTS)/ssb_lane.lef $(LANE_VIEWS)/ssb_lane.lef
+
+# Hand-off views of the routed lane in views_final: GDS, netlist, SPEF, SDC,
+# the LEF abstract and one Liberty view per corner, each view written in a
+# session of its own from views.sdc, which has no driving cell.
+LANE_FINAL_VIEWS = $(LANE_WORK)/views_final
+
+.PHONY: lane-views
+lane-views: lane-final
+	mkdir -p $(LANE_FINAL_VIEWS)
+	for corner in slow fast typical; do \
+	  $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEWS_DIR=$(abspath $(LANE_FINAL_VIEWS)) \
+	    VIEWS_SDC=$(CURDIR)/constraints/ssb_lane/views.sdc || exit 1; \
+	done
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_FINAL_VIEWS)/ssb_lane.gds
+	cp $(LANE_RESULTS)/6_final.v $(LANE_FINAL_VIEWS)/ssb_lane.v
+	cp $(LANE_RESULTS)/6_final.spef $(LANE_FINAL_VIEWS)/ssb_lane.spef
+	cp $(LANE_RESULTS)/6_final.sdc $(LANE_FINAL_VIEWS)/ssb_lane.sdc
+
+# Insertion, skew, macro clock lead and crossing offset at both corners, each
+# in a session of its own (REPORT_STAGE=4_cts or 6_final)
+REPORT_STAGE ?= 6_final
+
+.PHONY: lane-clock-report
+lane-clock-report:
+	for corner in slow fast; do \
+	  $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_clocks.tcl RUN_LOG_NAME_STEM=clocks_$$corner \
+	    CORNERS=$$corner REPORT_STAGE=$(REPORT_STAGE) || exit 1; \
+	done
+	@cat $(LANE_REPORTS)/clock_tree_$(REPORT_STAGE)_slow.rpt $(LANE_REPORTS)/clock_tree_$(REPORT_STAGE)_fast.rpt

@@ -32,6 +32,17 @@ reference. Figures that rest on the macros' typical-only views are estimates.
      - not routed
      - 3,050 (55.0% utilization)
      - ``lane_trial_placement.rst``
+   * - L2
+     - working tree after ab6c307
+     - ssb_lane
+     - clock tree, global route; detailed route not finished
+     - +8.9 (global route)
+     - 0
+     - +9.4 (global route)
+     - 0
+     - 9,070 and 8,534 after the first pass of two detailed routes, not finished
+     - 3,558 (61.0% utilization)
+     - ``lane_first_full_pass.rst``
    * - T1
      - 7152694
      - yeadon_ssb (stand-in lane abstract)

@@ -220,6 +220,22 @@ def check_taps(block):
 
 
 # SCAN CHAINS
+# Net that carries a chain on, through port buffers and hold cells
+def chain_net(net, end, depth=8):
+    if end in net.getBTerms() or any(iterm.getMTerm().getName() == "SI" for iterm in net.getITerms()):
+        return net
+    if depth == 0:
+        return None
+    for iterm in net.getITerms():
+        master = iterm.getInst().getMaster().getName()
+        if iterm.isInputSignal() and master.startswith(("BUF", "HB")):
+            output = iterm.getInst().findITerm("Y").getNet()
+            found = chain_net(output, end, depth - 1) if output else None
+            if found:
+                return found
+    return None
+
+
 def check_chains(block, settings):
     chains = settings.get("SCAN_CHAINS", "").split()
     domain = {}
@@ -248,6 +264,7 @@ def check_chains(block, settings):
         length = 0
         clocks = set()
         while True:
+            net = chain_net(net, end) or net
             if end in net.getBTerms():
                 break
             inputs = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"]

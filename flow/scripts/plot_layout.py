@@ -35,8 +35,12 @@ def colour_of(inst):
         return (90, 90, 90)
     if master.getName().startswith("TAPCELL"):
         return (205, 235, 205)
+    if master.getName().startswith(("FILLER", "DECAP")):
+        return None
     name = inst.getName().replace("\\", "")
     unit = name.split(".")[0].split("/")[0] if ("." in name or "/" in name) else "glue"
+    if not unit.startswith("u_"):
+        return (175, 175, 175)
     if unit not in unit_colour:
         unit_colour[unit] = palette[len(unit_colour) % len(palette)]
     return unit_colour[unit]
@@ -57,8 +61,9 @@ def fill(box, colour):
 
 # CELLS, MACROS, PINS
 for inst in block.getInsts():
-    if inst.isPlaced():
-        fill(inst.getBBox(), colour_of(inst))
+    colour = colour_of(inst)
+    if inst.isPlaced() and colour:
+        fill(inst.getBBox(), colour)
 for bterm in block.getBTerms():
     if bterm.getSigType() in ("POWER", "GROUND"):
         continue

@@ -4,7 +4,11 @@
 # simulation take the parity from the chain report.
 set block [ord::get_db_block]
 
-# Clock port behind a pin, through buffers, inverters and clock gates
+# Clock port behind a pin, through buffers, inverters and clock gates. A gate
+# named in SCAN_CLOCK_GATES (gate, then domain) ends the trace and gives its
+# own domain, so that clocks divided by gating get chains of their own.
+set ::scan_clock_gates [expr {[info exists ::env(SCAN_CLOCK_GATES)] ? $::env(SCAN_CLOCK_GATES) : {}}]
+
 proc clock_source {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
@@ -24,6 +28,9 @@ proc clock_source {iterm} {
       return ""
     }
     set inst [$driver getInst]
+    if {[dict exists $::scan_clock_gates [$inst getName]]} {
+      return [dict get $::scan_clock_gates [$inst getName]]
+    }
     set input [$inst findITerm CLK]
     if {$input eq "NULL"} {
       set input [$inst findITerm A]
@@ -150,3 +157,35 @@ foreach {clock first last} $::env(SCAN_CHAINS) {
 }
 close $report
 utl::info FLW 934 "scan chains stitched, see $::env(REPORTS_DIR)/scan_chains.rpt"
+
+# PORT BUFFERS
+# The ports were buffered before the chains existed, so each chain end gets
+# a buffer of its own beside its port.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set chain_ports [lsearch -all -inline -regexp [lmap bterm [$block getBTerms] {$bterm getName}] {^scan_(in|out)\[}]
+foreach port $chain_ports {
+  set bterm [$block findBTerm $port]
+  set outer [$bterm getNet]
+  set name [string map {[ _ ] {}} $port]
+  set inner [odb::dbNet_create $block ${name}_port]
+  set buffer [odb::dbInst_create $block $port_buffer ${name}_port_buffer]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [expr {[$box yMin] - [$block getDbUnitsPerMicron]}]
+  $buffer setPlacementStatus PLACED
+  if {[string match scan_in* $port]} {
+    foreach iterm [$outer getITerms] {
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inner
+  } else {
+    # The chain end's net keeps the port's name unless renamed, and a netlist
+    # written from the database would then join it to the port
+    $outer rename ${name}_chain_end
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inner
+  }
+}
+utl::info FLW 935 "[llength $chain_ports] chain ports buffered"

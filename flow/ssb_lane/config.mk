@@ -40,3 +40,16 @@ export PLACE_DENSITY ?= 0.62
 # SCAN CHAINS
 export SCAN_CHAINS     = clk_core 0 5 clk_mem 6 11
 export SCAN_MAX_LENGTH = 600
+
+# CLOCK TREE
+# Timing repair runs in the hook, once the port trees are balanced, the
+# macros' clock pins are back on the tree and the constraints are read again.
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_finish.tcl
+export TIMING_SDC             = $(SDC_FILE)
+export BALANCED_CLOCKS        = clk_core clk_mem
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_layers.tcl

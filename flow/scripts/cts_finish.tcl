@@ -1,0 +1,168 @@
+source [file dirname [info script]]/clock_latency.tcl
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# PORT TREE BALANCE
+# The top feeds both clock pins from gates of one cell side by side, so the
+# lane's two trees must reach their registers at the same mean latency.
+# Buffers go between the port and the root of the earlier tree while a
+# buffer's delay (25 ps until measured) would clearly narrow the gap.
+set clocks [split $::env(BALANCED_CLOCKS)]
+set balance_cell BUFx4_ASAP7_75t_L
+set buffer_step 25.0
+set dbu [$block getDbUnitsPerMicron]
+set means [lmap clock $clocks {mean_latency [register_clock_pins $clock]}]
+for {set step 1} {$step <= 8} {incr step} {
+  utl::info FLW 961 "mean latency [join [lmap clock $clocks mean $means {format "%s %.1f ps" $clock $mean}] {, }]"
+  set early [expr {[lindex $means 0] < [lindex $means 1] ? 0 : 1}]
+  if {abs([lindex $means 0] - [lindex $means 1]) <= 0.6 * $buffer_step} {
+    break
+  }
+  set port [lindex $clocks $early]
+  set bterm [$block findBTerm $port]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([$pin_box yMin]) / $dbu - 2.0}]]
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell $balance_cell -location $location \
+    -buffer_name ${port}_balance_$step -net_name ${port}_balance
+  estimate_parasitics -placement
+  set before [lindex $means $early]
+  set means [lmap clock $clocks {mean_latency [register_clock_pins $clock]}]
+  set buffer_step [expr {[lindex $means $early] - $before}]
+}
+
+# MACRO CLOCKS
+# Each macro clock pin gets a buffer beside it, fed from the net of its clock's
+# tree whose arrival puts the pin about 50 ps ahead of the registers that
+# drive the macro. That lead takes most of the macro's 55 ps input hold,
+# which would otherwise need about five hold buffers on every input. The tap
+# is chosen on an estimate of the buffer and its wires, then chosen again
+# once the first choice has been timed.
+set macro_lead 50.0
+set macro_buffer_cell BUFx4_ASAP7_75t_L
+
+proc tree_nets {block port} {
+  set nets {}
+  set queue [list [[$block findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Clock arrival at the driver of a tree net, 0 at the port
+proc net_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    }
+  }
+  return 0.0
+}
+
+# Distance in um from a point to the nearest cell on a net
+proc net_distance {net x y dbu} {
+  set best 1e9
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
+    set best [expr {min($best, $distance)}]
+  }
+  return $best
+}
+
+# Tree net whose arrival, plus the buffer's delay and 0.3 ps/um of wire,
+# comes nearest the target; each um of wire also costs 0.2 ps.
+proc choose_tap {nets x y dbu target delay} {
+  set best ""
+  set best_cost 1e9
+  foreach net $nets {
+    set distance [net_distance $net $x $y $dbu]
+    set predicted [expr {[net_arrival $net] + $delay + 0.3 * $distance}]
+    set cost [expr {abs($predicted - $target) + 0.2 * $distance}]
+    if {$cost < $best_cost} {
+      set best [list $net $predicted]
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+set macros {}
+foreach entry $::macro_clock_pins {
+  lassign $entry pin_name clock launch_names
+  set macro_pin [sta::sta_to_db_pin [get_pins $pin_name]]
+  set macro [$macro_pin getInst]
+  set launch [lmap launch_name $launch_names {get_pins $launch_name}]
+  if {![llength $launch]} {
+    set launch [register_clock_pins $clock]
+  }
+  set target [expr {[mean_latency $launch] - $macro_lead}]
+
+  # Buffer in the channel beside the pin
+  set box [$macro getBBox]
+  set pin_box [$macro_pin getBBox]
+  set west [expr {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]}]
+  set x [expr {$west ? [$box xMin] - 2 * $dbu : [$box xMax] + 2 * $dbu}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nets [tree_nets $block [get_property [get_property [get_clocks $clock] sources] name]]
+  lassign [choose_tap $nets $x $y $dbu $target 20.0] tap predicted
+  lappend macros [dict create pin $pin_name launch $launch target $target x $x y $y nets $nets tap $tap predicted $predicted]
+}
+
+# Timing is not queried between the netlist edits and the next estimate.
+foreach macro $macros {
+  set name [string map {. _ / _} [dict get $macro pin]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_buffer_cell] ${name}_buffer]
+  $buffer setLocation [dict get $macro x] [dict get $macro y]
+  $buffer setPlacementStatus PLACED
+  set clock_net [odb::dbNet_create $block ${name}_clock]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect [dict get $macro tap]
+  [$buffer findITerm Y] connect $clock_net
+  [sta::sta_to_db_pin [get_pins [dict get $macro pin]]] connect $clock_net
+}
+estimate_parasitics -placement
+
+set chosen {}
+foreach macro $macros {
+  set error [expr {[pin_latency [get_pins [dict get $macro pin]]] - [dict get $macro predicted]}]
+  lappend chosen [choose_tap [dict get $macro nets] [dict get $macro x] [dict get $macro y] $dbu [dict get $macro target] [expr {20.0 + $error}]]
+}
+foreach macro $macros choice $chosen {
+  set buffer [$block findInst [string map {. _ / _} [dict get $macro pin]]_buffer]
+  [$buffer findITerm A] connect [lindex $choice 0]
+}
+estimate_parasitics -placement
+
+foreach macro $macros choice $chosen {
+  set arrival [pin_latency [get_pins [dict get $macro pin]]]
+  set launch [dict get $macro launch]
+  utl::info FLW 963 [format "%s on %s: %.1f ps, %.1f ps ahead of its %d launching registers" \
+    [dict get $macro pin] [[lindex $choice 0] getName] $arrival [expr {[mean_latency $launch] - $arrival}] [llength $launch]]
+}
+
+# TIMING REPAIR
+# Port budgets count from the mean register latency, which exists only now,
+# so the constraints are read again before setup and hold repair. Inputs
+# held to 0 ps against that mean need hold delay wherever the capturing
+# register is late, so the HB delay cells, barred for synthesis with the
+# other xp cells, are freed here and the buffer allowance is raised.
+set ::clock_tree_built 1
+source $::env(TIMING_SDC)
+estimate_parasitics -placement
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing_helper -max_buffer_percent 40
+detailed_placement
+estimate_parasitics -placement
