@@ -65,3 +65,14 @@ reference. Figures that rest on the macros' typical-only views are estimates.
      - not routed
      - 6,969 of cells, 88,246 of macros
      - ``top_trial_placement.rst``
+   * - T3
+     - RTL of 0ecb117
+     - yeadon_ssb (lane abstract after the lane's clock tree)
+     - clock tree, global routing
+     - -314.0 (no repair after placement)
+     - -98,670
+     - -393.8 (not repaired)
+     - 0 (after nine rip-up passes)
+     - not routed
+     - 6,711 of cells, 90,870 of macros
+     - ``top_first_full_pass.rst``

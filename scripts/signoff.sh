@@ -37,7 +37,7 @@ step top-final make top-final NUM_CORES="$NUM_CORES" LANE_ABSTRACT="$LANE_VIEWS"
 # SIGNOFF
 # OPEN (every failure on the pending list) exits 0, FAIL exits 1.
 step signoff-lane signoff run signoff/ssb_lane.toml --out build/signoff/ssb_lane
-step signoff-top signoff run signoff/yeadon_ssb.toml --out build/signoff/yeadon_ssb
+step signoff-top signoff run signoff/yeadon_ssb.toml -D lane_views=build/flow/ssb_lane/views_final --out build/signoff/yeadon_ssb
 
 # OWN CHECKS
 step own-checks make own-checks LANE_ABSTRACT="$LANE_VIEWS"

@@ -1,10 +1,20 @@
 include = "signoff/yeadon_ssb.limits.toml"
 design = "designs/yeadon_ssb.json"
+# The top is read flat with its eight lanes, so every tool gets three times its time-out.
+patience = 3
+
+# The top's run folder and the lane views it was built with. The default views
+# are the placed lane's abstract, which CI's early run reads. A routed top is
+# judged with -D lane_views=build/flow/ssb_lane/views_final (make lane-views),
+# whose GDS goes into the top's.
+[vars]
+top_results = "build/flow/yeadon_ssb/results/asap7/yeadon_ssb/base"
+lane_views = "build/flow/ssb_lane/views"
 
 [files]
-synth = "build/flow/yeadon_ssb/results/asap7/yeadon_ssb/base/1_2_yosys.v"
-odb = "build/flow/yeadon_ssb/results/asap7/yeadon_ssb/base/6_final.odb"
-gds = "build/flow/yeadon_ssb/results/asap7/yeadon_ssb/base/6_final.gds"
+synth = "$top_results/1_2_yosys.v"
+odb = "$top_results/6_final.odb"
+gds = "$top_results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -13,6 +23,14 @@ sdc = ["constraints/yeadon_ssb/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/yeadon_ssb/shift.sdc"]
+
+# POWER
+# The block is fed from the chip's staggered bump array at a 54 um pitch, each
+# bump landing on the nearest M7 strap of its net. The lines below are written
+# by flow/yeadon_ssb/power_sources.py from the floorplan database.
+[power]
+sources.VDD = [["M7", 27.552, 27.000], ["M7", 81.552, 27.000], ["M7", 135.552, 27.000], ["M7", 189.552, 27.000], ["M7", 243.552, 27.000], ["M7", 297.552, 27.000], ["M7", 351.552, 27.000], ["M7", 405.552, 27.000], ["M7", 459.552, 27.000], ["M7", 513.552, 27.000], ["M7", 27.552, 81.000], ["M7", 81.552, 81.000], ["M7", 135.552, 81.000], ["M7", 189.552, 81.000], ["M7", 243.552, 81.000], ["M7", 297.552, 81.000], ["M7", 351.552, 81.000], ["M7", 405.552, 81.000], ["M7", 459.552, 81.000], ["M7", 513.552, 81.000], ["M7", 27.552, 135.000], ["M7", 81.552, 135.000], ["M7", 135.552, 135.000], ["M7", 189.552, 135.000], ["M7", 243.552, 135.000], ["M7", 297.552, 135.000], ["M7", 351.552, 135.000], ["M7", 405.552, 135.000], ["M7", 459.552, 135.000], ["M7", 513.552, 135.000], ["M7", 27.552, 189.000], ["M7", 81.552, 189.000], ["M7", 135.552, 189.000], ["M7", 189.552, 189.000], ["M7", 243.552, 189.000], ["M7", 297.552, 189.000], ["M7", 351.552, 189.000], ["M7", 405.552, 189.000], ["M7", 459.552, 189.000], ["M7", 513.552, 189.000], ["M7", 27.552, 243.000], ["M7", 81.552, 243.000], ["M7", 135.552, 243.000], ["M7", 189.552, 243.000], ["M7", 243.552, 243.000], ["M7", 297.552, 243.000], ["M7", 351.552, 243.000], ["M7", 405.552, 243.000], ["M7", 459.552, 243.000], ["M7", 513.552, 243.000]]
+sources.VSS = [["M7", 59.280, 54.000], ["M7", 113.280, 54.000], ["M7", 167.280, 54.000], ["M7", 221.280, 54.000], ["M7", 275.280, 54.000], ["M7", 329.280, 54.000], ["M7", 383.280, 54.000], ["M7", 437.280, 54.000], ["M7", 491.280, 54.000], ["M7", 545.280, 54.000], ["M7", 59.280, 108.000], ["M7", 113.280, 108.000], ["M7", 167.280, 108.000], ["M7", 221.280, 108.000], ["M7", 275.280, 108.000], ["M7", 329.280, 108.000], ["M7", 383.280, 108.000], ["M7", 437.280, 108.000], ["M7", 491.280, 108.000], ["M7", 545.280, 108.000], ["M7", 59.280, 162.000], ["M7", 113.280, 162.000], ["M7", 167.280, 162.000], ["M7", 221.280, 162.000], ["M7", 275.280, 162.000], ["M7", 329.280, 162.000], ["M7", 383.280, 162.000], ["M7", 437.280, 162.000], ["M7", 491.280, 162.000], ["M7", 545.280, 162.000], ["M7", 59.280, 216.000], ["M7", 113.280, 216.000], ["M7", 167.280, 216.000], ["M7", 221.280, 216.000], ["M7", 275.280, 216.000], ["M7", 329.280, 216.000], ["M7", 383.280, 216.000], ["M7", 437.280, 216.000], ["M7", 491.280, 216.000], ["M7", 545.280, 216.000]]
 
 # MACROS
 [[macro]]
@@ -24,9 +42,9 @@ model = ["rtl/sim/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "ssb_lane"
-lef = "build/flow/ssb_lane/views/ssb_lane.lef"
-gds = "build/flow/ssb_lane/results/asap7/yeadon_ssb/base/6_final.gds"
-lib = { slow = "build/flow/ssb_lane/views/ssb_lane_slow.lib", fast = "build/flow/ssb_lane/views/ssb_lane_fast.lib", typical = "build/flow/ssb_lane/views/ssb_lane_typical.lib" }
+lef = "$lane_views/ssb_lane.lef"
+gds = "$lane_views/ssb_lane.gds"
+lib = { slow = "$lane_views/ssb_lane_slow.lib", fast = "$lane_views/ssb_lane_fast.lib", typical = "$lane_views/ssb_lane_typical.lib" }
 
 # SCAN
 [[inserted]]

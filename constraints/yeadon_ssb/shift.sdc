@@ -53,23 +53,32 @@ source /opt/signoff/sdc.tcl
 # PORTS
 # Every port has 2 ns of the shift cycle outside, against the clock of its
 # interface. The resets, which test_mode passes straight to the flops, count
-# against clk_core and pclk. Chains 96 and 97 hold the pclk flops (the flow's
-# SCAN_CHAINS), the other chains clk_core, clk_mem or clk_ckpt flops.
-set pclk_ports {apb_* presetn scan_in[96] scan_in[97] scan_out[96] scan_out[97]}
-set core_ports {sten_* rst_core_n rst_mem_n rst_ckpt_n}
+# against clk_core and pclk. Each scan chain counts against its own domain:
+# lane k has chains 12k to 12k+5 on clk_core and 12k+6 to 12k+11 on clk_mem,
+# and the top has 96 and 97 on pclk, 98 to 125 on clk_core and 126 and 127 on
+# clk_ckpt (the flows' SCAN_CHAINS).
+set ports [dict create clk_core {sten_* rst_core_n rst_mem_n rst_ckpt_n} clk_mem fab* clk_ckpt ckpt_* \
+  pclk {apb_* presetn}]
 for {set chain 0} {$chain < 128} {incr chain} {
-  if {$chain ni {96 97}} {
-    lappend core_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+  if {$chain < 96} {
+    set clock [expr {$chain % 12 < 6 ? "clk_core" : "clk_mem"}]
+  } elseif {$chain < 98} {
+    set clock pclk
+  } elseif {$chain < 126} {
+    set clock clk_core
+  } else {
+    set clock clk_ckpt
   }
+  dict lappend ports $clock "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
-foreach {clock ports} [list [at_mean_arrival clk_mem] fab* [at_mean_arrival clk_core] $core_ports \
-                            [at_mean_arrival clk_ckpt] ckpt_* [at_mean_arrival pclk] $pclk_ports] {
-  set inputs [get_ports -quiet -filter "direction == input" $ports]
-  set outputs [get_ports -quiet -filter "direction == output" $ports]
-  set_input_delay {*}$clock -max 2000 $inputs
-  set_input_delay {*}$clock -min 0 $inputs
-  set_output_delay {*}$clock -max 2000 $outputs
-  set_output_delay {*}$clock -min 0 $outputs
+dict for {clock names} $ports {
+  set outside [at_mean_arrival $clock]
+  set inputs [get_ports -quiet -filter "direction == input" $names]
+  set outputs [get_ports -quiet -filter "direction == output" $names]
+  set_input_delay {*}$outside -max 2000 $inputs
+  set_input_delay {*}$outside -min 0 $inputs
+  set_output_delay {*}$outside -max 2000 $outputs
+  set_output_delay {*}$outside -min 0 $outputs
 }
 
 # APB CROSSINGS

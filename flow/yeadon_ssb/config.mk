@@ -19,7 +19,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 # Liberty.
 LANE_ABSTRACT    ?= $(PROJECT)/build/flow/ssb_lane/views
 export LANE_LEF  ?= $(LANE_ABSTRACT)/ssb_lane.lef
-LANE_LIB_SLOW    ?= $(LANE_ABSTRACT)/ssb_lane_slow.lib
+export LANE_LIB_SLOW ?= $(LANE_ABSTRACT)/ssb_lane_slow.lib
 LANE_LIB_FAST    ?= $(LANE_ABSTRACT)/ssb_lane_fast.lib
 
 # MACROS
@@ -55,7 +55,39 @@ export PLACE_DENSITY ?= 0.55
 
 # SCAN CHAINS
 # The top's chains are 96 to 127. The synchronizer and divider flops keep
-# their asynchronous resets and stay out of scan.
-export SCAN_CHAINS     = pclk 96 97 clk_core 98 127
-export SCAN_MAX_LENGTH = 600
-export SCAN_EXCLUDE    = u_(core|mem|ckpt|apb)_reset\.|_sync\.|u_clock_unit\.
+# their asynchronous resets and stay out of scan. Each clock unit gate starts a
+# domain of its own, because clk_ckpt and clk_mem are clk_core gated.
+export SCAN_CHAINS      = pclk 96 97 clk_core 98 125 clk_ckpt 126 127
+export SCAN_MAX_LENGTH  = 600
+export SCAN_EXCLUDE     = u_(core|mem|ckpt|apb)_reset\.|_sync\.|u_clock_unit\.
+export SCAN_CLOCK_GATES = u_clock_unit.u_top_core_gate.u_icg clk_core \
+                          u_clock_unit.u_top_mem_gate.u_icg clk_mem \
+                          u_clock_unit.u_ckpt_gate.u_icg clk_ckpt
+
+# CLOCK TREE
+# Clock wires are estimated as M5, not the platform's 51 ohm/um. The SRAM clock
+# pins, the lane gate pairs and the memory and checkpoint gates come off the
+# clock net before the tree is built. The post-tree hook feeds the gates from
+# a trunk with delay chains, hangs the SRAMs on the register tree and repairs
+# timing with port delays taken from the built tree.
+export LAYER_PARASITICS_FILE  = $(TOP_FLOW)/parasitics.tcl
+export PRE_CTS_TCL            = $(TOP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC_FILE           = $(SDC_FILE)
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export SRAM_CLOCK_LEAD_PS    ?= 50
+# 0 leaves setup and hold repair after the tree out (a quick pass).
+export TOP_CTS_REPAIR        ?= 1
+
+# ROUTING
+# The ASAP7 technology LEF has no antenna rules and the library no diode, so
+# antenna repair is left out. It found nothing and still held global routing
+# for over ten minutes on the top.
+export SKIP_ANTENNA_REPAIR = 1
+
+# GDS
+# The lane's layout comes from the lane flow. A trial on an abstract without
+# layout sets LANE_GDS empty and lets ssb_lane stay empty by GDS_ALLOW_EMPTY.
+LANE_GDS               ?= $(LANE_ABSTRACT)/ssb_lane.gds
+export ADDITIONAL_GDS   = $(LANE_GDS)

@@ -9,6 +9,7 @@ from pathlib import Path
 SITE = 0.054
 ROW = 0.270
 M5_PITCH = 0.048
+LANE_STEP = 0.144               # M3 (0.036) and M5 (0.048) tracks, so every lane pin lies on a top track
 DIE_STEP = 1.080                # keeps the 2:1 height on whole rows
 MACRO_Y_STEP = 2.160            # whole rows, and the SRAM pins on M4 tracks
 
@@ -41,11 +42,11 @@ def plan(lane_lef, ram_lef):
     ram_w, ram_h = lef_size(ram_lef, "fakeram_256x128")
 
     # LANE ROW
-    pitch = snap(lane_w + CHANNEL, M5_PITCH)
+    pitch = snap(lane_w + CHANNEL, LANE_STEP)
     row_w = (LANES - 1) * pitch + lane_w
     die_w = snap(row_w + 2 * CORE_MARGIN + 8.0, DIE_STEP, math.ceil)
     die_h = round(die_w / 2, 4)
-    row_x = snap((die_w - row_w) / 2, M5_PITCH)
+    row_x = snap((die_w - row_w) / 2, LANE_STEP)
     lane_y = snap(SOUTH_STRIP, ROW)
     lanes = [(round(row_x + k * pitch, 4), lane_y, "R0") for k in range(LANES)]
 

@@ -159,6 +159,13 @@ foreach iterm [$clock_net getITerms] {
     lappend top_gates $inst
   }
 }
+# The top gates each drive a whole tree, so they take a larger cell than the
+# lane pairs, which drive one lane pin each.
+set top_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+foreach gate $top_gates {
+  $gate swapMaster $top_gate_master
+}
+
 set enables {}
 foreach gate [concat $top_gates $lane_gates] {
   set register [register_behind [$gate findITerm ENA]]

@@ -12,7 +12,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
 	NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(FLOW_DONT_USE_CELLS)'
 
-.PHONY: top-synth top-floorplan top-place top-report top-check top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-report top-check top-clean
 
 top-synth:
 	$(TOP_ORFS) synth
@@ -22,6 +22,30 @@ top-floorplan: top-synth
 
 top-place: top-floorplan
 	$(TOP_ORFS) place
+
+# The stages from the clock tree on need the routed lane's views, for its
+# clock latency and its layout: LANE_ABSTRACT=build/flow/ssb_lane/views_final
+# (make lane-views).
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+# Detailed routing starts only from a global route without overflow (global
+# routing stops on overflow) whose setup and hold are within these limits (ps).
+TOP_GRT_SETUP_LIMIT ?= -30
+TOP_GRT_HOLD_LIMIT  ?= -5
+TOP_LOGS             = $(TOP_WORK)/logs/asap7/yeadon_ssb/base
+
+top-grt: top-cts
+	$(TOP_ORFS) grt
+	$(PYTHON_EXE) flow/scripts/judge_global_route.py $(TOP_LOGS)/5_1_grt.json \
+	  --setup-limit $(TOP_GRT_SETUP_LIMIT) --hold-limit $(TOP_GRT_HOLD_LIMIT)
+
+top-route: top-grt
+	$(TOP_ORFS) route
+
+# Fill, final report and GDS
+top-final: top-route
+	$(TOP_ORFS) finish
 
 # Slack, area, counts and the worst paths of the placed top
 top-report: top-place

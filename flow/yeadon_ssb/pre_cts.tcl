@@ -1,0 +1,61 @@
+set block [ord::get_db_block]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAM clock pins on a macro tree of their own,
+# clocked well ahead of the registers around them. They come off the clock net
+# here and post_cts.tcl hangs them on the register tree.
+set ::sram_clock_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 981 "[$inst getName]/clk has no clock net"
+  }
+  dict set ::sram_clock_nets [$inst getName] [$net getName]
+  $iterm disconnect
+}
+
+# LANE GATE PAIRS
+# The lane gates come off the clk_core net too. The tree builder balances each
+# gate as a sink with the lane's insertion delay behind it, on a delay chain of
+# its own, which splits the clk_core and clk_mem of a lane. post_cts.tcl feeds
+# both gates of a pair from one tap of a trunk along the band.
+set ::lane_gate_pairs {}
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] ne "ssb_lane"} {
+    continue
+  }
+  set pair {}
+  foreach pin {clk_core clk_mem} {
+    set driver [net_driver [[$lane findITerm $pin] getNet]]
+    set gate [$driver getInst]
+    lappend pair [$gate getName]
+    [$gate findITerm CLK] disconnect
+  }
+  dict set ::lane_gate_pairs [$lane getName] $pair
+}
+# TOP GATES
+# The memory and checkpoint gates come off as well. The tree builder balances
+# them against the core gate's tree like the lane gates and put the clk_ckpt
+# gate 700 ps late. post_cts.tcl feeds them from the core gate's net through
+# delay chains of their own.
+set ::top_gates {}
+foreach gate {u_top_mem_gate u_ckpt_gate} {
+  set inst [$block findInst u_clock_unit.$gate.u_icg]
+  lappend ::top_gates [$inst getName]
+  [$inst findITerm CLK] disconnect
+}
+
+utl::info FLW 982 "[dict size $::sram_clock_nets] SRAM clock pins and [dict size $::lane_gate_pairs] lane gate pairs taken off the tree"

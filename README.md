@@ -26,10 +26,10 @@ full pass to GDS has not been run yet.
 | clock | 0.941 ns at SS | lane placed WNS +84.1 ps (ideal clocks) | run L1 |
 | lane utilization | 56% | 55.0% placed | run L1 |
 | lane outline | 1:2 | 62.64 x 125.28 um | run L1 |
-| top outline | 2:1, lanes in a row, channels at most 10 um | 557.28 x 278.64 um, 8.0 um channels | run T2 |
+| top outline | 2:1, lanes in a row, channels at most 10 um | 568.08 x 284.04 um, 7.92 to 8.06 um channels | run T3 |
 | top placed WNS | within 5% of 0.941 ns (-47 ps) | -33.2 ps (stand-in lane abstract, estimate) | run T2 |
 | SLVT share | at most 28% of cells | 6.8% in the lane | run L1 |
-| skew, insertion, crossing offset | 100 ps, 600/700 ps, 60 ps | not measured (no clock tree yet) | |
+| skew, insertion, crossing offset | 100 ps, 600/700 ps, 60 ps | top: lanes 45 to 68 ps after the top, 622 ps insertion, 66 ps lane offset (lane abstract, before routing, estimate) | run T3 |
 | static IR drop | 1% lane, 2% top | not measured | |
 | setup and hold at SS and FF, both modes | no violation | not measured after routing | |
 | DRC, LVS | clean | not run | |
@@ -92,4 +92,3 @@ signed off.
 - Mutants and coverage are not yet in CI, since the bench does not yet pass.
 - The bench's Verilator build takes about 25 minutes, most of it compiling
   the testbench's own C++, so `make ci` runs well over its 20-minute aim.
-- The top's scan chains 116 to 127 mix `clk_ckpt` and `clk_core` flops.
