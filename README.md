@@ -9,32 +9,40 @@ checkpoint snapshots for the NoC. It is built in ASAP7 at 1.0625 GHz (SS,
 0.63 V, 100 C) as a top level, `yeadon_ssb`, with eight hardened lane
 partitions, `ssb_lane`, and 52 SRAM macros.
 
-![ssb_lane after placement](runs/ssb_lane_placed.png)
+![ssb_lane after global routing](runs/ssb_lane_routed.png)
 
-The picture is the lane partition after global and detailed placement (run L1),
-with cells coloured by unit. The design is **not signed off**: the first
-full pass to GDS has not been run yet.
+The picture is the lane partition after its clock tree and global routing
+(run L2), with cells coloured by unit and the tree, repair and hold cells in
+grey. The design is **not signed off**. The first full pass has taken the lane
+through its clock tree and global routing and the top through its clock tree
+and global routing on a lane abstract, but neither level has a GDS or a whole
+`signoff run` yet.
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| subvolume time, back-to-back | at most 544 core cycles | 541 to 554 over seeds; the run failed on a bench tag limit at this commit | bench `test=workload`, not yet a clean run |
-| fabric-to-halo latency | at most 20 core cycles | 12 core cycles | bench `test=latency` (signoff bench run on the RTL of 370f073) |
-| replay cost | 129 cycles added (interface) | 641-cycle frame | bench `test=replay` |
-| checkpoint drain | 4096 `clk_ckpt` cycles | 4096 | bench `test=checkpoint` |
-| clock | 0.941 ns at SS | lane placed WNS +84.1 ps (ideal clocks) | run L1 |
-| lane utilization | 56% | 55.0% placed | run L1 |
-| lane outline | 1:2 | 62.64 x 125.28 um | run L1 |
-| top outline | 2:1, lanes in a row, channels at most 10 um | 568.08 x 284.04 um, 7.92 to 8.06 um channels | run T3 |
-| top placed WNS | within 5% of 0.941 ns (-47 ps) | -33.2 ps (stand-in lane abstract, estimate) | run T2 |
-| SLVT share | at most 28% of cells | 6.8% in the lane | run L1 |
-| skew, insertion, crossing offset | 100 ps, 600/700 ps, 60 ps | top: lanes 45 to 68 ps after the top, 622 ps insertion, 66 ps lane offset (lane abstract, before routing, estimate) | run T3 |
+| subvolume time, back-to-back | at most 544 core cycles | 543 | bench `test=workload`, RTL of 0ecb117 |
+| fabric-to-halo latency | at most 20 core cycles | 12 core cycles | bench `test=latency`, 0ecb117 |
+| replay cost | 129 cycles added (interface) | 641-cycle frame | bench `test=replay`, 0ecb117 |
+| checkpoint drain | 4096 `clk_ckpt` cycles | 4096 | bench `test=checkpoint`, 0ecb117 |
+| coverage | 90% of lines and branches | top 99.6% and 99.4%, lane 100% and 100% | signoff coverage, 0ecb117 |
+| mutants | 26 of 30, 14 of 20 in control | top 28 and 18, lane 28 and 19 | signoff mutants, 0ecb117 |
+| clock | 0.941 ns at SS | lane +8.9 ps at global route; top -314 ps at global route with no repair after placement | runs L2, T3 |
+| lane utilization | 56% | 61.0% at global route (54.7% placed) | run L2 |
+| lane outline | 1:2 | 62.64 x 125.28 um | run L2 |
+| top outline | 2:1, lanes in a row, channels at most 10 um | 568.08 x 284.04 um, 8.064 um channels | run T3 |
+| top placed WNS | within 5% of 0.941 ns (-47 ps) | -116.0 ps (`sten_ready` to the window's halo selects) | run T3 |
+| SLVT share | at most 28% of cells | lane 5.5%, top 3.2% | runs L2, T3 |
+| skew, insertion | 100 ps, 600/700 ps | lane 48 ps, 292/295 ps; top registers at 622 ps | runs L2, T3 (before routing, estimates) |
+| crossing offset | 60 ps | lane flops 26 ps, 62.9 ps to a macro read port; top 66 ps at the lane pins | runs L2, T3 (estimates) |
 | static IR drop | 1% lane, 2% top | not measured | |
 | setup and hold at SS and FF, both modes | no violation | not measured after routing | |
 | DRC, LVS | clean | not run | |
 
-Figures come from the commits named in `runs/README.rst`.
+Figures come from the commits and runs named in `runs/README.rst`. The macro
+views are typical-only, so every timing figure that rests on them is an
+estimate.
 
 ## Layout of the repository
 
@@ -64,31 +72,71 @@ from `signoff` counts as signed off.
 The test command is `make ci`, which `.ci/run` calls. It runs:
 
 - `signoff lock` and the reference model's self-test,
-- `signoff run --only lock,design,bench` at both levels,
+- `signoff run --only lock,design,bench,coverage,mutants` at the top and
+  `--only lock,design,bench,coverage` at the lane,
 - the four-state reset check (`make fourstate`),
 - the lane flow through placement (`make lane-place`), the floorplan and scan
   check on it (`make lane-check`) and `signoff run --early` on it
   (`make lane-early`),
 - the top's synthesis and `signoff run --early` on its netlist.
 
-Other targets: `make model` (Murphi, outside CI), `make bench`,
-`make lane-report` (placed slack and counts).
+The bench and mutant steps take about 25 minutes on a loaded machine, so
+`make ci` runs over its 20-minute aim.
 
-`make own-checks` runs the project's own checks (flat timing, clock skew, insertion delay, crossing offset, utilization and outlines, SLVT share, scan flush) on the final results of both levels, and `make own-tests` shows each of them failing on a bad input.
+`make signoff` is the release run: it empties the build folder, takes the lane
+to GDS and writes its views (`make lane-views`), takes the top to GDS on those
+views (`make top-final`), runs `signoff run` at both levels and then the own
+checks. Each flow stage also has its own target (`lane-cts`, `lane-grt`,
+`lane-route`, `lane-final`, and the same for `top-`); `lane-grt` and
+`top-grt` refuse to go on to detailed routing when global-route slack is below
+-30 ps (setup) or -5 ps (hold).
+
+Other targets: `make model` (Murphi, outside CI), `make bench`,
+`make lane-report` (placed slack and counts), `make lane-clock-report`
+(insertion, skew and crossing offset of the lane's trees, one corner a
+session), `tests/tracker_rate/run.sh` (the workload at other tracker sizes).
+
+`make own-checks` runs the project's own checks (flat timing, clock skew,
+insertion delay, crossing offset, utilization and outlines, SLVT share, scan
+flush) on the final results of both levels, and `make own-tests` shows each of
+them failing on a bad input. They stand beside `signoff`, which judges every
+check of its own, because they measure through the hierarchy, where the top
+sees each lane only as an abstract.
 
 ## Status
 
-Open items stand in `signoff/pending`. This is the trial netlist: the RTL of
-both levels is at full size and both levels place on their designed
-floorplans, but no clock tree, routing or GDS has been made, so nothing is
-signed off.
+Open items stand in `signoff/pending`. The RTL of both levels is at full size
+and passes its bench, with coverage and mutants, in CI. The second review's
+six cases are each covered by a bench test (design review R2-1 to R2-6). Five
+failed on the RTL of e3b2cfb and were fixed, one was already handled, and the
+forwarded clocks of R2-2 are specified but not built.
 
-- The bench was still being completed at this commit. Its runs of the RTL of
-  370f073 passed for latency, checkpoint, ecc, backpressure, the four reset
-  runs and protocol; workload failed on a tag limit of the bench (fixed in
-  this commit, not rerun) and replay failed on the attribution of the replay's
-  turn-around cycle to the preceding frame. The whole bench is therefore one
-  pending row for each level.
-- Mutants and coverage are not yet in CI, since the bench does not yet pass.
-- The bench's Verilator build takes about 25 minutes, most of it compiling
-  the testbench's own C++, so `make ci` runs well over its 20-minute aim.
+The first full pass is not complete, and RTL freeze is not declared:
+
+- The lane (run L2) has balanced trees and a global route without overflow
+  that meets setup and hold. Its detailed route is in progress, or stands in
+  `signoff/pending` with its figures.
+- The top (run T3) reached global routing on a lane abstract from the lane's
+  clock tree. Timing was far off, and the report points at RTL changes: the
+  `sten_ready` input reaches the window's beat selects through about ten
+  gates (-116 ps placed) and the clock gate enables of the stencil output and
+  checkpoint write registers, and one `clk_mem` reset register gates the
+  fabric outputs of all eight lanes up to 280 um away. These changes come
+  before freeze.
+- The lane's utilization rose from 54.7% placed to 61.0% at global route,
+  mostly from hold cells on scan links, so the lane outline of the freeze is
+  to be set after the scan chains are stitched by clock-tree leaf order.
+
+Weaknesses that are known and not yet answered:
+
+- A fabric latency of 5 `clk_mem` cycles once gave wrong lines at lane 2 in a
+  smoke build outside the bench. It was not reproduced at latencies 0 to 8,
+  three reorder settings and seeds 1 to 3, and the cause was not found.
+- The planned 50 ps early clock of the queue macros uses nearly all of the
+  60 ps crossing offset, so a macro read port counted as a crossing register
+  misses it (62.9 ps in run L2).
+- `make model` runs outside CI and needs Debian's `rumur`. On the RTL
+  and models of 8620248 it passed every step: the reference model's
+  self-test, the vectors against their generator, both Murphi models without
+  error (83,190 and 301,936 states) and each counterexample run on its
+  property.
