@@ -80,8 +80,10 @@ The test command is `make ci`, which `.ci/run` calls. It runs:
   (`make lane-early`),
 - the top's synthesis and `signoff run --early` on its netlist.
 
-The bench and mutant steps take about 25 minutes on a loaded machine, so
-`make ci` runs over its 20-minute aim.
+From a clean worktree of 8620248, with an empty HOME, `make ci` passed all
+ten steps in about 60 minutes on a loaded machine: the top's bench, coverage
+and mutants took 21 minutes, the lane's bench and coverage 15, and the lane's
+placement 13. That is over the 20-minute aim and within the 180-minute limit.
 
 `make signoff` is the release run: it empties the build folder, takes the lane
 to GDS and writes its views (`make lane-views`), takes the top to GDS on those
