@@ -40,7 +40,7 @@ reference. Figures that rest on the macros' typical-only views are estimates.
      - 0
      - +9.4 (global route)
      - 0
-     - 9,070 and 8,534 after the first pass of two detailed routes, not finished
+     - 8,534, 1,381 and 889 after the first three detailed-route passes, not finished
      - 3,558 (61.0% utilization)
      - ``lane_first_full_pass.rst``
    * - T1

@@ -135,8 +135,21 @@ The second route derates M2 by 0.50, M3 by 0.40, M4 by 0.20 and M5 by 0.15
 (``grt_layers.tcl``), which moved about 31,000 units of demand from M2 and M3
 onto M4 and M5 with the wire length unchanged. Its first detailed pass took
 25 minutes and left 8,534 violations, still mostly on M2 (1,947 rechecks,
-1,536 end-of-line keep-outs, 396 shorts), and it was still running its second
-pass at the end of this record.
+1,536 end-of-line keep-outs, 396 shorts). That route stopped with the process
+that ran it, and ``make lane-final NUM_CORES=9`` started it again from the same
+global route (rerun with identical slack, +8.9 ps setup and +9.4 ps hold):
+
+====== ========== ==========
+pass   violations minutes
+====== ========== ==========
+0      8,534      24
+1      1,381      about 30
+2      889        about 17
+3      481 at 70% still running at 08:13
+====== ========== ==========
+
+The count falls by less each pass, and the route had not finished when this
+pass was landed, so there is still no GDS.
 
 The derate took the long nets up but hardly changed the M2 markers, which
 lie at the cells' pins. We take the cause to be cell density rather than

@@ -116,8 +116,9 @@ forwarded clocks of R2-2 are specified but not built.
 The first full pass is not complete, and RTL freeze is not declared:
 
 - The lane (run L2) has balanced trees and a global route without overflow
-  that meets setup and hold. Its detailed route is in progress, or stands in
-  `signoff/pending` with its figures.
+  that meets setup and hold. Its detailed route had not converged when this
+  pass was landed (8,534, 1,381 and 889 violations after its first three
+  passes), so it has no GDS yet.
 - The top (run T3) reached global routing on a lane abstract from the lane's
   clock tree. Timing was far off, and the report points at RTL changes: the
   `sten_ready` input reaches the window's beat selects through about ten
