@@ -95,6 +95,17 @@ lane-views: lane-final
 	cp $(LANE_RESULTS)/6_final.spef $(LANE_FINAL_VIEWS)/ssb_lane.spef
 	cp $(LANE_RESULTS)/6_final.sdc $(LANE_FINAL_VIEWS)/ssb_lane.sdc
 
+# Views of the lane after its tree, for the top's tree while the lane is
+# being routed. The same script as the hand-off views, with estimated wires.
+.PHONY: lane-views-cts
+lane-views-cts: lane-cts
+	mkdir -p $(LANE_WORK)/views_cts
+	for corner in slow fast typical; do \
+	  $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_cts_$$corner \
+	    CORNERS=$$corner VIEWS_STAGE=4_cts VIEWS_DIR=$(abspath $(LANE_WORK)/views_cts) \
+	    VIEWS_SDC=$(CURDIR)/constraints/ssb_lane/views.sdc || exit 1; \
+	done
+
 # Insertion, skew, macro clock lead and crossing offset at both corners, each
 # in a session of its own (REPORT_STAGE=4_cts or 6_final)
 REPORT_STAGE ?= 6_final

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/clock_latency.tcl
+source [file dirname [info script]]/scan_restitch.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -33,12 +34,14 @@ for {set step 1} {$step <= 8} {incr step} {
 
 # MACRO CLOCKS
 # Each macro clock pin gets a buffer beside it, fed from the net of its clock's
-# tree whose arrival puts the pin about 50 ps ahead of the registers that
+# tree whose arrival puts the pin about 40 ps ahead of the registers that
 # drive the macro. That lead takes most of the macro's 55 ps input hold,
 # which would otherwise need about five hold buffers on every input. The tap
 # is chosen on an estimate of the buffer and its wires, then chosen again
-# once the first choice has been timed.
-set macro_lead 50.0
+# once the first choice has been timed. A 50 ps aim gave leads up to 68 ps,
+# past the 60 ps crossing offset to the clk_mem registers that also drive
+# the read port.
+set macro_lead 40.0
 set macro_buffer_cell BUFx4_ASAP7_75t_L
 
 proc tree_nets {block port} {
