@@ -268,11 +268,12 @@ offset is left to tree balance. The divider flops stay out of the clock path.
 
 There is one synchronizer for each reset pin behind ``ssb_reset_sync``: a
 two-flop ``ssb_sync`` on free ``clk_core`` (``pclk`` for ``presetn``) followed by
-a three-flop release register on the clock of the reset's own domain. The core
-reset holds the counter at 0, which closes the divided gates, once the memory
-and checkpoint resets have been asserted. Functional flops use synchronous
-resets taken from a register stage in each unit, because ASAP7 scan flops have no
-asynchronous reset. The valid and ready outputs of every port are gated by the
+a three-flop release register on the clock of the reset's own domain. The last
+stage of the memory release register has a copy for each lane, which drives that
+lane's reset pin (see Resets). The core reset holds the counter at 0, which
+closes the divided gates, once the memory and checkpoint resets have been
+asserted. Functional flops use synchronous resets taken from a register stage
+in each unit, because ASAP7 scan flops have no asynchronous reset. The valid and ready outputs of every port are gated by the
 internal reset of their domain. The sequence and its timing are given under
 Resets.
 
@@ -332,6 +333,16 @@ a subvolume aborted before plane 24 would leave the halo of the subvolume
 before it marked valid, and the next replay would send planes from 32 planes
 back as clean data.
 
+The stencil port's ``sten_ready`` has 350 ps outside the block, and every
+decision of the window waits on it through the output register's free state.
+Each decision is therefore decoded twice, once for a full and once for a free
+output register, and ``sten_ready`` picks the result in front of the flops, the
+clock gates of the output register and the halo macro pins. The two cases are
+kept apart in synthesis (keep), so ``sten_ready`` meets at most a mux and a few
+gates. For the same reason the halo store registers the row of its last read
+and looks up the row's poison after the edge. A replay's beats all leave before
+the halo is written again, so the poison seen is the same.
+
 The engine is not reset with the block, so a frame cut short by a core reset
 must still be ended. The window has no state that survives the core reset, so
 the flag that owes the end beat is simply the core reset delayed by one cycle.
@@ -347,8 +358,14 @@ Checkpoint staging
 Four ``fakeram_256x128`` macros on ``clk_core`` form a FIFO of 256 rows of 512
 bits, 64 beats. A beat of a checkpointed frame is written as four quarter-beats
 in four cycles, quarter ``q`` being the lines of lanes ``2q`` and ``2q+1``, while
-the window holds the beat in the input buffers. Rows are read on ``clk_core``
-and drained through a 256-bit register on ``clk_ckpt`` to the NoC port, two
+the window holds the beat in the input buffers. The write register ahead of the
+macros has its own clock gate. Its enable is taken from flops (a checkpointed
+beat waiting in the live phase, and room in the FIFO on the edge before, with
+one row of slack), because the quarter's valid comes through the lane columns
+too late for a gate enable. The gate thus opens in every cycle in which a
+quarter can be taken, and sometimes when none is. The register is read only
+in the cycle after a write, so the extra loads are never seen. Rows are read
+on ``clk_core`` and drained through a 256-bit register on ``clk_ckpt`` to the NoC port, two
 transfers per row. A poison flop for each staged beat travels with it.
 
 Clocks and modes
@@ -427,6 +444,17 @@ and 1.5 ns outside the block. A change launched on the ``clk_core`` edge between
 two ``clk_mem`` edges would have 941 ps to reach the register outside, less than
 the outside alone takes. No multicycle path is allowed between the three clocks,
 so the registers sit in the domains whose ports they gate.
+
+One memory release register cannot reach the fabric port gates of all eight
+lanes within the 1.0 ns output budget, because the lanes at the ends of the row
+are about 280 um from the clock unit. The last stage of the memory release
+register is therefore copied once per lane (``g_lane_reset[k].release_q`` in the
+clock unit, on ``clk_mem``), and the copy drives lane ``k``'s ``rst_mem_n`` pin.
+Each copy takes the same input as the last stage itself, the second stage
+gated by the synchronized level, so all copies assert and release on the same
+``clk_mem`` edge as the original, which still drives the top's own units. The
+copies are ordinary ``clk_mem`` flops without a clear, kept apart in synthesis
+(keep), and each is meant to be placed beside its lane.
 
 Sequence
 ~~~~~~~~
@@ -514,9 +542,10 @@ exception. At the lane's pins they are budgeted as follows:
 
 - ``rst_core_n`` arrives at most 25% of the core period (235 ps) after its
   ``clk_core`` edge, and ``rst_mem_n`` at most 25% of the ``clk_mem`` period
-  (470 ps) after its ``clk_mem`` edge. The top spends this on the register's
-  clock-to-output and on the route from the clock unit in the middle of the band
-  to the north pins of lanes 0 and 7, about 280 um away.
+  (470 ps) after its ``clk_mem`` edge. For the core reset the top spends this on
+  the register's clock-to-output and on the route from the clock unit in the
+  middle of the band to the north pins of lanes 0 and 7, about 280 um away. The
+  memory reset comes from the lane's own copy of the release register.
 - The lane spends the rest on the path through the port gate to its own output
   pins: 941 - 235 - 376 = 330 ps to the line port, which has 40% outside, and
   1882 - 470 - 1020 = 392 ps across the lane to the fabric pins.

@@ -11,6 +11,7 @@ module ssb_ckpt_stage (
   input  logic         snapshot_start,
   input  logic [26:0]  snapshot_base,
   input  logic         stage_valid,
+  input  logic         stage_armed,
   input  logic         stage_last,
   input  logic [511:0] stage_data,
   input  logic         stage_poison,
@@ -194,9 +195,25 @@ module ssb_ckpt_stage (
     end
   end
 
+  // The gate opens on every cycle in which a quarter may be taken, not only
+  // on those where one is, because stage_valid comes through the lane columns
+  // too late for a gate enable. The register is read only after a write, so
+  // the extra loads are never seen. A quarter needs room in the FIFO on the
+  // edge before, which room_q records with one row of slack.
+  logic room_q;
+  logic write_enable;
+
+  always_ff @(posedge clk_core) begin
+    room_q <= flush | mem_abort_q | (write_row_q[1:0] != 2'd0) | (used <= 9'd253);
+  end
+
+  assign write_enable = stage_armed & room_q & ~flush & ~mem_abort_q;
+
+  write_gate_covers_quarters: assert property (@(posedge clk_core) !stage_valid || write_enable);
+
   ssb_clock_gate u_write_gate (
     .clk         (clk_core),
-    .enable      (stage_valid),
+    .enable      (write_enable),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );

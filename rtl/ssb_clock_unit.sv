@@ -11,6 +11,7 @@ module ssb_clock_unit (
   output logic       clk_ckpt,
   output logic       core_rst_n,  // internal resets, each from its own domain's register
   output logic       mem_rst_n,
+  output logic [7:0] lane_mem_rst_n,  // mem_rst_n from a copy of its last stage beside each lane
   output logic       ckpt_rst_n
 );
 
@@ -77,6 +78,7 @@ module ssb_clock_unit (
   // clk_core, because their port gates drive fabric and checkpoint outputs
   // that have 1.0 ns and 1.5 ns outside the block, more than one core cycle.
   logic core_sampled_n;
+  logic mem_release_n;
 
   /* verilator lint_off PINCONNECTEMPTY */
   ssb_reset_sync u_core_reset (
@@ -87,6 +89,7 @@ module ssb_clock_unit (
     .test_mode  (test_mode),
     .test_rst_n (rst_core_n),
     .sampled_n  (core_sampled_n),
+    .release_n  (),
     .rst_n      (core_rst_n)
   );
 
@@ -98,8 +101,26 @@ module ssb_clock_unit (
     .test_mode  (test_mode),
     .test_rst_n (rst_mem_n && rst_core_n),
     .sampled_n  (),
+    .release_n  (mem_release_n),
     .rst_n      (mem_rst_n)
   );
+
+  // LANE MEMORY RESETS
+  // The memory reset gates the fabric outputs of every lane within their 1.0 ns
+  // budget, too far to reach from one register in the middle of the band. Each
+  // lane gets its own copy of the last release stage, with the same input, so
+  // all eight release and assert on the same clk_mem edge. Yosys merges equal
+  // registers, so the copies carry keep.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane_reset
+    logic release_q;
+
+    (* keep *)
+    always_ff @(posedge top_clk_mem) begin
+      release_q <= mem_release_n;
+    end
+
+    assign lane_mem_rst_n[lane] = test_mode ? (rst_mem_n && rst_core_n) : release_q;
+  end
 
   ssb_reset_sync u_ckpt_reset (
     .sample_clk (top_clk_core),
@@ -109,6 +130,7 @@ module ssb_clock_unit (
     .test_mode  (test_mode),
     .test_rst_n (rst_ckpt_n && rst_core_n),
     .sampled_n  (),
+    .release_n  (),
     .rst_n      (ckpt_rst_n)
   );
   /* verilator lint_on PINCONNECTEMPTY */

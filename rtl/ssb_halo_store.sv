@@ -58,11 +58,20 @@ module ssb_halo_store (
     end
   end
 
+  // The row of the last read is registered and its poison looked up after the
+  // edge, to keep the row decode off the stencil ready path. The result is the
+  // same, because a replay's beats leave before the halo is written again. The
+  // one poison write that can land after a replay read is that of the previous
+  // frame's row 127, on the edge that reads row 0.
+  logic [7:0] read_addr_q;
+
   always_ff @(posedge clk) begin
     if (ce && !we) begin
-      read_poison <= poison_q[addr];
+      read_addr_q <= addr;
     end
   end
+
+  assign read_poison = poison_q[read_addr_q];
 
   // COLUMN VALID
   // A column is invalid from the write of its first halo beat until the write

@@ -7,6 +7,7 @@ module ssb_reset_sync (
   input  logic test_mode,
   input  logic test_rst_n,  // reset taken in test mode
   output logic sampled_n,   // pin level after the two synchronizer stages
+  output logic release_n,   // input of the last release stage, for copies of it
   output logic rst_n
 );
 
@@ -28,6 +29,8 @@ module ssb_reset_sync (
       stage_q <= {stage_q[1:0], 1'b1};
     end
   end
+
+  assign release_n = sampled_n & enable_n & stage_q[1];
 
   // Scan modes take the reset straight from the pins
   assign rst_n = test_mode ? test_rst_n : stage_q[2];

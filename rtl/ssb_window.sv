@@ -35,6 +35,7 @@ module ssb_window (
   input  logic          ckpt_down,
   input  logic          stage_ready,
   output logic          stage_valid,
+  output logic          stage_armed,  // a quarter may be staged in this cycle
   output logic          stage_last,
   output logic [511:0]  stage_data,
   output logic          stage_poison,
@@ -70,13 +71,15 @@ module ssb_window (
   logic [7:0]    lane_present;
   logic [2047:0] beat_data;
   logic [7:0]    head_poison;
-  logic          pop;
+  logic          port_free;  // output register empty or taken this cycle
+  logic          pop_if_free;
   logic [7:0]    live_select_q;  // one copy per lane column
   logic [7:0]    halo_select_q;
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_buffer
     logic [1:0]   count_q;
-    logic [1:0]   count_next;
+    logic [1:0]   count_held;
+    logic [1:0]   count_taken;
     logic         write_select_q;
     logic         read_select_q;
     logic         ready_q;
@@ -90,7 +93,8 @@ module ssb_window (
     logic         select1;
 
     assign push = line_valid[lane] & ready_q;
-    assign count_next = count_q + {1'b0, push} - {1'b0, pop};
+    assign count_held = count_q + {1'b0, push};
+    assign count_taken = count_held - {1'b0, pop_if_free};
 
     always_ff @(posedge clk) begin
       if (reset_q || abort_q) begin
@@ -99,10 +103,10 @@ module ssb_window (
         read_select_q <= 1'b0;
         ready_q <= 1'b0;
       end else begin
-        count_q <= count_next;
+        count_q <= port_free ? count_taken : count_held;
         write_select_q <= write_select_q ^ push;
-        read_select_q <= read_select_q ^ pop;
-        ready_q <= count_next != 2'd2;
+        read_select_q <= read_select_q ^ (pop_if_free & port_free);
+        ready_q <= port_free ? (count_taken != 2'd2) : (count_held != 2'd2);
       end
     end
 
@@ -161,159 +165,194 @@ module ssb_window (
   logic retire_q;
 
   logic all_present;
-  logic out_free;
   logic live_phase;
-  logic load_live;
-  logic load_halo;
-  logic load_abort;
   logic load_end;
-  logic load;
-  logic live_last;
-  logic replay_last;
-  logic close_abort;
-  logic replay_hold;
-  logic halo_read;
-  logic halo_write;
-  logic [6:0] halo_read_row;
 
   assign all_present = &lane_present;
-  assign out_free = ~sten_valid_q | sten_ready;
   assign live_phase = frame_active_q & ~replay_phase_q;
 
   // An open frame is closed by the abort beat even when the reset has ended
   // before the stencil port was ready for it.
   assign dropping = abort_q | abort_pending_q;
-  assign load_live = live_phase & all_present & (~stage_q | staged_q) & out_free & ~dropping;
-  assign load_halo = replay_phase_q & replay_checked_q & (replay_invalid_q | replay_data_q) & out_free & ~dropping;
-  assign load_abort = dropping & frame_active_q & frame_open_q & out_free;
 
   // The engine may still hold a frame that a core reset cut short, so the first
   // cycle out of reset loads an end beat. The reset has emptied the output
   // register and turned the beat selects off, so it needs no ready and carries
   // zero data. No frame can load a beat in the same cycle.
   assign load_end = end_owed_q & ~reset_q;
-  assign load = load_live | load_halo | load_abort | load_end;
-  assign pop = load_live;
 
-  assign live_last = load_live & (live_index_q == 9'd511);
-  assign replay_last = load_halo & (replay_shown_q == 7'd127);
-  assign close_abort = dropping & frame_active_q & (~frame_open_q | out_free);
+  // OUTCOME OF THE CYCLE
+  // sten_ready arrives 350 ps into the cycle, too late for the decode behind
+  // it. Each decision is therefore worked out for a full output register (0)
+  // and for a free one (1), and port_free picks one at the last gate. The keep
+  // stops synthesis from folding the two cases back into one deep cone.
+  typedef struct packed {
+    logic       load_live;
+    logic       load_halo;
+    logic       load_abort;
+    logic       load;
+    logic       live_last;
+    logic       close_abort;
+    logic       frame_start;
+    logic       abort_pending;  // next values from here on
+    logic       frame_active;
+    logic       replay_phase;
+    logic       replay_invalid;
+    logic       live_select;
+    logic       halo_select;
+    logic       replay_hold;
+    logic       halo_read;
+    logic       halo_write;
+    logic [7:0] halo_addr;
+    logic       snapshot_start;
+    logic       snapshot_drop;
+  } outcome_t;
 
-  assign frame_start = frame_valid & ~abort_q & (~frame_active_q | live_last);
-  assign frame_abort = close_abort;
-  assign frame_retire = sten_valid_q & sten_ready & retire_q;
+  (* keep *)
+  outcome_t [1:0] outcome;
+  outcome_t       result;
 
-  // Next values of the flops that decide the beat selects
-  logic abort_pending_next;
-  logic dropping_next;
-  logic frame_active_next;
-  logic replay_phase_next;
-  logic replay_invalid_next;
+  for (genvar free = 0; free < 2; free++) begin : g_outcome
+    outcome_t step;
+    logic     out_free;
+    logic     replay_last;
+    logic     dropping_next;
 
-  assign abort_pending_next = ~reset_q & dropping & frame_active_q & ~close_abort;
-  assign dropping_next = ~rst_mem_n | abort_pending_next;
+    assign out_free = free == 1;
 
-  always_comb begin
-    if (reset_q) begin
-      frame_active_next = 1'b0;
-    end else if (frame_start) begin
-      frame_active_next = 1'b1;
-    end else if (live_last || close_abort) begin
-      frame_active_next = 1'b0;
-    end else begin
-      frame_active_next = frame_active_q;
+    always_comb begin
+      step.load_live = live_phase & all_present & (~stage_q | staged_q) & out_free & ~dropping;
+      step.load_halo = replay_phase_q & replay_checked_q & (replay_invalid_q | replay_data_q) & out_free & ~dropping;
+      step.load_abort = dropping & frame_active_q & frame_open_q & out_free;
+      step.load = step.load_live | step.load_halo | step.load_abort | load_end;
+
+      step.live_last = step.load_live & (live_index_q == 9'd511);
+      replay_last = step.load_halo & (replay_shown_q == 7'd127);
+      step.close_abort = dropping & frame_active_q & (~frame_open_q | out_free);
+      step.frame_start = frame_valid & ~abort_q & (~frame_active_q | step.live_last);
+
+      // Flops that decide the beat selects
+      step.abort_pending = ~reset_q & dropping & frame_active_q & ~step.close_abort;
+      dropping_next = ~rst_mem_n | step.abort_pending;
+
+      if (reset_q) begin
+        step.frame_active = 1'b0;
+      end else if (step.frame_start) begin
+        step.frame_active = 1'b1;
+      end else if (step.live_last || step.close_abort) begin
+        step.frame_active = 1'b0;
+      end else begin
+        step.frame_active = frame_active_q;
+      end
+
+      if (reset_q || abort_q || step.close_abort) begin
+        step.replay_phase = 1'b0;
+      end else if (step.frame_start) begin
+        step.replay_phase = frame_replay;
+      end else if (replay_last) begin
+        step.replay_phase = 1'b0;
+      end else begin
+        step.replay_phase = replay_phase_q;
+      end
+
+      if (reset_q || step.frame_start) begin
+        step.replay_invalid = 1'b0;
+      end else if (replay_phase_q && !replay_checked_q) begin
+        step.replay_invalid = ~halo_column_valid[frame_column_q];
+      end else begin
+        step.replay_invalid = replay_invalid_q;
+      end
+
+      step.live_select = step.frame_active & ~step.replay_phase & ~dropping_next;
+      step.halo_select = step.replay_phase & ~step.replay_invalid & ~dropping_next;
+
+      // Halo macros
+      // They are read one beat ahead. While the output register is full the
+      // shown row is read again, because the macro output is lost after an
+      // idle cycle.
+      step.replay_hold = replay_data_q & ~step.load_halo;
+      step.halo_read = replay_phase_q & ~dropping & ~replay_invalid_q & (step.replay_hold | ~replay_next_q[7]);
+      step.halo_write = step.load_live & (live_index_q[8:7] == 2'b11);
+      if (live_phase) begin
+        step.halo_addr = {frame_column_q, live_index_q[6:0]};
+      end else if (step.replay_hold) begin
+        step.halo_addr = {frame_column_q, replay_shown_q};
+      end else begin
+        step.halo_addr = {frame_column_q, replay_next_q[6:0]};
+      end
+
+      step.snapshot_start = step.frame_start & frame_checkpoint & ~ckpt_down;
+      step.snapshot_drop = (step.frame_start & frame_checkpoint & ckpt_down) | (stage_q & ckpt_down);
     end
+
+    assign outcome[free] = step;
   end
 
+  assign port_free = ~sten_valid_q | sten_ready;
+  assign result = port_free ? outcome[1] : outcome[0];
+  assign pop_if_free = outcome[1].load_live;
+
+  assign frame_start = result.frame_start;
+  assign frame_abort = result.close_abort;
+  assign frame_retire = sten_valid_q & sten_ready & retire_q;
+
   always_ff @(posedge clk) begin
-    abort_pending_q <= abort_pending_next;
-    frame_active_q <= frame_active_next;
+    abort_pending_q <= result.abort_pending;
+    frame_active_q <= result.frame_active;
+    replay_phase_q <= result.replay_phase;
+    replay_invalid_q <= result.replay_invalid;
   end
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
       frame_open_q <= 1'b0;
       frame_column_q <= 1'b0;
-    end else if (frame_start) begin
+    end else if (result.frame_start) begin
       frame_open_q <= 1'b0;
       frame_column_q <= frame_column;
-    end else if (live_last || close_abort) begin
+    end else if (result.live_last || result.close_abort) begin
       frame_open_q <= 1'b0;
-    end else if (load) begin
+    end else if (result.load) begin
       frame_open_q <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset_q || frame_start) begin
+    if (reset_q || result.frame_start) begin
       live_index_q <= 9'd0;
-    end else if (load_live) begin
+    end else if (result.load_live) begin
       live_index_q <= live_index_q + 9'd1;
     end
   end
 
   // HALO REPLAY
-  // The macros are read one beat ahead. While the output register is full the
-  // shown row is read again, because the macro output is lost after an idle cycle.
-  assign replay_hold = replay_data_q & ~load_halo;
-  assign halo_read = replay_phase_q & ~dropping & ~replay_invalid_q & (replay_hold | ~replay_next_q[7]);
-  assign halo_read_row = replay_hold ? replay_shown_q : replay_next_q[6:0];
-  assign halo_write = load_live & (live_index_q[8:7] == 2'b11);
-
   // The column is checked in the first replay cycle, after the previous frame's
   // last halo write has set its valid bit.
   assign replay_invalid = replay_phase_q & ~replay_checked_q & ~dropping & ~halo_column_valid[frame_column_q];
 
-  always_comb begin
-    if (reset_q || abort_q || close_abort) begin
-      replay_phase_next = 1'b0;
-    end else if (frame_start) begin
-      replay_phase_next = frame_replay;
-    end else if (replay_last) begin
-      replay_phase_next = 1'b0;
-    end else begin
-      replay_phase_next = replay_phase_q;
-    end
-  end
-
-  always_comb begin
-    if (reset_q || frame_start) begin
-      replay_invalid_next = 1'b0;
-    end else if (replay_phase_q && !replay_checked_q) begin
-      replay_invalid_next = ~halo_column_valid[frame_column_q];
-    end else begin
-      replay_invalid_next = replay_invalid_q;
-    end
-  end
-
   always_ff @(posedge clk) begin
-    replay_phase_q <= replay_phase_next;
-    replay_invalid_q <= replay_invalid_next;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset_q || frame_start) begin
+    if (reset_q || result.frame_start) begin
       replay_checked_q <= 1'b0;
       replay_data_q <= 1'b0;
       replay_next_q <= 8'd0;
       replay_shown_q <= 7'd0;
     end else begin
-      replay_data_q <= halo_read;
+      replay_data_q <= result.halo_read;
       if (replay_phase_q && !replay_checked_q) begin
         replay_checked_q <= 1'b1;
       end
-      if (halo_read && !replay_hold) begin
+      if (result.halo_read && !result.replay_hold) begin
         replay_next_q <= replay_next_q + 8'd1;
         replay_shown_q <= replay_next_q[6:0];
-      end else if (load_halo && replay_invalid_q) begin
+      end else if (result.load_halo && replay_invalid_q) begin
         replay_shown_q <= replay_shown_q + 7'd1;
       end
     end
   end
 
-  assign halo_ce = halo_read | halo_write;
-  assign halo_we = halo_write;
-  assign halo_addr = {frame_column_q, live_phase ? live_index_q[6:0] : halo_read_row};
+  assign halo_ce = result.halo_read | result.halo_write;
+  assign halo_we = result.halo_write;
+  assign halo_addr = result.halo_addr;
   assign halo_write_data = beat_data;
   assign halo_write_poison = |head_poison;
 
@@ -321,10 +360,11 @@ module ssb_window (
   // A checkpointed beat stays in the input buffers while its four quarters are
   // staged, and is loaded into the output register after the last one.
   assign stage_valid = stage_q & live_phase & all_present & ~staged_q & stage_ready & ~ckpt_down & ~dropping;
+  assign stage_armed = stage_q & live_phase & ~staged_q & ~dropping;
   assign stage_last = stage_valid & (quarter_q == 2'd3) & (live_index_q == 9'd511);
   assign stage_poison = |head_poison;
-  assign snapshot_start = frame_start & frame_checkpoint & ~ckpt_down;
-  assign snapshot_drop = (frame_start & frame_checkpoint & ckpt_down) | (stage_q & ckpt_down);
+  assign snapshot_start = result.snapshot_start;
+  assign snapshot_drop = result.snapshot_drop;
 
   always_comb begin
     case (quarter_q)
@@ -336,23 +376,23 @@ module ssb_window (
   end
 
   always_ff @(posedge clk) begin
-    if (reset_q || abort_q || close_abort) begin
+    if (reset_q || abort_q || result.close_abort) begin
       stage_q <= 1'b0;
-    end else if (frame_start) begin
+    end else if (result.frame_start) begin
       stage_q <= frame_checkpoint & ~ckpt_down;
-    end else if (ckpt_down || live_last) begin
+    end else if (ckpt_down || result.live_last) begin
       stage_q <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset_q || frame_start) begin
+    if (reset_q || result.frame_start) begin
       quarter_q <= 2'd0;
       staged_q <= 1'b0;
     end else if (stage_valid) begin
       quarter_q <= quarter_q + 2'd1;
       staged_q <= quarter_q == 2'd3;
-    end else if (load_live) begin
+    end else if (result.load_live) begin
       staged_q <= 1'b0;
     end
   end
@@ -365,14 +405,14 @@ module ssb_window (
   for (genvar column = 0; column < 8; column++) begin : g_select
     (* keep *)
     always_ff @(posedge clk) begin
-      live_select_q[column] <= frame_active_next & ~replay_phase_next & ~dropping_next;
-      halo_select_q[column] <= replay_phase_next & ~replay_invalid_next & ~dropping_next;
+      live_select_q[column] <= result.live_select;
+      halo_select_q[column] <= result.halo_select;
     end
   end
 
   // STENCIL OUTPUT REGISTER
-  // The data selects come from flops, so only the clock gate enables wait for
-  // sten_ready.
+  // The data selects come from flops, and the clock gate enables are one
+  // select behind sten_ready.
 
   for (genvar column = 0; column < 8; column++) begin : g_output
     logic         data_clk;
@@ -380,7 +420,7 @@ module ssb_window (
 
     ssb_clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (load),
+      .enable      (result.load),
       .test_enable (scan_en),
       .gated_clk   (data_clk)
     );
@@ -401,14 +441,14 @@ module ssb_window (
       sten_column <= 1'b0;
       sten_poison <= 1'b0;
       retire_q <= 1'b0;
-    end else if (load) begin
+    end else if (result.load) begin
       sten_valid_q <= 1'b1;
       sten_first <= ~frame_open_q & ~load_end;
-      sten_last <= load_abort | load_end | live_last;
-      sten_halo <= load_halo;
+      sten_last <= result.load_abort | load_end | result.live_last;
+      sten_halo <= result.load_halo;
       sten_column <= frame_column_q;
-      sten_poison <= load_abort | load_end | (load_live & (|head_poison)) | (load_halo & (replay_invalid_q | halo_read_poison));
-      retire_q <= live_last;
+      sten_poison <= result.load_abort | load_end | (result.load_live & (|head_poison)) | (result.load_halo & (replay_invalid_q | halo_read_poison));
+      retire_q <= result.live_last;
     end else if (sten_ready) begin
       sten_valid_q <= 1'b0;
     end

@@ -165,22 +165,24 @@ module yeadon_ssb (
   logic       clk_ckpt;
   logic       core_rst_n;
   logic       mem_rst_n;
+  logic [7:0] lane_mem_rst_n;  // copies of mem_rst_n, one beside each lane
   logic       ckpt_rst_n;
   logic       apb_rst_n;
 
   ssb_clock_unit u_clock_unit (
-    .clk_core      (clk_core),
-    .rst_core_n    (rst_core_n),
-    .rst_mem_n     (rst_mem_n),
-    .rst_ckpt_n    (rst_ckpt_n),
-    .test_mode     (test_mode),
-    .lane_clk_core (lane_clk_core),
-    .lane_clk_mem  (lane_clk_mem),
-    .top_clk_core  (top_clk_core),
-    .clk_ckpt      (clk_ckpt),
-    .core_rst_n    (core_rst_n),
-    .mem_rst_n     (mem_rst_n),
-    .ckpt_rst_n    (ckpt_rst_n)
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .rst_mem_n      (rst_mem_n),
+    .rst_ckpt_n     (rst_ckpt_n),
+    .test_mode      (test_mode),
+    .lane_clk_core  (lane_clk_core),
+    .lane_clk_mem   (lane_clk_mem),
+    .top_clk_core   (top_clk_core),
+    .clk_ckpt       (clk_ckpt),
+    .core_rst_n     (core_rst_n),
+    .mem_rst_n      (mem_rst_n),
+    .lane_mem_rst_n (lane_mem_rst_n),
+    .ckpt_rst_n     (ckpt_rst_n)
   );
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -192,6 +194,7 @@ module yeadon_ssb (
     .test_mode  (test_mode),
     .test_rst_n (presetn),
     .sampled_n  (),
+    .release_n  (),
     .rst_n      (apb_rst_n)
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -218,7 +221,7 @@ module yeadon_ssb (
     .clk_core        (lane_clk_core[0]),
     .clk_mem         (lane_clk_mem[0]),
     .rst_core_n      (core_rst_n),
-    .rst_mem_n       (mem_rst_n),
+    .rst_mem_n       (lane_mem_rst_n[0]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[11:0]),
     .scan_out        (scan_out[11:0]),
@@ -255,7 +258,7 @@ module yeadon_ssb (
     .clk_core        (lane_clk_core[1]),
     .clk_mem         (lane_clk_mem[1]),
     .rst_core_n      (core_rst_n),
-    .rst_mem_n       (mem_rst_n),
+    .rst_mem_n       (lane_mem_rst_n[1]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[23:12]),
     .scan_out        (scan_out[23:12]),
@@ -292,7 +295,7 @@ module yeadon_ssb (
     .clk_core        (lane_clk_core[2]),
     .clk_mem         (lane_clk_mem[2]),
     .rst_core_n      (core_rst_n),
-    .rst_mem_n       (mem_rst_n),
+    .rst_mem_n       (lane_mem_rst_n[2]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[35:24]),
     .scan_out        (scan_out[35:24]),
@@ -329,7 +332,7 @@ module yeadon_ssb (
     .clk_core        (lane_clk_core[3]),
     .clk_mem         (lane_clk_mem[3]),
     .rst_core_n      (core_rst_n),
-    .rst_mem_n       (mem_rst_n),
+    .rst_mem_n       (lane_mem_rst_n[3]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[47:36]),
     .scan_out        (scan_out[47:36]),
@@ -366,7 +369,7 @@ module yeadon_ssb (
     .clk_core        (lane_clk_core[4]),
     .clk_mem         (lane_clk_mem[4]),
     .rst_core_n      (core_rst_n),
-    .rst_mem_n       (mem_rst_n),
+    .rst_mem_n       (lane_mem_rst_n[4]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[59:48]),
     .scan_out        (scan_out[59:48]),
@@ -403,7 +406,7 @@ module yeadon_ssb (
     .clk_core        (lane_clk_core[5]),
     .clk_mem         (lane_clk_mem[5]),
     .rst_core_n      (core_rst_n),
-    .rst_mem_n       (mem_rst_n),
+    .rst_mem_n       (lane_mem_rst_n[5]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[71:60]),
     .scan_out        (scan_out[71:60]),
@@ -440,7 +443,7 @@ module yeadon_ssb (
     .clk_core        (lane_clk_core[6]),
     .clk_mem         (lane_clk_mem[6]),
     .rst_core_n      (core_rst_n),
-    .rst_mem_n       (mem_rst_n),
+    .rst_mem_n       (lane_mem_rst_n[6]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[83:72]),
     .scan_out        (scan_out[83:72]),
@@ -477,7 +480,7 @@ module yeadon_ssb (
     .clk_core        (lane_clk_core[7]),
     .clk_mem         (lane_clk_mem[7]),
     .rst_core_n      (core_rst_n),
-    .rst_mem_n       (mem_rst_n),
+    .rst_mem_n       (lane_mem_rst_n[7]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[95:84]),
     .scan_out        (scan_out[95:84]),
@@ -645,6 +648,7 @@ module yeadon_ssb (
   logic          ckpt_down;
   logic          stage_ready;
   logic          stage_valid;
+  logic          stage_armed;
   logic          stage_last;
   logic [511:0]  stage_data;
   logic          stage_poison;
@@ -678,6 +682,7 @@ module yeadon_ssb (
     .ckpt_down         (ckpt_down),
     .stage_ready       (stage_ready),
     .stage_valid       (stage_valid),
+    .stage_armed       (stage_armed),
     .stage_last        (stage_last),
     .stage_data        (stage_data),
     .stage_poison      (stage_poison),
@@ -718,6 +723,7 @@ module yeadon_ssb (
     .snapshot_start (snapshot_start),
     .snapshot_base  (frame_ckpt_addr),
     .stage_valid    (stage_valid),
+    .stage_armed    (stage_armed),
     .stage_last     (stage_last),
     .stage_data     (stage_data),
     .stage_poison   (stage_poison),
