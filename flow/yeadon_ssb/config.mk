@@ -68,8 +68,9 @@ export SCAN_CLOCK_GATES = u_clock_unit.u_top_core_gate.u_icg clk_core \
 # Clock wires are estimated as M5, not the platform's 51 ohm/um. The SRAM clock
 # pins, the lane gate pairs and the memory and checkpoint gates come off the
 # clock net before the tree is built. The post-tree hook feeds the gates from
-# a trunk with delay chains, hangs the SRAMs on the register tree and repairs
-# timing with port delays taken from the built tree.
+# a trunk, balances every gate with delay chains, hangs the SRAMs on the
+# register tree and reads the SDC again with port delays taken from the built
+# tree. Timing repair follows in one session a corner (top.mk).
 export LAYER_PARASITICS_FILE  = $(TOP_FLOW)/parasitics.tcl
 export PRE_CTS_TCL            = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
@@ -77,14 +78,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE           = $(SDC_FILE)
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SRAM_CLOCK_LEAD_PS    ?= 50
-# 0 leaves setup and hold repair after the tree out (a quick pass).
-export TOP_CTS_REPAIR        ?= 1
 
 # ROUTING
 # The ASAP7 technology LEF has no antenna rules and the library no diode, so
 # antenna repair is left out. It found nothing and still held global routing
-# for over ten minutes on the top.
-export SKIP_ANTENNA_REPAIR = 1
+# for over ten minutes on the top. Repair at global routing is left out too,
+# because it runs with both corners loaded and would chase the false misses
+# of the divided clocks (repair_corner.tcl). The lanes get routing blockages
+# on their own layers before global routing.
+export SKIP_ANTENNA_REPAIR     = 1
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL    = $(TOP_FLOW)/lane_blockages.tcl
 
 # GDS
 # The lane's layout comes from the lane flow. A trial on an abstract without

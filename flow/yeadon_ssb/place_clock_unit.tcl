@@ -115,7 +115,10 @@ set row_above [expr {$lane_top + $::env(MACRO_ROWS_HALO_Y)}]
 # LANE GATES
 # Each lane's clk_core and clk_mem gates sit side by side just above the
 # lane's two clock pins, so both clocks leave the top through one cell of the
-# same kind at the same spot.
+# same kind at the same spot. The pair is ICGx4 because the two pins load it
+# differently (6 fF and 14 fF in the lane abstract): an ICGx1 pair put clk_mem
+# 44 ps after clk_core at the pins, an ICGx4 pair 12 ps.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set lane_gates {}
 foreach lane [$block getInsts] {
   if {[[$lane getMaster] getName] ne "ssb_lane"} {
@@ -129,6 +132,7 @@ foreach lane [$block getInsts] {
     if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
       utl::error FLW 973 "[$lane getName]/$pin is not driven by a clock gate"
     }
+    [$driver getInst] swapMaster $gate_master
     lappend gates [$driver getInst]
     set box [$iterm getBBox]
     lappend pins [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -159,11 +163,8 @@ foreach iterm [$clock_net getITerms] {
     lappend top_gates $inst
   }
 }
-# The top gates each drive a whole tree, so they take a larger cell than the
-# lane pairs, which drive one lane pin each.
-set top_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 foreach gate $top_gates {
-  $gate swapMaster $top_gate_master
+  $gate swapMaster $gate_master
 }
 
 set enables {}

@@ -29,6 +29,10 @@ proc center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc legal_name {name} {
+  string map {. _ \\ {} [ _ ] _ $ _} $name
+}
+
 # New buffer at a point (um), from net input to net output
 proc add_buffer {name master x y input output} {
   set block [ord::get_db_block]
@@ -41,10 +45,11 @@ proc add_buffer {name master x y input output} {
   return $inst
 }
 
-# Clock pins of the registers below a net, through buffers only (ps)
-proc tree_registers {net} {
-  set pins {}
+# Clock pins of the registers and clock gates below a net, through buffers only
+proc tree_sinks {net} {
   set nets {}
+  set registers {}
+  set gates {}
   set queue [list $net]
   while {[llength $queue]} {
     set queue [lassign $queue net]
@@ -60,15 +65,92 @@ proc tree_registers {net} {
         if {$output ne "NULL"} {
           lappend queue $output
         }
-      } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
-        lappend pins [$inst getName]/CLK
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        if {[string match ICG* $master]} {
+          lappend gates $inst
+        } else {
+          lappend registers [$inst getName]/CLK
+        }
       }
     }
   }
-  return [list $nets $pins]
+  return [list $nets $registers $gates]
+}
+
+proc register_mean {pins} {
+  mean [lmap pin $pins {clock_arrival $pin}]
+}
+
+# Delay buffers ahead of an input pin or behind an output pin. Each new buffer
+# sits next to the last one, from the pin outward.
+set ::pad_cell BUFx2_ASAP7_75t_L
+proc add_pads {iterm first count label} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [$iterm getNet]
+  lassign [center [$iterm getInst]] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set number [expr {$first + $index + 1}]
+    set pad_net [odb::dbNet_create $block ${label}_pad_$number]
+    $iterm disconnect
+    if {[$iterm isInputSignal]} {
+      $iterm connect $pad_net
+      set input $net
+      set output $pad_net
+    } else {
+      $iterm connect $pad_net
+      set input $pad_net
+      set output $net
+    }
+    add_buffer ${label}_pad_${number}_buffer $::pad_cell [expr {$x / $dbu - 0.6 * ($number % 20)}] \
+      [expr {$y / $dbu + 0.54 * (1 + $number / 20)}] $input $output
+    set net $pad_net
+  }
 }
 
 set_propagated_clock [all_clocks]
+
+proc remove_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# TREE BUILDER DELAY BUFFERS
+# The tree builder balances the top core gate's registers against the clock
+# gates below it from its own delay model. In the first full pass that put
+# five buffers ahead of the ungated registers and left them 240 ps after the
+# gated ones. Its delay buffers come out here, and the gates are balanced
+# below with measured arrivals.
+set removed 0
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    remove_buffer $inst
+    incr removed
+  }
+}
+
+# ROOT BUFFERS
+# Once the lanes and the top gates are off the clk_core net, the tree builder
+# still puts two buffer levels between the port and the core gate, which sit
+# beside each other under the clk_core pin. The port drives the gate directly.
+set core_gate [$block findInst u_clock_unit.u_top_core_gate.u_icg]
+set driver [net_driver [[$core_gate findITerm CLK] getNet]]
+while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  set inst [$driver getInst]
+  set input [[$inst findITerm A] getNet]
+  remove_buffer $inst
+  incr removed
+  set driver [net_driver $input]
+}
+utl::info FLW 988 "$removed delay and root buffers of the tree builder removed"
 estimate_parasitics -placement
 
 # LANE LATENCY
@@ -94,145 +176,148 @@ proc lane_latency {library pin} {
 set ::lane_insertion [lane_latency $::env(LANE_LIB_SLOW) clk_core]
 set ::lane_mem_insertion [lane_latency $::env(LANE_LIB_SLOW) clk_mem]
 
-# Mean arrival at the top's own clk_core registers
-proc top_core_mean {} {
-  set pins {}
-  foreach pin [all_registers -clock clk_core -clock_pins] {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {![[$inst getMaster] isBlock] && ![string match u_clock_unit.* [$inst getName]]} {
-      lappend pins [get_full_name $pin]
+# GATES AND SRAMS TAKEN OFF THE TREE
+# pre_cts.tcl left the lane gate pairs, the memory and checkpoint gates and the
+# SRAM clock pins unconnected, and named each SRAM's clock net in a property.
+set lane_gate_pairs {}
+set srams {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "ssb_lane"} {
+    set pair {}
+    foreach pin {clk_core clk_mem} {
+      lappend pair [[net_driver [[$inst findITerm $pin] getNet]] getInst]
     }
+    dict set lane_gate_pairs [$inst getName] $pair
+  } elseif {$master eq "fakeram_256x128"} {
+    dict set srams [$inst getName] [[odb::dbStringProperty_find $inst clock_net] getValue]
   }
-  mean [lmap pin $pins {clock_arrival $pin}]
 }
+set top_gates [list [$block findInst u_clock_unit.u_top_mem_gate.u_icg] [$block findInst u_clock_unit.u_ckpt_gate.u_icg]]
 
 # LANE TRUNK
-# The trunk runs along the band from a buffer beside the clock unit, on the net
-# that clocks the top core gate, to one buffer above the middle of each half
-# of the lane row, and from there to a tap buffer above each lane. Each tap
-# feeds its lane's gate pair, so both gates of a pair share one net. A delay
-# chain ahead of each tap brings the lane's registers to the mean arrival of
-# the top's registers, which matches the lanes to the top and to each other.
-set trunk_cell BUFx12_ASAP7_75t_L
-set pad_cell BUFx2_ASAP7_75t_L
-set core_gate [$block findInst u_clock_unit.u_top_core_gate.u_icg]
-set source [[$core_gate findITerm CLK] getNet]
+# The trunk starts from a buffer beside the clock unit on the clk_core port
+# net, ahead of the tree builder's root, because the lanes add their own tree
+# to the arrival at their pins. It runs along the band as a balanced tree: a
+# buffer above the middle of each half of the lane row, then one above each
+# pair of lanes, which drives the gate pairs of both lanes. Every hop of the
+# trunk costs 35 to 60 ps at the slow corner, so it has no more levels than
+# that.
+set port_net [[$block findBTerm clk_core] getNet]
 lassign [center $core_gate] unit_x unit_y
-set lanes [lsort -dictionary [dict keys $::lane_gate_pairs]]
-set first_gate [$block findInst [lindex [dict get $::lane_gate_pairs [lindex $lanes 0]] 0]]
+set unit_x [expr {$unit_x / $dbu}]
+set lanes [lsort -dictionary [dict keys $lane_gate_pairs]]
+set first_gate [lindex [dict get $lane_gate_pairs [lindex $lanes 0]] 0]
 set trunk_y [expr {[lindex [center $first_gate] 1] / $dbu + 1.5}]
+proc lane_x {lanes} {
+  set block [ord::get_db_block]
+  mean [lmap lane $lanes {expr {[lindex [center [$block findInst $lane]] 0] / double([$block getDbUnitsPerMicron])}}]
+}
 set center_net [odb::dbNet_create $block lane_trunk]
-add_buffer lane_trunk_buffer $trunk_cell [expr {$unit_x / $dbu}] $trunk_y $source $center_net
+add_buffer lane_trunk_buffer BUFx24_ASAP7_75t_L $unit_x $trunk_y $port_net $center_net
 
 set taps {}
+set ::lane_pairs {}
 foreach {side half} [list west [lrange $lanes 0 3] east [lrange $lanes 4 7]] {
-  set half_x [mean [lmap lane $half {expr {[lindex [center [$block findInst $lane]] 0] / $dbu}}]]
   set half_net [odb::dbNet_create $block lane_trunk_$side]
-  add_buffer lane_trunk_${side}_buffer $trunk_cell $half_x $trunk_y $center_net $half_net
-  foreach lane $half {
-    set number [regexp -inline {\d+$} $lane]
-    set lane_x [expr {[lindex [center [$block findInst $lane]] 0] / $dbu}]
-    set pair_net [odb::dbNet_create $block lane_clock_$number]
-    foreach gate [dict get $::lane_gate_pairs $lane] {
-      [[$block findInst $gate] findITerm CLK] connect $pair_net
+  add_buffer lane_trunk_${side}_buffer BUFx24_ASAP7_75t_L [lane_x $half] $trunk_y $center_net $half_net
+  foreach pair [list [lrange $half 0 1] [lrange $half 2 3]] {
+    set numbers [join [lmap lane $pair {regexp -inline {\d+$} $lane}] _]
+    set pair_net [odb::dbNet_create $block lane_clock_$numbers]
+    foreach lane $pair {
+      foreach gate [dict get $lane_gate_pairs $lane] {
+        [$gate findITerm CLK] connect $pair_net
+      }
     }
-    set tap [add_buffer lane_tap_${number}_buffer $trunk_cell $lane_x [expr {$trunk_y - 0.54}] $half_net $pair_net]
-    dict set taps $lane [list $tap $half_net 0]
+    set tap [add_buffer lane_tap_${numbers}_buffer BUFx12_ASAP7_75t_L [lane_x $pair] [expr {$trunk_y - 0.54}] \
+      $half_net $pair_net]
+    dict set taps lane_tap_$numbers [list [$tap findITerm A] 0]
+    dict set ::lane_pairs lane_tap_$numbers $pair
   }
 }
 
-# Top clocks on the gated trees, fed from the core gate's net
-foreach gate $::top_gates {
-  set name [lindex [split $gate .] 1]
+# TOP GATES
+# The memory and checkpoint gates hang on the clk_core port net through a tap
+# each. Their delay goes behind the gate, not ahead of it, because with both
+# corners loaded the timer gives a divided clock the slow corner's latency up
+# to its gate at the fast corner too, and the fast one for early arrivals at
+# the slow corner. A short path up to the gate keeps that error small.
+foreach gate $top_gates {
+  set name [lindex [split [$gate getName] .] 1]
   set gate_net [odb::dbNet_create $block ${name}_clock]
-  [[$block findInst $gate] findITerm CLK] connect $gate_net
-  lassign [center [$block findInst $gate]] x y
-  set tap [add_buffer ${name}_tap_buffer $trunk_cell [expr {$x / $dbu}] [expr {$y / $dbu + 0.54}] $source $gate_net]
-  dict set taps $gate [list $tap $source 0]
+  [$gate findITerm CLK] connect $gate_net
+  lassign [center $gate] x y
+  add_buffer ${name}_tap_buffer BUFx12_ASAP7_75t_L [expr {$x / $dbu}] [expr {$y / $dbu + 0.54}] $port_net $gate_net
+  dict set taps [$gate getName] [list [$gate findITerm GCLK] 0]
+}
+estimate_parasitics -placement
+
+# FUNCTIONAL GATES
+# The clock gates below the top core gate get delay ahead of their clock pins
+# where their registers come early.
+lassign [tree_sinks [[$core_gate findITerm GCLK] getNet]] core_nets core_registers functional_gates
+set ::top_registers $core_registers
+foreach gate $functional_gates {
+  dict set taps [$gate getName] [list [$gate findITerm CLK] 0]
+  lappend ::top_registers {*}[lindex [tree_sinks [[$gate findITerm GCLK] getNet]] 1]
 }
 
-# Mean arrival at the registers that a tap clocks: a lane's registers are its
-# clock pin plus the lane's insertion delay, a top gate's those of its clock.
+# Mean arrival at the registers behind a tap: a lane's registers are its clock
+# pin plus the lane's insertion delay, a gate's those of its own tree.
 proc tap_arrival {key} {
-  if {[string match u_lane_* $key]} {
-    return [expr {[clock_arrival $key/clk_core] + $::lane_insertion}]
+  if {[dict exists $::lane_pairs $key]} {
+    return [mean [lmap lane [dict get $::lane_pairs $key] {expr {[clock_arrival $lane/clk_core] + $::lane_insertion}}]]
   }
-  set clock [expr {[string match *ckpt* $key] ? "clk_ckpt" : "clk_mem"}]
-  set pins {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
-      lappend pins [get_full_name $pin]
-    }
+  if {$key eq "u_clock_unit.u_top_core_gate.u_icg"} {
+    return [register_mean $::top_registers]
   }
-  mean [lmap pin $pins {clock_arrival $pin}]
+  set gate [[ord::get_db_block] findInst $key]
+  register_mean [lindex [tree_sinks [[$gate findITerm GCLK] getNet]] 1]
 }
 
 # DELAY CHAINS
-# Buffers go ahead of each tap while its registers are early by more than half
-# a buffer's delay, about two thirds of the gap in each round. The top's few
-# clk_mem registers are matched to the lanes' clk_mem registers instead,
-# because the fabric ports count from their mean arrival.
+# Buffers go in while a tap's registers are early by more than half a
+# buffer's delay, about two thirds of the gap in each round. Every tap aims at
+# the mean arrival of the top's clk_core registers before any delay is added,
+# or at the lanes' registers where those come later, in which case the core
+# gate itself takes delay. Taps that come late are listed in the clock report.
 set pad_delay 20.0
+set lane_mean [mean [lmap key [dict keys $::lane_pairs] {tap_arrival $key}]]
+set target [expr {max([register_mean $::top_registers], $lane_mean)}]
+dict set taps [$core_gate getName] [list [$core_gate findITerm CLK] 0]
 for {set round 1} {$round <= 12} {incr round} {
-  estimate_parasitics -placement
-  set target [top_core_mean]
   set added 0
-  set line {}
+  set early {}
   dict for {key entry} $taps {
-    lassign $entry tap node count
-    set arrival [tap_arrival $key]
-    if {[string match *mem_gate* $key]} {
-      set goal [mean [lmap lane $lanes {expr {[clock_arrival $lane/clk_mem] + $::lane_mem_insertion}}]]
-    } else {
-      set goal $target
-    }
-    lappend line [format "%s %.0f" [lindex [split $key .] end] $arrival]
-    set gap [expr {$goal - $arrival}]
+    lassign $entry iterm count
+    set gap [expr {$target - [tap_arrival $key]}]
     if {$gap < 0.5 * $pad_delay} {
       continue
     }
     set extra [expr {max(1, int(0.67 * $gap / $pad_delay))}]
-    set label [string map {. _ \\ {} [ _ ] _} $key]
-    lassign [center $tap] x y
-    for {set index 0} {$index < $extra} {incr index} {
-      incr count
-      set pad_net [odb::dbNet_create $block ${label}_pad_$count]
-      [$tap findITerm A] disconnect
-      [$tap findITerm A] connect $pad_net
-      add_buffer ${label}_pad_${count}_buffer $pad_cell [expr {$x / $dbu - 0.6 * ($count % 20)}] \
-        [expr {$y / $dbu + 0.54 * (1 + $count / 20)}] $node $pad_net
-      set node $pad_net
-    }
-    dict set taps $key [list $tap $node $count]
+    add_pads $iterm $count $extra [legal_name $key]
+    dict set taps $key [list $iterm [expr {$count + $extra}]]
     incr added $extra
+    lappend early [format "%s %.0f" $key $gap]
   }
-  utl::info FLW 985 [format "clock taps round %d: registers to reach %.1f ps, at %s" $round $target [join $line {, }]]
+  utl::info FLW 985 [format "clock taps round %d: registers to reach %.1f ps, %d buffers added (%s)" \
+    $round $target $added [join $early {, }]]
   if {!$added} {
     break
   }
+  estimate_parasitics -placement
 }
 
 # SRAM CLOCK PINS
 # Each SRAM gets a buffer beside its clock pin, fed from the net of its own
 # tree (below the gate that clocked it) whose arrival puts the pin about
-# SRAM_CLOCK_LEAD_PS ahead of that tree's registers. The early clock gives the
-# SRAM inputs most of the 55 ps of hold that they ask for, which would
-# otherwise take about five hold buffers on each input.
-set lead $::env(SRAM_CLOCK_LEAD_PS)
-set sram_cell BUFx4_ASAP7_75t_L
-set buffer_delay 20.0
-set hung {}
-dict for {name original} $::sram_clock_nets {
-  set sram [$block findInst $name]
-  lassign [tree_registers [$block findNet $original]] nets registers
-  set target [expr {[mean [lmap pin $registers {clock_arrival $pin}]] - $lead}]
-
-  set pin_box [[$sram findITerm clk] getBBox]
-  set box [$sram getBBox]
-  set west [expr {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]}]
-  set x [expr {$west ? [$box xMin] / $dbu - 1.5 : [$box xMax] / $dbu + 0.5}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
-
+# SRAM_CLOCK_LEAD_PS ahead of the registers that drive the SRAM's inputs.
+# The early clock gives the SRAM inputs most of the 55 ps of hold that they
+# ask for, which would otherwise take about five hold buffers on each input.
+# The net is chosen twice: first with an estimate of the buffer's delay, then
+# with the delay measured on the first choice.
+proc pick_net {nets x y target delay} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set best NULL
   set best_cost inf
   foreach net $nets {
@@ -242,55 +327,109 @@ dict for {name original} $::sram_clock_nets {
     }
     lassign [center [$driver getInst]] a b
     set distance [expr {abs($a / $dbu - $x) + abs($b / $dbu - $y)}]
-    set arrival [driver_arrival $net]
-    set cost [expr {abs($arrival + $buffer_delay + 0.3 * $distance - $target) + 0.2 * $distance}]
+    set cost [expr {abs([driver_arrival $net] + $delay + 0.006 * $distance * $distance - $target) + \
+      ($distance > 60 ? 1000 : 0)}]
     if {$cost < $best_cost} {
       set best $net
       set best_cost $cost
     }
   }
+  return $best
+}
+
+proc wire_term {net x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [center [[net_driver $net] getInst]] a b
+  set distance [expr {abs($a / $dbu - $x) + abs($b / $dbu - $y)}]
+  expr {0.006 * $distance * $distance}
+}
+
+set lead $::env(SRAM_CLOCK_LEAD_PS)
+set hung {}
+dict for {name original} $srams {
+  set sram [$block findInst $name]
+  lassign [tree_sinks [$block findNet $original]] nets
+  set inputs [get_pins -filter "direction == input" $name/*]
+  set drivers {}
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[$inst findITerm CLK] ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend drivers [$inst getName]/CLK
+    }
+  }
+  set drivers [lsort -unique $drivers]
+  set target [expr {[register_mean $drivers] - $lead}]
+
+  set pin_box [[$sram findITerm clk] getBBox]
+  set box [$sram getBBox]
+  set west [expr {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]}]
+  set x [expr {$west ? [$box xMin] / $dbu - 1.5 : [$box xMax] / $dbu + 0.5}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
+
+  set best [pick_net $nets $x $y $target 20.0]
   if {$best eq "NULL"} {
     utl::error FLW 987 "no tree net to clock $name from"
   }
-  set clock_net [odb::dbNet_create $block [string map {. _ \\ {} [ _ ] _} $name]_clock]
+  set clock_net [odb::dbNet_create $block [legal_name $name]_clock]
   [$sram findITerm clk] connect $clock_net
-  add_buffer [string map {. _ \\ {} [ _ ] _} $name]_clock_buffer $sram_cell $x $y $best $clock_net
-  dict set hung $name [list [$best getName] $target]
+  set buffer [add_buffer [legal_name $name]_clock_buffer BUFx4_ASAP7_75t_L $x $y $best $clock_net]
+  dict set hung $name [list $buffer $nets $x $y $target [llength $drivers]]
 }
 global_connect
 estimate_parasitics -placement
 
+dict for {name entry} $hung {
+  lassign $entry buffer nets x y target
+  set input [[$buffer findITerm A] getNet]
+  set delay [expr {[clock_arrival $name/clk] - [driver_arrival $input] - [wire_term $input $x $y]}]
+  set best [pick_net $nets $x $y $target $delay]
+  if {$best ne $input} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $best
+  }
+}
+estimate_parasitics -placement
+
 # CLOCK REPORT
 set report [open $::env(REPORTS_DIR)/clock_arrivals.rpt w]
-puts $report [format "%-44s %9s %9s %9s  %s" "SRAM" "clk (ps)" "target" "lead" "fed from"]
-dict for {name entry} $hung {
-  lassign $entry net target
-  set arrival [clock_arrival $name/clk]
-  puts $report [format "%-44s %9.1f %9.1f %9.1f  %s" $name $arrival $target [expr {$target + $lead - $arrival}] $net]
-}
-set top_mean [top_core_mean]
+puts $report [format "top clk_core registers, mean arrival %.1f ps (%d registers), %.1f ps behind the core gate only" \
+  [register_mean $::top_registers] [llength $::top_registers] [register_mean $core_registers]]
+puts $report [format "lane insertion %.1f ps (clk_core), %.1f ps (clk_mem)" $::lane_insertion $::lane_mem_insertion]
 puts $report ""
-puts $report [format "top clk_core registers, mean arrival %.1f ps; lane insertion %.1f ps" $top_mean $::lane_insertion]
-puts $report [format "%-12s %9s %9s %9s %7s" lane clk_core clk_mem offset pads]
+puts $report [format "%-12s %9s %9s %9s %9s %9s %7s" lane clk_core clk_mem "core regs" "mem regs" offset pads]
 foreach lane $lanes {
-  set core [clock_arrival $lane/clk_core]
-  set memory [clock_arrival $lane/clk_mem]
-  puts $report [format "%-12s %9.1f %9.1f %9.1f %7d" $lane $core $memory [expr {$core + $::lane_insertion - $top_mean}] \
-    [lindex [dict get $taps $lane] 2]]
+  set core [expr {[clock_arrival $lane/clk_core] + $::lane_insertion}]
+  set memory [expr {[clock_arrival $lane/clk_mem] + $::lane_mem_insertion}]
+  puts $report [format "%-12s %9.1f %9.1f %9.1f %9.1f %9.1f %7d" $lane [clock_arrival $lane/clk_core] \
+    [clock_arrival $lane/clk_mem] $core $memory [expr {$memory - $core}] \
+    [lindex [dict get $taps [dict keys [dict filter $::lane_pairs script {key pair} {expr {$lane in $pair}}]]] 1]]
 }
-foreach gate $::top_gates {
-  puts $report [format "%-32s registers at %7.1f ps, %d pads" $gate [tap_arrival $gate] [lindex [dict get $taps $gate] 2]]
+puts $report ""
+puts $report [format "%-48s %9s %7s" gate registers pads]
+foreach gate [concat [list $core_gate] $top_gates $functional_gates] {
+  set key [$gate getName]
+  puts $report [format "%-48s %9.1f %7d" $key [tap_arrival $key] [lindex [dict get $taps $key] 1]]
+}
+puts $report ""
+puts $report [format "%-44s %9s %9s %9s %8s %9s  %s" SRAM "clk (ps)" target lead drivers "net (ps)" "fed from"]
+dict for {name entry} $hung {
+  lassign $entry buffer nets x y target count
+  set net [[$buffer findITerm A] getNet]
+  set arrival [clock_arrival $name/clk]
+  puts $report [format "%-44s %9.1f %9.1f %9.1f %8d %9.1f  %s" $name $arrival $target [expr {$target + $lead - $arrival}] \
+    $count [driver_arrival $net] [$net getName]]
 }
 close $report
 
-# TIMING REPAIR
+# CONSTRAINTS FROM THE BUILT TREE
 # Port delays count from the mean arrival of the built tree, so the SDC is read
-# again before repair.
+# again. Repair runs afterwards in one session a corner (repair_corner.tcl).
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
-if {$::env(TOP_CTS_REPAIR)} {
-  repair_timing_helper
-}
 detailed_placement
 check_placement -verbose

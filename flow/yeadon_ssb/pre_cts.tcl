@@ -12,7 +12,9 @@ proc net_driver {net} {
 # SRAM CLOCK PINS
 # The tree builder would put the SRAM clock pins on a macro tree of their own,
 # clocked well ahead of the registers around them. They come off the clock net
-# here and post_cts.tcl hangs them on the register tree.
+# here and post_cts.tcl hangs them on the register tree. The net's name stays
+# on the instance as a property, so that post_cts.tcl can also run on a saved
+# database.
 set ::sram_clock_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
@@ -24,6 +26,7 @@ foreach inst [$block getInsts] {
     utl::error FLW 981 "[$inst getName]/clk has no clock net"
   }
   dict set ::sram_clock_nets [$inst getName] [$net getName]
+  odb::dbStringProperty_create $inst clock_net [$net getName]
   $iterm disconnect
 }
 

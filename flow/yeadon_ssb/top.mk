@@ -26,8 +26,16 @@ top-place: top-floorplan
 # The stages from the clock tree on need the routed lane's views, for its
 # clock latency and its layout: LANE_ABSTRACT=build/flow/ssb_lane/views_final
 # (make lane-views).
+# Repair after the tree runs in one session a corner (repair_corner.tcl).
+TOP_REPAIR = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/yeadon_ssb/repair_corner.tcl
+
 top-cts: top-place
-	$(TOP_ORFS) cts
+	@if [ ! -e $(TOP_RESULTS)/4_cts.odb ]; then \
+	  $(TOP_ORFS) do-4_1_cts && \
+	  $(TOP_REPAIR) RUN_LOG_NAME_STEM=4_1_repair_slow CORNERS=slow && \
+	  $(TOP_REPAIR) RUN_LOG_NAME_STEM=4_1_repair_fast CORNERS=fast && \
+	  $(TOP_ORFS) do-4_cts; \
+	fi
 
 # Detailed routing starts only from a global route without overflow (global
 # routing stops on overflow) whose setup and hold are within these limits (ps).

@@ -1,0 +1,21 @@
+# TIMING REPAIR AFTER THE TREE, ONE CORNER A SESSION
+# With both corners loaded, the timer gives clk_mem and clk_ckpt the slow
+# corner's latency up to their gates at the fast corner too, and the fast
+# corner's early latency at the slow one. That put hundreds of picoseconds of
+# false hold and setup misses on every lane's fabric port, so repair runs in a
+# session of its own for each corner, as sign-off times them. The slow corner
+# repairs setup and then hold, the fast corner hold only.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_1_cts.odb 3_place.sdc
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+estimate_parasitics -placement
+
+if {$::env(CORNERS) eq "slow"} {
+  repair_timing_helper -setup
+}
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
