@@ -76,3 +76,36 @@ reference. Figures that rest on the macros' typical-only views are estimates.
      - not routed
      - 6,711 of cells, 90,870 of macros
      - ``top_first_full_pass.rst``
+   * - L3
+     - c71ea5d, tree without NDR in the working tree of 06fc9e2
+     - ssb_lane
+     - clock tree, global route without repair (GRT-0229); detailed route started past the judge
+     - -30.0 (global route)
+     - -2,156
+     - -96.9 (global route, not repaired)
+     - 0
+     - not finished at landing
+     - 3,318 (56.9% utilization)
+     - ``lane_leaf_scan.rst``
+   * - T3b
+     - T3 placement, hooks of 06fc9e2
+     - yeadon_ssb (lane abstract after the lane's clock tree)
+     - clock tree hook only, no repair
+     - -296.4
+     - not recorded
+     - -194.6 SS, -133.1 FF (not repaired, one corner a session)
+     - not routed
+     - not routed
+     - as T3
+     - ``top_clock_tree.rst``
+   * - T4p
+     - de9869a
+     - yeadon_ssb (lane abstract after the lane's clock tree)
+     - detailed placement
+     - -11.9
+     - -73
+     - +8.5 SS, -21.6 FF (not repaired)
+     - not routed
+     - not routed
+     - 6,376 of cells, 90,870 of macros
+     - ``top_rtl_placement.rst``

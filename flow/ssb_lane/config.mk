@@ -45,6 +45,14 @@ export SCAN_MAX_LENGTH = 600
 # Timing repair runs in the hook, once the port trees are balanced, the
 # macros' clock pins are back on the tree and the constraints are read again.
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# The tree builder gives the root of every gated tree double spacing. The 48
+# tracker entry trees crowd the south third, and the global router took the
+# rule off them one at a time, 30 rip-up passes each, for 40 minutes (run
+# L3), so the tree is built without it. The lane's trees span at most
+# 125 um. The repair at global route then still stops with GRT-0229, as it
+# did with the rule taken off in the route step's hook.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+                                -buf_list {$(CTS_BUF_LIST)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_finish.tcl
@@ -52,4 +60,6 @@ export TIMING_SDC             = $(SDC_FILE)
 export BALANCED_CLOCKS        = clk_core clk_mem
 
 # GLOBAL ROUTE
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_layers.tcl
+# The repair at global route stops with GRT-0229 (run L3), so it is left out.
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_SCRIPTS)/grt_layers.tcl
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -14,28 +14,28 @@ partitions, `ssb_lane`, and 52 SRAM macros.
 The picture is the lane partition after its clock tree and global routing
 (run L2), with cells coloured by unit and the tree, repair and hold cells in
 grey. The design is **not signed off**. The first full pass has taken the lane
-through its clock tree and global routing and the top through its clock tree
-and global routing on a lane abstract, but neither level has a GDS or a whole
-`signoff run` yet.
+through its clock tree and global routing, and the top through placement on
+the frozen RTL, but neither level has a GDS or a whole `signoff run` yet.
+RTL freeze is declared in de9869a (see Status).
 
 ## Targets and results
 
 | target | specification | measured | from |
 |---|---|---|---|
-| subvolume time, back-to-back | at most 544 core cycles | 543 | bench `test=workload`, RTL of 0ecb117 |
-| fabric-to-halo latency | at most 20 core cycles | 12 core cycles | bench `test=latency`, 0ecb117 |
-| replay cost | 129 cycles added (interface) | 641-cycle frame | bench `test=replay`, 0ecb117 |
-| checkpoint drain | 4096 `clk_ckpt` cycles | 4096 | bench `test=checkpoint`, 0ecb117 |
-| coverage | 90% of lines and branches | top 99.6% and 99.4%, lane 100% and 100% | signoff coverage, 0ecb117 |
-| mutants | 26 of 30, 14 of 20 in control | top 28 and 18, lane 28 and 19 | signoff mutants, 0ecb117 |
-| clock | 0.941 ns at SS | lane +8.9 ps at global route; top -314 ps at global route with no repair after placement | runs L2, T3 |
-| lane utilization | 56% | 61.0% at global route (54.7% placed) | run L2 |
-| lane outline | 1:2 | 62.64 x 125.28 um | run L2 |
-| top outline | 2:1, lanes in a row, channels at most 10 um | 568.08 x 284.04 um, 8.064 um channels | run T3 |
-| top placed WNS | within 5% of 0.941 ns (-47 ps) | -116.0 ps (`sten_ready` to the window's halo selects) | run T3 |
-| SLVT share | at most 28% of cells | lane 5.5%, top 3.2% | runs L2, T3 |
-| skew, insertion | 100 ps, 600/700 ps | lane 48 ps, 292/295 ps; top registers at 622 ps | runs L2, T3 (before routing, estimates) |
-| crossing offset | 60 ps | lane flops 26 ps, 62.9 ps to a macro read port; top 66 ps at the lane pins | runs L2, T3 (estimates) |
+| subvolume time, back-to-back | at most 544 core cycles | 543 | bench `test=workload`, RTL of de9869a |
+| fabric-to-halo latency | at most 20 core cycles | 12 core cycles | bench `test=latency`, de9869a |
+| replay cost | 129 cycles added (interface) | 641-cycle frame | bench `test=replay`, de9869a |
+| checkpoint drain | 4096 `clk_ckpt` cycles | 4096 | bench `test=checkpoint`, de9869a |
+| coverage | 90% of lines and branches | top 99.61% and 99.09% (de9869a), lane 100% and 100% (0ecb117) | signoff coverage |
+| mutants | 26 of 30, 14 of 20 in control | top 28 and 18 (de9869a), lane 28 and 19 (0ecb117) | signoff mutants |
+| clock | 0.941 ns at SS | lane -30.0 ps at global route without repair (run L3); top -11.9 ps placed (run T4p) | runs L3, T4p |
+| lane utilization | 56% | 56.9% at global route (run L3; 61.0% in run L2) | run L3 |
+| lane outline | 1:2 | 62.64 x 125.28 um in this pass; 64.80 x 129.60 um frozen, not run yet | run L3 |
+| top outline | 2:1, lanes in a row, channels at most 10 um | 568.08 x 284.04 um in this pass; 585.36 x 292.68 um frozen, not run yet | runs T3, L3 |
+| top placed WNS | within 5% of 0.941 ns (-47 ps) | -11.9 ps | run T4p |
+| SLVT share | at most 28% of cells | lane 5.5% (L2), top 2.8% (T4p) | runs L2, T4p |
+| skew, insertion | 100 ps, 600/700 ps | lane 48 ps, 292/295 ps (L2); top registers at 628 ps | runs L2, T3b (before routing, estimates) |
+| crossing offset | 60 ps | lane flops 26 ps, 62.9 ps to a macro read port (L2); top 34 ps per lane | runs L2, T3b (estimates) |
 | static IR drop | 1% lane, 2% top | not measured | |
 | setup and hold at SS and FF, both modes | no violation | not measured after routing | |
 | DRC, LVS | clean | not run | |
@@ -113,31 +113,48 @@ six cases are each covered by a bench test (design review R2-1 to R2-6). Five
 failed on the RTL of e3b2cfb and were fixed, one was already handled, and the
 forwarded clocks of R2-2 are specified but not built.
 
-The first full pass is not complete, and RTL freeze is not declared:
+RTL freeze is declared at de9869a. The RTL changes that run T3 called for
+have landed: `sten_ready` now reaches only the last gate of the window's
+next-state logic, the checkpoint write gate's enable comes from flops, and
+each lane's memory reset has its own release flop. Placed on the lane
+abstract, the top's WNS at SS is -11.9 ps (run T4p). From here on an RTL
+change needs a reason from a report, a review or a failing test.
 
-- The lane (run L2) has balanced trees and a global route without overflow
-  that meets setup and hold. Its detailed route had not converged when this
-  pass was landed (8,534, 1,381 and 889 violations after its first three
-  passes), so it has no GDS yet.
-- The top (run T3) reached global routing on a lane abstract from the lane's
-  clock tree. Timing was far off, and the report points at RTL changes: the
-  `sten_ready` input reaches the window's beat selects through about ten
-  gates (-116 ps placed) and the clock gate enables of the stencil output and
-  checkpoint write registers, and one `clk_mem` reset register gates the
-  fabric outputs of all eight lanes up to 280 um away. These changes come
-  before freeze.
-- The lane's utilization rose from 54.7% placed to 61.0% at global route,
-  mostly from hold cells on scan links, so the lane outline of the freeze is
-  to be set after the scan chains are stitched by clock-tree leaf order.
+The outlines of the freeze come from run L3's global route, because no
+detailed route of the lane had finished: 3,318 um2 of cells, 56.9% of the
+free core of the 62.64 x 125.28 um lane. The smallest 1:2 outline on the
+2.16 um grid that keeps 56% is 64.80 x 129.60 um, which gives 52.0% at that
+area and leaves room for the hold repair still owed. The lane row then gives
+a 2:1 top of 585.36 x 292.68 um. These outlines are not yet in the flow's
+settings and have not been run; the pass now in progress uses the old ones.
+
+The first full pass is not complete:
+
+- The lane (run L3) has its chains stitched in clock-leaf order, which cut
+  the hold buffers after the tree from 2,428 to 742, and a global route
+  without overflow in under two minutes once the tree is built without
+  double spacing. The repair at global route stops with GRT-0229, so the
+  route was taken without it (setup -30.0 ps, hold -96.9 ps) and its
+  detailed route was started past the judge to reach a GDS. It had not
+  finished at landing.
+- The top's tree was rebuilt on the T3 placement (run T3b): the crossing
+  offset per lane fell from 66 to 34 ps, but 1,224 registers on the core
+  gate's own net come about 130 ps early, so hold stays at -195 ps. The
+  per-corner repair after the tree has not been run.
+- `make signoff` has not been run from a clean checkout.
 
 Weaknesses that are known and not yet answered:
 
 - A fabric latency of 5 `clk_mem` cycles once gave wrong lines at lane 2 in a
   smoke build outside the bench. It was not reproduced at latencies 0 to 8,
   three reorder settings and seeds 1 to 3, and the cause was not found.
-- The planned 50 ps early clock of the queue macros uses nearly all of the
-  60 ps crossing offset, so a macro read port counted as a crossing register
-  misses it (62.9 ps in run L2).
+- The early clock of the queue macros is now aimed at 40 ps (42 to 46 ps in
+  run L3), so that a macro read port counted as a crossing register stays
+  within the 60 ps offset (62.9 ps in run L2). The offset was not measured
+  on L3.
+- The assertion that the checkpoint write gate's enable covers every write
+  is not checked by any run, because the bench builds Verilator without
+  assertions.
 - `make model` runs outside CI and needs Debian's `rumur`. On the RTL
   and models of 8620248 it passed every step: the reference model's
   self-test, the vectors against their generator, both Murphi models without
