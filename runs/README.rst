@@ -79,12 +79,12 @@ reference. Figures that rest on the macros' typical-only views are estimates.
    * - L3
      - c71ea5d, tree without NDR in the working tree of 06fc9e2
      - ssb_lane
-     - clock tree, global route without repair (GRT-0229); detailed route started past the judge
-     - -30.0 (global route)
-     - -2,156
-     - -96.9 (global route, not repaired)
+     - GDS (global route without repair, GRT-0229; detailed route started past the judge)
+     - -41.0 (final, flow report)
+     - -2,720
+     - -115.4 (final, flow report, not repaired)
      - 0
-     - not finished at landing
+     - 1 short on M4 after 64 passes
      - 3,318 (56.9% utilization)
      - ``lane_leaf_scan.rst``
    * - T3b

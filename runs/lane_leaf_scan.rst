@@ -67,6 +67,39 @@ detailed route was started past it (``GRT_SETUP_LIMIT`` and
 ``GRT_HOLD_LIMIT`` at -1000) to reach a GDS in this pass, so its timing
 will not close without repair or an ECO.
 
+Detailed route and GDS
+----------------------
+
+The detailed route took 17 minutes at 14 threads, against more than two
+hours without an end in L2. Violations after each pass fell 7,725, 1,052,
+789, 26, 11 and 2, and one short stayed to the 64th pass:
+
+::
+
+   violation type: Short
+       srcs: inst:u_queue_ram.u_macro_2 net:u_ecc_check.write_data\[141\]
+       bbox = (39.4450, 62.4960) - (39.5700, 62.5200) on Layer M4
+
+Fill, the final report, the GDS and the hand-off views (``views_final``)
+followed. The flow's final report, in its two-corner session:
+
+======================= ==============
+item                    L3 final
+======================= ==============
+setup WNS / TNS         -41.0 / -2,720 ps
+hold WNS / TNS          -115.4 / -18,768 ps
+setup / hold endpoints  158 / 343
+max slew violations     76
+route violations        1 (short on M4 at macro 2)
+antenna                 0
+cell area               3,318 um2
+======================= ==============
+
+.. image:: ssb_lane_final.png
+
+The picture is the final database, cells coloured by unit and the tree,
+repair and hold cells in grey.
+
 Not checked
 -----------
 
@@ -78,3 +111,6 @@ Not checked
   apply, but nothing was timed one corner at a time.
 - The clock report (skew, insertion, crossing offset, macro lead) was not
   run on L3.
+- No timing repair ran after the tree, so the final setup and hold misses
+  stand as the route left them. A hold and setup ECO on the routed database
+  is the next step.

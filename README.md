@@ -9,13 +9,13 @@ checkpoint snapshots for the NoC. It is built in ASAP7 at 1.0625 GHz (SS,
 0.63 V, 100 C) as a top level, `yeadon_ssb`, with eight hardened lane
 partitions, `ssb_lane`, and 52 SRAM macros.
 
-![ssb_lane after global routing](runs/ssb_lane_routed.png)
+![ssb_lane final](runs/ssb_lane_final.png)
 
-The picture is the lane partition after its clock tree and global routing
-(run L2), with cells coloured by unit and the tree, repair and hold cells in
-grey. The design is **not signed off**. The first full pass has taken the lane
-through its clock tree and global routing, and the top through placement on
-the frozen RTL, but neither level has a GDS or a whole `signoff run` yet.
+The picture is the lane partition after routing and fill (run L3), with cells
+coloured by unit and the tree, repair and hold cells in grey. The design is
+**not signed off**. The first full pass has taken the lane to GDS, with its
+timing not closed, and the top through placement on the frozen RTL. No
+whole `signoff run` had finished at either level when this was written.
 RTL freeze is declared in de9869a (see Status).
 
 ## Targets and results
@@ -28,7 +28,7 @@ RTL freeze is declared in de9869a (see Status).
 | checkpoint drain | 4096 `clk_ckpt` cycles | 4096 | bench `test=checkpoint`, de9869a |
 | coverage | 90% of lines and branches | top 99.61% and 99.09% (de9869a), lane 100% and 100% (0ecb117) | signoff coverage |
 | mutants | 26 of 30, 14 of 20 in control | top 28 and 18 (de9869a), lane 28 and 19 (0ecb117) | signoff mutants |
-| clock | 0.941 ns at SS | lane -30.0 ps at global route without repair (run L3); top -11.9 ps placed (run T4p) | runs L3, T4p |
+| clock | 0.941 ns at SS | lane -41.0 ps setup, -115.4 ps hold, final flow report without repair (run L3); top -11.9 ps placed (run T4p) | runs L3, T4p |
 | lane utilization | 56% | 56.9% at global route (run L3; 61.0% in run L2) | run L3 |
 | lane outline | 1:2 | 62.64 x 125.28 um in this pass; 64.80 x 129.60 um frozen, not run yet | run L3 |
 | top outline | 2:1, lanes in a row, channels at most 10 um | 568.08 x 284.04 um in this pass; 585.36 x 292.68 um frozen, not run yet | runs T3, L3 |
@@ -38,7 +38,7 @@ RTL freeze is declared in de9869a (see Status).
 | crossing offset | 60 ps | lane flops 26 ps, 62.9 ps to a macro read port (L2); top 34 ps per lane | runs L2, T3b (estimates) |
 | static IR drop | 1% lane, 2% top | not measured | |
 | setup and hold at SS and FF, both modes | no violation | not measured after routing | |
-| DRC, LVS | clean | not run | |
+| DRC, LVS | clean | lane: one routing short on M4 (router); signoff's DRC and LVS not run yet | run L3 |
 
 Figures come from the commits and runs named in `runs/README.rst`. The macro
 views are typical-only, so every timing figure that rests on them is an
@@ -135,8 +135,10 @@ The first full pass is not complete:
   without overflow in under two minutes once the tree is built without
   double spacing. The repair at global route stops with GRT-0229, so the
   route was taken without it (setup -30.0 ps, hold -96.9 ps) and its
-  detailed route was started past the judge to reach a GDS. It had not
-  finished at landing.
+  detailed route was started past the judge to reach a GDS. It routed in
+  17 minutes with one short left on M4 at a queue macro, and the GDS and
+  hand-off views were written. The flow's final report gives setup
+  -41.0 ps and hold -115.4 ps, with no repair after the tree.
 - The top's tree was rebuilt on the T3 placement (run T3b): the crossing
   offset per lane fell from 66 to 34 ps, but 1,224 registers on the core
   gate's own net come about 130 ps early, so hold stays at -195 ps. The
