@@ -109,3 +109,14 @@ reference. Figures that rest on the macros' typical-only views are estimates.
      - not routed
      - 6,376 of cells, 90,870 of macros
      - ``top_rtl_placement.rst``
+   * - T4
+     - 0607f6d
+     - yeadon_ssb (L3 lane views after the lane's tree)
+     - clock tree with per-corner repair, global route; judge refused detailed route
+     - -252.8 (global route, two-corner session); -54.3 after the tree (SS alone)
+     - -38,345
+     - -95.5 (global route, two-corner session); met after the tree at SS and FF alone
+     - 0
+     - not routed
+     - about 10,000 hold buffers added after the tree
+     - ``top_frozen_rtl.rst``

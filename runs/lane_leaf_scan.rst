@@ -95,6 +95,16 @@ antenna                 0
 cell area               3,318 um2
 ======================= ==============
 
+The worst hold path is a scan link between leaves, from the normalizer's
+``stage_b`` tree (capture at 253 ps) to the aligner's ``head`` tree (capture
+at 462 ps). The aligner's gate is an ICGx1 that drives 19 fF of wire to the
+root buffer of its tree, with a slew of 246 ps and 110 ps of delay, where
+L2's repair at global route had mended such nets. Without that repair, 76
+nets break the slew limit and the gated trees spread by about 200 ps, which
+no hold margin at the tree step covers. Sizing the gates of the gated trees
+to their wire, or putting each root buffer beside its gate, comes before
+the next route.
+
 .. image:: ssb_lane_final.png
 
 The picture is the final database, cells coloured by unit and the tree,

@@ -1,6 +1,10 @@
 include = "signoff/ssb_lane.limits.toml"
 design = "designs/ssb_lane.json"
 
+# The top makes clk_mem from clk_core by a clock gate that passes one edge in
+# two, so the lane's two clock ports keep a fixed phase.
+related_clocks = [["clk_core", "clk_mem"]]
+
 [files]
 synth = "build/flow/ssb_lane/results/asap7/ssb_lane/base/1_2_yosys.v"
 odb = "build/flow/ssb_lane/results/asap7/ssb_lane/base/6_final.odb"
@@ -28,6 +32,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by the layout flow"
+
+# LINE FORMAT
+[[allow]]
+what = "constant_output"
+names = ["line_data*"]
+reason = "mantissas are at most 16 bits wide, so the fraction of every decoded FP32 value has at most 15 bits, left aligned, and its low eight bits are always zero (interface, Data format and stream order); the skid buffer stores 24 bits a value"
 
 # PARTITION PORTS
 # Registered on both sides of the boundary, so each side gets a share of the

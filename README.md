@@ -13,9 +13,10 @@ partitions, `ssb_lane`, and 52 SRAM macros.
 
 The picture is the lane partition after routing and fill (run L3), with cells
 coloured by unit and the tree, repair and hold cells in grey. The design is
-**not signed off**. The first full pass has taken the lane to GDS, with its
-timing not closed, and the top through placement on the frozen RTL. No
-whole `signoff run` had finished at either level when this was written.
+**not signed off**. The first full pass has taken the lane to GDS and a
+whole `signoff run` (SIGNOFF FAIL, 18 checks passed, DRC and LVS among them;
+runs/lane_signoff_L3.rst), and the top on the frozen RTL through its tree and
+global route (run T4), where the route judge stopped it.
 RTL freeze is declared in de9869a (see Status).
 
 ## Targets and results
@@ -28,17 +29,17 @@ RTL freeze is declared in de9869a (see Status).
 | checkpoint drain | 4096 `clk_ckpt` cycles | 4096 | bench `test=checkpoint`, de9869a |
 | coverage | 90% of lines and branches | top 99.61% and 99.09% (de9869a), lane 100% and 100% (0ecb117) | signoff coverage |
 | mutants | 26 of 30, 14 of 20 in control | top 28 and 18 (de9869a), lane 28 and 19 (0ecb117) | signoff mutants |
-| clock | 0.941 ns at SS | lane -41.0 ps setup, -115.4 ps hold, final flow report without repair (run L3); top -11.9 ps placed (run T4p) | runs L3, T4p |
+| clock | 0.941 ns at SS | lane setup -74.8 ps, hold -115.4 ps (L3 signoff, no repair after the tree); top -11.9 ps placed (T4p), -54.3 ps after the tree and repair (T4) | L3 signoff, runs T4p, T4 |
 | lane utilization | 56% | 56.9% at global route (run L3; 61.0% in run L2) | run L3 |
 | lane outline | 1:2 | 62.64 x 125.28 um in this pass; 64.80 x 129.60 um frozen, not run yet | run L3 |
 | top outline | 2:1, lanes in a row, channels at most 10 um | 568.08 x 284.04 um in this pass; 585.36 x 292.68 um frozen, not run yet | runs T3, L3 |
 | top placed WNS | within 5% of 0.941 ns (-47 ps) | -11.9 ps | run T4p |
 | SLVT share | at most 28% of cells | lane 5.5% (L2), top 2.8% (T4p) | runs L2, T4p |
-| skew, insertion | 100 ps, 600/700 ps | lane 48 ps, 292/295 ps (L2); top registers at 628 ps | runs L2, T3b (before routing, estimates) |
-| crossing offset | 60 ps | lane flops 26 ps, 62.9 ps to a macro read port (L2); top 34 ps per lane | runs L2, T3b (estimates) |
+| skew, insertion | 100 ps, 600/700 ps | lane port skew 167 ps against signoff's 47 ps (L3 signoff); top registers at 640 ps | L3 signoff, run T4 (estimate) |
+| crossing offset | 60 ps | lane flops 26 ps, 62.9 ps to a macro read port (L2); top 20 ps per lane | runs L2, T4 (estimates) |
 | static IR drop | 1% lane, 2% top | not measured | |
 | setup and hold at SS and FF, both modes | no violation | not measured after routing | |
-| DRC, LVS | clean | lane: one routing short on M4 (router); signoff's DRC and LVS not run yet | run L3 |
+| DRC, LVS | clean | lane: DRC and LVS pass in signoff; one routing short on M4 (signoff routing) | L3 signoff |
 
 Figures come from the commits and runs named in `runs/README.rst`. The macro
 views are typical-only, so every timing figure that rests on them is an
@@ -139,10 +140,17 @@ The first full pass is not complete:
   17 minutes with one short left on M4 at a queue macro, and the GDS and
   hand-off views were written. The flow's final report gives setup
   -41.0 ps and hold -115.4 ps, with no repair after the tree.
-- The top's tree was rebuilt on the T3 placement (run T3b): the crossing
-  offset per lane fell from 66 to 34 ps, but 1,224 registers on the core
-  gate's own net come about 130 ps early, so hold stays at -195 ps. The
-  per-corner repair after the tree has not been run.
+- The lane's first whole signoff run failed on slack, clocks, electrical,
+  routing, gatesim, power, ir and record; structure and crossings failed
+  on two missing configuration entries, which were added and passed on a
+  run of those two checks alone. Most timing misses come from leaving out
+  the repair at global route (runs/lane_signoff_L3.rst).
+- The top on the frozen RTL (run T4) reached its tree and a global route
+  without overflow. The crossing offset per lane is 20 ps, and the repair
+  one corner a session met hold at both corners with setup at -54.3 ps,
+  using about 10,000 hold buffers. Its insertion is 640 ps against 600 ps.
+  The route judge, reading the two-corner session, refused detailed
+  routing at -252.8 ps setup and -95.5 ps hold.
 - `make signoff` has not been run from a clean checkout.
 
 Weaknesses that are known and not yet answered:
