@@ -57,7 +57,9 @@ scan_out        out   128    chain outputs, same order
 
 ``clk_mem`` (``clk_core`` / 2) and ``clk_ckpt`` (``clk_core`` / 4) are made
 inside the block and are not ports. Scan chains are stitched by the layout flow;
-in the RTL the scan outputs are driven low.
+in the RTL the scan outputs are driven low. In the netlist each chain's last
+flop drives its ``scan_out`` bit through an AND with ``scan_en``, so that the
+scan outputs are low outside shift in both forms.
 
 Fabric port of lane k (``fab<k>_``, ``clk_mem``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

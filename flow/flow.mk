@@ -37,11 +37,15 @@ lane-cts: lane-place
 # routing stops on overflow) whose setup and hold are within these limits (ps).
 GRT_SETUP_LIMIT ?= -30
 GRT_HOLD_LIMIT  ?= -5
+# GRT_JUDGE = report lets detailed routing start past the limits, for the
+# release run, which takes every level to GDS so that signoff sees it whole.
+GRT_JUDGE ?= stop
+GRT_JUDGE_FLAGS = $(if $(filter report,$(GRT_JUDGE)),--report-only,)
 
 lane-grt: lane-cts
 	$(LANE_ORFS) grt
 	$(PYTHON_EXE) flow/scripts/judge_global_route.py $(LANE_LOGS)/5_1_grt.json \
-	  --setup-limit $(GRT_SETUP_LIMIT) --hold-limit $(GRT_HOLD_LIMIT)
+	  --setup-limit $(GRT_SETUP_LIMIT) --hold-limit $(GRT_HOLD_LIMIT) $(GRT_JUDGE_FLAGS)
 
 lane-route: lane-grt
 	$(LANE_ORFS) route

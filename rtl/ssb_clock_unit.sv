@@ -158,8 +158,10 @@ module ssb_clock_unit (
 
   assign mem_enable = count_q[0];
 
-  // The divided clocks stand only with their port gates closed
+  // The divided clocks stand only with their port gates closed. The property
+  // starts from a sampled edge rather than $past, whose first value is the
+  // register's power-up state, before any reset has acted.
   gates_closed_while_stopped: assert property (@(posedge clk_core) disable iff (test_mode)
-    !(count_q == 2'd0 && $past(count_q) == 2'd0) || (!mem_rst_n && !ckpt_rst_n));
+    count_q == 2'd0 |=> count_q != 2'd0 || (!mem_rst_n && !ckpt_rst_n));
 
 endmodule

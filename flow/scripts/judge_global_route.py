@@ -7,6 +7,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("metrics", help="ORFS metrics of the global route step (5_1_grt.json)")
 parser.add_argument("--setup-limit", type=float, required=True, help="worst setup slack allowed, ps")
 parser.add_argument("--hold-limit", type=float, required=True, help="worst hold slack allowed, ps")
+parser.add_argument("--report-only", action="store_true",
+                    help="print the verdict but let detailed routing start (the release run, which takes every level to GDS)")
 args = parser.parse_args()
 
 try:
@@ -24,5 +26,7 @@ if setup < args.setup_limit:
     failed.append(f"setup WNS {setup:.1f} ps is below {args.setup_limit:.1f} ps")
 if hold < args.hold_limit:
     failed.append(f"hold WNS {hold:.1f} ps is below {args.hold_limit:.1f} ps")
-if failed:
+if failed and args.report_only:
+    print("global route: " + "; ".join(failed) + "; detailed routing starts all the same (--report-only)")
+elif failed:
     sys.exit("global route: " + "; ".join(failed) + ", so detailed routing is not started")

@@ -139,9 +139,9 @@ foreach {clock first last} $::env(SCAN_CHAINS) {
       [$inst findITerm SI] connect $net
       set net [[$inst findITerm QN] getNet]
     }
-    set out_buffer [$block findInst "scan_out_${chain}_port_buffer"]
+    set out_buffer [$block findInst "scan_out_${chain}_port_gate"]
     if {$out_buffer eq "NULL"} {
-      utl::error FLW 943 "scan port buffer scan_out_${chain}_port_buffer is missing"
+      utl::error FLW 943 "scan port gate scan_out_${chain}_port_gate is missing"
     }
     [$out_buffer findITerm A] connect $net
 

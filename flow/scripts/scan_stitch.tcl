@@ -158,17 +158,45 @@ foreach {clock first last} $::env(SCAN_CHAINS) {
 close $report
 utl::info FLW 934 "scan chains stitched, see $::env(REPORTS_DIR)/scan_chains.rpt"
 
-# PORT BUFFERS
+# PORT BUFFERS AND GATES
 # The ports were buffered before the chains existed, so each chain end gets
-# a buffer of its own beside its port.
+# a cell of its own beside its port. The end of a chain stitched here goes
+# out through an AND with scan_en, so that its port is low outside shift in
+# the netlist as in the RTL (interface, Clocks, resets and test); at the top,
+# the lanes' chain outputs are gated inside the lanes and keep a buffer.
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set port_gate [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set own_chains {}
+foreach {clock first last} $::env(SCAN_CHAINS) {
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    lappend own_chains $chain
+  }
+}
+set scan_enable NULL
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set scan_enable [[$inst findITerm SE] getNet]
+    break
+  }
+}
+if {$scan_enable eq "NULL"} {
+  utl::error FLW 936 "no scan flop has a scan enable net"
+}
 set chain_ports [lsearch -all -inline -regexp [lmap bterm [$block getBTerms] {$bterm getName}] {^scan_(in|out)\[}]
+set gated 0
 foreach port $chain_ports {
   set bterm [$block findBTerm $port]
   set outer [$bterm getNet]
   set name [string map {[ _ ] {}} $port]
   set inner [odb::dbNet_create $block ${name}_port]
-  set buffer [odb::dbInst_create $block $port_buffer ${name}_port_buffer]
+  regexp {\[([0-9]+)\]} $port -> chain
+  if {[string match scan_out* $port] && $chain in $own_chains} {
+    set buffer [odb::dbInst_create $block $port_gate ${name}_port_gate]
+    [$buffer findITerm B] connect $scan_enable
+    incr gated
+  } else {
+    set buffer [odb::dbInst_create $block $port_buffer ${name}_port_buffer]
+  }
   set box [[lindex [$bterm getBPins] 0] getBBox]
   $buffer setLocation [$box xMin] [expr {[$box yMin] - [$block getDbUnitsPerMicron]}]
   $buffer setPlacementStatus PLACED
@@ -188,4 +216,4 @@ foreach port $chain_ports {
     [$buffer findITerm Y] connect $inner
   }
 }
-utl::info FLW 935 "[llength $chain_ports] chain ports buffered"
+utl::info FLW 935 "[llength $chain_ports] chain ports buffered, $gated chain outputs gated by scan_en"

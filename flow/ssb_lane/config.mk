@@ -15,8 +15,8 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 # OUTLINE
 # Fixed at RTL freeze. floorplan.py derives it from the measured cell area.
-export LANE_WIDTH  ?= 62.64
-export LANE_HEIGHT ?= 125.28
+export LANE_WIDTH  ?= 64.80
+export LANE_HEIGHT ?= 129.60
 export DIE_AREA     = 0 0 $(LANE_WIDTH) $(LANE_HEIGHT)
 export CORE_AREA    = $(shell $(PYTHON_EXE) $(LANE_FLOW)/floorplan.py core $(LANE_WIDTH) $(LANE_HEIGHT))
 
