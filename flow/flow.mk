@@ -121,3 +121,24 @@ lane-clock-report:
 	    CORNERS=$$corner REPORT_STAGE=$(REPORT_STAGE) || exit 1; \
 	done
 	@cat $(LANE_REPORTS)/clock_tree_$(REPORT_STAGE)_slow.rpt $(LANE_REPORTS)/clock_tree_$(REPORT_STAGE)_fast.rpt
+
+# Timing and slew ECO on the routed lane, in the variant LANE_ECO_VARIANT:
+# the script writes that variant's 6_1_fill.odb and .sdc, and the flow's final
+# report and GDS follow from them. ECO_GATE_SLEW (ps) is the output slew at SS
+# above which a tree's clock gate is sized up; ECO_SLEW_MARGIN (%) is the
+# margin of the slew and capacitance repair.
+LANE_ECO_VARIANT ?= eco
+LANE_ECO_RESULTS  = $(LANE_WORK)/results/asap7/ssb_lane/$(LANE_ECO_VARIANT)
+ECO_GATE_SLEW    ?= 60
+ECO_SLEW_MARGIN  ?= 10
+ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN  ?= 10
+
+.PHONY: lane-eco
+lane-eco: lane-route
+	$(LANE_ORFS) FLOW_VARIANT=$(LANE_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_lane.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SOURCE=$(abspath $(LANE_RESULTS))/5_route.odb ECO_DRC_REPORT=$(abspath $(LANE_REPORTS))/5_route_drc.rpt \
+	  ECO_GATE_SLEW=$(ECO_GATE_SLEW) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN)
+	cp $(LANE_ECO_RESULTS)/6_1_fill.sdc $(LANE_ECO_RESULTS)/6_final.sdc
+	$(LANE_ORFS) FLOW_VARIANT=$(LANE_ECO_VARIANT) do-6_report do-gds

@@ -1,0 +1,6 @@
+# RTL ASSERTIONS
+
+.PHONY: assertions
+
+assertions:
+	bash tests/assertions/run.sh
