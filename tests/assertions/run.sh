@@ -108,15 +108,18 @@ run() {
   seconds=$((SECONDS - start))
 }
 
-# A clean run passes with BENCH PASS, no BENCH FAIL and no error of any kind.
+# Bench errors, its verdict, and the simulator's errors and assertions
+failure='^ERROR |BENCH FAIL|%Error|Assertion failed'
+
+# A clean run passes with BENCH PASS and no failure line.
 clean_verdict() {
   local log=$1
   if [ "$status" -eq 124 ]; then
     echo "time-out"
   elif [ "$status" -ne 0 ]; then
     echo "FAIL (exit $status)"
-  elif grep -q -E 'BENCH FAIL|%Error|Assertion failed' "$log"; then
-    echo "FAIL ($(grep -m1 -E 'BENCH FAIL|%Error|Assertion failed' "$log" | cut -c1-80))"
+  elif grep -q -E "$failure" "$log"; then
+    echo "FAIL ($(grep -m1 -E "$failure" "$log" | cut -c1-80))"
   elif [ "$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)" != "BENCH PASS" ]; then
     echo "FAIL (no BENCH PASS)"
   else
@@ -127,7 +130,7 @@ clean_verdict() {
 # A mutant counts only when the first failure in its log is its assertion.
 mutant_verdict() {
   local log=$1 name=$2 first
-  first=$(grep -m1 -E 'BENCH FAIL|%Error|Assertion failed' "$log")
+  first=$(grep -m1 -E "$failure" "$log")
   if [ "$status" -eq 124 ]; then
     echo "time-out"
   elif [ "$status" -eq 0 ] && [ -z "$first" ]; then

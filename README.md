@@ -99,6 +99,14 @@ Other targets: `make model` (Murphi, outside CI), `make bench`,
 (insertion, skew and crossing offset of the lane's trees, one corner a
 session), `tests/tracker_rate/run.sh` (the workload at other tracker sizes).
 
+`make assertions` shows that the bench evaluates the RTL's four concurrent
+assertions with signoff's own Verilator options, and that each stops its
+bench test when one line of the RTL is broken (write gate, row read once,
+completion within the boundary, divided gates closed while stopped). It
+builds five benches and takes about 45 minutes, so it is not in CI. On the
+RTL of 3ffc2b8 every clean test passed and every mutant stopped on its own
+assertion.
+
 `make own-checks` runs the project's own checks (flat timing, clock skew,
 insertion delay, crossing offset, utilization and outlines, SLVT share, scan
 flush) on the final results of both levels, and `make own-tests` shows each of
@@ -162,9 +170,6 @@ Weaknesses that are known and not yet answered:
   run L3), so that a macro read port counted as a crossing register stays
   within the 60 ps offset (62.9 ps in run L2). The offset was not measured
   on L3.
-- The assertion that the checkpoint write gate's enable covers every write
-  is not checked by any run, because the bench builds Verilator without
-  assertions.
 - `make model` runs outside CI and needs Debian's `rumur`. On the RTL
   and models of 8620248 it passed every step: the reference model's
   self-test, the vectors against their generator, both Murphi models without
