@@ -25,7 +25,7 @@ proc bus_bits {name width} {
 # tracks (M5 for north and south, M4 for west and east).
 proc spread {names side low high} {
   set count [llength $names]
-  set step [expr {($high - $low) / $count}]
+  set step [expr {double($high - $low) / $count}]
   set index 0
   foreach name $names {
     set along [expr {$low + ($index + 0.5) * $step}]
