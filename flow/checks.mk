@@ -15,9 +15,9 @@ CHECK_LIBS     = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LANE_COPIES    = 8
 
 # LANE INPUTS
-LANE_FINAL_ODB  ?= $(LANE_RESULTS)/6_final.odb
-LANE_NETLIST    ?= $(LANE_RESULTS)/6_final.v
-LANE_SPEF       ?= $(LANE_RESULTS)/6_final.spef
+LANE_FINAL_ODB  ?= $(LANE_ECO_RESULTS)/6_final.odb
+LANE_NETLIST    ?= $(LANE_ECO_RESULTS)/6_final.v
+LANE_SPEF       ?= $(LANE_ECO_RESULTS)/6_final.spef
 LANE_SPEF_ss    ?= $(LANE_SPEF)
 LANE_SPEF_ff    ?= $(LANE_SPEF)
 LANE_CHAINS     ?= $(LANE_REPORTS)/scan_chains.rpt

@@ -81,23 +81,24 @@ lane-abstract: lane-place
 	done
 	cp $(LANE_RESULTS)/ssb_lane.lef $(LANE_VIEWS)/ssb_lane.lef
 
-# Hand-off views of the routed lane in views_final: GDS, netlist, SPEF, SDC,
-# the LEF abstract and one Liberty view per corner, each view written in a
-# session of its own from views.sdc, which has no driving cell.
+# Hand-off views of the routed lane after its ECO in views_final: GDS,
+# netlist, SPEF, SDC, the LEF abstract and one Liberty view per corner, each
+# view written in a session of its own from views.sdc, which has no driving
+# cell.
 LANE_FINAL_VIEWS = $(LANE_WORK)/views_final
 
 .PHONY: lane-views
-lane-views: lane-final
+lane-views: lane-eco
 	mkdir -p $(LANE_FINAL_VIEWS)
 	for corner in slow fast typical; do \
-	  $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner VIEWS_DIR=$(abspath $(LANE_FINAL_VIEWS)) \
+	  $(LANE_ORFS) FLOW_VARIANT=$(LANE_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEWS_DIR=$(abspath $(LANE_FINAL_VIEWS)) \
 	    VIEWS_SDC=$(CURDIR)/constraints/ssb_lane/views.sdc || exit 1; \
 	done
-	cp $(LANE_RESULTS)/6_final.gds $(LANE_FINAL_VIEWS)/ssb_lane.gds
-	cp $(LANE_RESULTS)/6_final.v $(LANE_FINAL_VIEWS)/ssb_lane.v
-	cp $(LANE_RESULTS)/6_final.spef $(LANE_FINAL_VIEWS)/ssb_lane.spef
-	cp $(LANE_RESULTS)/6_final.sdc $(LANE_FINAL_VIEWS)/ssb_lane.sdc
+	cp $(LANE_ECO_RESULTS)/6_final.gds $(LANE_FINAL_VIEWS)/ssb_lane.gds
+	cp $(LANE_ECO_RESULTS)/6_final.v $(LANE_FINAL_VIEWS)/ssb_lane.v
+	cp $(LANE_ECO_RESULTS)/6_final.spef $(LANE_FINAL_VIEWS)/ssb_lane.spef
+	cp $(LANE_ECO_RESULTS)/6_final.sdc $(LANE_FINAL_VIEWS)/ssb_lane.sdc
 
 # Views of the lane after its tree, for the top's tree while the lane is
 # being routed. The same script as the hand-off views, with estimated wires.
@@ -122,11 +123,11 @@ lane-clock-report:
 	done
 	@cat $(LANE_REPORTS)/clock_tree_$(REPORT_STAGE)_slow.rpt $(LANE_REPORTS)/clock_tree_$(REPORT_STAGE)_fast.rpt
 
-# Timing and slew ECO on the routed lane, in the variant LANE_ECO_VARIANT:
-# the script writes that variant's 6_1_fill.odb and .sdc, and the flow's final
-# report and GDS follow from them. ECO_GATE_SLEW (ps) is the output slew at SS
-# above which a tree's clock gate is sized up; ECO_SLEW_MARGIN (%) is the
-# margin of the slew and capacitance repair.
+# Timing and slew ECO on the routed lane, in the variant LANE_ECO_VARIANT,
+# one corner a session: SS repairs slew, setup and hold, FF repairs hold and
+# routes. The script writes that variant's 6_1_fill.odb and .sdc, and the
+# flow's final report and GDS follow from them. ECO_GATE_SLEW (ps) is the
+# output slew at SS above which a tree's clock gate is sized up.
 LANE_ECO_VARIANT ?= eco
 LANE_ECO_RESULTS  = $(LANE_WORK)/results/asap7/ssb_lane/$(LANE_ECO_VARIANT)
 ECO_GATE_SLEW    ?= 60
@@ -136,9 +137,11 @@ ECO_HOLD_MARGIN  ?= 10
 
 .PHONY: lane-eco
 lane-eco: lane-route
-	$(LANE_ORFS) FLOW_VARIANT=$(LANE_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_lane.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SOURCE=$(abspath $(LANE_RESULTS))/5_route.odb ECO_DRC_REPORT=$(abspath $(LANE_REPORTS))/5_route_drc.rpt \
-	  ECO_GATE_SLEW=$(ECO_GATE_SLEW) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN)
+	for corner in slow fast; do \
+	  $(LANE_ORFS) FLOW_VARIANT=$(LANE_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_lane.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_$$corner CORNERS=$$corner ECO_SOURCE=$(abspath $(LANE_RESULTS))/5_route.odb \
+	    ECO_GATE_SLEW=$(ECO_GATE_SLEW) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	    SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) || exit 1; \
+	done
 	cp $(LANE_ECO_RESULTS)/6_1_fill.sdc $(LANE_ECO_RESULTS)/6_final.sdc
 	$(LANE_ORFS) FLOW_VARIANT=$(LANE_ECO_VARIANT) do-6_report do-gds

@@ -5,14 +5,18 @@ design = "designs/ssb_lane.json"
 # two, so the lane's two clock ports keep a fixed phase.
 related_clocks = [["clk_core", "clk_mem"]]
 
+# The lane's run folder: the final layout is the ECO stage's (make lane-eco).
+[vars]
+lane_work = "build/flow/ssb_lane"
+
 [files]
-synth = "build/flow/ssb_lane/results/asap7/ssb_lane/base/1_2_yosys.v"
-odb = "build/flow/ssb_lane/results/asap7/ssb_lane/base/6_final.odb"
-gds = "build/flow/ssb_lane/results/asap7/ssb_lane/base/6_final.gds"
+synth = "$lane_work/results/asap7/ssb_lane/base/1_2_yosys.v"
+odb = "$lane_work/results/asap7/ssb_lane/eco/6_final.odb"
+gds = "$lane_work/results/asap7/ssb_lane/eco/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ssb_lane/func.sdc"]
+sdc = ["constraints/ssb_lane/func.sdc", "constraints/ssb_lane/test_controls.sdc"]
 
 [[mode]]
 name = "shift"

@@ -38,7 +38,11 @@ module ssb_tb;
   int lane_total = 0;                    // loop bounds set at run time keep the compiler from unrolling
   int width_registers = 0;
 
+  // The design's assertions wait for the end of the power-on reset. A
+  // gate-level run starts every register at a random value, and the lane's
+  // clk_mem registers take their reset only once the divided clock runs again.
   function automatic void read_settings();
+    $assertoff;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -1259,6 +1263,7 @@ module ssb_tb;
     rst_mem_n = 1'b1;
     rst_ckpt_n = 1'b1;
     wait_ports_up();
+    $asserton;
     repeat (4) @(posedge pclk);
   endtask
 

@@ -160,10 +160,10 @@ utl::info FLW 934 "scan chains stitched, see $::env(REPORTS_DIR)/scan_chains.rpt
 
 # PORT BUFFERS AND GATES
 # The ports were buffered before the chains existed, so each chain end gets
-# a cell of its own beside its port. The end of a chain stitched here goes
-# out through an AND with scan_en, so that its port is low outside shift in
-# the netlist as in the RTL (interface, Clocks, resets and test); at the top,
-# the lanes' chain outputs are gated inside the lanes and keep a buffer.
+# a buffer of its own beside its port. The end of a chain stitched here
+# reaches its buffer through an AND with scan_en, so that its port is low
+# outside shift in the netlist as in the RTL (interface, Clocks, resets and
+# test). At the top the lanes' chain outputs are gated inside the lanes.
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set port_gate [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
 set own_chains {}
@@ -189,16 +189,10 @@ foreach port $chain_ports {
   set outer [$bterm getNet]
   set name [string map {[ _ ] {}} $port]
   set inner [odb::dbNet_create $block ${name}_port]
-  regexp {\[([0-9]+)\]} $port -> chain
-  if {[string match scan_out* $port] && $chain in $own_chains} {
-    set buffer [odb::dbInst_create $block $port_gate ${name}_port_gate]
-    [$buffer findITerm B] connect $scan_enable
-    incr gated
-  } else {
-    set buffer [odb::dbInst_create $block $port_buffer ${name}_port_buffer]
-  }
+  set buffer [odb::dbInst_create $block $port_buffer ${name}_port_buffer]
   set box [[lindex [$bterm getBPins] 0] getBBox]
-  $buffer setLocation [$box xMin] [expr {[$box yMin] - [$block getDbUnitsPerMicron]}]
+  set dbu [$block getDbUnitsPerMicron]
+  $buffer setLocation [$box xMin] [expr {[$box yMin] - $dbu}]
   $buffer setPlacementStatus PLACED
   if {[string match scan_in* $port]} {
     foreach iterm [$outer getITerms] {
@@ -206,14 +200,28 @@ foreach port $chain_ports {
     }
     [$buffer findITerm A] connect $outer
     [$buffer findITerm Y] connect $inner
+    continue
+  }
+
+  # The chain end's net keeps the port's name unless renamed, and a netlist
+  # written from the database would then join it to the port
+  $outer rename ${name}_chain_end
+  $bterm disconnect
+  $bterm connect $inner
+  [$buffer findITerm Y] connect $inner
+  regexp {\[([0-9]+)\]} $port -> chain
+  if {$chain in $own_chains} {
+    set gate [odb::dbInst_create $block $port_gate ${name}_port_gate]
+    $gate setLocation [$box xMin] [expr {[$box yMin] - 2 * $dbu}]
+    $gate setPlacementStatus PLACED
+    set gated_net [odb::dbNet_create $block ${name}_gated]
+    [$gate findITerm A] connect $outer
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $gated_net
+    [$buffer findITerm A] connect $gated_net
+    incr gated
   } else {
-    # The chain end's net keeps the port's name unless renamed, and a netlist
-    # written from the database would then join it to the port
-    $outer rename ${name}_chain_end
-    $bterm disconnect
-    $bterm connect $inner
     [$buffer findITerm A] connect $outer
-    [$buffer findITerm Y] connect $inner
   }
 }
 utl::info FLW 935 "[llength $chain_ports] chain ports buffered, $gated chain outputs gated by scan_en"

@@ -82,11 +82,15 @@ export SRAM_CLOCK_LEAD_PS    ?= 50
 # ROUTING
 # The ASAP7 technology LEF has no antenna rules and the library no diode, so
 # antenna repair is left out. It found nothing and still held global routing
-# for over ten minutes on the top. Repair at global routing is left out too,
+# for over ten minutes on the top. After detailed routing each antenna check
+# of the top takes about 40 minutes on one thread (run T4), so the repair
+# loop there is left out as well and only the final check runs. Repair at
+# global routing is left out too,
 # because it runs with both corners loaded and would chase the false misses
 # of the divided clocks (repair_corner.tcl). The lanes get routing blockages
 # on their own layers before global routing.
 export SKIP_ANTENNA_REPAIR     = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL    = $(TOP_FLOW)/lane_blockages.tcl
 

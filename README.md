@@ -13,10 +13,11 @@ partitions, `ssb_lane`, and 52 SRAM macros.
 
 The picture is the lane partition after routing and fill (run L3), with cells
 coloured by unit and the tree, repair and hold cells in grey. The design is
-**not signed off**. The first full pass has taken the lane to GDS and a
-whole `signoff run` (SIGNOFF FAIL, 18 checks passed, DRC and LVS among them;
-runs/lane_signoff_L3.rst), and the top on the frozen RTL through its tree and
-global route (run T4), where the route judge stopped it.
+**not signed off**. The first release run (`make signoff` from a clean
+checkout of da8267a, runs/release_run_da8267a.rst) took the lane on its
+frozen outline to GDS and a whole `signoff run` (run L4, SIGNOFF FAIL, 19
+checks passed, DRC and LVS among them), and stopped the top at its global
+route on a pin placement bug that has since been fixed.
 RTL freeze is declared in de9869a (see Status).
 
 ## Targets and results
@@ -29,17 +30,17 @@ RTL freeze is declared in de9869a (see Status).
 | checkpoint drain | 4096 `clk_ckpt` cycles | 4096 | bench `test=checkpoint`, de9869a |
 | coverage | 90% of lines and branches | top 99.61% and 99.09% (de9869a), lane 100% and 100% (0ecb117) | signoff coverage |
 | mutants | 26 of 30, 14 of 20 in control | top 28 and 18 (de9869a), lane 28 and 19 (0ecb117) | signoff mutants |
-| clock | 0.941 ns at SS | lane setup -74.8 ps, hold -115.4 ps (L3 signoff, no repair after the tree); top -11.9 ps placed (T4p), -54.3 ps after the tree and repair (T4) | L3 signoff, runs T4p, T4 |
-| lane utilization | 56% | 56.9% at global route (run L3; 61.0% in run L2) | run L3 |
-| lane outline | 1:2 | 62.64 x 125.28 um in this pass; 64.80 x 129.60 um frozen, not run yet | run L3 |
-| top outline | 2:1, lanes in a row, channels at most 10 um | 568.08 x 284.04 um in this pass; 585.36 x 292.68 um frozen, not run yet | runs T3, L3 |
+| clock | 0.941 ns at SS | lane setup -35.7 ps at registers, hold -113.4 ps (L4 signoff, no repair after the tree); top -11.9 ps placed (T4p), -54.3 ps after the tree and repair (T4) | L4 signoff, runs T4p, T4 |
+| lane utilization | 56% | 54.1% final on the frozen outline, before any ECO (run L4) | run L4 |
+| lane outline | 1:2 | 64.80 x 129.60 um, frozen | run L4 |
+| top outline | 2:1, lanes in a row, channels at most 10 um | 585.36 x 292.68 um frozen, placed in the release run; 568.08 x 284.04 um in run T4 | release run of da8267a, run T4 |
 | top placed WNS | within 5% of 0.941 ns (-47 ps) | -11.9 ps | run T4p |
-| SLVT share | at most 28% of cells | lane 5.5% (L2), top 2.8% (T4p) | runs L2, T4p |
-| skew, insertion | 100 ps, 600/700 ps | lane port skew 167 ps against signoff's 47 ps (L3 signoff); top registers at 640 ps | L3 signoff, run T4 (estimate) |
-| crossing offset | 60 ps | lane flops 26 ps, 62.9 ps to a macro read port (L2); top 20 ps per lane | runs L2, T4 (estimates) |
-| static IR drop | 1% lane, 2% top | not measured | |
-| setup and hold at SS and FF, both modes | no violation | not measured after routing | |
-| DRC, LVS | clean | lane: DRC and LVS pass in signoff; one routing short on M4 (signoff routing) | L3 signoff |
+| SLVT share | at most 28% of cells | lane 6.2% (L4), top 2.8% (T4p) | runs L4, T4p |
+| skew, insertion | 100 ps, 600/700 ps | lane clk_core skew 187.7 ps, insertion 455.9 ps (own checks, L4), port skew 142 ps against signoff's 47 ps; top registers at 640 ps | L4, run T4 (estimate) |
+| crossing offset | 60 ps | lane 87.9 ps (own check, L4); top 20 ps per lane | run L4, run T4 (estimate) |
+| static IR drop | 1% lane, 2% top | lane 1.18% VDD, 1.02% VSS (L4 signoff); top not measured | L4 signoff |
+| setup and hold at SS and FF, both modes | no violation | lane after routing: setup -35.7 ps, hold -113.4 ps at SS (L4 signoff); top not measured after routing | L4 signoff |
+| DRC, LVS | clean | lane: DRC, LVS and routing pass in signoff | L4 signoff |
 
 Figures come from the commits and runs named in `runs/README.rst`. The macro
 views are typical-only, so every timing figure that rests on them is an
