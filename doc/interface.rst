@@ -146,7 +146,7 @@ APB3 slave with 12 address bits, 32-bit data, wait states and error response.
 port       dir   width  description
 ========== ===== ====== =========================================================
 psel       in    1
-penable    in    1
+penable    in    1      not read: an access starts on psel, and pready rises only after the handshake with the core
 pwrite     in    1
 paddr      in    12     byte address, bits ``[1:0]`` ignored
 pwdata     in    32

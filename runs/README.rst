@@ -112,7 +112,7 @@ reference. Figures that rest on the macros' typical-only views are estimates.
    * - T4
      - 0607f6d
      - yeadon_ssb (L3 lane views after the lane's tree)
-     - clock tree with per-corner repair, global route; judge refused detailed route
+     - GDS (detailed route started past the judge, clean after 2 h 24 min; runs/top_routed_T4.rst)
      - -252.8 (global route, two-corner session); -54.3 after the tree (SS alone)
      - -38,345
      - -95.5 (global route, two-corner session); met after the tree at SS and FF alone
@@ -120,3 +120,36 @@ reference. Figures that rest on the macros' typical-only views are estimates.
      - not routed
      - about 10,000 hold buffers added after the tree
      - ``top_frozen_rtl.rst``
+   * - L4
+     - da8267a (release run, clean checkout)
+     - ssb_lane (frozen outline)
+     - GDS and signoff (SIGNOFF FAIL, 19 passed)
+     - -35.7 at registers (signoff); -328.3 on the scan_en to scan_out gate path
+     - -1,207 (SS session at the start of the ECO)
+     - -113.4 (signoff, not repaired)
+     - 0
+     - 0
+     - 3,277 (54.1% utilization)
+     - ``release_run_da8267a.rst``
+   * - L5
+     - L4's routed lane, ECO stage of 14cc568
+     - ssb_lane (frozen outline)
+     - ECO, re-route, GDS and a development signoff run
+     - setup met (signoff)
+     - 0
+     - -11.2 at FF (signoff, 41 endpoints)
+     - 0
+     - 0
+     - 54.5% utilization
+     - ``lane_eco_L5.rst``
+   * - T5
+     - 14cc568 flow, RTL of de9869a
+     - yeadon_ssb (frozen outline, L4 lane views)
+     - clock tree with per-corner repair, global route
+     - -153.1 after the repair (SS alone); -236.0 at global route (two-corner session)
+     - -64,766 (global route)
+     - -157.8 (global route, two-corner session)
+     - 0
+     - not routed
+     - 4,792 and 4,436 hold buffers after the tree
+     - ``top_frozen_outline_T5.rst``

@@ -53,6 +53,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by the layout flow"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are 32-bit words, so the byte offset bits are ignored, and an access starts on psel alone because pready rises only after the handshake with the core, which is always in the access phase (interface, APB port)"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

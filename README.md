@@ -105,8 +105,12 @@ assertions with signoff's own Verilator options, and that each stops its
 bench test when one line of the RTL is broken (write gate, row read once,
 completion within the boundary, divided gates closed while stopped). It
 builds five benches and takes about 45 minutes, so it is not in CI. On the
-RTL of 3ffc2b8 every clean test passed and every mutant stopped on its own
-assertion.
+RTL and bench of 3ffc2b8 every clean test passed and every mutant stopped on
+its own assertion. Since the bench holds the assertions off until the
+power-on reset ends (14cc568), the `row_read_once` mutant is stopped first
+by the bench's own data check (`stencil d0 beat 0`, 527 ns), so that run
+reads 3 seen and 1 not seen and fails. It needs a mutant that breaks the
+property without corrupting the stream first.
 
 `make own-checks` runs the project's own checks (flat timing, clock skew,
 insertion delay, crossing offset, utilization and outlines, SLVT share, scan
@@ -130,37 +134,36 @@ each lane's memory reset has its own release flop. Placed on the lane
 abstract, the top's WNS at SS is -11.9 ps (run T4p). From here on an RTL
 change needs a reason from a report, a review or a failing test.
 
-The outlines of the freeze come from run L3's global route, because no
-detailed route of the lane had finished: 3,318 um2 of cells, 56.9% of the
-free core of the 62.64 x 125.28 um lane. The smallest 1:2 outline on the
-2.16 um grid that keeps 56% is 64.80 x 129.60 um, which gives 52.0% at that
-area and leaves room for the hold repair still owed. The lane row then gives
-a 2:1 top of 585.36 x 292.68 um. These outlines are not yet in the flow's
-settings and have not been run; the pass now in progress uses the old ones.
+The outlines of the freeze come from run L3's global route: 3,318 um2 of
+cells, 56.9% of the free core of the 62.64 x 125.28 um lane. The smallest
+1:2 outline on the 2.16 um grid that keeps 56% is 64.80 x 129.60 um, and
+the lane row then gives a 2:1 top of 585.36 x 292.68 um. Both are in the
+flow's settings since da8267a. On the frozen outline the lane is at 54.1%
+after routing without repair (run L4) and 54.5% after its ECO (run L5).
 
-The first full pass is not complete:
+The first full pass:
 
-- The lane (run L3) has its chains stitched in clock-leaf order, which cut
-  the hold buffers after the tree from 2,428 to 742, and a global route
-  without overflow in under two minutes once the tree is built without
-  double spacing. The repair at global route stops with GRT-0229, so the
-  route was taken without it (setup -30.0 ps, hold -96.9 ps) and its
-  detailed route was started past the judge to reach a GDS. It routed in
-  17 minutes with one short left on M4 at a queue macro, and the GDS and
-  hand-off views were written. The flow's final report gives setup
-  -41.0 ps and hold -115.4 ps, with no repair after the tree.
-- The lane's first whole signoff run failed on slack, clocks, electrical,
-  routing, gatesim, power, ir and record; structure and crossings failed
-  on two missing configuration entries, which were added and passed on a
-  run of those two checks alone. Most timing misses come from leaving out
-  the repair at global route (runs/lane_signoff_L3.rst).
-- The top on the frozen RTL (run T4) reached its tree and a global route
-  without overflow. The crossing offset per lane is 20 ps, and the repair
-  one corner a session met hold at both corners with setup at -54.3 ps,
-  using about 10,000 hold buffers. Its insertion is 640 ps against 600 ps.
-  The route judge, reading the two-corner session, refused detailed
-  routing at -252.8 ps setup and -95.5 ps hold.
-- `make signoff` has not been run from a clean checkout.
+- The first release run (`make signoff` on a clean checkout of da8267a,
+  runs/release_run_da8267a.rst) took the lane to GDS on the frozen outline
+  in 64 minutes (run L4, detailed route clean in 27 minutes) and through a
+  whole signoff run: SIGNOFF FAIL with 19 checks passed, DRC, LVS, gatesim
+  and power among them, and slack, clocks, electrical and ir open. The top
+  stopped at its global route (GRT-0080), because Tcl spaced the west pins
+  as whole numbers on the new outline. That is fixed, and run T5 repeats
+  the top on the frozen outline.
+- The lane's ECO stage (`make lane-eco`, run L5 on L4's routed lane) sizes
+  the gates of the slow gated trees, repairs slew, setup and hold one corner
+  a session and routes the lane again. Before the re-route it read setup
+  +15.9 ps and hold +10.1 ps at SS. After it the fast corner reads hold
+  -11.2 ps, because the nets that the repair changed had no wire in its
+  estimate.
+- The top of run T4 (frozen RTL, outline of this pass, lanes of run L3) was
+  routed past the judge to GDS: detailed route clean after 2 hours 24
+  minutes, 1,228,600 um of wire (runs/top_routed_T4.rst). Its first whole
+  signoff run is in that record.
+- On the routed lane views the top's registers come at 697 ps against
+  600 ps (run T5), because the lane's own insertion is 323 ps and the
+  trunk takes 364 ps to the lane clock pins.
 
 Weaknesses that are known and not yet answered:
 
