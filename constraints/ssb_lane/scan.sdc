@@ -20,8 +20,3 @@ set_input_delay  {*}$mem_clock  -max [expr {0.40 * $mem_period}] $mem_chains
 set_input_delay  {*}$mem_clock  -min 0                           $mem_chains
 set_output_delay {*}$mem_clock  -max [expr {0.40 * $mem_period}] $mem_chain_ends
 set_output_delay {*}$mem_clock  -min 0                           $mem_chain_ends
-
-# Each chain end leaves through an AND with scan_en, which turns only between
-# capture and shift. The tester strobes scan_out a whole shift cycle after it
-# turns, so that path gets the shift period.
-set_max_delay 10000 -from [get_ports scan_en] -to [concat $core_chain_ends $mem_chain_ends]

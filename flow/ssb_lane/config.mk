@@ -6,7 +6,7 @@ include $(LANE_FLOW)/../common.mk
 export DESIGN_NAME     = ssb_lane
 export DESIGN_NICKNAME = ssb_lane
 export VERILOG_FILES  ?= $(addprefix $(PROJECT)/,$(shell grep -v '^\s*//' $(PROJECT)/rtl/ssb_lane.f))
-export SDC_FILE        = $(PROJECT)/constraints/ssb_lane/func.sdc
+export SDC_FILE        = $(PROJECT)/constraints/ssb_lane/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
 # MACROS

@@ -9,10 +9,11 @@ checkpoint snapshots for the NoC. It is built in ASAP7 at 1.0625 GHz (SS,
 0.63 V, 100 C) as a top level, `yeadon_ssb`, with eight hardened lane
 partitions, `ssb_lane`, and 52 SRAM macros.
 
-![ssb_lane final](runs/ssb_lane_final.png)
+![yeadon_ssb final](runs/yeadon_ssb_final.png)
 
-The picture is the lane partition after routing and fill (run L3), with cells
-coloured by unit and the tree, repair and hold cells in grey. The design is
+The picture is the routed top (run T4), with cells coloured by unit: the
+eight lanes in the row at the south, the halo and staging SRAMs above them
+(runs/ssb_lane_final.png shows a lane). The design is
 **not signed off**. The first release run (`make signoff` from a clean
 checkout of da8267a, runs/release_run_da8267a.rst) took the lane on its
 frozen outline to GDS and a whole `signoff run` (run L4, SIGNOFF FAIL, 19
