@@ -45,14 +45,16 @@ Signoff
 mode with ``test_controls.sdc``). This is a development run, not recorded
 in ``runs/signoff.csv``.
 
-========== ============================== ==============================
-check      L4 (release run)               L5 (after the ECO)
-========== ============================== ==============================
-setup      -35.7 ps at SS, 58 endpoints   met in every mode and corner
-hold       -113.4 ps at SS, 314 endpoints -11.2 ps at FF (41 endpoints), -0.1 ps at TT
-slew       137 pins over 320 ps at SS     79 pins over at SS, worst ``_19512_/B1`` 525 ps
-routing    pass                           pass
-========== ============================== ==============================
+======= ============================== =======================================================
+check   L4 (release run)               L5 (after the ECO)
+======= ============================== =======================================================
+setup   -35.7 ps at SS, 58 endpoints   met in every mode and corner
+hold    -113.4 ps at SS, 314 endpoints -11.2 ps at FF (41 endpoints), -0.1 ps at TT
+slew    137 pins over 320 ps at SS     79 pins over at SS, worst ``_19512_/B1`` 525 ps
+clocks  port skew 142 ps at SS         port skew passes; clock pin slew 153 ps at TT on 6 pins
+ir      1.18% VDD, 1.02% VSS           the same
+routing pass                           pass
+======= ============================== =======================================================
 
 L5 is L4's placement, so its ``scan_out`` ports still meet the chain-end
 gate without a buffer (``port_buffers``), which the stitch now adds.

@@ -52,3 +52,44 @@ The picture shows the routed top with cells coloured by unit. The lanes
 form the row at the south and the halo and staging SRAMs the row above
 them. The top's own logic sits in the band between the two rows and along
 the north edge.
+
+Signoff
+-------
+
+``signoff run signoff/yeadon_ssb.toml -j 8 --record -D
+lane_views=build/flow/ssb_lane/views_final`` on the T4 GDS, the first top
+run with a layout. The session ended before the run did. The checks that
+had finished after 55 minutes:
+
+============ ======== ==========================================================================
+check        result   first lines of the report
+============ ======== ==========================================================================
+passed       pass     lock, size, design, placement, grid, equiv, lvs, bench, coverage, corners
+structure    FAIL     3 unread inputs not listed: ``apb_paddr[0]``, ``apb_paddr[1]``, ``apb_penable``
+crossings    FAIL     79 crossings with no entry: the APB bridge's request, acknowledge, held
+                      command and response, and the interrupt
+slack        FAIL     setup func SS -220.8 ps (``u_window.g_buffer[0].read_select_q`` to
+                      ``u_ckpt_stage.write_data_q[87]/D``), 273 endpoints; hold func FF -65.1 ps
+                      (``u_window.g_buffer[6].entry0_q[123]/QN`` to ``u_ckpt_stage.write_data_q[415]/SI``),
+                      792 endpoints
+electrical   FAIL     9,789 pins over the slew limit at SS, worst
+                      ``u_scheduler.g_lane[0].width_data_q[23]/SE`` at 262.6 ns
+gatesim      FAIL     12 of 24: every final-netlist test stops on ``scan_out is not held low``
+power, ir    ERROR    the workload fails on the final netlist for the same reason
+============ ======== ==========================================================================
+
+Not finished when the session ended: macros, routing, antenna, drc,
+parasitics, clocks, sdc, constrained, exceptions, mutants, rtl and levels.
+
+Causes:
+
+- ``scan_en`` reaches its 9,579 loads as one net, with a slew of 262 ns.
+  The top's flow SDC holds it at 0 by case analysis, and the resizer most
+  likely took it as a constant and never buffered it. This is not yet
+  tested. The closing help's advice
+  is the lane's arrangement, where the flow reads the enable free and only
+  sign-off's modes hold it.
+- T4 predates the chain-end gates, so the scan outputs of the lanes (L3)
+  and of the top follow the chains in function.
+- Unread APB inputs and the APB crossings are now listed with their
+  reasons in ``signoff/yeadon_ssb.toml``. Neither entry has been run yet.

@@ -61,6 +61,23 @@ reason = "registers are 32-bit words, so the byte offset bits are ignored, and a
 
 # CROSSINGS
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.acknowledge_q", "u_apb_bridge.request_q", "u_regs.irq"]
+reason = "the APB bridge's four-phase request and acknowledge, and the level interrupt, each into a two-flop synchronizer of the other clock (interface, APB port)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_write_q", "u_apb_bridge.held_wdata_q", "u_apb_bridge.held_addr_q"]
+to = ["u_apb_bridge.cmd_write", "u_apb_bridge.cmd_wdata", "u_apb_bridge.cmd_addr"]
+reason = "held on pclk from the request until the acknowledge returns, and taken on clk_core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rsp_rdata", "u_regs.rsp_error"]
+to = ["u_apb_bridge.prdata", "u_apb_bridge.pslverr"]
+reason = "set on clk_core before the acknowledge rises and unchanged until the next request, and taken on pclk only on the synchronized acknowledge (finish)"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_mem_n", "rst_ckpt_n", "presetn"]
 modes = ["func"]

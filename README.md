@@ -40,7 +40,7 @@ RTL freeze is declared in de9869a (see Status).
 | skew, insertion | 100 ps, 600/700 ps | lane clk_core skew 187.7 ps, insertion 455.9 ps (own checks, L4), port skew 142 ps against signoff's 47 ps; top registers at 640 ps | L4, run T4 (estimate) |
 | crossing offset | 60 ps | lane 87.9 ps (own check, L4); top 20 ps per lane | run L4, run T4 (estimate) |
 | static IR drop | 1% lane, 2% top | lane 1.18% VDD, 1.02% VSS (L4 signoff); top not measured | L4 signoff |
-| setup and hold at SS and FF, both modes | no violation | lane after routing: setup -35.7 ps, hold -113.4 ps at SS (L4 signoff); top not measured after routing | L4 signoff |
+| setup and hold at SS and FF, both modes | no violation | lane: setup -35.7 ps, hold -113.4 ps (L4 signoff); after the ECO setup met, hold -11.2 ps at FF (L5, development run); top: setup -220.8 ps, hold -65.1 ps (T4 signoff) | L4, L5, T4 signoff |
 | DRC, LVS | clean | lane: DRC, LVS and routing pass in signoff | L4 signoff |
 
 Figures come from the commits and runs named in `runs/README.rst`. The macro
@@ -160,8 +160,12 @@ The first full pass:
   estimate.
 - The top of run T4 (frozen RTL, outline of this pass, lanes of run L3) was
   routed past the judge to GDS: detailed route clean after 2 hours 24
-  minutes, 1,228,600 um of wire (runs/top_routed_T4.rst). Its first whole
-  signoff run is in that record.
+  minutes, 1,228,600 um of wire (runs/top_routed_T4.rst). Its first signoff
+  run with a layout did not finish before the session ended. Of the checks
+  that did, slack failed (setup -220.8 ps, hold -65.1 ps), electrical failed
+  on an unbuffered `scan_en` (262 ns slew), gatesim, power and ir failed
+  on scan outputs that predate the chain-end gates, and structure and
+  crossings failed on entries that have since been added.
 - On the routed lane views the top's registers come at 697 ps against
   600 ps (run T5), because the lane's own insertion is 323 ps and the
   trunk takes 364 ps to the lane clock pins.
