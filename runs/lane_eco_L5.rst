@@ -56,6 +56,11 @@ ir      1.18% VDD, 1.02% VSS           the same
 routing pass                           pass
 ======= ============================== =======================================================
 
+The run read the constraints of 14cc568, where the shift-period bound on
+``scan_en`` to ``scan_out`` still stood in ``scan.sdc``. Since signoff's func
+mode holds ``scan_en`` low, that bound matched no path, and ``exceptions``
+failed. It moved to the flow's own ``flow.sdc`` in da34e5a.
+
 L5 is L4's placement, so its ``scan_out`` ports still meet the chain-end
 gate without a buffer (``port_buffers``), which the stitch now adds.
 
