@@ -43,7 +43,9 @@ Signoff
 
 ``signoff run signoff/ssb_lane.toml -j 4 -D lane_work=build/flow/L5`` (func
 mode with ``test_controls.sdc``). This is a development run, not recorded
-in ``runs/signoff.csv``.
+in ``runs/signoff.csv``. It was stopped before drc, gatesim, bench, coverage
+and mutants finished. The rest passed, apart from the items below and
+``exceptions``.
 
 ======= ============================== =======================================================
 check   L4 (release run)               L5 (after the ECO)

@@ -58,7 +58,7 @@ Signoff
 
 ``signoff run signoff/yeadon_ssb.toml -j 8 --record -D
 lane_views=build/flow/ssb_lane/views_final`` on the T4 GDS, the first top
-run with a layout. The session ended before the run did. The checks that
+run with a layout. The run was stopped before it finished. The checks that
 had finished after 55 minutes:
 
 ============ ======== ==========================================================================
@@ -78,7 +78,7 @@ gatesim      FAIL     12 of 24: every final-netlist test stops on ``scan_out is 
 power, ir    ERROR    the workload fails on the final netlist for the same reason
 ============ ======== ==========================================================================
 
-Not finished when the session ended: macros, routing, antenna, drc,
+Not finished when the run was stopped: macros, routing, antenna, drc,
 parasitics, clocks, sdc, constrained, exceptions, mutants, rtl and levels.
 
 Causes:

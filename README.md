@@ -161,7 +161,7 @@ The first full pass:
 - The top of run T4 (frozen RTL, outline of this pass, lanes of run L3) was
   routed past the judge to GDS: detailed route clean after 2 hours 24
   minutes, 1,228,600 um of wire (runs/top_routed_T4.rst). Its first signoff
-  run with a layout did not finish before the session ended. Of the checks
+  run with a layout was stopped before it finished. Of the checks
   that did, slack failed (setup -220.8 ps, hold -65.1 ps), electrical failed
   on an unbuffered `scan_en` (262 ns slew), gatesim, power and ir failed
   on scan outputs that predate the chain-end gates, and structure and
