@@ -160,8 +160,12 @@ module ssb_clock_unit (
 
   // The divided clocks stand only with their port gates closed. The property
   // starts from a sampled edge rather than $past, whose first value is the
-  // register's power-up state, before any reset has acted.
+  // register's power-up state, before any reset has acted. Icarus Verilog 13
+  // does not parse the |=> implication even with assertions off, so the
+  // four-state reset simulation compiles the unit without it.
+`ifndef __ICARUS__
   gates_closed_while_stopped: assert property (@(posedge clk_core) disable iff (test_mode)
     count_q == 2'd0 |=> count_q != 2'd0 || (!mem_rst_n && !ckpt_rst_n));
+`endif
 
 endmodule
