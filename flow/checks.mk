@@ -60,6 +60,11 @@ parasitics-estimate:
 # $(7) macro views, $(8) clock tree built
 check-inputs-changed: ;
 
+# Each mode reads the SDC files that sign-off's mode of the same name reads:
+# func holds scan_en low by test_controls.sdc, which the layout flow leaves out.
+MODE_SDC_func  = func.sdc test_controls.sdc
+MODE_SDC_shift = shift.sdc
+
 define flat_session
 $(CHECKS)/flat/$(1)/$(2)_$(3).inputs: check-inputs-changed
 	@mkdir -p $$(@D)
@@ -70,7 +75,7 @@ $(CHECKS)/flat/$(1)/$(2)_$(3)/done: $(CHECKS)/flat/$(1)/$(2)_$(3).inputs $(4) $(
     $(wildcard constraints/$(1)/*.sdc) scripts/checks/flat_session.tcl scripts/checks/libraries.tcl
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
-	CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=constraints/$(1)/$(2).sdc \
+	CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC="$(addprefix constraints/$(1)/,$(MODE_SDC_$(2)))" \
 	  CHECK_NETLISTS="$(4)" CHECK_SPEF=$(5) CHECK_BLOCK=$(if $(6),ssb_lane) CHECK_BLOCK_SPEF=$(6) \
 	  CHECK_BLOCK_COPIES=$(LANE_COPIES) CHECK_VT="$(CHECK_VT)" CHECK_MACRO_LIBS="$(7)" \
 	  CHECK_CLOCK_TREE_BUILT=$(8) CHECK_OUT=$$(@D) \

@@ -18,7 +18,7 @@ gds = "$top_results/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/yeadon_ssb/func.sdc"]
+sdc = ["constraints/yeadon_ssb/func.sdc", "constraints/yeadon_ssb/test_controls.sdc"]
 
 [[mode]]
 name = "shift"

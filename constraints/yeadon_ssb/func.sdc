@@ -33,10 +33,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST CONTROLS
-# Functional operation: every clock gate follows its enable, the reset
-# synchronizers are in the path and the scan flops take D.
+# Functional operation: every clock gate follows its enable and the reset
+# synchronizers are in the path. Sign-off's func mode also holds scan_en low
+# (test_controls.sdc), so that the scan flops take D. The layout flow reads
+# flow.sdc, which leaves scan_en free, so that its net gets a buffer tree and
+# the shift paths get hold repair.
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 # DERATES
 # 5% on cells and nets; 10% on the SRAM macros, whose views are typical only.

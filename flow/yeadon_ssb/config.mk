@@ -10,7 +10,7 @@ export DESIGN_NICKNAME = yeadon_ssb
 LANE_RTL := $(shell grep -v '^\s*//' $(PROJECT)/rtl/ssb_lane.f)
 TOP_RTL  := $(filter-out $(LANE_RTL),$(shell grep -v '^\s*//' $(PROJECT)/rtl/yeadon_ssb.f)) rtl/ssb_clock_gate.sv
 export VERILOG_FILES  ?= $(addprefix $(PROJECT)/,$(TOP_RTL))
-export SDC_FILE        = $(PROJECT)/constraints/yeadon_ssb/func.sdc
+export SDC_FILE        = $(PROJECT)/constraints/yeadon_ssb/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
 # LANE ABSTRACT
@@ -76,7 +76,8 @@ export PRE_CTS_TCL            = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE           = $(SDC_FILE)
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# The tree builder uses SLVT BUFx12 (see the trunk cells in post_cts.tcl).
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
 export SRAM_CLOCK_LEAD_PS    ?= 50
 
 # ROUTING

@@ -73,7 +73,12 @@ read_parasitics
 # the parasitics. Loads that it sets are timed right only once the SPEF is
 # read again.
 set ::clock_tree_built $tree_built
-read_sdc $sdc
+if {![llength $sdc]} {
+  error "flat_session: CHECK_SDC names no file"
+}
+foreach file $sdc {
+  read_sdc $file
+}
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
