@@ -17,7 +17,12 @@ add_pdn_connect -grid {block} -layers {M2 M5}
 add_pdn_connect -grid {block} -layers {M5 M6}
 
 # MACRO GRID
-# The macros' supply pins are M4 bars across their width; the block's M5
-# straps pass over them and drop vias.
+# The macros' supply pins are M4 bars across their 8.36 um width. At the
+# block's 5.4 um pitch one or two straps of each net crossed a macro, and in
+# run L4 the queue macros' pins stood 5 mV below the grid around them (1.18%
+# of drop against 1%). Over the macros the M5 straps have twice that density,
+# so twice the vias feed each bar; the block's M6 straps join them.
 define_pdn_grid -name {macro} -voltage_domains {CORE} -macro -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
+add_pdn_stripe -grid {macro} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.7} -offset {0.3}
 add_pdn_connect -grid {macro} -layers {M4 M5}
+add_pdn_connect -grid {macro} -layers {M5 M6}

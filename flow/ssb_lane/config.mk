@@ -44,7 +44,10 @@ export SCAN_MAX_LENGTH = 600
 # CLOCK TREE
 # Timing repair runs in the hook, once the port trees are balanced, the
 # macros' clock pins are back on the tree and the constraints are read again.
-export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# SLVT buffers: with LVT ones the lane's insertion (the midpoint of its clock
+# pin's tree paths in the slow view) was 323 ps in run L4, and the top's
+# 358 to 364 ps of trunk came on top of it against the 600 ps limit.
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 # The tree builder gives the root of every gated tree double spacing. The 48
 # tracker entry trees crowd the south third, and the global router took the
 # rule off them one at a time, 30 rip-up passes each, for 40 minutes (run

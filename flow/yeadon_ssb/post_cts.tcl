@@ -203,6 +203,11 @@ set top_gates [list [$block findInst u_clock_unit.u_top_mem_gate.u_icg] [$block 
 # pair of lanes, which drives the gate pairs of both lanes. Every hop of the
 # trunk costs 35 to 60 ps at the slow corner, so it has no more levels than
 # that.
+# Trunk, tap and port buffers are SLVT: at the slow corner each hop of the
+# LVT trunk cost 35 to 65 ps, and run T5 reached the lane pins at 358 to
+# 364 ps, which with the lane's own 323 ps broke the 600 ps insertion limit.
+set ::trunk_cell BUFx24_ASAP7_75t_SL
+set ::tap_cell BUFx12_ASAP7_75t_SL
 set port_net [[$block findBTerm clk_core] getNet]
 lassign [center $core_gate] unit_x unit_y
 set unit_x [expr {$unit_x / $dbu}]
@@ -214,13 +219,13 @@ proc lane_x {lanes} {
   mean [lmap lane $lanes {expr {[lindex [center [$block findInst $lane]] 0] / double([$block getDbUnitsPerMicron])}}]
 }
 set center_net [odb::dbNet_create $block lane_trunk]
-add_buffer lane_trunk_buffer BUFx24_ASAP7_75t_L $unit_x $trunk_y $port_net $center_net
+add_buffer lane_trunk_buffer $::trunk_cell $unit_x $trunk_y $port_net $center_net
 
 set taps {}
 set ::lane_pairs {}
 foreach {side half} [list west [lrange $lanes 0 3] east [lrange $lanes 4 7]] {
   set half_net [odb::dbNet_create $block lane_trunk_$side]
-  add_buffer lane_trunk_${side}_buffer BUFx24_ASAP7_75t_L [lane_x $half] $trunk_y $center_net $half_net
+  add_buffer lane_trunk_${side}_buffer $::trunk_cell [lane_x $half] $trunk_y $center_net $half_net
   foreach pair [list [lrange $half 0 1] [lrange $half 2 3]] {
     set numbers [join [lmap lane $pair {regexp -inline {\d+$} $lane}] _]
     set pair_net [odb::dbNet_create $block lane_clock_$numbers]
@@ -229,7 +234,7 @@ foreach {side half} [list west [lrange $lanes 0 3] east [lrange $lanes 4 7]] {
         [$gate findITerm CLK] connect $pair_net
       }
     }
-    set tap [add_buffer lane_tap_${numbers}_buffer BUFx12_ASAP7_75t_L [lane_x $pair] [expr {$trunk_y - 0.54}] \
+    set tap [add_buffer lane_tap_${numbers}_buffer $::tap_cell [lane_x $pair] [expr {$trunk_y - 0.54}] \
       $half_net $pair_net]
     dict set taps lane_tap_$numbers [list [$tap findITerm A] 0]
     dict set ::lane_pairs lane_tap_$numbers $pair
@@ -247,9 +252,24 @@ foreach gate $top_gates {
   set gate_net [odb::dbNet_create $block ${name}_clock]
   [$gate findITerm CLK] connect $gate_net
   lassign [center $gate] x y
-  add_buffer ${name}_tap_buffer BUFx12_ASAP7_75t_L [expr {$x / $dbu}] [expr {$y / $dbu + 0.54}] $port_net $gate_net
+  add_buffer ${name}_tap_buffer $::tap_cell [expr {$x / $dbu}] [expr {$y / $dbu + 0.54}] $port_net $gate_net
   dict set taps [$gate getName] [list [$gate findITerm GCLK] 0]
 }
+# PORT BUFFER
+# One buffer beside the clk_core pin takes every load off the port net, so
+# that the port sees one input pin and a BUFx24 drives the wire from the
+# north edge down to the clock unit. In run T5 the port itself drove that wire
+# and five loads, and the trunk buffer's input came 84.7 ps after the port at
+# the slow corner.
+set pin_box [[$block findBTerm clk_core] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set pin_y [expr {[$pin_box yMin] / $dbu - 2.0}]
+set root_net [odb::dbNet_create $block clk_core_root]
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+add_buffer clk_core_port_buffer $::trunk_cell $pin_x $pin_y $port_net $root_net
 estimate_parasitics -placement
 
 # FUNCTIONAL GATES
@@ -257,19 +277,48 @@ estimate_parasitics -placement
 # where their registers come early.
 lassign [tree_sinks [[$core_gate findITerm GCLK] getNet]] core_nets core_registers functional_gates
 set ::top_registers $core_registers
+set ::core_children {}
 foreach gate $functional_gates {
   dict set taps [$gate getName] [list [$gate findITerm CLK] 0]
+  lappend ::core_children [$gate getName]
   lappend ::top_registers {*}[lindex [tree_sinks [[$gate findITerm GCLK] getNet]] 1]
 }
 
+# UNGATED BRANCHES
+# The core gate's ungated registers sit below buffers on its output net that
+# lead to no other gate. Each such buffer is a tap of its own. In run T5 the
+# core gate was padded to the mean of every top register, gated ones
+# included, which left the ungated registers 250 ps before the gated ones
+# (setup -153 ps at SS into u_halo_store).
+set ::branch_registers {}
+foreach iterm [[[$core_gate findITerm GCLK] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [tree_sinks [[$inst findITerm Y] getNet]] branch_nets registers gates
+  if {[llength $registers] && ![llength $gates]} {
+    dict set taps [$inst getName] [list [$inst findITerm A] 0]
+    dict set ::branch_registers [$inst getName] $registers
+    lappend ::core_children [$inst getName]
+  }
+}
+
 # Mean arrival at the registers behind a tap: a lane's registers are its clock
-# pin plus the lane's insertion delay, a gate's those of its own tree.
+# pin plus the lane's insertion delay, a gate's or a branch's those of its own
+# tree. The core gate counts as early only while every tap below it is.
 proc tap_arrival {key} {
   if {[dict exists $::lane_pairs $key]} {
     return [mean [lmap lane [dict get $::lane_pairs $key] {expr {[clock_arrival $lane/clk_core] + $::lane_insertion}}]]
   }
+  if {[dict exists $::branch_registers $key]} {
+    return [register_mean [dict get $::branch_registers $key]]
+  }
   if {$key eq "u_clock_unit.u_top_core_gate.u_icg"} {
-    return [register_mean $::top_registers]
+    if {![llength $::core_children]} {
+      return [register_mean $::top_registers]
+    }
+    return [tcl::mathfunc::max {*}[lmap child $::core_children {tap_arrival $child}]]
   }
   set gate [[ord::get_db_block] findInst $key]
   register_mean [lindex [tree_sinks [[$gate findITerm GCLK] getNet]] 1]
@@ -278,18 +327,26 @@ proc tap_arrival {key} {
 # DELAY CHAINS
 # Buffers go in while a tap's registers are early by more than half a
 # buffer's delay, about two thirds of the gap in each round. Every tap aims at
-# the mean arrival of the top's clk_core registers before any delay is added,
-# or at the lanes' registers where those come later, in which case the core
-# gate itself takes delay. Taps that come late are listed in the clock report.
+# the latest tap below the core gate, or at the lanes' registers where those
+# come later. Aiming at the mean of all top registers put every register at
+# 677 ps in a trial on run T5's placement, when no tap below the core gate
+# came later than 563 ps.
 set pad_delay 20.0
 set lane_mean [mean [lmap key [dict keys $::lane_pairs] {tap_arrival $key}]]
-set target [expr {max([register_mean $::top_registers], $lane_mean)}]
-dict set taps [$core_gate getName] [list [$core_gate findITerm CLK] 0]
+set top_latest [tap_arrival [$core_gate getName]]
+set target [expr {max($top_latest, $lane_mean)}]
+utl::info FLW 989 [format "clock taps: top registers %.1f ps mean, latest tap below the core gate %.1f ps, lanes %.1f ps" \
+  [register_mean $::top_registers] $top_latest $lane_mean]
+set taps [dict merge [dict create [$core_gate getName] [list [$core_gate findITerm CLK] 0]] $taps]
 for {set round 1} {$round <= 12} {incr round} {
   set added 0
   set early {}
+  set core_padded 0
   dict for {key entry} $taps {
     lassign $entry iterm count
+    if {$core_padded && $key in $::core_children} {
+      continue
+    }
     set gap [expr {$target - [tap_arrival $key]}]
     if {$gap < 0.5 * $pad_delay} {
       continue
@@ -299,6 +356,9 @@ for {set round 1} {$round <= 12} {incr round} {
     dict set taps $key [list $iterm [expr {$count + $extra}]]
     incr added $extra
     lappend early [format "%s %.0f" $key $gap]
+    if {$key eq [$core_gate getName]} {
+      set core_padded 1
+    }
   }
   utl::info FLW 985 [format "clock taps round %d: registers to reach %.1f ps, %d buffers added (%s)" \
     $round $target $added [join $early {, }]]
@@ -410,8 +470,8 @@ foreach lane $lanes {
 }
 puts $report ""
 puts $report [format "%-48s %9s %7s" gate registers pads]
-foreach gate [concat [list $core_gate] $top_gates $functional_gates] {
-  set key [$gate getName]
+foreach key [concat [lmap gate [concat [list $core_gate] $top_gates $functional_gates] {$gate getName}] \
+    [dict keys $::branch_registers]] {
   puts $report [format "%-48s %9.1f %7d" $key [tap_arrival $key] [lindex [dict get $taps $key] 1]]
 }
 puts $report ""
