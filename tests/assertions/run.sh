@@ -58,9 +58,13 @@ options=(--timing --timescale "$timescale" -Wno-fatal -Wno-lint -Wno-style -Wno-
 
 # MUTANTS
 # name, file, test, text and its replacement
+# The row_read_once mutant reads the landing row again rather than reading past
+# the completion pointer. A read past it takes the unwritten row 0 as the
+# power-on reset ends, before the bench turns the assertions on, and the data
+# check then stops the run first.
 mutants=(
   "write_gate_covers_quarters|rtl/ssb_ckpt_stage.sv|checkpoint|assign write_enable = stage_armed & room_q & ~flush & ~mem_abort_q;|assign write_enable = stage_armed & room_q & ~flush & ~mem_abort_q & ~write_row_q[0];"
-  "row_read_once|rtl/ssb_read_side.sv|latency|assign fresh = !retry && read_ptr_q != complete_ptr;|assign fresh = !retry && read_ptr_q != complete_ptr + 8'd1;"
+  "row_read_once|rtl/ssb_read_side.sv|latency|assign ram_read_row = retry ? landing_row_q : read_ptr_q[6:0];|assign ram_read_row = landing_q ? landing_row_q : read_ptr_q[6:0];"
   "complete_within_boundary|rtl/ssb_row_state.sv|workload|assign step_first = complete_q != boundary && done_first;|assign step_first = done_first;"
   "gates_closed_while_stopped|rtl/ssb_clock_unit.sv|reset_core|assign divider_stop = !core_rst_n && !mem_rst_n && !ckpt_rst_n;|assign divider_stop = !core_rst_n;"
 )

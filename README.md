@@ -105,13 +105,14 @@ session), `tests/tracker_rate/run.sh` (the workload at other tracker sizes).
 assertions with signoff's own Verilator options, and that each stops its
 bench test when one line of the RTL is broken (write gate, row read once,
 completion within the boundary, divided gates closed while stopped). It
-builds five benches and takes about 45 minutes, so it is not in CI. On the
-RTL and bench of 3ffc2b8 every clean test passed and every mutant stopped on
-its own assertion. Since the bench holds the assertions off until the
-power-on reset ends (14cc568), the `row_read_once` mutant is stopped first
-by the bench's own data check (`stencil d0 beat 0`, 527 ns), so that run
-reads 3 seen and 1 not seen and fails. It needs a mutant that breaks the
-property without corrupting the stream first.
+builds five benches and takes about 40 minutes, so it is not in CI. On the
+RTL and bench of f1f0a10 every clean test passed and every mutant stopped on
+its own assertion (4 seen, 0 not seen). The `row_read_once` mutant reads the
+landing row a second time. The earlier one read past the completion pointer,
+which takes the unwritten row 0 as the power-on reset ends, while the bench
+still holds the assertions off, so the bench's data check stopped it first.
+No assertion watches that window, so only the data checks cover reads made
+during it.
 
 `make own-checks` runs the project's own checks (flat timing, clock skew,
 insertion delay, crossing offset, utilization and outlines, SLVT share, scan
