@@ -255,21 +255,22 @@ foreach gate $top_gates {
   add_buffer ${name}_tap_buffer $::tap_cell [expr {$x / $dbu}] [expr {$y / $dbu + 0.54}] $port_net $gate_net
   dict set taps [$gate getName] [list [$gate findITerm GCLK] 0]
 }
+
 # PORT BUFFER
-# One buffer beside the clk_core pin takes every load off the port net, so
-# that the port sees one input pin and a BUFx24 drives the wire from the
-# north edge down to the clock unit. In run T5 the port itself drove that wire
-# and five loads, and the trunk buffer's input came 84.7 ps after the port at
-# the slow corner.
+# A buffer halfway down the 150 um from the clk_core pin on the north edge to
+# the clock unit takes every load off the port net, and splits that wire in
+# two. In run T5 the port drove the whole wire and five loads (84.7 ps to the
+# trunk buffer at the slow corner); a buffer beside the pin made it 107 ps,
+# with a 231 ps slew at the far end.
 set pin_box [[$block findBTerm clk_core] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-set pin_y [expr {[$pin_box yMin] / $dbu - 2.0}]
+set buffer_y [expr {([$pin_box yMin] / $dbu + $unit_y / $dbu) / 2.0}]
 set root_net [odb::dbNet_create $block clk_core_root]
 foreach iterm [$port_net getITerms] {
   $iterm disconnect
   $iterm connect $root_net
 }
-add_buffer clk_core_port_buffer $::trunk_cell $pin_x $pin_y $port_net $root_net
+add_buffer clk_core_port_buffer $::trunk_cell $pin_x $buffer_y $port_net $root_net
 estimate_parasitics -placement
 
 # FUNCTIONAL GATES
@@ -324,51 +325,10 @@ proc tap_arrival {key} {
   register_mean [lindex [tree_sinks [[$gate findITerm GCLK] getNet]] 1]
 }
 
-# DELAY CHAINS
-# Buffers go in while a tap's registers are early by more than half a
-# buffer's delay, about two thirds of the gap in each round. Every tap aims at
-# the latest tap below the core gate, or at the lanes' registers where those
-# come later. Aiming at the mean of all top registers put every register at
-# 677 ps in a trial on run T5's placement, when no tap below the core gate
-# came later than 563 ps.
-set pad_delay 20.0
-set lane_mean [mean [lmap key [dict keys $::lane_pairs] {tap_arrival $key}]]
-set top_latest [tap_arrival [$core_gate getName]]
-set target [expr {max($top_latest, $lane_mean)}]
-utl::info FLW 989 [format "clock taps: top registers %.1f ps mean, latest tap below the core gate %.1f ps, lanes %.1f ps" \
-  [register_mean $::top_registers] $top_latest $lane_mean]
-set taps [dict merge [dict create [$core_gate getName] [list [$core_gate findITerm CLK] 0]] $taps]
-for {set round 1} {$round <= 12} {incr round} {
-  set added 0
-  set early {}
-  set core_padded 0
-  dict for {key entry} $taps {
-    lassign $entry iterm count
-    if {$core_padded && $key in $::core_children} {
-      continue
-    }
-    set gap [expr {$target - [tap_arrival $key]}]
-    if {$gap < 0.5 * $pad_delay} {
-      continue
-    }
-    set extra [expr {max(1, int(0.67 * $gap / $pad_delay))}]
-    add_pads $iterm $count $extra [legal_name $key]
-    dict set taps $key [list $iterm [expr {$count + $extra}]]
-    incr added $extra
-    lappend early [format "%s %.0f" $key $gap]
-    if {$key eq [$core_gate getName]} {
-      set core_padded 1
-    }
-  }
-  utl::info FLW 985 [format "clock taps round %d: registers to reach %.1f ps, %d buffers added (%s)" \
-    $round $target $added [join $early {, }]]
-  if {!$added} {
-    break
-  }
-  estimate_parasitics -placement
-}
-
 # SRAM CLOCK PINS
+# The SRAMs are hung before the delay chains go in, so that the chains see
+# their buffers' load. With the SRAMs hung afterwards, a trial on run T5's
+# placement put the top's registers 26 ps after the chains' target on average.
 # Each SRAM gets a buffer beside its clock pin, fed from the net of its own
 # tree (below the gate that clocked it) whose arrival puts the pin about
 # SRAM_CLOCK_LEAD_PS ahead of the registers that drive the SRAM's inputs.
@@ -383,6 +343,12 @@ proc pick_net {nets x y target delay} {
   foreach net $nets {
     set driver [net_driver $net]
     if {$driver eq "NULL" || [string match *_clock_buffer [[$driver getInst] getName]]} {
+      continue
+    }
+    # A delay chain's BUFx2 slows down under an SRAM buffer and up to 60 um
+    # of wire: in run T6 the window output gates fed so ended 40 to 70 ps
+    # after their target.
+    if {[string match *_pad_*_buffer [[$driver getInst] getName]]} {
       continue
     }
     lassign [center [$driver getInst]] a b
@@ -437,13 +403,66 @@ dict for {name original} $srams {
   set clock_net [odb::dbNet_create $block [legal_name $name]_clock]
   [$sram findITerm clk] connect $clock_net
   set buffer [add_buffer [legal_name $name]_clock_buffer BUFx4_ASAP7_75t_L $x $y $best $clock_net]
-  dict set hung $name [list $buffer $nets $x $y $target [llength $drivers]]
+  dict set hung $name [list $buffer $nets $x $y $target $drivers]
 }
 global_connect
 estimate_parasitics -placement
 
+# DELAY CHAINS
+# Buffers go in while a tap's registers are early by more than half a
+# buffer's delay, about two thirds of the gap in each round. Every tap aims at
+# the latest tap below the core gate, or at the lanes' registers where those
+# come later. Aiming at the mean of all top registers put every register at
+# 677 ps in a trial on run T5's placement, when no tap below the core gate
+# came later than 563 ps.
+# Each round measures every tap before it adds any buffer: a net that a pad
+# joins loses its wire estimate until the next estimate_parasitics, which in
+# run T6 showed the lanes 103 to 136 ps early after the core gate's pads went
+# in on the clk_core root net.
+set pad_delay 20.0
+set lane_mean [mean [lmap key [dict keys $::lane_pairs] {tap_arrival $key}]]
+set top_latest [tap_arrival [$core_gate getName]]
+set target [expr {max($top_latest, $lane_mean)}]
+utl::info FLW 989 [format "clock taps: top registers %.1f ps mean, latest tap below the core gate %.1f ps, lanes %.1f ps" \
+  [register_mean $::top_registers] $top_latest $lane_mean]
+set taps [dict merge [dict create [$core_gate getName] [list [$core_gate findITerm CLK] 0]] $taps]
+for {set round 1} {$round <= 12} {incr round} {
+  set added 0
+  set early {}
+  set core_padded 0
+  set gaps [dict map {key entry} $taps {expr {$target - [tap_arrival $key]}}]
+  dict for {key entry} $taps {
+    lassign $entry iterm count
+    if {$core_padded && $key in $::core_children} {
+      continue
+    }
+    set gap [dict get $gaps $key]
+    if {$gap < 0.5 * $pad_delay} {
+      continue
+    }
+    set extra [expr {max(1, int(0.67 * $gap / $pad_delay))}]
+    add_pads $iterm $count $extra [legal_name $key]
+    dict set taps $key [list $iterm [expr {$count + $extra}]]
+    incr added $extra
+    lappend early [format "%s %.0f" $key $gap]
+    if {$key eq [$core_gate getName]} {
+      set core_padded 1
+    }
+  }
+  utl::info FLW 985 [format "clock taps round %d: registers to reach %.1f ps, %d buffers added (%s)" \
+    $round $target $added [join $early {, }]]
+  if {!$added} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
+# SRAM NETS AGAIN
+# The delay chains moved the SRAMs' launching registers, so each SRAM's net is
+# chosen again for its lead, with the buffer's measured delay.
 dict for {name entry} $hung {
-  lassign $entry buffer nets x y target
+  lassign $entry buffer nets x y target drivers
+  set target [expr {[register_mean $drivers] - $lead}]
   set input [[$buffer findITerm A] getNet]
   set delay [expr {[clock_arrival $name/clk] - [driver_arrival $input] - [wire_term $input $x $y]}]
   set best [pick_net $nets $x $y $target $delay]
@@ -451,6 +470,7 @@ dict for {name entry} $hung {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $best
   }
+  dict set hung $name [list $buffer $nets $x $y $target $drivers]
 }
 estimate_parasitics -placement
 
@@ -477,7 +497,8 @@ foreach key [concat [lmap gate [concat [list $core_gate] $top_gates $functional_
 puts $report ""
 puts $report [format "%-44s %9s %9s %9s %8s %9s  %s" SRAM "clk (ps)" target lead drivers "net (ps)" "fed from"]
 dict for {name entry} $hung {
-  lassign $entry buffer nets x y target count
+  lassign $entry buffer nets x y target drivers
+  set count [llength $drivers]
   set net [[$buffer findITerm A] getNet]
   set arrival [clock_arrival $name/clk]
   puts $report [format "%-44s %9.1f %9.1f %9.1f %8d %9.1f  %s" $name $arrival $target [expr {$target + $lead - $arrival}] \
