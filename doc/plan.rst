@@ -397,6 +397,14 @@ and one partition and hold about 600 flops or fewer; the synchronizer and
 counter flops stay out of scan. Functional clock gates, inserted in the RTL on
 wide registers with a load enable, take ``scan_en`` on their test enable.
 
+In the mode ``func`` signoff holds ``scan_en`` at 0 at both levels
+(``test_controls.sdc``). The layout flows read ``flow.sdc`` instead, which
+leaves the enable free, so that its net gets a buffer tree and the shift paths
+get hold repair. The enable turns only between capture and shift. In the lane
+it is timed at 40% of ``clk_core``, and its path through the chain-end gates to
+``scan_out`` gets the 10 ns shift period. At the top it reaches flops of all
+four clocks, so every path from it gets the shift period.
+
 Phase outputs (``fab<k>_phase``, ``ckpt_phase``) toggle on every edge of their
 divided clock after reset, so the memory fabric and the NoC can align their own
 divided clocks with the block's. Fabric ports are constrained against

@@ -56,40 +56,50 @@ the north edge.
 Signoff
 -------
 
-``signoff run signoff/yeadon_ssb.toml -j 8 --record -D
-lane_views=build/flow/ssb_lane/views_final`` on the T4 GDS, the first top
-run with a layout. The run was stopped before it finished. The checks that
-had finished after 55 minutes:
+The first run (``signoff run signoff/yeadon_ssb.toml -j 8 --record -D
+lane_views=build/flow/ssb_lane/views_final``) was stopped at the end of a
+session. It was run again whole, on the same GDS and views, with the
+configuration of 850e8fc (the APB entries in, the func mode reading
+``test_controls.sdc``): ``signoff run signoff/yeadon_ssb.toml -j 6 --record
+-D lane_views=build/flow/ssb_lane/views_final --out
+build/signoff/yeadon_ssb_T4full``. It took 2 hours 27 minutes, 2 hours of
+them for the DRC deck (331 of the die's 1,653 windows), and wrote its
+figures to ``runs/signoff.csv``.
+
+Verdict: SIGNOFF FAIL yeadon_ssb, 22 passed; failed gatesim, power, ir,
+slack, clocks, electrical and levels.
 
 ============ ======== ==========================================================================
 check        result   first lines of the report
 ============ ======== ==========================================================================
-passed       pass     lock, size, design, placement, grid, equiv, lvs, bench, coverage, corners
-structure    FAIL     3 unread inputs not listed: ``apb_paddr[0]``, ``apb_paddr[1]``, ``apb_penable``
-crossings    FAIL     79 crossings with no entry: the APB bridge's request, acknowledge, held
-                      command and response, and the interrupt
+passed       pass     lock, size, placement, design, structure, equiv, grid, lvs, crossings,
+                      parasitics, corners, coverage, macros, rtl, bench, routing, exceptions,
+                      constrained, sdc, mutants, drc, goals
 slack        FAIL     setup func SS -220.8 ps (``u_window.g_buffer[0].read_select_q`` to
-                      ``u_ckpt_stage.write_data_q[87]/D``), 273 endpoints; hold func FF -65.1 ps
-                      (``u_window.g_buffer[6].entry0_q[123]/QN`` to ``u_ckpt_stage.write_data_q[415]/SI``),
-                      792 endpoints
+                      ``u_ckpt_stage.write_data_q[87]/D``), 273 of 25,662 endpoints; hold func FF
+                      -65.1 ps (``u_window.g_buffer[6].entry0_q[123]/QN`` to
+                      ``u_ckpt_stage.write_data_q[415]/SI``), 792 endpoints
 electrical   FAIL     9,789 pins over the slew limit at SS, worst
-                      ``u_scheduler.g_lane[0].width_data_q[23]/SE`` at 262.6 ns
+                      ``u_scheduler.g_lane[0].width_data_q[23]/SE`` at 262.6 ns; ``hold30885/Y``
+                      24.6 fF against 23.0 fF
+clocks       FAIL     port skew clk_core 125.0 ps at SS against 47.1 ps (601 of 2,173 port
+                      registers, ``u_window.g_buffer[2].ready_q`` at 419.5 ps, mean 544.5 ps);
+                      clock pin slew 163.6 ps at TT against 60 ps (192 pins)
 gatesim      FAIL     12 of 24: every final-netlist test stops on ``scan_out is not held low``
 power, ir    ERROR    the workload fails on the final netlist for the same reason
+levels       FAIL     the lane's report in ``build/signoff/ssb_lane`` is older than
+                      ``rtl/ssb_clock_unit.sv``
 ============ ======== ==========================================================================
-
-Not finished when the run was stopped: macros, routing, antenna, drc,
-parasitics, clocks, sdc, constrained, exceptions, mutants, rtl and levels.
 
 Causes:
 
-- ``scan_en`` reaches its 9,579 loads as one net, with a slew of 262 ns.
-  The top's flow SDC holds it at 0 by case analysis, and the resizer most
-  likely took it as a constant and never buffered it. This is not yet
-  tested. The closing help's advice
-  is the lane's arrangement, where the flow reads the enable free and only
-  sign-off's modes hold it.
+- ``scan_en`` reaches its 9,579 loads as one net. The top's flow SDC held
+  it at 0 by case analysis, so the resizer never buffered it. With the
+  enable free in the flow (``constraints/yeadon_ssb/flow.sdc``), run T6's
+  placement gave it a tree of 299 nets.
 - T4 predates the chain-end gates, so the scan outputs of the lanes (L3)
   and of the top follow the chains in function.
-- Unread APB inputs and the APB crossings are now listed with their
-  reasons in ``signoff/yeadon_ssb.toml``. Neither entry has been run yet.
+- The port skew and the setup miss most likely come from the imbalance
+  found in run T5's tree, where the core gate's ungated registers came
+  about 250 ps before the gated ones (runs/top_clock_T7.rst). T4's own
+  tree was not probed.

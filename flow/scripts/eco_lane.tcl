@@ -150,6 +150,48 @@ if {![design_is_routed]} {
   error "ECO routing left nets unrouted"
 }
 
+# VIOLATIONS LEFT BY THE ROUTER
+# In run L7 the re-route ended on one short between a tracker net and a
+# queue macro's M4. The nets named in the router's report lose their wires
+# and are routed again, up to three times; what is left goes to signoff.
+proc violation_nets {report} {
+  set names {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      lappend names $name
+    }
+  }
+  close $file
+  lsort -unique $names
+}
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  set names [violation_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
+  if {![llength $names]} {
+    break
+  }
+  set cleared 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  utl::info FLW 990 "route attempt $attempt: [llength $names] nets in violations, $cleared routed again"
+  if {!$cleared} {
+    break
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$route_args
+}
+set names [violation_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
+if {[llength $names]} {
+  utl::warn FLW 991 "ECO routing ends with violations on [llength $names] nets: [join $names {, }]"
+}
+if {![design_is_routed]} {
+  error "ECO routing left nets unrouted"
+}
+
 # FILL AND SUPPLY
 filler_placement $::env(FILL_CELLS)
 check_placement

@@ -351,6 +351,12 @@ proc pick_net {nets x y target delay} {
     if {[string match *_pad_*_buffer [[$driver getInst] getName]]} {
       continue
     }
+    # Nor is an SRAM hung high in a tree: in run T7 SRAMs on the core gate's
+    # output and on the first levels below it put the top's registers 70 ps
+    # after the delay chains' target.
+    if {[llength [lindex [tree_sinks $net] 1]] > $::sram_net_registers} {
+      continue
+    }
     lassign [center [$driver getInst]] a b
     set distance [expr {abs($a / $dbu - $x) + abs($b / $dbu - $y)}]
     set cost [expr {abs([driver_arrival $net] + $delay + 0.006 * $distance * $distance - $target) + \
@@ -371,6 +377,7 @@ proc wire_term {net x y} {
 }
 
 set lead $::env(SRAM_CLOCK_LEAD_PS)
+set ::sram_net_registers 256
 set hung {}
 dict for {name original} $srams {
   set sram [$block findInst $name]
