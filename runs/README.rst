@@ -112,7 +112,7 @@ reference. Figures that rest on the macros' typical-only views are estimates.
    * - T4
      - 0607f6d
      - yeadon_ssb (L3 lane views after the lane's tree)
-     - GDS (detailed route started past the judge, clean after 2 h 24 min; runs/top_routed_T4.rst)
+     - GDS and signoff (SIGNOFF FAIL, 22 passed; detailed route clean after 2 h 24 min; runs/top_routed_T4.rst)
      - -252.8 (global route, two-corner session); -54.3 after the tree (SS alone)
      - -38,345
      - -95.5 (global route, two-corner session); met after the tree at SS and FF alone
@@ -153,3 +153,25 @@ reference. Figures that rest on the macros' typical-only views are estimates.
      - not routed
      - 4,792 and 4,436 hold buffers after the tree
      - ``top_frozen_outline_T5.rst``
+   * - L7
+     - 850e8fc
+     - ssb_lane (frozen outline, SLVT trees, M5 at 2.7 um over the queue macros)
+     - GDS through the ECO, and a development signoff run
+     - +26.1 at SS before the ECO's repair; +164.4 at FF after its re-route
+     - 0
+     - -5.6 at FF (own flat timing, 5 endpoints)
+     - 0
+     - 0 in the first route, 1 short after the ECO's re-route
+     - 54.0% utilization
+     - ``lane_slvt_L7.rst``
+   * - T6
+     - 3983128 (tree step of the working tree)
+     - yeadon_ssb (frozen outline, L5 lane views)
+     - clock tree with per-corner repair, global route (stopped by the judge)
+     - -623.7 at global route (scan_en into the pclk and clk_ckpt flops)
+     - -1,319,670
+     - -69.3 (global route)
+     - 0
+     - not routed
+     - scan_en buffer tree of 299 nets at placement
+     - ``top_clock_T7.rst``

@@ -18,7 +18,10 @@ eight lanes in the row at the south, the halo and staging SRAMs above them
 checkout of da8267a, runs/release_run_da8267a.rst) took the lane on its
 frozen outline to GDS and a whole `signoff run` (run L4, SIGNOFF FAIL, 19
 checks passed, DRC and LVS among them), and stopped the top at its global
-route on a pin placement bug that has since been fixed.
+route on a pin placement bug that has since been fixed. The routed top of
+run T4 (the outline before the freeze) has since had a whole `signoff run`:
+SIGNOFF FAIL with 22 checks passed, DRC and LVS among them
+(runs/top_routed_T4.rst).
 RTL freeze is declared in de9869a (see Status).
 
 ## Targets and results
@@ -36,12 +39,12 @@ RTL freeze is declared in de9869a (see Status).
 | lane outline | 1:2 | 64.80 x 129.60 um, frozen | run L4 |
 | top outline | 2:1, lanes in a row, channels at most 10 um | 585.36 x 292.68 um frozen, placed in the release run; 568.08 x 284.04 um in run T4 | release run of da8267a, run T4 |
 | top placed WNS | within 5% of 0.941 ns (-47 ps) | -11.9 ps | run T4p |
-| SLVT share | at most 28% of cells | lane 6.2% (L4), top 2.8% (T4p) | runs L4, T4p |
-| skew, insertion | 100 ps, 600/700 ps | lane clk_core skew 187.7 ps, insertion 455.9 ps (own checks, L4), port skew 142 ps against signoff's 47 ps; top registers at 640 ps | L4, run T4 (estimate) |
-| crossing offset | 60 ps | lane 87.9 ps (own check, L4); top 20 ps per lane | run L4, run T4 (estimate) |
+| SLVT share | at most 28% of cells | lane 6.2% (L4), 10.2% with SLVT clock trees (L7); top 2.8% (T4p) | runs L4, L7, T4p |
+| skew, insertion | 100 ps, 600/700 ps | lane skew 187.7 ps (L4) and 74.4 ps (L7), insertion 333.9 ps (own checks, L7); top: lane registers at 598.5 to 604.9 ps, the top's own at 644.3 ps mean (T7 tree, estimate); top port skew 125 ps against signoff's 47 ps (T4 signoff) | L4, L7, runs T7, T4 |
+| crossing offset | 60 ps | lane 87.9 ps (L4), 79.8 ps (L7), own check; at the top the lanes' clk_mem registers come 51.5 ps after their clk_core ones (T7 tree, estimate) | runs L4, L7, T7 |
 | static IR drop | 1% lane, 2% top | lane 1.18% VDD, 1.02% VSS (L4 signoff); top not measured | L4 signoff |
-| setup and hold at SS and FF, both modes | no violation | lane: setup -35.7 ps, hold -113.4 ps (L4 signoff); after the ECO setup met, hold -11.2 ps at FF (L5, development run); top: setup -220.8 ps, hold -65.1 ps (T4 signoff) | L4, L5, T4 signoff |
-| DRC, LVS | clean | lane: DRC, LVS and routing pass in signoff | L4 signoff |
+| setup and hold at SS and FF, both modes | no violation | lane: setup -35.7 ps, hold -113.4 ps (L4 signoff); after the ECO setup met, hold -11.2 ps at FF (L5, development run) and -5.6 ps (L7, own flat timing); top: setup -220.8 ps, hold -65.1 ps (T4 signoff) | L4, L5, L7, T4 signoff |
+| DRC, LVS | clean | lane: DRC, LVS and routing pass in signoff (L4); top: DRC and LVS pass (T4 signoff, DRC on 331 of 1,653 windows) | L4, T4 signoff |
 
 Figures come from the commits and runs named in `runs/README.rst`. The macro
 views are typical-only, so every timing figure that rests on them is an
@@ -167,9 +170,25 @@ The first full pass:
   on an unbuffered `scan_en` (262 ns slew), gatesim, power and ir failed
   on scan outputs that predate the chain-end gates, and structure and
   crossings failed on entries that have since been added.
-- On the routed lane views the top's registers come at 697 ps against
-  600 ps (run T5), because the lane's own insertion is 323 ps and the
-  trunk takes 364 ps to the lane clock pins.
+- On the routed lane views the top's registers came at 697 ps against
+  600 ps (run T5), because the lane's own insertion was 323 ps and the
+  trunk took 364 ps to the lane clock pins.
+- The whole signoff run of T4 (runs/top_routed_T4.rst) ended SIGNOFF FAIL
+  with 22 checks passed, DRC, LVS, structure and crossings among them. It
+  failed slack, clocks (port skew 125 ps), electrical (the unbuffered
+  `scan_en`), gatesim, power and ir (scan outputs without the chain-end
+  gates) and levels.
+- The flows now read `flow.sdc` with `scan_en` free, and signoff's func
+  mode holds it low (`test_controls.sdc`) at both levels. Run T6's
+  placement gave the enable a buffer tree of 299 nets.
+- Clock trees are built from SLVT buffers at both levels. In run L7 the
+  lane's insertion in its slow view fell from 294 to 233 ps and its skew
+  from 129.7 to 74.4 ps, which passes, while its crossing offset (79.8 ps)
+  still fails. On L7's views the top's tree (run T7) brings the lanes'
+  clk_core registers to 598.5 to 604.9 ps. The top's own registers come at
+  644 ps mean, because its delay chains overshoot on some gated trees and
+  the SRAM clock buffers are chosen again after the chains
+  (runs/top_clock_T7.rst).
 
 Weaknesses that are known and not yet answered:
 
@@ -185,3 +204,7 @@ Weaknesses that are known and not yet answered:
   self-test, the vectors against their generator, both Murphi models without
   error (83,190 and 301,936 states) and each counterexample run on its
   property.
+- The lane ECO's re-route in run L7 ended on one short between a tracker
+  net and a queue macro's M4, which signoff's routing check reports. The
+  ECO now routes the nets of leftover violations again, up to three times,
+  but no whole ECO run has used that step yet.
