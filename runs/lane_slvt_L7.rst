@@ -46,6 +46,36 @@ The crossing offset still fails. The worst pair runs from
 registers now come at 259.5 to 333.9 ps, its clk_core registers at 227.1 to
 299.4 ps, so the tracker's gated trees are the late end of clk_mem.
 
-Signoff of L7 (a development run, not recorded):
+Signoff
+-------
+
 ``signoff run signoff/ssb_lane.toml -j 4 -D lane_work=build/flow/L7 --out
-build/signoff/ssb_lane_L7``. Its results are in the section below.
+build/signoff/ssb_lane_L7``, a development run (not recorded), 1 hour 51
+minutes. Verdict: SIGNOFF FAIL ssb_lane, 22 passed; failed routing, ir,
+clocks and record; open slack and electrical.
+
+============ ======== ==========================================================================
+check        result   first lines of the report
+============ ======== ==========================================================================
+slack        open     setup met in every mode and corner (+29.2 ps); hold func FF -5.6 ps
+                      (``u_tracker.gen_entry[42].entry_slot_q[4]`` to
+                      ``u_tracker.gen_entry[14].entry_slot_q[0]/SI``), 5 of 9,417 endpoints
+electrical   open     16 pins over the 320 ps slew limit at SS, worst
+                      ``u_tracker.gen_entry[20].entry_slot_q[1]/D`` at 427.3 ps
+ir           pass     VDD 0.73% (5.13 mV at ``u_queue_ram.u_macro_2``), VSS 0.69%; it fails
+                      only on its pending row, which L4's 1.18% left
+clocks       pass     every item; it fails only on its pending row from L4
+routing      FAIL     one M4 short between ``u_queue_ram.u_macro_2`` and
+                      ``u_tracker.slot_lookup[3]`` at (40.62, 69.28) um, left by the ECO's
+                      re-route
+record       FAIL     the figures differ from L4's in ``runs/signoff.csv`` (setup +29.2 ps
+                      against -328.3 ps, hold -5.6 ps against -113.4 ps)
+passed       pass     the other 22, DRC, LVS, gatesim 24 of 24, power (35.84 mW), bench,
+                      coverage and mutants among them
+============ ======== ==========================================================================
+
+The ECO now routes the nets named in the router's leftover violations again.
+A probe session on L7's ECO result that destroyed the wire of
+``u_tracker.slot_lookup[3]`` and ran ``detailed_route`` again ended with no
+violation after 25 minutes at 2 threads; no whole ECO run has used the new
+step yet.

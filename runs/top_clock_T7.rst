@@ -95,3 +95,22 @@ it, after the chains were done. SRAMs now take only nets with at most 256
 registers below them. The lanes' clk_mem registers come 51.5 ps after their
 clk_core ones: the lane gates' clk_mem pins are 41 ps later than their
 clk_core pins, where the lane views now differ by only 10 ps.
+
+Second tree (SRAMs kept off nets with over 256 registers, 015514a):
+
+=================================== ==================
+item                                T7, second tree
+=================================== ==================
+delay chain target                  608.1 ps (latest top gate)
+lane clk_core registers             598.5 to 604.9 ps
+lane clk_mem registers              650.2 to 656.4 ps
+top registers after the chains      644.3 ps (mean), ungated 613.1 ps
+latest top gate after the chains    698.5 ps (``u_scheduler.g_lane[1].u_width_gate``, 9 buffers)
+SRAM leads                          -113.1 to 223.9 ps
+=================================== ==================
+
+With the SRAMs on small nets before the chains, the latest gate came at
+608 ps, so the target rose by 19 ps. The chains still overshoot on some
+gated trees (up to 90 ps), and the second choice of SRAM nets still moves
+loads after the chains. The next step is to choose the SRAM nets inside
+the chains' rounds, so that every round measures the loads it balances.

@@ -336,7 +336,7 @@ proc tap_arrival {key} {
 # ask for, which would otherwise take about five hold buffers on each input.
 # The net is chosen twice: first with an estimate of the buffer's delay, then
 # with the delay measured on the first choice.
-proc pick_net {nets x y target delay} {
+proc pick_net {nets x y target delay {low_only 1}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set best NULL
   set best_cost inf
@@ -353,8 +353,10 @@ proc pick_net {nets x y target delay} {
     }
     # Nor is an SRAM hung high in a tree: in run T7 SRAMs on the core gate's
     # output and on the first levels below it put the top's registers 70 ps
-    # after the delay chains' target.
-    if {[llength [lindex [tree_sinks $net] 1]] > $::sram_net_registers} {
+    # after the delay chains' target. A net with a clock gate below it counts
+    # as high, since tree_sinks stops at gates.
+    lassign [tree_sinks $net] below registers gates
+    if {$low_only && ([llength $registers] > $::sram_net_registers || [llength $gates])} {
       continue
     }
     lassign [center [$driver getInst]] a b
@@ -404,6 +406,10 @@ dict for {name original} $srams {
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
 
   set best [pick_net $nets $x $y $target 20.0]
+  if {$best eq "NULL"} {
+    utl::warn FLW 992 "no low tree net to clock $name from; any net of its tree may serve"
+    set best [pick_net $nets $x $y $target 20.0 0]
+  }
   if {$best eq "NULL"} {
     utl::error FLW 987 "no tree net to clock $name from"
   }
@@ -473,6 +479,9 @@ dict for {name entry} $hung {
   set input [[$buffer findITerm A] getNet]
   set delay [expr {[clock_arrival $name/clk] - [driver_arrival $input] - [wire_term $input $x $y]}]
   set best [pick_net $nets $x $y $target $delay]
+  if {$best eq "NULL"} {
+    set best [pick_net $nets $x $y $target $delay 0]
+  }
   if {$best ne $input} {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $best

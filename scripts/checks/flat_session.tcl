@@ -151,10 +151,12 @@ proc picoseconds {seconds} {
 # ports, have no parasitics to annotate and are not counted.
 proc drives_a_load {name} {
   set object [get_pins -quiet $name]
-  if {[llength $object] == 0} {
-    set object [get_ports -quiet $name]
+  if {[llength $object]} {
+    set nets [get_nets -quiet -of_objects $object]
+  } else {
+    # get_nets -of_objects takes no port, so a port's net is found by name
+    set nets [get_nets -quiet $name]
   }
-  set nets [get_nets -quiet -of_objects $object]
   return [expr {[llength $nets] && [llength [get_pins -quiet -of_objects $nets -filter "direction == input"]]
                 + [llength [get_ports -quiet -of_objects $nets -filter "direction == output"]] > 0}]
 }

@@ -42,9 +42,9 @@ RTL freeze is declared in de9869a (see Status).
 | SLVT share | at most 28% of cells | lane 6.2% (L4), 10.2% with SLVT clock trees (L7); top 2.8% (T4p) | runs L4, L7, T4p |
 | skew, insertion | 100 ps, 600/700 ps | lane skew 187.7 ps (L4) and 74.4 ps (L7), insertion 333.9 ps (own checks, L7); top: lane registers at 598.5 to 604.9 ps, the top's own at 644.3 ps mean (T7 tree, estimate); top port skew 125 ps against signoff's 47 ps (T4 signoff) | L4, L7, runs T7, T4 |
 | crossing offset | 60 ps | lane 87.9 ps (L4), 79.8 ps (L7), own check; at the top the lanes' clk_mem registers come 51.5 ps after their clk_core ones (T7 tree, estimate) | runs L4, L7, T7 |
-| static IR drop | 1% lane, 2% top | lane 1.18% VDD, 1.02% VSS (L4 signoff); top not measured | L4 signoff |
-| setup and hold at SS and FF, both modes | no violation | lane: setup -35.7 ps, hold -113.4 ps (L4 signoff); after the ECO setup met, hold -11.2 ps at FF (L5, development run) and -5.6 ps (L7, own flat timing); top: setup -220.8 ps, hold -65.1 ps (T4 signoff) | L4, L5, L7, T4 signoff |
-| DRC, LVS | clean | lane: DRC, LVS and routing pass in signoff (L4); top: DRC and LVS pass (T4 signoff, DRC on 331 of 1,653 windows) | L4, T4 signoff |
+| static IR drop | 1% lane, 2% top | lane 1.18% VDD, 1.02% VSS (L4 signoff), 0.73% and 0.69% with denser M5 over the queue macros (L7 signoff); top not measured (T4's workload failed on scan_out) | L4, L7 signoff |
+| setup and hold at SS and FF, both modes | no violation | lane: setup -35.7 ps, hold -113.4 ps (L4 signoff); after the ECO setup met, hold -11.2 ps at FF (L5, development run) and -5.6 ps at FF on 5 endpoints (L7 signoff); top: setup -220.8 ps, hold -65.1 ps (T4 signoff) | L4, L5, L7, T4 signoff |
+| DRC, LVS | clean | lane: DRC, LVS and routing pass in signoff (L4), one M4 short after the ECO in L7; top: DRC and LVS pass (T4 signoff, DRC on 331 of 1,653 windows) | L4, T4 signoff |
 
 Figures come from the commits and runs named in `runs/README.rst`. The macro
 views are typical-only, so every timing figure that rests on them is an
@@ -184,7 +184,10 @@ The first full pass:
 - Clock trees are built from SLVT buffers at both levels. In run L7 the
   lane's insertion in its slow view fell from 294 to 233 ps and its skew
   from 129.7 to 74.4 ps, which passes, while its crossing offset (79.8 ps)
-  still fails. On L7's views the top's tree (run T7) brings the lanes'
+  still fails. L7's development signoff run (runs/lane_slvt_L7.rst) met
+  setup everywhere, missed hold by 5.6 ps at FF on 5 endpoints, passed IR
+  (0.73%) and clocks, and failed routing on one short that the ECO's
+  re-route left. On L7's views the top's tree (run T7) brings the lanes'
   clk_core registers to 598.5 to 604.9 ps. The top's own registers come at
   644 ps mean, because its delay chains overshoot on some gated trees and
   the SRAM clock buffers are chosen again after the chains
