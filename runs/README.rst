@@ -175,3 +175,14 @@ reference. Figures that rest on the macros' typical-only views are estimates.
      - not routed
      - scan_en buffer tree of 299 nets at placement
      - ``top_clock_T7.rst``
+   * - T7
+     - 015514a (second tree)
+     - yeadon_ssb (frozen outline, L7 lane views)
+     - clock tree with per-corner repair, global route (stopped by the judge)
+     - -211.0 after the repair (SS alone); -380.1 at global route (two-corner session)
+     - -50,511 (global route)
+     - -215.5 (global route, two-corner session)
+     - 0
+     - not routed
+     - 2,755 and 3,877 hold buffers after the tree; lane registers at 598.5 to 604.9 ps
+     - ``top_clock_T7.rst``

@@ -114,3 +114,29 @@ With the SRAMs on small nets before the chains, the latest gate came at
 gated trees (up to 90 ps), and the second choice of SRAM nets still moves
 loads after the chains. The next step is to choose the SRAM nets inside
 the chains' rounds, so that every round measures the loads it balances.
+
+Repair and global route on the second tree:
+
+=================================== ==================================================
+item                                T7
+=================================== ==================================================
+setup at SS, before and after       -303.4 ps and -211.0 ps, worst at the halo SRAMs
+the slow corner's repair            (``u_halo_store.g_bank[1]``), 145 endpoints left
+hold buffers, SS and FF sessions    2,755 and 3,877 (T5: 4,792 and 4,436)
+global route                        no overflow, 1,396,848 um
+judge (two-corner session)          setup -380.1 ps (``sten_ready`` to
+                                    ``u_halo_store.g_bank[1].u_ram``), hold -215.5 ps
+                                    (``u_halo_store.g_bank[10].u_ram`` to
+                                    ``u_ckpt_stage.write_data_q[337]``)
+=================================== ==================================================
+
+Both worst paths run through SRAMs whose clocks stand far from their aim:
+the setup miss ends at an SRAM clocked early, and the hold miss starts at
+``u_halo_store.g_bank[10]``, hung on a level-one net of the core gate's
+gated branch (``clknet_1_0_0_top_clk_core``, 231 ps of slew at its
+buffer's input after global route), which passed the 256-register rule
+because ``tree_sinks`` stops at the gates below it. SRAMs now also stay off nets with a gate below them,
+with the whole tree as a fallback; that rule has not run yet. At global
+route the upper levels of the top's tree show 82 to 131 ps of wire delay
+on single hops (256 to 402 ps of slew), which the tree step's M5 estimate
+did not show. Detailed routing was not started.
