@@ -39,12 +39,17 @@ tap, port buffer halfway, SRAMs off the
 chains' nets, taps measured before pads
 SRAMs hung before the chains                 645 to 651   652.3 ps     668.8 ps
 SRAM nets chosen again after the chains      645 to 651   658.5 ps     676.5 ps
+SRAMs on nets without a gate below and at    645 to 651   652.4 ps     (not kept)
+most 256 registers
+Second choice no higher than the first       645 to 651   653.1 ps     672.4 ps
 ============================================ ============ ============ ===========
 
 Hung after the chains, 16 of the 20 SRAM clock buffers sat on the window
-output gates' delay chains, whose BUFx2 then slowed by 40 to 70 ps. Hung
-before the chains without a second choice, the SRAM leads came out at -166
-to -65 ps; with the second choice, 13 to 131 ps (aim 50 ps).
+output gates' delay chains, whose BUFx2 then slowed by 40 to 70 ps. With
+the second choice free, the SRAM leads came out at 13 to 131 ps (aim
+50 ps). Kept on low nets, they came late (-195 to -11 ps). With the second
+choice no higher in the tree than the first, 16 SRAMs lead by 27 to 137 ps
+and 4 lag by 85 to 109 ps. The last row is the flow since this record.
 
 T6
 --
@@ -135,8 +140,9 @@ the setup miss ends at an SRAM clocked early, and the hold miss starts at
 ``u_halo_store.g_bank[10]``, hung on a level-one net of the core gate's
 gated branch (``clknet_1_0_0_top_clk_core``, 231 ps of slew at its
 buffer's input after global route), which passed the 256-register rule
-because ``tree_sinks`` stops at the gates below it. SRAMs now also stay off nets with a gate below them,
-with the whole tree as a fallback; that rule has not run yet. At global
-route the upper levels of the top's tree show 82 to 131 ps of wire delay
+because ``tree_sinks`` stops at the gates below it. The flow now lets the
+second choice move an SRAM only to a net no higher than its first (last
+row of the trials above); no run of the whole top has used it yet. At
+global route the upper levels of the top's tree show 82 to 131 ps of wire delay
 on single hops (256 to 402 ps of slew), which the tree step's M5 estimate
 did not show. Detailed routing was not started.

@@ -103,3 +103,35 @@ Causes:
   found in run T5's tree, where the core gate's ungated registers came
   about 250 ps before the gated ones (runs/top_clock_T7.rst). T4's own
   tree was not probed.
+
+Own checks
+----------
+
+``make -j4 own-checks-top CHECKS=build/checks_T4`` on T4's final netlist
+and SPEF with the routed lane of run L3 (``LANE_NETLIST``, ``LANE_SPEF``,
+``LANE_FINAL_ODB`` and ``LANE_CHAINS`` pointed at L3's final results), the
+first run of the top's own checks on a routed top. The first attempt
+stopped in its first flat session: ``get_nets -of_objects`` takes no port
+in sta, and the top has unread input ports. The sessions now find a port's
+net by name.
+
+=================== ======== =====================================================================
+check               result   figures
+=================== ======== =====================================================================
+flat timing         FAIL     setup func SS -220.8 ps (1,338 endpoints); hold func SS -115.4 ps,
+                             func FF -67.6 ps, shift SS -401.8 ps, shift FF -250.9 ps
+clock skew          FAIL     clk_core 624.7 ps at SS, from the clock unit's
+                             ``ckpt_enable_q`` (151.3 ps) to ``u_lane_4/u_aligner.head_q[128]``
+                             (776.0 ps); clk_mem 86.8 ps, clk_ckpt 58.3 ps, pclk 34.5 ps
+insertion delay     FAIL     clk_core 776.0 ps at SS against 600 ps; clk_mem 658.2 ps and
+                             clk_ckpt 604.2 ps, within 700 ps
+crossing offset     FAIL     worst 442.9 ps over 9 groups; u_lane_5 -165.7 ps from
+                             ``u_lane_5/u_status.stat_ded_pulse`` (clk_mem) to
+                             ``u_regs.irq_status_q[1]`` (clk_core)
+floorplan, outline  pass     2:1, 8 lanes of 62.64 x 125.28 um, widest channel 8.06 um
+SLVT share          pass     top 3.5%, lane 6.1%, whole design 5.5%
+=================== ======== =====================================================================
+
+T4's lanes are those of run L3, built before the SLVT clock trees, and its
+top tree predates the fixes of runs/top_clock_T7.rst, so these figures
+describe T4 only.

@@ -336,7 +336,12 @@ proc tap_arrival {key} {
 # ask for, which would otherwise take about five hold buffers on each input.
 # The net is chosen twice: first with an estimate of the buffer's delay, then
 # with the delay measured on the first choice.
-proc pick_net {nets x y target delay {low_only 1}} {
+proc sink_count {net} {
+  lassign [tree_sinks $net] below registers gates
+  expr {[llength $registers] + [llength $gates]}
+}
+
+proc pick_net {nets x y target delay {limit inf}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set best NULL
   set best_cost inf
@@ -351,12 +356,11 @@ proc pick_net {nets x y target delay {low_only 1}} {
     if {[string match *_pad_*_buffer [[$driver getInst] getName]]} {
       continue
     }
-    # Nor is an SRAM hung high in a tree: in run T7 SRAMs on the core gate's
-    # output and on the first levels below it put the top's registers 70 ps
-    # after the delay chains' target. A net with a clock gate below it counts
-    # as high, since tree_sinks stops at gates.
-    lassign [tree_sinks $net] below registers gates
-    if {$low_only && ([llength $registers] > $::sram_net_registers || [llength $gates])} {
+    # In the second choice an SRAM moves only to a net no higher than its
+    # first: moved onto the core gate's output and the first levels below it
+    # after the delay chains (run T7), SRAMs put the top's registers 70 ps
+    # after the chains' target.
+    if {$limit ne "inf" && [sink_count $net] > $limit} {
       continue
     }
     lassign [center [$driver getInst]] a b
@@ -379,7 +383,6 @@ proc wire_term {net x y} {
 }
 
 set lead $::env(SRAM_CLOCK_LEAD_PS)
-set ::sram_net_registers 256
 set hung {}
 dict for {name original} $srams {
   set sram [$block findInst $name]
@@ -406,10 +409,6 @@ dict for {name original} $srams {
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
 
   set best [pick_net $nets $x $y $target 20.0]
-  if {$best eq "NULL"} {
-    utl::warn FLW 992 "no low tree net to clock $name from; any net of its tree may serve"
-    set best [pick_net $nets $x $y $target 20.0 0]
-  }
   if {$best eq "NULL"} {
     utl::error FLW 987 "no tree net to clock $name from"
   }
@@ -478,10 +477,7 @@ dict for {name entry} $hung {
   set target [expr {[register_mean $drivers] - $lead}]
   set input [[$buffer findITerm A] getNet]
   set delay [expr {[clock_arrival $name/clk] - [driver_arrival $input] - [wire_term $input $x $y]}]
-  set best [pick_net $nets $x $y $target $delay]
-  if {$best eq "NULL"} {
-    set best [pick_net $nets $x $y $target $delay 0]
-  }
+  set best [pick_net $nets $x $y $target $delay [sink_count $input]]
   if {$best ne $input} {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $best
