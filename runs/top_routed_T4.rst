@@ -130,6 +130,8 @@ crossing offset     FAIL     worst 442.9 ps over 9 groups; u_lane_5 -165.7 ps fr
                              ``u_regs.irq_status_q[1]`` (clk_core)
 floorplan, outline  pass     2:1, 8 lanes of 62.64 x 125.28 um, widest channel 8.06 um
 SLVT share          pass     top 3.5%, lane 6.1%, whole design 5.5%
+scan flush          pass     128 chains shift 45,660 scan flops, 39 to 451 a chain (Verilator
+                             build of the flat netlist 18.5 minutes)
 =================== ======== =====================================================================
 
 T4's lanes are those of run L3, built before the SLVT clock trees, and its

@@ -181,7 +181,8 @@ The first full pass:
 - The top's own checks ran for the first time on a routed top (T4 with
   L3's lanes): insertion 776 ps, clk_core skew 625 ps, crossing offset
   443 ps, flat hold -401.8 ps in shift at SS, and outline and SLVT share
-  within their limits (runs/top_routed_T4.rst).
+  within their limits, and the scan flush of all 128 chains passed
+  (runs/top_routed_T4.rst).
 - The flows now read `flow.sdc` with `scan_en` free, and signoff's func
   mode holds it low (`test_controls.sdc`) at both levels. Run T6's
   placement gave the enable a buffer tree of 299 nets.
