@@ -65,19 +65,22 @@ export SCAN_CLOCK_GATES = u_clock_unit.u_top_core_gate.u_icg clk_core \
                           u_clock_unit.u_ckpt_gate.u_icg clk_ckpt
 
 # CLOCK TREE
-# Clock wires are estimated as M5, not the platform's 51 ohm/um. The SRAM clock
-# pins, the lane gate pairs and the memory and checkpoint gates come off the
-# clock net before the tree is built. The post-tree hook feeds the gates from
-# a trunk, balances every gate with delay chains, hangs the SRAMs on the
-# register tree and reads the SDC again with port delays taken from the built
-# tree. Timing repair follows in one session a corner (top.mk).
+# Clock wires are estimated as M6 at double width (parasitics.tcl). The SRAM
+# clock pins, the lane gate pairs and the memory and checkpoint gates come off
+# the clock net before the tree is built. The post-tree hook feeds the gates
+# from a trunk, balances every gate and SRAM with delay chains, widens the
+# tree's upper nets and reads the SDC again with port delays taken from the
+# built tree. Timing repair follows in one session a corner (top.mk).
 export LAYER_PARASITICS_FILE  = $(TOP_FLOW)/parasitics.tcl
 export PRE_CTS_TCL            = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE           = $(SDC_FILE)
-# The tree builder uses SLVT BUFx12 (see the trunk cells in post_cts.tcl).
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
+# The tree builder uses SLVT buffers up to BUFx24 (see the trunk cells in
+# post_cts.tcl). With BUFx12 alone the latest gate below the core gate came at
+# 589.5 ps in run T8, and at 565.0 ps with the larger ones on the same
+# placement (trial T9w).
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export SRAM_CLOCK_LEAD_PS    ?= 50
 
 # ROUTING

@@ -84,7 +84,7 @@ proc register_mean {pins} {
 # Delay buffers ahead of an input pin or behind an output pin. Each new buffer
 # sits next to the last one, from the pin outward.
 set ::pad_cell BUFx2_ASAP7_75t_L
-proc add_pads {iterm first count label} {
+proc add_pads {iterm first count label {step -0.6}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set net [$iterm getNet]
@@ -102,7 +102,7 @@ proc add_pads {iterm first count label} {
       set input $pad_net
       set output $net
     }
-    add_buffer ${label}_pad_${number}_buffer $::pad_cell [expr {$x / $dbu - 0.6 * ($number % 20)}] \
+    add_buffer ${label}_pad_${number}_buffer $::pad_cell [expr {$x / $dbu + $step * ($number % 20)}] \
       [expr {$y / $dbu + 0.54 * (1 + $number / 20)}] $input $output
     set net $pad_net
   }
@@ -151,6 +151,16 @@ while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] ge
   set driver [net_driver $input]
 }
 utl::info FLW 988 "$removed delay and root buffers of the tree builder removed"
+
+# SLVT CLOCK GATES
+# Every clock gate of the top is swapped to its SLVT twin, as the trunk and
+# the tree are SLVT. In run T7 the LVT core gate took 51 ps at the slow
+# corner, and the gated top registers sit behind two gates.
+foreach inst [$block getInsts] {
+  if {[regexp {^(ICG\w+_ASAP7_75t)_L$} [[$inst getMaster] getName] -> base]} {
+    $inst swapMaster [[ord::get_db] findMaster ${base}_SL]
+  }
+}
 estimate_parasitics -placement
 
 # LANE LATENCY
@@ -305,10 +315,31 @@ foreach iterm [[[$core_gate findITerm GCLK] getNet] getITerms] {
   }
 }
 
+# ROOT REGISTERS
+# The clock unit's enable and divider registers hang on the root net through
+# the tree builder's buffer, ahead of every gate. In run T4 they were clocked
+# at 151 ps, against 776 ps at the latest lane register, which alone broke
+# the 100 ps skew limit. Their buffer is a tap of its own, outside the core
+# gate. Their paths end on the gates' enables, which have most of a cycle.
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [tree_sinks [[$inst findITerm Y] getNet]] branch_nets registers gates
+  if {[llength $registers] && ![llength $gates]} {
+    dict set taps [$inst getName] [list [$inst findITerm A] 0]
+    dict set ::branch_registers [$inst getName] $registers
+  }
+}
+
 # Mean arrival at the registers behind a tap: a lane's registers are its clock
 # pin plus the lane's insertion delay, a gate's or a branch's those of its own
 # tree. The core gate counts as early only while every tap below it is.
 proc tap_arrival {key} {
+  if {[dict exists $::sram_drivers $key]} {
+    return [clock_arrival $key/clk]
+  }
   if {[dict exists $::lane_pairs $key]} {
     return [mean [lmap lane [dict get $::lane_pairs $key] {expr {[clock_arrival $lane/clk_core] + $::lane_insertion}}]]
   }
@@ -326,67 +357,63 @@ proc tap_arrival {key} {
 }
 
 # SRAM CLOCK PINS
-# The SRAMs are hung before the delay chains go in, so that the chains see
-# their buffers' load. With the SRAMs hung afterwards, a trial on run T5's
-# placement put the top's registers 26 ps after the chains' target on average.
-# Each SRAM gets a buffer beside its clock pin, fed from the net of its own
-# tree (below the gate that clocked it) whose arrival puts the pin about
-# SRAM_CLOCK_LEAD_PS ahead of the registers that drive the SRAM's inputs.
-# The early clock gives the SRAM inputs most of the 55 ps of hold that they
-# ask for, which would otherwise take about five hold buffers on each input.
-# The net is chosen twice: first with an estimate of the buffer's delay, then
-# with the delay measured on the first choice.
-proc sink_count {net} {
-  lassign [tree_sinks $net] below registers gates
-  expr {[llength $registers] + [llength $gates]}
+# Each SRAM gets a buffer beside its clock pin and a delay chain of its own
+# ahead of it, so that the pin comes about SRAM_CLOCK_LEAD_PS ahead of the
+# registers that drive the SRAM's inputs. The early clock gives the SRAM
+# inputs most of the 55 ps of hold that they ask for, which would otherwise
+# take about five hold buffers on each input. The buffer hangs on the latest
+# net of the core gate's tree within 60 um that still comes early, so that
+# the chain only adds delay, and never below an ungated branch, whose chain
+# would move the SRAM with it. In run T8 the nets were chosen once more after
+# the chains: four SRAMs below the padded ungated branch came 62 to 94 ps
+# late, and the moves loaded the nets ahead of the window gates' chains, one
+# of which ended 70 ps after its target.
+set branch_nets {}
+dict for {key registers} $::branch_registers {
+  lassign [tree_sinks [[[$block findInst $key] findITerm Y] getNet]] below
+  lappend branch_nets {*}$below
 }
 
-proc pick_net {nets x y target delay {limit inf}} {
+proc pick_net {nets x y target delay reach} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set best NULL
-  set best_cost inf
+  set best_arrival -inf
+  set earliest NULL
+  set earliest_arrival inf
   foreach net $nets {
     set driver [net_driver $net]
-    if {$driver eq "NULL" || [string match *_clock_buffer [[$driver getInst] getName]]} {
+    if {$driver eq "NULL"} {
       continue
     }
-    # A delay chain's BUFx2 slows down under an SRAM buffer and up to 60 um
-    # of wire: in run T6 the window output gates fed so ended 40 to 70 ps
-    # after their target.
-    if {[string match *_pad_*_buffer [[$driver getInst] getName]]} {
-      continue
-    }
-    # In the second choice an SRAM moves only to a net no higher than its
-    # first: moved onto the core gate's output and the first levels below it
-    # after the delay chains (run T7), SRAMs put the top's registers 70 ps
-    # after the chains' target.
-    if {$limit ne "inf" && [sink_count $net] > $limit} {
+    set driver_name [[$driver getInst] getName]
+    if {[string match *_clock_buffer $driver_name] || [string match *_pad_*_buffer $driver_name]} {
       continue
     }
     lassign [center [$driver getInst]] a b
     set distance [expr {abs($a / $dbu - $x) + abs($b / $dbu - $y)}]
-    set cost [expr {abs([driver_arrival $net] + $delay + 0.006 * $distance * $distance - $target) + \
-      ($distance > 60 ? 1000 : 0)}]
-    if {$cost < $best_cost} {
+    if {$distance > $reach} {
+      continue
+    }
+    set predicted [expr {[driver_arrival $net] + $delay + 0.006 * $distance * $distance}]
+    if {$predicted <= $target && $predicted > $best_arrival} {
       set best $net
-      set best_cost $cost
+      set best_arrival $predicted
+    }
+    if {$predicted < $earliest_arrival} {
+      set earliest $net
+      set earliest_arrival $predicted
     }
   }
-  return $best
-}
-
-proc wire_term {net x y} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [center [[net_driver $net] getInst]] a b
-  set distance [expr {abs($a / $dbu - $x) + abs($b / $dbu - $y)}]
-  expr {0.006 * $distance * $distance}
+  return [expr {$best ne "NULL" ? $best : $earliest}]
 }
 
 set lead $::env(SRAM_CLOCK_LEAD_PS)
 set hung {}
+set ::sram_drivers {}
 dict for {name original} $srams {
   set sram [$block findInst $name]
   lassign [tree_sinks [$block findNet $original]] nets
+  set nets [lmap net $nets {if {$net in $branch_nets} continue; set net}]
   set inputs [get_pins -filter "direction == input" $name/*]
   set drivers {}
   foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
@@ -408,17 +435,31 @@ dict for {name original} $srams {
   set x [expr {$west ? [$box xMin] / $dbu - 1.5 : [$box xMax] / $dbu + 0.5}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
 
-  set best [pick_net $nets $x $y $target 20.0]
+  set best [pick_net $nets $x $y $target 20.0 60]
+  if {$best eq "NULL"} {
+    set best [pick_net $nets $x $y $target 20.0 inf]
+  }
   if {$best eq "NULL"} {
     utl::error FLW 987 "no tree net to clock $name from"
   }
   set clock_net [odb::dbNet_create $block [legal_name $name]_clock]
   [$sram findITerm clk] connect $clock_net
   set buffer [add_buffer [legal_name $name]_clock_buffer BUFx4_ASAP7_75t_L $x $y $best $clock_net]
-  dict set hung $name [list $buffer $nets $x $y $target $drivers]
+  dict set hung $name [list $buffer $best $drivers]
+  dict set taps $name [list [$buffer findITerm A] 0 [expr {$west ? -0.6 : 0.6}]]
+  dict set ::sram_drivers $name $drivers
 }
 global_connect
 estimate_parasitics -placement
+
+# An SRAM aims at its launching registers less the lead, the other taps at
+# the common target.
+proc tap_target {key target} {
+  if {[dict exists $::sram_drivers $key]} {
+    return [expr {[register_mean [dict get $::sram_drivers $key]] - $::env(SRAM_CLOCK_LEAD_PS)}]
+  }
+  return $target
+}
 
 # DELAY CHAINS
 # Buffers go in while a tap's registers are early by more than half a
@@ -442,10 +483,10 @@ for {set round 1} {$round <= 12} {incr round} {
   set added 0
   set early {}
   set core_padded 0
-  set gaps [dict map {key entry} $taps {expr {$target - [tap_arrival $key]}}]
+  set gaps [dict map {key entry} $taps {expr {[tap_target $key $target] - [tap_arrival $key]}}]
   dict for {key entry} $taps {
-    lassign $entry iterm count
-    if {$core_padded && $key in $::core_children} {
+    lassign $entry iterm count step
+    if {$core_padded && ($key in $::core_children || [dict exists $::sram_drivers $key])} {
       continue
     }
     set gap [dict get $gaps $key]
@@ -453,8 +494,8 @@ for {set round 1} {$round <= 12} {incr round} {
       continue
     }
     set extra [expr {max(1, int(0.67 * $gap / $pad_delay))}]
-    add_pads $iterm $count $extra [legal_name $key]
-    dict set taps $key [list $iterm [expr {$count + $extra}]]
+    add_pads $iterm $count $extra [legal_name $key] {*}$step
+    dict set taps $key [list $iterm [expr {$count + $extra}] {*}$step]
     incr added $extra
     lappend early [format "%s %.0f" $key $gap]
     if {$key eq [$core_gate getName]} {
@@ -468,23 +509,6 @@ for {set round 1} {$round <= 12} {incr round} {
   }
   estimate_parasitics -placement
 }
-
-# SRAM NETS AGAIN
-# The delay chains moved the SRAMs' launching registers, so each SRAM's net is
-# chosen again for its lead, with the buffer's measured delay.
-dict for {name entry} $hung {
-  lassign $entry buffer nets x y target drivers
-  set target [expr {[register_mean $drivers] - $lead}]
-  set input [[$buffer findITerm A] getNet]
-  set delay [expr {[clock_arrival $name/clk] - [driver_arrival $input] - [wire_term $input $x $y]}]
-  set best [pick_net $nets $x $y $target $delay [sink_count $input]]
-  if {$best ne $input} {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $best
-  }
-  dict set hung $name [list $buffer $nets $x $y $target $drivers]
-}
-estimate_parasitics -placement
 
 # CLOCK REPORT
 set report [open $::env(REPORTS_DIR)/clock_arrivals.rpt w]
@@ -507,16 +531,47 @@ foreach key [concat [lmap gate [concat [list $core_gate] $top_gates $functional_
   puts $report [format "%-48s %9.1f %7d" $key [tap_arrival $key] [lindex [dict get $taps $key] 1]]
 }
 puts $report ""
-puts $report [format "%-44s %9s %9s %9s %8s %9s  %s" SRAM "clk (ps)" target lead drivers "net (ps)" "fed from"]
+puts $report [format "%-44s %9s %9s %9s %8s %7s  %s" SRAM "clk (ps)" target lead drivers pads "fed from"]
 dict for {name entry} $hung {
-  lassign $entry buffer nets x y target drivers
-  set count [llength $drivers]
-  set net [[$buffer findITerm A] getNet]
+  lassign $entry buffer source drivers
+  set target [tap_target $name 0]
   set arrival [clock_arrival $name/clk]
-  puts $report [format "%-44s %9.1f %9.1f %9.1f %8d %9.1f  %s" $name $arrival $target [expr {$target + $lead - $arrival}] \
-    $count [driver_arrival $net] [$net getName]]
+  puts $report [format "%-44s %9.1f %9.1f %9.1f %8d %7d  %s (%.1f ps)" $name $arrival $target [expr {$target + $lead - $arrival}] \
+    [llength $drivers] [lindex [dict get $taps $name] 1] [$source getName] [driver_arrival $source]]
 }
 close $report
+
+# CLOCK WIRE WIDTH
+# Every tree net that drives no register is routed at double width and
+# spacing on M4 to M7. At global route in run T8, single hops of the upper
+# tree took 77 to 128 ps of wire at the fast corner, with 385 ps of slew.
+create_ndr -name clock_double -width {M4:M7 *2} -spacing {M4:M7 *2}
+set ndr [$block findNonDefaultRule clock_double]
+set wide 0
+set queue [list $port_net]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend queue {*}[lsearch -all -inline -not [list [[$inst findITerm Y] getNet]] NULL]
+    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend queue {*}[lsearch -all -inline -not [list [[$inst findITerm GCLK] getNet]] NULL]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      incr registers
+    }
+  }
+  if {!$registers} {
+    $net setNonDefaultRule $ndr
+    incr wide
+  }
+}
+utl::info FLW 986 "$wide clock nets at double width"
 
 # CONSTRAINTS FROM THE BUILT TREE
 # Port delays count from the mean arrival of the built tree, so the SDC is read
