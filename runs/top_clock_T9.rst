@@ -1,0 +1,131 @@
+T8 and T9: the top's tree at global route
+=========================================
+
+Runs T8 and T9 take the top from T7's placement (frozen outline, lanes of
+run L7) through its clock tree and global route. T8 ran the tree step of
+b594c21 and showed that the tree's wires, not its cells, set the top's clock
+arrivals once routed. The trials between them changed the tree step alone,
+each on a copy of T7's placement, and T9 runs the result (80030df) to GDS.
+Figures marked estimate come from the tree step's placement parasitics
+(``clock_arrivals.rpt``); figures at global route come from a probe session
+at the slow corner alone on ``5_1_grt.odb`` with ``estimate_parasitics
+-global_routing``.
+
+T8
+--
+
+``make -o lane-abstract top-final TOP_WORK=build/flow/T8
+LANE_ABSTRACT=build/flow/L7/views_final NUM_CORES=8 GRT_JUDGE=report``, with
+T7's synthesis, floorplan and placement copied in.
+
+============================================ ==========================================
+item                                         T8
+============================================ ==========================================
+chains' target (estimate)                    589.5 ps (latest gate below the core gate)
+top registers after the chains (estimate)    593.7 ps mean
+latest gate after the SRAMs' second choice   659.1 ps (``u_window.g_buffer[3]`` entry 0)
+SRAM leads (estimate, aim 50 ps)             -94.0 to +198.6 ps
+setup at SS after repair                     -150.5 to -122.6 ps (78 endpoints, the
+                                             window output gates' enables)
+hold buffers, SS and FF sessions             2,689 and 8,012
+global route                                 no overflow, 1,390,839 um
+judge (two-corner session)                   setup -312.4 ps, hold -238.8 ps
+probe at global route, top registers         673.3 ps mean, 883.9 ps latest, 161.2 ps
+                                             earliest (the clock unit's registers)
+probe at global route, lane clock pins       312.0 to 325.1 ps
+============================================ ==========================================
+
+The hold miss of -238.8 ps runs from ``u_lane_5/line_data[253]`` to
+``u_window.g_buffer[5].entry1_q[253]`` at the fast corner. Its capture clock
+reaches the flop at 628.6 ps, with two hops of the tree builder's upper tree
+taking 76.7 ps and 127.6 ps of wire (385 ps of slew at the second), where
+the tree step had estimated every clock wire as M5. After the chains, the
+second choice of SRAM nets loaded the nets ahead of the window gates' chains
+and left four SRAMs below the padded ungated branch 62 to 94 ps late. T8 was
+stopped at the start of detailed routing.
+
+Trials on T7's placement
+------------------------
+
+Each trial ran ``do-4_1_cts`` on a copy of T7's placement, and the last
+four global route as well, without the repair sessions.
+
+===== ================================================ ============ ============ ===================
+trial change against T8's tree step                    latest gate  SRAM leads   top registers at
+                                                       (estimate)   (estimate)   global route
+===== ================================================ ============ ============ ===================
+T9t   clock unit's registers a tap; tree builder       619.0 ps     -58.0 to     (not routed)
+      clusters gates within 60 um and buffers every                 216.8
+      60 um
+T9u   T9t, and SRAMs on chains of their own            636.1 ps     35.6 to 59.2 (not routed)
+T9v   T9u with the stock clustering; SLVT gates        630.2 ps     26.7 to 59.8 (not routed)
+T9w   T9v, and tree buffers up to BUFx24               565.0 ps     41.0 to 59.7 615.9 mean, 731.3
+                                                                                 latest
+T9x   T9w, and clustering within 60 um, a buffer       646.6 ps     (not kept)   688.5 mean, 876.8
+      every 60 um                                                                latest
+T9y   T9w, and the upper tree nets at double width     565.0 ps     41.0 to 59.7 559.6 mean, 659.6
+      and spacing                                                                latest
+===== ================================================ ============ ============ ===================
+
+Buffering the long wires (T9t, T9x) added levels and made every arrival
+later, before and after global route. The SRAM chains hold every lead within
+about 10 ps of its aim. At global route, T9w's lane clock pins came at 287 to
+303 ps, earlier than estimated, while its top registers came later, so the
+estimate of the trunk's long wires was too slow and that of the top's tree
+too fast. Double width on the tree's nets above the registers (535 nets in
+T9) took 56 ps off the top's registers at global route, and the lanes' pins
+came at 252 to 277 ps, now 70 ps earlier than the estimate against 7 ps for
+the top's registers. The tree step therefore estimates clock wires as M6 at
+double width (5.9 ohm/um, 0.20 fF/um) since 80030df.
+
+T9
+--
+
+``make -o lane-abstract top-final TOP_WORK=build/flow/T9
+LANE_ABSTRACT=build/flow/L7/views_final NUM_CORES=8 GRT_JUDGE=report`` on
+80030df, with T7's synthesis, floorplan and placement copied in.
+
+============================================ ==========================================
+item                                         T9
+============================================ ==========================================
+chains' target (estimate)                    556.7 ps (lanes; latest gate below the core
+                                             gate 500.8 ps)
+top registers after the chains (estimate)    556.8 ps mean, latest gate 565.2 ps
+lanes' clk_core registers (estimate)         547.0 to 567.4 ps
+SRAM leads (estimate)                        41.1 to 60.0 ps
+setup at SS after repair                     -125.1 to -96.6 ps (80 endpoints)
+hold buffers, SS and FF sessions             1,276 and 7,957
+global route                                 no overflow
+judge (two-corner session)                   setup -233.3 ps, hold -95.0 ps
+probe at global route, top registers         588.5 ps mean, 531.4 to 674.7 ps
+probe at global route, lane clock pins       247.4 to 272.0 ps (registers about 480 to
+                                             505 ps with the lane's 233 ps)
+============================================ ==========================================
+
+Against T8 at global route, T9's top registers come 85 ps earlier on
+average and 209 ps earlier at the latest, and the judge's setup and hold
+improve by 79 ps and 144 ps. Two errors of the estimate remain:
+
+- The lane trunk's long hops route faster than estimated, so the lanes'
+  registers come about 85 ps before the top's at global route, where the
+  tree step had them level at 556 ps. The worst hold path at global route
+  (-95.0 ps, ``u_lane_4`` to ``u_window.g_buffer[4].entry0_q[214]``) and
+  the worst setup path (-233.3 ps, ``fab4_rsp_tag[0]`` into ``u_lane_4``,
+  whose budget counts from the mean clk_mem arrival) both come from it.
+- Grouped by clock gate, the top's registers in the west half (window
+  buffers and outputs 0 to 3, scheduler lanes 0 to 3) come at 545 to 572 ps
+  and those in the east half (window 4 to 7, scheduler lanes 4 to 7, the
+  checkpoint stage) at 599 to 650 ps. The checkpoint stage's write gate
+  registers are the latest (674.7 ps): the upper net ``clknet_1_1_1_top_clk_core``
+  drives seven loads up to 80 um away between the staging SRAMs, and its
+  hop to ``clkbuf_leaf_3_top_clk_core`` takes 79.5 ps of wire with a 242 ps
+  slew at global route.
+
+The next step is to balance with global-route parasitics: measure every tap
+after global route, pad the early ones and move late gates to earlier nets,
+and route the changed nets incrementally before detailed routing. The
+worst setup path of the placement-stage repair stays the stencil ready
+input into the window output gates' enables (``sten_ready`` to
+``u_window.g_output[0].u_data_gate.u_icg``), which has 350 ps outside the
+block and is checked against the gate's own clock, 135 ps before its
+registers'.
