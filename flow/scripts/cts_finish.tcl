@@ -13,6 +13,22 @@ set clocks [split $::env(BALANCED_CLOCKS)]
 set balance_cell BUFx4_ASAP7_75t_L
 set buffer_step 25.0
 set dbu [$block getDbUnitsPerMicron]
+
+# PORT BUFFERS
+# Each balanced port drives one buffer of the same cell beside its pin, so
+# that the top's two gates see the same pin load. In run L7 the clk_mem pin
+# drove its tree's root net (28.1 fF) and the clk_core pin one balance buffer
+# (0.8 fF), and at the top the lane gates' clk_mem outputs came 41 ps after
+# their clk_core outputs.
+foreach port $clocks {
+  set bterm [$block findBTerm $port]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([$pin_box yMin]) / $dbu - 2.0}]]
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx12_ASAP7_75t_SL -location $location \
+    -buffer_name ${port}_port_buffer -net_name ${port}_port
+}
+estimate_parasitics -placement
+
 set means [lmap clock $clocks {mean_latency [register_clock_pins $clock]}]
 for {set step 1} {$step <= 8} {incr step} {
   utl::info FLW 961 "mean latency [join [lmap clock $clocks mean $means {format "%s %.1f ps" $clock $mean}] {, }]"
