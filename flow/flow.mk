@@ -112,7 +112,7 @@ lane-views-cts: lane-cts
 	done
 
 # Insertion, skew, macro clock lead and crossing offset at both corners, each
-# in a session of its own (REPORT_STAGE=4_cts or 6_final)
+# in a session of its own (REPORT_STAGE=4_cts, 5_1_grt or 6_final)
 REPORT_STAGE ?= 6_final
 
 .PHONY: lane-clock-report
@@ -127,13 +127,18 @@ lane-clock-report:
 # one corner a session: SS repairs slew, setup and hold, FF repairs hold and
 # routes. The script writes that variant's 6_1_fill.odb and .sdc, and the
 # flow's final report and GDS follow from them. ECO_GATE_SLEW (ps) is the
-# output slew at SS above which a tree's clock gate is sized up.
+# output slew at SS above which a tree's clock gate is sized up. The ECO's
+# full re-route moves slew and hold after the last repair: in run L7 a
+# tracker net went from 255 ps to 427 ps at SS, and FF hold from +10.1 ps
+# to -5.6 ps. The margins cover part of that. Hold stays at 15 ps: before
+# run L8's FF repair, 356 endpoints were under 15 ps and 2,602 under 20 ps,
+# and a 25 ps margin stopped the repair after 2,181 buffers (RSZ-0060).
 LANE_ECO_VARIANT ?= eco
 LANE_ECO_RESULTS  = $(LANE_WORK)/results/asap7/ssb_lane/$(LANE_ECO_VARIANT)
 ECO_GATE_SLEW    ?= 60
-ECO_SLEW_MARGIN  ?= 10
+ECO_SLEW_MARGIN  ?= 25
 ECO_SETUP_MARGIN ?= 10
-ECO_HOLD_MARGIN  ?= 10
+ECO_HOLD_MARGIN  ?= 15
 
 .PHONY: lane-eco
 lane-eco: lane-route

@@ -60,64 +60,6 @@ for {set step 1} {$step <= 8} {incr step} {
 set macro_lead 40.0
 set macro_buffer_cell BUFx4_ASAP7_75t_L
 
-proc tree_nets {block port} {
-  set nets {}
-  set queue [list [[$block findBTerm $port] getNet]]
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    lappend nets $net
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT" || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        continue
-      }
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
-    }
-  }
-  return $nets
-}
-
-# Clock arrival at the driver of a tree net, 0 at the port
-proc net_arrival {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-    }
-  }
-  return 0.0
-}
-
-# Distance in um from a point to the nearest cell on a net
-proc net_distance {net x y dbu} {
-  set best 1e9
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
-    set best [expr {min($best, $distance)}]
-  }
-  return $best
-}
-
-# Tree net whose arrival, plus the buffer's delay and 0.3 ps/um of wire,
-# comes nearest the target; each um of wire also costs 0.2 ps.
-proc choose_tap {nets x y dbu target delay} {
-  set best ""
-  set best_cost 1e9
-  foreach net $nets {
-    set distance [net_distance $net $x $y $dbu]
-    set predicted [expr {[net_arrival $net] + $delay + 0.3 * $distance}]
-    set cost [expr {abs($predicted - $target) + 0.2 * $distance}]
-    if {$cost < $best_cost} {
-      set best [list $net $predicted]
-      set best_cost $cost
-    }
-  }
-  return $best
-}
-
 set macros {}
 foreach entry $::macro_clock_pins {
   lassign $entry pin_name clock launch_names

@@ -7,6 +7,8 @@ set stage [expr {[info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "4_c
 load_design $stage.odb [file tail [lindex [find_sdc_file $stage.odb] 1]]
 if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
   read_spef $::env(RESULTS_DIR)/$stage.spef
+} elseif {$stage eq "5_1_grt"} {
+  estimate_parasitics -global_routing
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement

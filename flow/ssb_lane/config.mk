@@ -66,3 +66,10 @@ export BALANCED_CLOCKS        = clk_core clk_mem
 # The repair at global route stops with GRT-0229 (run L3), so it is left out.
 export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_SCRIPTS)/grt_layers.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
+# Clock gates and macro clock buffers are tapped again on global-route
+# wires. In run L7 the tracker's gated registers came at most 11 ps after
+# the ungated clk_mem registers in the placement estimate, but 27 ps after
+# at global route and 34 ps after in the routed extraction.
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/grt_clock_gates.tcl
+export GATE_SLEW               = 60
+export GATE_TOLERANCE          = 10
