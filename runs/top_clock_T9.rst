@@ -121,10 +121,37 @@ improve by 79 ps and 144 ps. Two errors of the estimate remain:
   hop to ``clkbuf_leaf_3_top_clk_core`` takes 79.5 ps of wire with a 242 ps
   slew at global route.
 
-The next step is to balance with global-route parasitics: measure every tap
-after global route, pad the early ones and move late gates to earlier nets,
-and route the changed nets incrementally before detailed routing. The
-worst setup path of the placement-stage repair stays the stencil ready
+Balance on the global route
+---------------------------
+
+Since this run the global route step ends with ``post_grt.tcl``, which
+measures every tap of the tree step again on the global route's wires (lane
+pairs, the gates below the core gate, the ungated branches, the memory and
+checkpoint gates and the SRAMs), adds delay buffers to the early ones and
+takes buffers of their own chains off the late ones, in up to four rounds
+with an incremental global route after each. The aim is the latest tap less
+its own chain, and for an SRAM its launching registers less 50 ps. Two
+trials ran the global route step again on T9's tree (``4_cts.odb``):
+
+====================================== ===================== =====================
+item, global route, SS                 T9 as run             trial T9h
+====================================== ===================== =====================
+taps (lanes, gates, branches)          480.5 to 649.8 ps     633.9 to 654.5 ps
+top registers of all three clocks      531.4 to 674.7 ps     611.3 to 684.8 ps
+lane clock pins                        247.4 to 272.0 ps     406.6 to 408.7 ps
+memory and checkpoint gates'           553.2 and 557.9 ps    639.0 and 637.8 ps
+registers (mean)
+SRAM clock pins                        (not measured)        575.4 to 611.0 ps
+====================================== ===================== =====================
+
+The first trial (T9g) left the memory and checkpoint gates out and put
+their registers 87 ps before the rest. With them in (T9h) the top's
+registers span 73 ps and the lanes sit with them, but every register now
+comes later, so the insertion limit is missed by more. Bringing the
+latest taps earlier needs their gates moved to earlier nets, which the step
+does not do yet. No detailed route has followed the step.
+
+The worst setup path of the placement-stage repair stays the stencil ready
 input into the window output gates' enables (``sten_ready`` to
 ``u_window.g_output[0].u_data_gate.u_icg``), which has 350 ps outside the
 block and is checked against the gate's own clock, 135 ps before its

@@ -97,6 +97,10 @@ export SKIP_ANTENNA_REPAIR     = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL    = $(TOP_FLOW)/lane_blockages.tcl
+# The clock taps are measured again on the global route and balanced there
+# (post_grt.tcl), since the tree step's placement estimate left the lanes
+# 85 ps early and the east half of the top 50 to 80 ps late in run T9.
+export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/post_grt.tcl
 
 # GDS
 # The lane's layout comes from the lane flow. A trial on an abstract without
