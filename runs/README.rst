@@ -186,3 +186,36 @@ reference. Figures that rest on the macros' typical-only views are estimates.
      - not routed
      - 2,755 and 3,877 hold buffers after the tree; lane registers at 598.5 to 604.9 ps
      - ``top_clock_T7.rst``
+   * - T8
+     - b594c21 (T7's placement)
+     - yeadon_ssb (frozen outline, L7 lane views)
+     - clock tree with per-corner repair, global route; stopped at the start of detailed routing
+     - -122.6 after the repair (SS alone); -312.4 at global route (two-corner session)
+     - -30,453 (global route)
+     - -238.8 (global route, two-corner session)
+     - 0
+     - not routed
+     - 2,689 and 8,012 hold buffers after the tree; top registers up to 883.9 ps at global route
+     - ``top_clock_T9.rst``
+   * - L8
+     - f1557a9 (L7's placement)
+     - ssb_lane (frozen outline, port buffers, gates balanced on the global route)
+     - GDS through the ECO, and a development signoff run
+     - +17.3 at SS before the ECO's repair; +36.2 own flat timing
+     - 0
+     - -28.0 at FF (signoff and own flat timing, 57 endpoints)
+     - 0
+     - 0
+     - 54.4% utilization
+     - ``lane_gates_L8.rst``
+   * - T9
+     - 80030df (T7's placement)
+     - yeadon_ssb (frozen outline, L7 lane views)
+     - clock tree with per-corner repair, global route, detailed route started past the judge
+     - -96.6 after the repair (SS alone); -233.3 at global route (two-corner session)
+     - -15,102 (global route)
+     - -95.0 (global route, two-corner session)
+     - 0
+     - see ``top_clock_T9.rst``
+     - 1,276 and 7,957 hold buffers after the tree; top registers 531.4 to 674.7 ps at global route
+     - ``top_clock_T9.rst``

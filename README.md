@@ -40,11 +40,11 @@ RTL freeze is declared in de9869a (see Status).
 | top outline | 2:1, lanes in a row, channels at most 10 um | 585.36 x 292.68 um frozen, placed in the release run; 568.08 x 284.04 um in run T4 | release run of da8267a, run T4 |
 | top placed WNS | within 5% of 0.941 ns (-47 ps) | -11.9 ps | run T4p |
 | SLVT share | at most 28% of cells | lane 6.2% (L4), 10.2% with SLVT clock trees (L7); top 2.8% (T4p) | runs L4, L7, T4p |
-| skew, insertion | 100 ps, 600/700 ps | lane skew 187.7 ps (L4) and 74.4 ps (L7), insertion 333.9 ps (own checks, L7); top: lane registers at 598.5 to 604.9 ps, the top's own at 644.3 ps mean (T7 tree, estimate); top port skew 125 ps against signoff's 47 ps (T4 signoff) | L4, L7, runs T7, T4 |
-| crossing offset | 60 ps | lane 87.9 ps (L4), 79.8 ps (L7), own check; at the top the lanes' clk_mem registers come 51.5 ps after their clk_core ones (T7 tree, estimate) | runs L4, L7, T7 |
+| skew, insertion | 100 ps, 600/700 ps | lane skew 74.2 ps clk_core and 48.7 ps clk_mem, insertion 325.8 ps (own checks, L8); top at global route (estimate): registers 531.4 to 674.7 ps, lanes' registers about 480 to 505 ps (T9); 611.3 to 684.8 ps with the lanes level after the global-route balance (trial T9h); top port skew 125 ps against signoff's 47 ps (T4 signoff) | L8, runs T9, T4 |
+| crossing offset | 60 ps | lane 87.9 ps (L4), 79.8 ps (L7), 56.7 ps at SS and 45.7 ps at FF (L8, passes), own check; at the top the lanes' clk_mem registers come 45 ps after their clk_core ones on L7's views (T9 tree, estimate), whose clk_mem pin is 28.1 fF against L8's 1.43 fF | runs L4, L7, L8, T9 |
 | static IR drop | 1% lane, 2% top | lane 1.18% VDD, 1.02% VSS (L4 signoff), 0.73% and 0.69% with denser M5 over the queue macros (L7 signoff); top not measured (T4's workload failed on scan_out) | L4, L7 signoff |
-| setup and hold at SS and FF, both modes | no violation | lane: setup -35.7 ps, hold -113.4 ps (L4 signoff); after the ECO setup met, hold -11.2 ps at FF (L5, development run) and -5.6 ps at FF on 5 endpoints (L7 signoff); top: setup -220.8 ps, hold -65.1 ps (T4 signoff) | L4, L5, L7, T4 signoff |
-| DRC, LVS | clean | lane: DRC, LVS and routing pass in signoff (L4), one M4 short after the ECO in L7; top: DRC and LVS pass (T4 signoff, DRC on 331 of 1,653 windows) | L4, T4 signoff |
+| setup and hold at SS and FF, both modes | no violation | lane: setup -35.7 ps, hold -113.4 ps (L4 signoff); after the ECO setup met, hold -5.6 ps at FF on 5 endpoints (L7 signoff) and -28.0 ps on 57 (L8 signoff); top: setup -220.8 ps, hold -65.1 ps (T4 signoff); -233.3 ps and -95.0 ps at global route (T9) | L4, L7, L8, T4 signoff, run T9 |
+| DRC, LVS | clean | lane: DRC, LVS and routing pass in signoff (L4, L8), one M4 short after the ECO in L7; top: DRC and LVS pass (T4 signoff, DRC on 331 of 1,653 windows) | L4, L8, T4 signoff |
 
 Figures come from the commits and runs named in `runs/README.rst`. The macro
 views are typical-only, so every timing figure that rests on them is an
@@ -197,6 +197,20 @@ The first full pass:
   644 ps mean, because its delay chains overshoot on some gated trees and
   the SRAM clock buffers are chosen again after the chains
   (runs/top_clock_T7.rst).
+
+- Run T9 (tree of 80030df on T7's placement, lanes of L7) gives each SRAM
+  a delay chain of its own (leads 41 to 60 ps against -94 to +198 ps in
+  T8), swaps the top's clock gates to SLVT, widens the tree's upper nets and
+  estimates them so. At global route its top registers come at 531.4 to
+  674.7 ps (T8: up to 883.9 ps) and the judge reads setup -233.3 ps and
+  hold -95.0 ps (T8: -312.4 and -238.8 ps). The lanes come about 85 ps
+  early and the east half of the top 50 to 80 ps late against the tree
+  step's estimate, so the taps are now balanced again on the global route
+  (`post_grt.tcl`, trial T9h: taps within 21 ps, but later, so the 600 ps
+  insertion is missed by more). Records: runs/top_clock_T9.rst.
+- Run L8 balances the lane's clock gates on its global route and buffers
+  both clock pins. Its crossing offset passes (56.7 ps), but hold at FF is
+  -28.0 ps on 57 endpoints after the ECO's re-route (runs/lane_gates_L8.rst).
 
 Weaknesses that are known and not yet answered:
 
