@@ -211,11 +211,11 @@ reference. Figures that rest on the macros' typical-only views are estimates.
    * - T9
      - 80030df (T7's placement)
      - yeadon_ssb (frozen outline, L7 lane views)
-     - clock tree with per-corner repair, global route, detailed route started past the judge
+     - clock tree with per-corner repair, global route, detailed route past the judge, stopped after six passes
      - -96.6 after the repair (SS alone); -233.3 at global route (two-corner session)
      - -15,102 (global route)
      - -95.0 (global route, two-corner session)
      - 0
-     - see ``top_clock_T9.rst``
+     - 748 after six passes, 735 of them RECTONLY on the double-width clock nets
      - 1,276 and 7,957 hold buffers after the tree; top registers 531.4 to 674.7 ps at global route
      - ``top_clock_T9.rst``

@@ -121,6 +121,40 @@ improve by 79 ps and 144 ps. Two errors of the estimate remain:
   hop to ``clkbuf_leaf_3_top_clk_core`` takes 79.5 ps of wire with a 242 ps
   slew at global route.
 
+Detailed routing of T9 was stopped after six passes: 18,348, 3,717, 2,694,
+1,196, 886 and 748 violations (T4 reached none after its fifth). Of the 748
+in the report after the fifth pass (``5_route_drc.rpt-5.rpt``), 735 were
+RECTONLY violations on the M4 and M5 vias of the double-width clock nets
+(``clknet_2_3_0_top_clk_core_regs``, ``clknet_1_1_0_top_clk_core`` and the
+like), 12 metal spacing and one short. ASAP7 allows only rectangles on M2
+to M7, and a via on a wire twice the default width leaves an L-shaped
+union. Since this record the upper tree's nets keep the default width and
+only double spacing, and the tree step estimates clock wires as M6.
+
+Two more global routes ran after the step below was added (no repair after
+the tree in T9s, both repair sessions in T10):
+
+============================================ ===================== =====================
+item, global route, SS                       T9s                   T10
+============================================ ===================== =====================
+lane views                                   L7                    L8
+clock nets above the registers               double spacing        double width and
+                                                                   spacing
+taps before the balance                      523.6 to 779.2 ps     502.8 to 686.4 ps
+taps after the balance (SRAMs apart)         737.8 to 771.1 ps     656.4 to 686.5 ps
+top registers after the balance              716.0 to 805.1 ps     639.2 to 715.6 ps
+lane clock pins after the balance            516.7 to 532.5 ps     408.3 to 410.4 ps
+judge before the balance (two corners)       -298.4 ps, -249.4 ps  -234.9 ps, -113.8 ps
+============================================ ===================== =====================
+
+Without the double width the upper tree comes about 100 ps later at global
+route. With L8's buffered clock pins, the lane gates' clk_mem and clk_core
+outputs reach the lane within 1.4 ps of each other (34 to 35 ps on L7's
+views). The flow keeps double spacing alone, which routes as the tree
+builder's own root rule did in T4, until a double-width rule with vias that
+keep every union a rectangle has been routed; neither T9s nor T10 went on to
+detailed routing.
+
 Balance on the global route
 ---------------------------
 

@@ -65,10 +65,10 @@ export SCAN_CLOCK_GATES = u_clock_unit.u_top_core_gate.u_icg clk_core \
                           u_clock_unit.u_ckpt_gate.u_icg clk_ckpt
 
 # CLOCK TREE
-# Clock wires are estimated as M6 at double width (parasitics.tcl). The SRAM
+# Clock wires are estimated as M6 (parasitics.tcl). The SRAM
 # clock pins, the lane gate pairs and the memory and checkpoint gates come off
 # the clock net before the tree is built. The post-tree hook feeds the gates
-# from a trunk, balances every gate and SRAM with delay chains, widens the
+# from a trunk, balances every gate and SRAM with delay chains, spaces the
 # tree's upper nets and reads the SDC again with port delays taken from the
 # built tree. Timing repair follows in one session a corner (top.mk).
 export LAYER_PARASITICS_FILE  = $(TOP_FLOW)/parasitics.tcl

@@ -403,11 +403,14 @@ dict for {name entry} $hung {
 }
 close $report
 
-# CLOCK WIRE WIDTH
-# Every tree net that drives no register is routed at double width and
-# spacing on M4 to M7. At global route in run T8, single hops of the upper
-# tree took 77 to 128 ps of wire at the fast corner, with 385 ps of slew.
-create_ndr -name clock_double -width {M4:M7 *2} -spacing {M4:M7 *2}
+# CLOCK WIRE SPACING
+# Every tree net that drives no register is routed at double spacing on M4
+# to M7. At global route in run T8, single hops of the upper tree took 77 to
+# 128 ps of wire at the fast corner, with 385 ps of slew. Double width as
+# well took 56 ps off the top's registers at global route (trial T9y), but
+# in run T9 the detailed router left over 700 RECTONLY violations on those
+# nets' M4 and M5 vias after six passes.
+create_ndr -name clock_double -spacing {M4:M7 *2}
 set ndr [$block findNonDefaultRule clock_double]
 set wide 0
 set queue [list $port_net]
@@ -433,7 +436,7 @@ while {[llength $queue]} {
     incr wide
   }
 }
-utl::info FLW 986 "$wide clock nets at double width"
+utl::info FLW 986 "$wide clock nets at double spacing"
 
 # CONSTRAINTS FROM THE BUILT TREE
 # Port delays count from the mean arrival of the built tree, so the SDC is read

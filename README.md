@@ -200,10 +200,13 @@ The first full pass:
 
 - Run T9 (tree of 80030df on T7's placement, lanes of L7) gives each SRAM
   a delay chain of its own (leads 41 to 60 ps against -94 to +198 ps in
-  T8), swaps the top's clock gates to SLVT, widens the tree's upper nets and
-  estimates them so. At global route its top registers come at 531.4 to
-  674.7 ps (T8: up to 883.9 ps) and the judge reads setup -233.3 ps and
-  hold -95.0 ps (T8: -312.4 and -238.8 ps). The lanes come about 85 ps
+  T8), swaps the top's clock gates to SLVT and routes the tree's upper nets
+  at double width and spacing. At global route its top registers come at
+  531.4 to 674.7 ps (T8: up to 883.9 ps) and the judge reads setup
+  -233.3 ps and hold -95.0 ps (T8: -312.4 and -238.8 ps). Its detailed
+  route was stopped after six passes with 748 violations, 735 of them
+  RECTONLY on the double-width clock nets' vias, so those nets now keep the
+  default width with double spacing. The lanes come about 85 ps
   early and the east half of the top 50 to 80 ps late against the tree
   step's estimate, so the taps are now balanced again on the global route
   (`post_grt.tcl`, trial T9h: taps within 21 ps, but later, so the 600 ps
