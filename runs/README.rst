@@ -219,3 +219,14 @@ reference. Figures that rest on the macros' typical-only views are estimates.
      - 748 after six passes, 735 of them RECTONLY on the double-width clock nets
      - 1,276 and 7,957 hold buffers after the tree; top registers 531.4 to 674.7 ps at global route
      - ``top_clock_T9.rst``
+   * - T10
+     - 2c35d18 (T7's placement)
+     - yeadon_ssb (frozen outline, L8 lane views)
+     - clock tree with per-corner repair, global route with the balance on its wires
+     - -234.9 at global route, before the balance (two-corner session)
+     - -18,477 (global route)
+     - -113.8 (global route, two-corner session)
+     - 0
+     - not routed
+     - top registers 639.2 to 715.6 ps after the balance, lanes level
+     - ``top_clock_T9.rst``
