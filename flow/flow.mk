@@ -44,7 +44,7 @@ GRT_JUDGE_FLAGS = $(if $(filter report,$(GRT_JUDGE)),--report-only,)
 
 lane-grt: lane-cts
 	$(LANE_ORFS) grt
-	$(PYTHON_EXE) flow/scripts/judge_global_route.py $(LANE_LOGS)/5_1_grt.json \
+	$(PYTHON_EXE) flow/scripts/judge_global_route.py $(LANE_LOGS)/5_1_grt_balanced.json \
 	  --setup-limit $(GRT_SETUP_LIMIT) --hold-limit $(GRT_HOLD_LIMIT) $(GRT_JUDGE_FLAGS)
 
 lane-route: lane-grt

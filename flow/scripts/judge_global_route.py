@@ -4,7 +4,7 @@ import json
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("metrics", help="ORFS metrics of the global route step (5_1_grt.json)")
+parser.add_argument("metrics", help="slack after the clock balance that ends the global route step (5_1_grt_balanced.json)")
 parser.add_argument("--setup-limit", type=float, required=True, help="worst setup slack allowed, ps")
 parser.add_argument("--hold-limit", type=float, required=True, help="worst hold slack allowed, ps")
 parser.add_argument("--report-only", action="store_true",

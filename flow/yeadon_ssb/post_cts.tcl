@@ -403,27 +403,32 @@ dict for {name entry} $hung {
 }
 close $report
 
-# CLOCK WIRE SPACING
-# Every tree net that drives no register is routed at double spacing on M4
-# to M7. At global route in run T8, single hops of the upper tree took 77 to
-# 128 ps of wire at the fast corner, with 385 ps of slew. Double width as
-# well took 56 ps off the top's registers at global route (trial T9y), but
-# in run T9 the detailed router left over 700 RECTONLY violations on those
-# nets' M4 and M5 vias after six passes.
-create_ndr -name clock_double -spacing {M4:M7 *2}
-set ndr [$block findNonDefaultRule clock_double]
+# WIDE CLOCK WIRES
+# Every tree net that drives no register is routed wide on M4 to M7, at the
+# widths of the layers' width tables (0.12 um on M4 and M5, 0.16 um on M6
+# and M7) with the 0.072 um spacing that wide metal needs. Double width is
+# not in those tables, and in run T9 it left over 700 RECTONLY violations
+# on the nets' vias after six passes of the detailed router; double spacing
+# alone put the top's registers about 100 ps later at global route (trial
+# T9s). Nets that reach a macro pin keep the default rule, because the
+# SRAMs' and lanes' pins sit at the default pitch.
+create_ndr -name clock_wide -width {M4:M5 0.12 M6:M7 0.16} -spacing {M4:M7 0.072}
+set ndr [$block findNonDefaultRule clock_wide]
 set wide 0
 set queue [list $port_net]
 while {[llength $queue]} {
   set queue [lassign $queue net]
   set registers 0
+  set macros 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
+    if {[[$inst getMaster] isBlock]} {
+      incr macros
+    } elseif {[string match BUF* $master]} {
       lappend queue {*}[lsearch -all -inline -not [list [[$inst findITerm Y] getNet]] NULL]
     } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
       lappend queue {*}[lsearch -all -inline -not [list [[$inst findITerm GCLK] getNet]] NULL]
@@ -431,12 +436,12 @@ while {[llength $queue]} {
       incr registers
     }
   }
-  if {!$registers} {
+  if {!$registers && !$macros} {
     $net setNonDefaultRule $ndr
     incr wide
   }
 }
-utl::info FLW 986 "$wide clock nets at double spacing"
+utl::info FLW 986 "$wide clock nets wide"
 
 # CONSTRAINTS FROM THE BUILT TREE
 # Port delays count from the mean arrival of the built tree, so the SDC is read

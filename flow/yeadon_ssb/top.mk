@@ -45,7 +45,7 @@ TOP_LOGS             = $(TOP_WORK)/logs/asap7/yeadon_ssb/base
 
 top-grt: top-cts
 	$(TOP_ORFS) grt
-	$(PYTHON_EXE) flow/scripts/judge_global_route.py $(TOP_LOGS)/5_1_grt.json \
+	$(PYTHON_EXE) flow/scripts/judge_global_route.py $(TOP_LOGS)/5_1_grt_balanced.json \
 	  --setup-limit $(TOP_GRT_SETUP_LIMIT) --hold-limit $(TOP_GRT_HOLD_LIMIT) $(GRT_JUDGE_FLAGS)
 
 top-route: top-grt
