@@ -230,3 +230,25 @@ reference. Figures that rest on the macros' typical-only views are estimates.
      - not routed
      - top registers 639.2 to 715.6 ps after the balance, lanes level
      - ``top_clock_T9.rst``
+   * - T11c
+     - dd84938 (T10's tree)
+     - yeadon_ssb (frozen outline, L8 lane views)
+     - global route with wide upper clock nets; detailed route stopped after its first pass
+     - -147.4 at global route (SS alone)
+     - -13,282 (global route)
+     - -36.9 at FF (global route, FF alone)
+     - 0
+     - 20,233 after the first pass, 1,226 of them RECTONLY on the wide nets
+     - top registers 507.0 to 577.2 ps at global route
+     - ``top_clock_T11.rst``
+   * - T11s
+     - dd84938 (T10's tree)
+     - yeadon_ssb (frozen outline, L8 lane views)
+     - global route with double-spacing upper clock nets, detailed route
+     - -151.4 at global route (SS alone)
+     - -19,976 (global route)
+     - (not probed at global route)
+     - 0
+     - (detailed route running at the time of this row)
+     - top registers 656.4 to 743.2 ps at global route
+     - ``top_clock_T11.rst``

@@ -67,7 +67,7 @@ if {$core_pads} {
     remove_buffer [[net_driver [$core_input getNet]] getInst]
   }
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
 }
 utl::info FLW 994 "$core_pads buffers taken off the core gate's chain"
@@ -149,6 +149,9 @@ utl::info FLW 992 [format "clock taps on the global route: %d taps, %.1f to %.1f
   [tcl::mathfunc::max {*}[dict values $arrivals]] $target]
 
 # ROUNDS
+# The incremental routes allow congestion. In trial T12t the fourth round's
+# route ended with one track of overflow in a few gcells (GRT-0116), which
+# stopped the step before it wrote its database.
 for {set round 1} {$round <= 4} {incr round} {
   set changes {}
   global_route -start_incremental
@@ -177,7 +180,7 @@ for {set round 1} {$round <= 4} {incr round} {
     }
   }
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
   utl::info FLW 993 [format "clock taps round %d on the global route: %d changed (%s)" \
     $round [llength $changes] [join $changes {, }]]

@@ -1,0 +1,136 @@
+T11: wide clock nets and the core gate's chain
+==============================================
+
+Run T10 showed the top's registers at 639.2 to 715.6 ps on its global route
+after the balance, against the 600 ps insertion limit. Two causes were found
+in its reports and in a trace of the latest register:
+
+- The upper tree's hops still took tens of picoseconds of wire each. Double
+  spacing alone leaves the wire at the default width, 20 ohm/um on M4 and
+  12 ohm/um on M6. Double width is not a legal width in ASAP7: the M4 to M7
+  width tables allow 0.024 or 0.12 um on M4 and M5 and 0.032 or 0.16 um on
+  M6 and M7, and T9's double-width nets ended in RECTONLY violations.
+- The tree step padded the core gate with four buffers (about 90 ps),
+  because its placement estimate had the lanes later than every tap below
+  the gate. On the global route the lanes came early, so the balance then
+  padded the lanes as well, and every top register carried the core gate's
+  chain.
+
+Changes (dd84938):
+
+- The upper tree's nets (those that drive no register) use the rule
+  ``clock_wide``: 0.12 um on M4 and M5, 0.16 um on M6 and M7, 0.072 um
+  spacing (the spacing table's value for wide metal). Nets that reach an
+  SRAM or lane pin keep the default rule, because those pins sit at the
+  default pitch.
+- ``post_grt.tcl`` takes the core gate's chain off before it measures the
+  taps, and the memory and checkpoint gates' chains (behind the gate) may now
+  shrink as well as grow.
+- The global-route judge of both levels reads slack written at the end of
+  the balance (``5_1_grt_balanced.json``), since the flow takes its metrics
+  before the hook.
+
+Trials on T10's tree
+--------------------
+
+Each trial ran the global route step on T10's ``4_cts.odb`` (tree, chains
+and both repair sessions of 2c35d18, lanes of L8) with a hook that moved
+T10's double-width nets to the new rule. Figures at global route come from
+a session at one corner on ``5_1_grt.odb`` with ``estimate_parasitics
+-global_routing``.
+
+============================== ============ ============ ============ ============
+item, global route             T10          T11          T11b         T11c
+============================== ============ ============ ============ ============
+upper tree nets                double width wide, all    wide, all    wide, 36 nets
+                               and spacing                            to macro pins
+                                                                      default
+core gate's chain              kept         kept         taken off    taken off
+divided gates' chains          grow only    grow only    grow only    grow and shrink
+taps before the balance (ps)   502.8-686.4  474.7-593.0  424.3-607.2  424.8-608.8
+balance target (ps)            668.1        573.0        518.1        524.3
+top clk_core registers (ps)    639.2-715.6  547.8-622.2  (not probed) 507.0-577.2
+lane clock pins (ps)           408.1-411.8  308.2-327.1  (not probed) 257.4-279.4
+setup, SS (ps)                 -170.4       -174.0       (not probed) -147.4
+hold, FF (ps)                  (not probed) -16.0        (not probed) -36.9
+============================== ============ ============ ============ ============
+
+In T11b the memory and checkpoint gates stayed at 598 to 601 ps, 80 ps
+after every other tap, because their chains could only grow. T11c is the
+flow of dd84938 on T10's tree. Its mean register arrival is 525.0 ps for
+clk_core and 519.2 ps for clk_mem, and the lanes' registers come at about
+512 to 535 ps with the lane's own 255 ps. The global route has no overflow
+and 1,376,938 um of wire (T10: 1,362,788 um).
+
+The latest registers in T11c are those of one leaf of
+``u_window.g_buffer[4].entry0``, whose buffer drives 13 registers up to
+40 um away (162 ps of slew at SS in T11). The same leaf gives the worst
+hold path at FF, a scan link inside that tree with 94 ps between launch and
+capture clocks. The worst setup paths are port budgets: ``sten_ready``
+(350 ps outside the block) into the halo SRAMs' addresses across the die,
+and ``fab_rsp_tag`` into ``u_lane_6`` at clk_mem.
+
+Detailed route of the wide nets
+-------------------------------
+
+T11c went on to detailed routing (``do-5_2_route``, 8 threads). Its first
+pass ended with 20,233 violations (T9: 18,348), 1,226 of them RECTONLY:
+
+========== ====== ====== ====== ======
+layer      M4     M5     M6     M7
+========== ====== ====== ====== ======
+Rect Only  887    279    52     8
+========== ====== ====== ====== ======
+
+In T9 the RECTONLY violations of the double-width nets stayed through six
+passes, and the router reports them at small jogs where a wide wire meets a
+via pad or a narrow piece of the same net. The default vias' pads are
+narrower than a wide wire and reach past its end. The run was stopped after
+the first pass, so the wide rule is not yet routable. A rule whose vias have
+square pads of the wire's width on each wide layer (so that every union of
+pad and wire stays a rectangle) is the next thing to try; a test on the lane
+was started in this session (below).
+
+Fallbacks at global route
+-------------------------
+
+The same hook on T10's tree, with the other clock rules, and one more trial
+of the tree step:
+
+================================ ============== ============== ==============
+item, global route, SS           T11c (wide)    T11s           T11t
+================================ ============== ============== ==============
+upper tree nets                  wide           double spacing double spacing
+clock nets' layers               M4 to M7       M4 to M7       M6 and M7
+taps before the balance (ps)     424.8-608.8    445.4-713.1    419.8-638.4
+balance target (ps)              524.3          698.2          618.4
+top clk_core registers (ps)      507.0-577.2    656.4-743.2    585.3-684.9
+lane clock pins (ps)             257.4-279.4    435.6-448.8    358.9-369.1
+setup WNS (ps)                   -147.4         -151.4         -472.2
+setup TNS (ns)                   -13.3          -20.0          -49.3
+================================ ============== ============== ==============
+
+With the clock nets on M6 and M7 alone (T11t) the tree came 80 ps earlier
+than in T11s, but the signal nets lost those layers: setup fell to
+-472.2 ps (``u_ckpt_stage.write_data_q[151]``). T11s is the rule that
+routed clean in T4, so it is the one taken to GDS in this session, and its
+registers miss the 600 ps limit by 143 ps at global route.
+
+Trial T12t ran the tree step of dd84938 on T7's placement with the tree
+builder's clusters limited to 20 um (``CTS_CLUSTER_DIAMETER``), to shorten
+leaf wires like the one above. It made 598 wide nets, kept one pad on the
+core gate and aimed the balance at 548.7 ps (T11c: 524.3 ps). The
+balance's fourth incremental route then ended with one track of overflow in
+a few gcells (GRT-0116), which stopped the step before it wrote its
+database. The balance's incremental routes now allow congestion.
+
+Incremental ECO routing
+-----------------------
+
+A top ECO that routes only the nets that a repair touches was tried on L8's
+routed lane (slew and hold repair one corner a session, the touched nets'
+wires destroyed and marked in an incremental global route, then
+``detailed_route`` on the routed database). The first pass of the detailed
+router reported 653,807 violations at 80% and was stopped, as the kept
+wires had done in run L3. The script was not kept, so the top still has no
+ECO stage.
