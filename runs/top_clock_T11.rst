@@ -84,8 +84,9 @@ Rect Only  887    279    52     8
 
 In T9 the RECTONLY violations of the double-width nets stayed through six
 passes, and the router reports them at small jogs where a wide wire meets a
-via pad or a narrow piece of the same net. The default vias' pads are
-narrower than a wide wire and reach past its end. The run was stopped after
+via pad or a narrow piece of the same net. The most likely cause is that
+the default vias' pads are narrower than a wide wire and reach past its
+end, which was not confirmed on T11c's geometry. The run was stopped after
 the first pass, so the wide rule is not yet routable. A rule whose vias have
 square pads of the wire's width on each wide layer (so that every union of
 pad and wire stays a rectangle) is the next thing to try; a test on the lane

@@ -403,17 +403,17 @@ dict for {name entry} $hung {
 }
 close $report
 
-# WIDE CLOCK WIRES
-# Every tree net that drives no register is routed wide on M4 to M7, at the
-# widths of the layers' width tables (0.12 um on M4 and M5, 0.16 um on M6
-# and M7) with the 0.072 um spacing that wide metal needs. Double width is
-# not in those tables, and in run T9 it left over 700 RECTONLY violations
-# on the nets' vias after six passes of the detailed router; double spacing
-# alone put the top's registers about 100 ps later at global route (trial
-# T9s). Nets that reach a macro pin keep the default rule, because the
-# SRAMs' and lanes' pins sit at the default pitch.
-create_ndr -name clock_wide -width {M4:M5 0.12 M6:M7 0.16} -spacing {M4:M7 0.072}
-set ndr [$block findNonDefaultRule clock_wide]
+# CLOCK WIRE SPACING
+# Every tree net that drives no register is routed at double spacing on M4
+# to M7. Nets that reach a macro pin keep the default rule, because the
+# SRAMs' and lanes' pins sit at the default pitch. Wide nets (0.12 um on M4
+# and M5, 0.16 um on M6 and M7, the width tables' values) brought the top's
+# registers about 150 ps earlier at global route (trial T11c), but left
+# 1,226 RECTONLY violations at small jogs of those nets after the detailed
+# router's first pass. Double width is not in the width tables at all (run
+# T9).
+create_ndr -name clock_double -spacing {M4:M7 *2}
+set ndr [$block findNonDefaultRule clock_double]
 set wide 0
 set queue [list $port_net]
 while {[llength $queue]} {
@@ -441,7 +441,7 @@ while {[llength $queue]} {
     incr wide
   }
 }
-utl::info FLW 986 "$wide clock nets wide"
+utl::info FLW 986 "$wide clock nets at double spacing"
 
 # CONSTRAINTS FROM THE BUILT TREE
 # Port delays count from the mean arrival of the built tree, so the SDC is read
