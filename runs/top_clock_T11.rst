@@ -87,10 +87,32 @@ passes, and the router reports them at small jogs where a wide wire meets a
 via pad or a narrow piece of the same net. The most likely cause is that
 the default vias' pads are narrower than a wide wire and reach past its
 end, which was not confirmed on T11c's geometry. The run was stopped after
-the first pass, so the wide rule is not yet routable. A rule whose vias have
-square pads of the wire's width on each wide layer (so that every union of
-pad and wire stays a rectangle) is the next thing to try; a test on the lane
-was started in this session (below).
+the first pass, so the wide rule is not yet routable with the default
+vias.
+
+Trial L8w tried vias whose pads on each wide layer are squares of the
+wire's width, so that pad and wire merge into one rectangle
+(``flow/yeadon_ssb/clock_vias.lef`` holds the same vias for M3 to M7). It
+ran the global route and detailed route of run L8's lane with 30 of the
+lane's upper clock nets at 0.12 um on M4 and M5 and those vias in the rule.
+The router used them (188 VIA34W and 126 VIA45W on those nets) and ended
+clean:
+
+====== ========== ==========================
+pass   violations RECTONLY (M4, M5)
+====== ========== ==========================
+0      7,557      12, 20
+1      1,024      12, 12
+2      784        4, 12
+3      53         0, 0
+4      6          0, 0
+5      0          0, 0
+====== ========== ==========================
+
+The lane had no trial without those vias, so this shows that the rule can
+route clean, not yet that the vias alone clear T11c's violations. The top
+flow has both rules behind ``CLOCK_NET_RULE`` (``spaced`` by default, or
+``wide``) until a wide top has been routed.
 
 Fallbacks at global route
 -------------------------

@@ -81,6 +81,17 @@ export TOP_SDC_FILE           = $(SDC_FILE)
 # 589.5 ps in run T8, and at 565.0 ps with the larger ones on the same
 # placement (trial T9w).
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+# CLOCK_NET_RULE sets the rule of the upper tree's nets (post_cts.tcl):
+# "spaced" (double spacing, routed clean in runs T4 and T11s) or "wide"
+# (0.12 um on M4 and M5, 0.16 um on M6 and M7, with the square-pad vias of
+# clock_vias.lef). Wide nets brought the top's registers about 150 ps earlier
+# at global route (trial T11c). With the default vias they left RECTONLY
+# violations; with the square-pad vias 30 wide nets of a lane routed clean
+# (trial L8w), but no top has been routed so yet.
+export CLOCK_NET_RULE        ?= spaced
+ifeq ($(CLOCK_NET_RULE),wide)
+export ADDITIONAL_LEFS       += $(TOP_FLOW)/clock_vias.lef
+endif
 export SRAM_CLOCK_LEAD_PS    ?= 50
 
 # ROUTING

@@ -403,17 +403,18 @@ dict for {name entry} $hung {
 }
 close $report
 
-# CLOCK WIRE SPACING
-# Every tree net that drives no register is routed at double spacing on M4
-# to M7. Nets that reach a macro pin keep the default rule, because the
-# SRAMs' and lanes' pins sit at the default pitch. Wide nets (0.12 um on M4
-# and M5, 0.16 um on M6 and M7, the width tables' values) brought the top's
-# registers about 150 ps earlier at global route (trial T11c), but left
-# 1,226 RECTONLY violations at small jogs of those nets after the detailed
-# router's first pass. Double width is not in the width tables at all (run
-# T9).
-create_ndr -name clock_double -spacing {M4:M7 *2}
-set ndr [$block findNonDefaultRule clock_double]
+# CLOCK NET RULE
+# Every tree net that drives no register gets the rule that CLOCK_NET_RULE
+# names (config.mk). Nets that reach a macro pin keep the default rule,
+# because the SRAMs' and lanes' pins sit at the default pitch. Double width
+# is not in the width tables at all (run T9).
+if {$::env(CLOCK_NET_RULE) eq "wide"} {
+  create_ndr -name clock_upper -width {M4:M5 0.12 M6:M7 0.16} -spacing {M4:M7 0.072} \
+    -via {VIA34W VIA45W VIA56W VIA67W}
+} else {
+  create_ndr -name clock_upper -spacing {M4:M7 *2}
+}
+set ndr [$block findNonDefaultRule clock_upper]
 set wide 0
 set queue [list $port_net]
 while {[llength $queue]} {
@@ -441,7 +442,7 @@ while {[llength $queue]} {
     incr wide
   }
 }
-utl::info FLW 986 "$wide clock nets at double spacing"
+utl::info FLW 986 "$wide clock nets under the $::env(CLOCK_NET_RULE) rule"
 
 # CONSTRAINTS FROM THE BUILT TREE
 # Port delays count from the mean arrival of the built tree, so the SDC is read
