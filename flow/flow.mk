@@ -125,28 +125,36 @@ lane-clock-report:
 
 # Timing and slew ECO on the routed lane, in the variant LANE_ECO_VARIANT,
 # one corner a session: SS repairs slew, setup and hold, FF repairs hold and
-# routes. The script writes that variant's 6_1_fill.odb and .sdc, and the
-# flow's final report and GDS follow from them. ECO_GATE_SLEW (ps) is the
-# output slew at SS above which a tree's clock gate is sized up. The ECO's
-# full re-route moves slew and hold after the last repair: in run L7 a
-# tracker net went from 255 ps to 427 ps at SS, and FF hold from +10.1 ps
-# to -5.6 ps. The margins cover part of that. Hold stays at 15 ps: before
-# run L8's FF repair, 356 endpoints were under 15 ps and 2,602 under 20 ps,
-# and a 25 ps margin stopped the repair after 2,181 buffers (RSZ-0060).
+# routes the lane again with the unchanged nets in their own guides, and the
+# routed result is then extracted and judged again at SS (slew, setup) and at
+# FF (hold), with one more repair and route for a miss. A last session fills
+# and writes that variant's 6_1_fill.odb and .sdc, from which the flow's
+# final report and GDS follow. ECO_GATE_SLEW (ps) is the output slew at SS
+# above which a tree's clock gate is sized up. Hold
+# stays at 15 ps: before run L8's FF repair, 356 endpoints were under 15 ps
+# and 2,602 under 20 ps, and a 25 ps margin stopped the repair after 2,181
+# buffers (RSZ-0060). The checks after routing aim lower (ECO_CHECK_*),
+# because they see the routed wires.
 LANE_ECO_VARIANT ?= eco
 LANE_ECO_RESULTS  = $(LANE_WORK)/results/asap7/ssb_lane/$(LANE_ECO_VARIANT)
 ECO_GATE_SLEW    ?= 60
 ECO_SLEW_MARGIN  ?= 25
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN  ?= 15
+ECO_CHECK_SLEW_MARGIN ?= 10
+ECO_CHECK_HOLD_MARGIN ?= 5
+ECO_STEPS = repair:slow repair:fast check:slow check:fast fill:fast
 
 .PHONY: lane-eco
 lane-eco: lane-route
-	for corner in slow fast; do \
+	for session in $(ECO_STEPS); do \
+	  step=$${session%:*}; corner=$${session#*:}; \
 	  $(LANE_ORFS) FLOW_VARIANT=$(LANE_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_lane.tcl \
-	    RUN_LOG_NAME_STEM=5_4_eco_$$corner CORNERS=$$corner ECO_SOURCE=$(abspath $(LANE_RESULTS))/5_route.odb \
-	    ECO_GATE_SLEW=$(ECO_GATE_SLEW) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-	    SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) || exit 1; \
+	    RUN_LOG_NAME_STEM=5_4_eco_$${step}_$$corner ECO_STEP=$$step CORNERS=$$corner \
+	    ECO_SOURCE=$(abspath $(LANE_RESULTS))/5_route.odb ECO_GATE_SLEW=$(ECO_GATE_SLEW) \
+	    ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) \
+	    HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) ECO_CHECK_SLEW_MARGIN=$(ECO_CHECK_SLEW_MARGIN) \
+	    ECO_CHECK_HOLD_MARGIN=$(ECO_CHECK_HOLD_MARGIN) || exit 1; \
 	done
 	cp $(LANE_ECO_RESULTS)/6_1_fill.sdc $(LANE_ECO_RESULTS)/6_final.sdc
 	$(LANE_ORFS) FLOW_VARIANT=$(LANE_ECO_VARIANT) do-6_report do-gds
