@@ -252,3 +252,14 @@ reference. Figures that rest on the macros' typical-only views are estimates.
      - (detailed route running at the time of this row)
      - top registers 656.4 to 743.2 ps at global route
      - ``top_clock_T11.rst``
+   * - L9
+     - aef9e5e (L8's routed lane)
+     - ssb_lane (frozen outline)
+     - ECO with guides kept and checks after routing, views, own checks, development signoff
+     - +22.5 (flow report, both corners)
+     - 0
+     - +12.7 at FF (signoff)
+     - 0
+     - 0 (signoff routing and LVS pass)
+     - 54.4% utilization
+     - ``lane_eco_L9.rst``

@@ -40,10 +40,10 @@ RTL freeze is declared in de9869a (see Status).
 | top outline | 2:1, lanes in a row, channels at most 10 um | 585.36 x 292.68 um frozen, placed in the release run; 568.08 x 284.04 um in run T4 | release run of da8267a, run T4 |
 | top placed WNS | within 5% of 0.941 ns (-47 ps) | -11.9 ps | run T4p |
 | SLVT share | at most 28% of cells | lane 6.2% (L4), 10.2% with SLVT clock trees (L7); top 2.8% (T4p) | runs L4, L7, T4p |
-| skew, insertion | 100 ps, 600/700 ps | lane skew 74.2 ps clk_core and 48.7 ps clk_mem, insertion 325.8 ps (own checks, L8); top at global route (estimate), lanes level after the balance: registers 656.4 to 743.2 ps with double-spacing upper nets (T11s), 507.0 to 577.2 ps with wide ones (trial T11c, not routable yet); top port skew 125 ps against signoff's 47 ps (T4 signoff) | L8, runs T11s, T11c, T4 |
-| crossing offset | 60 ps | lane 87.9 ps (L4), 79.8 ps (L7), 56.7 ps at SS and 45.7 ps at FF (L8, passes), own check; at the top the lanes' clk_mem registers come 45 ps after their clk_core ones on L7's views (T9 tree, estimate), whose clk_mem pin is 28.1 fF against L8's 1.43 fF | runs L4, L7, L8, T9 |
+| skew, insertion | 100 ps, 600/700 ps | lane skew 74.2 ps clk_core and 48.7 ps clk_mem, insertion 325.8 ps (own checks, L8), clk_core skew 56.6 ps and insertion 306.6 ps (L9); top at global route (estimate), lanes level after the balance: registers 656.4 to 743.2 ps with double-spacing upper nets (T11s), 507.0 to 577.2 ps with wide ones (trial T11c, not routable yet); top port skew 125 ps against signoff's 47 ps (T4 signoff) | L8, L9, runs T11s, T11c, T4 |
+| crossing offset | 60 ps | lane 87.9 ps (L4), 79.8 ps (L7), 56.7 ps at SS and 45.7 ps at FF (L8, passes), 52.2 ps and 43.7 ps (L9), own check; at the top the lanes' clk_mem registers come 45 ps after their clk_core ones on L7's views (T9 tree, estimate), whose clk_mem pin is 28.1 fF against L8's 1.43 fF | runs L4, L7, L8, T9 |
 | static IR drop | 1% lane, 2% top | lane 1.18% VDD, 1.02% VSS (L4 signoff), 0.73% and 0.69% with denser M5 over the queue macros (L7 signoff); top not measured (T4's workload failed on scan_out) | L4, L7 signoff |
-| setup and hold at SS and FF, both modes | no violation | lane: setup -35.7 ps, hold -113.4 ps (L4 signoff); after the ECO setup met, hold -5.6 ps at FF on 5 endpoints (L7 signoff) and -28.0 ps on 57 (L8 signoff); top: setup -220.8 ps, hold -65.1 ps (T4 signoff); setup -151.4 ps at global route (T11s, SS alone) | L4, L7, L8, T4 signoff, run T11s |
+| setup and hold at SS and FF, both modes | no violation | lane: setup -35.7 ps, hold -113.4 ps (L4 signoff); after the ECO setup met, hold -5.6 ps at FF on 5 endpoints (L7 signoff) and -28.0 ps on 57 (L8 signoff), hold +12.7 ps at FF and no slew pin over the limit (L9 signoff, slack and electrical pass); top: setup -220.8 ps, hold -65.1 ps (T4 signoff); setup -151.4 ps at global route (T11s, SS alone) | L4, L7, L8, L9, T4 signoff, run T11s |
 | DRC, LVS | clean | lane: DRC, LVS and routing pass in signoff (L4, L8), one M4 short after the ECO in L7; top: DRC and LVS pass (T4 signoff, DRC on 331 of 1,653 windows) | L4, L8, T4 signoff |
 
 Figures come from the commits and runs named in `runs/README.rst`. The macro
@@ -214,6 +214,13 @@ The first full pass:
 - Run L8 balances the lane's clock gates on its global route and buffers
   both clock pins. Its crossing offset passes (56.7 ps), but hold at FF is
   -28.0 ps on 57 endpoints after the ECO's re-route (runs/lane_gates_L8.rst).
+- Run L9 (runs/lane_eco_L9.rst) changes the lane's ECO. The re-route now
+  gives every net that no repair touched its own global-route guides back,
+  so the clock nets keep their corridors, and the routed lane is extracted
+  and checked again at SS and FF, with one more repair and route for a
+  miss. Its development signoff passes slack (hold +12.7 ps at FF) and
+  electrical (worst slew 317.7 ps at SS against 320 ps), and the lane's own
+  checks pass, 7 of 7. No release run has used that ECO yet.
 - Run T11 (runs/top_clock_T11.rst) finds the two causes of the top's late
   registers on T10's tree. The tree step had padded the core gate with
   about 90 ps that the global route does not need, and the upper tree's
