@@ -157,3 +157,28 @@ wires destroyed and marked in an incremental global route, then
 router reported 653,807 violations at 80% and was stopped, as the kept
 wires had done in run L3. The script was not kept, so the top still has no
 ECO stage.
+
+Run T11s to GDS
+---------------
+
+``do-5_2_route do-5_3_fillcell do-5_route`` and then ``do-finish
+do-gds`` (8 threads) on T11s's global route, the first top on the frozen
+outline to reach GDS. The detailed route ended clean after its fifth pass
+in 1 hour 58 minutes, on a machine that ran other jobs beside it:
+
+====== ==========
+pass   violations
+====== ==========
+0      17,579
+1      1,373
+2      628
+3      4
+4      0
+====== ==========
+
+It has 1,249,808 um of wire and 548,512 vias. The flow's final report
+(both corners in one session, so the divided clocks' latencies are mixed
+as described in ``repair_corner.tcl``) reads setup -218.8 ps (331
+endpoints), hold -153.5 ps (3,049 endpoints), 220 pins over the slew limit
+by up to 4.3 ps, 68,484 cells, 19,758 of them repair buffers, and 61.1%
+utilization. The signoff run on this GDS is recorded below.

@@ -11,9 +11,9 @@ partitions, `ssb_lane`, and 52 SRAM macros.
 
 ![yeadon_ssb final](runs/yeadon_ssb_final.png)
 
-The picture is the routed top (run T4), with cells coloured by unit: the
-eight lanes in the row at the south, the halo and staging SRAMs above them
-(runs/ssb_lane_final.png shows a lane). The design is
+The picture is the routed top on the frozen outline (run T11s, L8's lanes),
+with cells coloured by unit: the eight lanes in the row at the south, the
+halo and staging SRAMs above them (runs/ssb_lane_final.png shows a lane). The design is
 **not signed off**. The first release run (`make signoff` from a clean
 checkout of da8267a, runs/release_run_da8267a.rst) took the lane on its
 frozen outline to GDS and a whole `signoff run` (run L4, SIGNOFF FAIL, 19
@@ -21,7 +21,8 @@ checks passed, DRC and LVS among them), and stopped the top at its global
 route on a pin placement bug that has since been fixed. The routed top of
 run T4 (the outline before the freeze) has since had a whole `signoff run`:
 SIGNOFF FAIL with 22 checks passed, DRC and LVS among them
-(runs/top_routed_T4.rst).
+(runs/top_routed_T4.rst). Run T11s took the top on the frozen outline to
+GDS on the lane views of run L8 (runs/top_clock_T11.rst).
 RTL freeze is declared in de9869a (see Status).
 
 ## Targets and results
