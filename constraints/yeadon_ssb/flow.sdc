@@ -14,3 +14,11 @@ set_input_delay {*}$scan_en_clock -min 0 [get_ports scan_en]
 # against the registers' own clocks, with the crossing bounds of func.sdc,
 # it read -473 ps into the APB flops (run T6, global route).
 set_max_delay 10000 -from [get_ports scan_en]
+
+# test_mode is free in the flow for the same reason. Held low by func.sdc, its
+# net (36 loads from the west edge to x = 407 um, the clock unit's gates
+# among them) got no buffer and reached 1.7 ns of slew at SS in run T11s.
+unset_case_analysis [get_ports test_mode]
+set_input_delay {*}$scan_en_clock -max 0 [get_ports test_mode]
+set_input_delay {*}$scan_en_clock -min 0 [get_ports test_mode]
+set_max_delay 10000 -from [get_ports test_mode]
