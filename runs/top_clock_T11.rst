@@ -182,3 +182,57 @@ as described in ``repair_corner.tcl``) reads setup -218.8 ps (331
 endpoints), hold -153.5 ps (3,049 endpoints), 220 pins over the slew limit
 by up to 4.3 ps, 68,484 cells, 19,758 of them repair buffers, and 61.1%
 utilization. The signoff run on this GDS is recorded below.
+
+Signoff of T11s
+---------------
+
+A development run on T11s's GDS and L8's views, in two parts run side by
+side: ``signoff run signoff/yeadon_ssb.toml -j 5 -D
+lane_views=build/flow/L8/views_final -D
+top_results=build/flow/T11s/results/asap7/yeadon_ssb/base --only
+lock,design,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults
+--out build/signoff/yeadon_ssb_T11s``, and ``--only drc`` with its own
+output folder. Bench, coverage and mutants were left out (the RTL is that
+of the freeze, which CI runs them on), and the run was not recorded in
+``runs/signoff.csv``. With ``--only`` it is no sign-off.
+
+============ ======== ==========================================================================
+check        result   first lines of the report
+============ ======== ==========================================================================
+passed       pass     lock, size, design, placement, structure, equiv, grid, crossings, lvs,
+                      parasitics, corners, macros, routing, rtl
+slack        open     setup func SS -164.7 ps (``u_window.g_buffer[1].read_select_q`` to
+                      ``u_ckpt_stage.write_data_q[345]``, 312 endpoints), setup func TT -5.6 ps
+                      (``sten_ready`` to a halo SRAM's address, 2 endpoints); hold func SS
+                      -60.4 ps (``u_ckpt_stage.write_data_q[55]`` to its SRAM's ``wd_in[55]``,
+                      98 endpoints), TT -37.4 ps (205), FF -60.7 ps (490); shift alike
+electrical   open     220 pins over the slew limit at SS, worst 1.697 ns on the ``test_mode``
+                      net (36 loads, no buffer, because the flow SDC held it by case
+                      analysis); one capacitance pin in shift (``_39845_/Y`` 47.2 fF against
+                      46.1 fF, on the same net)
+gatesim      open     12 of 24: every final-netlist test fails from a random start (seed 3):
+                      ``fab7 offers or accepts a transfer while fab7_rst_n is low`` at 77.6 ns
+power, ir    open     not measured: ``power.macro_mw: fakeregfile_128x64 must be a macro of the
+                      layout``; the locked limits give that macro's power at the top, whose
+                      layout holds it only inside the lanes
+============ ======== ==========================================================================
+
+Against T4's signoff, ``scan_en`` now has its buffer tree (9,789 slew pins
+then, 220 now) and the scan outputs no longer break the gate-level
+simulation at its start. The flow SDC now frees ``test_mode`` as well
+(c5df059). The setup miss is the window's read select into the checkpoint
+stage's write data, as in T4 (-220.8 ps), and the hold misses are the
+checkpoint stage's SRAM write data and scan links.
+
+The own flat timing check on T11s's netlist and SPEF with L8's routed
+lanes (``make own-checks-top TOP_WORK=build/flow/T11s LANE_WORK=build/flow/L8
+LANE_ABSTRACT=build/flow/L8/views_final CHECKS=build/checks_T11s``):
+
+====== ====== ========== ========= =========== ==========
+mode   corner setup WNS  endpoints hold WNS    endpoints
+====== ====== ========== ========= =========== ==========
+func   SS     -171.7     1,365     -60.4       98
+func   FF     +32.4      0         -60.7       994
+shift  SS     +689.3     0         -60.4       99
+shift  FF     +810.9     0         -70.4       1,014
+====== ====== ========== ========= =========== ==========
