@@ -244,12 +244,12 @@ reference. Figures that rest on the macros' typical-only views are estimates.
    * - T11s
      - dd84938 (T10's tree)
      - yeadon_ssb (frozen outline, L8 lane views)
-     - global route with double-spacing upper clock nets, detailed route
-     - -151.4 at global route (SS alone)
+     - GDS, development signoff without bench, coverage and mutants, own checks
+     - -151.4 at global route (SS alone); -164.7 signoff
      - -19,976 (global route)
-     - (not probed at global route)
+     - -60.7 at FF (signoff, 490 endpoints)
      - 0
-     - (detailed route running at the time of this row)
+     - 0 after the fifth pass; signoff routing and LVS pass
      - top registers 656.4 to 743.2 ps at global route
      - ``top_clock_T11.rst``
    * - L9

@@ -236,3 +236,33 @@ func   FF     +32.4      0         -60.7       994
 shift  SS     +689.3     0         -60.4       99
 shift  FF     +810.9     0         -70.4       1,014
 ====== ====== ========== ========= =========== ==========
+
+The other own checks on the same inputs:
+
+=================== ======== =====================================================================
+check               result   figures
+=================== ======== =====================================================================
+clock skew          FAIL     clk_core 178.9 ps at SS (T4: 624.7 ps), from
+                             ``u_ckpt_stage.write_data_q[269]`` (543.3 ps) to
+                             ``u_lane_4/u_aligner.head_q[0]`` (722.2 ps); clk_mem 74.0 ps,
+                             clk_ckpt 81.1 ps at SS, clk_mem 100.5 ps at FF
+insertion delay     FAIL     clk_core 722.2 ps at SS against 600 ps (T4: 776.0 ps), clk_mem
+                             704.0 ps against 700 ps, clk_ckpt 656.0 ps
+crossing offset     FAIL     85.2 ps at SS inside the top (1,603 pairs), 66.3 to 73.8 ps in the
+                             lanes (L8 alone: 56.7 ps)
+floorplan, outline  pass     2:1, 8 lanes of 64.80 x 129.60 um, widest channel 8.06 um
+SLVT share          pass     top 4.8%, lane 10.1%, whole design 8.8%
+=================== ======== =====================================================================
+
+The latest clk_core register is in a lane, on the aligner's head tree
+that run L9 found slow inside the lane.
+
+Wide nets with square-pad vias on the top
+-----------------------------------------
+
+Trial T11w repeated T11c with the vias of ``clock_vias.lef`` in the wide
+rule and two passes of the detailed router. Its first pass ended with
+19,042 violations, 609 of them RECTONLY (M4 339, M5 212, M6 46, M7 12),
+against 1,226 with the default vias in T11c. The lane trial L8w cleared its
+RECTONLY violations only in its third pass, so the top needs a full route
+with this rule before the flow can take it.
