@@ -106,7 +106,7 @@ Own checks (``make own-checks-lane LANE_WORK=build/flow/L9
 CHECKS=build/checks_L9_final CHECK_THREADS=2``) pass, 7 of 7, on both
 forms with the same figures. Development signoff on the final form:
 ``signoff run signoff/ssb_lane.toml -j 4 -D lane_work=build/flow/L9``, not
-recorded. It had not finished when this record was written: lock,
+recorded. It ended after slack without a verdict: lock,
 placement, grid, size, structure, design, equiv, lvs (7 of 7), crossings,
 routing (5 of 5), parasitics and corners had passed, and slack and
 electrical had passed every item but failed on their pending rows. The final DEF has 36,797 patches (L8's
@@ -137,8 +137,9 @@ What failed or went unchecked:
 - ``slack`` and ``electrical`` pass every item on both forms and fail only
   on their pending rows (``ssb_lane:slack``, ``ssb_lane:electrical``),
   under which nothing fails any more. The rows stand as they were.
-- Gatesim, drc, power, ir, bench, coverage, mutants and record did not
-  finish on either form before this record was written.
+- Gatesim, drc, power, ir, bench, coverage, mutants, rtl and record did not
+  report on either form. The run on the final form ended after slack
+  without a verdict or a report for them, so they are unchecked on L9.
 - The worst slew at SS is 317.7 ps at ``u_tracker.write_row_q[6]/D``
   against 320 ps. The SS check aims at 288 ps on the flow's extraction.
 - Neither fallback of the detailed route ran (a stop on DRT-1231, or
