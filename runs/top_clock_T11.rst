@@ -252,6 +252,8 @@ crossing offset     FAIL     85.2 ps at SS inside the top (1,603 pairs), 66.3 to
                              lanes (L8 alone: 56.7 ps)
 floorplan, outline  pass     2:1, 8 lanes of 64.80 x 129.60 um, widest channel 8.06 um
 SLVT share          pass     top 4.8%, lane 10.1%, whole design 8.8%
+scan flush          pass     128 chains shift 45,660 scan flops, 39 to 451 a chain (Verilator
+                             build of the flat netlist 18.4 minutes)
 =================== ======== =====================================================================
 
 The latest clk_core register is in a lane, on the aligner's head tree
