@@ -200,7 +200,7 @@ of the freeze, which CI runs them on), and the run was not recorded in
 check        result   first lines of the report
 ============ ======== ==========================================================================
 passed       pass     lock, size, design, placement, structure, equiv, grid, crossings, lvs,
-                      parasitics, corners, macros, routing, rtl
+                      parasitics, corners, macros, routing, rtl, exceptions, constrained, sdc
 slack        open     setup func SS -164.7 ps (``u_window.g_buffer[1].read_select_q`` to
                       ``u_ckpt_stage.write_data_q[345]``, 312 endpoints), setup func TT -5.6 ps
                       (``sten_ready`` to a halo SRAM's address, 2 endpoints); hold func SS
@@ -215,7 +215,16 @@ gatesim      open     12 of 24: every final-netlist test fails from a random sta
 power, ir    open     not measured: ``power.macro_mw: fakeregfile_128x64 must be a macro of the
                       layout``; the locked limits give that macro's power at the top, whose
                       layout holds it only inside the lanes
+clocks       open     port skew clk_core 61.1 ps at FF against 47.1 ps on one of 2,171 port
+                      registers (T4: 125.0 ps on 601); clock pin slew 89.2 ps at TT against
+                      60 ps on 89 of 9,570 pins (``u_window.g_buffer[4].entry1_q[212]``)
+levels       open     no run of the lane's own has judged L8's GDS
+goals        error    no bench figures, because the bench was not in this run
 ============ ======== ==========================================================================
+
+Verdict: SIGNOFF FAIL yeadon_ssb (not signed off), 17 passed; failed
+goals; open gatesim, power, ir, slack, clocks, electrical, levels; not run
+bench, coverage, mutants, drc (separate run) and record.
 
 Against T4's signoff, ``scan_en`` now has its buffer tree (9,789 slew pins
 then, 220 now) and the scan outputs no longer break the gate-level
