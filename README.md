@@ -241,7 +241,10 @@ The first full pass:
   flow SDC), gatesim (a fabric handshake in reset from a random start on
   the final netlist) and power and ir (the locked limits give the lanes'
   register-file macro a power at the top, where signoff finds no such
-  macro). Its own checks give insertion 722.2 ps and skew 178.9 ps.
+  macro), clocks (one port register 61.1 ps from the mean at FF against
+  47.1 ps, where T4 had 601, and 89 clock pins over the 60 ps slew limit at
+  TT) and levels. Its own checks give insertion 722.2 ps and skew 178.9 ps,
+  and the scan flush of all 128 chains passes.
 
 Weaknesses that are known and not yet answered:
 
