@@ -224,7 +224,9 @@ goals        error    no bench figures, because the bench was not in this run
 
 Verdict: SIGNOFF FAIL yeadon_ssb (not signed off), 17 passed; failed
 goals; open gatesim, power, ir, slack, clocks, electrical, levels; not run
-bench, coverage, mutants, drc (separate run) and record.
+bench, coverage, mutants, drc and record. The separate ``--only drc`` run
+passed (3 of 3 items, on 354 of the die's 1,770 windows, 1 hour 43
+minutes).
 
 Against T4's signoff, ``scan_en`` now has its buffer tree (9,789 slew pins
 then, 220 now) and the scan outputs no longer break the gate-level

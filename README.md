@@ -45,7 +45,7 @@ RTL freeze is declared in de9869a (see Status).
 | crossing offset | 60 ps | lane 87.9 ps (L4), 79.8 ps (L7), 56.7 ps at SS and 45.7 ps at FF (L8, passes), 52.2 ps and 43.7 ps (L9), own check; at the top the lanes' clk_mem registers come 45 ps after their clk_core ones on L7's views (T9 tree, estimate), whose clk_mem pin is 28.1 fF against L8's 1.43 fF | runs L4, L7, L8, T9 |
 | static IR drop | 1% lane, 2% top | lane 1.18% VDD, 1.02% VSS (L4 signoff), 0.73% and 0.69% with denser M5 over the queue macros (L7 signoff); top not measured (T4's workload failed on scan_out) | L4, L7 signoff |
 | setup and hold at SS and FF, both modes | no violation | lane: setup -35.7 ps, hold -113.4 ps (L4 signoff); after the ECO setup met, hold -5.6 ps at FF on 5 endpoints (L7 signoff) and -28.0 ps on 57 (L8 signoff), hold +12.7 ps at FF and no slew pin over the limit (L9 signoff, slack and electrical pass); top: setup -220.8 ps, hold -65.1 ps (T4 signoff); setup -164.7 ps at SS, hold -60.7 ps at FF (T11s development signoff) | L4, L7, L8, L9, T4 signoff, run T11s |
-| DRC, LVS | clean | lane: DRC, LVS and routing pass in signoff (L4, L8), one M4 short after the ECO in L7; top: DRC and LVS pass (T4 signoff, DRC on 331 of 1,653 windows) | L4, L8, T4 signoff |
+| DRC, LVS | clean | lane: DRC, LVS and routing pass in signoff (L4, L8), one M4 short after the ECO in L7; top: DRC and LVS pass (T4 signoff, DRC on 331 of 1,653 windows; T11s development signoff, DRC on 354 of 1,770 windows) | L4, L8, T4, T11s signoff |
 
 Figures come from the commits and runs named in `runs/README.rst`. The macro
 views are typical-only, so every timing figure that rests on them is an
@@ -235,8 +235,8 @@ The first full pass:
   double spacing, whose global route (run T11s) has the registers at 656.4
   to 743.2 ps. T11s routed clean to GDS, the first top on the frozen
   outline to do so. Its development signoff (no bench, coverage or mutants)
-  passes routing, LVS, equiv, rtl, crossings and the rest of the logic and
-  layout checks, and leaves slack open (setup -164.7 ps at SS, hold
+  passes DRC, routing, LVS, equiv, rtl, crossings and the rest of the logic
+  and layout checks, and leaves slack open (setup -164.7 ps at SS, hold
   -60.7 ps at FF), electrical (an unbuffered `test_mode`, now freed in the
   flow SDC), gatesim (a fabric handshake in reset from a random start on
   the final netlist) and power and ir (the locked limits give the lanes'
