@@ -276,6 +276,8 @@ Wide nets with square-pad vias on the top
 Trial T11w repeated T11c with the vias of ``clock_vias.lef`` in the wide
 rule and two passes of the detailed router. Its first pass ended with
 19,042 violations, 609 of them RECTONLY (M4 339, M5 212, M6 46, M7 12),
-against 1,226 with the default vias in T11c. The lane trial L8w cleared its
+against 1,226 with the default vias in T11c. The second pass ran on four
+threads and was stopped at 30% (13,487 violations), so the trend past the
+first pass is not known. The lane trial L8w cleared its
 RECTONLY violations only in its third pass, so the top needs a full route
 with this rule before the flow can take it.
