@@ -98,7 +98,10 @@ views (`make top-final`), runs `signoff run` at both levels and then the own
 checks. Each flow stage also has its own target (`lane-cts`, `lane-grt`,
 `lane-route`, `lane-final`, and the same for `top-`); `lane-grt` and
 `top-grt` refuse to go on to detailed routing when global-route slack is below
--30 ps (setup) or -5 ps (hold).
+-30 ps (setup) or -5 ps (hold). The judge reads the slack written after each
+level's clock balance on the global route. `CLOCK_NET_RULE=wide` gives the
+top's upper clock nets wide wires with square-pad vias in place of double
+spacing (runs/top_clock_T11.rst); no top has been routed clean with it yet.
 
 Other targets: `make model` (Murphi, outside CI), `make bench`,
 `make lane-report` (placed slack and counts), `make lane-clock-report`
