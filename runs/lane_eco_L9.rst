@@ -148,3 +148,17 @@ What failed or went unchecked:
 - The two aligner branches with long leaf wires (head 2_0, next 2_2) are
   unchanged. Moving their drivers belongs to the tree step and was not
   tried.
+
+Second signoff run
+------------------
+
+A whole run on L9's final form was started again from the main worktree,
+after the pending rows ``ssb_lane:slack`` and ``ssb_lane:electrical`` were
+taken out: ``signoff run signoff/ssb_lane.toml -j 3 -D
+lane_work=/var/cache/yeadon-build-lane/flow/L9 --out
+build/signoff/ssb_lane_L9``. By the end of the session it had passed lock,
+placement, grid, size, structure, design, lvs, equiv, crossings, routing,
+power, parasitics, electrical, slack, corners, macros, exceptions, clocks,
+constrained and sdc, every check it had reached. Ir, drc, gatesim, bench,
+coverage, mutants, rtl, levels, goals and record had not reported when the
+session's runs were ended, so there is no verdict for L9.
