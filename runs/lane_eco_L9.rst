@@ -159,6 +159,7 @@ lane_work=/var/cache/yeadon-build-lane/flow/L9 --out
 build/signoff/ssb_lane_L9``. By the end of the session it had passed lock,
 placement, grid, size, structure, design, lvs, equiv, crossings, routing,
 power, parasitics, electrical, slack, corners, macros, exceptions, clocks,
-constrained and sdc, every check it had reached. Ir, drc, gatesim, bench,
-coverage, mutants, rtl, levels, goals and record had not reported when the
-session's runs were ended, so there is no verdict for L9.
+constrained, sdc, ir, coverage, bench, gatesim (24 of 24), drc (36 of the
+die's 91 windows) and rtl, every check it had reached. Mutants, levels,
+goals and record had not reported when the session's runs were ended, so
+there is no verdict for L9.

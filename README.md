@@ -225,9 +225,9 @@ The first full pass:
   miss. Its development signoff passes slack (hold +12.7 ps at FF) and
   electrical (worst slew 317.7 ps at SS against 320 ps), routing and LVS,
   though it ended before gatesim, drc, power and ir reported. A second run
-  also passed power and clocks, and every other check that it reached
-  before the session ended (ir, drc, gatesim, bench, coverage and mutants
-  had not reported). The lane's own checks pass, 7 of 7. No release run
+  also passed power, ir, clocks, gatesim, drc, bench and coverage, every
+  check that it reached before the session ended (mutants, levels, goals
+  and record had not reported). The lane's own checks pass, 7 of 7. No release run
   has used that ECO yet.
 - Run T11 (runs/top_clock_T11.rst) finds the two causes of the top's late
   registers on T10's tree. The tree step had padded the core gate with
