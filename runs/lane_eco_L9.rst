@@ -160,6 +160,14 @@ build/signoff/ssb_lane_L9``. By the end of the session it had passed lock,
 placement, grid, size, structure, design, lvs, equiv, crossings, routing,
 power, parasitics, electrical, slack, corners, macros, exceptions, clocks,
 constrained, sdc, ir, coverage, bench, gatesim (24 of 24), drc (36 of the
-die's 91 windows) and rtl, every check it had reached. Mutants, levels,
-goals and record had not reported when the session's runs were ended, so
-there is no verdict for L9.
+die's 91 windows), rtl and mutants. Verdict::
+
+   SIGNOFF FAIL ssb_lane (not signed off): 27 passed; failed: record;
+   not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+``record`` compares the run's figures with those that the release run of
+da8267a (L4) wrote to ``runs/signoff.csv``. L9's differ: setup slack
++24.1 ps (recorded -328.3 ps), hold +12.1 ps (recorded -113.4 ps), 19,462
+timed endpoints (24,055), 158,390 um of wire (164,330 um) and 2 exceptions
+(1). The run was not recorded, so the file still holds L4's figures. Power
+is 35.87 mW.

@@ -224,10 +224,10 @@ The first full pass:
   and checked again at SS and FF, with one more repair and route for a
   miss. Its development signoff passes slack (hold +12.7 ps at FF) and
   electrical (worst slew 317.7 ps at SS against 320 ps), routing and LVS,
-  though it ended before gatesim, drc, power and ir reported. A second run
-  also passed power, ir, clocks, gatesim, drc, bench and coverage, every
-  check that it reached before the session ended (mutants, levels, goals
-  and record had not reported). The lane's own checks pass, 7 of 7. No release run
+  though it ended before gatesim, drc, power and ir reported. A second,
+  whole run passed 27 checks, power, ir, clocks, gatesim, drc, bench,
+  coverage and mutants among them, and failed only `record`, whose figures
+  are still those of the release run of da8267a (L4). The lane's own checks pass, 7 of 7. No release run
   has used that ECO yet.
 - Run T11 (runs/top_clock_T11.rst) finds the two causes of the top's late
   registers on T10's tree. The tree step had padded the core gate with
