@@ -15,10 +15,15 @@ set_input_delay {*}$scan_en_clock -min 0 [get_ports scan_en]
 # it read -473 ps into the APB flops (run T6, global route).
 set_max_delay 10000 -from [get_ports scan_en]
 
-# test_mode is free in the flow for the same reason. Held low by func.sdc, its
-# net (36 loads from the west edge to x = 407 um, the clock unit's gates
-# among them) got no buffer and reached 1.7 ns of slew at SS in run T11s.
-unset_case_analysis [get_ports test_mode]
-set_input_delay {*}$scan_en_clock -max 0 [get_ports test_mode]
-set_input_delay {*}$scan_en_clock -min 0 [get_ports test_mode]
-set_max_delay 10000 -from [get_ports test_mode]
+# test_mode is free during placement for the same reason. Held low by
+# func.sdc, its net (36 loads from the west edge to x = 407 um, the clock
+# unit's gates among them) got no buffer and reached 1.7 ns of slew at SS in
+# run T11s. From the tree on it is held low again, because free it opens the
+# reset synchronizers' test bypass, and the repair after the tree chased a
+# path from rst_core_n through that bypass to ckpt_valid (-594 ps, run T13).
+if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
+  unset_case_analysis [get_ports test_mode]
+  set_input_delay {*}$scan_en_clock -max 0 [get_ports test_mode]
+  set_input_delay {*}$scan_en_clock -min 0 [get_ports test_mode]
+  set_max_delay 10000 -from [get_ports test_mode]
+}
