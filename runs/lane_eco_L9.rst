@@ -171,3 +171,24 @@ da8267a (L4) wrote to ``runs/signoff.csv``. L9's differ: setup slack
 timed endpoints (24,055), 158,390 um of wire (164,330 um) and 2 exceptions
 (1). The run was not recorded, so the file still holds L4's figures. Power
 is 35.87 mW.
+
+Recorded run
+------------
+
+The whole run was repeated with ``--record`` on the same final form:
+``signoff run signoff/ssb_lane.toml -j 4 --record -D
+lane_work=/var/cache/yeadon-build-lane/flow/L9`` (63 minutes beside two
+other runs). The lane's flow files have not changed since L9 was built
+except the judge's input file, which reads the same slack. Verdict::
+
+   SIGNOFF PASS ssb_lane: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
+
+``record`` wrote its 16 figures to ``runs/signoff.csv`` instead of comparing
+them: setup slack +24.1 ps, hold slack +12.1 ps, power 35.866 mW, 3,300.6
+um2 of cells, 158,391 um of wire, 19,462 timed endpoints, 2 exceptions.
+Mutants passed with three survivors, which signoff lists and which stand
+as they were (an ECC parity bit stuck at 1, a queue macro's write clock
+inverted, and the top bit of a status counter stuck at 0). Gate-level
+simulation passed 24 of 24. No release run has used L9's ECO yet, so the
+lane of a release run may still differ from these figures.
