@@ -15,6 +15,7 @@ help:
 -include flow/flow.mk
 -include flow/yeadon_ssb/top.mk
 -include tests/fourstate/fourstate.mk
+-include tests/reset_start/reset_start.mk
 -include tests/assertions/assertions.mk
 -include flow/checks.mk
 

@@ -271,9 +271,9 @@ two-flop ``ssb_sync`` on free ``clk_core`` (``pclk`` for ``presetn``) followed b
 a three-flop release register on the clock of the reset's own domain. The last
 stage of the memory release register has a copy for each lane, which drives that
 lane's reset pin (see Resets). The core reset holds the counter at 0, which
-closes the divided gates, once the memory and checkpoint resets have been
-asserted. Functional flops use synchronous resets taken from a register stage
-in each unit, because ASAP7 scan flops have no asynchronous reset. The valid and ready outputs of every port are gated by the
+closes the divided gates, once every stage of the memory and checkpoint release
+registers and every lane copy is low. Functional flops use synchronous resets
+taken from a register stage in each unit, because ASAP7 scan flops have no asynchronous reset. The valid and ready outputs of every port are gated by the
 internal reset of their domain. The sequence and its timing are given under
 Resets.
 

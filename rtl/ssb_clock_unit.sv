@@ -79,6 +79,8 @@ module ssb_clock_unit (
   // that have 1.0 ns and 1.5 ns outside the block, more than one core cycle.
   logic core_sampled_n;
   logic mem_release_n;
+  logic mem_cleared;
+  logic ckpt_cleared;
 
   /* verilator lint_off PINCONNECTEMPTY */
   ssb_reset_sync u_core_reset (
@@ -90,6 +92,7 @@ module ssb_clock_unit (
     .test_rst_n (rst_core_n),
     .sampled_n  (core_sampled_n),
     .release_n  (),
+    .cleared    (),
     .rst_n      (core_rst_n)
   );
 
@@ -102,6 +105,7 @@ module ssb_clock_unit (
     .test_rst_n (rst_mem_n && rst_core_n),
     .sampled_n  (),
     .release_n  (mem_release_n),
+    .cleared    (mem_cleared),
     .rst_n      (mem_rst_n)
   );
 
@@ -111,6 +115,8 @@ module ssb_clock_unit (
   // lane gets its own copy of the last release stage, with the same input, so
   // all eight release and assert on the same clk_mem edge. Yosys merges equal
   // registers, so the copies carry keep.
+  logic [7:0] lane_release;
+
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane_reset
     logic release_q;
 
@@ -119,6 +125,7 @@ module ssb_clock_unit (
       release_q <= mem_release_n;
     end
 
+    assign lane_release[lane] = release_q;
     assign lane_mem_rst_n[lane] = test_mode ? (rst_mem_n && rst_core_n) : release_q;
   end
 
@@ -131,6 +138,7 @@ module ssb_clock_unit (
     .test_rst_n (rst_ckpt_n && rst_core_n),
     .sampled_n  (),
     .release_n  (),
+    .cleared    (ckpt_cleared),
     .rst_n      (ckpt_rst_n)
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -138,13 +146,16 @@ module ssb_clock_unit (
   // DIVIDER
   // A gate enable set after edge n lets edge n+1 through. count_q[0] is 1 after
   // every odd edge, so it serves directly as the clk_mem enable. A core reset
-  // holds the counter at 0, which closes both divided gates, but only once the
-  // memory and checkpoint reset registers have been cleared on edges of their
-  // own clocks, so that their port gates stay closed while the clocks stand.
+  // holds the counter at 0, which closes both divided gates, but only once every
+  // stage of the memory and checkpoint release registers and every lane copy is
+  // low, so that their port gates stay closed while the clocks stand. The last
+  // stages alone are not enough. From a power-up state with an earlier stage
+  // high the counter would stop at once, and the lanes would be released on the
+  // first clk_mem edge after the core reset, before their own flops are reset.
   logic [1:0] count_q;
   logic       divider_stop;
 
-  assign divider_stop = !core_rst_n && !mem_rst_n && !ckpt_rst_n;
+  assign divider_stop = !core_rst_n && !mem_rst_n && !ckpt_rst_n && mem_cleared && ckpt_cleared && lane_release == 8'h00;
 
   always_ff @(posedge clk_core) begin
     if (divider_stop) begin

@@ -8,6 +8,7 @@ module ssb_reset_sync (
   input  logic test_rst_n,  // reset taken in test mode
   output logic sampled_n,   // pin level after the two synchronizer stages
   output logic release_n,   // input of the last release stage, for copies of it
+  output logic cleared,     // every release stage low
   output logic rst_n
 );
 
@@ -31,6 +32,7 @@ module ssb_reset_sync (
   end
 
   assign release_n = sampled_n & enable_n & stage_q[1];
+  assign cleared = stage_q == 3'b000;
 
   // Scan modes take the reset straight from the pins
   assign rst_n = test_mode ? test_rst_n : stage_q[2];

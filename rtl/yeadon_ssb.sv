@@ -195,6 +195,7 @@ module yeadon_ssb (
     .test_rst_n (presetn),
     .sampled_n  (),
     .release_n  (),
+    .cleared    (),
     .rst_n      (apb_rst_n)
   );
   /* verilator lint_on PINCONNECTEMPTY */

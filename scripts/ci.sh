@@ -28,6 +28,7 @@ step model-selftest python3 -m model.selftest
 step bench-top signoff run signoff/yeadon_ssb.toml --only lock,design,bench,coverage,mutants --out build/signoff/yeadon_ssb.ci
 step bench-lane signoff run signoff/ssb_lane.toml --only lock,design,bench,coverage --out build/signoff/ssb_lane.ci
 step fourstate make fourstate
+step reset-start make reset-start
 step lane-place make lane-place
 step lane-floorplan-check make lane-check
 step lane-early make lane-early

@@ -66,7 +66,7 @@ mutants=(
   "write_gate_covers_quarters|rtl/ssb_ckpt_stage.sv|checkpoint|assign write_enable = stage_armed & room_q & ~flush & ~mem_abort_q;|assign write_enable = stage_armed & room_q & ~flush & ~mem_abort_q & ~write_row_q[0];"
   "row_read_once|rtl/ssb_read_side.sv|latency|assign ram_read_row = retry ? landing_row_q : read_ptr_q[6:0];|assign ram_read_row = landing_q ? landing_row_q : read_ptr_q[6:0];"
   "complete_within_boundary|rtl/ssb_row_state.sv|workload|assign step_first = complete_q != boundary && done_first;|assign step_first = done_first;"
-  "gates_closed_while_stopped|rtl/ssb_clock_unit.sv|reset_core|assign divider_stop = !core_rst_n && !mem_rst_n && !ckpt_rst_n;|assign divider_stop = !core_rst_n;"
+  "gates_closed_while_stopped|rtl/ssb_clock_unit.sv|reset_core|assign divider_stop = !core_rst_n && !mem_rst_n && !ckpt_rst_n && mem_cleared && ckpt_cleared && lane_release == 8'h00;|assign divider_stop = !core_rst_n;"
 )
 
 mutate() {

@@ -61,6 +61,7 @@ estimate.
 | `model/` | Python reference model and the Murphi models of the lane protocol |
 | `tests/cases/` | vectors that the reference model writes for the bench, with their generator |
 | `tests/fourstate/` | four-state reset check in Icarus |
+| `tests/reset_start/` | clock unit's resets from forced power-up states, in Icarus |
 | `constraints/` | SDC by level, mode, clock and interface |
 | `flow/` | OpenROAD-flow-scripts configuration and hooks: floorplan, pins, power grid, scan |
 | `signoff/` | sign-off configurations and the locked limits |
@@ -81,7 +82,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs:
 - `signoff lock` and the reference model's self-test,
 - `signoff run --only lock,design,bench,coverage,mutants` at the top and
   `--only lock,design,bench,coverage` at the lane,
-- the four-state reset check (`make fourstate`),
+- the four-state reset check (`make fourstate`) and the reset check from
+  power-up states (`make reset-start`),
 - the lane flow through placement (`make lane-place`), the floorplan and scan
   check on it (`make lane-check`) and `signoff run --early` on it
   (`make lane-early`),
@@ -142,6 +144,22 @@ next-state logic, the checkpoint write gate's enable comes from flops, and
 each lane's memory reset has its own release flop. Placed on the lane
 abstract, the top's WNS at SS is -11.9 ps (run T4p). From here on an RTL
 change needs a reason from a report, a review or a failing test.
+
+One RTL change has been made since the freeze, for a failing test. The
+gate-level simulation of run T11s's final netlist failed every test from
+one random start (seed 3) with "fab7 offers or accepts a transfer while
+fab7_rst_n is low". The clock unit stopped its divider as soon as the last
+stage of each release register was low. From a power-up state with an
+earlier stage high, no clk_mem edge came during the reset, and the lanes
+were released after one clk_mem edge, before their own flops had been
+reset. The divider now stops only once every stage of the memory and
+checkpoint release registers and every lane copy is low. `make
+reset-start` starts the clock unit from twelve power-up states and checks
+that every reset is held across two edges of its own clock. On the RTL
+before the change it fails on five of them (the lanes' and the memory
+reset on two, the checkpoint reset on three), and it passes on the
+changed RTL. The change adds eight paths from the lane copies into the
+divider, whose timing no layout run has measured yet.
 
 The outlines of the freeze come from run L3's global route: 3,318 um2 of
 cells, 56.9% of the free core of the 62.64 x 125.28 um lane. The smallest
