@@ -281,3 +281,49 @@ threads and was stopped at 30% (13,487 violations), so the trend past the
 first pass is not known. The lane trial L8w cleared its
 RECTONLY violations only in its third pass, so the top needs a full route
 with this rule before the flow can take it.
+
+Whole signoff run of T11s
+-------------------------
+
+Every check was run on T11s's layout with L8's lane views, bench, coverage
+and mutants included: ``signoff run signoff/yeadon_ssb.toml -j 4 -D
+lane_views=/var/cache/yeadon-build/flow/L8/views_final -D
+top_results=/var/cache/yeadon-build/flow/T11s/results/asap7/yeadon_ssb/base
+--out build/signoff/yeadon_ssb.T11s_full`` from c3e6c67, not recorded
+(2 hours 44 minutes, DRC alone 2 hours 44 minutes beside the other
+checks). Verdict::
+
+   SIGNOFF FAIL yeadon_ssb (not signed off): 22 passed; failed: record;
+   open: gatesim, power, ir, slack, clocks, electrical, levels;
+   not applicable: frozen, antenna, rebuilt, faults
+
+========== ================================================================
+check      result
+========== ================================================================
+passed     lock, size, design, placement, structure, grid, lvs, equiv,
+           crossings, parasitics, corners, coverage (lines 99.6%, branches
+           99.1%), bench (16 of 16), macros, rtl, routing, exceptions,
+           constrained, sdc, mutants (93.3%), drc (3 of 3, 0 violations),
+           goals
+slack      setup func SS -164.7 ps (312 endpoints), TT -5.6 ps; hold func
+           FF -60.7 ps (490 endpoints), SS -60.4 ps, TT -37.4 ps
+clocks     clock pin slew 89.2 ps at TT on 89 of 9,570 pins; port skew
+           clk_core 61.1 ps at FF against 47.05 ps on 1 of 2,171 registers
+electrical 220 pins over the slew limit at SS, worst 1.697 ns on the
+           test_mode net; one pin over capacitance in shift (47.2 fF)
+gatesim    12 of 24, every final-netlist test fails from seed 3
+power, ir  not measured (the limit names fakeregfile_128x64 as a macro of
+           the top)
+levels     no run of the lane's own has judged L8's GDS
+record     die and core area (171,323 and 169,431 um2) and setup slack
+           (-164.7 ps) differ from the figures of the run of da8267a, which
+           stopped at global route on the outline before the freeze
+========== ================================================================
+
+The gatesim failure was traced to the clock unit's RTL (README, Status):
+from the power-up state that seed 3 gives the final netlist, all three
+release registers' last stages are low and the memory register's middle
+stage is high, so the divider stopped at once and the lanes were released
+after a single clk_mem edge. The synthesis netlist from the same seed
+started with the memory register's last stage high and passed. The RTL is
+fixed since 1232cd9, and no layout has the fix yet.
