@@ -290,7 +290,7 @@ and mutants included: ``signoff run signoff/yeadon_ssb.toml -j 4 -D
 lane_views=/var/cache/yeadon-build/flow/L8/views_final -D
 top_results=/var/cache/yeadon-build/flow/T11s/results/asap7/yeadon_ssb/base
 --out build/signoff/yeadon_ssb.T11s_full`` from c3e6c67, not recorded
-(2 hours 44 minutes, DRC alone 2 hours 44 minutes beside the other
+(2 hours 44 minutes, DRC the last to report, at 2 hours 43 minutes, beside the other
 checks). Verdict::
 
    SIGNOFF FAIL yeadon_ssb (not signed off): 22 passed; failed: record;
