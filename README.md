@@ -89,10 +89,11 @@ The test command is `make ci`, which `.ci/run` calls. It runs:
   (`make lane-early`),
 - the top's synthesis and `signoff run --early` on its netlist.
 
-From a clean worktree of 8620248, with an empty HOME, `make ci` passed all
-ten steps in about 60 minutes on a loaded machine: the top's bench, coverage
-and mutants took 21 minutes, the lane's bench and coverage 15, and the lane's
-placement 13. That is over the 20-minute aim and within the 180-minute limit.
+From a clean clone of 1232cd9, with an empty HOME, `.ci/run` passed all
+eleven steps in about 55 minutes on a loaded machine: the top's bench,
+coverage and mutants took 20 minutes, the lane's bench and coverage 14, and
+the lane's placement 11. That is over the 20-minute aim and within the
+180-minute limit.
 
 `make signoff` is the release run: it empties the build folder, takes the lane
 to GDS and writes its views (`make lane-views`), takes the top to GDS on those
