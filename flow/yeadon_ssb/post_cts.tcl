@@ -406,8 +406,10 @@ close $report
 # CLOCK NET RULE
 # Every tree net that drives no register gets the rule that CLOCK_NET_RULE
 # names (config.mk). Nets that reach a macro pin keep the default rule,
-# because the SRAMs' and lanes' pins sit at the default pitch. Double width
-# is not in the width tables at all (run T9).
+# because the SRAMs' and lanes' pins sit at the default pitch, and so does
+# the clk_core port's net. Wide on M5 against its default-width pin, it kept
+# three RECTONLY violations through the router's later passes (run T13).
+# Double width is not in the width tables at all (run T9).
 if {$::env(CLOCK_NET_RULE) eq "wide"} {
   create_ndr -name clock_upper -width {M4:M5 0.12 M6:M7 0.16} -spacing {M4:M7 0.072} \
     -via {VIA34W VIA45W VIA56W VIA67W}
@@ -437,7 +439,7 @@ while {[llength $queue]} {
       incr registers
     }
   }
-  if {!$registers && !$macros} {
+  if {!$registers && !$macros && ![llength [$net getBTerms]]} {
     $net setNonDefaultRule $ndr
     incr wide
   }
