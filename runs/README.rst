@@ -244,7 +244,7 @@ reference. Figures that rest on the macros' typical-only views are estimates.
    * - T11s
      - dd84938 (T10's tree)
      - yeadon_ssb (frozen outline, L8 lane views)
-     - GDS, development signoff without bench, coverage and mutants, own checks
+     - GDS, development signoff, then a whole signoff run (SIGNOFF FAIL, 22 passed), own checks
      - -151.4 at global route (SS alone); -164.7 signoff
      - -19,976 (global route)
      - -60.7 at FF (signoff, 490 endpoints)
@@ -255,11 +255,33 @@ reference. Figures that rest on the macros' typical-only views are estimates.
    * - L9
      - aef9e5e (L8's routed lane)
      - ssb_lane (frozen outline)
-     - ECO with guides kept and checks after routing, views, own checks, development signoff
-     - +22.5 (flow report, both corners)
+     - ECO with guides kept and checks after routing, views, own checks, whole signoff run recorded: SIGNOFF PASS
+     - +22.5 (flow report, both corners); +24.1 signoff
      - 0
      - +12.7 at FF (signoff)
      - 0
      - 0 (signoff routing and LVS pass)
      - 54.4% utilization
      - ``lane_eco_L9.rst``
+   * - T13
+     - 0b3476c, flow SDC of 07d4e52
+     - yeadon_ssb (frozen outline, L9 lane views, wide upper clock nets)
+     - detailed route
+     - -169.0 at global route (SS alone)
+     - -14,566 (global route, SS)
+     - -28.1 at global route (FF alone)
+     - 0
+     - 21,852 after the first pass, 682 RECTONLY; 3 RECTONLY on the clk_core port net from the fourth pass on
+     - top registers and lanes 527.7 to 552.5 ps at global route
+     - ``top_T13.rst``
+   * - T14
+     - 1232cd9 (clock unit fix)
+     - yeadon_ssb (frozen outline, L9 lane views, wide upper clock nets)
+     - global route
+     - -178.7 at global route (both corners loaded); -163.5 SS alone
+     - -19,589 (global route)
+     - -80.9 at global route (both corners loaded)
+     - 0
+     - not routed
+     - lane copies into the divider +579.1 ps or more at SS
+     - ``top_T13.rst``

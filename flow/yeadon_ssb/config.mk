@@ -86,8 +86,9 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_
 # (0.12 um on M4 and M5, 0.16 um on M6 and M7, with the square-pad vias of
 # clock_vias.lef). Wide nets brought the top's registers about 150 ps earlier
 # at global route (trial T11c). With the default vias they left RECTONLY
-# violations; with the square-pad vias 30 wide nets of a lane routed clean
-# (trial L8w), but no top has been routed so yet.
+# violations. With the square-pad vias run T13's wide nets cleared in four
+# detailed-route passes, and only the clk_core port's net, wide since then
+# kept at the default rule, was left with three.
 export CLOCK_NET_RULE        ?= spaced
 ifeq ($(CLOCK_NET_RULE),wide)
 export ADDITIONAL_LEFS       += $(TOP_FLOW)/clock_vias.lef

@@ -116,8 +116,9 @@ assertions with signoff's own Verilator options, and that each stops its
 bench test when one line of the RTL is broken (write gate, row read once,
 completion within the boundary, divided gates closed while stopped). It
 builds five benches and takes about 40 minutes, so it is not in CI. On the
-RTL and bench of f1f0a10 every clean test passed and every mutant stopped on
-its own assertion (4 seen, 0 not seen). The `row_read_once` mutant reads the
+RTL and bench of f1f0a10, and again on 1232cd9 after the clock unit's
+change, every clean test passed and every mutant stopped on its own
+assertion (4 seen, 0 not seen). The `row_read_once` mutant reads the
 landing row a second time. The earlier one read past the completion pointer,
 which takes the unwritten row 0 as the power-on reset ends, while the bench
 still holds the assertions off, so the bench's data check stopped it first.
@@ -160,7 +161,8 @@ that every reset is held across two edges of its own clock. On the RTL
 before the change it fails on five of them (the lanes' and the memory
 reset on two, the checkpoint reset on three), and it passes on the
 changed RTL. The change adds eight paths from the lane copies into the
-divider, whose timing no layout run has measured yet.
+divider. On the global route of run T14 (this RTL, wide upper clock nets,
+L9's lanes) they have +579.1 ps of setup slack at SS or more.
 
 The outlines of the freeze come from run L3's global route: 3,318 um2 of
 cells, 56.9% of the free core of the 62.64 x 125.28 um lane. The smallest
@@ -270,6 +272,20 @@ The first full pass:
   47.1 ps, where T4 had 601, and 89 clock pins over the 60 ps slew limit at
   TT) and levels. Its own checks give insertion 722.2 ps and skew 178.9 ps,
   and the scan flush of all 128 chains passes.
+- The lane is signed off. L9's whole signoff run, repeated with
+  `--record`, ended SIGNOFF PASS with 27 checks passed, and its figures are
+  in runs/signoff.csv (runs/lane_eco_L9.rst). No release run has used
+  L9's ECO yet.
+- A whole signoff run of T11s, bench, coverage, mutants and DRC included,
+  ended SIGNOFF FAIL with 22 checks passed. It leaves slack, clocks,
+  electrical, gatesim, power, ir and levels open, and record fails on the
+  die area and setup slack of the release run of da8267a
+  (runs/top_clock_T11.rst). Its gatesim failure led to the RTL change
+  above.
+- Freed in the flow SDC, `test_mode` opened the reset synchronizers' test
+  bypass, and the repair after the tree chased a false path from
+  `rst_core_n` to `ckpt_valid` (-594 ps, run T13). The flow SDC now frees
+  it only before the tree (runs/top_T13.rst).
 
 Weaknesses that are known and not yet answered:
 
