@@ -87,8 +87,8 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_
 # clock_vias.lef). Wide nets brought the top's registers about 150 ps earlier
 # at global route (trial T11c). With the default vias they left RECTONLY
 # violations. With the square-pad vias run T13's wide nets cleared in four
-# detailed-route passes, and only the clk_core port's net, wide since then
-# kept at the default rule, was left with three.
+# detailed-route passes. Only the clk_core port's net was left with three,
+# and that net now keeps the default rule (post_cts.tcl).
 export CLOCK_NET_RULE        ?= spaced
 ifeq ($(CLOCK_NET_RULE),wide)
 export ADDITIONAL_LEFS       += $(TOP_FLOW)/clock_vias.lef
