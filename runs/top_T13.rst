@@ -96,6 +96,11 @@ pass   violations   RECTONLY (M4, M5, M6, M7)          elapsed
 6 on   3            3                                  4 min, then under 1 min each
 ====== ============ ================================== ==========
 
+The router ran its 64 passes and ended with these three (3 hours 24
+minutes in all, against 1 hour 58 minutes for T11s on an idle machine).
+Fill and the final report followed. ``runs/yeadon_ssb_T13.png`` shows the
+filled layout (cells by unit, lanes and SRAMs in grey).
+
 T11s (double spacing) went 17,579, 1,373, 628, 4 and 0. With the square-pad
 vias the wide nets of the tree cleared in four passes. The three that stay
 are on ``clk_core`` at (293.02 to 293.09, 292.53 to 292.58) um on M5, at
