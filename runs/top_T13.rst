@@ -125,3 +125,35 @@ copies of the memory release register into the divider's counter have
 +579.1 to +623.4 ps of slack (``u_clock_unit.g_lane_reset[0].release_q``
 to ``count_q[0]``: launch clock 514.4 ps, capture 443.6 ps, 211.6 ps of
 logic).
+
+Development signoff, partial
+----------------------------
+
+A development run of slack, clocks, electrical, routing, levels,
+parasitics and corners was started on T13's final layout from c3e6c67 (the
+RTL that T13 was built from): ``signoff run signoff/yeadon_ssb.toml -j 4
+-D lane_views=.../L9/views_final -D top_results=.../T13/results/...
+--only slack,clocks,electrical,routing,levels,parasitics,corners --out
+build/signoff/yeadon_ssb_T13``. It had passed parasitics and corners and
+reported slack and electrical, open, when the session ended. Clocks,
+routing and levels had not reported, and the own checks (insertion, skew,
+crossing offset, flat timing) were still in their first timing session, so
+no routed insertion delay is measured for T13. From signoff's reports:
+
+================= ======================================= ===================================
+item              T11s (double spacing, L8's lanes)       T13 (wide, L9's lanes)
+================= ======================================= ===================================
+setup, func SS    -164.7 ps, read select into the         -90.7 ps, ``sten_ready`` into a halo
+                  checkpoint stage's write data            SRAM's address
+setup, func TT    -5.6 ps                                  +7.6 ps
+hold, func FF     -60.7 ps (490 endpoints)                 -98.1 ps, window entries into the
+                                                           checkpoint stage's write data
+hold, func SS     -60.4 ps                                 -23.2 ps
+slew at SS        220 pins over, worst 1.697 ns            193 lines over in the report, worst
+                  (test_mode net)                          806 ps at the checkpoint hold gate's
+                                                           enable (and its clone)
+================= ======================================= ===================================
+
+The test_mode net no longer stands out. The hold misses at FF are the
+routed-stage ECO's work, which the top does not have yet. The three route
+violations would fail signoff's routing check.
