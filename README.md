@@ -286,6 +286,13 @@ The first full pass:
   bypass, and the repair after the tree chased a false path from
   `rst_core_n` to `ckpt_valid` (-594 ps, run T13). The flow SDC now frees
   it only before the tree (runs/top_T13.rst).
+- Run T13 (runs/top_T13.rst) is the first top with wide upper clock nets
+  routed through: on L9's lanes its tree came at 527.7 to 552.5 ps on the
+  global route, and the detailed route ended after 64 passes with three
+  RECTONLY violations at the clk_core port pin, whose net now keeps the
+  default rule. Its partial development signoff reads setup -90.7 ps at SS
+  (T11s: -164.7 ps) and hold -98.1 ps at FF (T11s: -60.7 ps). The flow's
+  default stays double spacing until a wide top routes clean.
 
 Weaknesses that are known and not yet answered:
 
