@@ -134,11 +134,10 @@ parasitics and corners was started on T13's final layout from c3e6c67 (the
 RTL that T13 was built from): ``signoff run signoff/yeadon_ssb.toml -j 4
 -D lane_views=.../L9/views_final -D top_results=.../T13/results/...
 --only slack,clocks,electrical,routing,levels,parasitics,corners --out
-build/signoff/yeadon_ssb_T13``. It had passed parasitics and corners and
-reported slack and electrical, open, when the session ended. Clocks,
-routing and levels had not reported, and the own checks (insertion, skew,
-crossing offset, flat timing) were still in their first timing session, so
-no routed insertion delay is measured for T13. From signoff's reports:
+build/signoff/yeadon_ssb_T13``. It passed parasitics and corners, reported slack and electrical open, and
+failed routing (4 of 5 items, the three violations above). Clocks and
+levels had not reported when the session ended and the run was stopped.
+From signoff's reports:
 
 ================= ======================================= ===================================
 item              T11s (double spacing, L8's lanes)       T13 (wide, L9's lanes)
@@ -157,3 +156,30 @@ slew at SS        220 pins over, worst 1.697 ns            193 lines over in the
 The test_mode net no longer stands out. The hold misses at FF are the
 routed-stage ECO's work, which the top does not have yet. The three route
 violations would fail signoff's routing check.
+
+Own checks
+----------
+
+``make own-checks-top TOP_WORK=.../T13 LANE_WORK=.../L9
+CHECKS=build/checks_T13 CHECK_THREADS=4 TOP_CHECKS="insertion-delay-top
+clock-skew-top crossing-offset-top flat-timing-top"`` (the outline, SLVT
+and scan flush checks were left out for time):
+
+================= ============================== ==============================
+check             T11s                           T13
+================= ============================== ==============================
+insertion, SS     clk_core 722.2 ps, clk_mem     clk_core 635.7 ps (latest
+                  704.0 ps                       ``u_ckpt_stage.write_data_q[56]``),
+                                                 clk_mem 614.1 ps, clk_ckpt 587.4 ps
+clock skew        178.9 ps (clk_core, SS)        145.4 ps at SS, 170.3 ps at FF
+crossing offset   85.2 ps                        87.5 ps
+flat timing       setup -171.7 ps SS, hold       setup -159.1 ps SS (1,243
+                  -70.4 ps shift FF              endpoints), hold -100.3 ps shift FF
+================= ============================== ==============================
+
+All four fail. The routed tree came about 85 ps later than on the global
+route (552.5 ps there), and its latest registers are now the checkpoint
+stage's write data, where T11s had them 180 ps early. The flat setup miss
+is inside the lanes' paths as the top sees them flat, which the top's
+abstract timing leaves out.
+
