@@ -179,7 +179,8 @@ flat timing       setup -171.7 ps SS, hold       setup -159.1 ps SS (1,243
 
 All four fail. The routed tree came about 85 ps later than on the global
 route (552.5 ps there), and its latest registers are now the checkpoint
-stage's write data, where T11s had them 180 ps early. The flat setup miss
-is inside the lanes' paths as the top sees them flat, which the top's
-abstract timing leaves out.
+stage's write data, where T11s had them 180 ps early. The worst flat setup path
+runs from the port ``fab6_rsp_tag[0]`` into ``u_lane_6/u_tracker.valid_q``,
+through the lane's own logic, which the top's abstract times only by the
+lane's Liberty budget.
 
