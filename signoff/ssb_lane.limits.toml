@@ -30,3 +30,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# OUTLINE, frozen at RTL freeze: 64.80 x 129.60 um
+[[goal]]
+figure = "die_area_um2"
+max = 8398.1

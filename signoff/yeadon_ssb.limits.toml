@@ -9,8 +9,8 @@ ir_drop_pct = 2.0              # the top's share of the 3% per rail
 top_layer = "M7"
 
 [power]
+# Each lane counts at its own run's power, its register files included.
 macro_mw.fakeram_256x128 = 8.0
-macro_mw.fakeregfile_128x64 = 3.0
 
 # FUNCTIONAL CLOCKS
 [[timing.clock]]
@@ -97,3 +97,8 @@ max = 544
 [[goal]]
 figure = "bench_halo_latency_cycles"
 max = 20
+
+# OUTLINE, frozen at RTL freeze: 585.36 x 292.68 um
+[[goal]]
+figure = "die_area_um2"
+max = 171323.2
