@@ -7,6 +7,13 @@ and the specification's uncertainty in. Before the clock tree, clocks are ideal
 and hold is not repaired, so hold figures of placed runs are shown only for
 reference. Figures that rest on the macros' typical-only views are estimates.
 
+Besides the records named in the table, this folder holds:
+
+- ``history.rst``, the project's status run by run up to runs T13 and T14, with
+  the earlier figures of each target,
+- ``signoff.csv``, the figures that signoff's ``record`` wrote for each level,
+- the layout pictures (``*.png``), each named in its run's record.
+
 .. list-table::
    :header-rows: 1
 

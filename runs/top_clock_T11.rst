@@ -320,8 +320,8 @@ record     die and core area (171,323 and 169,431 um2) and setup slack
            stopped at global route on the outline before the freeze
 ========== ================================================================
 
-The gatesim failure was traced to the clock unit's RTL (README, Status):
-from the power-up state that seed 3 gives the final netlist, all three
+The gatesim failure was traced to the clock unit's RTL (runs/history.rst,
+Status): from the power-up state that seed 3 gives the final netlist, all three
 release registers' last stages are low and the memory register's middle
 stage is high, so the divider stopped at once and the lanes were released
 after a single clk_mem edge. The synthesis netlist from the same seed
