@@ -11,6 +11,7 @@ help:
 	@echo "make model     Murphi models of the lane protocol (outside CI)"
 	@echo "make bench     testbench runs through signoff (top and lane)"
 	@echo "make signoff   every level from a clean checkout to GDS, then signoff"
+	@echo "make handoff   views of both levels for the level above, in build/handoff"
 
 -include flow/flow.mk
 -include flow/yeadon_ssb/top.mk
@@ -18,6 +19,7 @@ help:
 -include tests/reset_start/reset_start.mk
 -include tests/assertions/assertions.mk
 -include flow/checks.mk
+-include flow/handoff.mk
 
 # VERIFICATION
 

@@ -48,9 +48,13 @@ Hand-off files
        in ``build/checks/``
      - ``make own-checks``
 
-``make signoff`` builds all of these from a clean checkout. No target yet
-writes a LEF or Liberty view of the whole top, so the top is handed over as
-layout and netlist only.
+``make signoff`` builds all of these from a clean checkout, and
+``make handoff`` then gathers them in ``build/handoff`` with the Liberty views
+of the top at SS, FF and TT and the SPEF of both levels at each corner, under a
+MANIFEST that ties every view to the database it came from. The top's Liberty
+view has no arcs on the fabric and checkpoint ports, which are timed against
+the generated clocks clk_mem and clk_ckpt (2,377 inputs and 575 outputs on run
+T13), so those ports must be timed from the top's netlist and SPEF.
 
 The SDC files that the layout flows write (the top's ``6_final.sdc`` and the
 lane's ``ssb_lane.sdc``) come from the flows' own constraints, which leave

@@ -55,7 +55,11 @@ foreach macro {fakeram_256x128 fakeregfile_128x64} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views leave the driver out (views.sdc), because
+# write_timing_model would count it into every arc of the view.
+if {![info exists top_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [get_ports -filter "direction == output" {fab* ckpt_* apb_* scan_out*}]
 set_load 3 [get_ports -filter "direction == output" sten_*]
 

@@ -108,6 +108,18 @@ session), `make assertions` (each of the RTL's four concurrent assertions
 stopping its bench test on a one-line mutant, about 40 minutes, outside CI)
 and `tests/tracker_rate/run.sh` (the workload at other tracker sizes).
 
+`make handoff` writes into build/handoff what the level above receives: both
+levels' GDS and netlists, the lane's LEF, Liberty and SPEF of both levels at
+SS, FF and TT (one session a corner, Liberty from an SDC without driving
+cell), and each mode's SDC. Its MANIFEST gives every view's hash and the hash
+of the database it came from, and the target fails on a missing view or one
+from another run's database. `make handoff-readback` reads the views back
+(lane LEF pins against its GDS labels; the top's Liberty and its flat netlist
+at each corner). The top's Liberty has no arcs on the fabric and checkpoint
+ports, which are timed against the generated clocks clk_mem and clk_ckpt
+(2,377 inputs and 575 outputs on run T13), so those ports must be timed from
+the netlist and SPEF.
+
 `make own-checks` runs the project's own checks (flat timing, clock skew,
 insertion delay, crossing offset, utilization and outlines, SLVT share, scan
 flush) on the final results of both levels, and `make own-tests` shows each of
