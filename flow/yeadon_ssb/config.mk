@@ -20,7 +20,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 LANE_ABSTRACT    ?= $(PROJECT)/build/flow/ssb_lane/views
 export LANE_LEF  ?= $(LANE_ABSTRACT)/ssb_lane.lef
 export LANE_LIB_SLOW ?= $(LANE_ABSTRACT)/ssb_lane_slow.lib
-LANE_LIB_FAST    ?= $(LANE_ABSTRACT)/ssb_lane_fast.lib
+export LANE_LIB_FAST ?= $(LANE_ABSTRACT)/ssb_lane_fast.lib
 
 # MACROS
 export RAM_LEF          = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef

@@ -13,45 +13,7 @@ estimate_parasitics -global_routing
 set ::lane_insertion [lane_latency $::env(LANE_LIB_SLOW) clk_core]
 set lead $::env(SRAM_CLOCK_LEAD_PS)
 
-# Highest pad number of each chain, and the pads that drive each tap
-set ::pad_numbers {}
-foreach inst [$block getInsts] {
-  if {[regexp {^(.*)_pad_(\d+)_buffer$} [$inst getName] -> label number]} {
-    if {![dict exists $::pad_numbers $label] || [dict get $::pad_numbers $label] < $number} {
-      dict set ::pad_numbers $label $number
-    }
-  }
-}
-
-# A gate's own chain sits ahead of its clock pin, or behind its output for
-# the memory and checkpoint gates.
-proc pad_load {net label} {
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] == 1 && [string match ${label}_pad_*_buffer [[[lindex $loads 0] getInst] getName]]} {
-    return [[lindex $loads 0] getInst]
-  }
-  return NULL
-}
-
-proc chain_pads {iterm label} {
-  set pads 0
-  set net [$iterm getNet]
-  if {[$iterm isOutputSignal]} {
-    while {[set pad [pad_load $net $label]] ne "NULL"} {
-      incr pads
-      set net [[$pad findITerm Y] getNet]
-    }
-    return $pads
-  }
-  while {1} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![string match ${label}_pad_*_buffer [[$driver getInst] getName]]} {
-      return $pads
-    }
-    incr pads
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
+set ::pad_numbers [pad_numbers $block]
 
 # CORE GATE CHAIN
 # The tree step pads the core gate when its estimate has the lanes later than
@@ -73,63 +35,7 @@ if {$core_pads} {
 utl::info FLW 994 "$core_pads buffers taken off the core gate's chain"
 
 # TAPS
-# Lane pairs, the gates below the core gate, the ungated branches and the
-# SRAMs, each by the names that post_cts.tcl gave their chains. The memory
-# and checkpoint gates carry their chains behind the gate.
-set taps {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[regexp {^lane_tap_(\d+)_(\d+)_buffer$} $name -> first second]} {
-    dict set taps $name [list [$inst findITerm A] lane_tap_${first}_${second} lane [list u_lane_$first u_lane_$second]]
-  } elseif {[string match ICG* $master] && ![string match u_clock_unit.* $name]} {
-    dict set taps $name [list [$inst findITerm CLK] [legal_name $name] gate {}]
-  } elseif {$name in {u_clock_unit.u_top_mem_gate.u_icg u_clock_unit.u_ckpt_gate.u_icg}} {
-    dict set taps $name [list [$inst findITerm GCLK] [legal_name $name] divided {}]
-  } elseif {[string match BUF* $master] && [dict exists $::pad_numbers [legal_name $name]] && \
-            ![string match *_pad_*_buffer $name] && ![string match *_clock_buffer $name]} {
-    lassign [tree_sinks [[$inst findITerm Y] getNet]] below registers gates
-    if {[llength $registers] && ![llength $gates]} {
-      dict set taps $name [list [$inst findITerm A] [legal_name $name] branch $registers]
-    }
-  } elseif {$master eq "fakeram_256x128"} {
-    set buffer [$block findInst [legal_name $name]_clock_buffer]
-    if {$buffer eq "NULL"} {
-      continue
-    }
-    set drivers {}
-    foreach pin [get_fanin -to [get_pins -filter "direction == input" $name/*] -startpoints_only -flat] {
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL"} {
-        continue
-      }
-      set inst_driver [$iterm getInst]
-      if {[$inst_driver findITerm CLK] ne "NULL" && ![string match ICG* [[$inst_driver getMaster] getName]]} {
-        lappend drivers [$inst_driver getName]/CLK
-      }
-    }
-    dict set taps $name [list [$buffer findITerm A] [legal_name $name] sram [lsort -unique $drivers]]
-  }
-}
-
-proc tap_arrival {key entry} {
-  lassign $entry iterm label kind data
-  switch $kind {
-    lane {
-      return [mean [lmap lane $data {expr {[clock_arrival $lane/clk_core] + $::lane_insertion}}]]
-    }
-    gate - divided {
-      set gate [[ord::get_db_block] findInst $key]
-      return [register_mean [lindex [tree_sinks [[$gate findITerm GCLK] getNet]] 1]]
-    }
-    branch {
-      return [register_mean $data]
-    }
-    sram {
-      return [clock_arrival $key/clk]
-    }
-  }
-}
+set taps [clock_taps $block]
 
 # TARGET
 # The latest tap once its own chain is taken out, so that every other tap

@@ -67,3 +67,37 @@ top-check: top-place
 
 top-clean:
 	rm -rf $(TOP_WORK)
+
+# ECO ON THE ROUTED TOP
+# In the variant TOP_ECO_VARIANT, one corner a session (eco_top.tcl): the
+# routed top is extracted, its clock taps are measured at FF and balanced at
+# both corners in the SS session, which then repairs slew, setup and hold;
+# the FF session repairs hold and routes the top again with the unchanged
+# nets on their own guides. The routed result is extracted and judged at SS
+# and FF, then filled, and the flow's final report and GDS follow. A session
+# whose result exists is not run again.
+TOP_ECO_VARIANT       ?= eco
+TOP_ECO_RESULTS        = $(TOP_WORK)/results/asap7/yeadon_ssb/$(TOP_ECO_VARIANT)
+TOP_ECO_REPORTS        = $(TOP_WORK)/reports/asap7/yeadon_ssb/$(TOP_ECO_VARIANT)
+TOP_ECO_GATE_SLEW     ?= 60
+TOP_ECO_SLEW_MARGIN   ?= 20
+TOP_ECO_SETUP_MARGIN  ?= 5
+TOP_ECO_HOLD_MARGIN   ?= 10
+TOP_ECO_STEPS = extract:slow:5_4_eco_routed.spef measure:fast:eco_taps_measure_fast.txt \
+	clock:slow:5_4_eco_slow.odb repair:fast:5_4_eco_route.odb check:slow:eco_taps_check_slow.txt \
+	check:fast:eco_taps_check_fast.txt fill:fast:6_1_fill.odb
+
+.PHONY: top-eco
+top-eco: top-route
+	@mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_REPORTS)
+	for session in $(TOP_ECO_STEPS); do \
+	  IFS=: read -r step corner result <<< "$$session"; \
+	  if [ -e $(TOP_ECO_RESULTS)/$$result ] || [ -e $(TOP_ECO_REPORTS)/$$result ]; then continue; fi; \
+	  $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/yeadon_ssb/eco_top.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_$${step}_$$corner ECO_STEP=$$step CORNERS=$$corner \
+	    ECO_SOURCE=$(abspath $(TOP_RESULTS))/5_route.odb TIMING_SDC=$(CURDIR)/constraints/yeadon_ssb/flow.sdc \
+	    ECO_GATE_SLEW=$(TOP_ECO_GATE_SLEW) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+	    SETUP_SLACK_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) || exit 1; \
+	done
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds

@@ -1,0 +1,202 @@
+proc extract {spef} {
+  if {![info exists ::extraction_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::extraction_corner X
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  file delete $::env(DESIGN_NAME).totCap
+}
+
+# Pins of a net, with the cell, place and orientation of each instance, so
+# that a resized or moved cell changes them too.
+proc net_terms {net} {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend terms [$bterm getName]
+  }
+  lsort $terms
+}
+
+proc block_terms {block} {
+  set terms [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set terms [$net getName] [net_terms $net]
+    }
+  }
+  return $terms
+}
+
+proc slew_violations {} {
+  sta::with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  regexp -all {VIOLATED} $text
+}
+
+proc report_slack {report title} {
+  puts $report [format "%-32s setup %7.1f ps  tns %9.1f ps  hold %7.1f ps  tns %9.1f ps  slew and cap violations %d" \
+    $title [sta::worst_slack -max] [sta::total_negative_slack -max] \
+    [sta::worst_slack -min] [sta::total_negative_slack -min] [slew_violations]]
+  flush $report
+}
+
+# Only cells that are new or resized move in legalization.
+proc legalize {block cells} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+        && [dict get $cells $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# ROUTING AFTER A REPAIR
+# Every signal wire is routed again, but each net whose pins did not change
+# or move gets its own global-route guides back, so that its new wires take
+# the corridors that were extracted. Only the changed nets follow a new
+# global route. In run L8 the ECO's new global route took the aligner's
+# head_q leaf net elsewhere (28.7 fF of wire instead of 19.5 fF), the slew
+# at its leaf buffers went from 95 ps to 180 ps at FF, and the hold that was
+# repaired before the re-route missed by 28 ps.
+#
+# Keeping the unchanged wires themselves does not work here. With them kept
+# in their own guides, the router reported broken connectivity on 1,474 of
+# them in its first pass and stopped with a segmentation fault (runs L3 and
+# L9).
+proc route_again {block before report} {
+  set kept [dict create]
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_terms $net]} {
+      dict set kept $net [lmap guide [$net getGuides] {
+        list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+          [$guide isConnectedToTerm] [$guide isJumper]
+      }]
+    } else {
+      incr changed
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts $report "nets with a new global route: $changed, with their own guides: [dict size $kept]"
+  flush $report
+
+  source $::env(FASTROUTE_TCL)
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  dict for {net guides} $kept {
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested to_term jumper
+      set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $restored setIsConnectedToTerm $to_term
+      $restored setIsJumper $jumper
+    }
+  }
+  detailed_route_again $block
+}
+
+proc violation_nets {report} {
+  set names {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      lappend names $name
+    }
+  }
+  close $file
+  lsort -unique $names
+}
+
+proc destroy_wires {block nets} {
+  set cleared 0
+  foreach net $nets {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
+proc detailed_route_again {block} {
+  set route_args {}
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+
+  # A pin that the router finds no access to (DRT-1231) stops the route.
+  # The nets on such pins lose what wires they have, and it starts again.
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 {*}$route_args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set nets {}
+    foreach line [split $log "\n"] {
+      if {![string match "*DRT-1231*" $line]} {
+        continue
+      }
+      foreach word [split $line " "] {
+        if {[catch {$block findITerm [string trim $word "()\[\].,:"]} iterm]} {
+          continue
+        }
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+    if {![llength $nets] || $attempt == 3} {
+      error "detailed route: $message"
+    }
+    set cleared [destroy_wires $block [lsort -unique $nets]]
+    utl::warn FLW 992 "route attempt $attempt stopped without pin access, $cleared nets lose their wires"
+  }
+
+  # In run L7 the re-route ended on one short between a tracker net and a
+  # queue macro's M4. The nets named in the router's report lose their wires
+  # and are routed again, up to three times; what is left goes to signoff.
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set names [violation_nets $drc_report]
+    if {![llength $names]} {
+      break
+    }
+    set cleared [destroy_wires $block [lmap name $names {$block findNet $name}]]
+    utl::info FLW 990 "route attempt $attempt: [llength $names] nets in violations, $cleared routed again"
+    if {!$cleared} {
+      break
+    }
+    detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1 {*}$route_args
+  }
+  set names [violation_nets $drc_report]
+  if {[llength $names]} {
+    utl::warn FLW 991 "ECO routing ends with violations on [llength $names] nets: [join $names {, }]"
+  }
+  if {![design_is_routed]} {
+    error "ECO routing left nets unrouted"
+  }
+}

@@ -1,0 +1,270 @@
+# ECO ON THE ROUTED TOP
+# Each session loads one corner (CORNERS) and runs one step (ECO_STEP), in
+# the order that top.mk gives. The clock taps are measured on the routed and
+# extracted top at both corners and balanced, then slew, setup and hold are
+# repaired one corner a session, and the top is routed again with every
+# unchanged net on its own guides.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set_thread_count $::env(NUM_CORES)
+set step $::env(ECO_STEP)
+set corner [lindex $::env(CORNERS) 0]
+set terms_file $::env(RESULTS_DIR)/5_4_eco_nets.txt
+set routed_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
+source [file join [file dirname [info script]] .. scripts eco_procs.tcl]
+source [file join [file dirname [info script]] clock_procs.tcl]
+
+# EXTRACTION OF THE ROUTED TOP
+# A session of its own, because extract_parasitics drops the router's
+# patches from the database that it reads. One set of rules serves both
+# corners.
+if {$step eq "extract"} {
+  read_db $::env(ECO_SOURCE)
+  remove_fillers
+  set file [open $terms_file w]
+  dict for {name terms} [block_terms [ord::get_db_block]] {
+    puts $file [list $name $terms]
+  }
+  close $file
+  extract $routed_spef
+  exit
+}
+
+set source_db [dict get [list measure $::env(ECO_SOURCE) clock $::env(ECO_SOURCE) \
+  repair $::env(RESULTS_DIR)/5_4_eco_slow.odb check $::env(RESULTS_DIR)/5_4_eco_route.odb \
+  fill $::env(RESULTS_DIR)/5_4_eco_route.odb] $step]
+read_db $source_db
+if {$step in {measure clock}} {
+  remove_fillers
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+source $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+
+if {$step eq "fill"} {
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
+
+if {$step eq "check"} {
+  set spef $::env(RESULTS_DIR)/5_4_eco_check.spef
+  if {$corner eq "slow"} {
+    extract $spef
+  }
+} else {
+  set spef $routed_spef
+}
+read_spef $spef
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set report [open $::env(REPORTS_DIR)/eco_${step}_$corner.rpt w]
+report_slack $report "start"
+
+# CLOCK TAPS
+# Each tap's registers, measured at this corner. A delay pad's own delay is
+# the mean over the pads already in the tree.
+set library [dict get [list slow $::env(LANE_LIB_SLOW) fast $::env(LANE_LIB_FAST)] $corner]
+set ::lane_insertion [lane_latency $library clk_core]
+set ::pad_numbers [pad_numbers $block]
+set taps [clock_taps $block]
+
+proc pad_delay {block} {
+  set delays {}
+  foreach inst [$block getInsts] {
+    if {[string match *_pad_*_buffer [$inst getName]]} {
+      lappend delays [expr {[clock_arrival [$inst getName]/Y] - [clock_arrival [$inst getName]/A]}]
+    }
+  }
+  mean $delays
+}
+
+proc write_taps {file_name taps pad_delay} {
+  set file [open $file_name w]
+  puts $file [list pad_delay $pad_delay]
+  dict for {key entry} $taps {
+    lassign $entry iterm label kind data
+    set reference [expr {$kind eq "sram" ? [register_mean $data] : 0.0}]
+    puts $file [list $key $kind [tap_arrival $key $entry] [chain_pads $iterm $label] $reference]
+  }
+  close $file
+}
+
+proc read_taps {file_name} {
+  set values [dict create]
+  set file [open $file_name]
+  while {[gets $file line] >= 0} {
+    dict set values [lindex $line 0] [lrange $line 1 end]
+  }
+  close $file
+  return $values
+}
+
+if {$step in {measure check}} {
+  write_taps $::env(REPORTS_DIR)/eco_taps_${step}_$corner.txt $taps [pad_delay $block]
+}
+if {$step eq "measure"} {
+  close $report
+  exit
+}
+
+# Only cells that are new or resized move in legalization.
+set cells [dict create]
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [[$inst getMaster] getName]
+}
+
+if {$step eq "clock"} {
+  # PORT NET RULE
+  # A net that reaches a port keeps the default rule: run T13's wide port
+  # net left three RECTONLY violations at the clk_core pin.
+  foreach net [$block getNets] {
+    if {[llength [$net getBTerms]] && [$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      puts $report "[$net getName]: default rule at its port"
+    }
+  }
+
+  # GATED TREE ROOTS
+  # A gate whose output slew is above ECO_GATE_SLEW ps gets the next stronger
+  # drive until it is below. In run T13 the checkpoint write gate's tree took
+  # 152 ps at SS from the gate's clock pin to its registers.
+  set gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(ICGx[0-9]+)(_ASAP7_75t_\w+)$} $master -> size flavor]} {
+      continue
+    }
+    set output [get_pins [$inst getName]/GCLK]
+    set before [get_property $output slew_max_rise]
+    set index [lsearch $gate_sizes $size]
+    while {[get_property $output slew_max_rise] > $::env(ECO_GATE_SLEW) && $index < [llength $gate_sizes] - 1} {
+      incr index
+      replace_cell [$inst getName] [lindex $gate_sizes $index]$flavor
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      puts $report [format "%s: %s to %s, output slew %.1f to %.1f ps" [$inst getName] $master \
+        [[$inst getMaster] getName] $before [get_property $output slew_max_rise]]
+    }
+  }
+
+  # BALANCE AT BOTH CORNERS
+  # A pad's delay falls by about 40% from SS to FF and a routed wire's by
+  # about 25% (run T13), so a count that levels a tap at SS can leave it 50
+  # ps off at FF. Each tap takes the count that keeps its worse corner
+  # closest to that corner's target. The target at each corner is the latest
+  # tap once its own chain is out, and SRAMs keep their lead on their
+  # launching registers, scaled by the corner's pad delay.
+  set slow_delay [pad_delay $block]
+  set fast [read_taps $::env(REPORTS_DIR)/eco_taps_measure_fast.txt]
+  set fast_delay [lindex [dict get $fast pad_delay] 0]
+  set lead $::env(SRAM_CLOCK_LEAD_PS)
+  set slow_target 0.0
+  set fast_target 0.0
+  set arrivals [dict create]
+  dict for {key entry} $taps {
+    lassign $entry iterm label kind data
+    set pads [chain_pads $iterm $label]
+    set slow_arrival [tap_arrival $key $entry]
+    set fast_arrival [lindex [dict get $fast $key] 1]
+    dict set arrivals $key [list $slow_arrival $fast_arrival $pads]
+    if {$kind ni {sram divided}} {
+      set slow_target [expr {max($slow_target, $slow_arrival - $pads * $slow_delay)}]
+      set fast_target [expr {max($fast_target, $fast_arrival - $pads * $fast_delay)}]
+    }
+  }
+  puts $report [format "pad delay %.1f ps at SS, %.1f ps at FF; targets %.1f ps and %.1f ps" \
+    $slow_delay $fast_delay $slow_target $fast_target]
+
+  dict for {key entry} $taps {
+    lassign $entry iterm label kind data
+    lassign [dict get $arrivals $key] slow_arrival fast_arrival pads
+    if {$kind eq "sram"} {
+      set slow_aim [expr {[register_mean $data] - $lead}]
+      set fast_aim [expr {[lindex [dict get $fast $key] 3] - $lead * $fast_delay / $slow_delay}]
+    } else {
+      set slow_aim $slow_target
+      set fast_aim $fast_target
+    }
+    set best 0
+    set best_miss 1e9
+    for {set count [expr {-$pads}]} {$count <= 30} {incr count} {
+      set miss [expr {max(abs($slow_arrival + $count * $slow_delay - $slow_aim), \
+                          abs($fast_arrival + $count * $fast_delay - $fast_aim))}]
+      if {$miss < $best_miss - 0.5} {
+        set best $count
+        set best_miss $miss
+      }
+    }
+    if {$best > 0} {
+      set first [expr {[dict exists $::pad_numbers $label] ? [dict get $::pad_numbers $label] : 0}]
+      add_pads $iterm $first $best $label
+      dict set ::pad_numbers $label [expr {$first + $best}]
+    } else {
+      for {set index 0} {$index < -$best} {incr index} {
+        if {[$iterm isOutputSignal]} {
+          remove_buffer [pad_load [$iterm getNet] $label]
+        } else {
+          remove_buffer [[net_driver [$iterm getNet]] getInst]
+        }
+      }
+    }
+    puts $report [format "%-48s %-7s SS %6.1f FF %6.1f pads %2d %+3d, off by %5.1f ps" \
+      $key $kind $slow_arrival $fast_arrival $pads $best $best_miss]
+  }
+  legalize $block $cells
+  report_slack $report "clock taps balanced"
+
+  # REPAIR AT SS
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+  report_slack $report "slew and capacitance repaired"
+
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+  report_slack $report "setup repaired"
+
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose
+  report_slack $report "hold repaired"
+
+  legalize $block $cells
+  report_slack $report "legalized"
+  close $report
+  write_db $::env(RESULTS_DIR)/5_4_eco_slow.odb
+  exit
+}
+
+if {$step eq "repair"} {
+  # REPAIR AT FF
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose
+  report_slack $report "hold repaired"
+  legalize $block $cells
+
+  set before [dict create]
+  set file [open $terms_file]
+  while {[gets $file line] >= 0} {
+    dict set before [lindex $line 0] [lindex $line 1]
+  }
+  close $file
+  route_again $block $before $report
+  write_db $::env(RESULTS_DIR)/5_4_eco_route.odb
+  close $report
+  exit
+}
+
+# CHECK AFTER ROUTING
+# The routed top is extracted (at SS, for both sessions) and judged at each
+# corner. A miss left here is reported, not mended, because another route
+# of the top takes hours.
+puts $report [format "worst setup %.1f ps, worst hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+close $report
+set paths $::env(REPORTS_DIR)/eco_check_paths_$corner.rpt
+report_checks -path_delay [expr {$corner eq "slow" ? "max" : "min"}] -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -format full_clock_expanded > $paths
+report_check_types -max_slew -max_capacitance -violators >> $paths
