@@ -25,9 +25,9 @@ LANE_CLOCK_TREE ?= 1
 LANE_MACRO_LIBS  = $(CHECK_LIBS)/fakeregfile_128x64.lib
 
 # TOP INPUTS
-TOP_FINAL_ODB  ?= $(TOP_RESULTS)/6_final.odb
-TOP_NETLIST    ?= $(TOP_RESULTS)/6_final.v
-TOP_SPEF       ?= $(TOP_RESULTS)/6_final.spef
+TOP_FINAL_ODB  ?= $(TOP_ECO_RESULTS)/6_final.odb
+TOP_NETLIST    ?= $(TOP_ECO_RESULTS)/6_final.v
+TOP_SPEF       ?= $(TOP_ECO_RESULTS)/6_final.spef
 TOP_SPEF_ss    ?= $(TOP_SPEF)
 TOP_SPEF_ff    ?= $(TOP_SPEF)
 TOP_CHAINS     ?= $(TOP_REPORTS)/scan_chains.rpt

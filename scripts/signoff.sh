@@ -32,6 +32,8 @@ step() {
 rm -rf build/flow/ssb_lane build/flow/yeadon_ssb build/signoff/ssb_lane build/signoff/yeadon_ssb build/checks
 
 # LANE, THEN THE TOP ON THE LANE'S ROUTED VIEWS
+# Each level ends with its routed ECO (lane-eco, top-eco), whose variant
+# holds the final database, GDS and netlist.
 # The release run takes both levels to GDS whatever the global route reads
 # (GRT_JUDGE=report), so that signoff sees every class of miss. The lane's
 # signoff runs beside the top's flow, which needs only the lane's views.
@@ -43,7 +45,7 @@ mkdir -p build/signoff
     > build/signoff/ssb_lane.log 2>&1
   echo $? > build/signoff/ssb_lane.rc ) &
 lane_signoff=$!
-step top-final make top-final NUM_CORES="$NUM_CORES" GRT_JUDGE=report LANE_ABSTRACT="$LANE_VIEWS"
+step top-eco make top-eco NUM_CORES="$NUM_CORES" GRT_JUDGE=report LANE_ABSTRACT="$LANE_VIEWS"
 wait $lane_signoff
 step signoff-lane bash -c 'tail -40 build/signoff/ssb_lane.log; [ "$(cat build/signoff/ssb_lane.rc)" = 0 ]'
 

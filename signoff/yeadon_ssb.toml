@@ -3,18 +3,19 @@ design = "designs/yeadon_ssb.json"
 # The top is read flat with its eight lanes, so every tool gets three times its time-out.
 patience = 3
 
-# The top's run folder and the lane views it was built with. The default views
-# are the placed lane's abstract, which CI's early run reads. A routed top is
-# judged with -D lane_views=build/flow/ssb_lane/views_final (make lane-views),
-# whose GDS goes into the top's.
+# The top's run folder and the lane views it was built with. The final layout
+# is the ECO stage's (make top-eco). The default views are the placed lane's
+# abstract, which CI's early run reads. A routed top is judged with
+# -D lane_views=build/flow/ssb_lane/views_final (make lane-views), whose GDS
+# goes into the top's.
 [vars]
-top_results = "build/flow/yeadon_ssb/results/asap7/yeadon_ssb/base"
+top_work = "build/flow/yeadon_ssb"
 lane_views = "build/flow/ssb_lane/views"
 
 [files]
-synth = "$top_results/1_2_yosys.v"
-odb = "$top_results/6_final.odb"
-gds = "$top_results/6_final.gds"
+synth = "$top_work/results/asap7/yeadon_ssb/base/1_2_yosys.v"
+odb = "$top_work/results/asap7/yeadon_ssb/eco/6_final.odb"
+gds = "$top_work/results/asap7/yeadon_ssb/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -88,12 +88,12 @@ the lane's placement 11. That is over the 20-minute aim and within the
 
 `make signoff` is the release run: it empties the build folder, takes the lane
 to GDS and writes its views (`make lane-views`), takes the top to GDS on those
-views (`make top-final`), runs `signoff run` at both levels and then the own
+views and through its routed ECO (`make top-eco`), runs `signoff run` at both levels and then the own
 checks (`make own-checks`).
 
 Each flow stage has its own target: `lane-synth`, `lane-floorplan`,
 `lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-eco`
-and `lane-views` for the lane, and the same up to `top-final` for the top.
+and `lane-views` for the lane, and the same up to `top-final` and `top-eco` for the top.
 `lane-grt` and `top-grt` refuse to go on to detailed routing when global-route
 slack is below -30 ps (setup) or -5 ps (hold). The judge reads the slack
 written after each level's clock balance on the global route.
