@@ -35,7 +35,7 @@ bench-lane:
 # RELEASE RUN
 
 signoff:
-	bash scripts/signoff.sh
+	RESUME=$(RESUME) bash scripts/signoff.sh
 
 # CI
 

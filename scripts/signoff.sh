@@ -26,10 +26,40 @@ step() {
   fi
 }
 
-# EMPTY START
-# A stage is redone when its inputs change, but ORFS does not see RTL or
-# configuration changes, so the release run starts from nothing.
-rm -rf build/flow/ssb_lane build/flow/yeadon_ssb build/signoff/ssb_lane build/signoff/yeadon_ssb build/checks
+# START
+# ORFS judges its stages by file dates, which a checkout resets, so the
+# release run starts from nothing. With RESUME=1 it keeps each part of the
+# build whose inputs have the same content as when it was built (a hash of
+# the files in its stamp), dates those results after the checkout so that
+# ORFS takes them as current, and empties the rest. A lane change redoes the
+# top as well, because the top is built on the lane's views.
+rm -rf build/signoff/ssb_lane build/signoff/yeadon_ssb build/checks
+
+inputs_hash() {
+  git ls-files -z -- "$@" | sort -z | xargs -0 sha256sum | sha256sum | cut -d' ' -f1
+}
+
+keep_or_empty() {
+  local folder=$1 stamp=$2 hash=$3
+  if [ "${RESUME:-0}" = 1 ] && [ -d "$folder" ] && [ "$(cat "$stamp" 2>/dev/null)" = "$hash" ]; then
+    echo "resume: $folder kept"
+    find "$folder" -exec touch {} +
+  else
+    echo "resume: $folder emptied"
+    rm -rf "$folder"
+  fi
+  echo "$hash" > "$stamp"
+}
+
+common=(rtl designs flow/common.mk flow/flow.mk flow/scripts)
+lane_flow=$(inputs_hash "${common[@]}" constraints/ssb_lane flow/ssb_lane)
+top_flow=$(inputs_hash "${common[@]}" constraints/yeadon_ssb flow/yeadon_ssb \
+  ":!flow/yeadon_ssb/eco_top.tcl" ":!flow/scripts/eco_procs.tcl" ":!flow/scripts/eco_lane.tcl")$lane_flow
+top_eco=$(inputs_hash flow/yeadon_ssb/eco_top.tcl flow/scripts/eco_procs.tcl)$top_flow
+mkdir -p build/flow
+keep_or_empty build/flow/ssb_lane build/flow/ssb_lane.inputs "$lane_flow"
+keep_or_empty build/flow/yeadon_ssb build/flow/yeadon_ssb.inputs "$top_flow"
+keep_or_empty build/flow/yeadon_ssb/results/asap7/yeadon_ssb/eco build/flow/yeadon_ssb.eco.inputs "$top_eco"
 
 # LANE, THEN THE TOP ON THE LANE'S ROUTED VIEWS
 # Each level ends with its routed ECO (lane-eco, top-eco), whose variant

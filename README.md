@@ -89,7 +89,10 @@ the lane's placement 11. That is over the 20-minute aim and within the
 `make signoff` is the release run: it empties the build folder, takes the lane
 to GDS and writes its views (`make lane-views`), takes the top to GDS on those
 views and through its routed ECO (`make top-eco`), runs `signoff run` at both levels and then the own
-checks (`make own-checks`).
+checks (`make own-checks`). `make signoff RESUME=1` continues a release
+run that a session's end stopped: each level's build (and the top's ECO) is
+kept only while the content of its inputs matches the hash taken when it was
+started, and is built again otherwise.
 
 Each flow stage has its own target: `lane-synth`, `lane-floorplan`,
 `lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-eco`
