@@ -80,11 +80,19 @@ The test command is `make ci`, which `.ci/run` calls. It runs:
   (`make lane-early`),
 - the top's synthesis and `signoff run --early` on its netlist.
 
-From a clean clone of 1232cd9, with an empty HOME, `.ci/run` passed all
-eleven steps in about 55 minutes on a loaded machine: the top's bench,
-coverage and mutants took 20 minutes, the lane's bench and coverage 14, and
-the lane's placement 11. That is over the 20-minute aim and within the
-180-minute limit.
+`make ci` runs its steps in three groups side by side, each held to its own
+cores by `taskset` with the same count passed as `-j` or `NUM_CORES`. On 15
+cores the top's bench, coverage and mutants get nine, so that their three
+Verilator builds overlap; the lane flow through placement, its floorplan check
+and `lane-early` get one; the short checks, the lane's bench and coverage, and
+then the top's synthesis and `top-early` (once the lane is placed) get five.
+Each step writes build/ci/NAME.log, and the run ends with every step's result,
+wall and CPU time, and the end of each failed step's log. A step whose input
+failed is not run and counts as failed. From a clean clone of 8b7354d with this
+script and an empty HOME, held to six cores, `.ci/run` passed all eleven steps
+in 44 minutes (55 minutes in sequence on 1232cd9); the top's bench set that
+time, because its builds ran one after another there. The time on 15 cores has
+not been measured yet; the estimate is about 20 minutes, against the aim of 20.
 
 `make signoff` is the release run: it empties the build folder, takes the lane
 to GDS and writes its views (`make lane-views`), takes the top to GDS on those
