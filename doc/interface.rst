@@ -337,8 +337,8 @@ Each descriptor gives one stencil frame:
   an invalid column carries poison, and REPLAY_INVALID is set once.
 
 Live beats of planes 24 to 31 (beats 384 to 511) are written to the halo store
-of the descriptor's column, with their poison, in the cycle they are loaded into
-the stencil output register. The column's halo is invalid from its first such
+of the descriptor's column, with their poison, in the cycle the window loads
+them for the stencil port. The column's halo is invalid from its first such
 write until its last (beat 511). It is also invalid after a core reset, and
 after a memory-side reset that cuts short or drops a descriptor of that column,
 whatever plane the frame had reached and even if the frame had sent no beat. It

@@ -307,8 +307,9 @@ Window assembly and halo store
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each lane's line enters a two-entry input buffer at the top. When all eight
-buffers hold a line and the stencil output register is free, the window loads
-the 2048-bit beat into the output register and pops the buffers. The beat is an
+buffers hold a line and the stencil port can take a beat, the window loads the
+2048-bit beat into the port's output register, or into its skid register while
+the engine holds the output, and pops the buffers. The beat is an
 and-or of the buffer heads and the halo read data, with its live and halo
 selects decoded a cycle early into one flop per lane column, so that no select
 crosses the die or drives more than 256 bits. Yosys merges flops with equal
@@ -333,20 +334,21 @@ a subvolume aborted before plane 24 would leave the halo of the subvolume
 before it marked valid, and the next replay would send planes from 32 planes
 back as clean data.
 
-The stencil port's ``sten_ready`` has 350 ps outside the block, and every
-decision of the window waits on it through the output register's free state.
-Each decision is therefore decoded twice, once for a full and once for a free
-output register, and ``sten_ready`` picks the result in front of the flops, the
-clock gates of the output register and the halo macro pins. The two cases are
-kept apart in synthesis (keep), so ``sten_ready`` meets at most a mux and a few
-gates. For the same reason the halo store registers the row of its last read
-and looks up the row's poison after the edge. A replay's beats all leave before
-the halo is written again, so the poison seen is the same.
+The stencil port's ``sten_ready`` has 350 ps outside the block, too little to
+reach the halo macros' address pins across the die (run T13 missed setup by
+90.7 ps at SS on that path). The port therefore has an output register and a
+skid register behind it, which takes the beat loaded while the engine holds the
+output, with its flags. The window loads whenever the skid register is empty,
+which is a flop, so ``sten_ready`` only loads the two registers, and a
+descriptor retires one cycle after its last beat is taken. The halo store
+registers the row of its last read and looks up the row's poison after the
+edge. A replay's beats all leave before the halo is written again, so the
+poison seen is the same.
 
 The engine is not reset with the block, so a frame cut short by a core reset
 must still be ended. The window has no state that survives the core reset, so
 the flag that owes the end beat is simply the core reset delayed by one cycle.
-In the first cycle out of reset the output register is empty and the beat
+In the first cycle out of reset both port registers are empty and the beat
 selects are off, so the end beat loads zero data through the existing path,
 and only the clock gate enable and the flag flops see the extra term. A frame
 cannot load its first beat before the next cycle, because that needs the frame
@@ -357,16 +359,26 @@ Checkpoint staging
 
 Four ``fakeram_256x128`` macros on ``clk_core`` form a FIFO of 256 rows of 512
 bits, 64 beats. A beat of a checkpointed frame is written as four quarter-beats
-in four cycles, quarter ``q`` being the lines of lanes ``2q`` and ``2q+1``, while
-the window holds the beat in the input buffers. The write register ahead of the
-macros has its own clock gate. Its enable is taken from flops (a checkpointed
-beat waiting in the live phase, and room in the FIFO on the edge before, with
-one row of slack), because the quarter's valid comes through the lane columns
-too late for a gate enable. The gate thus opens in every cycle in which a
-quarter can be taken, and sometimes when none is. The register is read only
-in the cycle after a write, so the extra loads are never seen. Rows are read
-on ``clk_core`` and drained through a 256-bit register on ``clk_ckpt`` to the NoC port, two
-transfers per row. A poison flop for each staged beat travels with it.
+in four cycles, quarter ``q`` being the lines of lanes ``2q`` and ``2q+1``,
+while the window holds the beat in the input buffers. A capture register takes
+the quarter with its row, valid and poison from the lane columns, and the write
+register beside the macros takes them on the next edge, because one register
+could not span both (run T11s missed setup by 164.7 ps at SS from an input
+buffer's read select into the write register). The capture register's clock gate
+takes its enable from flops (a checkpointed beat waiting in the live phase, and
+room in the FIFO on the edge before, with one row of slack), because the
+quarter's valid comes through the lane columns too late for a gate enable. The
+gate thus opens in every cycle in which a quarter can be taken, and sometimes
+when none is. The register is read only in the cycle after a take, so the extra
+loads are never seen. Rows are read on ``clk_core`` and drained through a
+256-bit register on ``clk_ckpt`` to the NoC port, two transfers per row. A
+poison flop for each staged beat travels with it.
+
+The row pointers count a quarter when it is taken, and a row read waits in the
+cycle after a take, so a read never meets the write two cycles later on the
+single port or reads a row before it lands. The drain needs its next row read
+in the first cycle after the hold register is freed, so no quarter is taken
+while the drain owes the second half of the hold row.
 
 Clocks and modes
 ----------------

@@ -77,21 +77,32 @@ module ssb_ckpt_stage (
   logic         start_q;  // snapshot_start, one cycle late
   logic [26:0]  start_base_q;
 
+  // Quarter taken from the window, two cycles ahead of the macros
+  logic         capture_valid_q;
+  logic [7:0]   capture_addr_q;
+  logic [511:0] capture_data_q;
+  logic         capture_poison_q;
+
   // Staging write, one cycle ahead of the macros
   logic         write_valid_q;
   logic [7:0]   write_addr_q;
   logic [511:0] write_data_q;
+  logic         second_half_due;
 
   assign used = write_row_q - read_row_q;
   assign consumed = drain_toggle_q != hold_seen_q;
   assign flush = reset_q | ckpt_down_q;
 
   // Rows are read while the memory side is up and the hold register will be
-  // free. Reads win the single port. A quarter reaches the macros one cycle
-  // after it is taken, so it is only taken when no read is due in that cycle.
-  // A beat reserves its four rows with its first quarter.
-  assign read_next = (used != 9'd0) & (~hold_full_q | consumed) & ~read_now_q & ~fill_q & ~mem_abort_q & ~flush;
-  assign stage_ready = ~read_next & ~flush & ~mem_abort_q & ((write_row_q[1:0] != 2'd0) | (used <= 9'd252));
+  // free. A quarter reaches the macros two cycles after it is taken, so the
+  // read waits in the cycle after a take, which also keeps it off a row that
+  // has not landed. The drain has no slack for that wait when the hold register
+  // frees up, so no quarter is taken while the drain owes the second half of
+  // the hold row, which a clk_ckpt edge may take. A beat reserves its four rows
+  // with its first quarter.
+  assign second_half_due = hold_full_q & ~consumed & drain_half_q;
+  assign read_next = (used != 9'd0) & (~hold_full_q | consumed) & ~read_now_q & ~fill_q & ~capture_valid_q & ~mem_abort_q & ~flush;
+  assign stage_ready = ~second_half_due & ~flush & ~mem_abort_q & ((write_row_q[1:0] != 2'd0) | (used <= 9'd252));
 
   assign draining = draining_q | (read_now_q & (read_row_q == open_row_q));
 
@@ -170,8 +181,8 @@ module ssb_ckpt_stage (
   end
 
   always_ff @(posedge clk_core) begin
-    if (stage_valid && write_row_q[1:0] == 2'd0) begin
-      beat_poison_q[write_row_q[7:2]] <= stage_poison;
+    if (capture_valid_q && capture_addr_q[1:0] == 2'd0) begin
+      beat_poison_q[capture_addr_q[7:2]] <= capture_poison_q;
     end
   end
 
@@ -181,23 +192,25 @@ module ssb_ckpt_stage (
     end
   end
 
-  // WRITE REGISTER
-  // Keeps the long wires from the lane columns out of the macro setup. A write
-  // still in flight when its snapshot is aborted lands in a row that the row
-  // pointers have already given up, so it is not cancelled.
-  logic write_clk;
+  // CAPTURE REGISTER
+  // Takes the quarter, its row and its poison in the cycle the window offers
+  // it, so the wires from the lane columns end here and the write register
+  // beside the macros is loaded from flops on the next edge. A write still in
+  // flight when its snapshot is aborted lands in a row that the row pointers
+  // have already given up, so it is not cancelled.
+  logic capture_clk;
 
   always_ff @(posedge clk_core) begin
     if (flush) begin
-      write_valid_q <= 1'b0;
+      capture_valid_q <= 1'b0;
     end else begin
-      write_valid_q <= stage_valid;
+      capture_valid_q <= stage_valid;
     end
   end
 
   // The gate opens on every cycle in which a quarter may be taken, not only
   // on those where one is, because stage_valid comes through the lane columns
-  // too late for a gate enable. The register is read only after a write, so
+  // too late for a gate enable. The register is read only after a take, so
   // the extra loads are never seen. A quarter needs room in the FIFO on the
   // edge before, which room_q records with one row of slack.
   logic room_q;
@@ -211,16 +224,40 @@ module ssb_ckpt_stage (
 
   write_gate_covers_quarters: assert property (@(posedge clk_core) !stage_valid || write_enable);
 
-  ssb_clock_gate u_write_gate (
+  ssb_clock_gate u_capture_gate (
     .clk         (clk_core),
     .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_addr_q <= write_row_q[7:0];
+    capture_data_q <= stage_data;
+    capture_poison_q <= stage_poison;
+  end
+
+  // WRITE REGISTER
+  logic write_clk;
+
+  always_ff @(posedge clk_core) begin
+    if (flush) begin
+      write_valid_q <= 1'b0;
+    end else begin
+      write_valid_q <= capture_valid_q;
+    end
+  end
+
+  ssb_clock_gate u_write_gate (
+    .clk         (clk_core),
+    .enable      (capture_valid_q),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
 
   always_ff @(posedge write_clk) begin
-    write_addr_q <= write_row_q[7:0];
-    write_data_q <= stage_data;
+    write_addr_q <= capture_addr_q;
+    write_data_q <= capture_data_q;
   end
 
   // MACROS

@@ -1,4 +1,4 @@
-// Window assembly: lane input buffers, stencil output register, halo replay and checkpoint quarters.
+// Window assembly: lane input buffers, stencil port registers, halo replay and checkpoint quarters.
 module ssb_window (
   input  logic          clk,
   input  logic          rst_core_n,
@@ -71,8 +71,8 @@ module ssb_window (
   logic [7:0]    lane_present;
   logic [2047:0] beat_data;
   logic [7:0]    head_poison;
-  logic          port_free;  // output register empty or taken this cycle
-  logic          pop_if_free;
+  logic          port_free;  // skid register empty
+  logic          pop;
   logic [7:0]    live_select_q;  // one copy per lane column
   logic [7:0]    halo_select_q;
 
@@ -94,7 +94,7 @@ module ssb_window (
 
     assign push = line_valid[lane] & ready_q;
     assign count_held = count_q + {1'b0, push};
-    assign count_taken = count_held - {1'b0, pop_if_free};
+    assign count_taken = count_held - {1'b0, pop};
 
     always_ff @(posedge clk) begin
       if (reset_q || abort_q) begin
@@ -103,10 +103,10 @@ module ssb_window (
         read_select_q <= 1'b0;
         ready_q <= 1'b0;
       end else begin
-        count_q <= port_free ? count_taken : count_held;
+        count_q <= count_taken;
         write_select_q <= write_select_q ^ push;
-        read_select_q <= read_select_q ^ (pop_if_free & port_free);
-        ready_q <= port_free ? (count_taken != 2'd2) : (count_held != 2'd2);
+        read_select_q <= read_select_q ^ pop;
+        ready_q <= count_taken != 2'd2;
       end
     end
 
@@ -162,7 +162,6 @@ module ssb_window (
   logic [1:0] quarter_q;
 
   logic sten_valid_q;
-  logic retire_q;
 
   logic all_present;
   logic live_phase;
@@ -182,10 +181,9 @@ module ssb_window (
   assign load_end = end_owed_q & ~reset_q;
 
   // OUTCOME OF THE CYCLE
-  // sten_ready arrives 350 ps into the cycle, too late for the decode behind
-  // it. Each decision is therefore worked out for a full output register (0)
-  // and for a free one (1), and port_free picks one at the last gate. The keep
-  // stops synthesis from folding the two cases back into one deep cone.
+  // The window loads a beat whenever the skid register at the stencil port is
+  // empty, so every decision below is made from flops and sten_ready reaches
+  // only the port's own registers.
   typedef struct packed {
     logic       load_live;
     logic       load_halo;
@@ -208,93 +206,78 @@ module ssb_window (
     logic       snapshot_drop;
   } outcome_t;
 
-  (* keep *)
-  outcome_t [1:0] outcome;
-  outcome_t       result;
+  outcome_t result;
+  logic     replay_last;
+  logic     dropping_next;
 
-  for (genvar free = 0; free < 2; free++) begin : g_outcome
-    outcome_t step;
-    logic     out_free;
-    logic     replay_last;
-    logic     dropping_next;
+  always_comb begin
+    result.load_live = live_phase & all_present & (~stage_q | staged_q) & port_free & ~dropping;
+    result.load_halo = replay_phase_q & replay_checked_q & (replay_invalid_q | replay_data_q) & port_free & ~dropping;
+    result.load_abort = dropping & frame_active_q & frame_open_q & port_free;
+    result.load = result.load_live | result.load_halo | result.load_abort | load_end;
 
-    assign out_free = free == 1;
+    result.live_last = result.load_live & (live_index_q == 9'd511);
+    replay_last = result.load_halo & (replay_shown_q == 7'd127);
+    result.close_abort = dropping & frame_active_q & (~frame_open_q | port_free);
+    result.frame_start = frame_valid & ~abort_q & (~frame_active_q | result.live_last);
 
-    always_comb begin
-      step.load_live = live_phase & all_present & (~stage_q | staged_q) & out_free & ~dropping;
-      step.load_halo = replay_phase_q & replay_checked_q & (replay_invalid_q | replay_data_q) & out_free & ~dropping;
-      step.load_abort = dropping & frame_active_q & frame_open_q & out_free;
-      step.load = step.load_live | step.load_halo | step.load_abort | load_end;
+    // Flops that decide the beat selects
+    result.abort_pending = ~reset_q & dropping & frame_active_q & ~result.close_abort;
+    dropping_next = ~rst_mem_n | result.abort_pending;
 
-      step.live_last = step.load_live & (live_index_q == 9'd511);
-      replay_last = step.load_halo & (replay_shown_q == 7'd127);
-      step.close_abort = dropping & frame_active_q & (~frame_open_q | out_free);
-      step.frame_start = frame_valid & ~abort_q & (~frame_active_q | step.live_last);
-
-      // Flops that decide the beat selects
-      step.abort_pending = ~reset_q & dropping & frame_active_q & ~step.close_abort;
-      dropping_next = ~rst_mem_n | step.abort_pending;
-
-      if (reset_q) begin
-        step.frame_active = 1'b0;
-      end else if (step.frame_start) begin
-        step.frame_active = 1'b1;
-      end else if (step.live_last || step.close_abort) begin
-        step.frame_active = 1'b0;
-      end else begin
-        step.frame_active = frame_active_q;
-      end
-
-      if (reset_q || abort_q || step.close_abort) begin
-        step.replay_phase = 1'b0;
-      end else if (step.frame_start) begin
-        step.replay_phase = frame_replay;
-      end else if (replay_last) begin
-        step.replay_phase = 1'b0;
-      end else begin
-        step.replay_phase = replay_phase_q;
-      end
-
-      if (reset_q || step.frame_start) begin
-        step.replay_invalid = 1'b0;
-      end else if (replay_phase_q && !replay_checked_q) begin
-        step.replay_invalid = ~halo_column_valid[frame_column_q];
-      end else begin
-        step.replay_invalid = replay_invalid_q;
-      end
-
-      step.live_select = step.frame_active & ~step.replay_phase & ~dropping_next;
-      step.halo_select = step.replay_phase & ~step.replay_invalid & ~dropping_next;
-
-      // Halo macros
-      // They are read one beat ahead. While the output register is full the
-      // shown row is read again, because the macro output is lost after an
-      // idle cycle.
-      step.replay_hold = replay_data_q & ~step.load_halo;
-      step.halo_read = replay_phase_q & ~dropping & ~replay_invalid_q & (step.replay_hold | ~replay_next_q[7]);
-      step.halo_write = step.load_live & (live_index_q[8:7] == 2'b11);
-      if (live_phase) begin
-        step.halo_addr = {frame_column_q, live_index_q[6:0]};
-      end else if (step.replay_hold) begin
-        step.halo_addr = {frame_column_q, replay_shown_q};
-      end else begin
-        step.halo_addr = {frame_column_q, replay_next_q[6:0]};
-      end
-
-      step.snapshot_start = step.frame_start & frame_checkpoint & ~ckpt_down;
-      step.snapshot_drop = (step.frame_start & frame_checkpoint & ckpt_down) | (stage_q & ckpt_down);
+    if (reset_q) begin
+      result.frame_active = 1'b0;
+    end else if (result.frame_start) begin
+      result.frame_active = 1'b1;
+    end else if (result.live_last || result.close_abort) begin
+      result.frame_active = 1'b0;
+    end else begin
+      result.frame_active = frame_active_q;
     end
 
-    assign outcome[free] = step;
+    if (reset_q || abort_q || result.close_abort) begin
+      result.replay_phase = 1'b0;
+    end else if (result.frame_start) begin
+      result.replay_phase = frame_replay;
+    end else if (replay_last) begin
+      result.replay_phase = 1'b0;
+    end else begin
+      result.replay_phase = replay_phase_q;
+    end
+
+    if (reset_q || result.frame_start) begin
+      result.replay_invalid = 1'b0;
+    end else if (replay_phase_q && !replay_checked_q) begin
+      result.replay_invalid = ~halo_column_valid[frame_column_q];
+    end else begin
+      result.replay_invalid = replay_invalid_q;
+    end
+
+    result.live_select = result.frame_active & ~result.replay_phase & ~dropping_next;
+    result.halo_select = result.replay_phase & ~result.replay_invalid & ~dropping_next;
+
+    // Halo macros
+    // They are read one beat ahead. While the port is full the shown row is
+    // read again, because the macro output is lost after an idle cycle.
+    result.replay_hold = replay_data_q & ~result.load_halo;
+    result.halo_read = replay_phase_q & ~dropping & ~replay_invalid_q & (result.replay_hold | ~replay_next_q[7]);
+    result.halo_write = result.load_live & (live_index_q[8:7] == 2'b11);
+    if (live_phase) begin
+      result.halo_addr = {frame_column_q, live_index_q[6:0]};
+    end else if (result.replay_hold) begin
+      result.halo_addr = {frame_column_q, replay_shown_q};
+    end else begin
+      result.halo_addr = {frame_column_q, replay_next_q[6:0]};
+    end
+
+    result.snapshot_start = result.frame_start & frame_checkpoint & ~ckpt_down;
+    result.snapshot_drop = (result.frame_start & frame_checkpoint & ckpt_down) | (stage_q & ckpt_down);
   end
 
-  assign port_free = ~sten_valid_q | sten_ready;
-  assign result = port_free ? outcome[1] : outcome[0];
-  assign pop_if_free = outcome[1].load_live;
+  assign pop = result.load_live;
 
   assign frame_start = result.frame_start;
   assign frame_abort = result.close_abort;
-  assign frame_retire = sten_valid_q & sten_ready & retire_q;
 
   always_ff @(posedge clk) begin
     abort_pending_q <= result.abort_pending;
@@ -358,7 +341,7 @@ module ssb_window (
 
   // CHECKPOINT QUARTERS
   // A checkpointed beat stays in the input buffers while its four quarters are
-  // staged, and is loaded into the output register after the last one.
+  // staged, and is loaded for the stencil port after the last one.
   assign stage_valid = stage_q & live_phase & all_present & ~staged_q & stage_ready & ~ckpt_down & ~dropping;
   assign stage_armed = stage_q & live_phase & ~staged_q & ~dropping;
   assign stage_last = stage_valid & (quarter_q == 2'd3) & (live_index_q == 9'd511);
@@ -410,23 +393,79 @@ module ssb_window (
     end
   end
 
-  // STENCIL OUTPUT REGISTER
-  // The data selects come from flops, and the clock gate enables are one
-  // select behind sten_ready.
+  // STENCIL PORT
+  // The output register drives the port, and a skid register takes the beat
+  // that the window loads while the engine holds the output. The output
+  // register reloads from the skid register whenever that one is full, so its
+  // data select is a flop and sten_ready meets only the clock gate enables and
+  // the valid flops. The skid register's full flop is kept once per lane
+  // column, like the beat selects, so no copy drives more than 256 data bits.
+  typedef struct packed {
+    logic first;
+    logic last;
+    logic halo;
+    logic column;
+    logic poison;
+    logic retire;  // last beat of the descriptor's frame
+  } flags_t;
+
+  flags_t beat_flags;
+  flags_t out_flags_q;
+  flags_t skid_flags_q;
+  logic   skid_valid_q;
+  logic   out_load;
+  logic   skid_load;
+  logic   retire_taken_q;
+
+  assign beat_flags.first = ~frame_open_q & ~load_end;
+  assign beat_flags.last = result.load_abort | load_end | result.live_last;
+  assign beat_flags.halo = result.load_halo;
+  assign beat_flags.column = frame_column_q;
+  assign beat_flags.poison = result.load_abort | load_end | (result.load_live & (|head_poison)) | (result.load_halo & (replay_invalid_q | halo_read_poison));
+  assign beat_flags.retire = result.live_last;
+
+  assign port_free = ~skid_valid_q;
+  assign out_load = skid_valid_q ? sten_ready : result.load & (~sten_valid_q | sten_ready);
+  assign skid_load = result.load & sten_valid_q & ~sten_ready;
 
   for (genvar column = 0; column < 8; column++) begin : g_output
     logic         data_clk;
+    logic         skid_clk;
+    logic         skid_full_q;
     logic [255:0] data_q;
+    logic [255:0] skid_data_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset_q) begin
+        skid_full_q <= 1'b0;
+      end else if (skid_load) begin
+        skid_full_q <= 1'b1;
+      end else if (sten_ready) begin
+        skid_full_q <= 1'b0;
+      end
+    end
 
     ssb_clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (result.load),
+      .enable      (out_load),
       .test_enable (scan_en),
       .gated_clk   (data_clk)
     );
 
+    ssb_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (skid_load),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_data_q <= beat_data[256*column +: 256];
+    end
+
     always_ff @(posedge data_clk) begin
-      data_q <= beat_data[256*column +: 256];
+      data_q <= skid_full_q ? skid_data_q : beat_data[256*column +: 256];
     end
 
     assign sten_data[256*column +: 256] = data_q;
@@ -435,25 +474,46 @@ module ssb_window (
   always_ff @(posedge clk) begin
     if (reset_q) begin
       sten_valid_q <= 1'b0;
-      sten_first <= 1'b0;
-      sten_last <= 1'b0;
-      sten_halo <= 1'b0;
-      sten_column <= 1'b0;
-      sten_poison <= 1'b0;
-      retire_q <= 1'b0;
-    end else if (result.load) begin
-      sten_valid_q <= 1'b1;
-      sten_first <= ~frame_open_q & ~load_end;
-      sten_last <= result.load_abort | load_end | result.live_last;
-      sten_halo <= result.load_halo;
-      sten_column <= frame_column_q;
-      sten_poison <= result.load_abort | load_end | (result.load_live & (|head_poison)) | (result.load_halo & (replay_invalid_q | halo_read_poison));
-      retire_q <= result.live_last;
-    end else if (sten_ready) begin
-      sten_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+      out_flags_q <= '0;
+    end else begin
+      if (out_load) begin
+        sten_valid_q <= 1'b1;
+        out_flags_q <= skid_valid_q ? skid_flags_q : beat_flags;
+      end else if (sten_ready) begin
+        sten_valid_q <= 1'b0;
+      end
+      if (skid_load) begin
+        skid_valid_q <= 1'b1;
+      end else if (sten_ready) begin
+        skid_valid_q <= 1'b0;
+      end
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid_flags_q <= beat_flags;
+    end
+  end
+
+  // A descriptor retires one cycle after its last beat is taken, to keep
+  // sten_ready out of the scheduler.
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      retire_taken_q <= 1'b0;
+    end else begin
+      retire_taken_q <= sten_valid_q & sten_ready & out_flags_q.retire;
+    end
+  end
+
+  assign frame_retire = retire_taken_q;
+
   assign sten_valid = sten_valid_q & rst_core_n;
+  assign sten_first = out_flags_q.first;
+  assign sten_last = out_flags_q.last;
+  assign sten_halo = out_flags_q.halo;
+  assign sten_column = out_flags_q.column;
+  assign sten_poison = out_flags_q.poison;
 
 endmodule
