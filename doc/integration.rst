@@ -455,8 +455,9 @@ Each miss stands in ``signoff/pending`` with its figure. The rows as they stand:
    * - ``top_route_T13``
      - 3 RECTONLY violations at the clk_core port pin; setup -90.7 ps, hold
        -98.1 ps, slew 806 ps; own checks: insertion 635.7 ps, skew 145.4 ps
-       (SS) and 170.3 ps (FF), offset 87.5 ps, flat setup -159.1 ps and hold
-       -100.3 ps
+       (SS) and 170.3 ps (FF), offset 87.5 ps, flat setup -90.7 ps and hold
+       -98.1 ps with the port budgets counted from signoff's reference
+       registers (-159.1 and -100.3 ps before)
      - T13
    * - ``top_signoff_T11s``
      - whole signoff run, SIGNOFF FAIL with 22 passed

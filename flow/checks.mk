@@ -50,14 +50,27 @@ parasitics-estimate:
 	  || { tail -n 3 $(CHECKS)/estimate_$(ESTIMATE_LEVEL).log; exit 1; }
 	@tail -n 1 $(CHECKS)/estimate_$(ESTIMATE_LEVEL).log
 
+# LANE VIEWS
+# The lane's Liberty at each corner, which sign-off reads for every lane at the
+# top.
+LANE_LIB_ss ?= $(LANE_FINAL_VIEWS)/ssb_lane_slow.lib
+LANE_LIB_ff ?= $(LANE_FINAL_VIEWS)/ssb_lane_fast.lib
+
 # FLAT SESSIONS
 # One sta session for each level, mode and corner, with the lane's netlist
 # and SPEF read under every lane instance at the top. The session files are
 # kept until an input changes, so that the clock checks read the session
 # that timed the design. The .inputs file changes with any setting, so that
 # pointing a session at other files runs it again.
+# Ahead of it, an openroad session times the level as sign-off does, from its
+# final database with the lanes and macros by their Liberty, and writes the
+# committed SDC as resolved. The flat session reads that copy, so that its
+# port delays count from the register that sign-off's mean clock arrival
+# picks. Sign-off's mean leaves out the registers of blocks, which it finds
+# in the database, and a flat session without one would count every lane
+# register.
 # $(1) level, $(2) mode, $(3) corner, $(4) netlists, $(5) SPEF, $(6) block SPEF,
-# $(7) macro views, $(8) clock tree built
+# $(7) macro views, $(8) clock tree built, $(9) database, $(10) block views
 check-inputs-changed: ;
 
 # Each mode reads the SDC files that sign-off's mode of the same name reads:
@@ -68,14 +81,28 @@ MODE_SDC_shift = shift.sdc
 define flat_session
 $(CHECKS)/flat/$(1)/$(2)_$(3).inputs: check-inputs-changed
 	@mkdir -p $$(@D)
-	@echo "$(4) | $(5) | $(6) | $(7) | $(8) | $(CHECK_VT)" > $$@.new
+	@echo "$(4) | $(5) | $(6) | $(7) | $(8) | $(9) | $(10) | $(CHECK_VT)" > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 
-$(CHECKS)/flat/$(1)/$(2)_$(3)/done: $(CHECKS)/flat/$(1)/$(2)_$(3).inputs $(4) $(5) $(6) \
-    $(wildcard constraints/$(1)/*.sdc) scripts/checks/flat_session.tcl scripts/checks/libraries.tcl
+$(CHECKS)/reference/$(1)/$(2)_$(3)/done: $(CHECKS)/flat/$(1)/$(2)_$(3).inputs $(5) $(9) $(10) \
+    $(wildcard constraints/$(1)/*.sdc) scripts/checks/port_reference.tcl scripts/checks/constraint_record.tcl \
+    scripts/checks/clock_gates.tcl scripts/checks/libraries.tcl
 	rm -rf $$(@D)
 	mkdir -p $$(@D)
 	CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC="$(addprefix constraints/$(1)/,$(MODE_SDC_$(2)))" \
+	  CHECK_ODB=$(strip $(9)) CHECK_SPEF=$(5) CHECK_VT="$(CHECK_VT)" CHECK_MACRO_LIBS="$(7) $(10)" \
+	  CHECK_CLOCK_TREE_BUILT=$(8) CHECK_OUT=$$(@D) \
+	  openroad -no_splash -exit -threads $(CHECK_THREADS) scripts/checks/port_reference.tcl > $$(@D)/session.log 2>&1 \
+	  || { grep -E '^(\[ERROR|Error)' $$(@D)/session.log | tail -n 3; echo "port reference $(1) $(2) $(3): FAIL, see $$(@D)/session.log"; exit 1; }
+	touch $$@
+
+$(CHECKS)/flat/$(1)/$(2)_$(3)/done: $(CHECKS)/flat/$(1)/$(2)_$(3).inputs $(CHECKS)/reference/$(1)/$(2)_$(3)/done \
+    $(4) $(5) $(6) scripts/checks/flat_session.tcl scripts/checks/constraint_record.tcl scripts/checks/clock_gates.tcl \
+    scripts/checks/libraries.tcl
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=$(CHECKS)/reference/$(1)/$(2)_$(3)/resolved.sdc \
+	  CHECK_REFERENCE=$(CHECKS)/reference/$(1)/$(2)_$(3) \
 	  CHECK_NETLISTS="$(4)" CHECK_SPEF=$(5) CHECK_BLOCK=$(if $(6),ssb_lane) CHECK_BLOCK_SPEF=$(6) \
 	  CHECK_BLOCK_COPIES=$(LANE_COPIES) CHECK_VT="$(CHECK_VT)" CHECK_MACRO_LIBS="$(7)" \
 	  CHECK_CLOCK_TREE_BUILT=$(8) CHECK_OUT=$$(@D) \
@@ -87,9 +114,10 @@ endef
 CHECK_MODES   = func shift
 CHECK_CORNERS = ss ff
 $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call flat_session,ssb_lane,$(mode),$(corner),\
-  $(LANE_NETLIST),$(LANE_SPEF_$(corner)),,$(LANE_MACRO_LIBS),$(LANE_CLOCK_TREE)))))
+  $(LANE_NETLIST),$(LANE_SPEF_$(corner)),,$(LANE_MACRO_LIBS),$(LANE_CLOCK_TREE),$(LANE_FINAL_ODB),))))
 $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call flat_session,yeadon_ssb,$(mode),$(corner),\
-  $(LANE_NETLIST) $(TOP_NETLIST),$(TOP_SPEF_$(corner)),$(LANE_SPEF_$(corner)),$(TOP_MACRO_LIBS),$(TOP_CLOCK_TREE)))))
+  $(LANE_NETLIST) $(TOP_NETLIST),$(TOP_SPEF_$(corner)),$(LANE_SPEF_$(corner)),$(TOP_MACRO_LIBS),$(TOP_CLOCK_TREE),\
+  $(TOP_FINAL_ODB),$(LANE_LIB_$(corner))))))
 
 check_sessions = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/flat/$(1)/$(mode)_$(corner)/done))
 check_session_args = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),--session $(CHECKS)/flat/$(1)/$(mode)_$(corner)))
@@ -185,4 +213,4 @@ own-checks:
 # Each check must be seen to fail on a bad input.
 own-tests:
 	OWN_TEST_NETLIST=$(LANE_NETLIST) OWN_TEST_SPEF=$(LANE_SPEF) OWN_TEST_ODB=$(LANE_FINAL_ODB) \
-	  OWN_TEST_CHAINS=$(LANE_CHAINS) OWN_TEST_WORK=$(CHECKS)_tests bash tests/own/run.sh
+	  OWN_TEST_CHAINS=$(LANE_CHAINS) OWN_TEST_WORK=$(CHECKS)_tests CHECK_THREADS=$(CHECK_THREADS) bash tests/own/run.sh

@@ -184,3 +184,122 @@ runs from the port ``fab6_rsp_tag[0]`` into ``u_lane_6/u_tracker.valid_q``,
 through the lane's own logic, which the top's abstract times only by the
 lane's Liberty budget.
 
+
+Flat timing against signoff's port reference
+--------------------------------------------
+
+The worst flat setup path above meets in the lane's own signoff, and its
+launch came 79.1 ps late. The top's SDC counts the fabric budgets from
+``at_mean_arrival clk_mem``, and that mean leaves out the registers of block
+masters, which it finds in the database. Signoff's session has the database,
+so the mean is over the top's own clk_mem registers (468.2 ps at SS, taken
+midway between early and late), and the budgets count from
+``u_clock_unit.u_mem_reset.stage_q[0]``. The flat session in sta had no
+database and averaged the lanes' 21,480 clk_mem registers in as well, which
+put the reference on a lane register.
+
+The flat check now runs an openroad session of its own ahead of each flat
+session (``scripts/checks/port_reference.tcl``). It reads the level's final
+database with the lanes and SRAMs by their Liberty, as signoff does, reads
+the committed SDC and writes it out again with ``write_sdc``, so that every
+port delay carries its number and reference pin. The flat session reads
+that copy in place of the committed SDC. Both sessions record each clock,
+generated clock, case value, exception, uncertainty and derate as it is
+read (32 lines in func, 30 in shift), and the flat session stops if the two
+records differ or a reference pin is missing from the flat netlist. The
+flat report lists the reference pin of each clock with the mean and the
+pin's flat arrival:
+
+.. code-block:: text
+
+   mode   corner clock        mean    flat delays  reference pin
+   func   ss     clk_core    505.5   544.4   4414  u_window.g_buffer[1].entry1_q[9]$_DFF_P_/CLK
+   func   ss     clk_mem     468.2   500.1   5520  u_clock_unit.u_mem_reset.stage_q[0]$_DFF_P_/CLK
+   func   ff     clk_mem     290.1   309.2   5520  u_clock_unit.u_mem_reset.stage_q[0]$_DFF_P_/CLK
+
+On T13 the reference pins of all four modes and corners are the registers
+that signoff's own T13 timing wrote into its constraints as read.
+
+Two more faults came out on the way:
+
+- In shift, ``test_mode`` holds the clock gates' SE pins at 1, and OpenSTA
+  passes no rising edge through such a gate. A reference session that did
+  nothing about it left the gated registers out of the mean and counted
+  clk_core at SS from ``u_clock_unit.core_enable_q``, where signoff counts
+  from ``u_window.g_buffer[1].entry1_q[9]``. The session now moves each held
+  value off the gates as soon as the SDC sets it, as the flat session
+  already did, and puts it back on the port before writing the copy.
+- The flat session read the SPEF before and after the SDC, and the
+  committed SDC's own timing update came in between. With the resolved copy
+  nothing is timed in between, and the second read gave lane cells up to
+  29% more delay (``u_lane_6/_19818_`` 116.9 ps, against 90.7 ps in the
+  lane's signoff). The SPEF is now read once, after the SDC.
+
+The check was run again on T13's files with ``make flat-timing-top
+TOP_WORK=.../T13 LANE_WORK=.../L9 CHECKS=build/checks_flat
+CHECK_THREADS=2`` (about 2 minutes a reference session and 5 a flat
+session):
+
+============================= ============================ ============================
+figure                        before (committed SDC)       after (resolved SDC)
+============================= ============================ ============================
+func SS setup                 -159.1 ps, 1,243 endpoints   -90.7 ps, 778 endpoints
+func SS hold                  -23.2 ps, 28 endpoints       -23.2 ps, 29 endpoints
+func FF setup                 +56.4 ps                     +60.0 ps
+func FF hold                  -98.1 ps, 1,720 endpoints    -98.1 ps, 2,865 endpoints
+shift SS setup                +683.5 ps                    +683.5 ps
+shift SS hold                 -29.3 ps, 32 endpoints       -23.8 ps, 31 endpoints
+shift FF setup                +809.7 ps                    +809.7 ps
+shift FF hold                 -100.3 ps, 1,774 endpoints   -98.1 ps, 2,861 endpoints
+``fab6_rsp_tag[0]`` path       -159.1 ps                    -80.0 ps
+============================= ============================ ============================
+
+The path from ``fab6_rsp_tag[0]`` into ``u_lane_6/u_tracker.valid_q[26]``
+is now 79.1 ps better, all of it at the launch, and its lane cells have the
+delays of the lane's signoff. It still misses by 80.0 ps. The top's hold
+buffers on the port (two HB4xp67 and an input buffer) take 187.6 ps of it,
+where the lane's budget leaves 20 ps for the top's port buffer and wire.
+The worst func SS setup path is now ``sten_ready`` into the halo SRAMs
+(``u_halo_store.g_bank[14].u_ram``), -90.7 ps, the figure of signoff's own
+T13 timing.
+
+The earlier fabric launch costs hold at FF: fabric inputs into the lanes'
+trackers now miss by up to 20.2 ps (``fab3_rsp_beat`` into
+``u_lane_3/u_tracker.first_q[39]``), where the old reference left every
+clk_mem hold path met, and the FF hold endpoints rise by about 1,100 in
+each mode (TNS -28.6 to -32.6 ns in func). In shift, clk_core now counts
+the gated registers too, which moves its reference later, so the hold
+misses on ``rst_ckpt_n`` (-29.3 to -11.6 ps) and ``scan_in[119]`` (-100.3
+ps, now met) shrink. The clock skew, insertion delay and crossing offset
+checks read the same sessions and gave the same figures as before.
+
+To see the check fail on a bad input, ``build/checks_flat`` was copied to
+``build/checks_flat_bad``, the ``-max`` input delay of ``fab6_rsp_tag[0]``
+in ``reference/yeadon_ssb/func_ss/resolved.sdc`` was raised from 1000 to
+1500 ps, and the same make command was run with
+``CHECKS=build/checks_flat_bad``. Only the func SS flat session ran again.
+The check failed (``make`` exit 2) with the worst func SS setup path at the
+raised port:
+
+.. code-block:: text
+
+   flat_timing yeadon_ssb: FAIL setup WNS -580.0 ps, hold WNS -98.1 ps over 4 sessions
+   Startpoint: fab6_rsp_tag[0] (input port clocked by clk_mem)
+   Endpoint: u_lane_6/u_tracker.valid_q[26]$_SDFF_PP0_
+   -579.96   slack (VIOLATED)
+
+That is the good run's -80.0 ps less the 500 ps added, so the flat session
+times the copy that it is given. ``make own-tests`` also covers the new
+steps on the lane (a resolved SDC that lost its ``scan_en`` case value, a
+reference pin that is not in the netlist, and a flat session with no
+reference line), and passed 25 of 25 on L9's files.
+
+The lane's flat timing now takes its budgets the same way. On L9
+(``make flat-timing-lane``) the reference pins of all four modes and
+corners are again those of the lane's signoff, and the check passes with
+setup 24.1 ps and hold 12.1 ps.
+
+Not done: the whole own-checks target (only flat timing and the three
+clock checks were run on the top), and a whole signoff run.
+The reference sessions read the flow's SPEF, where signoff extracts its
+own, so a mean that falls between two registers could pick another pin.

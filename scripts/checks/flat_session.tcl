@@ -1,4 +1,6 @@
 source [file dirname [info script]]/libraries.tcl
+source [file dirname [info script]]/constraint_record.tcl
+source [file dirname [info script]]/clock_gates.tcl
 suppress_msg 1212
 
 set level [required_env CHECK_LEVEL]
@@ -60,84 +62,84 @@ if {[info exists ::env(CHECK_BLOCK)] && $::env(CHECK_BLOCK) ne ""} {
   }
 }
 
-proc read_parasitics {} {
-  read_spef $::spef
-  foreach copy $::copies {
-    read_spef -path $copy $::block_spef
-  }
-}
-read_parasitics
-
 # CONSTRAINTS
-# The SDC places its port delays from the clock arrivals, so it is read after
-# the parasitics. Loads that it sets are timed right only once the SPEF is
-# read again.
+# The SDC is the copy that port_reference.tcl wrote in sign-off's own
+# session, so that the port delays count from the registers that sign-off
+# picks. Here the lanes are netlists and no database names the blocks, so the
+# committed SDC would place them from the mean over every lane register. The
+# copy must hold every clock, case value and exception of the committed SDC,
+# and each reference pin must be in the flat netlist.
 set ::clock_tree_built $tree_built
 if {![llength $sdc]} {
   error "flat_session: CHECK_SDC names no file"
 }
+set reference [required_env CHECK_REFERENCE]
+::constraint_record::start
 foreach file $sdc {
   read_sdc $file
 }
+set record [::constraint_record::stop]
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
-read_parasitics
 
-# OPEN CLOCK GATES
-# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1,
-# which in shift leaves every register behind a gate unclocked. Where a port's
-# case value reaches a gate as 1, the value is moved from the port onto each
-# of its loads past the port's buffers and inverters, except the gate pins,
-# which are left free. The gates then pass the clock as they do in silicon,
-# and gain enable checks from the port's input delay.
-proc static_loads {pin value} {
-  set loads {}
-  set pins [$pin connected_pin_iterator]
-  while {[$pins has_next]} {
-    set load [$pins next]
-    if {![$load is_load] || [$load is_hierarchical] || [$load is_top_level_port]} {
-      continue
-    }
-    set cell [[$load instance] liberty_cell]
-    if {[$cell is_buffer] || [$cell is_inverter]} {
-      set output [get_pins -of_objects [$load instance] -filter "direction == output"]
-      lappend loads {*}[static_loads $output [expr {[$cell is_inverter] ? 1 - $value : $value}]]
-    } else {
-      lappend loads [list $load $value]
-    }
+proc lines_before_end {name} {
+  if {![file exists $name]} {
+    error "$name not found"
   }
-  $pins finish
-  return $loads
+  set handle [open $name]
+  set lines [split [string trimright [read $handle] "\n"] "\n"]
+  close $handle
+  if {[lindex $lines end] ne "end"} {
+    error "$name does not end in 'end'"
+  }
+  return [lrange $lines 0 end-1]
 }
 
+set committed [lines_before_end $reference/constraints.txt]
+set lost {}
+foreach line $committed {
+  if {$line ni $record} {
+    lappend lost $line
+  }
+}
+set added {}
+foreach line $record {
+  if {$line ni $committed} {
+    lappend added $line
+  }
+}
+if {[llength $lost] || [llength $added]} {
+  error "the SDC read differs from the committed one: [llength $lost] lines lost, first '[lindex $lost 0]',\
+    [llength $added] added, first '[lindex $added 0]'"
+}
+
+set port_references {}
+foreach line [lines_before_end $reference/references.txt] {
+  if {![regexp {^reference (\S+) (\S+) (\S+) (\d+)$} $line -> clock pin mean count]} {
+    error "$reference/references.txt: line not understood: $line"
+  }
+  if {![llength [get_pins -quiet $pin]]} {
+    error "reference pin $pin of $clock is not in the flat netlist"
+  }
+  lappend port_references [list $clock $pin $mean $count]
+}
+
+# SPEF READ
+# The SPEF is read once, after the SDC, so that the loads that the SDC sets
+# are timed. Read twice with no timing between, it gave a lane cell 29% more
+# delay than the lane's own sign-off.
+read_spef $spef
+foreach copy $copies {
+  read_spef -path $copy $block_spef
+}
+
+# OPEN CLOCK GATES
+# See clock_gates.tcl. The gates then pass the clock as they do in silicon,
+# and gain enable checks from the port's input delay.
 set open_gates 0
-foreach port [get_ports -filter "direction == input" *] {
-  set pin [[sta::top_instance] find_pin [get_full_name $port]]
-  set value [sta::pin_sim_logic_value $pin]
-  if {$value ni {0 1}} {
-    continue
-  }
-  set loads [static_loads $pin $value]
-  set gate_pins {}
-  foreach load $loads {
-    lassign $load load_pin load_value
-    if {$load_value == 1 && [string match ICG* [get_property [$load_pin instance] ref_name]]
-        && [get_property $load_pin lib_pin_name] in {ENA SE}} {
-      lappend gate_pins $load_pin
-    }
-  }
-  if {[llength $gate_pins] == 0} {
-    continue
-  }
-  unset_case_analysis $port
-  foreach load $loads {
-    lassign $load load_pin load_value
-    if {$load_pin ni $gate_pins} {
-      set_case_analysis $load_value $load_pin
-    }
-  }
-  incr open_gates [llength $gate_pins]
+foreach move [open_held_gates] {
+  incr open_gates [llength [lindex $move 3]]
 }
 
 # SLACK
@@ -181,37 +183,7 @@ foreach line [split $annotation "\n"] {
   }
 }
 
-set summary [open $out/timing.txt w]
-puts $summary "level $level"
-puts $summary "mode $mode"
-puts $summary "corner $corner"
-puts $summary "parasitics [expr {$estimate ? "estimate" : "extracted"}]"
-puts $summary "clocks [expr {$tree_built ? "propagated" : "ideal"}]"
-puts $summary "block_copies [llength $copies]"
-puts $summary "open_gates $open_gates"
-puts $summary "unannotated_drivers $unannotated"
-puts $summary "partially_annotated_drivers $partial"
-foreach {check side} {setup max hold min} {
-  set worst [sta::worst_slack_cmd $side]
-  if {$worst > 1e20} {
-    puts $summary "${check}_wns_ps none"
-  } else {
-    puts $summary "${check}_wns_ps [picoseconds $worst]"
-  }
-  puts $summary "${check}_tns_ps [picoseconds [sta::total_negative_slack_cmd $side]]"
-  puts $summary "${check}_violations [sta::endpoint_violation_count $side]"
-}
-puts $summary "end"
-close $summary
-
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out/setup_paths.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/hold_paths.rpt
-
-# CLOCK ARRIVALS
-# The late and early arrival of the rising edge at every register clock pin,
-# less the time of the clock's rising source edge. Clock gates are part of the
-# tree, not sinks. Macros are marked, since their clocks are set ahead of the
-# flops on purpose.
+# LATE AND EARLY EDGES
 proc rise_arrivals {pin side} {
   set found {}
   foreach vertex [$pin vertices] {
@@ -231,6 +203,49 @@ proc rise_arrivals {pin side} {
   return $found
 }
 
+set summary [open $out/timing.txt w]
+puts $summary "level $level"
+puts $summary "mode $mode"
+puts $summary "corner $corner"
+puts $summary "parasitics [expr {$estimate ? "estimate" : "extracted"}]"
+puts $summary "clocks [expr {$tree_built ? "propagated" : "ideal"}]"
+puts $summary "block_copies [llength $copies]"
+puts $summary "open_gates $open_gates"
+puts $summary "unannotated_drivers $unannotated"
+puts $summary "partially_annotated_drivers $partial"
+puts $summary "constraint_lines [llength $record]"
+foreach {check side} {setup max hold min} {
+  set worst [sta::worst_slack_cmd $side]
+  if {$worst > 1e20} {
+    puts $summary "${check}_wns_ps none"
+  } else {
+    puts $summary "${check}_wns_ps [picoseconds $worst]"
+  }
+  puts $summary "${check}_tns_ps [picoseconds [sta::total_negative_slack_cmd $side]]"
+  puts $summary "${check}_violations [sta::endpoint_violation_count $side]"
+}
+
+# The mean from sign-off's session, and the flat arrival at the reference
+# pin, which the timer has once the slack is found.
+foreach line $port_references {
+  lassign $line clock pin mean count
+  set late [rise_arrivals [get_pins $pin] max]
+  if {![dict exists $late $clock]} {
+    error "reference pin $pin gets no rising edge of $clock"
+  }
+  puts $summary [format "reference %s %s %s %d %.1f" $clock $pin $mean $count [dict get $late $clock]]
+}
+puts $summary "end"
+close $summary
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out/setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $out/hold_paths.rpt
+
+# CLOCK ARRIVALS
+# The late and early arrival of the rising edge at every register clock pin,
+# less the time of the clock's rising source edge. Clock gates are part of the
+# tree, not sinks. Macros are marked, since their clocks are set ahead of the
+# flops on purpose.
 set arrivals [open $out/arrivals.txt w]
 set late_at {}
 set kind_at {}

@@ -36,6 +36,8 @@ def main():
         if timing["unannotated_drivers"] or timing["partially_annotated_drivers"]:
             problems.append(f"{where}: {timing['unannotated_drivers']} unannotated and "
                             f"{timing['partially_annotated_drivers']} partly annotated drivers")
+        if not timing["references"]:
+            problems.append(f"{where}: no port delay counts from a reference pin")
         reason = estimate_reason(timing)
         if reason:
             estimates.append(f"{where}: {reason}")
@@ -57,6 +59,13 @@ def main():
                          f"{row['setup_tns_ps']:>12.1f} {row['setup_violations']:>6} "
                          f"{number(row['hold_wns_ps']):>10} {row['hold_tns_ps']:>12.1f} {row['hold_violations']:>6}  "
                          f"{row['parasitics']}, {row['clocks']}, {row['block_copies']}\n")
+        report.write("\nPort delays count from the register nearest each clock's mean arrival in sign-off's own\n"
+                     "session (the level's database, blocks by their Liberty), as port_reference.tcl resolved them.\n\n")
+        report.write(f"{'mode':6} {'corner':6} {'clock':9} {'mean':>7} {'flat':>7} {'delays':>6}  reference pin\n")
+        for row in rows:
+            for reference in row["references"]:
+                report.write(f"{row['mode']:6} {row['corner']:6} {reference['clock']:9} {reference['mean_ps']:>7.1f} "
+                             f"{reference['arrival_ps']:>7.1f} {reference['delays']:>6}  {reference['pin']}\n")
         report.write("\n")
         for line in problems:
             report.write(f"FAIL {line}\n")

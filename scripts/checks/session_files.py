@@ -4,6 +4,7 @@ import re
 TIMING_KEYS = {
     "level": str, "mode": str, "corner": str, "parasitics": str, "clocks": str,
     "block_copies": int, "open_gates": int, "unannotated_drivers": int, "partially_annotated_drivers": int,
+    "constraint_lines": int,
     "setup_wns_ps": str, "setup_tns_ps": float, "setup_violations": int,
     "hold_wns_ps": str, "hold_tns_ps": float, "hold_violations": int,
 }
@@ -25,9 +26,16 @@ def lines_of(path):
 
 def read_timing(folder):
     path = os.path.join(folder, "timing.txt")
-    values = {}
+    values = {"references": []}
     for line in lines_of(path):
         fields = line.split()
+        if fields[:1] == ["reference"] and len(fields) == 6:
+            try:
+                values["references"].append({"clock": fields[1], "pin": fields[2], "mean_ps": float(fields[3]),
+                                             "delays": int(fields[4]), "arrival_ps": float(fields[5])})
+            except ValueError:
+                raise Unreadable(f"{path}: reference is not a number: {line!r}")
+            continue
         if len(fields) != 2 or fields[0] not in TIMING_KEYS:
             raise Unreadable(f"{path}: line not understood: {line!r}")
         key, text = fields

@@ -7,6 +7,7 @@ spef=${OWN_TEST_SPEF:-}
 database=${OWN_TEST_ODB:-}
 chains=${OWN_TEST_CHAINS:-}
 work=${OWN_TEST_WORK:-build/checks_tests}
+threads=${CHECK_THREADS:-3}
 libraries=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 passed=0
@@ -53,6 +54,8 @@ block_copies 0
 open_gates 0
 unannotated_drivers 0
 partially_annotated_drivers 0
+constraint_lines 30
+reference clk_mem mem_a/CLK 312.0 12 310.0
 setup_wns_ps $setup
 setup_tns_ps $(awk -v s="$setup" 'BEGIN { print (s < 0 ? s : 0) }')
 setup_violations $(awk -v s="$setup" 'BEGIN { print (s < 0 ? 1 : 0) }')
@@ -104,6 +107,8 @@ macro_offset=$(sessions "$work/macro_offset" 12.0 50 10.0)
 sed -i 's/^end$/pair ssb_lane clk_mem clk_core mem_a\/CLK ram\/rclk -75.0 macro\nend/' "$work/macro_offset/shift_ss/crossings.txt"
 unclocked=$(sessions "$work/unclocked" 12.0 50 10.0)
 sed -i 's/^end$/unclocked stray_q\/CLK\nend/' "$work/unclocked/func_ss/arrivals.txt"
+unreferenced=$(sessions "$work/unreferenced" 12.0 50 10.0)
+sed -i '/^reference /d' "$work/unreferenced/shift_ss/timing.txt"
 
 checks=scripts/checks
 report=$work/report.rpt
@@ -113,6 +118,8 @@ expect pass "PASS setup WNS 12.0" flat_timing_good python3 $checks/flat_timing.p
 expect fail "shift ff: setup WNS -7.5" flat_timing_violation python3 $checks/flat_timing.py --level ssb_lane $slow --report "$report"
 expect fail "no session for shift ff" flat_timing_missing_session python3 $checks/flat_timing.py --level ssb_lane \
   --session "$work/good/func_ss" --session "$work/good/func_ff" --session "$work/good/shift_ss" --report "$report"
+expect fail "shift ss: no port delay counts from a reference pin" flat_timing_no_reference python3 $checks/flat_timing.py \
+  --level ssb_lane $unreferenced --report "$report"
 expect estimate "ESTIMATE, not a pass" flat_timing_estimate python3 $checks/flat_timing.py --level ssb_lane $estimated --report "$report"
 
 # CLOCK SKEW
@@ -133,11 +140,13 @@ expect fail "shift ss: ssb_lane offset -75.0 ps" offset_macro_over python3 $chec
 expect fail "no crossing pair found in u_lane_3" offset_missing_lane python3 $checks/crossing_offset.py --level ssb_lane $good --groups ssb_lane u_lane_3 --report "$report"
 
 # FLAT SESSION IN STA
-# A netlist with one cell of no library, and a SPEF that is not there.
+# A netlist with one cell of no library, a SPEF that is not there, a resolved
+# SDC that lost a case value, and a reference pin that the netlist lacks.
 flat_session() {
-  CHECK_LEVEL=ssb_lane CHECK_MODE=func CHECK_CORNER=ss CHECK_SDC=constraints/ssb_lane/func.sdc CHECK_NETLISTS=$1 \
-    CHECK_SPEF=$2 CHECK_VT="LVT SLVT" CHECK_MACRO_LIBS=$libraries/fakeregfile_128x64.lib CHECK_CLOCK_TREE_BUILT=1 \
-    CHECK_OUT=$work/session sta -no_splash -exit -threads 3 $checks/flat_session.tcl
+  local reference=${3:-$work/reference}
+  CHECK_LEVEL=ssb_lane CHECK_MODE=func CHECK_CORNER=ss CHECK_SDC=$reference/resolved.sdc CHECK_REFERENCE=$reference \
+    CHECK_NETLISTS=$1 CHECK_SPEF=$2 CHECK_VT="LVT SLVT" CHECK_MACRO_LIBS=$libraries/fakeregfile_128x64.lib \
+    CHECK_CLOCK_TREE_BUILT=1 CHECK_OUT=$work/session sta -no_splash -exit -threads $threads $checks/flat_session.tcl
 }
 if [ -f "$netlist" ] && [ -f "$spef" ]; then
   sed '0,/ BUFx[0-9a-z]*_ASAP7_75t_L /s// UNKNOWNx1_ASAP7_75t_L /' "$netlist" > "$work/unknown_cell.v"
@@ -147,6 +156,25 @@ else
   failed=$((failed + 1))
   failures+=("flat_session inputs")
   echo "FAIL  flat_session: OWN_TEST_NETLIST and OWN_TEST_SPEF must name a lane netlist and its SPEF"
+fi
+
+if [ -f "$netlist" ] && [ -f "$spef" ] && [ -f "$database" ]; then
+  CHECK_LEVEL=ssb_lane CHECK_MODE=func CHECK_CORNER=ss CHECK_SDC="constraints/ssb_lane/func.sdc constraints/ssb_lane/test_controls.sdc" \
+    CHECK_ODB=$database CHECK_SPEF=$spef CHECK_VT="LVT SLVT" CHECK_MACRO_LIBS=$libraries/fakeregfile_128x64.lib \
+    CHECK_CLOCK_TREE_BUILT=1 CHECK_OUT=$work/reference \
+    openroad -no_splash -exit -threads $threads $checks/port_reference.tcl > "$work/reference.log" 2>&1
+  cp -r "$work/reference" "$work/reference_lost"
+  sed -i '/^set_case_analysis 0 \[get_ports {scan_en}\]$/d' "$work/reference_lost/resolved.sdc"
+  expect fail "lost, first 'set_case_analysis 0.000 scan_en'" flat_session_lost_case flat_session "$netlist" "$spef" \
+    "$work/reference_lost"
+  cp -r "$work/reference" "$work/reference_pin"
+  sed -i 's/^\(reference clk_mem \)\S*/\1no_such_register\/CLK/' "$work/reference_pin/references.txt"
+  expect fail "reference pin no_such_register/CLK of clk_mem is not in the flat netlist" flat_session_missing_reference \
+    flat_session "$netlist" "$spef" "$work/reference_pin"
+else
+  failed=$((failed + 1))
+  failures+=("port_reference inputs")
+  echo "FAIL  port_reference: OWN_TEST_NETLIST, OWN_TEST_SPEF and OWN_TEST_ODB must name a lane's files"
 fi
 
 # FLOORPLAN AND VT MIX
