@@ -292,3 +292,14 @@ Besides the records named in the table, this folder holds:
      - not routed
      - lane copies into the divider +579.1 ps or more at SS
      - ``top_T13.rst``
+   * - L10t
+     - working tree after 8b7354d (L9's placement)
+     - ssb_lane (frozen outline)
+     - clock tree, global route (trial, not routed)
+     - +4.6 (global route, after the balance)
+     - 0
+     - -5.8 (global route, after the balance)
+     - 0
+     - not routed
+     - 4,435 um2 at global route; registers 219.3 to 257.8 ps at SS (L9: 260.0 to 312.8 ps)
+     - ``lane_tree_L10t.rst``

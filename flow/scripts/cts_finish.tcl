@@ -4,6 +4,138 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# TREE CELLS BESIDE THE MACROS
+# The queue macros block M1 to M4 and M5 above them runs north and south, so
+# a clock net cannot cross the macro band sideways and goes round its end,
+# which the tree builder does not foresee. In run L9 the aligner's next gate
+# and two of its branch buffers stood in the channel opposite their loads
+# (121 um of wire for 41.6 um apart, 120 ps of slew), and its registers were
+# the lane's latest at 306.6 ps. Every gate or tree buffer whose net crosses
+# a macro is moved, leaves first, to its loads' centre or to an end of the
+# band, whichever reaches them on shorter routes. In trial L10t clk_core's
+# registers ended at 253.8 ps at global route and spread over 30.9 ps,
+# against 272.2 and 64.5 ps without the moves.
+set dbu [$block getDbUnitsPerMicron]
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# Macros wholly between two points in x and spanning both in y
+proc crossed_macros {x1 y1 x2 y2} {
+  set crossed {}
+  foreach box $::macro_boxes {
+    lassign $box xmin ymin xmax ymax
+    if {$xmin > min($x1, $x2) && $xmax < max($x1, $x2) && $ymin < min($y1, $y2) && $ymax > max($y1, $y2)} {
+      lappend crossed $box
+    }
+  }
+  return $crossed
+}
+
+# Route length round the nearer end of the crossed macros
+proc route_distance {x1 y1 x2 y2} {
+  set crossed [crossed_macros $x1 $y1 $x2 $y2]
+  if {![llength $crossed]} {
+    return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+  }
+  set top [tcl::mathfunc::max {*}[lmap box $crossed {lindex $box 3}]]
+  set bottom [tcl::mathfunc::min {*}[lmap box $crossed {lindex $box 1}]]
+  return [expr {abs($x1 - $x2) + min(2 * $top - $y1 - $y2, $y1 + $y2 - 2 * $bottom)}]
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clear_of_macros {x y margin} {
+  foreach box $::macro_boxes {
+    lassign $box xmin ymin xmax ymax
+    if {$x > $xmin - $margin && $x < $xmax + $margin && $y > $ymin - $margin && $y < $ymax + $margin} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Gates and tree buffers by depth below the clock ports
+set levels {}
+set queue {}
+foreach port [split $::env(BALANCED_CLOCKS)] {
+  lappend queue [list [[$block findBTerm $port] getNet] 1]
+}
+while {[llength $queue]} {
+  set queue [lassign $queue entry]
+  lassign $entry net depth
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set output [expr {[string match ICG* $master] ? "GCLK" : [string match BUF* $master] ? "Y" : ""}]
+    if {[$iterm getIoType] ne "INPUT" || $output eq "" || [[$iterm getMTerm] getName] ni {A CLK}} {
+      continue
+    }
+    set output_net [[$inst findITerm $output] getNet]
+    if {$output_net ne "NULL"} {
+      dict lappend levels $depth [list $inst $output_net]
+      lappend queue [list $output_net [expr {$depth + 1}]]
+    }
+  }
+}
+
+set margin [expr {2 * $dbu}]
+foreach depth [lsort -integer -decreasing [dict keys $levels]] {
+  foreach cell [dict get $levels $depth] {
+    lassign $cell inst net
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads [inst_centre [$iterm getInst]]
+      }
+    }
+    lassign [inst_centre $inst] x y
+    set crossed {}
+    foreach load $loads {
+      lappend crossed {*}[crossed_macros $x $y {*}$load]
+    }
+    if {![llength $crossed]} {
+      continue
+    }
+
+    # Loads' centre and the band's two ends above and below it
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / [llength $loads]}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+    set top [expr {[tcl::mathfunc::max {*}[lmap box $crossed {lindex $box 3}]] + $margin}]
+    set bottom [expr {[tcl::mathfunc::min {*}[lmap box $crossed {lindex $box 1}]] - $margin}]
+    set best [list $x $y]
+    set best_cost 1e12
+    foreach place [list [list $x $y] [list $centre_x $centre_y] [list $centre_x $top] [list $centre_x $bottom]] {
+      if {$place ne [list $x $y] && ![clear_of_macros {*}$place $margin]} {
+        continue
+      }
+      set reaches [lmap load $loads {route_distance {*}$place {*}$load}]
+      set cost [expr {[tcl::mathfunc::max {*}$reaches] + [tcl::mathop::+ {*}$reaches] / [llength $reaches]}]
+      if {$cost < $best_cost} {
+        set best $place
+        set best_cost $cost
+      }
+    }
+    if {$best eq [list $x $y]} {
+      continue
+    }
+    set box [$inst getBBox]
+    $inst setLocation [expr {[lindex $best 0] - [$box getDX] / 2}] [expr {[lindex $best 1] - [$box getDY] / 2}]
+    utl::info FLW 955 [format "%s moved off a macro crossing from (%.1f, %.1f) to (%.1f, %.1f) um" [$inst getName] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {[lindex $best 0] / double($dbu)}] \
+      [expr {[lindex $best 1] / double($dbu)}]]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # PORT TREE BALANCE
 # The top feeds both clock pins from gates of one cell side by side, so the
 # lane's two trees must reach their registers at the same mean latency.
@@ -12,7 +144,6 @@ estimate_parasitics -placement
 set clocks [split $::env(BALANCED_CLOCKS)]
 set balance_cell BUFx4_ASAP7_75t_L
 set buffer_step 25.0
-set dbu [$block getDbUnitsPerMicron]
 
 # PORT BUFFERS
 # Each balanced port drives one buffer of the same cell beside its pin, so
@@ -112,6 +243,66 @@ foreach macro $macros choice $chosen {
   set launch [dict get $macro launch]
   utl::info FLW 963 [format "%s on %s: %.1f ps, %.1f ps ahead of its %d launching registers" \
     [dict get $macro pin] [[lindex $choice 0] getName] $arrival [expr {[mean_latency $launch] - $arrival}] [llength $launch]]
+}
+
+# FORWARD GATE TAP
+# The tree builder may hang the fab_clk gate on any clk_mem branch. Its clock
+# pin is moved onto the leaf net of the nearest ungated register of the
+# fabric port, so that fab_clk and the port's data leave on one branch.
+set forward_port [$block findBTerm fab_clk]
+if {$forward_port ne "NULL"} {
+  set forward_gate [sta::sta_to_db_inst [get_cells -hierarchical -filter "ref_name =~ ICG*" *u_fab_clock_gate*]]
+  set forward_input [$forward_gate findITerm CLK]
+  set port_registers [fabric_port_registers $block]
+  lassign [$forward_gate getLocation] gate_x gate_y
+  set tap NULL
+  set best 1e12
+  foreach pin $port_registers {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set tap [$iterm getNet]
+    }
+  }
+  if {$tap eq "NULL"} {
+    utl::error FLW 965 "no ungated clk_mem register of the fabric port on the tree for the fab_clk gate"
+  }
+  set old_net [$forward_input getNet]
+  set old_name [$old_net getName]
+  if {$old_net ne $tap} {
+    $forward_input disconnect
+    $forward_input connect $tap
+
+    # The delay chain that the tree builder put ahead of the gate now drives
+    # nothing, so it comes out back to the first net with other loads.
+    set net $old_net
+    set removed 0
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] || [llength $drivers] != 1} {
+        break
+      }
+      set buffer [[lindex $drivers 0] getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]]} {
+        break
+      }
+      set input [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      set net $input
+      incr removed
+    }
+    utl::info FLW 967 "$removed buffers of the fab_clk gate's old chain removed"
+  }
+  estimate_parasitics -placement
+  set latencies [lmap pin $port_registers {pin_latency $pin}]
+  utl::info FLW 966 [format "fab_clk gate from %s to %s (%.1f um away): CLK %.1f ps,\
+    %d ungated fabric port registers %.1f to %.1f ps, mean %.1f ps" $old_name [$tap getName] \
+    [expr {$best / double($dbu)}] [pin_latency [get_pins [$forward_gate getName]/CLK]] [llength $port_registers] \
+    [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] [mean_latency $port_registers]]
 }
 
 # TIMING REPAIR

@@ -47,7 +47,14 @@ export SCAN_MAX_LENGTH = 600
 # SLVT buffers: with LVT ones the lane's insertion (the midpoint of its clock
 # pin's tree paths in the slow view) was 323 ps in run L4, and the top's
 # 358 to 364 ps of trunk came on top of it against the 600 ps limit.
-export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+# Buffers up to BUFx16f with a BUFx16f root, and no dummy loads. In run L9
+# the builder chose BUFx8 for root and leaves and levelled its leaf nets with
+# dummy loads, and the lane's insertion was 306.6 ps (own check, SS). On
+# L9's placement the larger buffers alone took the latest register from
+# 286.4 to 271.2 ps on clk_core and 270.2 to 250.1 ps on clk_mem at the tree
+# step, and trial L10t, with the gate sizes and moves of the tree scripts,
+# reached 253.8 and 257.8 ps at global route (L9: 312.8 and 299.0 ps).
+export CTS_BUF_LIST           = BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 # The tree builder gives the root of every gated tree double spacing. The 48
 # tracker entry trees crowd the south third, and the global router took the
 # rule off them one at a time, 30 rip-up passes each, for 40 minutes (run
@@ -55,6 +62,7 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASA
 # 125 um. The repair at global route then still stops with GRT-0229, as it
 # did with the rule taken off in the route step's hook.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+                                -dont_use_dummy_load -root_buf BUFx16f_ASAP7_75t_SL \
                                 -buf_list {$(CTS_BUF_LIST)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_prepare.tcl
