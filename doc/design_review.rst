@@ -84,8 +84,8 @@ their record in ``runs/``. A row whose cover is not yet in place says so.
    * - R2-2
      - ``fab<k>_phase`` has 1.0 ns outside the block in a 1.882 ns period, so a route of 0.5 ns or 1.0 ns outside shows its toggle at core edge 1 or 2, both meeting timing, and the fabric's divider can align one core cycle off; ``ckpt_phase`` has four such alignments
      - high
-     - forward ``fab<k>_clk`` and ``ckpt_clk`` from gates matched to the internal ones and time the ports against them (plan, Clocks and modes); not built in this revision
-     - open, not built: a timing run of the fabric and checkpoint ports against the forwarded clocks at both corners; RTL simulation cannot show it
+     - each lane forwards ``clk_mem`` as ``fab_clk`` through one clock gate of the internal gates' cell at its south edge, on the leaf net of a fabric port register after the tree, and the top forwards ``clk_ckpt`` as ``ckpt_clk`` through a gate of its own; each is a generated clock on its port, while the port data is still budgeted from the mean internal clock arrival as the port limits count (plan, Clocks and modes)
+     - open: the timing of the fabric and checkpoint port data against the forwarded clocks at both corners, to be run on a layout; RTL simulation cannot show it
    * - R2-3
      - ``rst_mem_n`` alone falls just before a ``clk_mem`` edge; the asynchronously asserted synchronizer output reaches the D inputs of synchronous-reset pointer flops inside their setup window, so a pointer is left half cleared while the ``clk_core`` compare, not in reset, reads unwritten rows; a core reset drops ``sten_valid`` in mid-cycle; neither STA nor the crossing check times that arc
      - high
@@ -106,3 +106,83 @@ their record in ``runs/``. A row whose cover is not yet in place says so.
      - high
      - none in the RTL: the completion pointer already stopped at the allocation boundary, twice the slot pointer with lap bits; the stop, full and empty, and the single read of every row are now stated (plan, Prefetch queue and completion)
      - bench ``test=backpressure``: a lane idle after its first 64 requests, then the stencil port held until every lane has taken at least 64 requests and all returns are written, released 400 cycles later; each line is checked against its own data; ``test=checkpoint`` stalls every lane at the stop with a written bit of the previous lap beyond it; assertions ``complete_within_boundary`` (``ssb_row_state``) and ``row_read_once`` (``ssb_lane``) in every bench run, none fired; with the stop taken out of the RTL both assertions fire in ``test=workload`` and ``test=checkpoint``; Murphi ``lane_pipeline`` with ``ALLOCATION_BOUND``. The run also passes on the RTL of e3b2cfb
+
+Review of the forwarded clocks
+------------------------------
+
+Review R2-2 asked for ``fab<k>_clk`` and ``ckpt_clk``. The change that builds
+them was reviewed against YEADON-SSB plan (Clocks and modes, Resets) and
+YEADON-SSB interface (Conventions). We read its RTL, constraints, flow scripts
+and testbench, and ran the four-state run (``make fourstate``, 92 passed) and
+the bench runs named below. No layout or timing run was made.
+
+In these points the built forwards follow the specification:
+
+- Each lane gates ``clk_mem`` once more at its south edge. After the tree, the
+  flow moves that gate's clock pin onto the leaf net of the nearest ungated
+  fabric port register. The top moves its ``ckpt_clk`` gate onto the leaf of
+  the nearest checkpoint port register in the same way.
+- Both forward gates use ``ICGx1_ASAP7_75t_L``, the cell of the divider and
+  lane gates.
+- A core reset stops both forwards, because each gate is fed by its divided
+  clock, which stands while the divider is held. A memory or checkpoint reset
+  alone leaves them running, as it leaves ``clk_mem`` and ``clk_ckpt``
+  running.
+- In shift, ``scan_en`` holds the lane gate open and ``test_mode`` holds the
+  top gate open.
+- Each forward is a generated clock on its output port, with master ``clk_mem``
+  or ``clk_ckpt`` and division by 1. In the lane the source is the gate's clock
+  pin. At the top it is the lane's ``clk_mem`` pin for ``fab<k>_clk`` and the
+  gate's clock pin for ``ckpt_clk``.
+
+The bench runs used a Verilator build of the testbench, with faults switched
+into copies of the lane and top RTL by a plusarg. A copy of the testbench
+could also switch off the tracker's forward checks. These copies are not in
+the repository. The build used the kit's RAM model with its OR on writes removed.
+With no fault switched in, all twelve bench runs pass (``subvolume_cycles``
+544, ``halo_latency_cycles`` 12, ``replay_cycles`` 641, ``checkpoint_cycles``
+4096).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 50 8 34
+
+   * - id
+     - finding
+     - severity
+     - what is needed
+   * - R2-2.1
+     - The plan asks that the fabric and checkpoint data be timed from the forwarded clock pins. The change still budgets the data from the mean register arrival of ``clk_mem`` and ``clk_ckpt``. Nothing in either mode bounds the arrival of ``fab<k>_clk`` or ``ckpt_clk`` at its pin against that data. The flows print the forward gate's clock arrival against the port register mean, with no limit. Each forward passes a register leaf, its own gate and the port buffer, so it leaves the pin later than the clock that launches the data, at every corner. The figure quoted with the change is about 57 ps at SS in a lane, and no run record holds it. The outputs have a minimum delay of 0, so their data can change up to that offset before the forwarded edge that must still capture the old value. The fabric's hold is short by that offset. The far side launches its inputs on the forward, which comes later than the 1.0 ns and 1.5 ns budgets assume by the offset plus the forward's flight across the die, so its setup is short by that much.
+     - high
+     - The specification must give the window of each forwarded edge against its port data at the pins, at both corners, and split the outside budgets with it. A check must fail outside that window in both modes and at both corners. The locked fabric and checkpoint port entries count from the mean arrival, while sign-off can also time a forwarded clock's data from its pin. Which of the two the limits take must be decided in the specification.
+   * - R2-2.2
+     - YEADON-SSB integration (Forwarded clocks) says that each forward passes a gate matched to the internal ones, "so its delay tracks the clocks of the registers". The built gate is of the same cell, but it is in series, behind the divider's gate, the clock tree and a register leaf. The forward therefore passes two gates where the port registers pass one. The gate delay adds to the register clock and does not track it. The plan's wording (a gate matched to lane ``k``'s pair) describes a different structure.
+     - medium
+     - The plan, the interface and the integration notes should describe the gate as it is built, with the offset that it gives. That offset goes into the window of R2-2.1.
+   * - R2-2.3
+     - The lane has no ``test_mode`` pin, so its forward gate takes ``scan_en`` as test enable. Its enable flop is on a ``clk_mem`` chain. In capture (``test_mode`` 1, ``scan_en`` 0) ``clk_mem`` runs, but the first ``fab<k>_clk`` pulse after shift depends on the bit shifted into that flop. ``ckpt_clk`` is held open by ``test_mode`` throughout. No bench run raises ``scan_en``. The bench's ``test_mode`` check passes through the functional enable, so the lane gate's test enable is never exercised.
+     - low
+     - The interface should state how the forwards behave in capture. The scan shift simulation should watch ``fab<k>_clk`` and ``ckpt_clk`` with ``scan_en`` high.
+   * - R2-2.4
+     - The forward enable flops have no reset. In silicon the first divided edge after power-up can be withheld, but the gate's latch prevents a short pulse. In four-state simulation a first pulse is unknown if the divided clock is clean before the flop's first edge. The four-state run does not connect or check ``fab<k>_clk`` and ``ckpt_clk``. A probe added to a copy of its testbench found ``fab0_clk``, ``fab7_clk`` and ``ckpt_clk`` unknown until 8.940 ns. Lane 0's ``clk_mem`` and ``clk_ckpt`` became known at the same instant. After that the three forwards stayed known, with 199 and 99 rising edges to the end of the run.
+     - low
+     - The four-state run should require the forwarded clocks to be known after reset. The interface should state the power-up behaviour.
+   * - R2-2.5
+     - After every ``clk_core`` edge the clock tracker checks the following. Each forward rises only on that edge, and exactly on the edges that its phase output marks as divided. It rises every 2 or 4 edges. It does not rise while the core reset holds the divider, and it follows ``clk_core`` under ``test_mode``. Every ``ckpt_clk`` edge must also be a ``fab<k>_clk`` edge of every lane. The change holds no run in which these checks fail. In the review runs each fault was caught, as follows. A lane forward one core cycle late fails ``test=latency`` from 83.3 ns ("fab<k>_clk rose on a clk_core edge that fab<k>_phase does not mark as divided" from 84.2 ns). A lane forward of ``clk_core`` fails ``test=latency`` at 78.6 ns ("rose 1 clk_core edges after its last edge, not 2"). A ``ckpt_clk`` that forwards ``clk_mem`` fails ``test=latency`` at 82.4 ns ("rose 2 clk_core edges after its last edge, not 4"). A lane forward that switches to ``clk_core`` while the lane's core reset pin is low passes ``test=latency``. It fails ``test=reset_core`` at 1174.9 ns, and from 1178.7 ns with "runs while rst_core_n holds the divider". The fabric and NoC models do not catch a late forward by themselves. With the tracker's forward checks switched off, the late forward passes ``test=latency`` and ``test=reset_core``. It fails ``test=workload`` only on the 544-cycle bound (545 cycles).
+     - low
+     - The project's rule asks that a new check be seen to fail once. These four faults, or equivalent ones, should be kept as runs in the repository, as ``make assertions`` does for the RTL assertions.
+   * - R2-2.6
+     - The lane's timing views leave out ``fab_clk``. The constraints give the reason: with the generated clock present, ``write_timing_model`` relates the pin to itself and drops its arc from ``clk_mem``. At the top, ``fab<k>_clk`` is therefore timed through the lane Liberty's arc from ``clk_mem`` to ``fab_clk``, and no view built with the change shows that arc. The top's views read the forwarded clocks with no such exception. By the same note, the top's Liberty would then lose the arcs to ``fab<k>_clk`` and ``ckpt_clk`` from ``clk_core``.
+     - medium
+     - Both levels' views should be built with the change and their arcs read. The integration notes should say how the chip times the forwarded clocks.
+   * - R2-2.7
+     - YEADON-SSB integration was not updated. Forwarded clocks and Port budgets still say that the port data is timed against the forwards, which it is not, and that the outputs are being added. The hand-off paragraph does not mention the new clock outputs in the top's Liberty. Open items still lists ``forwarded_clocks`` as specified and not built.
+     - medium
+     - The integration notes should be brought into line with the change and with R2-2.1.
+   * - R2-2.8
+     - The change comes with no layout or timing run of either level, and ``runs/`` has no record of one. None of the following has been seen to run: the tap moves after the tree, the generated clocks after the tree, and sign-off's port and constraint checks on the new clock outputs. The ``fab*`` and ``ckpt_*`` port entries now also match ``fab<k>_clk`` and ``ckpt_clk``, which carry no port delay.
+     - medium
+     - The lane and the top should be taken through the tree with the change, with ``signoff run --early`` on both levels. A run record should give each forward's arrival against its port registers at both corners.
+
+All eight findings are open. R2-2 stays open with them, and so does
+``forwarded_clocks`` in ``signoff/pending``.

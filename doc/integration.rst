@@ -180,13 +180,16 @@ therefore forwards the clocks themselves:
   the checkpoint port registers.
 - Each passes a clock gate matched to the internal ones, so its delay tracks
   the clocks of the registers that it stands for.
-- Each is a generated clock on its output port, and the port's data is timed
-  against it.
+- Each is a generated clock on its output port.
 
-These outputs are being added now. In the revision that T13 was built from,
-the ports carry only ``fab<k>_phase`` and ``ckpt_phase`` and are timed against
-the internal clocks. The pending item ``forwarded_clocks`` stays open until a
-timing run of both ports against the forwarded clocks passes at both corners.
+The port data is still budgeted from the mean internal clock arrival, because
+the port limits count from there, so nothing yet bounds a forwarded clock
+against its data at the pins. The forward passes the clock gate and its port
+buffer after a port register's leaf. In a tree-stage trial of the lane the
+gate's clock pin came 4.2 ps after the fabric port registers' mean arrival at
+SS (253.8 ps) and the port buffer's output 56.9 ps after it. Layout runs T13 and earlier have no forwarded clocks. The pending item
+``forwarded_clocks`` stays open until a timing run of both ports against the
+forwarded clocks passes at both corners.
 
 The fabric and the NoC use them as follows:
 
@@ -232,8 +235,8 @@ The port delays are set against the register nearest the mean clock arrival of
 their clock inside the block (``at_mean_arrival`` in the SDC), so the budgets
 assume that the far side's registers are clocked at that mean arrival. For the
 stencil port and APB this is the chip's concern. For the fabric and checkpoint
-ports it is what the forwarded clocks settle, and once they are in, those ports
-are timed against ``fab<k>_clk`` and ``ckpt_clk`` at the pins.
+ports the far side should time against ``fab<k>_clk`` and ``ckpt_clk`` at the
+pins, which the block's own constraints do not yet do.
 
 In mode ``func`` the scan ports keep about a third of their chain's clock
 (310 ps on clk_core, 620 ps on clk_mem, 1,250 ps on clk_ckpt and 3,300 ps on

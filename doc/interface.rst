@@ -26,13 +26,16 @@ Conventions
 - Edges of ``clk_mem`` and ``clk_ckpt`` coincide with edges of ``clk_core``. The
   phase outputs (``fab<k>_phase``, ``ckpt_phase``) tell the outside which
   ``clk_core`` edges these are.
-- Forwarded clocks are not built in this revision. The rule is that the block
-  drives ``fab<k>_clk`` and ``ckpt_clk`` from clock gates matched to the internal
-  ``clk_mem`` and ``clk_ckpt`` gates, and that the fabric and checkpoint ports are
-  timed against them, because a phase output with 1.0 ns (1.5 ns) outside the
-  block can be seen one core edge off. Until then the ports are timed against
-  the internal clocks, and the outside must align its divider to the phase
-  outputs with its own margin.
+- Each lane forwards its ``clk_mem`` as ``fab<k>_clk``, and the top forwards
+  ``clk_ckpt`` as ``ckpt_clk``. Each passes one clock gate of the same cell as
+  the internal ``clk_mem`` and ``clk_ckpt`` gates, from the branch of the tree
+  that clocks the port's own registers, and runs in shift as well. The fabric
+  and the NoC clock their port registers with these clocks rather than with a
+  divider of their own. A forwarded clock stands whenever its internal clock
+  stands, as during a core reset. The port budgets (1.0 ns and 1.5 ns) still count from
+  the mean arrival of the internal clock at the block's registers, not from
+  the forwarded clock pin, so the skew between a forwarded clock and its data
+  is not yet bounded by the constraints.
 
 Top level ``yeadon_ssb``
 ------------------------
@@ -78,6 +81,7 @@ rsp_ecc          in    32     check byte ``i`` (``[8i+7:8i]``) protects ``rsp_da
 rsp_tag          in    6      tag of the request
 rsp_beat         in    1      0 for the first 32 bytes, 1 for the second
 phase            out   1      toggles on every ``clk_mem`` edge out of reset
+clk              out   1      ``clk_mem`` of lane k, forwarded, which clocks the endpoint's port registers
 rst_n            out   1      reset of the fabric endpoint, active low, ``clk_mem``
 ================ ===== ====== ====================================================
 
@@ -135,6 +139,7 @@ addr         out   27     byte address ``[31:5]``
 last         out   1      last transfer of a snapshot
 poison       out   1      the transfer holds poisoned data
 phase        out   1      toggles on every ``clk_ckpt`` edge out of reset
+clk          out   1      ``clk_ckpt``, forwarded, which clocks the NoC's port registers
 ============ ===== ====== =======================================================
 
 APB port (``apb_``, ``pclk``)
@@ -238,6 +243,7 @@ scan_en            in    1
 scan_in            in    12                          chains 0 to 5 ``clk_core``, 6 to 11 ``clk_mem``
 scan_out           out   12
 fab_*              \     \      clk_mem              as the fabric port above
+fab_clk            out   1      clk_mem              ``clk_mem`` through the forward gate at the south edge
 sreq_valid         in    1      clk_core             request descriptor from the scheduler
 sreq_ready         out   1      clk_core             lane takes the descriptor
 sreq_addr          in    26     clk_core             ``[31:6]`` of the 64-byte block

@@ -431,8 +431,21 @@ is therefore that the block forwards the clocks themselves: ``fab<k>_clk`` from 
 ``clk_mem`` gate matched to lane ``k``'s pair and ``ckpt_clk`` from a gate matched
 to the ``clk_ckpt`` gate, with the fabric and checkpoint ports constrained
 against these forwarded clocks and the outside port registers clocked by them.
-This is not built in the present revision. The ports still carry only the
-phase outputs and are constrained against the internal clocks.
+
+Each lane forwards ``clk_mem`` as ``fab_clk`` through one ``ssb_clock_gate`` at
+its south edge. Its enable comes from a ``clk_mem`` flop that is 1 whenever
+``scan_en`` is low, and its test enable is ``scan_en``, so the clock is forwarded
+in shift too. The lane flow places the gate under its pin and, once the tree is
+built, moves its clock pin onto the leaf net of the nearest ungated fabric port
+register. The top takes ``fab<k>_clk`` straight from the lanes and forwards
+``clk_ckpt`` as ``ckpt_clk`` through a gate of its own, enabled from a
+``clk_ckpt`` flop with ``test_mode`` as test enable. Its flow places that gate
+beside the ``ckpt_clk`` pin and hangs it on the leaf net of the nearest
+checkpoint port register. Each forwarded clock is a generated clock on its
+output port. The port data is still budgeted from the mean arrival of
+``clk_mem`` and ``clk_ckpt``, because the specification's port limits count
+from there, so the timing of the data against the forwarded clocks is open
+until a layout is timed for it at both corners.
 
 Resets
 ------

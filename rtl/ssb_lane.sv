@@ -24,6 +24,7 @@ module ssb_lane #(
   input  logic [5:0]   fab_rsp_tag,
   input  logic         fab_rsp_beat,
   output logic         fab_phase,
+  output logic         fab_clk,
   output logic         fab_rst_n,
 
   input  logic         sreq_valid,
@@ -75,6 +76,23 @@ module ssb_lane #(
   // reset stops clk_mem.
   assign fab_phase = phase_q && rst_mem_n;
   assign scan_out = '0;
+
+  // FORWARDED CLOCK
+  // The fabric clocks its port registers with clk_mem itself, passed by one
+  // gate of the same cell as the top's clk_mem gates. The enable comes from a
+  // flop rather than a tie, because OpenSTA passes no edge through a gate whose
+  // enable is a constant 1. scan_en holds the gate open in shift, where the
+  // flop may hold a shifted value, so the fabric sees every shift edge.
+  logic forward_enable_q;
+
+  always_ff @(posedge clk_mem) forward_enable_q <= !scan_en;
+
+  ssb_clock_gate u_fab_clock_gate (
+    .clk         (clk_mem),
+    .enable      (forward_enable_q),
+    .test_enable (scan_en),
+    .gated_clk   (fab_clk)
+  );
 
   // FABRIC ENDPOINT RESET
 

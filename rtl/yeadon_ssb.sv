@@ -27,6 +27,7 @@ module yeadon_ssb (
   input  logic [5:0]   fab0_rsp_tag,
   input  logic         fab0_rsp_beat,
   output logic         fab0_phase,
+  output logic         fab0_clk,
   output logic         fab0_rst_n,
 
   // FABRIC PORT 1
@@ -41,6 +42,7 @@ module yeadon_ssb (
   input  logic [5:0]   fab1_rsp_tag,
   input  logic         fab1_rsp_beat,
   output logic         fab1_phase,
+  output logic         fab1_clk,
   output logic         fab1_rst_n,
 
   // FABRIC PORT 2
@@ -55,6 +57,7 @@ module yeadon_ssb (
   input  logic [5:0]   fab2_rsp_tag,
   input  logic         fab2_rsp_beat,
   output logic         fab2_phase,
+  output logic         fab2_clk,
   output logic         fab2_rst_n,
 
   // FABRIC PORT 3
@@ -69,6 +72,7 @@ module yeadon_ssb (
   input  logic [5:0]   fab3_rsp_tag,
   input  logic         fab3_rsp_beat,
   output logic         fab3_phase,
+  output logic         fab3_clk,
   output logic         fab3_rst_n,
 
   // FABRIC PORT 4
@@ -83,6 +87,7 @@ module yeadon_ssb (
   input  logic [5:0]   fab4_rsp_tag,
   input  logic         fab4_rsp_beat,
   output logic         fab4_phase,
+  output logic         fab4_clk,
   output logic         fab4_rst_n,
 
   // FABRIC PORT 5
@@ -97,6 +102,7 @@ module yeadon_ssb (
   input  logic [5:0]   fab5_rsp_tag,
   input  logic         fab5_rsp_beat,
   output logic         fab5_phase,
+  output logic         fab5_clk,
   output logic         fab5_rst_n,
 
   // FABRIC PORT 6
@@ -111,6 +117,7 @@ module yeadon_ssb (
   input  logic [5:0]   fab6_rsp_tag,
   input  logic         fab6_rsp_beat,
   output logic         fab6_phase,
+  output logic         fab6_clk,
   output logic         fab6_rst_n,
 
   // FABRIC PORT 7
@@ -125,6 +132,7 @@ module yeadon_ssb (
   input  logic [5:0]   fab7_rsp_tag,
   input  logic         fab7_rsp_beat,
   output logic         fab7_phase,
+  output logic         fab7_clk,
   output logic         fab7_rst_n,
 
   // STENCIL PORT
@@ -145,6 +153,7 @@ module yeadon_ssb (
   output logic          ckpt_last,
   output logic          ckpt_poison,
   output logic          ckpt_phase,
+  output logic          ckpt_clk,
 
   // APB PORT
   input  logic          apb_psel,
@@ -237,6 +246,7 @@ module yeadon_ssb (
     .fab_rsp_tag     (fab0_rsp_tag),
     .fab_rsp_beat    (fab0_rsp_beat),
     .fab_phase       (fab0_phase),
+    .fab_clk         (fab0_clk),
     .fab_rst_n       (fab0_rst_n),
     .sreq_valid      (sreq_valid[0]),
     .sreq_ready      (sreq_ready[0]),
@@ -274,6 +284,7 @@ module yeadon_ssb (
     .fab_rsp_tag     (fab1_rsp_tag),
     .fab_rsp_beat    (fab1_rsp_beat),
     .fab_phase       (fab1_phase),
+    .fab_clk         (fab1_clk),
     .fab_rst_n       (fab1_rst_n),
     .sreq_valid      (sreq_valid[1]),
     .sreq_ready      (sreq_ready[1]),
@@ -311,6 +322,7 @@ module yeadon_ssb (
     .fab_rsp_tag     (fab2_rsp_tag),
     .fab_rsp_beat    (fab2_rsp_beat),
     .fab_phase       (fab2_phase),
+    .fab_clk         (fab2_clk),
     .fab_rst_n       (fab2_rst_n),
     .sreq_valid      (sreq_valid[2]),
     .sreq_ready      (sreq_ready[2]),
@@ -348,6 +360,7 @@ module yeadon_ssb (
     .fab_rsp_tag     (fab3_rsp_tag),
     .fab_rsp_beat    (fab3_rsp_beat),
     .fab_phase       (fab3_phase),
+    .fab_clk         (fab3_clk),
     .fab_rst_n       (fab3_rst_n),
     .sreq_valid      (sreq_valid[3]),
     .sreq_ready      (sreq_ready[3]),
@@ -385,6 +398,7 @@ module yeadon_ssb (
     .fab_rsp_tag     (fab4_rsp_tag),
     .fab_rsp_beat    (fab4_rsp_beat),
     .fab_phase       (fab4_phase),
+    .fab_clk         (fab4_clk),
     .fab_rst_n       (fab4_rst_n),
     .sreq_valid      (sreq_valid[4]),
     .sreq_ready      (sreq_ready[4]),
@@ -422,6 +436,7 @@ module yeadon_ssb (
     .fab_rsp_tag     (fab5_rsp_tag),
     .fab_rsp_beat    (fab5_rsp_beat),
     .fab_phase       (fab5_phase),
+    .fab_clk         (fab5_clk),
     .fab_rst_n       (fab5_rst_n),
     .sreq_valid      (sreq_valid[5]),
     .sreq_ready      (sreq_ready[5]),
@@ -459,6 +474,7 @@ module yeadon_ssb (
     .fab_rsp_tag     (fab6_rsp_tag),
     .fab_rsp_beat    (fab6_rsp_beat),
     .fab_phase       (fab6_phase),
+    .fab_clk         (fab6_clk),
     .fab_rst_n       (fab6_rst_n),
     .sreq_valid      (sreq_valid[6]),
     .sreq_ready      (sreq_ready[6]),
@@ -496,6 +512,7 @@ module yeadon_ssb (
     .fab_rsp_tag     (fab7_rsp_tag),
     .fab_rsp_beat    (fab7_rsp_beat),
     .fab_phase       (fab7_phase),
+    .fab_clk         (fab7_clk),
     .fab_rst_n       (fab7_rst_n),
     .sreq_valid      (sreq_valid[7]),
     .sreq_ready      (sreq_ready[7]),
@@ -739,6 +756,21 @@ module yeadon_ssb (
     .ckpt_last      (ckpt_last),
     .ckpt_poison    (ckpt_poison),
     .ckpt_phase     (ckpt_phase)
+  );
+
+  // CHECKPOINT CLOCK FORWARD
+  // One gate of the clock unit's cell passes clk_ckpt to the NoC. Its enable
+  // comes from a flop for the same reason as the core gates' enable, and
+  // test_mode holds it open in shift.
+  logic ckpt_forward_enable_q;
+
+  always_ff @(posedge clk_ckpt) ckpt_forward_enable_q <= !test_mode;
+
+  ssb_clock_gate u_ckpt_forward_gate (
+    .clk         (clk_ckpt),
+    .enable      (ckpt_forward_enable_q),
+    .test_enable (test_mode),
+    .gated_clk   (ckpt_clk)
   );
 
 endmodule

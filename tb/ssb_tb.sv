@@ -103,6 +103,7 @@ module ssb_tb;
   wire  [7:0]        fab_rsp_beat;
   wire  [7:0]        fab_phase;
   wire  [7:0]        fab_rst_n;
+  wire  [7:0]        fab_clk;
 
   // STENCIL, CHECKPOINT AND APB PORTS
   wire          sten_valid;
@@ -122,6 +123,7 @@ module ssb_tb;
   wire          ckpt_last;
   wire          ckpt_poison;
   wire          ckpt_phase;
+  wire          ckpt_clk;
   logic         apb_psel = 1'b0;
   logic         apb_penable = 1'b0;
   logic         apb_pwrite = 1'b0;
@@ -155,6 +157,7 @@ module ssb_tb;
     .fab0_rsp_beat    (fab_rsp_beat[0]),
     .fab0_phase       (fab_phase[0]),
     .fab0_rst_n       (fab_rst_n[0]),
+    .fab0_clk         (fab_clk[0]),
     .fab1_req_valid   (fab_req_valid[1]),
     .fab1_req_ready   (fab_req_ready[1]),
     .fab1_req_addr    (fab_req_addr[1]),
@@ -167,6 +170,7 @@ module ssb_tb;
     .fab1_rsp_beat    (fab_rsp_beat[1]),
     .fab1_phase       (fab_phase[1]),
     .fab1_rst_n       (fab_rst_n[1]),
+    .fab1_clk         (fab_clk[1]),
     .fab2_req_valid   (fab_req_valid[2]),
     .fab2_req_ready   (fab_req_ready[2]),
     .fab2_req_addr    (fab_req_addr[2]),
@@ -179,6 +183,7 @@ module ssb_tb;
     .fab2_rsp_beat    (fab_rsp_beat[2]),
     .fab2_phase       (fab_phase[2]),
     .fab2_rst_n       (fab_rst_n[2]),
+    .fab2_clk         (fab_clk[2]),
     .fab3_req_valid   (fab_req_valid[3]),
     .fab3_req_ready   (fab_req_ready[3]),
     .fab3_req_addr    (fab_req_addr[3]),
@@ -191,6 +196,7 @@ module ssb_tb;
     .fab3_rsp_beat    (fab_rsp_beat[3]),
     .fab3_phase       (fab_phase[3]),
     .fab3_rst_n       (fab_rst_n[3]),
+    .fab3_clk         (fab_clk[3]),
     .fab4_req_valid   (fab_req_valid[4]),
     .fab4_req_ready   (fab_req_ready[4]),
     .fab4_req_addr    (fab_req_addr[4]),
@@ -203,6 +209,7 @@ module ssb_tb;
     .fab4_rsp_beat    (fab_rsp_beat[4]),
     .fab4_phase       (fab_phase[4]),
     .fab4_rst_n       (fab_rst_n[4]),
+    .fab4_clk         (fab_clk[4]),
     .fab5_req_valid   (fab_req_valid[5]),
     .fab5_req_ready   (fab_req_ready[5]),
     .fab5_req_addr    (fab_req_addr[5]),
@@ -215,6 +222,7 @@ module ssb_tb;
     .fab5_rsp_beat    (fab_rsp_beat[5]),
     .fab5_phase       (fab_phase[5]),
     .fab5_rst_n       (fab_rst_n[5]),
+    .fab5_clk         (fab_clk[5]),
     .fab6_req_valid   (fab_req_valid[6]),
     .fab6_req_ready   (fab_req_ready[6]),
     .fab6_req_addr    (fab_req_addr[6]),
@@ -227,6 +235,7 @@ module ssb_tb;
     .fab6_rsp_beat    (fab_rsp_beat[6]),
     .fab6_phase       (fab_phase[6]),
     .fab6_rst_n       (fab_rst_n[6]),
+    .fab6_clk         (fab_clk[6]),
     .fab7_req_valid   (fab_req_valid[7]),
     .fab7_req_ready   (fab_req_ready[7]),
     .fab7_req_addr    (fab_req_addr[7]),
@@ -239,6 +248,7 @@ module ssb_tb;
     .fab7_rsp_beat    (fab_rsp_beat[7]),
     .fab7_phase       (fab_phase[7]),
     .fab7_rst_n       (fab_rst_n[7]),
+    .fab7_clk         (fab_clk[7]),
     .sten_valid       (sten_valid),
     .sten_ready       (sten_ready),
     .sten_data        (sten_data),
@@ -254,6 +264,7 @@ module ssb_tb;
     .ckpt_last        (ckpt_last),
     .ckpt_poison      (ckpt_poison),
     .ckpt_phase       (ckpt_phase),
+    .ckpt_clk         (ckpt_clk),
     .apb_psel         (apb_psel),
     .apb_penable      (apb_penable),
     .apb_pwrite       (apb_pwrite),
@@ -308,9 +319,11 @@ module ssb_tb;
   wire [7:0] mem_at_edge;
   wire [7:0] mem_aligned;
   wire [7:0] mem_running;
+  wire [7:0] mem_forwarded_edge;
   wire       ckpt_at_edge;
   wire       ckpt_aligned;
   wire       ckpt_running;
+  wire       ckpt_forwarded_edge;
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     ssb_tb_clock_tracker #(
@@ -319,22 +332,28 @@ module ssb_tb;
       .NAME         ($sformatf("fab%0d", k)),
       .GATE_CHECKS  (1'b0)
     ) u_mem_clock (
-      .clk_core     (clk_core),
-      .phase        (fab_phase[k]),
-      .hint         (fab_rsp_ready[k]),
-      .port_active  (fab_rsp_ready[k] | fab_req_valid[k]),
-      .domain_reset (mem_maybe || !fab_rst_n[k]),
-      .domain_shut  (mem_held),
-      .clock_stop   (divider_held),
-      .at_edge      (mem_at_edge[k]),
-      .aligned      (mem_aligned[k]),
-      .running      (mem_running[k])
+      .clk_core       (clk_core),
+      .phase          (fab_phase[k]),
+      .hint           (fab_rsp_ready[k]),
+      .port_active    (fab_rsp_ready[k] | fab_req_valid[k]),
+      .domain_reset   (mem_maybe || !fab_rst_n[k]),
+      .domain_shut    (mem_held),
+      .clock_stop     (divider_held),
+      .clock_may_stop (core_maybe),
+      .forwarded      (fab_clk[k]),
+      .shift          (test_mode),
+      .settle_ns      (period_ns * 0.05),
+      .at_edge        (mem_at_edge[k]),
+      .aligned        (mem_aligned[k]),
+      .running        (mem_running[k]),
+      .forwarded_edge (mem_forwarded_edge[k])
     );
 
     ssb_tb_fabric #(
       .LANE (k)
     ) u_fabric (
       .clk_core       (clk_core),
+      .fab_clk        (fab_clk[k]),
       .delay_ns       (period_ns * 0.1),
       .cycle          (cycle),
       .at_edge        (mem_at_edge[k]),
@@ -360,16 +379,21 @@ module ssb_tb;
     .NAME         ("ckpt"),
     .HINT_IS_READY(1'b0)
   ) u_ckpt_clock (
-    .clk_core     (clk_core),
-    .phase        (ckpt_phase),
-    .hint         (ckpt_valid),
-    .port_active  (ckpt_valid),
-    .domain_reset (ckpt_maybe),
-    .domain_shut  (ckpt_held),
-    .clock_stop   (divider_held),
-    .at_edge      (ckpt_at_edge),
-    .aligned      (ckpt_aligned),
-    .running      (ckpt_running)
+    .clk_core       (clk_core),
+    .phase          (ckpt_phase),
+    .hint           (ckpt_valid),
+    .port_active    (ckpt_valid),
+    .domain_reset   (ckpt_maybe),
+    .domain_shut    (ckpt_held),
+    .clock_stop     (divider_held),
+    .clock_may_stop (core_maybe),
+    .forwarded      (ckpt_clk),
+    .shift          (test_mode),
+    .settle_ns      (period_ns * 0.05),
+    .at_edge        (ckpt_at_edge),
+    .aligned        (ckpt_aligned),
+    .running        (ckpt_running),
+    .forwarded_edge (ckpt_forwarded_edge)
   );
 
   // EXPECTED STATE
@@ -562,7 +586,12 @@ module ssb_tb;
     end
   end
 
+  // The core monitor and the checkpoint model share clk_ckpt edges, and whichever runs first follows the resets.
+  longint resets_followed = -1;
+
   function automatic void follow_resets();
+    if (resets_followed == cycle) return;
+    resets_followed = cycle;
     if (core_seen) on_core_reset();
     else if (mem_seen && !core_held) on_mem_reset();
     if (core_ckpt_seen) clear_snapshots();
@@ -906,7 +935,6 @@ module ssb_tb;
       if (ckpt_valid) fail("ckpt_valid high before ckpt_phase runs");
       return;
     end
-    if (!ckpt_at_edge) return;
     if (ckpt_valid) begin
       if (ckpt_waiting) begin
         if (ckpt_data !== ckpt_held_data || fields !== ckpt_held_fields)
@@ -944,6 +972,11 @@ module ssb_tb;
           fail($sformatf("fab%0d_phase and fab0_phase disagree on the clk_mem edges", k));
       if (ckpt_aligned && mem_aligned[0] && ckpt_at_edge && !mem_at_edge[0])
         fail("a clk_ckpt edge that is not a clk_mem edge");
+      for (int k = 1; k < LANES; k++)
+        if (mem_forwarded_edge[k] != mem_forwarded_edge[0])
+          fail($sformatf("fab%0d_clk and fab0_clk rose on different clk_core edges", k));
+      if (ckpt_forwarded_edge && mem_forwarded_edge != 8'hFF)
+        fail("ckpt_clk rose on a clk_core edge where not every fab<k>_clk rose");
 
       // Checkpoint outputs change only after clk_ckpt edges.
       ckpt_fields = {ckpt_data, ckpt_addr};
@@ -969,10 +1002,7 @@ module ssb_tb;
       end
 
       stencil_sample();
-      checkpoint_sample();
-      checkpoint_abort_progress();
       next_sten_ready = !sten_hold && chance(sten_ready_percent);
-      if (ckpt_at_edge) next_ckpt_ready = !ckpt_hold && chance(ckpt_ready_percent);
     end
   end
 
@@ -980,6 +1010,18 @@ module ssb_tb;
   always @(posedge clk_core) begin
     #(period_ns * 0.1);
     sten_ready <= next_sten_ready;
+  end
+
+  // NOC MODEL
+  // The checkpoint port is sampled and driven on ckpt_clk, as the NoC's own port registers are.
+  always @(posedge ckpt_clk) begin
+    if (settings_ready && ports_judged) begin
+      follow_resets();
+      checkpoint_sample();
+      checkpoint_abort_progress();
+      next_ckpt_ready = !ckpt_hold && chance(ckpt_ready_percent);
+    end
+    #(period_ns * 0.1);
     ckpt_ready <= next_ckpt_ready;
   end
 

@@ -12,9 +12,14 @@ module ssb_tb_clock_tracker #(
   input  logic domain_reset,             // a reset of this domain may already act
   input  logic domain_shut,              // the domain's port gates are surely closed
   input  logic clock_stop,               // rst_core_n asserted: the divided clock stops
+  input  logic clock_may_stop,           // rst_core_n may already have stopped the divided clock
+  input  logic forwarded,                // the block's forwarded copy of the divided clock
+  input  logic shift,                    // test_mode: every gate is open and the divided clock is clk_core
+  input  real  settle_ns,                // judging time of the forwarded clock after each clk_core edge
   output logic at_edge,                  // the coming clk_core edge is a divided edge
   output logic aligned,
-  output logic running
+  output logic running,
+  output logic forwarded_edge            // the forwarded clock rose on the clk_core edge judged last
 );
   import ssb_tb_pkg::*;
 
@@ -30,6 +35,10 @@ module ssb_tb_clock_tracker #(
   bit out_of_reset;
   int since_start;                       // clk_core samples since rst_core_n let the clocks run
   int restart_offset = -1;               // divided edge position after the first restart
+  int forwarded_rises;
+  realtime forwarded_time;
+  int forwarded_gap;                     // clk_core edges since the forwarded clock last rose
+  bit gap_open;                          // a stop or test_mode leaves the next spacing free
 
   initial begin
     at_edge = 1'b0;
@@ -45,6 +54,48 @@ module ssb_tb_clock_tracker #(
     since_release = 0;
     edges_since_release = 0;
     since_start = 0;
+    forwarded_edge = 1'b0;
+    forwarded_rises = 0;
+    forwarded_gap = 0;
+    gap_open = 1'b1;
+  end
+
+  // FORWARDED CLOCK
+  // Rising edges are stamped here and judged a little after the clk_core edge, once every gate has
+  // settled, so the order of processes within the edge does not matter.
+  always @(posedge forwarded) begin
+    forwarded_rises++;
+    forwarded_time = $realtime;
+  end
+
+  always @(posedge clk_core) begin
+    realtime edge_time;
+    bit in_shift, stopped, rose;
+    edge_time = $realtime;
+    in_shift = shift;
+    stopped = clock_stop;
+    if (in_shift || clock_may_stop) gap_open = 1'b1;
+    #(settle_ns);
+
+    rose = forwarded_rises > 0;
+    forwarded_gap++;
+    if (ports_judged) begin
+      if (forwarded_rises > 1 || (rose && forwarded_time != edge_time))
+        fail($sformatf("%s_clk rose away from a clk_core rising edge", NAME));
+      if (rose && forwarded !== 1'b1) fail($sformatf("%s_clk is %b just after it rose with clk_core", NAME, forwarded));
+      if (!rose && forwarded !== 1'b0)
+        fail($sformatf("%s_clk is %b after a clk_core edge on which it did not rise", NAME, forwarded));
+      if (in_shift && !rose) fail($sformatf("%s_clk does not follow clk_core with test_mode set", NAME));
+      if (!in_shift && stopped && rose) fail($sformatf("%s_clk runs while rst_core_n holds the divider", NAME));
+      if (!in_shift && rose && !gap_open && forwarded_gap != RATIO)
+        fail($sformatf("%s_clk rose %0d clk_core edges after its last edge, not %0d", NAME, forwarded_gap, RATIO));
+    end
+    forwarded_edge = rose && forwarded_time == edge_time;
+    forwarded_rises = 0;
+    if (rose) begin
+      forwarded_gap = 0;
+      gap_open = in_shift;
+    end
   end
 
   always @(posedge clk_core) begin
@@ -82,6 +133,15 @@ module ssb_tb_clock_tracker #(
       if (hint_rose && !previous_edge) fail($sformatf("%s port control rose between divided edges", NAME));
       if (running && previous_edge && !toggled && !domain_reset && !reset_last)
         fail($sformatf("%s phase did not toggle on a divided edge", NAME));
+
+      // The phase marks the block's own divided edges, which the forwarded clock must share, through
+      // the domain's own reset as well.
+      if (!clock_may_stop && !shift && ports_judged) begin
+        if (forwarded_edge && !previous_edge)
+          fail($sformatf("%s_clk rose on a clk_core edge that %s_phase does not mark as divided", NAME, NAME));
+        if (!forwarded_edge && previous_edge)
+          fail($sformatf("%s_clk did not rise on a divided edge marked by %s_phase", NAME, NAME));
+      end
     end
     edge_now = aligned && (countdown == 0);
 

@@ -2,6 +2,7 @@ module ssb_tb_fabric #(
   parameter int LANE = 0
 ) (
   input  logic         clk_core,
+  input  logic         fab_clk,          // fab<k>_clk: transfers are sampled and driven on its edges
   input  real          delay_ns,
   input  longint       cycle,
   input  logic         at_edge,          // this clk_core edge is a clk_mem edge
@@ -116,11 +117,14 @@ module ssb_tb_fabric #(
 
   initial endpoint_low = 1'b0;
 
+  // The offer is withdrawn at once, because a core reset may stop fab<k>_clk before its next edge.
   always @(negedge endpoint_rst_n) begin
     endpoint_reset();
     endpoint_low = 1'b1;
     reset_fall = $realtime;
     endpoint_resets[LANE]++;
+    #(delay_ns);
+    drive();
   end
 
   always @(posedge endpoint_rst_n) begin
@@ -301,29 +305,17 @@ module ssb_tb_fabric #(
     end
   endfunction
 
-  // CLK_MEM EDGES
+  // PORT CHECKS ON EVERY CLK_CORE EDGE
+  // These hold while fab<k>_clk stands in a core reset as well.
   always @(posedge clk_core) begin
-    int index;
     bit resets_high;
     resets_high = endpoint_rst_n === 1'b1;
-    if (hold_release && !release_seen) begin
-      release_seen = 1'b1;
-      release_cycle = cycle;
-    end
-    if (!hold_release) release_seen = 1'b0;
     if (!resets_high) begin
-      endpoint_reset();
       if (ports_judged && (req_valid !== 1'b0 || rsp_ready !== 1'b0))
         fail($sformatf("fab%0d offers or accepts a transfer while fab%0d_rst_n is low", LANE, LANE));
     end else if (!resets_high_last && ports_judged) begin
       if (rsp_ready !== 1'b1) fail($sformatf("fab%0d_rsp_ready did not rise with fab%0d_rst_n", LANE, LANE));
       if (req_valid !== 1'b0) fail($sformatf("fab%0d_req_valid rose with fab%0d_rst_n", LANE, LANE));
-    end
-    if (stale_offer && resets_high) begin
-      stale_offer = 1'b0;
-      shown = '{tag: last_tag, address: '0, beat: 1'b0, accepted: cycle, ready_at: cycle, due: cycle, kind: STALE};
-      showing = 1'b1;
-      offer(shown);
     end
 
     // Fabric outputs change only after clk_mem edges.
@@ -331,8 +323,31 @@ module ssb_tb_fabric #(
       if (req_valid !== req_valid_last) fail($sformatf("fab%0d_req_valid changed between clk_mem edges", LANE));
       if (rsp_ready !== rsp_ready_last) fail($sformatf("fab%0d_rsp_ready changed between clk_mem edges", LANE));
     end
+    edge_last = at_edge;
+    req_valid_last = req_valid;
+    rsp_ready_last = rsp_ready;
+    resets_high_last = resets_high;
+  end
 
-    if (resets_high && at_edge) begin
+  // FAB_CLK EDGES
+  always @(posedge fab_clk) begin
+    int index;
+    if (hold_release && !release_seen) begin
+      release_seen = 1'b1;
+      release_cycle = cycle;
+    end
+    if (!hold_release) release_seen = 1'b0;
+
+    if (endpoint_rst_n !== 1'b1) begin
+      endpoint_reset();
+    end else begin
+      if (stale_offer) begin
+        stale_offer = 1'b0;
+        shown = '{tag: last_tag, address: '0, beat: 1'b0, accepted: cycle, ready_at: cycle, due: cycle, kind: STALE};
+        showing = 1'b1;
+        offer(shown);
+      end
+
       if (rsp_valid && rsp_ready) begin
         if (showing) delivered(shown);
         showing = 1'b0;
@@ -382,10 +397,6 @@ module ssb_tb_fabric #(
       next_ready = chance(request_ready_percent[LANE]);
     end
     pending_returns[LANE] = pending.size() + group.size() + int'(showing);
-    edge_last = at_edge;
-    req_valid_last = req_valid;
-    rsp_ready_last = rsp_ready;
-    resets_high_last = resets_high;
 
     // Inputs of the DUT change a tenth of a clk_core period after the edge, free of races in netlists.
     #(delay_ns);

@@ -665,6 +665,33 @@
       wait_idle();
     end
     check_idle();
+
+    test_mode_in_reset();
+  endtask
+
+  // TEST MODE
+  // test_mode holds the dividers' gates open, so every divided clock and its forwarded copy follows clk_core
+  // even while rst_core_n holds the counter. The block stays in reset meanwhile, because test_mode also makes
+  // the resets direct and the port gates would then no longer follow the plan's release latencies.
+  task automatic test_mode_in_reset();
+    reset_offset();
+    rst_core_n = 1'b0;
+    rst_mem_n = 1'b0;
+    rst_ckpt_n = 1'b0;
+    wait_cycles(12);
+    reset_offset();
+    test_mode = 1'b1;
+    wait_cycles(40);
+    reset_offset();
+    test_mode = 1'b0;
+    wait_cycles(12);
+    reset_offset();
+    rst_core_n = 1'b1;
+    rst_mem_n = 1'b1;
+    rst_ckpt_n = 1'b1;
+    recover_from_core_reset();
+    push_expect(make_descriptor(2, 0));
+    check_idle();
   endtask
 
   // MEMORY-SIDE RESET

@@ -2,6 +2,11 @@
 # Sign-off's func mode holds scan_en low (test_controls.sdc). The flow leaves
 # it free, so that repair_design gives its net (the scan flops' SE pins, the
 # chain-end gates and the eight lanes' scan_en pins) a buffer tree.
+
+# Until the tree is built, forwarded.sdc leaves the forwarded clocks out.
+if {![info exists ::clock_tree_built]} {
+  set ::clock_tree_built 0
+}
 source constraints/yeadon_ssb/func.sdc
 
 set scan_en_clock [at_mean_arrival clk_core]

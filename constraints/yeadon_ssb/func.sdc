@@ -28,6 +28,8 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 300 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
 
+source constraints/yeadon_ssb/forwarded.sdc
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -66,9 +68,11 @@ set_load 3 [get_ports -filter "direction == output" sten_*]
 source /opt/signoff/sdc.tcl
 
 # FABRIC PORTS (clk_mem)
+# The data is budgeted from the mean clk_mem arrival, as the specification's
+# port limits count, not from the fab<k>_clk pins.
 set fabric_clock [at_mean_arrival clk_mem]
 set fabric_inputs [get_ports -filter "direction == input" fab*]
-set fabric_outputs [get_ports -filter "direction == output" fab*]
+set fabric_outputs [get_ports -filter "direction == output" {fab*_req_* fab*_rsp_ready fab*_phase fab*_rst_n}]
 set_input_delay {*}$fabric_clock -max 1000 $fabric_inputs
 set_input_delay {*}$fabric_clock -min 0 $fabric_inputs
 set_output_delay {*}$fabric_clock -max 1000 $fabric_outputs
@@ -84,9 +88,10 @@ set_output_delay {*}$core_clock -max 350 $stencil_outputs
 set_output_delay {*}$core_clock -min 0 $stencil_outputs
 
 # CHECKPOINT PORT (clk_ckpt)
+# Budgeted from the mean clk_ckpt arrival, not from the ckpt_clk pin.
 set checkpoint_clock [at_mean_arrival clk_ckpt]
 set checkpoint_inputs [get_ports -filter "direction == input" ckpt_*]
-set checkpoint_outputs [get_ports -filter "direction == output" ckpt_*]
+set checkpoint_outputs [get_ports {ckpt_valid ckpt_data* ckpt_addr* ckpt_last ckpt_poison ckpt_phase}]
 set_input_delay {*}$checkpoint_clock -max 1500 $checkpoint_inputs
 set_input_delay {*}$checkpoint_clock -min 0 $checkpoint_inputs
 set_output_delay {*}$checkpoint_clock -max 1500 $checkpoint_outputs

@@ -20,6 +20,8 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 300 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+source constraints/yeadon_ssb/forwarded.sdc
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -57,8 +59,9 @@ source /opt/signoff/sdc.tcl
 # lane k has chains 12k to 12k+5 on clk_core and 12k+6 to 12k+11 on clk_mem,
 # and the top has 96 and 97 on pclk, 98 to 125 on clk_core and 126 and 127 on
 # clk_ckpt (the flows' SCAN_CHAINS).
-set ports [dict create clk_core {sten_* rst_core_n rst_mem_n rst_ckpt_n} clk_mem fab* clk_ckpt ckpt_* \
-  pclk {apb_* presetn}]
+set ports [dict create clk_core {sten_* rst_core_n rst_mem_n rst_ckpt_n} \
+  clk_mem {fab*_req_* fab*_rsp_* fab*_phase fab*_rst_n} clk_ckpt {ckpt_valid ckpt_ready ckpt_data* ckpt_addr* \
+  ckpt_last ckpt_poison ckpt_phase} pclk {apb_* presetn}]
 for {set chain 0} {$chain < 128} {incr chain} {
   if {$chain < 96} {
     set clock [expr {$chain % 12 < 6 ? "clk_core" : "clk_mem"}]

@@ -128,3 +128,24 @@ proc ::gate_clock_pins {gate} {
   }
   return $pins
 }
+
+# Ungated clk_mem registers of the fabric port: those that launch into its
+# outputs or capture from its inputs and hang on a net of the clk_mem tree
+proc ::fabric_port_registers {block} {
+  set mem_tree [tree_nets $block clk_mem]
+  set pins [launching_clock_pins clk_mem [get_ports -filter "direction == output" {fab_req_* fab_rsp_ready fab_phase fab_rst_n}]]
+  foreach path_end [find_timing_paths -from [get_ports fab_* -filter "direction == input"] -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set inst [get_cells -of_objects [get_property $path_end endpoint]]
+    lappend pins {*}[get_pins -of_objects $inst -filter "is_register_clock"]
+  }
+  set registers {}
+  foreach pin [lsort -unique $pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]] || [lsearch -exact $mem_tree [$iterm getNet]] < 0} {
+      continue
+    }
+    lappend registers $pin
+  }
+  return $registers
+}

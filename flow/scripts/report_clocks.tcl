@@ -108,6 +108,36 @@ foreach {from to} [list {*}$clocks [lindex $clocks 1] [lindex $clocks 0]] {
   }
 }
 
+# FORWARDED CLOCK
+# Where the fab_clk gate sits and when clk_mem reaches it, against the
+# ungated clk_mem registers of the fabric port
+set forward_port [$block findBTerm fab_clk]
+if {$forward_port ne "NULL"} {
+  set forward_gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *u_fab_clock_gate*]
+  set gate_name [get_full_name $forward_gate]
+  lassign [[sta::sta_to_db_inst $forward_gate] getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  set port_registers [fabric_port_registers $block]
+  set latencies [lmap pin $port_registers {pin_latency $pin}]
+  set register_mean [mean_latency $port_registers]
+  set gate_arrival [pin_latency [get_pins $gate_name/CLK]]
+  puts $report ""
+  puts $report [format "forward gate %s (%s) at %.2f %.2f um on %s" $gate_name [get_property $forward_gate ref_name] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [[[sta::sta_to_db_pin [get_pins $gate_name/CLK]] getNet] getName]]
+  puts $report [format "%-36s %8s" point arrival]
+  puts $report [format "%-36s %8.1f" "gate CLK" $gate_arrival]
+  puts $report [format "%-36s %8.1f" "gate GCLK" [pin_latency [get_pins $gate_name/GCLK]]]
+  foreach iterm [[$forward_port getNet] getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      puts $report [format "%-36s %8.1f" "fab_clk port driver [get_full_name $driver]" [pin_latency $driver]]
+    }
+  }
+  puts $report [format "%-36s %8.1f %8.1f %8.1f  (%d registers)" "fabric port registers min mean max" \
+    [tcl::mathfunc::min {*}$latencies] $register_mean [tcl::mathfunc::max {*}$latencies] [llength $port_registers]]
+  puts $report [format "%-36s %8.1f" "gate CLK less register mean" [expr {$gate_arrival - $register_mean}]]
+}
+
 # TOOL SKEW REPORT
 puts $report ""
 sta::with_output_to_variable text { report_clock_skew -setup -digits 1 }

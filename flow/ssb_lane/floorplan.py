@@ -103,7 +103,7 @@ def south_pins():
     control = [
         "fab_rsp_valid", "fab_rsp_ready", "fab_rsp_beat", "fab_rsp_tag[0:5]",
         "fab_req_valid", "fab_req_ready", "fab_req_tag[0:5]", "fab_req_addr[0:25]",
-        "fab_phase", "fab_rst_n",
+        "fab_phase", "fab_clk", "fab_rst_n",
     ]
     return words[0] + words[1] + control + words[2] + words[3]
 

@@ -169,7 +169,8 @@ proc chain_pads {iterm label} {
 # CLOCK TAPS
 # Lane pairs, the gates below the core gate, the ungated branches and the
 # SRAMs, each by the names that post_cts.tcl gave their chains. The memory
-# and checkpoint gates carry their chains behind the gate.
+# and checkpoint gates carry their chains behind the gate. The ckpt_clk gate
+# clocks no register and stays on its checkpoint register's leaf.
 proc clock_taps {block} {
   set taps {}
   foreach inst [$block getInsts] {
@@ -177,7 +178,8 @@ proc clock_taps {block} {
     set master [[$inst getMaster] getName]
     if {[regexp {^lane_tap_(\d+)_(\d+)_buffer$} $name -> first second]} {
       dict set taps $name [list [$inst findITerm A] lane_tap_${first}_${second} lane [list u_lane_$first u_lane_$second]]
-    } elseif {[string match ICG* $master] && ![string match u_clock_unit.* $name]} {
+    } elseif {[string match ICG* $master] && ![string match u_clock_unit.* $name] && \
+              $name ne "u_ckpt_forward_gate.u_icg"} {
       dict set taps $name [list [$inst findITerm CLK] [legal_name $name] gate {}]
     } elseif {$name in {u_clock_unit.u_top_mem_gate.u_icg u_clock_unit.u_ckpt_gate.u_icg}} {
       dict set taps $name [list [$inst findITerm GCLK] [legal_name $name] divided {}]

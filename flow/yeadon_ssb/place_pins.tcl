@@ -98,7 +98,7 @@ spread [concat rst_core_n rst_mem_n rst_ckpt_n presetn pclk apb_psel apb_penable
 
 # CHECKPOINT PORT (east)
 lassign $::floorplan(east_pins) low high
-spread [concat ckpt_valid ckpt_ready ckpt_phase ckpt_last ckpt_poison [bus_bits ckpt_addr 27] \
+spread [concat ckpt_valid ckpt_ready ckpt_phase ckpt_clk ckpt_last ckpt_poison [bus_bits ckpt_addr 27] \
   [bus_bits ckpt_data 256]] east $low $high
 
 # Every port must have a place in the plan above.

@@ -403,6 +403,73 @@ dict for {name entry} $hung {
 }
 close $report
 
+# CHECKPOINT CLOCK TAP
+# The tree builder may hang the ckpt_clk gate on any branch of clk_ckpt. Its
+# clock pin is moved onto the leaf net of the nearest checkpoint port
+# register, so that ckpt_clk and the port's data leave on one branch.
+set forward_gate [$block findInst u_ckpt_forward_gate.u_icg]
+set forward_input [$forward_gate findITerm CLK]
+set ckpt_gate [$block findInst u_clock_unit.u_ckpt_gate.u_icg]
+lassign [tree_sinks [[$ckpt_gate findITerm GCLK] getNet]] ckpt_nets
+set ckpt_outputs [get_ports {ckpt_valid ckpt_data* ckpt_addr* ckpt_last ckpt_poison ckpt_phase}]
+set ckpt_port_pins [concat [get_fanin -to $ckpt_outputs -startpoints_only -flat] \
+  [get_fanout -from [get_ports ckpt_ready] -endpoints_only -flat]]
+lassign [center $forward_gate] gate_x gate_y
+set tap NULL
+set best 1e12
+set leaf_registers {}
+foreach pin $ckpt_port_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  if {$net eq "NULL" || [lsearch -exact $ckpt_nets $net] < 0} {
+    continue
+  }
+  lappend leaf_registers [$inst getName]/CLK
+  lassign [center $inst] x y
+  set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+  if {$distance < $best} {
+    set best $distance
+    set tap $net
+  }
+}
+if {$tap eq "NULL"} {
+  utl::error FLW 987 "no checkpoint port register on the clk_ckpt tree for the ckpt_clk gate"
+}
+set old_net [$forward_input getNet]
+set old_name [$old_net getName]
+if {$old_net ne $tap} {
+  $forward_input disconnect
+  $forward_input connect $tap
+
+  # Buffers left driving nothing on the old branch come out.
+  set net $old_net
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set driver [net_driver $net]
+    if {[llength $loads] || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set buffer [$driver getInst]
+    set input [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+estimate_parasitics -placement
+set leaf_registers [lsort -unique $leaf_registers]
+utl::info FLW 988 [format "ckpt_clk gate from %s to %s (%.1f um away): CLK %.1f ps, %d checkpoint port registers mean %.1f ps" \
+  $old_name [$tap getName] [expr {$best / $dbu}] [clock_arrival [$forward_gate getName]/CLK] \
+  [llength $leaf_registers] [register_mean $leaf_registers]]
+
 # CLOCK NET RULE
 # Every tree net that drives no register gets the rule that CLOCK_NET_RULE
 # names (config.mk). Nets that reach a macro pin keep the default rule,

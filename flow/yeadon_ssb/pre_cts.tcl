@@ -61,4 +61,52 @@ foreach gate {u_top_mem_gate u_ckpt_gate} {
   [$inst findITerm CLK] disconnect
 }
 
+# CHECKPOINT CLOCK FORWARD
+# The ckpt_clk gate, its enable flop and the port's output buffer go beside
+# the ckpt_clk pin on the east edge, among the checkpoint port's pins.
+# post_cts.tcl then hangs the gate on the leaf net of the nearest checkpoint
+# port register.
+set forward_gate [$block findInst u_ckpt_forward_gate.u_icg]
+set forward_port [$block findBTerm ckpt_clk]
+set dbu [$block getDbUnitsPerMicron]
+set pin_box [[lindex [$forward_port getBPins] 0] getBBox]
+set x [expr {[[$block getCoreArea] xMax] - round(2.0 * $dbu)}]
+set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set movers [list $forward_gate]
+set input [$forward_gate findITerm ENA]
+for {set level 0} {$level < 3} {incr level} {
+  set driver [net_driver [$input getNet]]
+  if {$driver eq "NULL"} {
+    break
+  }
+  set inst [$driver getInst]
+  lappend movers $inst
+  if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]] || [llength [$inst getITerms]] > 4} {
+    break
+  }
+  set input ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set input $iterm
+    }
+  }
+  if {$input eq ""} {
+    break
+  }
+}
+set driver [net_driver [$forward_port getNet]]
+if {$driver ne "NULL" && [$driver getInst] ne $forward_gate} {
+  lappend movers [$driver getInst]
+}
+foreach inst $movers {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach inst $movers {
+  lassign [$inst getLocation] inst_x inst_y
+  utl::info FLW 983 [format "%s at %.2f %.2f um" [$inst getName] [expr {double($inst_x) / $dbu}] \
+    [expr {double($inst_y) / $dbu}]]
+}
+
 utl::info FLW 982 "[dict size $::sram_clock_nets] SRAM clock pins and [dict size $::lane_gate_pairs] lane gate pairs taken off the tree"
