@@ -476,6 +476,9 @@ utl::info FLW 988 [format "ckpt_clk gate from %s to %s (%.1f um away): CLK %.1f 
 # because the SRAMs' and lanes' pins sit at the default pitch, and so does
 # the clk_core port's net. Wide on M5 against its default-width pin, it kept
 # three RECTONLY violations through the router's later passes (run T13).
+# The nets inside a delay chain are a pad apart and keep the default rule
+# too: eighteen wide hops in a row beside the window's first gate pair
+# overflowed one gcell by 84 tracks at global route (run T15).
 # Double width is not in the width tables at all (run T9).
 if {$::env(CLOCK_NET_RULE) eq "wide"} {
   create_ndr -name clock_upper -width {M4:M5 0.12 M6:M7 0.16} -spacing {M4:M7 0.072} \
@@ -506,7 +509,7 @@ while {[llength $queue]} {
       incr registers
     }
   }
-  if {!$registers && !$macros && ![llength [$net getBTerms]]} {
+  if {!$registers && !$macros && ![llength [$net getBTerms]] && ![string match *_pad_* [$net getName]]} {
     $net setNonDefaultRule $ndr
     incr wide
   }
