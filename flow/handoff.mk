@@ -13,7 +13,7 @@ HANDOFF_TOOL     = $(PYTHON_EXE) flow/scripts/handoff.py
 TOP_FINAL  = $(TOP_ECO_RESULTS)/6_final
 LANE_FINAL = $(LANE_ECO_RESULTS)/6_final
 
-HANDOFF_SDC := $(shell $(or $(PYTHON_EXE),python3) flow/scripts/handoff.py sdc signoff/ssb_lane.toml signoff/yeadon_ssb.toml)
+HANDOFF_SDC = $(shell $(or $(PYTHON_EXE),python3) flow/scripts/handoff.py sdc signoff/ssb_lane.toml signoff/yeadon_ssb.toml)
 
 HANDOFF_VIEWS = \
 	yeadon_ssb.gds yeadon_ssb.v \
