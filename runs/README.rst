@@ -303,3 +303,14 @@ Besides the records named in the table, this folder holds:
      - not routed
      - 4,435 um2 at global route; registers 219.3 to 257.8 ps at SS (L9: 260.0 to 312.8 ps)
      - ``lane_tree_L10t.rst``
+   * - T15
+     - 7c83c23 (stencil skid, checkpoint capture register)
+     - yeadon_ssb (frozen outline, L9 lane views, wide upper clock nets)
+     - global route (trial, not routed)
+     - -190.6 at global route (SS alone); -207.3 both corners loaded
+     - -11,066 (global route, SS)
+     - -106.6 at global route (both corners loaded)
+     - 0 after the delay-chain nets lost the wide rule (84 tracks in one gcell before)
+     - not routed
+     - 102,742 um2 design area at placement (61%)
+     - ``top_T15.rst``
