@@ -299,35 +299,68 @@ the drops add.
 level layer      width (um)  pitch (um)  use
 ===== ========== =========== =========== ==========================================
 top   M1, M2     0.018       0.54        rails
-top   M5         0.12        10.8        straps outside the lanes
+top   M5         0.12        5.4         straps outside the lanes, at 2.7 over the
+                                         SRAMs
 top   M6         0.288       10.8        straps outside the lanes
-top   M7         0.544       10.8        straps over the whole die, supply pins
+top   M7         0.544       10.8        straps over the whole die
+top   M8         1.6         5.4         straps over the whole die
+top   M9         1.6         5.4         straps over the whole die, supply pins
 lane  M1, M2     0.018       0.54        rails
 lane  M5         0.12        5.4         straps, at 2.7 over the queue macros
 lane  M6         0.288       5.4         straps, the lane's supply pins
 ===== ========== =========== =========== ==========================================
 
-The top's M7 straps cross every M6 strap of a lane and join it through vias
-(cut pitch 0.34 x 0.08 um, which the DRC deck needs). The SRAMs' M4 supply bars
-are joined by the M5 straps above them.
+The pitch is that of one net's straps, and VDD and VSS straps alternate. The
+top's M7 straps cross every M6 strap of a lane and join it through vias (cut
+pitch 0.34 x 0.08 um, which the DRC deck needs). M7, M8 and M9 are joined at
+every crossing of one net, with V7 cuts at a 0.078 um pitch and V8 cuts at
+0.114 um, so that cuts stand 46 nm and 74 nm apart against the deck's 45 nm and
+57 nm. The SRAMs' M4 supply bars are joined by the M5 straps above them. No
+signal or clock net uses M8 or M9. The specification's routing limit (M7)
+binds signal and clock nets only, and no layer limit is set for the supply.
+The flow's final report needs a resistance for M8 and M9, which the platform
+leaves out, so a hook gives them the extraction rules' values before the
+report's own drop analysis.
 
-The block assumes that the chip feeds it from a staggered bump array at a 54 um
-pitch. VDD bumps stand at (27 + 54i, 27 + 54j) um and VSS bumps half a pitch
-further in x and y, and each lands on the nearest M7 strap of its net. That
-gives 50 VDD and 40 VSS feed points, which ``signoff/yeadon_ssb.toml`` lists
-(written by ``flow/yeadon_ssb/power_sources.py`` from the floorplan database).
+The block assumes that the chip feeds it from bumps with 16 um square pads in
+rows 54 um apart, VDD and VSS alternating every 27 um along each row. VDD bumps
+stand at (27 + 54i, 27 + 54j) um and VSS bumps at (54 + 54i, 27 + 54j) um,
+every one whose pad lies inside the die. That gives 55 VDD bumps in 11 columns
+(the last at x = 567 um, 18 um from the east edge) and 50 VSS bumps, and three
+rows of each net over the lanes. Each pad covers two VDD or three VSS M9
+straps, and each of those is fed at five points 2.7 um apart under the pad. The
+550 VDD and 750 VSS feed points are listed in ``signoff/yeadon_ssb.toml``,
+written by ``flow/yeadon_ssb/power_sources.py`` from the floorplan database.
 The lane's own IR check feeds it at the 144 VDD and 144 VSS points where the
 top's M7 straps cross its M6 straps (``flow/ssb_lane/supply_sources.py``). A
-chip grid that feeds the block more sparsely than this voids the 2% share.
+chip that feeds the block from fewer, smaller or more distant bumps voids the
+2% share.
 
 For the analysis every ``fakeram_256x128`` draws 8 mW and every
 ``fakeregfile_128x64`` 3 mW. A lane draws 35.866 mW (run L9's recorded
 signoff). The lane passed its 1% in L9's recorded signoff, and its last
-recorded figure is 0.73% (run L8's development signoff). The top's 2% has not
-been measured. In run T11s signoff stopped on the lanes' register files, which
-the locked limits then counted at the top. The limits have since been renewed
-so that each lane counts at its own run's power, and no top has been judged
-with them yet.
+recorded figure is 0.73% (run L8's development signoff).
+
+The top's 2% has been measured on the routed top of run T13 only, with its
+own placement and power (244.5 mW, run record of T13m and T13g):
+
+=============================================== ======= ======= =========================
+grid on T13's placement                         VDD     VSS     worst point
+=============================================== ======= ======= =========================
+T13 as routed: M7 top, one point a bump         27.48%  16.62%  east checkpoint SRAM
+T13m: M8 and M9 mesh added, staggered bumps     2.78%   2.70%   SRAMs
+T13g: the grid above, staggered bumps           1.86%   1.86%   channel between SRAMs
+T13g: the grid above, bumps in rows             1.86%   1.74%   channel, east SRAM
+=============================================== ======= ======= =========================
+
+All four are signoff's ir check. T13g is the grid of ``pdn.tcl`` made on
+T13's floorplan and put into T13's routed database, where its new M5 straps
+cross routed signal wires. It is not a layout, only the drop that this grid
+gives at T13's placement. Signoff counted each lane at 0 mW in these runs
+(its note: the lanes' power is only what their Liberty states), so the
+figures leave out the lanes' 287 mW. With every lane at 35.866 mW, OpenROAD's
+drop analysis of T13g with the bumps in rows reads 1.88% on VDD and 1.93% on
+VSS, at the lane pins (estimate). No top has yet been routed with this grid.
 
 Using the lane abstract
 -----------------------

@@ -633,10 +633,17 @@ Power grid
 
 The lane has M1 and M2 rails, M5 straps over the cells and the macros (whose
 supply pins are on M4), and M6 straps as its supply pins. The top has M1 and M2
-rails and M5 and M6 straps outside the lanes, and M7 straps over the whole die,
-joined to the lanes' M6 pins. The 3% static drop of each rail is shared out as
-1% in the lane and 2% at the top, because the drops add. Macros are analysed at
-8 mW (``fakeram_256x128``) and 3 mW (``fakeregfile_128x64``).
+rails and M5 and M6 straps outside the lanes, M7 straps over the whole die,
+joined to the lanes' M6 pins, and an M8 and M9 mesh over the whole die. The
+bumps land on the M9 straps. The top's M5 straps stand at 5.4 um, and at
+2.7 um over the SRAMs, as over the lane's macros. Signals and clocks stay at
+M7 and below, so the mesh takes no routing track.
+
+The 3% static drop of each rail is shared out as 1% in the lane and 2% at the
+top, because the drops add. The top's share is judged with the block fed at
+its bumps (YEADON-SSB integration, Power). Macros are analysed at 8 mW
+(``fakeram_256x128``) and 3 mW (``fakeregfile_128x64``), and each lane at its
+own run's power.
 
 Timing plan
 -----------

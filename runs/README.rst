@@ -314,3 +314,25 @@ Besides the records named in the table, this folder holds:
      - not routed
      - 102,742 um2 design area at placement (61%)
      - ``top_T15.rst``
+   * - T13m
+     - working tree after 502bc81 (T13's routed database)
+     - yeadon_ssb (T13 with the M8 and M9 mesh added, power and ir only)
+     - IR trial, no new route
+     - as T13
+     - as T13
+     - as T13
+     - 0
+     - not run
+     - drop 2.78% VDD, 2.70% VSS (T13: 27.48%, 16.62%)
+     - ``top_power_grid_T13.rst``
+   * - T13g
+     - working tree after 502bc81 (T13's routed database)
+     - yeadon_ssb (T13 with the grid of pdn.tcl in place of its own, power and ir only; not a layout)
+     - IR trial, no new route
+     - as T13
+     - as T13
+     - as T13
+     - 0
+     - not run
+     - drop 1.86% VDD, 1.86% VSS with staggered bumps; 1.86% VDD, 1.74% VSS with bumps in rows
+     - ``top_power_grid_T13.rst``

@@ -114,6 +114,9 @@ export PRE_GLOBAL_ROUTE_TCL    = $(TOP_FLOW)/lane_blockages.tcl
 # 85 ps early and the east half of the top 50 to 80 ps late in run T9.
 export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/post_grt.tcl
 
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report_rc.tcl
+
 # GDS
 # The lane's layout comes from the lane flow. A trial on an abstract without
 # layout sets LANE_GDS empty and lets ssb_lane stay empty by GDS_ALLOW_EMPTY.

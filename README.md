@@ -34,7 +34,7 @@ signoff (run L9), the top has not.
 | clock skew | 100 ps | lane 56.6 ps; top 145.4 ps at SS, 170.3 ps at FF | L9, aef9e5e; T13, 0b3476c |
 | insertion delay | 600 ps clk_core, 700 ps divided | lane 306.6 ps; top clk_core 635.7 ps, clk_mem 614.1 ps, clk_ckpt 587.4 ps | L9, aef9e5e; T13, 0b3476c |
 | crossing offset | 60 ps | lane 52.2 ps at SS, 43.7 ps at FF; top 87.5 ps | L9, aef9e5e; T13, 0b3476c |
-| static IR drop | 1% lane, 2% top | lane passes (0.73% in L8); top not measured | L9, aef9e5e; T11s |
+| static IR drop | 1% lane, 2% top | lane passes (0.73% in L8); top 2.78% VDD, 2.70% VSS with the M8 and M9 mesh on T13, 1.86% VDD, 1.74% VSS with this grid put into T13 (estimate, not routed) | L9, aef9e5e; T13m, T13g |
 | DRC, LVS | clean | lane pass; top pass in T11s, T13 fails routing on 3 violations | L9, aef9e5e; T11s, dd84938 |
 
 Runs and commits are those of the run table in `runs/README.rst`, and each
