@@ -336,3 +336,25 @@ Besides the records named in the table, this folder holds:
      - not run
      - drop 1.86% VDD, 1.86% VSS with staggered bumps; 1.86% VDD, 1.74% VSS with bumps in rows
      - ``top_power_grid_T13.rst``
+   * - L10
+     - 4e1cd9f (forwarded clock, tree of L10t)
+     - ssb_lane (frozen outline)
+     - GDS, ECO, views; signoff partial
+     - -12.6 (signoff and own check, func SS, a tracker gate's enable)
+     - -14.4 (2 endpoints)
+     - +10.4 (own check)
+     - 0
+     - routing clean after the ECO
+     - utilization 55.1%; insertion 260.5 ps, skew 52.8 ps, crossing offset 33.1 ps
+     - ``lane_L10.rst``
+   * - T13e
+     - 84c0a7a (ECO stage) on T13's layout (0b3476c)
+     - yeadon_ssb (frozen outline, L9 lane views, wide upper clock nets)
+     - routed ECO, fill, GDS
+     - -249.3 (flow's extraction, SS; sten_ready into the halo SRAMs)
+     - -26,003 (SS)
+     - -26.0 (FF)
+     - 0
+     - 0 after 7 detailed-route passes
+     - taps 569.3 to 617.4 ps at SS, 367.2 to 440.0 ps at FF
+     - ``top_eco_T13e.rst``

@@ -1,0 +1,57 @@
+L10: the lane with its forwarded clock and the cut tree
+=======================================================
+
+L10 is the lane from the commits up to 4e1cd9f: the forwarded clock
+``fab_clk`` (7de3a1f) and the tree settings of trial L10t (502bc81), built
+from synthesis on four threads with ``make lane-views LANE_WORK=build/flow/L10
+NUM_CORES=4 GRT_JUDGE=report``.
+
+Flow
+----
+
+- The tree step placed the forward gate ``u_fab_clock_gate`` at (36.40, 0.81)
+  um under the ``fab_clk`` pin with its enable flop and port buffer, and moved
+  three aligner tree buffers off the queue macro band.
+- The ECO's first check round at SS found setup -29.2 ps and 24 slew pins on
+  the routed lane, repaired them, and then stopped on GRT-0116: the global
+  route of the whole lane, which the ECO takes before it puts back every
+  unchanged net's own guides, overflowed 110 tracks on M4 and M5. Since
+  812ccfb that route allows congestion. The round was run again with that
+  change, and the detailed route of the repaired lane ended clean.
+
+Results
+-------
+
+Own checks (``make own-checks-lane``, on the ECO's final database):
+
+============= ============================ ============================
+check         L9                            L10
+============= ============================ ============================
+insertion     306.6 ps (clk_core, SS)       260.5 ps (clk_core, SS)
+skew          56.6 ps                       52.8 ps (clk_mem, SS)
+crossing      52.2 ps                       33.1 ps
+utilization   54.4%                         55.1%
+SLVT share    10.1%                         8.6%
+scan flush    passes                        12 chains, 4,517 flops, pass
+flat timing   setup +24.1, hold +12.1 ps    setup -12.6 ps (2 endpoints), hold +10.4 ps
+============= ============================ ============================
+
+A whole ``signoff run`` with ``--record`` was started on L10's views. By the
+end of the session it had passed lock, placement, grid, size, structure,
+design, equiv, macros, crossings, lvs, parasitics and corners, and failed:
+
+::
+
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.012568 ns (at least 0), u_request_issue.write_ptr_q[0]$_SDFF_PP0_/QN
+           to u_tracker.gen_entry[44].u_gate.u_icg/ENA; 2 of 9419 endpoints miss
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 17 pins over; worst u_tracker.write_row_q[5]$_DFF_P_/D 0.4574 ns (at most 0.32)
+
+The setup miss is the enable of a tracker entry's clock gate, whose clock pin
+now comes earlier beside the larger SLVT gates; the slew misses are on the
+tracker's write-row nets after the check round's re-route. Both need one more
+ECO round on the routed lane. L10 is therefore not signed off, and the lane's
+last SIGNOFF PASS stays L9, which has no forwarded clock. The remaining
+checks of the signoff run (gatesim, mutants, drc and the rest) had not
+reported when this record was written.
