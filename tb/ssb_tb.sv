@@ -846,6 +846,31 @@ module ssb_tb;
   endfunction
 
   // CHECKPOINT PORT
+  // The top's clk_ckpt registers and the gate of ckpt_clk share each clk_core edge, and a zero-delay simulator
+  // may run the ckpt_clk process after those registers have been updated. The port is therefore taken once
+  // per time step, by whichever of the clk_core and ckpt_clk processes runs first.
+  realtime noc_sampled_at = -1.0;
+  longint noc_cycle;
+  logic noc_held;
+  logic noc_valid;
+  logic [255:0] noc_data;
+  logic [26:0] noc_addr;
+  logic noc_last;
+  logic noc_poison;
+
+  function automatic void noc_sample();
+    if (noc_sampled_at == $realtime) return;
+    noc_sampled_at = $realtime;
+    noc_cycle = cycle;
+    noc_held = ckpt_held;
+    noc_valid = ckpt_valid;
+    noc_data = ckpt_data;
+    noc_addr = ckpt_addr;
+    noc_last = ckpt_last;
+    noc_poison = ckpt_poison;
+  endfunction
+
+  always @(posedge clk_core) noc_sample();
 
   function automatic void checkpoint_offer();
 
@@ -855,13 +880,13 @@ module ssb_tb;
     string where;
     ckpt_offer_abort = 1'b0;
     if (snapshots.size() == 0) begin
-      fail($sformatf("checkpoint: transfer at %07h with no snapshot expected", ckpt_addr));
+      fail($sformatf("checkpoint: transfer at %07h with no snapshot expected", noc_addr));
       return;
     end
     d = snapshots[0];
     n = snapshot_position;
     address = d.snapshot + 27'(n);
-    if (ckpt_mem_abort_active && n > 0 && ckpt_last && ckpt_poison && ckpt_data == '0 && ckpt_addr == address) begin
+    if (ckpt_mem_abort_active && n > 0 && noc_last && noc_poison && noc_data == '0 && noc_addr == address) begin
       ckpt_offer_abort = 1'b1;
       return;
     end
@@ -872,10 +897,10 @@ module ssb_tb;
     beat = n / 8;
     part = n % 8;
     where = $sformatf("checkpoint %s transfer %0d", d.name, n);
-    if (ckpt_addr !== address) fail($sformatf("%s: address %07h, expected %07h", where, ckpt_addr, address));
-    if (ckpt_last !== (n == TRANSFERS - 1)) fail($sformatf("%s: last is %b", where, ckpt_last));
-    if (ckpt_poison !== d.beat_poison(beat)) fail($sformatf("%s: poison is %b", where, ckpt_poison));
-    if (!d.beat_poison(beat) && ckpt_data !== d.beat_data[beat][256*part +: 256])
+    if (noc_addr !== address) fail($sformatf("%s: address %07h, expected %07h", where, noc_addr, address));
+    if (noc_last !== (n == TRANSFERS - 1)) fail($sformatf("%s: last is %b", where, noc_last));
+    if (noc_poison !== d.beat_poison(beat)) fail($sformatf("%s: poison is %b", where, noc_poison));
+    if (!d.beat_poison(beat) && noc_data !== d.beat_data[beat][256*part +: 256])
       fail($sformatf("%s: data differs from beat %0d bits %0d up", where, beat, 256 * part));
   endfunction
 
@@ -925,23 +950,23 @@ module ssb_tb;
   function automatic void checkpoint_sample();
 
     logic [28:0] fields;
-    fields = {ckpt_addr, ckpt_last, ckpt_poison};
-    if (ckpt_held) begin
-      if (ckpt_valid) fail("ckpt_valid high during reset");
+    fields = {noc_addr, noc_last, noc_poison};
+    if (noc_held) begin
+      if (noc_valid) fail("ckpt_valid high during reset");
       ckpt_waiting = 1'b0;
       return;
     end
     if (!ckpt_aligned) begin
-      if (ckpt_valid) fail("ckpt_valid high before ckpt_phase runs");
+      if (noc_valid) fail("ckpt_valid high before ckpt_phase runs");
       return;
     end
-    if (ckpt_valid) begin
+    if (noc_valid) begin
       if (ckpt_waiting) begin
-        if (ckpt_data !== ckpt_held_data || fields !== ckpt_held_fields)
+        if (noc_data !== ckpt_held_data || fields !== ckpt_held_fields)
           fail("checkpoint: transfer changed while waiting for ckpt_ready");
       end else begin
         checkpoint_offer();
-        ckpt_held_data = ckpt_data;
+        ckpt_held_data = noc_data;
         ckpt_held_fields = fields;
       end
       if (ckpt_ready) begin
@@ -1013,10 +1038,12 @@ module ssb_tb;
   end
 
   // NOC MODEL
-  // The checkpoint port is sampled and driven on ckpt_clk, as the NoC's own port registers are.
+  // The checkpoint port is sampled and driven on ckpt_clk, as the NoC's own port registers are. Once the
+  // cycle count has moved, the core monitor has already followed the resets of this edge.
   always @(posedge ckpt_clk) begin
+    noc_sample();
     if (settings_ready && ports_judged) begin
-      follow_resets();
+      if (cycle == noc_cycle) follow_resets();
       checkpoint_sample();
       checkpoint_abort_progress();
       next_ckpt_ready = !ckpt_hold && chance(ckpt_ready_percent);

@@ -59,6 +59,17 @@ module ssb_tb_fabric #(
   bit stale_offer;
   bit next_ready;                       // an old return waits to be offered as the reset ends
 
+  // Lane outputs as presented before the edge
+  realtime sampled_at = -1.0;
+  realtime handled_at = -1.0;
+  longint edge_cycle;
+  logic seen_rst_n;
+  logic seen_req_valid;
+  logic [25:0] seen_req_addr;
+  logic [5:0] seen_req_tag;
+  logic seen_rsp_ready;
+  bit reset_deferred;
+
   initial begin
     req_ready <= 1'b1;
     rsp_valid <= 1'b0;
@@ -81,6 +92,7 @@ module ssb_tb_fabric #(
     req_valid_last = 1'b0;
     rsp_ready_last = 1'b0;
     resets_high_last = 1'b0;
+    reset_deferred = 1'b0;
     foreach (outstanding[t]) outstanding[t] = 1'b0;
   end
 
@@ -94,7 +106,7 @@ module ssb_tb_fabric #(
     row = row_of(entry);
     if (row < hold_from_row[LANE] || row > hold_to_row[LANE]) return 1'b0;
     if (!hold_release) return 1'b1;
-    return cycle < release_cycle + 2 * hold_delay[LANE];
+    return edge_cycle < release_cycle + 2 * hold_delay[LANE];
   endfunction
 
   // ENDPOINT RESET
@@ -117,13 +129,19 @@ module ssb_tb_fabric #(
 
   initial endpoint_low = 1'b0;
 
-  // The offer is withdrawn at once, because a core reset may stop fab<k>_clk before its next edge.
+  // The offer is withdrawn at once, because a core reset may stop fab<k>_clk before its next edge. A reset
+  // that falls with a clk_core edge waits for the transfers of a fab<k>_clk edge in the same time step.
   always @(negedge endpoint_rst_n) begin
-    endpoint_reset();
+    if (sampled_at == $realtime && handled_at != $realtime) reset_deferred = 1'b1;
+    else endpoint_reset();
     endpoint_low = 1'b1;
     reset_fall = $realtime;
     endpoint_resets[LANE]++;
     #(delay_ns);
+    if (reset_deferred) begin
+      reset_deferred = 1'b0;
+      endpoint_reset();
+    end
     drive();
   end
 
@@ -169,11 +187,11 @@ module ssb_tb_fabric #(
       drop_expected[LANE]++;
       return;
     end
-    latency = int'((cycle - entry.accepted) / 2);
+    latency = int'((edge_cycle - entry.accepted) / 2);
     if (latency > latency_worst) latency_worst = latency;
     latency_total += latency;
     latency_count++;
-    if (row_of(entry) == hold_from_row[LANE]) hold_delivered_cycle[LANE] = cycle;
+    if (row_of(entry) == hold_from_row[LANE]) hold_delivered_cycle[LANE] = edge_cycle;
     case (beat_outcome(LANE, entry.address, entry.beat))
       ECC_UNCORRECTABLE: begin
         ded_expected[LANE]++;
@@ -188,10 +206,10 @@ module ssb_tb_fabric #(
       outstanding[entry.tag] = 1'b0;
 
       // The tag is free and no request is due that could take it again.
-      if (late_duplicates[LANE] > 0 && expected_requests[LANE].size() == 0 && !req_valid) begin
+      if (late_duplicates[LANE] > 0 && expected_requests[LANE].size() == 0 && !seen_req_valid) begin
         late_duplicates[LANE]--;
-        pending.push_front('{tag: entry.tag, address: entry.address, beat: 1'b0, accepted: cycle,
-                             ready_at: cycle, due: cycle, kind: DUPLICATE});
+        pending.push_front('{tag: entry.tag, address: entry.address, beat: 1'b0, accepted: edge_cycle,
+                             ready_at: edge_cycle, due: edge_cycle, kind: DUPLICATE});
       end
     end
 
@@ -200,8 +218,8 @@ module ssb_tb_fabric #(
     foreach (pending[i]) if (pending[i].kind == NORMAL && pending[i].tag == entry.tag) other_pending = 1'b1;
     if (duplicate_returns[LANE] > 0 && other_pending) begin
       duplicate_returns[LANE]--;
-      pending.push_front('{tag: entry.tag, address: entry.address, beat: entry.beat, accepted: cycle,
-                           ready_at: cycle, due: cycle, kind: DUPLICATE});
+      pending.push_front('{tag: entry.tag, address: entry.address, beat: entry.beat, accepted: edge_cycle,
+                           ready_at: edge_cycle, due: edge_cycle, kind: DUPLICATE});
     end
   endfunction
 
@@ -212,7 +230,7 @@ module ssb_tb_fabric #(
     if (!free_tag_low) return TRACKER_ENTRIES + random_below(64 - TRACKER_ENTRIES);
     foreach (busy[t]) busy[t] = outstanding[t];
     foreach (pending[i]) busy[pending[i].tag] = 1'b1;
-    start = random_below(TRACKER_ENTRIES);
+    start = free_tag_sweep ? free_tag_returns[LANE] % TRACKER_ENTRIES : random_below(TRACKER_ENTRIES);
     for (int i = 0; i < TRACKER_ENTRIES; i++) if (!busy[(start + i) % TRACKER_ENTRIES]) return (start + i) % TRACKER_ENTRIES;
     return TRACKER_ENTRIES;
   endfunction
@@ -224,21 +242,21 @@ module ssb_tb_fabric #(
     longint best;
     foreach (pending[i]) if (pending[i].kind == DUPLICATE) return i;
     if (reorder_group > 0) begin
-      foreach (pending[i]) if (!held(pending[i])) return (pending[i].ready_at <= cycle) ? i : -1;
+      foreach (pending[i]) if (!held(pending[i])) return (pending[i].ready_at <= edge_cycle) ? i : -1;
       return -1;
     end
     if (hold_release) foreach (pending[i]) if (row_of(pending[i]) == hold_from_row[LANE] && !held(pending[i])) return i;
-    foreach (pending[i]) if (!held(pending[i]) && pending[i].ready_at <= cycle) candidates.push_back(i);
+    foreach (pending[i]) if (!held(pending[i]) && pending[i].ready_at <= edge_cycle) candidates.push_back(i);
     if (candidates.size() > 0) begin
       chosen = candidates[0];
       foreach (candidates[c]) if (pending[candidates[c]].due < pending[chosen].due) chosen = candidates[c];
-      if (pending[chosen].due <= cycle + 8) return chosen;
+      if (pending[chosen].due <= edge_cycle + 8) return chosen;
       return candidates[random_below(candidates.size())];
     end
 
     // Serve a beat early rather than leave the port idle, so a full-rate stream is not starved.
     chosen = -1;
-    best = cycle + 32;
+    best = edge_cycle + 32;
     foreach (pending[i]) if (!held(pending[i]) && pending[i].ready_at <= best) begin
       chosen = i;
       best = pending[i].ready_at;
@@ -273,22 +291,22 @@ module ssb_tb_fabric #(
     if (reorder_group > 0) begin
       if (stream_starts.exists(int'(address))) close_group();
       for (int b = 0; b < 2; b++)
-        group.push_back('{tag: int'(tag), address: address, beat: b[0], accepted: cycle, ready_at: 0, due: 0,
-                          kind: NORMAL});
-      group_last = cycle;
+        group.push_back('{tag: int'(tag), address: address, beat: b[0], accepted: edge_cycle, ready_at: 0,
+                          due: 0, kind: NORMAL});
+      group_last = edge_cycle;
       issued_since_reset++;
       if (group.size() >= 2 * reorder_group) close_group();
       return;
     end
-    due = cycle + 2 * longint'(latency_min + latency_spread + 4);
+    due = edge_cycle + 2 * longint'(latency_min + latency_spread + 4);
     for (int b = 0; b < 2; b++) begin
       // Slots are taken in request order, so request n of a lap fills queue rows 2n and 2n+1. A different
       // set of rows comes back late in each lap, so the reader waits on every row.
       row = (2 * issued_since_reset + b) % 128;
       lap = (2 * issued_since_reset + b) / 128;
       late = (straggler_delay > 0 && row % straggler_period == lap % straggler_period) ? straggler_delay : 0;
-      pending.push_back('{tag: int'(tag), address: address, beat: b[0], accepted: cycle,
-                          ready_at: cycle + 2 * longint'(latency_min + late + random_below(latency_spread + 1)),
+      pending.push_back('{tag: int'(tag), address: address, beat: b[0], accepted: edge_cycle,
+                          ready_at: edge_cycle + 2 * longint'(latency_min + late + random_below(latency_spread + 1)),
                           due: due + 2 * longint'(late), kind: NORMAL});
     end
     issued_since_reset++;
@@ -299,11 +317,29 @@ module ssb_tb_fabric #(
     int index;
     while (group.size() > 0) begin
       index = random_below(group.size());
-      group[index].ready_at = cycle + 2 * longint'(latency_min);
+      group[index].ready_at = edge_cycle + 2 * longint'(latency_min);
       pending.push_back(group[index]);
       group.delete(index);
     end
   endfunction
+
+  // PORT SAMPLES
+  // The lane's clk_mem registers and the gate of fab<k>_clk share each clk_core edge. A zero-delay simulator
+  // may run the fab<k>_clk process after those registers have taken their new values, so the lane outputs
+  // and the cycle count are taken once per time step, by whichever of the clk_core and fab<k>_clk processes
+  // runs first. The clk_core process always runs before any register of its edge has been updated.
+  function automatic void sample_ports();
+    if (sampled_at == $realtime) return;
+    sampled_at = $realtime;
+    edge_cycle = cycle;
+    seen_rst_n = endpoint_rst_n;
+    seen_req_valid = req_valid;
+    seen_req_addr = req_addr;
+    seen_req_tag = req_tag;
+    seen_rsp_ready = rsp_ready;
+  endfunction
+
+  always @(posedge clk_core) sample_ports();
 
   // PORT CHECKS ON EVERY CLK_CORE EDGE
   // These hold while fab<k>_clk stands in a core reset as well.
@@ -332,55 +368,59 @@ module ssb_tb_fabric #(
   // FAB_CLK EDGES
   always @(posedge fab_clk) begin
     int index;
+    sample_ports();
+    handled_at = $realtime;
     if (hold_release && !release_seen) begin
       release_seen = 1'b1;
-      release_cycle = cycle;
+      release_cycle = edge_cycle;
     end
     if (!hold_release) release_seen = 1'b0;
 
-    if (endpoint_rst_n !== 1'b1) begin
+    if (seen_rst_n !== 1'b1) begin
       endpoint_reset();
     end else begin
       if (stale_offer) begin
         stale_offer = 1'b0;
-        shown = '{tag: last_tag, address: '0, beat: 1'b0, accepted: cycle, ready_at: cycle, due: cycle, kind: STALE};
+        shown = '{tag: last_tag, address: '0, beat: 1'b0, accepted: edge_cycle, ready_at: edge_cycle,
+                  due: edge_cycle, kind: STALE};
         showing = 1'b1;
         offer(shown);
       end
 
-      if (rsp_valid && rsp_ready) begin
+      if (rsp_valid && seen_rsp_ready) begin
         if (showing) delivered(shown);
         showing = 1'b0;
         next_valid = 1'b0;
       end
 
       if (request_waiting) begin
-        if (!req_valid) fail($sformatf("fab%0d_req_valid dropped before fab%0d_req_ready", LANE, LANE));
-        else if (req_addr !== waiting_address || req_tag !== waiting_tag)
+        if (!seen_req_valid) fail($sformatf("fab%0d_req_valid dropped before fab%0d_req_ready", LANE, LANE));
+        else if (seen_req_addr !== waiting_address || seen_req_tag !== waiting_tag)
           fail($sformatf("fab%0d request changed while waiting for ready", LANE));
       end
       request_waiting = 1'b0;
-      if (req_valid) begin
-        if (req_ready) accept(req_addr, req_tag);
+      if (seen_req_valid) begin
+        if (req_ready) accept(seen_req_addr, seen_req_tag);
         else begin
           request_waiting = 1'b1;
-          waiting_address = req_addr;
-          waiting_tag = req_tag;
+          waiting_address = seen_req_addr;
+          waiting_tag = seen_req_tag;
         end
       end
 
-      if (group.size() > 0 && cycle - group_last > 16) close_group();
+      if (group.size() > 0 && edge_cycle - group_last > 16) close_group();
       if (!showing && waiting_tag_returns[LANE] > 0 && request_waiting) begin
         waiting_tag_returns[LANE]--;
-        shown = '{tag: int'(waiting_tag), address: waiting_address, beat: 1'b0, accepted: cycle, ready_at: cycle,
-                  due: cycle, kind: FREE_TAG};
+        shown = '{tag: int'(waiting_tag), address: waiting_address, beat: 1'b0, accepted: edge_cycle,
+                  ready_at: edge_cycle, due: edge_cycle, kind: FREE_TAG};
         showing = 1'b1;
         offer(shown);
       end
       if (!showing && free_tag_returns[LANE] > 0 && chance(30)) begin
         free_tag_returns[LANE]--;
-        shown = '{tag: free_tag(), address: '0, beat: random_below(2) == 1, accepted: cycle, ready_at: cycle,
-                  due: cycle, kind: FREE_TAG};
+        shown = '{tag: free_tag(), address: '0,
+                  beat: free_tag_sweep ? free_tag_returns[LANE] >= TRACKER_ENTRIES : random_below(2) == 1,
+                  accepted: edge_cycle, ready_at: edge_cycle, due: edge_cycle, kind: FREE_TAG};
         showing = 1'b1;
         offer(shown);
       end
@@ -397,6 +437,11 @@ module ssb_tb_fabric #(
       next_ready = chance(request_ready_percent[LANE]);
     end
     pending_returns[LANE] = pending.size() + group.size() + int'(showing);
+
+    if (reset_deferred) begin
+      reset_deferred = 1'b0;
+      endpoint_reset();
+    end
 
     // Inputs of the DUT change a tenth of a clk_core period after the edge, free of races in netlists.
     #(delay_ns);

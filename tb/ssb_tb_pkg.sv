@@ -246,6 +246,7 @@ package ssb_tb_pkg;
   int requests_taken [LANES];
   int free_tag_returns [LANES];               // returns to send on tags that are not outstanding
   bit free_tag_low = 1'b0;                    // use tags below TRACKER_ENTRIES (only while the lane is idle)
+  bit free_tag_sweep = 1'b0;                  // with free_tag_low, walk every tag and both beats in turn
   int duplicate_returns [LANES];
   int late_duplicates [LANES];                // copies of a first beat after the second, with no request pending
   int waiting_tag_returns [LANES];            // returns on the tag of a request held by fab_req_ready
@@ -292,6 +293,7 @@ package ssb_tb_pkg;
     end
     hold_release = 0;
     free_tag_low = 0;
+    free_tag_sweep = 0;
   endfunction
 
   function automatic void clear_lane_counters();

@@ -276,6 +276,16 @@
       check_lane_counters();
     end
 
+    // Every tracker entry has now been used and retired, so a return on any tag, either beat, is dropped
+    free_tag_low = 1'b1;
+    free_tag_sweep = 1'b1;
+    for (int k = 0; k < lane_total; k++) free_tag_returns[k] = 2 * TRACKER_ENTRIES;
+    for (int k = 0; k < lane_total; k++) while (free_tag_returns[k] > 0) @(posedge clk_core);
+    wait_cycles(20);
+    free_tag_low = 1'b0;
+    free_tag_sweep = 1'b0;
+    check_lane_counters();
+
     // Half the rows poisoned at random while the stencil port takes one beat in two, so the queue stays full
     // and each row's poison bit is read long after later rows were written.
     latency_min = 48;
@@ -306,8 +316,26 @@
     lap.place();
     lap.generate_data();
     if (lap.request_count != 64) fail("bench: the lap descriptor does not take 64 requests");
+
+    // One row per lane is held back until the stencil port has stalled on it, so the completion pointer waits
+    // on it with its slot allocated and the rows after it written. Lane k holds row 16*((3k+1)%8)+6, which
+    // its beats 4*row to 4*row+3 need, and the rows are released in queue order.
+    for (int k = 0; k < lane_total; k++) begin
+      hold_from_row[k] = 2 * longint'(lap.base) + 16 * ((3 * k + 1) % 8) + 6;
+      hold_to_row[k] = hold_from_row[k];
+    end
+    hold_release = 1'b0;
     push_expect(lap);
     enable();
+    for (int order = 0; order < 8; order++)
+      for (int k = 0; k < lane_total; k++)
+        if ((3 * k + 1) % 8 == order) begin
+          wait_position(4 * (16 * order + 6));
+          wait_cycles(40);
+          if (sten_valid) fail($sformatf("stencil: a beat left before queue row %0d of lane %0d was written",
+                                         16 * order + 6, k));
+          hold_from_row[k] = -1;
+        end
     wait_idle();
     wait_cycles(1500);
     if (sten_valid) fail("stencil: a beat left a lane that went idle after 64 requests");
@@ -319,6 +347,15 @@
     int quiet;
     longint start;
     full = make_descriptor(0, 0, 0, 0, 16);
+
+    // One row in eight of the lap carries a double error, at a different offset in each lane, so poison bits
+    // are read long after the rows behind them were written.
+    for (int k = 0; k < lane_total; k++)
+      for (int row = (k + 2) % 8; row < 128; row += 8) begin
+        full.fault_row(k, row, row % 4, 3 + row % 60);
+        full.fault_row(k, row, row % 4, 4 + row % 60);
+      end
+    full.compute_poison();
     for (int k = 0; k < LANES; k++) taken_before[k] = requests_taken[k];
     sten_hold = 1'b1;
     push_expect(full);
@@ -827,10 +864,11 @@
     check_irq();
     clear_irq();
 
-    // With no snapshot in progress nothing is dropped
+    // With no snapshot in progress nothing is dropped, so CKPT_ABORT stays clear. The pulse has the
+    // specification's minimum length, so the stage surely sees it.
     reset_offset();
     rst_ckpt_n = 1'b0;
-    #(period_ns * 3);
+    #(period_ns * 6);
     rst_ckpt_n = 1'b1;
     wait_cycles(60);
     check_idle();
