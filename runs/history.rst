@@ -301,3 +301,22 @@ Weaknesses that are known and not yet answered:
   net and a queue macro's M4, which signoff's routing check reports. The
   ECO now routes the nets of leftover violations again, up to three times,
   but no whole ECO run has used that step yet.
+- Several bench tests pulse ``rst_core_n`` and ``rst_ckpt_n`` for 3 to 5
+  cycles, below the specification's minimum of 6, and a comment there calls 3
+  cycles the minimum. A pulse that short can go unseen, as surviving mutant 5
+  showed before its test was lengthened.
+- The bench's models and the stencil monitor share one random generator, so
+  the order of processes within a time step changes the stimulus: the
+  subvolume figure moved between 542 and 544 cycles with the forwarded clocks
+  for that reason alone. The figure stays within 544.
+- A fabric output one ``clk_mem`` cycle late was caught in 3 of 12 bench runs,
+  not by the workload.
+- The four-state check does not watch the forwarded clocks, whose first
+  pulse after power-up follows an enable flop that is unknown until its
+  first edge.
+- The top's Liberty view has no arcs on the ports timed by the generated
+  clocks clk_mem and clk_ckpt (make handoff).
+- Detailed routing of the top keeps no wire of an unchanged net: a change of
+  two buffers still routed the whole top (2,095 violations at 10% of the
+  first pass, against 1,613 in a full route), so each round of the top's ECO
+  takes three to four hours.

@@ -26,7 +26,7 @@ forwarded clock; the lane with it (run L10) and the top have not.
 | replay cost | 129 cycles added | 641-cycle frame | L9, aef9e5e (bench) |
 | checkpoint drain | 4096 `clk_ckpt` cycles | 4096 | L9, aef9e5e (bench) |
 | coverage | 90% of lines and branches | top 99.6% and 99.1%; lane 100% and 100% | T11s, dd84938; 0ecb117 |
-| mutants | 26 of 30, 14 of 20 in control | top 28 and 19 (new draw of 7de3a1f's RTL, with the bench's added tests); lane 28 and 19 | working tree after f63e359; 0ecb117 |
+| mutants | 26 of 30, 14 of 20 in control | top 28 and 19 (new draw of 7de3a1f's RTL, with the bench's added tests); lane 28 and 19 | f31a960; 0ecb117 |
 | setup and hold, SS and FF, both modes | no violation | lane setup +24.1 ps, hold +12.1 ps; top setup -90.7 ps at SS, hold -98.1 ps at FF (partial signoff) | L9, aef9e5e; T13, 0b3476c |
 | top placed WNS | within 5% of 0.941 ns (-47 ps) | -11.9 ps | T4p, de9869a |
 | lane utilization | 56% | 54.4% | L9, aef9e5e |
