@@ -60,6 +60,37 @@ stand for a wire at SS are short at FF: the taps with long chains
 (``clkbuf_regs_0``, the memory and checkpoint gates) are the latest at SS and
 the earliest at FF, which sets the remaining spread.
 
+Own checks
+----------
+
+The own checks ran on T13e's final database from a checkout of T13's commit
+(c3e6c67), with the flat check of that commit, which counts the lanes'
+registers into the port budgets' reference (39dba67 changed that): ``make
+own-checks-top ... TOP_FINAL_ODB=.../eco/6_final.odb
+TOP_CHECKS="insertion-delay-top clock-skew-top crossing-offset-top
+flat-timing-top"``. The current checks could not read T13e: their reference
+session reads the present SDC, whose forwarded clocks name ports that T13
+does not have, and it stopped without an error message.
+
+================= ============================== ==============================
+check             T13                            T13e
+================= ============================== ==============================
+insertion, SS     clk_core 635.7 ps              clk_core 659.7 ps, clk_mem
+                                                 659.8 ps, clk_ckpt 649.4 ps
+clock skew        145.4 ps SS, 170.3 ps FF       117.3 ps SS, 109.1 ps FF
+                                                 (clk_core)
+crossing offset   87.5 ps                        75.4 ps (checkpoint hold
+                                                 register into ckpt_data)
+flat timing       setup -159.1 ps SS, hold       setup -274.8 ps SS (985
+                  -100.3 ps shift FF             endpoints), hold -44.4 ps
+                                                 shift FF, -26.0 ps func FF
+================= ============================== ==============================
+
+All four still fail. The skew at the registers (117.3 ps) is more than the
+taps' spread (48 ps) because each tap's registers spread on their own
+subtree: ``u_ckpt_stage.write_data_q[37]`` at 542.4 ps and lane 6's aligner
+at 659.7 ps.
+
 What was not done
 -----------------
 
