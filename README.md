@@ -32,9 +32,9 @@ forwarded clock; the lane with it (run L10) and the top have not.
 | lane utilization | 56% | 54.4% | L9, aef9e5e |
 | outlines | lane 1:2, top 2:1, channels at most 10 um | lane 64.80 x 129.60 um, top 585.36 x 292.68 um, widest channel 8.06 um | T11s, dd84938 |
 | SLVT share | at most 28% of cells | lane 10.1%, top 4.8%, whole 8.8% | T11s, dd84938 |
-| clock skew | 100 ps | lane 52.8 ps (L10), 56.6 ps (L9); top taps within 48 ps at SS and 73 ps at FF after the routed ECO (T13e; own check 145.4 ps and 170.3 ps on T13) | L10, 4e1cd9f; L9, aef9e5e; T13e, T13 |
-| insertion delay | 600 ps clk_core, 700 ps divided | lane 260.5 ps (L10), 306.6 ps (L9); top clk_core 635.7 ps, clk_mem 614.1 ps, clk_ckpt 587.4 ps (T13), taps at 569.3 to 617.4 ps after the ECO (T13e) | L10, 4e1cd9f; L9; T13, T13e |
-| crossing offset | 60 ps | lane 33.1 ps (L10), 52.2 ps at SS and 43.7 ps at FF (L9); top 87.5 ps | L10, 4e1cd9f; L9, aef9e5e; T13, 0b3476c |
+| clock skew | 100 ps | lane 52.8 ps (L10), 56.6 ps (L9); top 117.3 ps at SS and 109.1 ps at FF after the routed ECO (T13e; 145.4 ps and 170.3 ps on T13) | L10, 4e1cd9f; L9, aef9e5e; T13e, T13 |
+| insertion delay | 600 ps clk_core, 700 ps divided | lane 260.5 ps (L10), 306.6 ps (L9); top clk_core 635.7 ps (T13), 659.7 ps after the ECO (T13e) | L10, 4e1cd9f; L9; T13, T13e |
+| crossing offset | 60 ps | lane 33.1 ps (L10), 52.2 ps at SS and 43.7 ps at FF (L9); top 87.5 ps (T13), 75.4 ps (T13e) | L10, 4e1cd9f; L9, aef9e5e; T13, T13e |
 | static IR drop | 1% lane, 2% top | lane passes (0.73% in L8); top 27.48% VDD as routed in T13 (grid to M7), 2.78% with an M8 and M9 mesh added, 1.86% VDD and 1.74% VSS with the grid of e92c1e0 put into T13 (estimate, not routed) | L9, aef9e5e; T13, T13m, T13g |
 | DRC, LVS | clean | lane pass; top pass in T11s; T13's 3 route violations gone after the ECO (T13e, 0 violations, no signoff run) | L9, aef9e5e; T11s, dd84938; T13e |
 
