@@ -92,8 +92,12 @@ wall and CPU time, and the end of each failed step's log. A step whose input
 failed is not run and counts as failed. From a clean clone of 8b7354d with this
 script and an empty HOME, held to six cores, `.ci/run` passed all eleven steps
 in 44 minutes (55 minutes in sequence on 1232cd9); the top's bench set that
-time, because its builds ran one after another there. The time on 15 cores has
-not been measured yet; the estimate is about 20 minutes, against the aim of 20.
+time, because its builds ran one after another there. On 15 cores, from a
+clean clone of 0f0a5c6 with an empty HOME (PATH kept) and beside two other
+runs of eight threads or so, it passed all eleven steps in 25 minutes (1,518
+s), set by the top's bench, coverage and mutants; the lane's bench and
+coverage took 17 minutes and the lane's placement 14. That is over the aim of
+20 minutes on a loaded machine.
 
 `make signoff` is the release run: it empties the build folder, takes the lane
 to GDS and writes its views (`make lane-views`), takes the top to GDS on those
