@@ -36,9 +36,8 @@ scan flush    passes                        12 chains, 4,517 flops, pass
 flat timing   setup +24.1, hold +12.1 ps    setup -12.6 ps (2 endpoints), hold +10.4 ps
 ============= ============================ ============================
 
-A whole ``signoff run`` with ``--record`` was started on L10's views. By the
-end of the session it had passed lock, placement, grid, size, structure,
-design, equiv, macros, crossings, lvs, parasitics and corners, and failed:
+A whole ``signoff run`` with ``--record`` ran on L10's views. Its slack and
+electrical checks failed:
 
 ::
 
@@ -48,10 +47,34 @@ design, equiv, macros, crossings, lvs, parasitics and corners, and failed:
    FAIL  electrical   7 of 13 items passed
            fail slew/func/SS: 17 pins over; worst u_tracker.write_row_q[5]$_DFF_P_/D 0.4574 ns (at most 0.32)
 
+The whole run ended ``SIGNOFF FAIL ssb_lane: 25 passed; failed: gatesim,
+slack, electrical`` (drc, lvs, ir, power 36.11 mW, mutants, coverage and the
+goal on the outline pass). Its recorded figures were not committed to runs/signoff.csv, which keeps the signed-off L9's:
+
+::
+
+   figures: synth_cells=18550 die_area_um2=8398.1 cell_area_um2=3359.9 wire_length_um=1.6013e+05
+   power_mw=36.113 setup_slack_ns=-0.012568 hold_slack_ns=0.010429 timed_endpoints=19466
+
+Gate-level
+simulation failed every test at the first clk_core edge:
+
+::
+
+   FAIL  gatesim      0 of 24 items passed
+           fail synth/test=workload,seed=1: ... ERROR 0.471 ns [test=workload seed=1]
+           fab0 request 118e524 with no descriptor left to issue
+
+From a random power-up state the lane's fabric outputs hold random values
+until the reset reaches them, and the bench's fabric model, which now acts on
+every ``fab<k>_clk`` edge, took a request on the first one. Its earlier form
+acted only on the clk_mem edges that the bench's clock tracker had found, so
+no transfer could be taken before the tracker was aligned. The model needs
+that guard again; it was found at the end of the session and is not yet
+changed.
+
 The setup miss is the enable of a tracker entry's clock gate, whose clock pin
 now comes earlier beside the larger SLVT gates; the slew misses are on the
 tracker's write-row nets after the check round's re-route. Both need one more
 ECO round on the routed lane. L10 is therefore not signed off, and the lane's
-last SIGNOFF PASS stays L9, which has no forwarded clock. The remaining
-checks of the signoff run (gatesim, mutants, drc and the rest) had not
-reported when this record was written.
+last SIGNOFF PASS stays L9, which has no forwarded clock.
