@@ -69,9 +69,35 @@ From a random power-up state the lane's fabric outputs hold random values
 until the reset reaches them, and the bench's fabric model, which now acts on
 every ``fab<k>_clk`` edge, took a request on the first one. Its earlier form
 acted only on the clk_mem edges that the bench's clock tracker had found, so
-no transfer could be taken before the tracker was aligned. The model needs
-that guard again; it was found at the end of the session and is not yet
-changed.
+no transfer could be taken before the tracker was aligned.
+
+The guard is back in the bench. Each fabric endpoint stays in reset, taking
+and offering nothing and judging no transfer, until it has seen
+``fab<k>_rst_n`` low and its lane's tracker has found the clk_mem edges. The
+NoC model waits in the same way for the checkpoint reset and the clk_ckpt
+tracker. Once open, the guard stays open, so every later reset is handled
+and checked as before. The gate-level check was run again on L10's netlists
+alone (``signoff run signoff/ssb_lane.toml --only gatesim``):
+
+=================================== ============ ============
+netlist, start                      before       with guard
+=================================== ============ ============
+synthesized and final, 4 starts     0 of 24      24 of 24
+``test=workload`` subvolume         not reached  542 cycles
+=================================== ============ ============
+
+With the guard taken out of a copy of the bench, and the synthesized
+netlist built and run by the same commands, ``test=workload`` fails again
+from the first random start and from all ones, and passes from the other
+two:
+
+::
+
+   ERROR 0.471 ns [test=workload seed=1] fab0 request 118e524 with no descriptor left to issue
+   ERROR 0.471 ns [test=workload seed=1] fab0 request tag 63 is not below 48
+
+The final netlist and the other eleven tests were not run without the
+guard.
 
 The setup miss is the enable of a tracker entry's clock gate, whose clock pin
 now comes earlier beside the larger SLVT gates; the slew misses are on the

@@ -466,6 +466,8 @@ module ssb_tb;
   logic ckpt_valid_last = 1'b0;
   logic [283:0] ckpt_fields_last = '0;
   bit ckpt_reset_recent = 1'b0;
+  bit noc_reset_observed = 1'b0;         // checkpoint reset seen since power-up
+  bit noc_awake = 1'b0;                  // power-up guard of the NoC model open
 
   // APB master
   bit apb_abort = 1'b0;
@@ -956,7 +958,7 @@ module ssb_tb;
       ckpt_waiting = 1'b0;
       return;
     end
-    if (!ckpt_aligned) begin
+    if (!ckpt_aligned || !noc_awake) begin
       if (noc_valid) fail("ckpt_valid high before ckpt_phase runs");
       return;
     end
@@ -1038,6 +1040,14 @@ module ssb_tb;
   end
 
   // NOC MODEL
+  // From power-up the NoC stays in reset until it has seen the checkpoint reset and the clock tracker has found
+  // the clk_ckpt edges. Both are read a tenth of a period after the clk_core edge, once the tracker has settled.
+  always @(posedge clk_core) begin
+    #(period_ns * 0.1);
+    if (ckpt_held) noc_reset_observed = 1'b1;
+    if (noc_reset_observed && ckpt_aligned) noc_awake = 1'b1;
+  end
+
   // The checkpoint port is sampled and driven on ckpt_clk, as the NoC's own port registers are. Once the
   // cycle count has moved, the core monitor has already followed the resets of this edge.
   always @(posedge ckpt_clk) begin

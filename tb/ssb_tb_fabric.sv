@@ -69,6 +69,8 @@ module ssb_tb_fabric #(
   logic [5:0] seen_req_tag;
   logic seen_rsp_ready;
   bit reset_deferred;
+  bit reset_observed;                   // fab<k>_rst_n seen low since power-up
+  bit awake;                            // power-up guard open
 
   initial begin
     req_ready <= 1'b1;
@@ -93,6 +95,8 @@ module ssb_tb_fabric #(
     rsp_ready_last = 1'b0;
     resets_high_last = 1'b0;
     reset_deferred = 1'b0;
+    reset_observed = 1'b0;
+    awake = 1'b0;
     foreach (outstanding[t]) outstanding[t] = 1'b0;
   end
 
@@ -355,7 +359,7 @@ module ssb_tb_fabric #(
     end
 
     // Fabric outputs change only after clk_mem edges.
-    if (aligned && !edge_last && resets_high && resets_high_last) begin
+    if (awake && aligned && !edge_last && resets_high && resets_high_last) begin
       if (req_valid !== req_valid_last) fail($sformatf("fab%0d_req_valid changed between clk_mem edges", LANE));
       if (rsp_ready !== rsp_ready_last) fail($sformatf("fab%0d_rsp_ready changed between clk_mem edges", LANE));
     end
@@ -363,6 +367,17 @@ module ssb_tb_fabric #(
     req_valid_last = req_valid;
     rsp_ready_last = rsp_ready;
     resets_high_last = resets_high;
+  end
+
+  // POWER-UP GUARD
+  // From a random power-up state the lane drives fab<k>_clk and the port controls with random values until its
+  // resets reach them. The endpoint therefore stays in reset until it has seen fab<k>_rst_n low and the clock
+  // tracker has found the clk_mem edges. Both are read a tenth of a period after the clk_core edge, once the
+  // tracker has settled, so the first edge acted on is the tracker's first marked clk_mem edge.
+  always @(posedge clk_core) begin
+    #(delay_ns);
+    if (endpoint_rst_n === 1'b0) reset_observed = 1'b1;
+    if (reset_observed && aligned) awake = 1'b1;
   end
 
   // FAB_CLK EDGES
@@ -376,7 +391,7 @@ module ssb_tb_fabric #(
     end
     if (!hold_release) release_seen = 1'b0;
 
-    if (seen_rst_n !== 1'b1) begin
+    if (!awake || seen_rst_n !== 1'b1) begin
       endpoint_reset();
     end else begin
       if (stale_offer) begin
