@@ -13,11 +13,14 @@ Conventions
 - Every valid/ready port transfers on a rising edge of its clock where both
   valid and ready are 1. Once valid is 1 it stays 1, with the other outputs of
   the port unchanged, until the transfer.
-- Port outputs are driven from flops. The only exception is the reset gate: the
-  valid, ready and phase outputs of each port are ANDed with the internal reset
-  of their own domain after the last flop, so they are 0 from the cycle in which
-  the synchronized reset is asserted (YEADON-SSB plan, Resets), even while the
-  clock of that domain is stopped.
+- Port outputs are driven from flops, with two exceptions. The valid, ready and
+  phase outputs of each port are ANDed with the internal reset of their own
+  domain after the last flop, so they are 0 from the cycle in which the
+  synchronized reset is asserted (YEADON-SSB plan, Resets), even while the clock
+  of that domain is stopped. The stencil port's ``sten_data``, ``sten_first``,
+  ``sten_last``, ``sten_halo``, ``sten_column`` and ``sten_poison`` pass a 2:1
+  mux after the flops, whose select is a flop that changes only on a transfer
+  (YEADON-SSB plan, Window assembly and halo store).
 - Data outputs have no reset and may be unknown while their valid is 0. The data
   of a poisoned line or beat is not defined; only its poison is.
 - Addresses are byte addresses. Only the bits above the transfer size are

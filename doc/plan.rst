@@ -106,7 +106,7 @@ cycle step
 8-9   eight normalizers
 10    lane output register (``line_valid``)
 11    top input register
-12    stencil output register loaded and halo written
+12    stencil port slot loaded and halo written
 ===== =========================================================================
 
 The first line of a plane needs only the row that holds its block, so the second
@@ -307,9 +307,8 @@ Window assembly and halo store
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each lane's line enters a two-entry input buffer at the top. When all eight
-buffers hold a line and the stencil port can take a beat, the window loads the
-2048-bit beat into the port's output register, or into its skid register while
-the engine holds the output, and pops the buffers. The beat is an
+buffers hold a line and the stencil port has a free slot, the window loads the
+2048-bit beat into that slot and pops the buffers. The beat is an
 and-or of the buffer heads and the halo read data, with its live and halo
 selects decoded a cycle early into one flop per lane column, so that no select
 crosses the die or drives more than 256 bits. Yosys merges flops with equal
@@ -335,20 +334,23 @@ before it marked valid, and the next replay would send planes from 32 planes
 back as clean data.
 
 The stencil port's ``sten_ready`` has 350 ps outside the block, too little to
-reach the halo macros' address pins across the die (run T13 missed setup by
-90.7 ps at SS on that path). The port therefore has an output register and a
-skid register behind it, which takes the beat loaded while the engine holds the
-output, with its flags. The window loads whenever the skid register is empty,
-which is a flop, so ``sten_ready`` only loads the two registers, and a
-descriptor retires one cycle after its last beat is taken. The halo store
-registers the row of its last read and looks up the row's poison after the
-edge. A replay's beats all leave before the halo is written again, so the
-poison seen is the same.
+reach the halo macros' address pins across the die (run T13 missed setup by 90.7
+ps at SS on that path) or the enable of a clock gate, whose clock pin comes
+about 180 ps ahead of its registers (run T15 missed by 110.4 ps at SS on the
+enables of the port's data registers). The port therefore holds its beats in two
+slot registers with their flags and shows the head slot through a mux after the
+registers. The window loads whenever a slot is free, into the slot behind the
+head, and both are decided by flops. ``sten_ready`` thus only moves the head
+flop and the two valid flops, and a descriptor retires one cycle after its last
+beat is taken. The head flop has one copy per lane column, each selecting 256
+data bits. The halo store registers the row of its last read and looks up the
+row's poison after the edge. A replay's beats all leave before the halo is
+written again, so the poison seen is the same.
 
 The engine is not reset with the block, so a frame cut short by a core reset
 must still be ended. The window has no state that survives the core reset, so
 the flag that owes the end beat is simply the core reset delayed by one cycle.
-In the first cycle out of reset both port registers are empty and the beat
+In the first cycle out of reset both port slots are empty and the beat
 selects are off, so the end beat loads zero data through the existing path,
 and only the clock gate enable and the flag flops see the extra term. A frame
 cannot load its first beat before the next cycle, because that needs the frame
@@ -360,19 +362,22 @@ Checkpoint staging
 Four ``fakeram_256x128`` macros on ``clk_core`` form a FIFO of 256 rows of 512
 bits, 64 beats. A beat of a checkpointed frame is written as four quarter-beats
 in four cycles, quarter ``q`` being the lines of lanes ``2q`` and ``2q+1``,
-while the window holds the beat in the input buffers. A capture register takes
-the quarter with its row, valid and poison from the lane columns, and the write
-register beside the macros takes them on the next edge, because one register
-could not span both (run T11s missed setup by 164.7 ps at SS from an input
-buffer's read select into the write register). The capture register's clock gate
-takes its enable from flops (a checkpointed beat waiting in the live phase, and
-room in the FIFO on the edge before, with one row of slack), because the
-quarter's valid comes through the lane columns too late for a gate enable. The
-gate thus opens in every cycle in which a quarter can be taken, and sometimes
-when none is. The register is read only in the cycle after a take, so the extra
-loads are never seen. Rows are read on ``clk_core`` and drained through a
-256-bit register on ``clk_ckpt`` to the NoC port, two transfers per row. A
-poison flop for each staged beat travels with it.
+while the window holds the beat in the input buffers. The window registers the
+quarter in a capture register right after its quarter mux, and the staging side
+captures the quarter's row, valid and poison on the same edge. The write
+register beside the macros takes them on the next edge, so the wires across the
+top start from flops. One register could not span the path (run T11s missed
+setup by 164.7 ps at SS from an input buffer's read select into the write
+register), and neither could a capture register at the staging side, behind the
+quarter mux and two wire hops (run T15, 190.6 ps). Both capture clock gates take
+their enables from flops (a checkpointed beat waiting in the live phase and, at
+the staging side, room in the FIFO on the edge before, with one row of slack),
+because the quarter's valid comes through the lane columns too late for a gate
+enable. The gates thus open in every cycle in which a quarter can be taken, and
+sometimes when none is. The capture registers are read only in the cycle after a
+take, so the extra loads are never seen. Rows are read on ``clk_core`` and
+drained through a 256-bit register on ``clk_ckpt`` to the NoC port, two
+transfers per row. A poison flop for each staged beat travels with it.
 
 The row pointers count a quarter when it is taken, and a row read waits in the
 cycle after a take, so a read never meets the write two cycles later on the
@@ -658,7 +663,7 @@ Timing plan
   derates and uncertainty, is within about 5% of the period (-47 ps).
 - Tightest known paths: the completion compare into the macro read
   (``clk_mem`` to ``clk_core``, one core cycle), the aligner's byte shifter, the
-  window mux ahead of the stencil output register, and the lanes' north pins.
+  window mux ahead of the stencil port slots, and the lanes' north pins.
 - Both macro views ask for 50 ps of hold at every input, 55 ps with the derate.
   Macro clock pins are hung on the register tree after it is built and clocked
   about 50 ps ahead of the flops that drive them, so that the spare write-path

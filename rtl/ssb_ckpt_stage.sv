@@ -13,7 +13,7 @@ module ssb_ckpt_stage (
   input  logic         stage_valid,
   input  logic         stage_armed,
   input  logic         stage_last,
-  input  logic [511:0] stage_data,
+  input  logic [511:0] capture_data,  // quarter of the last take, from the window's register
   input  logic         stage_poison,
   output logic         stage_ready,
   output logic         ckpt_down,
@@ -80,7 +80,6 @@ module ssb_ckpt_stage (
   // Quarter taken from the window, two cycles ahead of the macros
   logic         capture_valid_q;
   logic [7:0]   capture_addr_q;
-  logic [511:0] capture_data_q;
   logic         capture_poison_q;
 
   // Staging write, one cycle ahead of the macros
@@ -193,11 +192,11 @@ module ssb_ckpt_stage (
   end
 
   // CAPTURE REGISTER
-  // Takes the quarter, its row and its poison in the cycle the window offers
-  // it, so the wires from the lane columns end here and the write register
-  // beside the macros is loaded from flops on the next edge. A write still in
-  // flight when its snapshot is aborted lands in a row that the row pointers
-  // have already given up, so it is not cancelled.
+  // Takes the row and the poison of the quarter in the cycle the window offers
+  // it. The window registers the quarter's data on the same edge, so the write
+  // register beside the macros is loaded from flops on the next edge. A write
+  // still in flight when its snapshot is aborted lands in a row that the row
+  // pointers have already given up, so it is not cancelled.
   logic capture_clk;
 
   always_ff @(posedge clk_core) begin
@@ -233,7 +232,6 @@ module ssb_ckpt_stage (
 
   always_ff @(posedge capture_clk) begin
     capture_addr_q <= write_row_q[7:0];
-    capture_data_q <= stage_data;
     capture_poison_q <= stage_poison;
   end
 
@@ -257,7 +255,7 @@ module ssb_ckpt_stage (
 
   always_ff @(posedge write_clk) begin
     write_addr_q <= capture_addr_q;
-    write_data_q <= capture_data_q;
+    write_data_q <= capture_data;
   end
 
   // MACROS

@@ -37,7 +37,7 @@ module ssb_window (
   output logic          stage_valid,
   output logic          stage_armed,  // a quarter may be staged in this cycle
   output logic          stage_last,
-  output logic [511:0]  stage_data,
+  output logic [511:0]  capture_data,  // quarter of the last take, registered
   output logic          stage_poison,
   output logic          snapshot_start,
   output logic          snapshot_drop,
@@ -71,7 +71,7 @@ module ssb_window (
   logic [7:0]    lane_present;
   logic [2047:0] beat_data;
   logic [7:0]    head_poison;
-  logic          port_free;  // skid register empty
+  logic          port_free;  // a stencil port slot is empty
   logic          pop;
   logic [7:0]    live_select_q;  // one copy per lane column
   logic [7:0]    halo_select_q;
@@ -161,8 +161,6 @@ module ssb_window (
   logic       staged_q;
   logic [1:0] quarter_q;
 
-  logic sten_valid_q;
-
   logic all_present;
   logic live_phase;
   logic load_end;
@@ -175,15 +173,15 @@ module ssb_window (
   assign dropping = abort_q | abort_pending_q;
 
   // The engine may still hold a frame that a core reset cut short, so the first
-  // cycle out of reset loads an end beat. The reset has emptied the output
-  // register and turned the beat selects off, so it needs no ready and carries
+  // cycle out of reset loads an end beat. The reset has emptied the port
+  // slots and turned the beat selects off, so it needs no ready and carries
   // zero data. No frame can load a beat in the same cycle.
   assign load_end = end_owed_q & ~reset_q;
 
   // OUTCOME OF THE CYCLE
-  // The window loads a beat whenever the skid register at the stencil port is
-  // empty, so every decision below is made from flops and sten_ready reaches
-  // only the port's own registers.
+  // The window loads a beat whenever a slot of the stencil port is free, so
+  // every decision below is made from flops and sten_ready reaches only the
+  // port's own control flops.
   typedef struct packed {
     logic       load_live;
     logic       load_halo;
@@ -349,14 +347,35 @@ module ssb_window (
   assign snapshot_start = result.snapshot_start;
   assign snapshot_drop = result.snapshot_drop;
 
+  logic [511:0] quarter_data;
+  logic [511:0] capture_data_q;
+  logic         capture_clk;
+
   always_comb begin
     case (quarter_q)
-      2'd0: stage_data = beat_data[511:0];
-      2'd1: stage_data = beat_data[1023:512];
-      2'd2: stage_data = beat_data[1535:1024];
-      default: stage_data = beat_data[2047:1536];
+      2'd0: quarter_data = beat_data[511:0];
+      2'd1: quarter_data = beat_data[1023:512];
+      2'd2: quarter_data = beat_data[1535:1024];
+      default: quarter_data = beat_data[2047:1536];
     endcase
   end
+
+  // The quarter is registered here, beside the lane columns, so the wires
+  // across the top to the staging write register start from a flop. The gate
+  // opens whenever a quarter may be taken, which covers every take, and the
+  // staging side reads the register only in the cycle after a take.
+  ssb_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (stage_armed),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_data_q <= quarter_data;
+  end
+
+  assign capture_data = capture_data_q;
 
   always_ff @(posedge clk) begin
     if (reset_q || abort_q || result.close_abort) begin
@@ -394,12 +413,12 @@ module ssb_window (
   end
 
   // STENCIL PORT
-  // The output register drives the port, and a skid register takes the beat
-  // that the window loads while the engine holds the output. The output
-  // register reloads from the skid register whenever that one is full, so its
-  // data select is a flop and sten_ready meets only the clock gate enables and
-  // the valid flops. The skid register's full flop is kept once per lane
-  // column, like the beat selects, so no copy drives more than 256 data bits.
+  // Two slot registers hold the port's beats, and the port shows the head slot
+  // through a mux after them. A beat is loaded into the slot behind the head,
+  // which flops decide, so sten_ready moves only the head and valid flops and
+  // reaches no clock gate enable or data register. The head flop is kept once
+  // per lane column, like the beat selects, so no copy drives more than 256
+  // data bits.
   typedef struct packed {
     logic first;
     logic last;
@@ -410,11 +429,16 @@ module ssb_window (
   } flags_t;
 
   flags_t beat_flags;
-  flags_t out_flags_q;
-  flags_t skid_flags_q;
-  logic   skid_valid_q;
-  logic   out_load;
-  logic   skid_load;
+  flags_t slot0_flags_q;
+  flags_t slot1_flags_q;
+  flags_t head_flags;
+  logic   sten_valid_q;  // head slot full
+  logic   second_valid_q;  // both slots full
+  logic   flags_head_q;
+  logic   taken;
+  logic   tail;  // slot of the next load
+  logic   head_load;
+  logic   second_load;
   logic   retire_taken_q;
 
   assign beat_flags.first = ~frame_open_q & ~load_end;
@@ -424,78 +448,82 @@ module ssb_window (
   assign beat_flags.poison = result.load_abort | load_end | (result.load_live & (|head_poison)) | (result.load_halo & (replay_invalid_q | halo_read_poison));
   assign beat_flags.retire = result.live_last;
 
-  assign port_free = ~skid_valid_q;
-  assign out_load = skid_valid_q ? sten_ready : result.load & (~sten_valid_q | sten_ready);
-  assign skid_load = result.load & sten_valid_q & ~sten_ready;
+  assign port_free = ~second_valid_q;
+  assign taken = sten_valid_q & sten_ready;
+  assign tail = flags_head_q ^ sten_valid_q;
+  assign head_load = second_valid_q ? sten_ready : result.load & (~sten_valid_q | sten_ready);
+  assign second_load = result.load & sten_valid_q & ~sten_ready;
 
   for (genvar column = 0; column < 8; column++) begin : g_output
-    logic         data_clk;
-    logic         skid_clk;
-    logic         skid_full_q;
-    logic [255:0] data_q;
-    logic [255:0] skid_data_q;
+    logic         head_q;
+    logic         slot0_clk;
+    logic         slot1_clk;
+    logic [255:0] slot0_q;
+    logic [255:0] slot1_q;
 
     (* keep *)
     always_ff @(posedge clk) begin
       if (reset_q) begin
-        skid_full_q <= 1'b0;
-      end else if (skid_load) begin
-        skid_full_q <= 1'b1;
-      end else if (sten_ready) begin
-        skid_full_q <= 1'b0;
+        head_q <= 1'b0;
+      end else begin
+        head_q <= head_q ^ taken;
       end
     end
 
-    ssb_clock_gate u_data_gate (
+    ssb_clock_gate u_slot0_gate (
       .clk         (clk),
-      .enable      (out_load),
+      .enable      (result.load & ~tail),
       .test_enable (scan_en),
-      .gated_clk   (data_clk)
+      .gated_clk   (slot0_clk)
     );
 
-    ssb_clock_gate u_skid_gate (
+    ssb_clock_gate u_slot1_gate (
       .clk         (clk),
-      .enable      (skid_load),
+      .enable      (result.load & tail),
       .test_enable (scan_en),
-      .gated_clk   (skid_clk)
+      .gated_clk   (slot1_clk)
     );
 
-    always_ff @(posedge skid_clk) begin
-      skid_data_q <= beat_data[256*column +: 256];
+    always_ff @(posedge slot0_clk) begin
+      slot0_q <= beat_data[256*column +: 256];
     end
 
-    always_ff @(posedge data_clk) begin
-      data_q <= skid_full_q ? skid_data_q : beat_data[256*column +: 256];
+    always_ff @(posedge slot1_clk) begin
+      slot1_q <= beat_data[256*column +: 256];
     end
 
-    assign sten_data[256*column +: 256] = data_q;
+    assign sten_data[256*column +: 256] = head_q ? slot1_q : slot0_q;
   end
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
       sten_valid_q <= 1'b0;
-      skid_valid_q <= 1'b0;
-      out_flags_q <= '0;
+      second_valid_q <= 1'b0;
+      flags_head_q <= 1'b0;
+      slot0_flags_q <= '0;
+      slot1_flags_q <= '0;
     end else begin
-      if (out_load) begin
+      if (head_load) begin
         sten_valid_q <= 1'b1;
-        out_flags_q <= skid_valid_q ? skid_flags_q : beat_flags;
       end else if (sten_ready) begin
         sten_valid_q <= 1'b0;
       end
-      if (skid_load) begin
-        skid_valid_q <= 1'b1;
+      if (second_load) begin
+        second_valid_q <= 1'b1;
       end else if (sten_ready) begin
-        skid_valid_q <= 1'b0;
+        second_valid_q <= 1'b0;
+      end
+      flags_head_q <= flags_head_q ^ taken;
+      if (result.load && !tail) begin
+        slot0_flags_q <= beat_flags;
+      end
+      if (result.load && tail) begin
+        slot1_flags_q <= beat_flags;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (skid_load) begin
-      skid_flags_q <= beat_flags;
-    end
-  end
+  assign head_flags = flags_head_q ? slot1_flags_q : slot0_flags_q;
 
   // A descriptor retires one cycle after its last beat is taken, to keep
   // sten_ready out of the scheduler.
@@ -503,17 +531,17 @@ module ssb_window (
     if (reset_q) begin
       retire_taken_q <= 1'b0;
     end else begin
-      retire_taken_q <= sten_valid_q & sten_ready & out_flags_q.retire;
+      retire_taken_q <= taken & head_flags.retire;
     end
   end
 
   assign frame_retire = retire_taken_q;
 
   assign sten_valid = sten_valid_q & rst_core_n;
-  assign sten_first = out_flags_q.first;
-  assign sten_last = out_flags_q.last;
-  assign sten_halo = out_flags_q.halo;
-  assign sten_column = out_flags_q.column;
-  assign sten_poison = out_flags_q.poison;
+  assign sten_first = head_flags.first;
+  assign sten_last = head_flags.last;
+  assign sten_halo = head_flags.halo;
+  assign sten_column = head_flags.column;
+  assign sten_poison = head_flags.poison;
 
 endmodule

@@ -668,7 +668,7 @@ module yeadon_ssb (
   logic          stage_valid;
   logic          stage_armed;
   logic          stage_last;
-  logic [511:0]  stage_data;
+  logic [511:0]  capture_data;
   logic          stage_poison;
   logic          snapshot_start;
 
@@ -702,7 +702,7 @@ module yeadon_ssb (
     .stage_valid       (stage_valid),
     .stage_armed       (stage_armed),
     .stage_last        (stage_last),
-    .stage_data        (stage_data),
+    .capture_data      (capture_data),
     .stage_poison      (stage_poison),
     .snapshot_start    (snapshot_start),
     .snapshot_drop     (snapshot_drop),
@@ -743,7 +743,7 @@ module yeadon_ssb (
     .stage_valid    (stage_valid),
     .stage_armed    (stage_armed),
     .stage_last     (stage_last),
-    .stage_data     (stage_data),
+    .capture_data   (capture_data),
     .stage_poison   (stage_poison),
     .stage_ready    (stage_ready),
     .ckpt_down      (ckpt_down),
