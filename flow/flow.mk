@@ -143,7 +143,8 @@ ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN  ?= 15
 ECO_CHECK_SLEW_MARGIN ?= 10
 ECO_CHECK_HOLD_MARGIN ?= 5
-ECO_STEPS = repair:slow repair:fast check:slow check:fast fill:fast
+ECO_CHECK_SETUP_MARGIN ?= 10
+ECO_STEPS = repair:slow repair:fast check:slow check:fast check2:slow check2:fast check3:slow check3:fast fill:fast
 
 .PHONY: lane-eco
 lane-eco: lane-route
@@ -154,7 +155,7 @@ lane-eco: lane-route
 	    ECO_SOURCE=$(abspath $(LANE_RESULTS))/5_route.odb ECO_GATE_SLEW=$(ECO_GATE_SLEW) \
 	    ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) \
 	    HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) ECO_CHECK_SLEW_MARGIN=$(ECO_CHECK_SLEW_MARGIN) \
-	    ECO_CHECK_HOLD_MARGIN=$(ECO_CHECK_HOLD_MARGIN) || exit 1; \
+	    ECO_CHECK_HOLD_MARGIN=$(ECO_CHECK_HOLD_MARGIN) ECO_CHECK_SETUP_MARGIN=$(ECO_CHECK_SETUP_MARGIN) || exit 1; \
 	done
 	cp $(LANE_ECO_RESULTS)/6_1_fill.sdc $(LANE_ECO_RESULTS)/6_final.sdc
 	$(LANE_ORFS) FLOW_VARIANT=$(LANE_ECO_VARIANT) do-6_report do-gds

@@ -25,13 +25,24 @@ if {$step eq "repair" && $corner eq "slow"} {
 } elseif {$step eq "repair"} {
   read_db $::env(RESULTS_DIR)/5_4_eco_slow.odb
   set spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
-} elseif {$step eq "check"} {
-  set routed [dict get {slow 5_4_eco_route.odb fast 5_4_eco_check_slow.odb} $corner]
+} elseif {[regexp {^check([0-9]*)$} $step -> round]} {
+  # Round 1 reads the repaired route, round N the fast check of round N-1.
+  set round [expr {$round eq "" ? 1 : $round}]
+  set stem [expr {$round == 1 ? "5_4_eco_check" : "5_4_eco_check$round"}]
+  set previous [expr {$round == 2 ? "5_4_eco_check_fast.odb" : "5_4_eco_check[expr {$round - 1}]_fast.odb"}]
+  if {$corner eq "fast"} {
+    set routed ${stem}_slow.odb
+  } elseif {$round == 1} {
+    set routed 5_4_eco_route.odb
+  } else {
+    set routed $previous
+  }
   read_db $::env(RESULTS_DIR)/$routed
-  set spef $::env(RESULTS_DIR)/5_4_eco_check_$corner.spef
+  set spef $::env(RESULTS_DIR)/${stem}_$corner.spef
   extract $spef
+  set step check
 } else {
-  read_db $::env(RESULTS_DIR)/5_4_eco_check_fast.odb
+  read_db $::env(RESULTS_DIR)/5_4_eco_checked.odb
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -65,7 +76,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
 set block [ord::get_db_block]
-set report [open $::env(REPORTS_DIR)/eco_${step}_$corner.rpt w]
+set report [open $::env(REPORTS_DIR)/eco_$::env(ECO_STEP)_$corner.rpt w]
 
 report_slack $report "start"
 
@@ -102,6 +113,8 @@ if {$step eq "repair" && $corner eq "slow"} {
   # REPAIR AT SS
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
   report_slack $report "slew and capacitance repaired"
+  size_slew_drivers $report $::env(ECO_SLEW_MARGIN)
+  report_slack $report "slew drivers sized"
 
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
   report_slack $report "setup repaired"
@@ -143,7 +156,8 @@ if {$step eq "repair"} {
 # CHECK AFTER ROUTING
 # The repairs above saw no wire on the nets that they changed, so the routed
 # lane is extracted and judged again, one corner a session. A miss gets one
-# more round on the routed database, routed again in the same way.
+# more round on the routed database, routed again in the same way, and a
+# second and third round (check2, check3) judge each new route.
 set before [block_terms $block]
 if {$corner eq "slow"} {
   set mend [expr {[slew_violations] > 0 || [sta::worst_slack -max] < 0}]
@@ -154,8 +168,13 @@ if {$mend} {
   if {$corner eq "slow"} {
     repair_design -slew_margin $::env(ECO_CHECK_SLEW_MARGIN) -cap_margin $::env(ECO_CHECK_SLEW_MARGIN) -verbose
     report_slack $report "slew and capacitance repaired"
-    if {[sta::worst_slack -max] < 0} {
-      repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+    size_slew_drivers $report $::env(ECO_CHECK_SLEW_MARGIN)
+    report_slack $report "slew drivers sized"
+
+    # The route after a repair moved L10's worst setup path from +0.2 to
+    # -12.6 ps, so setup is repaired with a margin here too.
+    if {[sta::worst_slack -max] < $::env(ECO_CHECK_SETUP_MARGIN)} {
+      repair_timing -setup -setup_margin $::env(ECO_CHECK_SETUP_MARGIN) -repair_tns 100 -verbose
       report_slack $report "setup repaired"
     }
   } else {
@@ -164,11 +183,14 @@ if {$mend} {
   }
   legalize $block $cells
   route_again $block $before $report
-  write_db $::env(RESULTS_DIR)/5_4_eco_check_$corner.odb
+  write_db $::env(RESULTS_DIR)/${stem}_$corner.odb
   extract $spef
   read_spef $spef
   report_slack $report "routed again"
 } else {
-  file copy -force $::env(RESULTS_DIR)/$routed $::env(RESULTS_DIR)/5_4_eco_check_$corner.odb
+  file copy -force $::env(RESULTS_DIR)/$routed $::env(RESULTS_DIR)/${stem}_$corner.odb
+}
+if {$corner eq "fast"} {
+  file copy -force $::env(RESULTS_DIR)/${stem}_$corner.odb $::env(RESULTS_DIR)/5_4_eco_checked.odb
 }
 close $report

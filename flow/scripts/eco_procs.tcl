@@ -38,6 +38,120 @@ proc slew_violations {} {
   regexp -all {VIOLATED} $text
 }
 
+# DRIVERS OF SLEW MISSES
+# repair_design left 16 of L10's 24 slew misses, each a small gate driving a
+# long routed wire (u_tracker.write_row_q[5]: OR3x1, 28.7 fF, 457 ps), so the
+# driver of each remaining miss takes the next drive of its family until
+# its slew is within the margin. Clock nets are left to the tree's steps.
+proc slew_misses {} {
+  sta::with_output_to_variable text { report_check_types -max_slew -violators }
+  set misses {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)} $line -> pin limit]} {
+      lappend misses [list $pin $limit]
+    }
+  }
+  return $misses
+}
+
+proc drive_sizes {} {
+  if {[info exists ::drive_sizes]} {
+    return $::drive_sizes
+  }
+  set ::drive_sizes [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(\w+?x)([0-9]+)(f?_ASAP7_75t_\w+)$} [$master getName] -> family size flavor]} {
+        dict lappend ::drive_sizes $family$flavor $size
+      }
+    }
+  }
+  dict for {key sizes} $::drive_sizes {
+    dict set ::drive_sizes $key [lsort -integer -unique $sizes]
+  }
+  return $::drive_sizes
+}
+
+proc pin_slew {pin} {
+  expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+
+set split_buffers 0
+proc size_slew_drivers {report margin} {
+  set sized 0
+  set split [dict create]
+  foreach miss [slew_misses] {
+    lassign $miss name limit
+    if {[catch {get_pins $name} pin] || ![llength $pin]} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set inst [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    # repair_design also takes the hold buffers that the ECO frees (L10:
+    # load_slew3688, an HB1xp67 on a long wire), so those become buffers.
+    if {[regexp {^HB[0-9]xp67(_ASAP7_75t_\w+)$} $master -> flavor]} {
+      set family BUFx
+      set size 0
+    } elseif {![regexp {^(\w+?x)([0-9]+)(f?_ASAP7_75t_\w+)$} $master -> family size flavor]} {
+      continue
+    }
+    set target [expr {$limit * (1.0 - $margin / 100.0)}]
+    set before [pin_slew $pin]
+    foreach larger [dict get [drive_sizes] $family$flavor] {
+      if {$larger <= $size || [pin_slew $pin] <= $target} {
+        continue
+      }
+      replace_cell $inst $family$larger$flavor
+    }
+    set now [get_property $cell ref_name]
+    if {$now ne $master} {
+      incr sized
+      puts $report [format "%s: %s to %s, slew at %s %.1f to %.1f ps" $inst $master $now $name $before [pin_slew $pin]]
+    }
+
+    # A wire that the largest drive cannot take gets a buffer at the
+    # centre of its late loads.
+    if {[pin_slew $pin] > $target && ![dict exists $split [get_full_name $net]]} {
+      dict set split [get_full_name $net] 1
+      set loads {}
+      set x 0
+      set y 0
+      foreach load [get_pins -of_objects $net -filter "direction==input"] {
+        if {[pin_slew $load] > $target} {
+          lappend loads $load
+          set location [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation]
+          set x [expr {$x + [lindex $location 0]}]
+          set y [expr {$y + [lindex $location 1]}]
+        }
+      }
+      if {[llength $loads]} {
+        set count [llength $loads]
+        set index [incr ::split_buffers]
+        while {[[ord::get_db_block] findInst eco_split_$index] ne "NULL"} {
+          set index [incr ::split_buffers]
+        }
+        insert_buffer -load_pins $loads -buffer_cell BUFx4f_ASAP7_75t_L \
+          -buffer_name eco_split_$index -net_name eco_split_net_$index \
+          -location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+        incr sized
+        puts $report [format "%s: buffer for %d loads of %s" [get_full_name $net] $count $inst]
+      }
+    }
+  }
+  puts $report "slew drivers sized or split: $sized"
+  flush $report
+}
+
 proc report_slack {report title} {
   puts $report [format "%-32s setup %7.1f ps  tns %9.1f ps  hold %7.1f ps  tns %9.1f ps  slew and cap violations %d" \
     $title [sta::worst_slack -max] [sta::total_negative_slack -max] \

@@ -226,6 +226,8 @@ if {$step eq "clock"} {
   # REPAIR AT SS
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
   report_slack $report "slew and capacitance repaired"
+  size_slew_drivers $report $::env(ECO_SLEW_MARGIN)
+  report_slack $report "slew drivers sized"
 
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
   report_slack $report "setup repaired"
