@@ -358,3 +358,14 @@ Besides the records named in the table, this folder holds:
      - 0 after 7 detailed-route passes
      - taps 569.3 to 617.4 ps at SS, 367.2 to 440.0 ps at FF
      - ``top_eco_T13e.rst``
+   * - L10b
+     - fd377fd (two more ECO check rounds) on L10's routed lane
+     - ssb_lane (frozen outline)
+     - ECO check rounds 2 and 3, GDS, views, whole signoff
+     - +10.2 (signoff, func SS)
+     - 0
+     - +11.2 (signoff)
+     - 0
+     - signoff drc and routing pass
+     - 3,360.9 um2; SIGNOFF PASS, 28 passed; insertion 261.5 ps, skew 52.0 ps, crossing offset 30.8 ps
+     - ``lane_L10b.rst``

@@ -320,3 +320,16 @@ Weaknesses that are known and not yet answered:
   two buffers still routed the whole top (2,095 violations at 10% of the
   first pass, against 1,613 in a full route), so each round of the top's ECO
   takes three to four hours.
+- A route of only the changed nets, with every other net held as special
+  wires in a scratch session read from the DEF, was tried on a copy of
+  T13e's database with 105 hold cells added (353 to 356 changed nets, 4
+  threads). Unchanged wires stayed identical (63,641 nets compared), but the
+  router's passes still covered the whole die (13 to 24 minutes an attempt,
+  three attempts as held nets in violations were released, 1 hour 3 minutes
+  in all, 8.9 GB), the router reported no violation where the full design's
+  DRC found 62 new ones (58 corner spacing against held wires), and one net
+  whose wire the repair had removed was left unrouted. It is not part of the
+  flow.
+- With the bench's power-up guard, gate-level simulation of L10's netlists
+  passes, and its subvolume figure is 542 cycles against 544 at RTL. The
+  shared random generator may explain the difference. That was not checked.

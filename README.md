@@ -14,29 +14,29 @@ partitions, `ssb_lane`, and 52 SRAM macros.
 The routed top of run T13e (T13's layout of 0b3476c on L9's lanes, after the
 routed ECO stage), the latest to reach GDS: the eight lanes in the row at the
 south, the halo and staging SRAMs above them, cells coloured by unit. The
-design is **not signed off**. The lane passed signoff in run L9, which has no
-forwarded clock; the lane with it (run L10) and the top have not.
+design is **not signed off**. The lane, with its forwarded clock, passed
+signoff in run L10b; the top has not.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| subvolume time, back-to-back | at most 544 core cycles | 544 (543 before the forwarded clocks and the bench's new fabric and NoC models) | bench, 7de3a1f; L9, aef9e5e |
+| subvolume time, back-to-back | at most 544 core cycles | 544 at RTL (543 before the forwarded clocks and the bench's new fabric and NoC models), 542 at gate level | bench, af82242; L10b, fd377fd |
 | fabric-to-halo latency | at most 20 core cycles | 12 | L9, aef9e5e (bench) |
 | replay cost | 129 cycles added | 641-cycle frame | L9, aef9e5e (bench) |
 | checkpoint drain | 4096 `clk_ckpt` cycles | 4096 | L9, aef9e5e (bench) |
 | coverage | 90% of lines and branches | top 99.6% and 99.1%; lane 100% and 100% | T11s, dd84938; 0ecb117 |
 | mutants | 26 of 30, 14 of 20 in control | top 28 and 19 (new draw of 7de3a1f's RTL, with the bench's added tests); lane 28 and 19 | f31a960; 0ecb117 |
-| setup and hold, SS and FF, both modes | no violation | lane setup +24.1 ps, hold +12.1 ps; top setup -90.7 ps at SS, hold -98.1 ps at FF (partial signoff) | L9, aef9e5e; T13, 0b3476c |
+| setup and hold, SS and FF, both modes | no violation | lane setup +10.2 ps, hold +11.2 ps (L10b); top setup -90.7 ps at SS, hold -98.1 ps at FF (partial signoff) | L10b, fd377fd; T13, 0b3476c |
 | top placed WNS | within 5% of 0.941 ns (-47 ps) | -11.9 ps | T4p, de9869a |
-| lane utilization | 56% | 54.4% | L9, aef9e5e |
+| lane utilization | 56% | 55.1% | L10b, fd377fd |
 | outlines | lane 1:2, top 2:1, channels at most 10 um | lane 64.80 x 129.60 um, top 585.36 x 292.68 um, widest channel 8.06 um | T11s, dd84938 |
-| SLVT share | at most 28% of cells | lane 10.1%, top 4.8%, whole 8.8% | T11s, dd84938 |
-| clock skew | 100 ps | lane 52.8 ps (L10), 56.6 ps (L9); top 117.3 ps at SS and 109.1 ps at FF after the routed ECO (T13e; 145.4 ps and 170.3 ps on T13) | L10, 4e1cd9f; L9, aef9e5e; T13e, T13 |
-| insertion delay | 600 ps clk_core, 700 ps divided | lane 260.5 ps (L10), 306.6 ps (L9); top clk_core 635.7 ps (T13), 659.7 ps after the ECO (T13e) | L10, 4e1cd9f; L9; T13, T13e |
-| crossing offset | 60 ps | lane 33.1 ps (L10), 52.2 ps at SS and 43.7 ps at FF (L9); top 87.5 ps (T13), 75.4 ps (T13e) | L10, 4e1cd9f; L9, aef9e5e; T13, T13e |
-| static IR drop | 1% lane, 2% top | lane passes (0.73% in L8); top 27.48% VDD as routed in T13 (grid to M7), 2.78% with an M8 and M9 mesh added, 1.86% VDD and 1.74% VSS with the grid of e92c1e0 put into T13 (estimate, not routed) | L9, aef9e5e; T13, T13m, T13g |
-| DRC, LVS | clean | lane pass; top pass in T11s; T13's 3 route violations gone after the ECO (T13e, 0 violations, no signoff run) | L9, aef9e5e; T11s, dd84938; T13e |
+| SLVT share | at most 28% of cells | lane 8.7% (L10b), top 4.8%, whole 8.8% (T11s) | L10b, fd377fd; T11s, dd84938 |
+| clock skew | 100 ps | lane 52.0 ps (L10b); top 117.3 ps at SS and 109.1 ps at FF after the routed ECO (T13e; 145.4 ps and 170.3 ps on T13) | L10b, fd377fd; T13e, T13 |
+| insertion delay | 600 ps clk_core, 700 ps divided | lane 261.5 ps (L10b); top clk_core 635.7 ps (T13), 659.7 ps after the ECO (T13e) | L10b, fd377fd; T13, T13e |
+| crossing offset | 60 ps | lane 30.8 ps (L10b); top 87.5 ps (T13), 75.4 ps (T13e) | L10b, fd377fd; T13, T13e |
+| static IR drop | 1% lane, 2% top | lane passes (L10b; 0.73% in L8); top 27.48% VDD as routed in T13 (grid to M7), 2.78% with an M8 and M9 mesh added, 1.86% VDD and 1.74% VSS with the grid of e92c1e0 put into T13 (estimate, not routed) | L10b, fd377fd; T13, T13m, T13g |
+| DRC, LVS | clean | lane pass (L10b); top pass in T11s; T13's 3 route violations gone after the ECO (T13e, 0 violations, no signoff run) | L10b, fd377fd; T11s, dd84938; T13e |
 
 Runs and commits are those of the run table in `runs/README.rst`, and each
 figure is in the run's record or in `runs/signoff.csv`. The macro views are typical-only, so every timing figure that rests on
@@ -47,7 +47,7 @@ earlier runs are kept in `runs/history.rst`.
 
 | level | tracker entries | synthesized | placed | routed |
 |---|---|---|---|---|
-| `ssb_lane` | 48 | 18,298 (L9) | 18,555 and 1,565 taps (L7's placement, under L8 and L9) | 20,648 and 1,565 taps (L9) |
+| `ssb_lane` | 48 | 18,550 (L10) | 18,555 and 1,565 taps (L7's placement, under L8 and L9) | 20,648 and 1,565 taps (L9) |
 | `yeadon_ssb` | none | 35,666 (T4, and T13 the same) | 43,574 and 14,441 taps (T13) | 53,704 and 14,441 taps (T13) |
 
 Counts are standard cells without fill and decap, read from each run's
@@ -150,10 +150,12 @@ Closed:
 - The RTL of both levels is at full size and frozen (de9869a). Changes since
   then, each for a named report: the clock unit's reset (1232cd9, a failing
   gate-level test), the stencil skid and checkpoint capture registers
-  (7c83c23, setup paths of runs T11s and T13) and the forwarded clocks
-  (7de3a1f, design review R2-2).
-- The lane's run L9 ended `SIGNOFF PASS` with 27 checks passed, and its own
-  checks pass 7 of 7.
+  (7c83c23, setup paths of runs T11s and T13), the forwarded clocks
+  (7de3a1f, design review R2-2), and the stencil port slots and the
+  checkpoint quarter register (af82242, paths of run T15).
+- The lane with the forwarded clock, run L10b, ended `SIGNOFF PASS` with 28
+  checks passed, gate-level simulation included, and its own checks pass 7
+  of 7.
 - The top reaches GDS on the frozen outline. Run T11s routed clean and passed
   DRC and LVS in a whole signoff run, and the routed ECO stage took T13 to a
   clean route with the clock taps rebalanced (run T13e).
@@ -161,10 +163,10 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-- the top's timing: the checkpoint path and the stencil gate enables after
-  7c83c23 (run T15), hold and slew after the ECO (T13e), insertion delay,
-  skew and crossing offset,
-- the lane with the forwarded clock (run L10: setup -12.6 ps, 17 slew pins),
+- the top's timing: at global route on af82242 and L10b's lanes (run T16)
+  the core reset into the lanes and the window's entry clock gates, the
+  checkpoint port's load enable, and slew; hold and slew after the ECO
+  (T13e), insertion delay, skew and crossing offset,
 - the forwarded clocks' port timing, which the locked port budgets cannot
   express,
 - the top's IR drop on a routed top with the new grid, gate-level simulation
