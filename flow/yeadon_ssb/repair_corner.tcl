@@ -12,6 +12,7 @@ read_sdc $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
 
 if {$::env(CORNERS) eq "slow"} {
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing_helper -setup
 }
 repair_timing_helper -hold
