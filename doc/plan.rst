@@ -378,6 +378,13 @@ sometimes when none is. The capture registers are read only in the cycle after a
 take, so the extra loads are never seen. Rows are read on ``clk_core`` and
 drained through a 256-bit register on ``clk_ckpt`` to the NoC port, two
 transfers per row. A poison flop for each staged beat travels with it.
+The drain register's load decision reads the hold register's flags on
+``clk_core`` and has one core cycle into ``clk_ckpt``. As one net to all 256 data
+bits it missed setup by 102 ps at global route (run T16), so it is made again
+for each 32-bit group of the register from that group's own copies of the
+three ``clk_core`` flops it reads (``g_port_group[k]`` in the stage). The copies
+take the originals' next state and carry keep, as do the originals, so every
+group loads on the same edges.
 
 The row pointers count a quarter when it is taken, and a row read waits in the
 cycle after a take, so a read never meets the write two cycles later on the
@@ -493,6 +500,14 @@ gated by the synchronized level, so all copies assert and release on the same
 ``clk_mem`` edge as the original, which still drives the top's own units. The
 copies are ordinary ``clk_mem`` flops without a clear, kept apart in synthesis
 (keep), and each is meant to be placed beside its lane.
+
+The core reset is copied in the same way (``g_lane_core_reset[k].release_q``, on
+``clk_core``), and the copy drives lane ``k``'s ``rst_core_n`` pin. The lane gates
+its line, request and width valid and ready outputs with that pin, and the
+line valid enables the window's entry clock gates in the same cycle. From one
+register in the middle of the band this path missed setup by 333 ps at global
+route (run T16). The copies run on a clock that does not stop in a core
+reset, so the divider does not wait for them, unlike the memory copies.
 
 Sequence
 ~~~~~~~~

@@ -35,6 +35,8 @@ module ssb_ckpt_stage (
   logic ckpt_down_q;  // checkpoint-side reset as seen in the core
   logic ckpt_down_seen_q;
 
+  // Kept apart from the drain's copies of mem_abort_q, which take the same input
+  (* keep *)
   always_ff @(posedge clk_core) begin
     reset_q <= ~rst_core_n;
     mem_abort_q <= ~rst_mem_n;
@@ -60,9 +62,11 @@ module ssb_ckpt_stage (
   logic         fill_q;      // the hold register takes the macro output on the next edge
   logic         read_poison_q;
   logic         hold_full_q;
+  logic         hold_full_next;
   logic         hold_poison_q;
   logic [511:0] hold_data_q;
   logic         hold_seen_q;
+  logic         hold_seen_next;
   logic         consumed;
   logic         read_next;
   logic         flush;
@@ -105,14 +109,38 @@ module ssb_ckpt_stage (
 
   assign draining = draining_q | (read_now_q & (read_row_q == open_row_q));
 
+  // HOLD FLAGS
+  // Their next state also feeds the drain's copies, which would otherwise be
+  // merged with them, so both sides carry keep.
+  always_comb begin
+    hold_full_next = hold_full_q;
+    hold_seen_next = hold_seen_q;
+    if (flush) begin
+      hold_full_next = 1'b0;
+      hold_seen_next = 1'b0;
+    end else if (mem_abort_q && open_q && draining) begin
+      hold_full_next = 1'b0;
+      hold_seen_next = drain_toggle_q;
+    end else if (fill_q) begin
+      hold_full_next = 1'b1;
+    end else if (consumed) begin
+      hold_full_next = 1'b0;
+      hold_seen_next = drain_toggle_q;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    hold_full_q <= hold_full_next;
+    hold_seen_q <= hold_seen_next;
+  end
+
   always_ff @(posedge clk_core) begin
     if (flush) begin
       write_row_q <= 9'd0;
       read_row_q <= 9'd0;
       read_now_q <= 1'b0;
       fill_q <= 1'b0;
-      hold_full_q <= 1'b0;
-      hold_seen_q <= 1'b0;
       open_q <= 1'b0;
       draining_q <= 1'b0;
       term_request_q <= 1'b0;
@@ -123,8 +151,6 @@ module ssb_ckpt_stage (
       read_row_q <= read_row_q + {8'd0, read_now_q};
       read_now_q <= 1'b0;
       fill_q <= 1'b0;
-      hold_full_q <= 1'b0;
-      hold_seen_q <= drain_toggle_q;
       open_q <= 1'b0;
       draining_q <= 1'b0;
       term_request_q <= 1'b1;
@@ -143,12 +169,6 @@ module ssb_ckpt_stage (
       read_row_q <= read_row_q + {8'd0, read_now_q};
       read_now_q <= read_next;
       fill_q <= read_now_q;
-      if (fill_q) begin
-        hold_full_q <= 1'b1;
-      end else if (consumed) begin
-        hold_full_q <= 1'b0;
-        hold_seen_q <= drain_toggle_q;
-      end
       if (start_q) begin
         draining_q <= 1'b0;
       end else if (open_q && draining) begin
@@ -307,7 +327,7 @@ module ssb_ckpt_stage (
   logic         load_term;
   logic         load_half;
   logic         drain_phase_q;
-  logic [255:0] drain_data_q;
+  logic [255:0] drain_data;
   logic [26:0]  drain_addr_q;
   logic         drain_last_q;
   logic         drain_poison_q;
@@ -362,16 +382,47 @@ module ssb_ckpt_stage (
 
   always_ff @(posedge clk_ckpt) begin
     if (load_term) begin
-      drain_data_q <= 256'd0;
       drain_addr_q <= drain_addr_q + 27'd1;
     end else if (load_half) begin
-      drain_data_q <= drain_half_q ? hold_data_q[511:256] : hold_data_q[255:0];
       drain_addr_q <= (drain_count_q == 12'd0) ? base_q : drain_addr_q + 27'd1;
     end
   end
 
+  // PORT DATA
+  // The half-load decision is made again for every 32 data bits, from copies
+  // of the clk_core flops that it reads. A single decision net reached all 256
+  // bits through four buffer levels and missed its one core cycle into
+  // clk_ckpt. Each copy takes the original's next state, so every group loads
+  // on exactly the edges where load_half is set.
+  for (genvar group = 0; group < 8; group++) begin : g_port_group
+    logic        full_q;
+    logic        seen_q;
+    logic        abort_q;
+    logic        load;
+    logic [31:0] data_q;
+
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      full_q <= hold_full_next;
+      seen_q <= hold_seen_next;
+      abort_q <= ~rst_mem_n;
+    end
+
+    assign load = port_free & ~drain_term_q & full_q & (drain_toggle_q == seen_q) & ~abort_q;
+
+    always_ff @(posedge clk_ckpt) begin
+      if (load_term) begin
+        data_q <= 32'd0;
+      end else if (load) begin
+        data_q <= drain_half_q ? hold_data_q[256 + 32*group +: 32] : hold_data_q[32*group +: 32];
+      end
+    end
+
+    assign drain_data[32*group +: 32] = data_q;
+  end
+
   assign ckpt_valid = drain_valid_q & rst_ckpt_n;
-  assign ckpt_data = drain_data_q;
+  assign ckpt_data = drain_data;
   assign ckpt_addr = drain_addr_q;
   assign ckpt_last = drain_last_q;
   assign ckpt_poison = drain_poison_q;

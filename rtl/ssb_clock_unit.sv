@@ -10,6 +10,7 @@ module ssb_clock_unit (
   output logic       top_clk_core,
   output logic       clk_ckpt,
   output logic       core_rst_n,  // internal resets, each from its own domain's register
+  output logic [7:0] lane_core_rst_n,  // core_rst_n from a copy of its last stage beside each lane
   output logic       mem_rst_n,
   output logic [7:0] lane_mem_rst_n,  // mem_rst_n from a copy of its last stage beside each lane
   output logic       ckpt_rst_n
@@ -78,6 +79,7 @@ module ssb_clock_unit (
   // clk_core, because their port gates drive fabric and checkpoint outputs
   // that have 1.0 ns and 1.5 ns outside the block, more than one core cycle.
   logic core_sampled_n;
+  logic core_release_n;
   logic mem_release_n;
   logic mem_cleared;
   logic ckpt_cleared;
@@ -91,10 +93,28 @@ module ssb_clock_unit (
     .test_mode  (test_mode),
     .test_rst_n (rst_core_n),
     .sampled_n  (core_sampled_n),
-    .release_n  (),
+    .release_n  (core_release_n),
     .cleared    (),
     .rst_n      (core_rst_n)
   );
+
+  // LANE CORE RESETS
+  // Each lane gates its line, request and width valid and ready outputs with
+  // its core reset pin, and the line valid enables the window's entry gates in
+  // the same cycle, too far from one register in the middle of the band. Each
+  // lane gets its own copy of the last release stage with the same input and
+  // clock, which follows core_rst_n from the first edge on. The clock never
+  // stops in functional mode, so the divider stop need not wait for the copies.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane_core_reset
+    logic release_q;
+
+    (* keep *)
+    always_ff @(posedge top_clk_core) begin
+      release_q <= core_release_n;
+    end
+
+    assign lane_core_rst_n[lane] = test_mode ? rst_core_n : release_q;
+  end
 
   ssb_reset_sync u_mem_reset (
     .sample_clk (top_clk_core),

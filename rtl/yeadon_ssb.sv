@@ -173,25 +173,27 @@ module yeadon_ssb (
   logic       top_clk_core;
   logic       clk_ckpt;
   logic       core_rst_n;
+  logic [7:0] lane_core_rst_n;  // copies of core_rst_n, one beside each lane
   logic       mem_rst_n;
   logic [7:0] lane_mem_rst_n;  // copies of mem_rst_n, one beside each lane
   logic       ckpt_rst_n;
   logic       apb_rst_n;
 
   ssb_clock_unit u_clock_unit (
-    .clk_core       (clk_core),
-    .rst_core_n     (rst_core_n),
-    .rst_mem_n      (rst_mem_n),
-    .rst_ckpt_n     (rst_ckpt_n),
-    .test_mode      (test_mode),
-    .lane_clk_core  (lane_clk_core),
-    .lane_clk_mem   (lane_clk_mem),
-    .top_clk_core   (top_clk_core),
-    .clk_ckpt       (clk_ckpt),
-    .core_rst_n     (core_rst_n),
-    .mem_rst_n      (mem_rst_n),
-    .lane_mem_rst_n (lane_mem_rst_n),
-    .ckpt_rst_n     (ckpt_rst_n)
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_core_n),
+    .rst_mem_n       (rst_mem_n),
+    .rst_ckpt_n      (rst_ckpt_n),
+    .test_mode       (test_mode),
+    .lane_clk_core   (lane_clk_core),
+    .lane_clk_mem    (lane_clk_mem),
+    .top_clk_core    (top_clk_core),
+    .clk_ckpt        (clk_ckpt),
+    .core_rst_n      (core_rst_n),
+    .lane_core_rst_n (lane_core_rst_n),
+    .mem_rst_n       (mem_rst_n),
+    .lane_mem_rst_n  (lane_mem_rst_n),
+    .ckpt_rst_n      (ckpt_rst_n)
   );
 
   /* verilator lint_off PINCONNECTEMPTY */
@@ -230,7 +232,7 @@ module yeadon_ssb (
   ssb_lane u_lane_0 (
     .clk_core        (lane_clk_core[0]),
     .clk_mem         (lane_clk_mem[0]),
-    .rst_core_n      (core_rst_n),
+    .rst_core_n      (lane_core_rst_n[0]),
     .rst_mem_n       (lane_mem_rst_n[0]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[11:0]),
@@ -268,7 +270,7 @@ module yeadon_ssb (
   ssb_lane u_lane_1 (
     .clk_core        (lane_clk_core[1]),
     .clk_mem         (lane_clk_mem[1]),
-    .rst_core_n      (core_rst_n),
+    .rst_core_n      (lane_core_rst_n[1]),
     .rst_mem_n       (lane_mem_rst_n[1]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[23:12]),
@@ -306,7 +308,7 @@ module yeadon_ssb (
   ssb_lane u_lane_2 (
     .clk_core        (lane_clk_core[2]),
     .clk_mem         (lane_clk_mem[2]),
-    .rst_core_n      (core_rst_n),
+    .rst_core_n      (lane_core_rst_n[2]),
     .rst_mem_n       (lane_mem_rst_n[2]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[35:24]),
@@ -344,7 +346,7 @@ module yeadon_ssb (
   ssb_lane u_lane_3 (
     .clk_core        (lane_clk_core[3]),
     .clk_mem         (lane_clk_mem[3]),
-    .rst_core_n      (core_rst_n),
+    .rst_core_n      (lane_core_rst_n[3]),
     .rst_mem_n       (lane_mem_rst_n[3]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[47:36]),
@@ -382,7 +384,7 @@ module yeadon_ssb (
   ssb_lane u_lane_4 (
     .clk_core        (lane_clk_core[4]),
     .clk_mem         (lane_clk_mem[4]),
-    .rst_core_n      (core_rst_n),
+    .rst_core_n      (lane_core_rst_n[4]),
     .rst_mem_n       (lane_mem_rst_n[4]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[59:48]),
@@ -420,7 +422,7 @@ module yeadon_ssb (
   ssb_lane u_lane_5 (
     .clk_core        (lane_clk_core[5]),
     .clk_mem         (lane_clk_mem[5]),
-    .rst_core_n      (core_rst_n),
+    .rst_core_n      (lane_core_rst_n[5]),
     .rst_mem_n       (lane_mem_rst_n[5]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[71:60]),
@@ -458,7 +460,7 @@ module yeadon_ssb (
   ssb_lane u_lane_6 (
     .clk_core        (lane_clk_core[6]),
     .clk_mem         (lane_clk_mem[6]),
-    .rst_core_n      (core_rst_n),
+    .rst_core_n      (lane_core_rst_n[6]),
     .rst_mem_n       (lane_mem_rst_n[6]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[83:72]),
@@ -496,7 +498,7 @@ module yeadon_ssb (
   ssb_lane u_lane_7 (
     .clk_core        (lane_clk_core[7]),
     .clk_mem         (lane_clk_mem[7]),
-    .rst_core_n      (core_rst_n),
+    .rst_core_n      (lane_core_rst_n[7]),
     .rst_mem_n       (lane_mem_rst_n[7]),
     .scan_en         (scan_en),
     .scan_in         (scan_in[95:84]),
