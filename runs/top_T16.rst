@@ -62,5 +62,20 @@ What follows
   reset already has, and a smaller fan-out for the checkpoint port's load
   decision.
 - The fabric inputs' hold at FF follows the budgets' reference, the mean
-  arrival of the top's own registers, against lanes whose registers sit later
-  at FF. It stays with pending ``forwarded_clocks`` and ``top_timing_after_tree``.
+  arrival of the top's own clk_mem registers, against lanes whose registers
+  sit later at FF. Measured on T16's tree database (placement estimate, one
+  corner a session):
+
+  ====================================== ========== ==========
+  item                                    SS (ps)    FF (ps)
+  ====================================== ========== ==========
+  top clk_mem registers (11), mean        536.3      323.2
+  lane clk_mem pins (lanes 0, 4, 7)       323 to 339 245 to 250
+  lane hold time at ``fab_rsp_data``      n/a        111.1
+  ====================================== ========== ==========
+
+  At FF a fabric bit must reach the lane 361 ps after the edge, against a
+  reference at 323 ps, so every fabric input bit takes hold delay. The tree
+  is balanced at SS alone until the routed ECO, which balances both corners
+  but comes after the hold repair. This stays with pending
+  ``forwarded_clocks`` and ``top_timing_after_tree``.

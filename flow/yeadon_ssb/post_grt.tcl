@@ -96,20 +96,6 @@ for {set round 1} {$round <= 4} {incr round} {
   set arrivals [dict map {key entry} $taps {tap_arrival $key $entry}]
 }
 
-# SLEW ON THE GLOBAL ROUTE
-# Between the tree and the routed ECO nothing else repairs slew, and a long
-# net that the placement estimate took for short keeps it. In run T16 the
-# core reset reached lane 7 through a 265 ps wire at 795 ps of slew, and 536
-# pins were over the limit here. Slew and capacitance need no corner of
-# their own, and repair_design sees the global route's wires. It runs
-# ahead of the incremental route, as in the flow's own global-route step:
-# inside it the parasitics are inconsistent (EST-0104, run T17).
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-
 set report [open $::env(REPORTS_DIR)/clock_arrivals_grt.rpt w]
 puts $report [format "target %.1f ps on the global route" $target]
 dict for {key entry} $taps {
