@@ -10,6 +10,19 @@ set block [ord::get_db_block]
 # the changed nets are routed again before detailed routing.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+
+# SLEW ON THE GLOBAL ROUTE
+# Between the tree and the routed ECO nothing else repairs slew, and a long
+# net that the placement estimate took for short keeps it (run T16: 536 pins
+# over the limit, the core reset into lane 7 at 795 ps). Slew needs no corner
+# of its own, and here repair_design sees the global route's wires. It runs
+# in the order of the flow's own step; after the clock balance below it
+# stopped on EST-0104 (run T17).
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
 set ::lane_insertion [lane_latency $::env(LANE_LIB_SLOW) clk_core]
 set lead $::env(SRAM_CLOCK_LEAD_PS)
 
