@@ -369,3 +369,36 @@ Besides the records named in the table, this folder holds:
      - signoff drc and routing pass
      - 3,360.9 um2; SIGNOFF PASS, 28 passed; insertion 261.5 ps, skew 52.0 ps, crossing offset 30.8 ps
      - ``lane_L10b.rst``
+   * - T16
+     - af82242 (stencil port slots, window capture register)
+     - yeadon_ssb (frozen outline, L10b lane views, wide upper clock nets)
+     - global route (trial, not routed)
+     - -368.9 at global route (both corners loaded)
+     - -40,686 (global route)
+     - -122.4 at global route
+     - 0
+     - not routed
+     - 103,450 um2 design area at placement (61%); 2,472 and 9,073 hold buffers
+     - ``top_T16.rst``
+   * - T17c
+     - b0a4a66's hook on T16's placement
+     - yeadon_ssb (as T16)
+     - global route (trial, not routed)
+     - -369.4 at global route (both corners loaded)
+     - -30,803 (global route)
+     - -110.8 at global route
+     - 0
+     - not routed
+     - 544 slew nets repaired at global route
+     - ``top_T17_T18.rst``
+   * - T18
+     - dc10cb9 (lane reset copies, checkpoint port groups)
+     - yeadon_ssb (as T16)
+     - global route (trial, not routed)
+     - -405.9 at global route (both corners loaded)
+     - -47,793 (global route)
+     - -129.6 at global route
+     - 0
+     - not routed
+     - 103,490 um2 design area at placement (61%); 5,206 and 5,587 hold buffers
+     - ``top_T17_T18.rst``
