@@ -151,8 +151,10 @@ Closed:
   then, each for a named report: the clock unit's reset (1232cd9, a failing
   gate-level test), the stencil skid and checkpoint capture registers
   (7c83c23, setup paths of runs T11s and T13), the forwarded clocks
-  (7de3a1f, design review R2-2), and the stencil port slots and the
-  checkpoint quarter register (af82242, paths of run T15).
+  (7de3a1f, design review R2-2), the stencil port slots and the checkpoint
+  quarter register (af82242, paths of run T15), and a core reset copy for
+  each lane with the checkpoint port's load decision in groups (dc10cb9,
+  paths of run T16).
 - The lane with the forwarded clock, run L10b, ended `SIGNOFF PASS` with 28
   checks passed, gate-level simulation included, and its own checks pass 7
   of 7.
@@ -163,10 +165,13 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-- the top's timing: at global route on af82242 and L10b's lanes (run T16)
-  the core reset into the lanes and the window's entry clock gates, the
-  checkpoint port's load enable, and slew; hold and slew after the ECO
-  (T13e), insertion delay, skew and crossing offset,
+- the top's timing: at global route on dc10cb9 and L10b's lanes (run T18)
+  setup -405.9 ps, the checkpoint quarter into the window's capture
+  register, whose select and quarter mux still cross the lane columns in
+  front of it; the fabric inputs' hold at FF, which the budgets' reference
+  (the top's own clk_mem registers) puts before the lanes' capture registers
+  (9,073 hold buffers in T16); hold and slew after the ECO (T13e), insertion
+  delay, skew and crossing offset,
 - the forwarded clocks' port timing, which the locked port budgets cannot
   express,
 - the top's IR drop on a routed top with the new grid, gate-level simulation
