@@ -333,3 +333,8 @@ Weaknesses that are known and not yet answered:
 - With the bench's power-up guard, gate-level simulation of L10's netlists
   passes, and its subvolume figure is 542 cycles against 544 at RTL. The
   shared random generator may explain the difference. That was not checked.
+- Mutant 14 of the draw on dc10cb9's RTL (CI run of b0a4a66) survives: lane
+  6's core reset copy, ``u_clock_unit.g_lane_core_reset[6].release_q``, stuck
+  at 1. The lane still resets through its memory reset, and no bench test
+  checks each lane's outputs during a core reset alone. The top's score is 27
+  of 30 (90%, at least 85) and 19 of 20 in control.
