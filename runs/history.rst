@@ -335,6 +335,10 @@ Weaknesses that are known and not yet answered:
   shared random generator may explain the difference. That was not checked.
 - Mutant 14 of the draw on dc10cb9's RTL (CI run of b0a4a66) survives: lane
   6's core reset copy, ``u_clock_unit.g_lane_core_reset[6].release_q``, stuck
-  at 1. The lane still resets through its memory reset, and no bench test
-  checks each lane's outputs during a core reset alone. The top's score is 27
-  of 30 (90%, at least 85) and 19 of 20 in control.
+  at 1. The lane still resets through its memory reset, one edge after the
+  scheduler and window, and from a reading of the RTL (not a proof) the only
+  effect is on data without a reset that is overwritten before it is read,
+  so no test on the top's ports may be able to see it. A per-lane check
+  inside the top was written and taken out again, because signoff's bench
+  rule forbids reaching inside the design. The top's score is 27 of 30 (90%,
+  at least 85) and 19 of 20 in control.
