@@ -362,14 +362,20 @@ Checkpoint staging
 Four ``fakeram_256x128`` macros on ``clk_core`` form a FIFO of 256 rows of 512
 bits, 64 beats. A beat of a checkpointed frame is written as four quarter-beats
 in four cycles, quarter ``q`` being the lines of lanes ``2q`` and ``2q+1``,
-while the window holds the beat in the input buffers. The window registers the
-quarter in a capture register right after its quarter mux, and the staging side
-captures the quarter's row, valid and poison on the same edge. The write
-register beside the macros takes them on the next edge, so the wires across the
-top start from flops. One register could not span the path (run T11s missed
-setup by 164.7 ps at SS from an input buffer's read select into the write
-register), and neither could a capture register at the staging side, behind the
-quarter mux and two wire hops (run T15, 190.6 ps). Both capture clock gates take
+while the window holds the beat in the input buffers. Each lane column gates
+its own line with its own copy of the quarter select and registers the result
+in place (``g_quarter[k]`` in the window, 256 flops and one clock gate per
+column). The select copies are decoded from the next quarter and carry keep.
+The staging side captures the quarter's row, valid and poison on the same edge,
+and the write register beside the macros takes the OR of the four column
+registers of each bit on the next edge, so only flops drive the wires across
+the top. One register could not span the path (run T11s missed setup by
+164.7 ps at SS from an input buffer's read select into the write register).
+Neither could a capture register at the staging side, behind the quarter mux
+and two wire hops (run T15, 190.6 ps), nor a single capture register in the
+window after the quarter mux, which the placer put beside the staging macros
+with the select fan-out and the mux wires across the lane columns still in
+front of it (run T18, 389.9 ps at SS). Both sets of capture clock gates take
 their enables from flops (a checkpointed beat waiting in the live phase and, at
 the staging side, room in the FIFO on the edge before, with one row of slack),
 because the quarter's valid comes through the lane columns too late for a gate

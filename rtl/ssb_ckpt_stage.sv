@@ -13,7 +13,7 @@ module ssb_ckpt_stage (
   input  logic         stage_valid,
   input  logic         stage_armed,
   input  logic         stage_last,
-  input  logic [511:0] capture_data,  // quarter of the last take, from the window's register
+  input  logic [511:0] capture_data,  // quarter of the last take, an OR of the window's part registers
   input  logic         stage_poison,
   output logic         stage_ready,
   output logic         ckpt_down,
@@ -213,10 +213,11 @@ module ssb_ckpt_stage (
 
   // CAPTURE REGISTER
   // Takes the row and the poison of the quarter in the cycle the window offers
-  // it. The window registers the quarter's data on the same edge, so the write
-  // register beside the macros is loaded from flops on the next edge. A write
-  // still in flight when its snapshot is aborted lands in a row that the row
-  // pointers have already given up, so it is not cancelled.
+  // it. The window registers the quarter's data on the same edge in each lane
+  // column, so the write register beside the macros is loaded on the next edge
+  // through one OR of four flops per bit. A write still in flight when its
+  // snapshot is aborted lands in a row that the row pointers have already given
+  // up, so it is not cancelled.
   logic capture_clk;
 
   always_ff @(posedge clk_core) begin

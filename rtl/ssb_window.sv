@@ -37,7 +37,7 @@ module ssb_window (
   output logic          stage_valid,
   output logic          stage_armed,  // a quarter may be staged in this cycle
   output logic          stage_last,
-  output logic [511:0]  capture_data,  // quarter of the last take, registered
+  output logic [511:0]  capture_data,  // quarter of the last take, from flops
   output logic          stage_poison,
   output logic          snapshot_start,
   output logic          snapshot_drop,
@@ -347,35 +347,50 @@ module ssb_window (
   assign snapshot_start = result.snapshot_start;
   assign snapshot_drop = result.snapshot_drop;
 
-  logic [511:0] quarter_data;
-  logic [511:0] capture_data_q;
-  logic         capture_clk;
+  logic [1:0]    quarter_next;
+  logic [2047:0] quarter_part_q;  // one gated line per lane column
 
   always_comb begin
-    case (quarter_q)
-      2'd0: quarter_data = beat_data[511:0];
-      2'd1: quarter_data = beat_data[1023:512];
-      2'd2: quarter_data = beat_data[1535:1024];
-      default: quarter_data = beat_data[2047:1536];
-    endcase
+    if (reset_q || result.frame_start) begin
+      quarter_next = 2'd0;
+    end else if (stage_valid) begin
+      quarter_next = quarter_q + 2'd1;
+    end else begin
+      quarter_next = quarter_q;
+    end
   end
 
-  // The quarter is registered here, beside the lane columns, so the wires
-  // across the top to the staging write register start from a flop. The gate
-  // opens whenever a quarter may be taken, which covers every take, and the
-  // staging side reads the register only in the cycle after a take.
-  ssb_clock_gate u_capture_gate (
-    .clk         (clk),
-    .enable      (stage_armed),
-    .test_enable (scan_en),
-    .gated_clk   (capture_clk)
-  );
+  // QUARTER PARTS
+  // Each lane column gates its own line with its own copy of the quarter
+  // select and registers it in place, so only the OR of four flops crosses the
+  // top to the staging write register. The select copies are decoded from the
+  // next quarter and carry keep, like the beat selects. The gates open whenever
+  // a quarter may be taken, which covers every take, and the staging side reads
+  // the parts only in the cycle after a take.
+  for (genvar column = 0; column < 8; column++) begin : g_quarter
+    logic quarter_select_q;
+    logic part_clk;
 
-  always_ff @(posedge capture_clk) begin
-    capture_data_q <= quarter_data;
+    (* keep *)
+    always_ff @(posedge clk) begin
+      quarter_select_q <= quarter_next == 2'(column / 2);
+    end
+
+    ssb_clock_gate u_part_gate (
+      .clk         (clk),
+      .enable      (stage_armed),
+      .test_enable (scan_en),
+      .gated_clk   (part_clk)
+    );
+
+    always_ff @(posedge part_clk) begin
+      quarter_part_q[256*column +: 256] <= {256{quarter_select_q}} & beat_data[256*column +: 256];
+    end
   end
 
-  assign capture_data = capture_data_q;
+  // Quarter q holds lanes 2q and 2q+1, so the even columns fill the low half
+  assign capture_data[255:0] = quarter_part_q[255:0] | quarter_part_q[767:512] | quarter_part_q[1279:1024] | quarter_part_q[1791:1536];
+  assign capture_data[511:256] = quarter_part_q[511:256] | quarter_part_q[1023:768] | quarter_part_q[1535:1280] | quarter_part_q[2047:1792];
 
   always_ff @(posedge clk) begin
     if (reset_q || abort_q || result.close_abort) begin
@@ -388,11 +403,10 @@ module ssb_window (
   end
 
   always_ff @(posedge clk) begin
+    quarter_q <= quarter_next;
     if (reset_q || result.frame_start) begin
-      quarter_q <= 2'd0;
       staged_q <= 1'b0;
     end else if (stage_valid) begin
-      quarter_q <= quarter_q + 2'd1;
       staged_q <= quarter_q == 2'd3;
     end else if (result.load_live) begin
       staged_q <= 1'b0;
