@@ -119,9 +119,11 @@ dict for {key entry} $taps {
 close $report
 write_guides $::env(RESULTS_DIR)/route.guide
 
-# SLACK FOR THE JUDGE
+# SLACK WITH BOTH CORNERS LOADED
 # The flow takes this step's metrics before its post-route hook, so they miss
-# the clock changes above. The judge reads these figures instead.
+# the clock changes above. These figures mix the corners on the divided
+# clocks' paths; the judge reads its own sessions of one corner each
+# (judge_corner.tcl) and prints these beside them.
 set metrics [open $::env(LOG_DIR)/5_1_grt_balanced.json w]
 puts $metrics [format {{"globalroute__timing__setup__ws": %.2f, "globalroute__timing__setup__tns": %.2f, "globalroute__timing__hold__ws": %.2f}} \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]

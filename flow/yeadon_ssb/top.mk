@@ -43,9 +43,17 @@ TOP_GRT_SETUP_LIMIT ?= -30
 TOP_GRT_HOLD_LIMIT  ?= -5
 TOP_LOGS             = $(TOP_WORK)/logs/asap7/yeadon_ssb/base
 
+# The judge times the balanced global route in one session a corner
+# (judge_corner.tcl), as sign-off does: with both corners loaded the divided
+# clocks' latency mixes the corners.
+TOP_JUDGE = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/yeadon_ssb/judge_corner.tcl
+
 top-grt: top-cts
 	$(TOP_ORFS) grt
+	$(TOP_JUDGE) RUN_LOG_NAME_STEM=5_1_grt_judge_slow CORNERS=slow
+	$(TOP_JUDGE) RUN_LOG_NAME_STEM=5_1_grt_judge_fast CORNERS=fast
 	$(PYTHON_EXE) flow/scripts/judge_global_route.py $(TOP_LOGS)/5_1_grt_balanced.json \
+	  --corner $(TOP_LOGS)/5_1_grt_slow.json --corner $(TOP_LOGS)/5_1_grt_fast.json \
 	  --setup-limit $(TOP_GRT_SETUP_LIMIT) --hold-limit $(TOP_GRT_HOLD_LIMIT) $(GRT_JUDGE_FLAGS)
 
 top-route: top-grt
