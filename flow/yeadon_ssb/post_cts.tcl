@@ -471,8 +471,14 @@ utl::info FLW 988 [format "ckpt_clk gate from %s to %s (%.1f um away): CLK %.1f 
   [llength $leaf_registers] [register_mean $leaf_registers]]
 
 # CLOCK NET RULE
-# Every tree net that drives no register gets the rule that CLOCK_NET_RULE
-# names (config.mk). Nets that reach a macro pin keep the default rule,
+# Every tree net that drives a buffer or a gate gets the rule that
+# CLOCK_NET_RULE names (config.mk), even where the tree builder hung a
+# register on it too; only the leaf nets, which drive registers alone, keep
+# the default rule. In run T18 the level-3 net clknet_3_6_1_top_clk_core_regs
+# kept the default rule for the one register on it (u_ckpt_stage.reset_q),
+# spanned about 80 by 60 um to eight leaf buffers, and took 240 ps of wire to
+# one of them at FF on the global route (hold -162.6 ps at
+# u_halo_store.poison_q[129]). Nets that reach a macro pin keep the default rule,
 # because the SRAMs' and lanes' pins sit at the default pitch, and so does
 # the clk_core port's net. Wide on M5 against its default-width pin, it kept
 # three RECTONLY violations through the router's later passes (run T13).
@@ -493,6 +499,7 @@ while {[llength $queue]} {
   set queue [lassign $queue net]
   set registers 0
   set macros 0
+  set inner 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -503,13 +510,15 @@ while {[llength $queue]} {
       incr macros
     } elseif {[string match BUF* $master]} {
       lappend queue {*}[lsearch -all -inline -not [list [[$inst findITerm Y] getNet]] NULL]
+      incr inner
     } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
       lappend queue {*}[lsearch -all -inline -not [list [[$inst findITerm GCLK] getNet]] NULL]
+      incr inner
     } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
       incr registers
     }
   }
-  if {!$registers && !$macros && ![llength [$net getBTerms]] && ![string match *_pad_* [$net getName]]} {
+  if {($inner || !$registers) && !$macros && ![llength [$net getBTerms]] && ![string match *_pad_* [$net getName]]} {
     $net setNonDefaultRule $ndr
     incr wide
   }

@@ -11,6 +11,15 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
 
+# CELLS
+# A session of ORFS's 'make run' sets no dont-use list of its own, so the
+# flow's list is set here. In run T18 every hold buffer of this step was an
+# HB4xp67 (10,798 of them), which that list bars with the other xp cells,
+# and two NAND2x1p5 came in by setup repair. The HB delay cells are freed
+# for hold repair, as in the lane's tree step.
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+
 if {$::env(CORNERS) eq "slow"} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing_helper -setup
