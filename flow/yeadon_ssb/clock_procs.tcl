@@ -80,7 +80,21 @@ proc register_mean {pins} {
 
 # Delay buffers ahead of an input pin or behind an output pin. Each new buffer
 # sits next to the last one, from the pin outward.
+# The top's clk_mem gate takes large SLVT pads. Its registers (the budgets'
+# reference for every fabric port) sit behind about 20 pads, while the lanes'
+# clk_mem registers sit behind the lane's own tree, whose delay falls from SS
+# to FF by a factor of 1.43 (L10b's views: 222.7 and 155.6 ps). A chain of
+# BUFx2_L falls by 1.92 and one of BUFx16f_SL by 1.65 (chains of ten, no
+# wire, read in sta), so with BUFx2_L pads the registers balanced at SS came
+# 59 ps before the lanes' at FF in run T18 (judge_corner.tcl), and every
+# fabric input took about 66 ps of hold delay at FF (run T19: 7,991 hold
+# buffers). The other taps stay on BUFx2_L: their registers and the lanes'
+# came within 10 ps of each other at both corners in T18.
 set ::pad_cell BUFx2_ASAP7_75t_L
+set ::pad_cells [dict create u_clock_unit_u_top_mem_gate_u_icg BUFx16f_ASAP7_75t_SL]
+proc pad_master {label} {
+  expr {[dict exists $::pad_cells $label] ? [dict get $::pad_cells $label] : $::pad_cell}
+}
 proc add_pads {iterm first count label {step -0.6}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -104,7 +118,7 @@ proc add_pads {iterm first count label {step -0.6}} {
       set input $pad_net
       set output $net
     }
-    add_buffer ${label}_pad_${number}_buffer $::pad_cell [expr {$x / $dbu + $step * ($number % 20)}] \
+    add_buffer ${label}_pad_${number}_buffer [pad_master $label] [expr {$x / $dbu + $step * ($number % 20)}] \
       [expr {$y / $dbu + 0.54 * (1 + $number / 20)}] $input $output
     set net $pad_net
   }

@@ -77,19 +77,30 @@ set ::lane_insertion [lane_latency $library clk_core]
 set ::pad_numbers [pad_numbers $block]
 set taps [clock_taps $block]
 
+# Mean delay of the pads of each master ({master ps ...}); the top's clk_mem
+# gate has pads of its own master (clock_procs.tcl).
 proc pad_delay {block} {
-  set delays {}
+  set delays [dict create]
   foreach inst [$block getInsts] {
     if {[string match *_pad_*_buffer [$inst getName]]} {
-      lappend delays [expr {[clock_arrival [$inst getName]/Y] - [clock_arrival [$inst getName]/A]}]
+      dict lappend delays [[$inst getMaster] getName] \
+        [expr {[clock_arrival [$inst getName]/Y] - [clock_arrival [$inst getName]/A]}]
     }
   }
-  mean $delays
+  dict map {master values} $delays {mean $values}
+}
+
+proc label_delay {delays label} {
+  set master [pad_master $label]
+  if {![dict exists $delays $master]} {
+    set master $::pad_cell
+  }
+  dict get $delays $master
 }
 
 proc write_taps {file_name taps pad_delay} {
   set file [open $file_name w]
-  puts $file [list pad_delay $pad_delay]
+  puts $file [list pad_delay {*}$pad_delay]
   dict for {key entry} $taps {
     lassign $entry iterm label kind data
     set reference [expr {$kind eq "sram" ? [register_mean $data] : 0.0}]
@@ -163,9 +174,11 @@ if {$step eq "clock"} {
   # closest to that corner's target. The target at each corner is the latest
   # tap once its own chain is out, and SRAMs keep their lead on their
   # launching registers, scaled by the corner's pad delay.
-  set slow_delay [pad_delay $block]
+  set slow_delays [pad_delay $block]
   set fast [read_taps $::env(REPORTS_DIR)/eco_taps_measure_fast.txt]
-  set fast_delay [lindex [dict get $fast pad_delay] 0]
+  set fast_delays [dict get $fast pad_delay]
+  set slow_delay [dict get $slow_delays $::pad_cell]
+  set fast_delay [dict get $fast_delays $::pad_cell]
   set lead $::env(SRAM_CLOCK_LEAD_PS)
   set slow_target 0.0
   set fast_target 0.0
@@ -194,11 +207,13 @@ if {$step eq "clock"} {
       set slow_aim $slow_target
       set fast_aim $fast_target
     }
+    set tap_slow [label_delay $slow_delays $label]
+    set tap_fast [label_delay $fast_delays $label]
     set best 0
     set best_miss 1e9
     for {set count [expr {-$pads}]} {$count <= 30} {incr count} {
-      set miss [expr {max(abs($slow_arrival + $count * $slow_delay - $slow_aim), \
-                          abs($fast_arrival + $count * $fast_delay - $fast_aim))}]
+      set miss [expr {max(abs($slow_arrival + $count * $tap_slow - $slow_aim), \
+                          abs($fast_arrival + $count * $tap_fast - $fast_aim))}]
       if {$miss < $best_miss - 0.5} {
         set best $count
         set best_miss $miss

@@ -46,12 +46,22 @@ TOP_LOGS             = $(TOP_WORK)/logs/asap7/yeadon_ssb/base
 # The judge times the balanced global route in one session a corner
 # (judge_corner.tcl), as sign-off does: with both corners loaded the divided
 # clocks' latency mixes the corners.
+# Both sessions run side by side, each on half the cores (each routes the
+# top again: about 15 minutes on three threads in a trial on T18).
 TOP_JUDGE = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/yeadon_ssb/judge_corner.tcl
+TOP_JUDGE_CORES = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
 
 top-grt: top-cts
 	$(TOP_ORFS) grt
-	$(TOP_JUDGE) RUN_LOG_NAME_STEM=5_1_grt_judge_slow CORNERS=slow
-	$(TOP_JUDGE) RUN_LOG_NAME_STEM=5_1_grt_judge_fast CORNERS=fast
+	@if [ $(TOP_LOGS)/5_1_grt_slow.json -nt $(TOP_RESULTS)/5_1_grt.odb ] && \
+	    [ $(TOP_LOGS)/5_1_grt_fast.json -nt $(TOP_RESULTS)/5_1_grt.odb ]; then \
+	  echo "global-route judge: both corners were judged after this global route"; \
+	else \
+	  rm -f $(TOP_LOGS)/5_1_grt_slow.json $(TOP_LOGS)/5_1_grt_fast.json; \
+	  $(TOP_JUDGE) RUN_LOG_NAME_STEM=5_1_grt_judge_slow CORNERS=slow NUM_CORES=$(TOP_JUDGE_CORES) & slow=$$!; \
+	  $(TOP_JUDGE) RUN_LOG_NAME_STEM=5_1_grt_judge_fast CORNERS=fast NUM_CORES=$(TOP_JUDGE_CORES) & fast=$$!; \
+	  wait $$slow && wait $$fast; \
+	fi
 	$(PYTHON_EXE) flow/scripts/judge_global_route.py $(TOP_LOGS)/5_1_grt_balanced.json \
 	  --corner $(TOP_LOGS)/5_1_grt_slow.json --corner $(TOP_LOGS)/5_1_grt_fast.json \
 	  --setup-limit $(TOP_GRT_SETUP_LIMIT) --hold-limit $(TOP_GRT_HOLD_LIMIT) $(GRT_JUDGE_FLAGS)
