@@ -402,3 +402,25 @@ Besides the records named in the table, this folder holds:
      - not routed
      - 103,490 um2 design area at placement (61%); 5,206 and 5,587 hold buffers
      - ``top_T17_T18.rst``
+   * - T19
+     - ec37981 (checkpoint quarter by lane column), tree step of b3804ce
+     - yeadon_ssb on L10b's lanes
+     - global route (trial, not routed)
+     - -123.7 at global route (SS alone; T18 judged again so: -412.4)
+     - -4,284 (SS alone)
+     - -25.7 at global route (FF alone; T18: -162.6)
+     - 0
+     - not routed
+     - 4,918 hold buffers at SS and 7,991 at FF after the tree
+     - ``top_T19.rst``
+   * - T19c
+     - 7f37cfa (the top's clk_mem pads BUFx16f_SL) on T19's placement
+     - yeadon_ssb on L10b's lanes
+     - global route; detailed route started
+     - -98.6 at global route (SS alone)
+     - -2,409 (SS alone)
+     - -35.5 at global route (FF alone)
+     - 0
+     - detailed route running
+     - 4,919 hold buffers at SS and 4,378 at FF after the tree
+     - ``top_T19.rst``

@@ -114,8 +114,13 @@ Each flow stage has its own target: `lane-synth`, `lane-floorplan`,
 `lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-eco`
 and `lane-views` for the lane, and the same up to `top-final` and `top-eco` for the top.
 `lane-grt` and `top-grt` refuse to go on to detailed routing when global-route
-slack is below -30 ps (setup) or -5 ps (hold). The judge reads the slack
-written after each level's clock balance on the global route.
+slack is below -30 ps (setup) or -5 ps (hold). The lane's judge reads the
+slack written after its clock balance on the global route. The top's judge
+routes the balanced database again in two sessions side by side, one a
+corner (`judge_corner.tcl`), because with both corners loaded the divided
+clocks' latency mixes the corners, and writes each corner's worst paths and
+its clock arrivals (the top's registers against the lanes') to
+`5_1_grt_slow.rpt` and `5_1_grt_fast.rpt`.
 `CLOCK_NET_RULE=wide` gives the top's upper clock nets wide wires with
 square-pad vias in place of double spacing (runs/top_clock_T11.rst); no top
 has been routed clean with it yet (run T13 ended with three violations).
