@@ -32,6 +32,11 @@ bench:
 bench-lane:
 	$(SIGNOFF) run signoff/ssb_lane.toml --only lock,design,bench --out build/signoff/ssb_lane.bench
 
+# The workload test at bench seeds 1 to 20, outside CI: a listed miss
+.PHONY: workload-seeds
+workload-seeds:
+	bash tests/workload_seeds/run.sh
+
 # RELEASE RUN
 
 signoff:

@@ -21,7 +21,7 @@ signoff in run L10b; the top has not.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| subvolume time, back-to-back | at most 544 core cycles | 544 at RTL (543 before the forwarded clocks and the bench's new fabric and NoC models), 542 at gate level | bench, af82242; L10b, fd377fd |
+| subvolume time, back-to-back | at most 544 core cycles | 544 at RTL at the bench's seed 1, 542 at gate level; **missed** at other seeds: 542 to 546 over seeds 1 to 20, 9 of them over 544 (`make workload-seeds`) | bench, af82242; L10b, fd377fd; workload seeds, ec37981 |
 | fabric-to-halo latency | at most 20 core cycles | 12 | L9, aef9e5e (bench) |
 | replay cost | 129 cycles added | 641-cycle frame | L9, aef9e5e (bench) |
 | checkpoint drain | 4096 `clk_ckpt` cycles | 4096 | L9, aef9e5e (bench) |
@@ -172,6 +172,10 @@ Closed:
 - The top's power is measured (244.49 mW on T13) and passes.
 
 Open, each with its figure in `signoff/pending`:
+
+- the subvolume time at bench seeds other than 1 (up to 546 cycles against
+  544): the seed reorders the beats of each request group, which the
+  interface allows, and the per-frame bound then holds only on average,
 
 - the top's timing: at global route on dc10cb9 and L10b's lanes (run T18)
   setup -405.9 ps, the checkpoint quarter into the window's capture
