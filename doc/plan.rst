@@ -323,6 +323,19 @@ share a cycle because a frame's replay precedes its live beats. The first replay
 read waits one cycle after the previous frame's last halo write, which is the
 extra cycle in the replay cost of YEADON-SSB interface.
 
+The macros' enable, write enable and row come from registers beside them, one
+copy for each group of four macros and a fifth for the row poison and column
+valid logic, 20 flops a copy with keep. The window works out the port that it
+would present in the next cycle from its next state, as it does for the beat
+selects, and offers two forms of it, one for a free stencil port slot and one
+for a full port. Each copy registers both forms and the port's full flag, and
+the flag picks one after the registers, so the macros see exactly the port of
+a combinational drive in every cycle. A single form would carry ``sten_ready``
+into the row decode. When the window drove the port directly, the path from
+``replay_phase_q`` through the row mux and four placement buffers to the macros
+missed setup by 91.0 ps at SS (run T19), because the macros take the row about
+50 ps before the window's registers are clocked and need 50 ps of setup.
+
 A column's valid bit is cleared by the write of its first halo beat and set by
 the write of its last. A memory-side reset clears it as well for the column of
 the open frame, at any plane, and for the column of every descriptor that the
@@ -341,8 +354,8 @@ enables of the port's data registers). The port therefore holds its beats in two
 slot registers with their flags and shows the head slot through a mux after the
 registers. The window loads whenever a slot is free, into the slot behind the
 head, and both are decided by flops. ``sten_ready`` thus only moves the head
-flop and the two valid flops, and a descriptor retires one cycle after its last
-beat is taken. The head flop has one copy per lane column, each selecting 256
+flop, the two valid flops and the halo port's full flags, and a descriptor
+retires one cycle after its last beat is taken. The head flop has one copy per lane column, each selecting 256
 data bits. The halo store registers the row of its last read and looks up the
 row's poison after the edge. A replay's beats all leave before the halo is
 written again, so the poison seen is the same.

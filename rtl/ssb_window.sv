@@ -22,9 +22,12 @@ module ssb_window (
   output logic          replay_invalid,
 
   // HALO STORE
-  output logic          halo_ce,
-  output logic          halo_we,
-  output logic [7:0]    halo_addr,
+  output logic          halo_port_full,  // ports of the next cycle from here on
+  output logic          halo_free_ce,
+  output logic          halo_free_we,
+  output logic [7:0]    halo_free_addr,
+  output logic          halo_full_ce,
+  output logic [7:0]    halo_full_addr,
   output logic [2047:0] halo_write_data,
   output logic          halo_write_poison,
   input  logic [2047:0] halo_read_data,
@@ -69,6 +72,7 @@ module ssb_window (
   // The buffer heads and the halo read data share one and-or per bit into the
   // beat, which also feeds the halo and staging writes.
   logic [7:0]    lane_present;
+  logic [7:0]    present_next;
   logic [2047:0] beat_data;
   logic [7:0]    head_poison;
   logic          port_free;  // a stencil port slot is empty
@@ -80,6 +84,7 @@ module ssb_window (
     logic [1:0]   count_q;
     logic [1:0]   count_held;
     logic [1:0]   count_taken;
+    logic [1:0]   count_next;
     logic         write_select_q;
     logic         read_select_q;
     logic         ready_q;
@@ -96,6 +101,16 @@ module ssb_window (
     assign count_held = count_q + {1'b0, push};
     assign count_taken = count_held - {1'b0, pop};
 
+    always_comb begin
+      if (reset_q || abort_q) begin
+        count_next = 2'd0;
+      end else begin
+        count_next = count_taken;
+      end
+    end
+
+    assign present_next[lane] = count_next != 2'd0;
+
     always_ff @(posedge clk) begin
       if (reset_q || abort_q) begin
         count_q <= 2'd0;
@@ -103,7 +118,7 @@ module ssb_window (
         read_select_q <= 1'b0;
         ready_q <= 1'b0;
       end else begin
-        count_q <= count_taken;
+        count_q <= count_next;
         write_select_q <= write_select_q ^ push;
         read_select_q <= read_select_q ^ pop;
         ready_q <= count_taken != 2'd2;
@@ -155,7 +170,7 @@ module ssb_window (
   logic       replay_checked_q;
   logic       replay_invalid_q;
   logic       replay_data_q;  // the halo macros show row replay_shown_q
-  logic [7:0] replay_next_q;
+  logic [7:0] replay_next_q;  // row to read
   logic [6:0] replay_shown_q;
   logic       stage_q;
   logic       staged_q;
@@ -164,6 +179,32 @@ module ssb_window (
   logic all_present;
   logic live_phase;
   logic load_end;
+  logic stage_next;
+  logic staged_next;
+  logic port_full_next;
+
+  // Window state that decides the halo port
+  typedef struct packed {
+    logic       live_phase;
+    logic       live_ready;  // every lane present and the beat's quarters staged
+    logic       dropping;
+    logic       column;
+    logic [8:0] live_index;
+    logic       replay_phase;
+    logic       replay_checked;
+    logic       replay_invalid;
+    logic       replay_data;
+    logic [7:0] replay_next;
+    logic [6:0] replay_shown;
+  } halo_state_t;
+
+  typedef struct packed {
+    logic       ce;
+    logic       we;
+    logic [7:0] addr;
+  } halo_port_t;
+
+  halo_state_t coming;  // state of the next cycle
 
   assign all_present = &lane_present;
   assign live_phase = frame_active_q & ~replay_phase_q;
@@ -198,8 +239,6 @@ module ssb_window (
     logic       halo_select;
     logic       replay_hold;
     logic       halo_read;
-    logic       halo_write;
-    logic [7:0] halo_addr;
     logic       snapshot_start;
     logic       snapshot_drop;
   } outcome_t;
@@ -259,14 +298,6 @@ module ssb_window (
     // read again, because the macro output is lost after an idle cycle.
     result.replay_hold = replay_data_q & ~result.load_halo;
     result.halo_read = replay_phase_q & ~dropping & ~replay_invalid_q & (result.replay_hold | ~replay_next_q[7]);
-    result.halo_write = result.load_live & (live_index_q[8:7] == 2'b11);
-    if (live_phase) begin
-      result.halo_addr = {frame_column_q, live_index_q[6:0]};
-    end else if (result.replay_hold) begin
-      result.halo_addr = {frame_column_q, replay_shown_q};
-    end else begin
-      result.halo_addr = {frame_column_q, replay_next_q[6:0]};
-    end
 
     result.snapshot_start = result.frame_start & frame_checkpoint & ~ckpt_down;
     result.snapshot_drop = (result.frame_start & frame_checkpoint & ckpt_down) | (stage_q & ckpt_down);
@@ -287,10 +318,8 @@ module ssb_window (
   always_ff @(posedge clk) begin
     if (reset_q) begin
       frame_open_q <= 1'b0;
-      frame_column_q <= 1'b0;
     end else if (result.frame_start) begin
       frame_open_q <= 1'b0;
-      frame_column_q <= frame_column;
     end else if (result.live_last || result.close_abort) begin
       frame_open_q <= 1'b0;
     end else if (result.load) begin
@@ -299,11 +328,8 @@ module ssb_window (
   end
 
   always_ff @(posedge clk) begin
-    if (reset_q || result.frame_start) begin
-      live_index_q <= 9'd0;
-    end else if (result.load_live) begin
-      live_index_q <= live_index_q + 9'd1;
-    end
+    frame_column_q <= coming.column;
+    live_index_q <= coming.live_index;
   end
 
   // HALO REPLAY
@@ -312,28 +338,12 @@ module ssb_window (
   assign replay_invalid = replay_phase_q & ~replay_checked_q & ~dropping & ~halo_column_valid[frame_column_q];
 
   always_ff @(posedge clk) begin
-    if (reset_q || result.frame_start) begin
-      replay_checked_q <= 1'b0;
-      replay_data_q <= 1'b0;
-      replay_next_q <= 8'd0;
-      replay_shown_q <= 7'd0;
-    end else begin
-      replay_data_q <= result.halo_read;
-      if (replay_phase_q && !replay_checked_q) begin
-        replay_checked_q <= 1'b1;
-      end
-      if (result.halo_read && !result.replay_hold) begin
-        replay_next_q <= replay_next_q + 8'd1;
-        replay_shown_q <= replay_next_q[6:0];
-      end else if (result.load_halo && replay_invalid_q) begin
-        replay_shown_q <= replay_shown_q + 7'd1;
-      end
-    end
+    replay_checked_q <= coming.replay_checked;
+    replay_data_q <= coming.replay_data;
+    replay_next_q <= coming.replay_next;
+    replay_shown_q <= coming.replay_shown;
   end
 
-  assign halo_ce = result.halo_read | result.halo_write;
-  assign halo_we = result.halo_write;
-  assign halo_addr = result.halo_addr;
   assign halo_write_data = beat_data;
   assign halo_write_poison = |head_poison;
 
@@ -392,25 +402,32 @@ module ssb_window (
   assign capture_data[255:0] = quarter_part_q[255:0] | quarter_part_q[767:512] | quarter_part_q[1279:1024] | quarter_part_q[1791:1536];
   assign capture_data[511:256] = quarter_part_q[511:256] | quarter_part_q[1023:768] | quarter_part_q[1535:1280] | quarter_part_q[2047:1792];
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (reset_q || abort_q || result.close_abort) begin
-      stage_q <= 1'b0;
+      stage_next = 1'b0;
     end else if (result.frame_start) begin
-      stage_q <= frame_checkpoint & ~ckpt_down;
+      stage_next = frame_checkpoint & ~ckpt_down;
     end else if (ckpt_down || result.live_last) begin
-      stage_q <= 1'b0;
+      stage_next = 1'b0;
+    end else begin
+      stage_next = stage_q;
+    end
+
+    if (reset_q || result.frame_start) begin
+      staged_next = 1'b0;
+    end else if (stage_valid) begin
+      staged_next = quarter_q == 2'd3;
+    end else if (result.load_live) begin
+      staged_next = 1'b0;
+    end else begin
+      staged_next = staged_q;
     end
   end
 
   always_ff @(posedge clk) begin
+    stage_q <= stage_next;
+    staged_q <= staged_next;
     quarter_q <= quarter_next;
-    if (reset_q || result.frame_start) begin
-      staged_q <= 1'b0;
-    end else if (stage_valid) begin
-      staged_q <= quarter_q == 2'd3;
-    end else if (result.load_live) begin
-      staged_q <= 1'b0;
-    end
   end
 
   // BEAT SELECTS
@@ -468,6 +485,22 @@ module ssb_window (
   assign head_load = second_valid_q ? sten_ready : result.load & (~sten_valid_q | sten_ready);
   assign second_load = result.load & sten_valid_q & ~sten_ready;
 
+  always_comb begin
+    if (reset_q) begin
+      port_full_next = 1'b0;
+    end else if (second_load) begin
+      port_full_next = 1'b1;
+    end else if (sten_ready) begin
+      port_full_next = 1'b0;
+    end else begin
+      port_full_next = second_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    second_valid_q <= port_full_next;
+  end
+
   for (genvar column = 0; column < 8; column++) begin : g_output
     logic         head_q;
     logic         slot0_clk;
@@ -512,7 +545,6 @@ module ssb_window (
   always_ff @(posedge clk) begin
     if (reset_q) begin
       sten_valid_q <= 1'b0;
-      second_valid_q <= 1'b0;
       flags_head_q <= 1'b0;
       slot0_flags_q <= '0;
       slot1_flags_q <= '0;
@@ -521,11 +553,6 @@ module ssb_window (
         sten_valid_q <= 1'b1;
       end else if (sten_ready) begin
         sten_valid_q <= 1'b0;
-      end
-      if (second_load) begin
-        second_valid_q <= 1'b1;
-      end else if (sten_ready) begin
-        second_valid_q <= 1'b0;
       end
       flags_head_q <= flags_head_q ^ taken;
       if (result.load && !tail) begin
@@ -550,6 +577,94 @@ module ssb_window (
   end
 
   assign frame_retire = retire_taken_q;
+
+  // HALO PORT
+  // The halo macros sit across the die from the window, so the store registers
+  // their enable, write enable and row beside them. The window works out what
+  // it would present in the next cycle from the next state, once for a free
+  // stencil port slot and once for a full port. The store registers the port's
+  // full flag too and picks between the two, so sten_ready reaches only a flop
+  // in each copy and never the row decode.
+  function automatic halo_port_t halo_port(halo_state_t state, logic slot_free);
+    logic load_live;
+    logic load_halo;
+    logic hold;
+    logic write;
+    halo_port_t port;
+
+    load_live = state.live_phase & state.live_ready & slot_free & ~state.dropping;
+    load_halo = state.replay_phase & state.replay_checked & (state.replay_invalid | state.replay_data) & slot_free & ~state.dropping;
+    hold = state.replay_data & ~load_halo;
+    write = load_live & (state.live_index[8:7] == 2'b11);
+    port.ce = write | (state.replay_phase & ~state.dropping & ~state.replay_invalid & (hold | ~state.replay_next[7]));
+    port.we = write;
+    if (state.live_phase) begin
+      port.addr = {state.column, state.live_index[6:0]};
+    end else if (hold) begin
+      port.addr = {state.column, state.replay_shown};
+    end else begin
+      port.addr = {state.column, state.replay_next[6:0]};
+    end
+    return port;
+  endfunction
+
+  always_comb begin
+    coming.live_phase = result.frame_active & ~result.replay_phase;
+    coming.live_ready = &present_next & (~stage_next | staged_next);
+    coming.dropping = dropping_next;
+    coming.replay_phase = result.replay_phase;
+    coming.replay_invalid = result.replay_invalid;
+
+    if (reset_q) begin
+      coming.column = 1'b0;
+    end else if (result.frame_start) begin
+      coming.column = frame_column;
+    end else begin
+      coming.column = frame_column_q;
+    end
+
+    if (reset_q || result.frame_start) begin
+      coming.live_index = 9'd0;
+    end else if (result.load_live) begin
+      coming.live_index = live_index_q + 9'd1;
+    end else begin
+      coming.live_index = live_index_q;
+    end
+
+    if (reset_q || result.frame_start) begin
+      coming.replay_checked = 1'b0;
+      coming.replay_data = 1'b0;
+      coming.replay_next = 8'd0;
+      coming.replay_shown = 7'd0;
+    end else begin
+      coming.replay_checked = replay_checked_q;
+      if (replay_phase_q && !replay_checked_q) begin
+        coming.replay_checked = 1'b1;
+      end
+      coming.replay_data = result.halo_read;
+      coming.replay_next = replay_next_q;
+      coming.replay_shown = replay_shown_q;
+      if (result.halo_read && !result.replay_hold) begin
+        coming.replay_next = replay_next_q + 8'd1;
+        coming.replay_shown = replay_next_q[6:0];
+      end else if (result.load_halo && replay_invalid_q) begin
+        coming.replay_shown = replay_shown_q + 7'd1;
+      end
+    end
+  end
+
+  halo_port_t free_port;
+  halo_port_t full_port;
+
+  assign free_port = halo_port(coming, 1'b1);
+  assign full_port = halo_port(coming, 1'b0);
+
+  assign halo_port_full = port_full_next;
+  assign halo_free_ce = free_port.ce;
+  assign halo_free_we = free_port.we;
+  assign halo_free_addr = free_port.addr;
+  assign halo_full_ce = full_port.ce;
+  assign halo_full_addr = full_port.addr;
 
   assign sten_valid = sten_valid_q & rst_core_n;
   assign sten_first = head_flags.first;

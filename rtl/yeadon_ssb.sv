@@ -658,9 +658,12 @@ module yeadon_ssb (
   );
 
   // WINDOW AND HALO STORE
-  logic          halo_ce;
-  logic          halo_we;
-  logic [7:0]    halo_addr;
+  logic          halo_port_full;
+  logic          halo_free_ce;
+  logic          halo_free_we;
+  logic [7:0]    halo_free_addr;
+  logic          halo_full_ce;
+  logic [7:0]    halo_full_addr;
   logic [2047:0] halo_write_data;
   logic          halo_write_poison;
   logic [2047:0] halo_read_data;
@@ -691,9 +694,12 @@ module yeadon_ssb (
     .frame_retire      (frame_retire),
     .frame_abort       (frame_abort),
     .replay_invalid    (replay_invalid),
-    .halo_ce           (halo_ce),
-    .halo_we           (halo_we),
-    .halo_addr         (halo_addr),
+    .halo_port_full    (halo_port_full),
+    .halo_free_ce      (halo_free_ce),
+    .halo_free_we      (halo_free_we),
+    .halo_free_addr    (halo_free_addr),
+    .halo_full_ce      (halo_full_ce),
+    .halo_full_addr    (halo_full_addr),
     .halo_write_data   (halo_write_data),
     .halo_write_poison (halo_write_poison),
     .halo_read_data    (halo_read_data),
@@ -721,9 +727,12 @@ module yeadon_ssb (
   ssb_halo_store u_halo_store (
     .clk          (top_clk_core),
     .rst_core_n   (core_rst_n),
-    .ce           (halo_ce),
-    .we           (halo_we),
-    .addr         (halo_addr),
+    .port_full    (halo_port_full),
+    .free_ce      (halo_free_ce),
+    .free_we      (halo_free_we),
+    .free_addr    (halo_free_addr),
+    .full_ce      (halo_full_ce),
+    .full_addr    (halo_full_addr),
     .column_clear (halo_clear),
     .write_data   (halo_write_data),
     .write_poison (halo_write_poison),
