@@ -424,3 +424,14 @@ Besides the records named in the table, this folder holds:
      - detailed route running
      - 4,919 hold buffers at SS and 4,378 at FF after the tree
      - ``top_T19.rst``
+   * - T20
+     - 7acece2 (halo store port from flops beside the banks)
+     - yeadon_ssb on L10b's lanes
+     - global route (trial, not routed)
+     - -108.5 at global route (SS alone)
+     - -3,574 (SS alone)
+     - -20.8 at global route (FF alone)
+     - 0
+     - not routed
+     - 3,636 hold buffers at SS and 5,391 at FF after the tree
+     - ``top_T19.rst``

@@ -373,3 +373,14 @@ Weaknesses that are known and not yet answered:
   corrected beats takes at least 131,070 core cycles, over the bench's
   watchdog and signoff's 40 s for all runs. A longer bench of its own
   (``[[extra_bench]]``) would test it; none is written yet.
+- CI times before b0a4a66: from a clean clone of 8b7354d with an empty HOME,
+  held to six cores, 44 minutes (55 minutes in sequence on 1232cd9), set by
+  the top's bench, whose builds ran one after another there; on 15 cores,
+  from a clean clone of 0f0a5c6 beside two other runs of about eight
+  threads, 25 minutes (1,518 s), with the lane's bench and coverage at 17
+  minutes and the lane's placement at 14. The groups of ``make ci``: on 15
+  cores the top's bench, coverage and mutants get nine, so that their three
+  Verilator builds overlap; the lane flow through placement, its floorplan
+  check and ``lane-early`` get one; the short checks, the lane's bench and
+  coverage, and then the top's synthesis and ``top-early`` (once the lane is
+  placed) get five.

@@ -133,3 +133,44 @@ routed ECO can be tried on a top with this RTL; the halo address needs the
 RTL change that run T20 tries.
 
 Not checked here: routing, DRC, signoff's own timing, the own checks.
+
+T20
+---
+
+T20 is main with the halo store's port from flops beside the banks (0209964,
+merged as 7acece2) from synthesis, four threads. The window computes the
+next cycle's chip enable, write enable and address, for a free and for a full
+stencil port, and each group of four banks (and the poison logic) registers
+both in a copy of its own, with the port-full flag picking after the flops.
+A scratch pin-trace comparison (a monitor bound into every bank, 30 bench
+runs of 13 tests, seeds 1 to 3) found the banks' ce_in, we_in, addr_in and
+wd_in identical in every cycle to those of ec37981, and reported the
+difference on an edited trace and on a copy with one group's address
+mutated, where the bench itself passed two of three runs.
+
+================================== ========================= =========================
+figure                             SS alone                  FF alone
+================================== ========================= =========================
+setup WNS                          -108.5 ps                 +121.1 ps
+setup TNS                          -3.6 ns                   0
+hold WNS                           -5.9 ps                   -20.8 ps
+clk_core, top / lanes' registers   482.4 / 491.8 ps          309.4 / 321.5 ps
+clk_mem, top / lanes' registers    483.3 / 505.5 ps          325.6 / 334.5 ps
+================================== ========================= =========================
+
+The halo address is off the worst list; the new port flops take -52.0 ps
+(``u_halo_store.g_port[3].free_ce_q``, next-state logic about twice as deep
+as the old address mux, then the wire to the group), against -98.6 ps at the
+banks in T19c. The worst path is now the window's part register:
+
+::
+
+   u_window.halo_select_q[1] -> u_window.quarter_part_q[315]       -108.5 ps
+     place24812/Y (BUFx10, fan-out 79)                        168.9 ps
+     _41940_/Y (AO32, the beat mux)                           114.5 ps
+     five buffers on about 400 um of wire to the part register  about 440 ps
+
+The placer puts lane column 1's part register between its beat mux and the
+checkpoint stage's write register at the east end, so the beat still
+crosses most of the top in front of it. The same path was -71.6 ps in T19 on
+another placement.

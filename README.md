@@ -82,25 +82,11 @@ The test command is `make ci`, which `.ci/run` calls. It runs:
 - the top's synthesis and `signoff run --early` on its netlist.
 
 `make ci` runs its steps in three groups side by side, each held to its own
-cores by `taskset` with the same count passed as `-j` or `NUM_CORES`. On 15
-cores the top's bench, coverage and mutants get nine, so that their three
-Verilator builds overlap; the lane flow through placement, its floorplan check
-and `lane-early` get one; the short checks, the lane's bench and coverage, and
-then the top's synthesis and `top-early` (once the lane is placed) get five.
-Each step writes build/ci/NAME.log, and the run ends with every step's result,
-wall and CPU time, and the end of each failed step's log. A step whose input
-failed is not run and counts as failed. From a clean clone of 8b7354d with this
-script and an empty HOME, held to six cores, `.ci/run` passed all eleven steps
-in 44 minutes (55 minutes in sequence on 1232cd9); the top's bench set that
-time, because its builds ran one after another there. On 15 cores, from a
-clean clone of 0f0a5c6 with an empty HOME (PATH kept) and beside two other
-runs of eight threads or so, it passed all eleven steps in 25 minutes (1,518
-s), set by the top's bench, coverage and mutants; the lane's bench and
-coverage took 17 minutes and the lane's placement 14. That is over the aim of
-20 minutes on a loaded machine. From a clean clone of b0a4a66 with an empty
-HOME and beside two runs of three and four threads, it passed all eleven
-steps in 20 minutes (1,200 s), again set by the top's bench, coverage and
-mutants.
+cores by `taskset`, and writes build/ci/NAME.log for each step with a summary
+of results and times at the end. From a clean clone of b0a4a66 with an empty
+HOME, beside two other runs, `.ci/run` passed all eleven steps in 20 minutes
+(1,200 s), set by the top's bench, coverage and mutants. Earlier CI times
+are in `runs/history.rst`.
 
 `make signoff` is the release run: it empties the build folder, takes the lane
 to GDS and writes its views (`make lane-views`), takes the top to GDS on those
