@@ -146,9 +146,11 @@ Closed:
   gate-level test), the stencil skid and checkpoint capture registers
   (7c83c23, setup paths of runs T11s and T13), the forwarded clocks
   (7de3a1f, design review R2-2), the stencil port slots and the checkpoint
-  quarter register (af82242, paths of run T15), and a core reset copy for
+  quarter register (af82242, paths of run T15), a core reset copy for
   each lane with the checkpoint port's load decision in groups (dc10cb9,
-  paths of run T16).
+  paths of run T16), the checkpoint quarter by lane column (2856ac8, run
+  T18) and the halo store's port from flops beside the banks (0209964, run
+  T19).
 - The lane with the forwarded clock, run L10b, ended `SIGNOFF PASS` with 28
   checks passed, gate-level simulation included, and its own checks pass 7
   of 7.
@@ -156,6 +158,10 @@ Closed:
   DRC and LVS in a whole signoff run, and the routed ECO stage took T13 to a
   clean route with the clock taps rebalanced (run T13e).
 - The top's power is measured (244.49 mW on T13) and passes.
+- The top's global-route judge times one corner a session (6b39197), and the
+  top's clk_mem registers, the reference of every fabric budget, follow the
+  lanes' clk_mem registers within 3 ps at FF and 15 ps at SS (T19c), where
+  they were 51 ps early at FF (T19).
 
 Open, each with its figure in `signoff/pending`:
 
@@ -163,13 +169,14 @@ Open, each with its figure in `signoff/pending`:
   544): the seed reorders the beats of each request group, which the
   interface allows, and the per-frame bound then holds only on average,
 
-- the top's timing: at global route on dc10cb9 and L10b's lanes (run T18)
-  setup -405.9 ps, the checkpoint quarter into the window's capture
-  register, whose select and quarter mux still cross the lane columns in
-  front of it; the fabric inputs' hold at FF, which the budgets' reference
-  (the top's own clk_mem registers) puts before the lanes' capture registers
-  (9,073 hold buffers in T16); hold and slew after the ECO (T13e), insertion
-  delay, skew and crossing offset,
+- the top's timing: at global route, judged one corner a session, T19c
+  (ec37981's RTL) reads setup -98.6 ps at SS, all of it the halo address,
+  and T20 (7acece2, the halo port from flops) -108.5 ps, the window's beat
+  into a lane column's part register across about 400 um of wire; hold
+  -35.5 ps (T19c) and -20.8 ps (T20) at FF on scan inputs before the routed
+  ECO; the fabric inputs pass at both corners since the top's clk_mem pads
+  follow the lanes' tree (7f37cfa); insertion delay, skew and crossing
+  offset are measured only on T13e,
 - the forwarded clocks' port timing, which the locked port budgets cannot
   express,
 - the top's IR drop on a routed top with the new grid, gate-level simulation
