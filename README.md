@@ -26,7 +26,7 @@ signoff in run L10b; the top has not.
 | replay cost | 129 cycles added | 641-cycle frame | L9, aef9e5e (bench) |
 | checkpoint drain | 4096 `clk_ckpt` cycles | 4096 | L9, aef9e5e (bench) |
 | coverage | 90% of lines and branches | top 99.6% and 99.1%; lane 100% and 100% | T11s, dd84938; 0ecb117 |
-| mutants | 26 of 30, 14 of 20 in control | top 27 and 19 (new draw of dc10cb9's RTL; new survivor 14, a lane's core reset copy stuck at 1, without a test yet); lane 28 and 19 | b0a4a66 (CI); 0ecb117 |
+| mutants | 26 of 30, 14 of 20 in control | top 27 and 19 (survivors 6, 13, 14 and control 100, each without a port-level test, reasons in `runs/history.rst`); lane 28 and 19 | 7acece2; 0ecb117 |
 | setup and hold, SS and FF, both modes | no violation | lane setup +10.2 ps, hold +11.2 ps (L10b); top setup -90.7 ps at SS, hold -98.1 ps at FF (partial signoff) | L10b, fd377fd; T13, 0b3476c |
 | top placed WNS | within 5% of 0.941 ns (-47 ps) | -11.9 ps | T4p, de9869a |
 | lane utilization | 56% | 55.1% | L10b, fd377fd |
