@@ -416,12 +416,12 @@ Besides the records named in the table, this folder holds:
    * - T19c
      - 7f37cfa (the top's clk_mem pads BUFx16f_SL) on T19's placement
      - yeadon_ssb on L10b's lanes
-     - global route; detailed route started
+     - detailed route (no ECO, no signoff)
      - -98.6 at global route (SS alone)
      - -2,409 (SS alone)
      - -35.5 at global route (FF alone)
      - 0
-     - detailed route running
+     - 0 in the router's check (3 h 37 min)
      - 4,919 hold buffers at SS and 4,378 at FF after the tree
      - ``top_T19.rst``
    * - T20

@@ -174,3 +174,20 @@ The placer puts lane column 1's part register between its beat mux and the
 checkpoint stage's write register at the east end, so the beat still
 crosses most of the top in front of it. The same path was -71.6 ps in T19 on
 another placement.
+
+T19c routed
+-----------
+
+T19c's detailed route (nine threads, beside other runs) took 3 hours 37
+minutes and ended with no violation in the router's own check. The passes
+went 32,103, 4,129 and 2,452 violations, then down to none, more than T13
+(21,852, 2,429 and 1,269 in its first three passes), because more tree nets
+carry the wide rule since b3804ce. Nothing after the route has run: no
+extraction, no routed ECO, no signoff, no own check. The routed database is
+``5_route.odb`` in the run's folder, for the routed ECO stage
+(``make top-eco``).
+
+.. image:: yeadon_ssb_T19c.png
+
+The routed top of T19c: the lanes in the row at the south, the halo and
+staging SRAMs above them, cells coloured by unit.
