@@ -51,9 +51,12 @@ keep_or_empty() {
   echo "$hash" > "$stamp"
 }
 
-common=(rtl designs flow/common.mk flow/flow.mk flow/scripts)
-lane_flow=$(inputs_hash "${common[@]}" constraints/ssb_lane flow/ssb_lane)
-top_flow=$(inputs_hash "${common[@]}" constraints/yeadon_ssb flow/yeadon_ssb \
+# The lane's flow reads only the RTL that rtl/ssb_lane.f lists, so a change
+# to the top's own RTL keeps the lane.
+common=(flow/common.mk flow/flow.mk flow/scripts)
+lane_rtl=(rtl/ssb_lane.f $(grep -v '^\s*//' rtl/ssb_lane.f))
+lane_flow=$(inputs_hash "${common[@]}" "${lane_rtl[@]}" constraints/ssb_lane flow/ssb_lane)
+top_flow=$(inputs_hash "${common[@]}" rtl constraints/yeadon_ssb flow/yeadon_ssb \
   ":!flow/yeadon_ssb/eco_top.tcl" ":!flow/scripts/eco_procs.tcl" ":!flow/scripts/eco_lane.tcl")$lane_flow
 top_eco=$(inputs_hash flow/yeadon_ssb/eco_top.tcl flow/scripts/eco_procs.tcl)$top_flow
 mkdir -p build/flow
