@@ -310,9 +310,11 @@ Each lane's line enters a two-entry input buffer at the top. When all eight
 buffers hold a line and the stencil port has a free slot, the window loads the
 2048-bit beat into that slot and pops the buffers. The beat is an
 and-or of the buffer heads and the halo read data, with its live and halo
-selects decoded a cycle early into one flop per lane column, so that no select
-crosses the die or drives more than 256 bits. Yosys merges flops with equal
-inputs into one, so these flops carry keep. A replay
+selects decoded a cycle early into one flop per 64-bit slice of a lane column,
+and the buffer's read select copied once per slice, so that no select crosses
+the die or drives more than 64 bits (run T20 had a fan-out of 79 behind one
+buffer on a column's halo select). Yosys merges flops with equal inputs into
+one, so these flops carry keep. A replay
 first sends the 128 halo beats of its column, read from the halo store one per
 cycle. The halo store is 16 ``fakeram_256x128`` macros behind ``ssb_plane_ram``:
 macro ``i`` holds bits ``128i`` to ``128i+127`` of a beat, and row
@@ -379,16 +381,22 @@ while the window holds the beat in the input buffers. Each lane column gates
 its own line with its own copy of the quarter select and registers the result
 in place (``g_quarter[k]`` in the window, 256 flops and one clock gate per
 column). The select copies are decoded from the next quarter and carry keep.
-The staging side captures the quarter's row, valid and poison on the same edge,
-and the write register beside the macros takes the OR of the four column
-registers of each bit on the next edge, so only flops drive the wires across
-the top. One register could not span the path (run T11s missed setup by
-164.7 ps at SS from an input buffer's read select into the write register).
-Neither could a capture register at the staging side, behind the quarter mux
-and two wire hops (run T15, 190.6 ps), nor a single capture register in the
-window after the quarter mux, which the placer put beside the staging macros
-with the select fan-out and the mux wires across the lane columns still in
-front of it (run T18, 389.9 ps at SS). Both sets of capture clock gates take
+The staging side captures the quarter's row, valid and poison on the same edge.
+A relay register (512 bits, one clock gate) takes the OR of the four column
+registers of each bit on the next edge, and the write register beside the
+macros takes the relay on the edge after, so the wire across the top is split
+over two flop-to-flop cycles. The part registers are expected beside their
+columns' input buffers, and the relay register between the lane columns and
+the staging macros. One register could not span the path (run T11s missed
+setup by 164.7 ps at SS from an input buffer's read select into the write
+register). Neither could a capture register at the staging side, behind the
+quarter mux and two wire hops (run T15, 190.6 ps), nor a single capture
+register in the window after the quarter mux, which the placer put beside the
+staging macros with the select fan-out and the mux wires across the lane
+columns still in front of it (run T18, 389.9 ps at SS). With the OR of the
+part registers feeding the write register directly, the placer put column 1's
+part register about 250 um east of its beat logic, and the beat still crossed
+most of the top in front of it (run T20, 108.5 ps at SS). Both sets of capture clock gates take
 their enables from flops (a checkpointed beat waiting in the live phase and, at
 the staging side, room in the FIFO on the edge before, with one row of slack),
 because the quarter's valid comes through the lane columns too late for a gate
@@ -405,11 +413,15 @@ three ``clk_core`` flops it reads (``g_port_group[k]`` in the stage). The copies
 take the originals' next state and carry keep, as do the originals, so every
 group loads on the same edges.
 
-The row pointers count a quarter when it is taken, and a row read waits in the
-cycle after a take, so a read never meets the write two cycles later on the
-single port or reads a row before it lands. The drain needs its next row read
-in the first cycle after the hold register is freed, so no quarter is taken
-while the drain owes the second half of the hold row.
+A quarter reaches the macros three cycles after it is taken, and the row
+pointers count it when it is taken. A row read never starts in the second
+cycle after a take, where it would meet the write on the single port, and
+starts in the first only for a row older than the one just taken, which has
+not landed. Waiting in both cycles after every take would starve the drain
+while the window takes quarters back to back. The drain needs its next row
+read in the first cycle after the hold register is freed, so no quarter is
+taken while the drain owes the second half of the hold row. That keeps takes
+out of the four core cycles before the read, which covers both waits.
 
 Clocks and modes
 ----------------

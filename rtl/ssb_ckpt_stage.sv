@@ -81,10 +81,15 @@ module ssb_ckpt_stage (
   logic         start_q;  // snapshot_start, one cycle late
   logic [26:0]  start_base_q;
 
-  // Quarter taken from the window, two cycles ahead of the macros
+  // Quarter taken from the window, three cycles ahead of the macros
   logic         capture_valid_q;
   logic [7:0]   capture_addr_q;
   logic         capture_poison_q;
+
+  // Relay register, two cycles ahead of the macros
+  logic         relay_valid_q;
+  logic [7:0]   relay_addr_q;
+  logic [511:0] relay_data_q;
 
   // Staging write, one cycle ahead of the macros
   logic         write_valid_q;
@@ -97,14 +102,20 @@ module ssb_ckpt_stage (
   assign flush = reset_q | ckpt_down_q;
 
   // Rows are read while the memory side is up and the hold register will be
-  // free. A quarter reaches the macros two cycles after it is taken, so the
-  // read waits in the cycle after a take, which also keeps it off a row that
-  // has not landed. The drain has no slack for that wait when the hold register
-  // frees up, so no quarter is taken while the drain owes the second half of
-  // the hold row, which a clk_ckpt edge may take. A beat reserves its four rows
-  // with its first quarter.
+  // free. A quarter reaches the macros three cycles after it is taken. A read
+  // never starts in the second cycle after a take, where it would meet the
+  // write on the single port, and starts in the first only when it fetches an
+  // older row than the one just taken, which has not landed. Waiting in both
+  // cycles after every take would starve the drain while the window takes
+  // quarters back to back. The drain has no slack for a wait when the hold
+  // register frees up, so no quarter is taken while the drain owes the second
+  // half of the hold row, which a clk_ckpt edge may take. A beat reserves its
+  // four rows with its first quarter.
+  logic capture_row_due;
+
+  assign capture_row_due = capture_valid_q & (capture_addr_q == read_row_q[7:0]);
   assign second_half_due = hold_full_q & ~consumed & drain_half_q;
-  assign read_next = (used != 9'd0) & (~hold_full_q | consumed) & ~read_now_q & ~fill_q & ~capture_valid_q & ~mem_abort_q & ~flush;
+  assign read_next = (used != 9'd0) & (~hold_full_q | consumed) & ~read_now_q & ~fill_q & ~capture_row_due & ~relay_valid_q & ~mem_abort_q & ~flush;
   assign stage_ready = ~second_half_due & ~flush & ~mem_abort_q & ((write_row_q[1:0] != 2'd0) | (used <= 9'd252));
 
   assign draining = draining_q | (read_now_q & (read_row_q == open_row_q));
@@ -214,10 +225,10 @@ module ssb_ckpt_stage (
   // CAPTURE REGISTER
   // Takes the row and the poison of the quarter in the cycle the window offers
   // it. The window registers the quarter's data on the same edge in each lane
-  // column, so the write register beside the macros is loaded on the next edge
-  // through one OR of four flops per bit. A write still in flight when its
-  // snapshot is aborted lands in a row that the row pointers have already given
-  // up, so it is not cancelled.
+  // column, and the relay register takes the OR of the four column registers of
+  // each bit on the next edge. The write register beside the macros follows one
+  // edge later. A write still in flight when its snapshot is aborted lands in a
+  // row that the row pointers have already given up, so it is not cancelled.
   logic capture_clk;
 
   always_ff @(posedge clk_core) begin
@@ -256,6 +267,31 @@ module ssb_ckpt_stage (
     capture_poison_q <= stage_poison;
   end
 
+  // RELAY REGISTER
+  // Splits the wire from the lane columns to the macros over two cycles, so
+  // that the window's part registers can sit by their columns.
+  logic relay_clk;
+
+  always_ff @(posedge clk_core) begin
+    if (flush) begin
+      relay_valid_q <= 1'b0;
+    end else begin
+      relay_valid_q <= capture_valid_q;
+    end
+  end
+
+  ssb_clock_gate u_relay_gate (
+    .clk         (clk_core),
+    .enable      (capture_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (relay_clk)
+  );
+
+  always_ff @(posedge relay_clk) begin
+    relay_addr_q <= capture_addr_q;
+    relay_data_q <= capture_data;
+  end
+
   // WRITE REGISTER
   logic write_clk;
 
@@ -263,20 +299,20 @@ module ssb_ckpt_stage (
     if (flush) begin
       write_valid_q <= 1'b0;
     end else begin
-      write_valid_q <= capture_valid_q;
+      write_valid_q <= relay_valid_q;
     end
   end
 
   ssb_clock_gate u_write_gate (
     .clk         (clk_core),
-    .enable      (capture_valid_q),
+    .enable      (relay_valid_q),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
 
   always_ff @(posedge write_clk) begin
-    write_addr_q <= capture_addr_q;
-    write_data_q <= capture_data;
+    write_addr_q <= relay_addr_q;
+    write_data_q <= relay_data_q;
   end
 
   // MACROS

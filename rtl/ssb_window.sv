@@ -77,8 +77,8 @@ module ssb_window (
   logic [7:0]    head_poison;
   logic          port_free;  // a stencil port slot is empty
   logic          pop;
-  logic [7:0]    live_select_q;  // one copy per lane column
-  logic [7:0]    halo_select_q;
+  logic [31:0]   live_select_q;  // one copy per 64-bit slice
+  logic [31:0]   halo_select_q;
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_buffer
     logic [1:0]   count_q;
@@ -87,6 +87,7 @@ module ssb_window (
     logic [1:0]   count_next;
     logic         write_select_q;
     logic         read_select_q;
+    logic [3:0]   slice_read_q;  // copies of read_select_q for the beat mux
     logic         ready_q;
     logic         push;
     logic         entry0_clk;
@@ -94,8 +95,6 @@ module ssb_window (
     logic [256:0] entry0_q;  // {poison, line}
     logic [256:0] entry1_q;
     logic [255:0] line_value;
-    logic         select0;
-    logic         select1;
 
     assign push = line_valid[lane] & ready_q;
     assign count_held = count_q + {1'b0, push};
@@ -122,6 +121,15 @@ module ssb_window (
         write_select_q <= write_select_q ^ push;
         read_select_q <= read_select_q ^ pop;
         ready_q <= count_taken != 2'd2;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset_q || abort_q) begin
+        slice_read_q <= 4'd0;
+      end else begin
+        slice_read_q <= slice_read_q ^ {4{pop}};
       end
     end
 
@@ -153,9 +161,19 @@ module ssb_window (
       entry1_q <= {line_poison[lane], line_value};
     end
 
-    assign select0 = live_select_q[lane] & ~read_select_q;
-    assign select1 = live_select_q[lane] & read_select_q;
-    assign beat_data[256*lane +: 256] = ({256{select0}} & entry0_q[255:0]) | ({256{select1}} & entry1_q[255:0]) | ({256{halo_select_q[lane]}} & halo_read_data[256*lane +: 256]);
+    for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+      logic live;
+      logic halo;
+      logic select0;
+      logic select1;
+
+      assign live = live_select_q[4*lane + slice];
+      assign halo = halo_select_q[4*lane + slice];
+      assign select0 = live & ~slice_read_q[slice];
+      assign select1 = live & slice_read_q[slice];
+      assign beat_data[256*lane + 64*slice +: 64] = ({64{select0}} & entry0_q[64*slice +: 64]) | ({64{select1}} & entry1_q[64*slice +: 64]) | ({64{halo}} & halo_read_data[256*lane + 64*slice +: 64]);
+    end
+
     assign head_poison[lane] = read_select_q ? entry1_q[256] : entry0_q[256];
     assign lane_present[lane] = count_q != 2'd0;
     assign line_ready[lane] = ready_q;
@@ -372,8 +390,8 @@ module ssb_window (
 
   // QUARTER PARTS
   // Each lane column gates its own line with its own copy of the quarter
-  // select and registers it in place, so only the OR of four flops crosses the
-  // top to the staging write register. The select copies are decoded from the
+  // select and registers it in place, so only the OR of four flops reaches the
+  // staging side's relay register. The select copies are decoded from the
   // next quarter and carry keep, like the beat selects. The gates open whenever
   // a quarter may be taken, which covers every take, and the staging side reads
   // the parts only in the cycle after a take.
@@ -431,15 +449,16 @@ module ssb_window (
   end
 
   // BEAT SELECTS
-  // Decoded from the next state and kept as one flop per lane column, so no
-  // select drives more than 256 data bits. Yosys merges flops with equal inputs
-  // into one, so the blocks carry keep. An abort beat and an invalid replay
-  // carry zero data, and so does the end beat after a core reset.
-  for (genvar column = 0; column < 8; column++) begin : g_select
+  // Decoded from the next state and kept as one flop per 64-bit slice of a
+  // lane column, so no select drives more than 64 data bits. The input buffers
+  // copy their read select per slice in the same way. Yosys merges flops with
+  // equal inputs into one, so the blocks carry keep. An abort beat and an
+  // invalid replay carry zero data, and so does the end beat after a core reset.
+  for (genvar slice = 0; slice < 32; slice++) begin : g_select
     (* keep *)
     always_ff @(posedge clk) begin
-      live_select_q[column] <= result.live_select;
-      halo_select_q[column] <= result.halo_select;
+      live_select_q[slice] <= result.live_select;
+      halo_select_q[slice] <= result.halo_select;
     end
   end
 
