@@ -37,6 +37,11 @@ bench-lane:
 workload-seeds:
 	bash tests/workload_seeds/run.sh
 
+# Every lane's corrected-error count past 65,535 beats, outside CI
+.PHONY: sec-saturation
+sec-saturation:
+	bash tests/sec_saturation/run.sh
+
 # RELEASE RUN
 
 signoff:

@@ -358,7 +358,7 @@ Weaknesses that are known and not yet answered:
   against the specification as written, and it stays open; no RTL change
   was found that removes it without holding frames back.
 - Survivors of the top's mutant draw on ec37981 (27 of 30, control 19 of 20),
-  each looked at for a port-level test, none written:
+  each looked at for a port-level test, which only control 100 has:
   6, ``u_apb_bridge.prdata[27]`` stuck at 1 on the register's hold input,
   wrong only in the pclk cycles after ``pready``, where the interface leaves
   ``prdata`` undefined (the bench's reads of ID, whose bit 27 is 0, pass on
@@ -368,11 +368,37 @@ Weaknesses that are known and not yet answered:
   comes only from a request that follows the lane's accepted width table
   (a hand-made copy passes the workload run at 544 cycles);
   14, lane 6's core reset copy, as above;
-  control 100, ``stat_sec_count`` no longer saturating, a real miss of the
-  bench: the interface says the counter saturates, and reaching 65,535
-  corrected beats takes at least 131,070 core cycles, over the bench's
-  watchdog and signoff's 40 s for all runs. A longer bench of its own
-  (``[[extra_bench]]``) would test it; none is written yet.
+  control 100, ``stat_sec_count`` no longer saturating: the interface says
+  the counter saturates, and reaching 65,535 corrected beats takes at least
+  131,070 core cycles, over the watchdog of signoff's bench runs and their
+  40 s, so signoff's draw still counts it as a survivor. The bench's
+  ``sec_saturation`` test covers it outside CI (``make sec-saturation``,
+  ``tests/sec_saturation/run.sh``, which builds the bench, runs the test
+  with its own watchdog of 180,000 core cycles and fails on an error, a
+  missing verdict or figure, or a time-out). It pushes one W = 16 stream
+  256 times at the same base, with one corrected word in every beat of
+  every lane, so each lane receives 69,632 corrected beats. LANE_SEC of
+  every lane is read every 16 frames and then every 2 frames, and a read
+  below the one before it fails. The count must be exactly 65,280 after
+  240 frames and 65,535 at the end, with the bench's frame, data, STATUS,
+  DONE_COUNT, IRQ_STATUS and other counter checks. On daddfc9's RTL it
+  passes in 145,310 core cycles, 27 s of simulation after a 1,038 s
+  Verilator build (21 s and 974 s in an earlier build of the same test).
+  A scratch copy of that RTL with the saturation condition removed (not
+  committed) fails at its first read past the wrap, where LANE_SEC(0)
+  reads 78 after 65,289, and every lane ends at 4,096 (23 s of
+  simulation). The other twelve tests, run from the earlier build, pass
+  with their figures unchanged (544, 12, 641 and 4096 cycles), in 24 s
+  together. In a scratch copy of the top's signoff configuration with
+  the test as an ``[[extra_bench]]`` (``signoff run --only
+  design,mutants -j 3``, not committed), each of its eight runs took 35 s
+  to 43 s, mutant 100 (in ``u_lane_4.u_status``) was caught by it with
+  LANE_SEC(4) reading 203 after 65,412, and the control draw read 20 of
+  20. The whole mutant check took 3,109 s there, with a second bench
+  build of about 16 minutes. The test is not in the committed
+  configuration, because one run of it takes about as long as the 40 s
+  that signoff allows for all bench runs together, the extra build would
+  lengthen CI, and an extra bench does not count at a release.
 - CI times before b0a4a66: from a clean clone of 8b7354d with an empty HOME,
   held to six cores, 44 minutes (55 minutes in sequence on 1232cd9), set by
   the top's bench, whose builds ran one after another there; on 15 cores,

@@ -1300,12 +1300,16 @@ module ssb_tb;
     reg_check(REG_DONE_COUNT, 32'(done_expected & 16'hFFFF), "DONE_COUNT");
   endtask
 
+  function automatic int saturated(int count);
+    return (count > 65535) ? 65535 : count;
+  endfunction
+
   task automatic check_lane_counters();
 
     for (int k = 0; k < lane_total; k++) begin
-      reg_check(REG_LANE + 12'(16 * k), 32'(sec_expected[k]), $sformatf("LANE_SEC(%0d)", k));
-      reg_check(REG_LANE + 12'(16 * k + 4), 32'(ded_expected[k]), $sformatf("LANE_DED(%0d)", k));
-      reg_check(REG_LANE + 12'(16 * k + 8), 32'(drop_expected[k]), $sformatf("LANE_DROP(%0d)", k));
+      reg_check(REG_LANE + 12'(16 * k), 32'(saturated(sec_expected[k])), $sformatf("LANE_SEC(%0d)", k));
+      reg_check(REG_LANE + 12'(16 * k + 4), 32'(saturated(ded_expected[k])), $sformatf("LANE_DED(%0d)", k));
+      reg_check(REG_LANE + 12'(16 * k + 8), 32'(saturated(drop_expected[k])), $sformatf("LANE_DROP(%0d)", k));
       reg_check(REG_LANE + 12'(16 * k + 12), 32'(ded_address_expected[k]), $sformatf("LANE_DED_ADDR(%0d)", k));
     end
   endtask
@@ -1470,16 +1474,20 @@ module ssb_tb;
       "reset_apb":    test_reset_apb();
       "protocol":     test_protocol();
       "counterexamples": test_counterexamples();
+      "sec_saturation": test_sec_saturation();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
 
   // WATCHDOG
+  // The saturation test streams about 140,000 clk_core cycles of beats, outside signoff's bench runs.
   initial begin
+    int limit;
     wait (settings_ready);
-    #(60000.0 * period_ns);
-    fail($sformatf("watchdog: %s still running after 60000 clk_core cycles", test_name));
+    limit = (test_name == "sec_saturation") ? 180000 : 60000;
+    #(real'(limit) * period_ns);
+    fail($sformatf("watchdog: %s still running after %0d clk_core cycles", test_name, limit));
     $display("BENCH FAIL: watchdog");
     $finish;
   end

@@ -305,6 +305,73 @@
     check_idle();
   endtask
 
+  // CORRECTED-ERROR COUNT PAST ITS LIMIT
+  // One W = 16 stream is pushed again and again at the same base, and every beat of it carries one corrected
+  // word, so each frame adds 272 to every lane's LANE_SEC. A count that wraps shows as a read below the last.
+  localparam int SEC_LIMIT = 65535;
+  localparam int SEC_FRAMES_PAST = 16;
+  int sec_last_read [LANES];
+
+  task automatic read_sec_counts();
+    logic [31:0] data;
+    for (int k = 0; k < lane_total; k++) begin
+      reg_read(REG_LANE + 12'(16 * k), data);
+      if (data < 32'(sec_last_read[k]) || data > 32'(saturated(sec_expected[k])))
+        fail($sformatf("LANE_SEC(%0d) reads %0d after %0d, with %0d corrected beats delivered", k, data,
+                       sec_last_read[k], sec_expected[k]));
+      sec_last_read[k] = int'(data);
+    end
+  endtask
+
+  task automatic push_stream(Descriptor stream, int count, int read_every);
+    for (int i = 0; i < count; i++) begin
+      if (shadow_ctrl == 0 && i == 4) enable();
+      if (shadow_ctrl == 0) push_expect(stream);
+      else push_when_room(stream);
+      if (i % read_every == read_every - 1) read_sec_counts();
+    end
+    if (shadow_ctrl == 0) enable();
+  endtask
+
+  task automatic test_sec_saturation();
+    Descriptor stream;
+    int rows, below;
+    logic [31:0] data, first_lane;
+    stream = make_descriptor(0, 0, 0, 0, 16);
+    rows = 2 * stream.request_count;
+    for (int k = 0; k < lane_total; k++)
+      for (int r = 0; r < rows; r++) stream.fault_row(k, r, (r + k) % 4, (7 * r + 9 * k) % 72);
+    stream.compute_poison();
+    for (int k = 0; k < lane_total; k++)
+      for (int r = 0; r < rows; r++)
+        if (beat_outcome(k, stream.base + 26'(r / 2), r[0]) != ECC_CORRECTED)
+          fail($sformatf("bench: fab%0d row %0d of the stream is not a corrected beat", k, r));
+    foreach (sec_last_read[k]) sec_last_read[k] = 0;
+
+    // Just short of the limit the count is still exact.
+    below = SEC_LIMIT / rows;
+    push_stream(stream, below, 16);
+    wait_idle();
+    check_lane_counters();
+    check_irq();
+
+    // Past the limit
+    push_stream(stream, SEC_FRAMES_PAST, 2);
+    wait_idle();
+    for (int k = 0; k < lane_total; k++) begin
+      if (sec_expected[k] <= SEC_LIMIT + rows)
+        fail($sformatf("bench: fab%0d delivered only %0d corrected beats", k, sec_expected[k]));
+      reg_read(REG_LANE + 12'(16 * k), data);
+      if (k == 0) first_lane = data;
+      if (data !== 32'(SEC_LIMIT))
+        fail($sformatf("LANE_SEC(%0d) reads %0d after %0d corrected beats, the counter saturates at %0d", k, data,
+                       sec_expected[k], SEC_LIMIT));
+    end
+    note($sformatf("%0d frames, %0d corrected beats a lane, LANE_SEC(0) reads %0d", frames_retired, sec_expected[0],
+                   first_lane));
+    check_idle();
+  endtask
+
   // QUEUE FULL OR IDLE AT A LAP BOUNDARY
   // The completion pointer must stop at the first row of the next slot to allocate, where the rows still
   // carry written bits of the lap before. Every line is checked against its own data, so a row read twice or

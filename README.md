@@ -26,7 +26,7 @@ signoff in run L10b; the top has not.
 | replay cost | 129 cycles added | 641-cycle frame | L9, aef9e5e (bench) |
 | checkpoint drain | 4096 `clk_ckpt` cycles | 4096 | L9, aef9e5e (bench) |
 | coverage | 90% of lines and branches | top 99.6% and 99.1%; lane 100% and 100% | T11s, dd84938; 0ecb117 |
-| mutants | 26 of 30, 14 of 20 in control | top 27 and 19 (survivors 6, 13, 14 and control 100, each without a port-level test, reasons in `runs/history.rst`); lane 28 and 19 | 7acece2; 0ecb117 |
+| mutants | 26 of 30, 14 of 20 in control | top 27 and 19 (survivors 6, 13 and 14 without a port-level test, and control 100, which `make sec-saturation` catches outside signoff; reasons in `runs/history.rst`); lane 28 and 19 | 7acece2; 0ecb117 |
 | setup and hold, SS and FF, both modes | no violation | lane setup +10.2 ps, hold +11.2 ps (L10b); top setup -90.7 ps at SS, hold -98.1 ps at FF (partial signoff) | L10b, fd377fd; T13, 0b3476c |
 | top placed WNS | within 5% of 0.941 ns (-47 ps) | -11.9 ps | T4p, de9869a |
 | lane utilization | 56% | 55.1% | L10b, fd377fd |
@@ -115,8 +115,10 @@ Other targets: `make model` (Murphi, outside CI), `make bench`,
 `make lane-report` (placed slack and counts), `make lane-clock-report`
 (insertion, skew and crossing offset of the lane's trees, one corner a
 session), `make assertions` (each of the RTL's four concurrent assertions
-stopping its bench test on a one-line mutant, about 40 minutes, outside CI)
-and `tests/tracker_rate/run.sh` (the workload at other tracker sizes).
+stopping its bench test on a one-line mutant, about 40 minutes, outside CI),
+`make sec-saturation` (every lane's LANE_SEC past 65,535 corrected beats,
+about 20 minutes with its build, outside CI) and `tests/tracker_rate/run.sh`
+(the workload at other tracker sizes).
 
 `make handoff` writes into build/handoff what the level above receives: both
 levels' GDS and netlists, the lane's LEF, Liberty and SPEF of both levels at
@@ -197,7 +199,7 @@ Known weaknesses that are not on that list are at the end of
 | `model/` | Python reference model and the Murphi models of the lane protocol |
 | `tests/cases/` | vectors that the reference model writes for the bench, with their generator |
 | `tests/fourstate/`, `tests/reset_start/` | four-state reset check and the clock unit's resets from forced power-up states, in Icarus |
-| `tests/assertions/`, `tests/own/`, `tests/tracker_rate/` | assertion mutants, the own checks' bad inputs, the workload at other tracker sizes |
+| `tests/assertions/`, `tests/own/`, `tests/tracker_rate/`, `tests/sec_saturation/` | assertion mutants, the own checks' bad inputs, the workload at other tracker sizes, the corrected-error count past its limit |
 | `constraints/` | SDC by level, mode, clock and interface |
 | `flow/` | OpenROAD-flow-scripts configuration and hooks: floorplan, pins, power grid, scan |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
