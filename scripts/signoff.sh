@@ -23,6 +23,7 @@ step() {
     failed=$((failed + 1))
     failures+=("$name")
     echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    return 1
   fi
 }
 
@@ -39,14 +40,19 @@ inputs_hash() {
   git ls-files -z -- "$@" | sort -z | xargs -0 sha256sum | sha256sum | cut -d' ' -f1
 }
 
+# Every kept file gets the same date, because make rebuilds a result whose
+# input is newer by even a nanosecond.
+resume_date=$(date +%s)
+
 keep_or_empty() {
-  local folder=$1 stamp=$2 hash=$3
-  if [ "${RESUME:-0}" = 1 ] && [ -d "$folder" ] && [ "$(cat "$stamp" 2>/dev/null)" = "$hash" ]; then
-    echo "resume: $folder kept"
-    find "$folder" -exec touch {} +
+  local stamp=$1 hash=$2
+  shift 2
+  if [ "${RESUME:-0}" = 1 ] && [ -d "$1" ] && [ "$(cat "$stamp" 2>/dev/null)" = "$hash" ]; then
+    echo "resume: $* kept"
+    find "$@" -exec touch -d "@$resume_date" {} +
   else
-    echo "resume: $folder emptied"
-    rm -rf "$folder"
+    echo "resume: $* emptied"
+    rm -rf "$@"
   fi
   echo "$hash" > "$stamp"
 }
@@ -60,9 +66,10 @@ top_flow=$(inputs_hash "${common[@]}" rtl constraints/yeadon_ssb flow/yeadon_ssb
   ":!flow/yeadon_ssb/eco_top.tcl" ":!flow/scripts/eco_procs.tcl" ":!flow/scripts/eco_lane.tcl")$lane_flow
 top_eco=$(inputs_hash flow/yeadon_ssb/eco_top.tcl flow/scripts/eco_procs.tcl)$top_flow
 mkdir -p build/flow
-keep_or_empty build/flow/ssb_lane build/flow/ssb_lane.inputs "$lane_flow"
-keep_or_empty build/flow/yeadon_ssb build/flow/yeadon_ssb.inputs "$top_flow"
-keep_or_empty build/flow/yeadon_ssb/results/asap7/yeadon_ssb/eco build/flow/yeadon_ssb.eco.inputs "$top_eco"
+keep_or_empty build/flow/ssb_lane.inputs "$lane_flow" build/flow/ssb_lane
+keep_or_empty build/flow/yeadon_ssb.inputs "$top_flow" build/flow/yeadon_ssb
+keep_or_empty build/flow/yeadon_ssb.eco.inputs "$top_eco" \
+  build/flow/yeadon_ssb/{results,reports,logs}/asap7/yeadon_ssb/eco
 
 # LANE, THEN THE TOP ON THE LANE'S ROUTED VIEWS
 # Each level ends with its routed ECO (lane-eco, top-eco), whose variant
@@ -71,7 +78,16 @@ keep_or_empty build/flow/yeadon_ssb/results/asap7/yeadon_ssb/eco build/flow/yead
 # (GRT_JUDGE=report), so that signoff sees every class of miss. The lane's
 # signoff runs beside the top's flow, which needs only the lane's views.
 # Each signoff run records its figures in runs/signoff.csv.
-step lane-views make lane-views NUM_CORES="$NUM_CORES" GRT_JUDGE=report
+# The lane's ECO runs all its sessions again whenever it is made, so a
+# resumed run keeps the lane's views while the lane's inputs are those of the
+# run that passed this step.
+lane_done=build/flow/ssb_lane.views
+if [ "${RESUME:-0}" = 1 ] && [ "$(cat "$lane_done" 2>/dev/null)" = "$lane_flow" ]; then
+  echo "resume: the lane's views kept"
+else
+  rm -f "$lane_done"
+  step lane-views make lane-views NUM_CORES="$NUM_CORES" GRT_JUDGE=report && echo "$lane_flow" > "$lane_done"
+fi
 
 mkdir -p build/signoff
 ( signoff run signoff/ssb_lane.toml -j "$SIGNOFF_CORES" --record --out build/signoff/ssb_lane \

@@ -259,7 +259,16 @@ if {$step eq "clock"} {
 
 if {$step eq "repair"} {
   # REPAIR AT FF
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose
+  # This session sees only the fast corner's setup slack, which lies a few
+  # hundred ps above the slow corner's on a long path (T21 at global route:
+  # the output slots' head_q +171.6 ps at FF, -81.8 ps at SS). With the flow's
+  # setup margin, hold delay went onto the stems of setup-critical paths
+  # (sten_ready and u_ckpt_stage.write_row_q). A hold buffer may go only
+  # where the fast corner's setup slack stays above ECO_FAST_SETUP_GUARD ps:
+  # a path of D ps at SS is about 0.375 D faster at FF, and a delay cell
+  # about 1.9 times slower at SS, so 400 ps keeps a 1,000 ps path whole.
+  set guard [expr {[info exists ::env(ECO_FAST_SETUP_GUARD)] ? $::env(ECO_FAST_SETUP_GUARD) : 400}]
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $guard -max_buffer_percent 5 -verbose
   report_slack $report "hold repaired"
   legalize $block $cells
 

@@ -24,6 +24,21 @@ if {$::env(CORNERS) eq "slow"} {
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing_helper -setup
 }
+
+# HOLD, GUARDED FOR SETUP
+# Hold repair puts its delay on the first net of a path that has slack for
+# it, often a stem that a setup-critical path shares. With the flow's setup
+# margin of 0 it did so on placement estimates at SS, and at FF on the fast
+# corner's setup slack, a few hundred ps above the slow corner's on a long
+# path. In run T21 at global route, sten_ready took 205 ps of hold delay at SS
+# ahead of all its loads (the output slots' head_q -81.8 ps) and
+# u_ckpt_stage.write_row_q[2] 101 ps (a register read, -94.5 ps). A hold
+# buffer may go only where setup slack stays above the guard: at SS the
+# setup lost from placement to global route (about 100 ps on those paths),
+# at FF that plus what a 1,000 ps path gains from SS to FF (about 0.375 of
+# it) and the delay cell's own growth to SS.
+set guard [dict get [list slow $::env(HOLD_SETUP_GUARD_SLOW) fast $::env(HOLD_SETUP_GUARD_FAST)] $::env(CORNERS)]
+set ::env(SETUP_SLACK_MARGIN) $guard
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

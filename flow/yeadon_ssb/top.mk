@@ -27,7 +27,12 @@ top-place: top-floorplan
 # clock latency and its layout: LANE_ABSTRACT=build/flow/ssb_lane/views_final
 # (make lane-views).
 # Repair after the tree runs in one session a corner (repair_corner.tcl).
-TOP_REPAIR = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/yeadon_ssb/repair_corner.tcl
+# Hold repair there keeps setup slack above these guards (ps), at SS and at
+# FF (repair_corner.tcl gives the reasons).
+HOLD_SETUP_GUARD_SLOW ?= 100
+HOLD_SETUP_GUARD_FAST ?= 450
+TOP_REPAIR = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/yeadon_ssb/repair_corner.tcl \
+	HOLD_SETUP_GUARD_SLOW=$(HOLD_SETUP_GUARD_SLOW) HOLD_SETUP_GUARD_FAST=$(HOLD_SETUP_GUARD_FAST)
 
 top-cts: top-place
 	@if [ ! -e $(TOP_RESULTS)/4_cts.odb ]; then \
@@ -53,8 +58,8 @@ TOP_JUDGE_CORES = $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
 
 top-grt: top-cts
 	$(TOP_ORFS) grt
-	@if [ $(TOP_LOGS)/5_1_grt_slow.json -nt $(TOP_RESULTS)/5_1_grt.odb ] && \
-	    [ $(TOP_LOGS)/5_1_grt_fast.json -nt $(TOP_RESULTS)/5_1_grt.odb ]; then \
+	@if [ -e $(TOP_LOGS)/5_1_grt_slow.json ] && [ ! $(TOP_LOGS)/5_1_grt_slow.json -ot $(TOP_RESULTS)/5_1_grt.odb ] && \
+	    [ -e $(TOP_LOGS)/5_1_grt_fast.json ] && [ ! $(TOP_LOGS)/5_1_grt_fast.json -ot $(TOP_RESULTS)/5_1_grt.odb ]; then \
 	  echo "global-route judge: both corners were judged after this global route"; \
 	else \
 	  rm -f $(TOP_LOGS)/5_1_grt_slow.json $(TOP_LOGS)/5_1_grt_fast.json; \
@@ -101,6 +106,7 @@ TOP_ECO_GATE_SLEW     ?= 60
 TOP_ECO_SLEW_MARGIN   ?= 20
 TOP_ECO_SETUP_MARGIN  ?= 5
 TOP_ECO_HOLD_MARGIN   ?= 10
+TOP_ECO_FAST_SETUP_GUARD ?= 400
 TOP_ECO_STEPS = extract:slow:5_4_eco_routed.spef measure:fast:eco_taps_measure_fast.txt \
 	clock:slow:5_4_eco_slow.odb repair:fast:5_4_eco_route.odb check:slow:eco_taps_check_slow.txt \
 	check:fast:eco_taps_check_fast.txt fill:fast:6_1_fill.odb
@@ -115,7 +121,8 @@ top-eco: top-route
 	    RUN_LOG_NAME_STEM=5_4_eco_$${step}_$$corner ECO_STEP=$$step CORNERS=$$corner \
 	    ECO_SOURCE=$(abspath $(TOP_RESULTS))/5_route.odb TIMING_SDC=$(CURDIR)/constraints/yeadon_ssb/flow.sdc \
 	    ECO_GATE_SLEW=$(TOP_ECO_GATE_SLEW) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
-	    SETUP_SLACK_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) || exit 1; \
+	    SETUP_SLACK_MARGIN=$(TOP_ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	    ECO_FAST_SETUP_GUARD=$(TOP_ECO_FAST_SETUP_GUARD) || exit 1; \
 	done
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds
