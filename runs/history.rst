@@ -399,6 +399,46 @@ Weaknesses that are known and not yet answered:
   configuration, because one run of it takes about as long as the 40 s
   that signoff allows for all bench runs together, the extra build would
   lengthen CI, and an extra bench does not count at a release.
+- The draw on 6b5f927 (main's RTL since 68a54ad) left the same three
+  survivors under new numbers (7 for 6, 14 for 13, 15 for 14), control 100
+  and one new control survivor, 110.
+- Control mutant 110 of the top's draw on 6b5f927 survives:
+  ``capture_row_due`` in ``ssb_ckpt_stage`` with its row compare stuck at 1,
+  so a staging read never starts in either of the two cycles after a take.
+  It was looked at for a port-level test, and none was written, because
+  the specification states no bound that it breaks. YEADON-SSB interface,
+  Timing of the frame, gives a checkpointed frame the NoC rate of one
+  transfer per ``clk_ckpt`` cycle, 4096 ``clk_ckpt`` cycles (16,384 core
+  cycles) per subvolume when the NoC is always ready, and states no latency
+  from a frame's first beat to its first NoC transfer. We measured it on
+  two scratch Verilator builds of the bench (not committed), one with the
+  unchanged RTL and one with the one-line change. Each ran a probe of two
+  checkpointed subvolumes and then a plain one, with the NoC and the stencil
+  port always ready, at seeds 1 to 5:
+
+  ======================================================== ================ ================
+  figure (core cycles unless marked)                       unchanged RTL    mutant 110
+  ======================================================== ================ ================
+  first snapshot, frame's first beat to first transfer     9 to 11          323 to 325
+  each snapshot, first to last transfer (``clk_ckpt``)     4096             4096
+  second snapshot's first transfer after the first's last  4                4
+  first frame's first beat to the second frame's           14,373 to 14,375 14,687 to 14,689
+  second frame's first beat to the third frame's           16,353           16,353
+  first frame's first beat to its snapshot's last transfer 16,389 to 16,391 16,703 to 16,705
+  ======================================================== ================ ================
+
+  In these runs the mutant delays only the first read of a snapshot that
+  starts on an empty staging store. From a reading of the RTL (not a proof),
+  the read then waits until the window stops taking quarters because the
+  store is full, and the drain runs without a gap after that. The rate, as
+  the bench measures it (first to last transfer), and the frame-to-frame
+  interval both stay within 4096 and 16,384. Measured from the frame's first
+  beat, the unchanged RTL already takes 5 to 7 core cycles more than 16,384,
+  so that reading needs an allowance for the fill, which the specification
+  does not give. In the bench's checkpoint test (NoC ready 92% of the time)
+  the first transfer comes at core cycle 2,071 with the mutant against
+  1,759, and the test passes with its figure at 4096. A port-level test
+  needs a stated latency to a snapshot's first transfer in the interface.
 - CI times before b0a4a66: from a clean clone of 8b7354d with an empty HOME,
   held to six cores, 44 minutes (55 minutes in sequence on 1232cd9), set by
   the top's bench, whose builds ran one after another there; on 15 cores,
