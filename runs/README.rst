@@ -435,3 +435,25 @@ Besides the records named in the table, this folder holds:
      - not routed
      - 3,636 hold buffers at SS and 5,391 at FF after the tree
      - ``top_T19.rst``
+   * - T21
+     - 2d08faf with 70d1f96 (relay register, per-slice beat selects; main's RTL since 68a54ad)
+     - yeadon_ssb on L10b's lanes
+     - global route (trial, not routed)
+     - -94.5 at global route (SS alone)
+     - -1,574 (SS alone)
+     - -64.1 at global route (FF alone)
+     - 0
+     - not routed
+     - 4,928 hold buffers at SS and 5,208 at FF after the tree
+     - ``top_T21.rst``
+   * - T21h
+     - T21's netlist, hold repair of 0aa8f5c (guarded for setup)
+     - yeadon_ssb on L10b's lanes
+     - global route (trial, not routed)
+     - -73.2 at global route (SS alone)
+     - -1,253 (SS alone)
+     - -29.1 at global route (FF alone)
+     - 0
+     - not routed
+     - 4,929 hold buffers at SS and 5,194 at FF after the tree
+     - ``top_T21.rst``
