@@ -26,7 +26,7 @@ signoff in run L10b; the top has not.
 | replay cost | 129 cycles added | 641-cycle frame | L9, aef9e5e (bench) |
 | checkpoint drain | 4096 `clk_ckpt` cycles | 4096 | L9, aef9e5e (bench) |
 | coverage | 90% of lines and branches | top 99.6% and 99.1%; lane 100% and 100% | T11s, dd84938; 0ecb117 |
-| mutants | 26 of 30, 14 of 20 in control | top 27 and 19 (survivors 6, 13 and 14 without a port-level test, and control 100, which `make sec-saturation` catches outside signoff; reasons in `runs/history.rst`); lane 28 and 19 | 7acece2; 0ecb117 |
+| mutants | 26 of 30, 14 of 20 in control | top 27 and 18 (survivors 7, 14 and 15 without a port-level test; control 100, which `make sec-saturation` catches outside signoff, and control 110, which breaks no bound that the specification states; reasons in `runs/history.rst`); lane 28 and 19 | 6b5f927 (main's RTL since 68a54ad); 0ecb117 |
 | setup and hold, SS and FF, both modes | no violation | lane setup +10.2 ps, hold +11.2 ps (L10b); top setup -90.7 ps at SS, hold -98.1 ps at FF (partial signoff) | L10b, fd377fd; T13, 0b3476c |
 | top placed WNS | within 5% of 0.941 ns (-47 ps) | -11.9 ps | T4p, de9869a |
 | lane utilization | 56% | 55.1% | L10b, fd377fd |
@@ -151,8 +151,9 @@ Closed:
   quarter register (af82242, paths of run T15), a core reset copy for
   each lane with the checkpoint port's load decision in groups (dc10cb9,
   paths of run T16), the checkpoint quarter by lane column (2856ac8, run
-  T18) and the halo store's port from flops beside the banks (0209964, run
-  T19).
+  T18), the halo store's port from flops beside the banks (0209964, run
+  T19) and the checkpoint relay register with the beat selects per 64-bit
+  slice (70d1f96, run T20).
 - The lane with the forwarded clock, run L10b, ended `SIGNOFF PASS` with 28
   checks passed, gate-level simulation included, and its own checks pass 7
   of 7.
@@ -171,14 +172,15 @@ Open, each with its figure in `signoff/pending`:
   544): the seed reorders the beats of each request group, which the
   interface allows, and the per-frame bound then holds only on average,
 
-- the top's timing: at global route, judged one corner a session, T19c
-  (ec37981's RTL) reads setup -98.6 ps at SS, all of it the halo address,
-  and T20 (7acece2, the halo port from flops) -108.5 ps, the window's beat
-  into a lane column's part register across about 400 um of wire; hold
-  -35.5 ps (T19c) and -20.8 ps (T20) at FF on scan inputs before the routed
-  ECO; the fabric inputs pass at both corners since the top's clk_mem pads
-  follow the lanes' tree (7f37cfa); insertion delay, skew and crossing
-  offset are measured only on T13e,
+- the top's timing: at global route, judged one corner a session, T21h
+  (main's RTL since 68a54ad, hold repair guarded for setup since 0aa8f5c)
+  reads setup -73.2 ps at SS, register reads into `u_regs.rsp_rdata`, and
+  hold -29.1 ps at FF on scan inputs, before the routed ECO; the routed
+  ECO's repair at SS took the routed T19c from -130.6 ps to +5.0 ps on the
+  flow's extraction, and its routed check is not finished; the fabric
+  inputs pass at both corners since the top's clk_mem pads follow the
+  lanes' tree (7f37cfa); insertion delay, skew and crossing offset are
+  measured only on T13e,
 - the forwarded clocks' port timing, which the locked port budgets cannot
   express,
 - the top's IR drop on a routed top with the new grid, gate-level simulation
