@@ -58,15 +58,20 @@ keep_or_empty() {
 }
 
 # The lane's flow reads only the RTL that rtl/ssb_lane.f lists, so a change
-# to the top's own RTL keeps the lane.
+# to the top's own RTL keeps the lane. Each level's ECO scripts have a hash
+# of their own, so that a change there redoes only that ECO; the top follows
+# the lane's ECO, since it is built on the lane's final views.
+no_eco=(":!flow/scripts/eco_lane.tcl" ":!flow/scripts/eco_procs.tcl" ":!flow/yeadon_ssb/eco_top.tcl")
 common=(flow/common.mk flow/flow.mk flow/scripts)
 lane_rtl=(rtl/ssb_lane.f $(grep -v '^\s*//' rtl/ssb_lane.f))
-lane_flow=$(inputs_hash "${common[@]}" "${lane_rtl[@]}" constraints/ssb_lane flow/ssb_lane)
-top_flow=$(inputs_hash "${common[@]}" rtl constraints/yeadon_ssb flow/yeadon_ssb \
-  ":!flow/yeadon_ssb/eco_top.tcl" ":!flow/scripts/eco_procs.tcl" ":!flow/scripts/eco_lane.tcl")$lane_flow
+lane_flow=$(inputs_hash "${common[@]}" "${lane_rtl[@]}" constraints/ssb_lane flow/ssb_lane "${no_eco[@]}")
+lane_eco=$(inputs_hash flow/scripts/eco_lane.tcl flow/scripts/eco_procs.tcl)$lane_flow
+top_flow=$(inputs_hash "${common[@]}" rtl constraints/yeadon_ssb flow/yeadon_ssb "${no_eco[@]}")$lane_eco
 top_eco=$(inputs_hash flow/yeadon_ssb/eco_top.tcl flow/scripts/eco_procs.tcl)$top_flow
 mkdir -p build/flow
 keep_or_empty build/flow/ssb_lane.inputs "$lane_flow" build/flow/ssb_lane
+keep_or_empty build/flow/ssb_lane.eco.inputs "$lane_eco" \
+  build/flow/ssb_lane/{results,reports,logs}/asap7/ssb_lane/eco build/flow/ssb_lane/views_final
 keep_or_empty build/flow/yeadon_ssb.inputs "$top_flow" build/flow/yeadon_ssb
 keep_or_empty build/flow/yeadon_ssb.eco.inputs "$top_eco" \
   build/flow/yeadon_ssb/{results,reports,logs}/asap7/yeadon_ssb/eco
@@ -79,14 +84,14 @@ keep_or_empty build/flow/yeadon_ssb.eco.inputs "$top_eco" \
 # signoff runs beside the top's flow, which needs only the lane's views.
 # Each signoff run records its figures in runs/signoff.csv.
 # The lane's ECO runs all its sessions again whenever it is made, so a
-# resumed run keeps the lane's views while the lane's inputs are those of the
-# run that passed this step.
+# resumed run keeps the lane's views while the lane's inputs and ECO are
+# those of the run that passed this step.
 lane_done=build/flow/ssb_lane.views
-if [ "${RESUME:-0}" = 1 ] && [ "$(cat "$lane_done" 2>/dev/null)" = "$lane_flow" ]; then
+if [ "${RESUME:-0}" = 1 ] && [ "$(cat "$lane_done" 2>/dev/null)" = "$lane_eco" ]; then
   echo "resume: the lane's views kept"
 else
   rm -f "$lane_done"
-  step lane-views make lane-views NUM_CORES="$NUM_CORES" GRT_JUDGE=report && echo "$lane_flow" > "$lane_done"
+  step lane-views make lane-views NUM_CORES="$NUM_CORES" GRT_JUDGE=report && echo "$lane_eco" > "$lane_done"
 fi
 
 mkdir -p build/signoff

@@ -116,7 +116,8 @@ if {$step eq "repair" && $corner eq "slow"} {
   size_slew_drivers $report $::env(ECO_SLEW_MARGIN)
   report_slack $report "slew drivers sized"
 
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+  # No buffer removal, as in the check rounds below.
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
   report_slack $report "setup repaired"
 
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20 -verbose
@@ -172,9 +173,12 @@ if {$mend} {
     report_slack $report "slew drivers sized"
 
     # The route after a repair moved L10's worst setup path from +0.2 to
-    # -12.6 ps, so setup is repaired with a margin here too.
+    # -12.6 ps, so setup is repaired with a margin here too. Buffer removal
+    # is left out: its slew estimate crashed this session in the release run
+    # of 0aa8f5c (signal 11 in GlobalRouter::getPinGridPositions, check3 at
+    # SS), since the session has no global route of its own.
     if {[sta::worst_slack -max] < $::env(ECO_CHECK_SETUP_MARGIN)} {
-      repair_timing -setup -setup_margin $::env(ECO_CHECK_SETUP_MARGIN) -repair_tns 100 -verbose
+      repair_timing -setup -setup_margin $::env(ECO_CHECK_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
       report_slack $report "setup repaired"
     }
   } else {

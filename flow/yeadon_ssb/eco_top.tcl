@@ -244,7 +244,9 @@ if {$step eq "clock"} {
   size_slew_drivers $report $::env(ECO_SLEW_MARGIN)
   report_slack $report "slew drivers sized"
 
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+  # Without buffer removal, whose slew estimate crashed the lane's ECO in a
+  # session like this one (signal 11 in GlobalRouter::getPinGridPositions).
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
   report_slack $report "setup repaired"
 
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose
