@@ -69,75 +69,29 @@ from `signoff` counts as signed off.
 
 ## Commands
 
-The test command is `make ci`, which `.ci/run` calls. It runs:
+The test command is `make ci`, which `.ci/run` calls. It runs `signoff lock`,
+the reference model's self-test, `signoff run --only
+lock,design,bench,coverage,mutants` at the top and `--only
+lock,design,bench,coverage` at the lane, the four-state reset check and the
+reset check from power-up states, the lane's placement with its floorplan
+check and `signoff run --early`, and the top's synthesis with its early
+signoff. Its steps run in three groups side by side, each held to its own
+cores by `taskset`, with a log for each in build/ci. From a clean clone of
+b0a4a66 with an empty HOME, beside two other runs, `.ci/run` passed all
+eleven steps in 20 minutes (1,200 s). Earlier CI times are in
+`runs/history.rst`.
 
-- `signoff lock` and the reference model's self-test,
-- `signoff run --only lock,design,bench,coverage,mutants` at the top and
-  `--only lock,design,bench,coverage` at the lane,
-- the four-state reset check (`make fourstate`) and the reset check from
-  power-up states (`make reset-start`),
-- the lane flow through placement (`make lane-place`), the floorplan and scan
-  check on it (`make lane-check`) and `signoff run --early` on it
-  (`make lane-early`),
-- the top's synthesis and `signoff run --early` on its netlist.
+| command | does |
+|---|---|
+| `make signoff` | the release run: both levels to GDS through their routed ECOs, `signoff run` at both levels, the own checks; `RESUME=1` continues one that a session's end stopped |
+| `make lane-views`, `make top-eco` | a level to its final views or database (stage targets in `doc/flow.rst`) |
+| `make own-checks`, `make own-tests` | the own checks through the hierarchy, and each of them failing on a bad input |
+| `make handoff`, `make handoff-readback` | the hand-off views and their read-back |
+| `make bench`, `make model` | the bench alone; the Murphi models (outside CI) |
+| `make workload-seeds`, `make sec-saturation`, `make assertions` | outside CI: the workload at seeds 1 to 20, the corrected-error count past 65,535, each concurrent assertion on a one-line mutant |
 
-`make ci` runs its steps in three groups side by side, each held to its own
-cores by `taskset`, and writes build/ci/NAME.log for each step with a summary
-of results and times at the end. From a clean clone of b0a4a66 with an empty
-HOME, beside two other runs, `.ci/run` passed all eleven steps in 20 minutes
-(1,200 s), set by the top's bench, coverage and mutants. Earlier CI times
-are in `runs/history.rst`.
-
-`make signoff` is the release run: it empties the build folder, takes the lane
-to GDS and writes its views (`make lane-views`), takes the top to GDS on those
-views and through its routed ECO (`make top-eco`), runs `signoff run` at both levels and then the own
-checks (`make own-checks`). `make signoff RESUME=1` continues a release
-run that a session's end stopped: each level's build (and the top's ECO) is
-kept only while the content of its inputs matches the hash taken when it was
-started, and is built again otherwise.
-
-Each flow stage has its own target: `lane-synth`, `lane-floorplan`,
-`lane-place`, `lane-cts`, `lane-grt`, `lane-route`, `lane-final`, `lane-eco`
-and `lane-views` for the lane, and the same up to `top-final` and `top-eco` for the top.
-`lane-grt` and `top-grt` refuse to go on to detailed routing when global-route
-slack is below -30 ps (setup) or -5 ps (hold). The lane's judge reads the
-slack written after its clock balance on the global route. The top's judge
-routes the balanced database again in two sessions side by side, one a
-corner (`judge_corner.tcl`), because with both corners loaded the divided
-clocks' latency mixes the corners, and writes each corner's worst paths and
-its clock arrivals (the top's registers against the lanes') to
-`5_1_grt_slow.rpt` and `5_1_grt_fast.rpt`.
-`CLOCK_NET_RULE=wide` gives the top's upper clock nets wide wires with
-square-pad vias in place of double spacing (runs/top_clock_T11.rst); no top
-has been routed clean with it yet (run T13 ended with three violations).
-
-Other targets: `make model` (Murphi, outside CI), `make bench`,
-`make lane-report` (placed slack and counts), `make lane-clock-report`
-(insertion, skew and crossing offset of the lane's trees, one corner a
-session), `make assertions` (each of the RTL's four concurrent assertions
-stopping its bench test on a one-line mutant, about 40 minutes, outside CI),
-`make sec-saturation` (every lane's LANE_SEC past 65,535 corrected beats,
-about 20 minutes with its build, outside CI) and `tests/tracker_rate/run.sh`
-(the workload at other tracker sizes).
-
-`make handoff` writes into build/handoff what the level above receives: both
-levels' GDS and netlists, the lane's LEF, Liberty and SPEF of both levels at
-SS, FF and TT (one session a corner, Liberty from an SDC without driving
-cell), and each mode's SDC. Its MANIFEST gives every view's hash and the hash
-of the database it came from, and the target fails on a missing view or one
-from another run's database. `make handoff-readback` reads the views back
-(lane LEF pins against its GDS labels; the top's Liberty and its flat netlist
-at each corner). The top's Liberty has no arcs on the fabric and checkpoint
-ports, which are timed against the generated clocks clk_mem and clk_ckpt
-(2,377 inputs and 575 outputs on run T13), so those ports must be timed from
-the netlist and SPEF.
-
-`make own-checks` runs the project's own checks (flat timing, clock skew,
-insertion delay, crossing offset, utilization and outlines, SLVT share, scan
-flush) on the final results of both levels, and `make own-tests` shows each of
-them failing on a bad input. They stand beside `signoff`, which judges every
-check of its own, because they measure through the hierarchy, where the top
-sees each lane only as an abstract.
+`doc/flow.rst` gives the stages, the global-route judge, the routed ECOs, what
+a resumed release run keeps, and the hand-off views.
 
 ## Closed and open
 
@@ -195,7 +149,7 @@ Known weaknesses that are not on that list are at the end of
 
 | folder | contents |
 |---|---|
-| `doc/` | `plan.rst` (the specification), `interface.rst` (ports, registers, outcomes), `integration.rst`, `design_review.rst`, `model.rst` |
+| `doc/` | `plan.rst` (the specification), `interface.rst` (ports, registers, outcomes), `flow.rst`, `integration.rst`, `design_review.rst`, `model.rst` |
 | `rtl/` | SystemVerilog, one module per file; `ssb_lane.f` and `yeadon_ssb.f` list them in order; `rtl/sim/` holds the behavioural model of `fakeregfile_128x64` |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | Python reference model and the Murphi models of the lane protocol |
