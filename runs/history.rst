@@ -439,6 +439,12 @@ Weaknesses that are known and not yet answered:
   the first transfer comes at core cycle 2,071 with the mutant against
   1,759, and the test passes with its figure at 4096. A port-level test
   needs a stated latency to a snapshot's first transfer in the interface.
+- CI on 2cb33b0 from a clean clone with an empty HOME, held by ``taskset``
+  to six cores beside three flow runs of about 24 threads together: all
+  eleven steps passed in 4,570 s (76 minutes), set by the top's bench,
+  coverage and mutants (27 of 30 and 18 of 20 in control, the survivors of
+  the draw on 6b5f927). It is not a measure of the CI time on a free
+  machine, which stays the 20 minutes of b0a4a66.
 - CI times before b0a4a66: from a clean clone of 8b7354d with an empty HOME,
   held to six cores, 44 minutes (55 minutes in sequence on 1232cd9), set by
   the top's bench, whose builds ran one after another there; on 15 cores,
