@@ -457,3 +457,14 @@ Besides the records named in the table, this folder holds:
      - not routed
      - 4,929 hold buffers at SS and 5,194 at FF after the tree
      - ``top_T21.rst``
+   * - T19c ECO
+     - T19c's routed top, ECO stage with the hold guard of 0aa8f5c in its FF session
+     - yeadon_ssb on L10b's lanes
+     - routed ECO, second detailed route in progress
+     - -130.6 routed (SS alone), +5.0 after the ECO's repair (flow extraction, before the second route)
+     - -2,159 routed, 0 after the repair
+     - -63.1 routed (FF alone), +7.9 after the repair
+     - 0
+     - 33,036 and 4,223 in the second route's first two passes
+     - 591 buffers and 2,898 hold buffers added by the ECO
+     - ``top_eco_T19c.rst``
