@@ -460,11 +460,11 @@ Besides the records named in the table, this folder holds:
    * - T19c ECO
      - T19c's routed top, ECO stage with the hold guard of 0aa8f5c in its FF session
      - yeadon_ssb on L10b's lanes
-     - routed ECO, second detailed route in progress
-     - -130.6 routed (SS alone), +5.0 after the ECO's repair (flow extraction, before the second route)
-     - -2,159 routed, 0 after the repair
-     - -63.1 routed (FF alone), +7.9 after the repair
+     - routed ECO, routed again and filled (no signoff)
+     - -130.6 routed (SS alone), -48.8 after the ECO's route (flow extraction)
+     - -2,159 routed, -275 after the ECO's route
+     - -63.1 routed (FF alone), -24.4 after the ECO's route
      - 0
-     - 33,036 and 4,223 in the second route's first two passes
+     - 0 after the ECO's route (6 h 36 min on eight threads beside other runs)
      - 591 buffers and 2,898 hold buffers added by the ECO
      - ``top_eco_T19c.rst``
