@@ -130,8 +130,10 @@ Open, each with its figure in `signoff/pending`:
   (main's RTL since 68a54ad, hold repair guarded for setup since 0aa8f5c)
   reads setup -73.2 ps at SS, register reads into `u_regs.rsp_rdata`, and
   hold -29.1 ps at FF on scan inputs, before the routed ECO; the routed
-  ECO's repair at SS took the routed T19c from -130.6 ps to +5.0 ps on the
-  flow's extraction, and its routed check is not finished; the fabric
+  ECO took the routed T19c (ec37981's RTL) from -130.6 ps to -48.8 ps at SS,
+  all of it the part-register path that the relay register removes, and
+  hold at FF from -63.1 ps to -24.4 ps, on the flow's extraction with no
+  signoff run; the fabric
   inputs pass at both corners since the top's clk_mem pads follow the
   lanes' tree (7f37cfa); insertion delay, skew and crossing offset are
   measured only on T13e,
