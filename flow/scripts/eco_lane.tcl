@@ -166,6 +166,27 @@ if {$corner eq "slow"} {
   set mend [expr {[sta::worst_slack -min] < $::env(ECO_CHECK_HOLD_MARGIN)}]
 }
 if {$mend} {
+  # GLOBAL ROUTE FIRST
+  # In the release run of ca50ab3 the third round's setup repair crashed
+  # (signal 11 in GlobalRouter::addDirtyNet from swapMaster) on a database
+  # with another session's guides and no global route of this one. A
+  # global route here lets the router follow the repair. Its guides then
+  # give way to the ones that the database held, so that route_again keeps
+  # the unchanged nets' own.
+  set saved_guides [dict create]
+  foreach net [$block getNets] {
+    set guides [lmap guide [$net getGuides] {
+      list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+        [$guide isConnectedToTerm] [$guide isJumper]
+    }]
+    if {[llength $guides]} {
+      dict set saved_guides [$net getName] $guides
+    }
+  }
+  source $::env(FASTROUTE_TCL)
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  global_route -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS)
+
   if {$corner eq "slow"} {
     repair_design -slew_margin $::env(ECO_CHECK_SLEW_MARGIN) -cap_margin $::env(ECO_CHECK_SLEW_MARGIN) -verbose
     report_slack $report "slew and capacitance repaired"
@@ -186,6 +207,19 @@ if {$mend} {
     report_slack $report "hold repaired"
   }
   legalize $block $cells
+  dict for {name guides} $saved_guides {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested to_term jumper
+      set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $restored setIsConnectedToTerm $to_term
+      $restored setIsJumper $jumper
+    }
+  }
   route_again $block $before $report
   write_db $::env(RESULTS_DIR)/${stem}_$corner.odb
   extract $spef
