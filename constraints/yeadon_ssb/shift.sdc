@@ -33,7 +33,9 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # DERATES
-# 5% on cells and nets; 10% on the SRAM macros, whose views are typical only.
+# 5% on cells and nets. The SRAM macros have typical views only, so they get
+# 10% on their delays and on their setup and hold checks, which makes the
+# 50 ps hold of every macro input 55 ps.
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
@@ -43,6 +45,8 @@ foreach macro {fakeram_256x128 fakeregfile_128x64} {
   if {[llength $cells]} {
     set_timing_derate -early 0.90 -cell_delay $cells
     set_timing_derate -late 1.10 -cell_delay $cells
+    set_timing_derate -early 1.10 -cell_check $cells
+    set_timing_derate -late 1.10 -cell_check $cells
   }
 }
 
