@@ -40,8 +40,8 @@ reason = "scan flops are swapped in and chains stitched by the layout flow"
 # LINE FORMAT
 [[allow]]
 what = "constant_output"
-names = ["line_data*"]
-reason = "mantissas are at most 16 bits wide, so the fraction of every decoded FP32 value has at most 15 bits, left aligned, and its low eight bits are always zero (interface, Data format and stream order); the skid buffer stores 24 bits a value"
+names = ["line_data[0]", "line_data[1]", "line_data[2]", "line_data[3]", "line_data[4]", "line_data[5]", "line_data[6]", "line_data[7]", "line_data[32]", "line_data[33]", "line_data[34]", "line_data[35]", "line_data[36]", "line_data[37]", "line_data[38]", "line_data[39]", "line_data[64]", "line_data[65]", "line_data[66]", "line_data[67]", "line_data[68]", "line_data[69]", "line_data[70]", "line_data[71]", "line_data[96]", "line_data[97]", "line_data[98]", "line_data[99]", "line_data[100]", "line_data[101]", "line_data[102]", "line_data[103]", "line_data[128]", "line_data[129]", "line_data[130]", "line_data[131]", "line_data[132]", "line_data[133]", "line_data[134]", "line_data[135]", "line_data[160]", "line_data[161]", "line_data[162]", "line_data[163]", "line_data[164]", "line_data[165]", "line_data[166]", "line_data[167]", "line_data[192]", "line_data[193]", "line_data[194]", "line_data[195]", "line_data[196]", "line_data[197]", "line_data[198]", "line_data[199]", "line_data[224]", "line_data[225]", "line_data[226]", "line_data[227]", "line_data[228]", "line_data[229]", "line_data[230]", "line_data[231]"]
+reason = "mantissas are at most 16 bits wide, so the fraction of every decoded FP32 value has at most 15 bits, left aligned, and its low eight bits are always zero (interface, Data format and stream order); the skid buffer stores 24 bits a value and ties bits 32i to 32i+7 of value i to 0"
 
 # PARTITION PORTS
 # Registered on both sides of the boundary, so each side gets a share of the
