@@ -120,6 +120,11 @@ module ssb_ckpt_stage (
 
   assign draining = draining_q | (read_now_q & (read_row_q == open_row_q));
 
+  // Beat boundary at or after the first row not yet read
+  logic [6:0] abort_beat;
+
+  assign abort_beat = read_row_q[8:2] + {6'd0, read_now_q | (read_row_q[1:0] != 2'd0)};
+
   // HOLD FLAGS
   // Their next state also feeds the drain's copies, which would otherwise be
   // merged with them, so both sides carry keep.
@@ -157,9 +162,12 @@ module ssb_ckpt_stage (
       term_request_q <= 1'b0;
     end else if (mem_abort_q && open_q && draining) begin
       // The aborted snapshot has reached the drain: drop every unread row and
-      // the hold row, and ask the drain for a terminating transfer.
-      write_row_q <= read_row_q + {8'd0, read_now_q};
-      read_row_q <= read_row_q + {8'd0, read_now_q};
+      // the hold row, and ask the drain for a terminating transfer. Both
+      // pointers move on to the next beat boundary, because the poison flops
+      // and the room checks take a beat to start on a row that is a multiple
+      // of four, and the drain may stop inside a beat.
+      write_row_q <= {abort_beat, 2'd0};
+      read_row_q <= {abort_beat, 2'd0};
       read_now_q <= 1'b0;
       fill_q <= 1'b0;
       open_q <= 1'b0;
