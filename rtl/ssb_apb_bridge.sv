@@ -105,9 +105,13 @@ module ssb_apb_bridge (
     core_reset_q <= ~rst_core_n;
   end
 
+  // A core reset must not cut the handshake, so the request synchronizer and
+  // the acknowledge have no core reset. An access that the registers have
+  // carried out (rsp_valid) is acknowledged, also during the reset, and is not
+  // taken again. One that the reset stops before that is taken after it.
   ssb_sync u_request_sync (
     .clk   (clk_core),
-    .rst_n (rst_core_n),
+    .rst_n (1'b1),
     .d     (request_q),
     .q     (request_sync)
   );
@@ -118,17 +122,21 @@ module ssb_apb_bridge (
     if (core_reset_q) begin
       cmd_valid <= 1'b0;
       busy_q <= 1'b0;
-      acknowledge_q <= 1'b0;
     end else begin
       cmd_valid <= take;
       if (take) begin
         busy_q <= 1'b1;
-      end else if (busy_q && rsp_valid) begin
+      end else if (rsp_valid) begin
         busy_q <= 1'b0;
-        acknowledge_q <= 1'b1;
-      end else if (acknowledge_q && !request_sync) begin
-        acknowledge_q <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rsp_valid) begin
+      acknowledge_q <= 1'b1;
+    end else if (!request_sync) begin
+      acknowledge_q <= 1'b0;
     end
   end
 

@@ -190,18 +190,20 @@ module ssb_regs (
 
   // RESPONSE
   // The read data is held until the next access, so the APB side can take it
-  // after the acknowledge has crossed.
+  // after the acknowledge has crossed. The data and error have no reset,
+  // because a core reset may meet the acknowledge on its way to pclk.
   always_ff @(posedge clk) begin
     if (reset_q) begin
       rsp_valid <= 1'b0;
-      rsp_rdata <= 32'd0;
-      rsp_error <= 1'b0;
     end else begin
       rsp_valid <= cmd_valid;
-      if (cmd_valid) begin
-        rsp_rdata <= cmd_write ? 32'd0 : read_word;
-        rsp_error <= ~listed | push_refused;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_valid) begin
+      rsp_rdata <= cmd_write ? 32'd0 : read_word;
+      rsp_error <= ~listed | push_refused;
     end
   end
 
