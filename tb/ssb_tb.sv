@@ -1063,6 +1063,14 @@ module ssb_tb;
   end
 
   // APB MASTER
+  // An access that starts while rst_core_n is low must wait for the core. One that was already under way
+  // may end while the pin is still low, because the core may have carried it out and sent its acknowledge
+  // before the reset reached it, and no pclk flop can see a reset of a few clk_core cycles in time to hold
+  // it back. Its response is judged by the test that made it.
+  realtime apb_started_at = 0.0;
+  realtime core_reset_fell_at = -1.0;
+
+  always @(negedge rst_core_n) core_reset_fell_at = $realtime;
 
   always @(posedge pclk) begin
     if (apb_held) begin
@@ -1073,7 +1081,8 @@ module ssb_tb;
       if (apb_release_edges <= 3 && apb_pready && apb_psel && apb_penable)
         fail("apb_pready high before presetn's synchronizer released");
     end
-    if (core_held && apb_psel && apb_penable && apb_pready) fail("APB access completed during rst_core_n");
+    if (core_held && apb_psel && apb_penable && apb_pready && apb_started_at > core_reset_fell_at)
+      fail("APB access that started during rst_core_n completed before the reset ended");
   end
 
   // One process drives the APB pins; tasks hand it an access and wait for the result.
@@ -1095,6 +1104,7 @@ module ssb_tb;
         #1.0;
         apb_abort = 1'b0;
         apb_psel <= 1'b1;
+        apb_started_at = $realtime;
         apb_penable <= 1'b0;
         apb_pwrite <= apb_request_write;
         apb_paddr <= apb_request_address;

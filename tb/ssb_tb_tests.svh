@@ -192,6 +192,52 @@
     $display("FIGURE checkpoint_cycles %0d", drain_worst);
     if (snapshots_done != 1) fail("checkpoint: the snapshot did not complete");
     check_idle();
+
+    snapshot_cuts();
+    check_idle();
+  endtask
+
+  // SNAPSHOTS CUT BY A MEMORY-SIDE RESET
+  // Checkpointed frames are cut by rst_mem_n while the NoC takes about half the transfers, so the staging
+  // store is full and the drain row of each cut differs. Each cut's drain row shows in the poison of the
+  // next snapshot. Cut i falls about 9i rows later than cut 0, so the drain rows cover every position
+  // within a beat's four rows. Each snapshot has a double error in a few rows of one lane, and at W = 9 to
+  // 14 a row holds at most four blocks, so poisoned beats sit between clean ones before the cut.
+  localparam int SNAPSHOT_CUTS = 5;
+  localparam int POISON_BEATS [4] = '{2, 9, 15, 21};
+
+  task automatic snapshot_cuts();
+    Descriptor snapshot;
+    int lane, position, poisoned, ready_before;
+    ready_before = ckpt_ready_percent;
+    ckpt_ready_percent = 50;
+    for (int cut = 0; cut < SNAPSHOT_CUTS; cut++) begin
+      snapshot = make_descriptor(0, cut[0], 0, 1, 9 + cut);
+      lane = (3 * cut + 1) % lane_total;
+      foreach (POISON_BEATS[i]) begin
+        snapshot.fault_at_beat(lane, POISON_BEATS[i] + cut % 3, i, 3 + 7 * i);
+        snapshot.fault_at_beat(lane, POISON_BEATS[i] + cut % 3, i, 4 + 7 * i);
+      end
+      snapshot.compute_poison();
+      position = 200 + 18 * cut;
+      poisoned = 0;
+      for (int b = 0; b < position / 8; b++) poisoned += snapshot.beat_poison(b);
+      if (poisoned == 0 || poisoned == position / 8)
+        fail($sformatf("bench: %s has %0d poisoned beats of the %0d sent before the cut", snapshot.name, poisoned,
+                       position / 8));
+      push_expect(snapshot);
+      while (snapshots.size() > 0 && snapshot_position < position) @(posedge clk_core);
+      if (snapshots.size() == 0) fail($sformatf("bench: %s ended before transfer %0d", snapshot.name, position));
+      reset_offset();
+      rst_mem_n = 1'b0;
+      #(period_ns * 4);
+      rst_mem_n = 1'b1;
+      wait_ports_up();
+      wait_idle();
+      check_irq();
+      clear_irq();
+    end
+    ckpt_ready_percent = ready_before;
   endtask
 
   // ECC
@@ -1032,6 +1078,107 @@
       apb_reset_pulse(30.05);
       reg_check(REG_ID, ID_VALUE, "ID in the first access after presetn");
     end
+    check_idle();
+
+    apb_across_core_reset();
+  endtask
+
+  // APB ACCESS MET BY A CORE RESET
+  // rst_core_n falls `offset` clk_core cycles after psel rises, part way through the cycle, and stays low
+  // for 6 to 13 cycles. No reset is applied once the access has already completed, which ends a sweep.
+  task automatic access_across_core_reset(bit write, int offset, output bit cut, output logic [31:0] data,
+                                          output bit error);
+    background_done = 1'b0;
+    fork
+      begin
+        logic [31:0] result;
+        bit result_error, completed;
+        apb_access(write, write ? REG_DESC_PUSH : REG_ID, 32'h1, result, result_error, completed);
+        background_done = 1'b1;
+      end
+    join_none
+    @(posedge apb_psel);
+    repeat (offset) @(posedge clk_core);
+    #(period_ns * 0.3);
+    cut = !apb_done;
+    if (cut) begin
+      rst_core_n = 1'b0;
+      #(period_ns * (6 + offset % 8));
+      rst_core_n = 1'b1;
+    end
+    wait_background();
+    if (!apb_result_completed)
+      fail($sformatf("APB access with rst_core_n %0d cycles after psel never completed", offset));
+    data = apb_result_data;
+    error = apb_result_error;
+    if (cut) wait_ports_up();
+  endtask
+
+  // A core reset holds the memory side in reset for several cycles after the core side is back, and the
+  // interface leaves open in which cycle a waiting access is carried out, so a push met by the reset has
+  // three allowed outcomes. Carried out before the reset, it returns OKAY and the reset then empties the
+  // table and IRQ_STATUS. Carried out after it while the memory side is still in reset, it is refused with
+  // PUSH_REFUSED. Carried out once the memory side is up, it is taken. A push that returns OKAY with
+  // PUSH_REFUSED set, or that leaves two descriptors, was carried out twice.
+  task automatic apb_across_core_reset();
+    Descriptor staged;
+    logic [31:0] data, status, causes;
+    int offset, outcomes [3];
+    bit cut, error;
+
+    // ID reads
+    offset = 0;
+    do begin
+      access_across_core_reset(1'b0, offset, cut, data, error);
+      if (error !== 1'b0 || data !== ID_VALUE)
+        fail($sformatf("ID read with rst_core_n %0d cycles after psel: prdata %08h, pslverr %b, expected %08h and 0",
+                       offset, data, error, ID_VALUE));
+      offset++;
+    end while (cut && offset < 100);
+    note($sformatf("ID read met by rst_core_n in each of %0d clk_core cycles", offset - 1));
+
+    // DESC_PUSH writes of the staged descriptor as a core reset leaves it
+    staged = new("reset_value");
+    staged.widths_all(1);
+    staged.base = '0;
+    staged.generate_data();
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_DESC_BASE, 32'h0);
+    reg_write(REG_DESC_FLAGS, 32'h0);
+    for (int i = 0; i < width_registers; i++) reg_write(REG_DESC_WIDTH0 + 12'(4 * i), 32'h0);
+    foreach (outcomes[i]) outcomes[i] = 0;
+    offset = 0;
+    do begin
+      access_across_core_reset(1'b1, offset, cut, data, error);
+      reg_read(REG_STATUS, status);
+      reg_read(REG_IRQ_STATUS, causes);
+      if (error) begin
+        if (cut) outcomes[1]++;
+        if (causes[5:0] !== 6'h20 || status[2:0] !== 3'd0)
+          fail($sformatf("DESC_PUSH with rst_core_n %0d cycles after psel: pslverr 1, IRQ_STATUS %02h, %0d in table",
+                         offset, causes[5:0], status[2:0]));
+      end else begin
+        if (cut) outcomes[status[2:0] == 3'd0 ? 0 : 2]++;
+        if (causes[5:0] !== 6'h00 || status[2:0] > 3'd1 || (!cut && status[2:0] !== 3'd1))
+          fail($sformatf("DESC_PUSH with rst_core_n %0d cycles after psel: pslverr 0, IRQ_STATUS %02h, %0d in table",
+                         offset, causes[5:0], status[2:0]));
+      end
+
+      // A push that was taken runs, so the next one finds the table empty.
+      if (status[2:0] == 3'd1) begin
+        for (int k = 0; k < lane_total; k++)
+          for (int i = 0; i < staged.request_count; i++) expected_requests[k].push_back(staged.base + 26'(i));
+        frames.push_back(staged);
+        stream_starts[int'(staged.base)] = 1'b1;
+        enable();
+        wait_idle();
+        reg_write(REG_CTRL, 32'h0);
+        clear_irq();
+      end
+      offset++;
+    end while (cut && offset < 100);
+    note($sformatf("DESC_PUSH met by rst_core_n in each of %0d clk_core cycles: %0d done before, %0d refused, %0d taken",
+                   offset - 1, outcomes[0], outcomes[1], outcomes[2]));
     check_idle();
   endtask
 
