@@ -70,9 +70,10 @@ The die is 585.36 x 292.68 um (2:1), frozen at RTL freeze. Each lane is
 64.80 x 129.60 um, and the eight lanes sit at y = 5.4 um with a pitch of
 72.864 um, which leaves plain channels of 8.06 um between them. Above the lanes
 come a band of top logic and then the 20 SRAMs at y = 170.64 um. The flow
-routes signals on M2 to M7 and builds the grid up to M7, so nothing of the
-block lies above M7. The positions below are read from the routed database of
-run T13. Pins are 0.024 um wide and 0.2 um deep.
+routes signals and clocks on M2 to M7. The power grid adds an M8 and M9 mesh
+over the whole die, and its M9 straps are the supply pins (see Power). The
+signal pin positions below are read from the routed database of run T13. Pins
+are 0.024 um wide and 0.2 um deep.
 
 .. list-table::
    :header-rows: 1
@@ -109,8 +110,8 @@ run T13. Pins are 0.024 um wide and 0.2 um deep.
        north (288 pins)
      - y 137.244 to 288.396
    * - die
-     - M7
-     - ``VDD`` and ``VSS`` straps, 0.544 um wide, one pair every 10.8 um
+     - M9
+     - ``VDD`` and ``VSS`` straps, 1.6 um wide, one pair every 5.4 um
      - whole die
 
 ``clk_core`` is at x = 293.052 um, above the clock unit in the middle of the
@@ -278,6 +279,11 @@ The far side sees the resets as follows:
   reset as well as for ``rst_mem_n`` and is low for at least 3 clk_mem cycles
   each time. While it is low the endpoint must drop every outstanding request
   and offer no response.
+- The NoC gets no reset from the block. A checkpoint-side or core reset ends a
+  snapshot without ``ckpt_last`` and sends no abort transfer of its own. An
+  abort transfer that a memory-side reset owes goes only if the NoC has taken
+  it before the checkpoint side's reset. The NoC takes each transfer as a write
+  to its address, and the cut is known from CKPT_ABORT or from the core reset.
 - The stencil engine is not reset by the block. After every core reset, and
   after a memory-side reset with a frame open, the window sends one end beat
   (``sten_last`` and ``sten_poison`` at 1), which an engine with no open frame

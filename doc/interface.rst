@@ -35,7 +35,9 @@ Conventions
   that clocks the port's own registers, and runs in shift as well. The fabric
   and the NoC clock their port registers with these clocks rather than with a
   divider of their own. A forwarded clock stands whenever its internal clock
-  stands, as during a core reset. The port budgets (1.0 ns and 1.5 ns) still count from
+  stands, as during a core reset. After power-up a forwarded clock may leave
+  out the first edge of its internal clock. ``fab<k>_rst_n`` is still low on
+  at least three ``fab<k>_clk`` edges. The port budgets (1.0 ns and 1.5 ns) still count from
   the mean arrival of the internal clock at the block's registers, not from
   the forwarded clock pin, so the skew between a forwarded clock and its data
   is not yet bounded by the constraints.
@@ -161,14 +163,20 @@ pwdata     in    32
 prdata     out   32     valid in the cycle where pready is 1 for a read
 pready     out   1      0 until the access has been carried out in the core
 pslverr    out   1      valid with pready
-irq        out   1      level interrupt, ``|(IRQ_STATUS & IRQ_ENABLE)``, on ``pclk``
+irq        out   1      level interrupt, ``|(IRQ_STATUS & IRQ_ENABLE)``, on ``pclk``, at most
+                        2 ``clk_core`` cycles and 3 ``pclk`` cycles after either register
+                        changes; 0 while the APB side is in reset, from at most 6 ``pclk``
+                        cycles after ``presetn`` falls until 7 to 9 ``pclk`` cycles after it
+                        rises
 ========== ===== ====== =========================================================
 
 Every register lives in the ``clk_core`` domain. Each access is carried to the
 core by a four-phase request/acknowledge handshake with held address and data,
 so an access takes about four ``pclk`` cycles. While ``rst_core_n`` is asserted
 an access waits with ``pready`` at 0 and is carried out after the core leaves
-reset.
+reset. An access that the core carried out before a core reset reached it
+completes with its own response, also while ``rst_core_n`` is low, and is not
+carried out again.
 
 Data format and stream order
 ----------------------------
@@ -272,7 +280,13 @@ subvolume's and the next one's, and frees a table after the last block of its
 subvolume. The scheduler sends a subvolume's table before its first request.
 The lane's lines come out in stream order, 512 per subvolume. The status
 outputs are cleared by the lane's memory-side reset, which ``rst_core_n`` and
-``rst_mem_n`` both assert.
+``rst_mem_n`` both assert. After ``rst_mem_n`` falls, ``line_valid``,
+``sreq_ready`` and ``width_ready`` fall within 2 ``clk_core`` cycles, and no
+line of a dropped subvolume follows.
+
+The status outputs change on the second ``clk_mem`` edge after the edge that
+transfers the beat at the fabric port (``stat_drop_count`` on the first), and
+``stat_ded_pulse`` is 1 in the ``clk_mem`` cycle after that second edge.
 
 APB registers
 -------------
@@ -288,7 +302,9 @@ offset name             type reset      fields
 0x000  ID               RO   0x53534201 block identifier and version
 0x004  CTRL             RW   0          ``[0]`` ENABLE: the scheduler issues requests
 0x008  STATUS           RO   0          ``[2:0]`` descriptors in the table, ``[3]`` table full,
-                                        ``[4]`` checkpoint drain busy, ``[8]`` column 0 halo valid,
+                                        ``[4]`` checkpoint busy, 1 while a checkpointed frame is being
+                                        staged or snapshot data is staged or not yet taken by the NoC,
+                                        and 0 in a checkpoint-side reset, ``[8]`` column 0 halo valid,
                                         ``[9]`` column 1 halo valid
 0x00C  IRQ_STATUS       W1C  0          ``[0]`` DONE, ``[1]`` ECC_DED, ``[2]`` REPLAY_INVALID,
                                         ``[3]`` MEM_ABORT, ``[4]`` CKPT_ABORT, ``[5]`` PUSH_REFUSED
@@ -301,7 +317,8 @@ offset name             type reset      fields
 0x034  DESC_WIDTH1      RW   0          planes 8 to 15
 0x038  DESC_WIDTH2      RW   0          planes 16 to 23
 0x03C  DESC_WIDTH3      RW   0          planes 24 to 31
-0x040  DESC_PUSH        WO   \          any write pushes the staged descriptor
+0x040  DESC_PUSH        WO   \          any write pushes the staged descriptor; a read returns 0
+                                        without an error and pushes nothing
 0x100  LANE_SEC(k)      RO   0          at ``0x100 + 16k``: ``[15:0]`` lane k ``stat_sec_count``
 0x104  LANE_DED(k)      RO   0          at ``0x104 + 16k``: ``[15:0]`` lane k ``stat_ded_count``
 0x108  LANE_DROP(k)     RO   0          at ``0x108 + 16k``: ``[15:0]`` lane k ``stat_drop_count``
@@ -310,18 +327,27 @@ offset name             type reset      fields
 
 The DESC registers stage one descriptor and keep their values after a push, so
 a sequence that differs only in a few fields needs only those writes. The lane
-counters are read as they stand in the lane. They are cleared with the lane's
+counters are read as they stand in the lane, so LANE registers show a change of
+``stat_*`` one ``clk_core`` cycle after it. They are cleared with the lane's
 memory side, by ``rst_mem_n`` or ``rst_core_n``, and not by ``presetn``.
 
-Interrupt causes:
+Interrupt causes, each with the ``clk_core`` edge that sets it in IRQ_STATUS:
 
 - DONE: a descriptor retired, which is when its last stencil beat was taken and,
-  for a checkpoint, its last quarter-beat was staged.
-- ECC_DED: a lane counted an uncorrectable beat.
-- REPLAY_INVALID: a replay found its column's halo invalid.
-- MEM_ABORT: a memory-side reset dropped at least one descriptor.
+  for a checkpoint, its last quarter-beat was staged. Set 2 cycles after the
+  edge that transfers the last beat, with the DONE_COUNT increment.
+- ECC_DED: a lane counted an uncorrectable beat. Set 5 cycles after the
+  ``clk_mem`` edge that transfers the beat at the fabric port.
+- REPLAY_INVALID: a replay found its column's halo invalid. Set at least one
+  cycle before the replay's first beat is offered.
+- MEM_ABORT: a memory-side reset dropped at least one descriptor. Set on the
+  second edge after ``fab<k>_rsp_ready`` falls, or, for an open frame alone
+  while the stencil port is full, on the edge that loads its end beat.
 - CKPT_ABORT: a checkpoint-side reset dropped staged or pending snapshot data.
-- PUSH_REFUSED: a push found the table full or the memory side in reset.
+  Set 2 cycles after ``ckpt_phase`` is forced to 0, or, for a checkpointed frame
+  that begins in the reset, before its first beat is offered.
+- PUSH_REFUSED: a push found the table full or the memory side in reset. Set
+  when the core carries out the push, before its ``pready``.
 
 Frames and descriptors
 ----------------------
@@ -362,7 +388,10 @@ becomes the eight transfers ``n = 8b`` to ``8b+7`` with ``ckpt_addr`` =
 ``DESC_CKPT + n``, ``ckpt_data`` = beat bits ``[256*(n mod 8)+255 : 256*(n mod 8)]``
 and the beat's poison. Transfer 4095 carries ``ckpt_last``. The stencil frame of a
 checkpointed descriptor is paced by the NoC, because the staging store holds only
-64 beats.
+64 beats. The NoC takes each transfer as a write to its address. The block gives
+the NoC no reset, so a snapshot that a checkpoint-side or core reset cuts ends
+without ``ckpt_last``, and the cut is known from CKPT_ABORT or from the core
+reset.
 
 End beats after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -386,13 +415,28 @@ open ends the frame there and treats it as poisoned.
 Timing of the frame
 ~~~~~~~~~~~~~~~~~~~
 
+Frame time runs from one frame's first beat to the next frame's first beat.
 Back-to-back subvolumes of one column without replay or checkpoint, with the
-memory answering within the latency that the tracker hides, take at most
-``512 * max(1, (8W+8)/128)`` core cycles from one frame's first beat to the next
-frame's first beat, at the worst plane width ``W``: 512 cycles for ``W`` up to
-15 and 544 for ``W`` = 16. A replay adds 129 cycles to its frame: 128 halo
-beats, and one cycle in which the single-port halo macros turn from the
-previous frame's last halo write to the first replay read. A checkpointed
+stencil port always ready and the memory answering within the latency that the
+tracker hides, take ``T = 512 * max(1, (8W+8)/128)`` core cycles a frame at the
+worst plane width ``W``: 512 cycles for ``W`` up to 15 and 544 for ``W`` = 16.
+``T`` bounds the mean over back-to-back frames, and each frame when the memory
+returns every beat in request order at one latency:
+
+- Any ``n`` back-to-back frames take at most ``n*T + 2*(Lmax - Lmin)`` core
+  cycles, where ``Lmax`` and ``Lmin`` are the longest and shortest return
+  latencies in ``clk_mem`` cycles, from request transfer to beat transfer.
+- A single frame can therefore exceed ``T`` by up to ``2*(Lmax - Lmin)``
+  cycles when returns come back in any order. At ``W`` = 15 and 16 the fabric
+  has no slack, and a frame starts when the first rows of its subvolume are
+  complete in all eight lanes, so reordered returns move each frame boundary
+  either way and later frames make up the excess.
+
+A replay adds 129 cycles to its frame: 128 halo beats, and one cycle in which
+the single-port halo macros turn from the previous frame's last halo write to
+the first replay read. That cycle comes before the replay's first beat, so the
+replay frame is measured from the last beat of the frame before it to its own
+last beat (641 cycles for ``W`` up to 15). A checkpointed
 frame runs at the NoC rate of one 32-byte transfer per ``clk_ckpt`` cycle, 4096
 ``clk_ckpt`` cycles (16,384 core cycles) per subvolume when the NoC is always
 ready.
@@ -410,8 +454,10 @@ Outcomes where requests meet
 ========================================================= ===========================================================
 case                                                      outcome
 ========================================================= ===========================================================
-return on a tag that is not outstanding                   dropped, ``stat_drop_count`` + 1, no row written
-second return of the same beat of an outstanding tag      dropped, ``stat_drop_count`` + 1, first data kept
+return on a tag that is not outstanding                   dropped, ``stat_drop_count`` + 1, no row written, not
+                                                          checked for ECC (only ``stat_drop_count`` counts it)
+second return of the same beat of an outstanding tag      dropped, ``stat_drop_count`` + 1, first data kept, not
+                                                          checked for ECC (only ``stat_drop_count`` counts it)
 both beats of a request in one order or the other         both rows written; the entry is freed by the second
 returns of different requests in any order                rows complete in stream order; lines leave in order
 line port stalled until all 64 slots are allocated and    rows complete only up to the first row of the next slot to be
@@ -430,10 +476,15 @@ replay of the column whose halo planes are being written  the replay's reads fol
                                                           (frames are strictly ordered), so the replay sends those planes
 replay of a column whose halo is invalid                  128 poisoned halo beats, REPLAY_INVALID set, frame continues
 memory-side reset with a frame open                       a frame is open once its first beat is loaded; the window
-                                                          sends one beat with ``last`` = 1, ``poison`` = 1,
-                                                          ``first`` = 0, ``halo`` = 0, the frame's ``column`` and
-                                                          data 0, when the stencil port is ready; every descriptor is
-                                                          dropped; MEM_ABORT set if one was dropped
+                                                          loads no live or halo beat from the second ``clk_core``
+                                                          edge after ``fab<k>_rsp_ready`` falls (the 5th to 8th edge
+                                                          after the pin), and a frame that loaded its last beat
+                                                          before that edge retires when the beat is taken; for a
+                                                          frame still open the window sends one beat with ``last`` =
+                                                          1, ``poison`` = 1, ``first`` = 0, ``halo`` = 0, the frame's
+                                                          ``column`` and data 0, when the stencil port is ready;
+                                                          every other descriptor is dropped; MEM_ABORT set if one was
+                                                          dropped
 memory-side reset that cuts short or drops a descriptor   the halo of the descriptor's column is invalid until a later
                                                           subvolume of the column completes, at whatever plane the frame
                                                           was cut and also for a descriptor dropped before its first
@@ -442,13 +493,26 @@ memory-side reset that cuts short or drops a descriptor   the halo of the descri
 core reset, with or without a frame open                  one end beat (``last`` = 1, ``poison`` = 1, ``first`` = 0,
                                                           ``halo`` = 0, ``column`` = 0, data 0) is offered as soon as the
                                                           core side leaves reset, before any new frame; both columns'
-                                                          halos are invalid
-memory-side reset during a checkpointed frame             staged data not yet sent is dropped; if a transfer of the
-                                                          snapshot was sent, one more follows with ``last`` = 1,
-                                                          ``poison`` = 1, data 0, at the next address
+                                                          halos are invalid; a snapshot under way ends without
+                                                          ``ckpt_last`` and without an abort transfer
+memory-side reset during a checkpointed frame             before the snapshot's last beat is staged: staged data not yet
+                                                          sent is dropped; a transfer loaded into the port before the
+                                                          memory reset is seen in the core still goes, and if a
+                                                          transfer of the snapshot was loaded, one more follows with
+                                                          ``last`` = 1, ``poison`` = 1, data 0, at the next address;
+                                                          a snapshot whose last beat is staged drains whole after the
+                                                          reset, with no abort transfer
 checkpoint-side reset                                     staged data and the rest of the current snapshot are dropped;
-                                                          the stencil frame goes on at full rate; CKPT_ABORT set; the
-                                                          descriptor still retires (DONE) when its frame ends
+                                                          a checkpointed frame that begins while the checkpoint side is
+                                                          in reset sends none of its snapshot, and one that is under
+                                                          way, halo beats included, sends none of the rest; a frame
+                                                          that begins after the reset is staged whole; the snapshot
+                                                          ends without ``ckpt_last`` and without an abort transfer of
+                                                          its own, and an abort transfer that a memory-side reset owes
+                                                          goes only if the NoC has taken it before the checkpoint
+                                                          side's reset; the stencil frame goes on at full rate;
+                                                          CKPT_ABORT set; the descriptor still retires (DONE) when its
+                                                          frame ends
 APB access during a core reset                            waits (``pready`` = 0), then is carried out once
 APB reset in the middle of an access                      the access takes effect once or not at all
 ========================================================= ===========================================================
