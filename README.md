@@ -21,7 +21,7 @@ signoff in run L10b; the top has not.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| subvolume time, back-to-back | 544 core cycles a frame on average: `n` frames within `544n + 2(Lmax - Lmin)` | met: 544 at RTL at the bench's seed 1, 542 at gate level; over the workload test's 200 frames at seeds 1 to 20 a mean of 16.0 cycles under each frame's bound, single W = 16 frames 542 to 546, and no run of consecutive frames more than 2 cycles over its bound | bench, af82242; L10b, fd377fd; workload seeds 1 to 20, dea4775 |
+| subvolume time, back-to-back | 544 core cycles a frame on average: `n` frames within `544n + 2(Lmax - Lmin)` | met: 544 at RTL at the bench's seed 1, 542 at gate level; at seeds 1 to 20, 200 frames a mean of 16.0 cycles under their bounds, single W = 16 frames 542 to 546, and no run of consecutive frames more than 2 cycles over its bounds | bench, af82242; L10b, fd377fd; `make workload-seeds`, dea4775 |
 | fabric-to-halo latency | at most 20 core cycles | 12 | L9, aef9e5e (bench) |
 | replay cost | 129 cycles added | 641-cycle frame | L9, aef9e5e (bench) |
 | checkpoint drain | 4096 `clk_ckpt` cycles | 4096 | L9, aef9e5e (bench) |
@@ -88,7 +88,7 @@ eleven steps in 20 minutes (1,200 s). Earlier CI times are in
 | `make own-checks`, `make own-tests` | the own checks through the hierarchy, and each of them failing on a bad input |
 | `make handoff`, `make handoff-readback` | the hand-off views and their read-back |
 | `make bench`, `make model` | the bench alone; the Murphi models (outside CI) |
-| `make workload-seeds`, `make sec-saturation`, `make assertions` | outside CI: the workload at seeds 1 to 20, the corrected-error count past 65,535, each concurrent assertion on a one-line mutant |
+| `make workload-seeds`, `make sec-saturation`, `make assertions` | outside CI: the workload at seeds 1 to 20 (its verdict holds each frame to 544, which is stricter than the interface's bound, and fails at the 9 seeds with a frame of 545 or 546), the corrected-error count past 65,535, each concurrent assertion on a one-line mutant |
 
 `doc/flow.rst` gives the stages, the global-route judge, the routed ECOs, what
 a resumed release run keeps, and the hand-off views.
