@@ -285,7 +285,12 @@ raises a request; the core side sees it through a two-flop synchronizer, carries
 out the access on the registers, holds the read data and raises an acknowledge,
 which returns through a two-flop synchronizer. The handshake is four-phase, and
 the ``pclk`` side raises a new request only after it sees the acknowledge low,
-so a reset on either side leaves no stale acknowledge. These are the only
+so a reset on either side leaves no stale acknowledge. The core reset clears
+only the command and the busy flag. The request synchronizer, the acknowledge
+and the held response take no core reset, so an access that the registers
+carried out before the reset still completes with its own response and is not
+taken again, and one that the reset stopped earlier is taken once after it.
+These are the only
 asynchronous crossings; each is bounded by ``set_max_delay -ignore_clock_latency``
 with no hold check.
 
@@ -588,7 +593,8 @@ Minimum lengths
 pin         minimum low time      effect
 =========== ===================== ==============================================
 rst_core_n  6 ``clk_core`` cycles everything except the APB bridge's ``pclk``
-                                  side, as a core, memory and checkpoint reset
+                                  side and its handshake, as a core, memory and
+                                  checkpoint reset
 rst_mem_n   4 ``clk_core`` cycles the lanes' memory side and, through the lanes'
                                   core-side reset, their read side, plane-width
                                   tables and decoder; at the top every descriptor
