@@ -199,11 +199,13 @@
 
   // SNAPSHOTS CUT BY A MEMORY-SIDE RESET
   // Checkpointed frames are cut by rst_mem_n while the NoC takes about half the transfers, so the staging
-  // store is full and the drain row of each cut differs. Each cut's drain row shows in the poison of the
-  // next snapshot. Cut i falls about 9i rows later than cut 0, so the drain rows cover every position
-  // within a beat's four rows. Each snapshot has a double error in a few rows of one lane, and at W = 9 to
-  // 14 a row holds at most four blocks, so poisoned beats sit between clean ones before the cut.
-  localparam int SNAPSHOT_CUTS = 5;
+  // store is full. Each snapshot starts on the row where the cut before it left the drain, and cut i comes
+  // 9i rows further into its snapshot than cut 0, so the row of each cut within a beat differs from one cut
+  // to the next. The NoC's random stalls move it by a row or so, and seven cuts keep the chance that every
+  // one of them ends on a beat boundary negligible. Each snapshot has a double error in a few rows of one
+  // lane, and at W = 9 to 15 a row holds at most four blocks, so poisoned beats sit between clean ones
+  // before the cut.
+  localparam int SNAPSHOT_CUTS = 7;
   localparam int POISON_BEATS [4] = '{2, 9, 15, 21};
 
   task automatic snapshot_cuts();
