@@ -468,3 +468,25 @@ Besides the records named in the table, this folder holds:
      - 0 after the ECO's route (6 h 36 min on eight threads beside other runs)
      - 591 buffers and 2,898 hold buffers added by the ECO
      - ``top_eco_T19c.rst``
+   * - L11
+     - 2dd319d (release run, clean clone; lane inputs as dea4775)
+     - ssb_lane
+     - routed ECO with three check rounds, GDS, SIGNOFF PASS (28 passed)
+     - +11.85 (signoff)
+     - 0
+     - +11.2 (signoff)
+     - 0
+     - 0
+     - 3,361 (55.1% utilization)
+     - ``release_run_2dd319d.rst``
+   * - T22
+     - 2dd319d (release run, clean clone)
+     - yeadon_ssb on L11's lanes
+     - global route; detailed route running when recorded
+     - -111.7 at global route (SS alone)
+     - -3,829 (SS alone)
+     - -141.4 at global route (FF alone)
+     - 0
+     - not routed when recorded
+     - not recorded
+     - ``release_run_2dd319d.rst``

@@ -3,18 +3,18 @@ ssb_lane,bench_checkpoint_cycles,4096
 ssb_lane,bench_halo_latency_cycles,12
 ssb_lane,bench_replay_cycles,641
 ssb_lane,bench_subvolume_cycles,544
-ssb_lane,cell_area_um2,3360.86
+ssb_lane,cell_area_um2,3361.16
 ssb_lane,core_area_um2,8217.05
 ssb_lane,die_area_um2,8398.08
 ssb_lane,excepted_endpoints,0
 ssb_lane,exceptions,2
-ssb_lane,hold_slack_ns,0.011188
+ssb_lane,hold_slack_ns,0.011175
 ssb_lane,period_ns,0.941
-ssb_lane,power_mw,36.112
-ssb_lane,setup_slack_ns,0.010213
+ssb_lane,power_mw,36.1116
+ssb_lane,setup_slack_ns,0.01185
 ssb_lane,synth_cells,18550
 ssb_lane,timed_endpoints,19466
-ssb_lane,wire_length_um,159973
+ssb_lane,wire_length_um,160019
 yeadon_ssb,bench_checkpoint_cycles,4096
 yeadon_ssb,bench_halo_latency_cycles,12
 yeadon_ssb,bench_replay_cycles,641

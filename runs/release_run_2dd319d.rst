@@ -1,0 +1,73 @@
+Release run of 2dd319d: L11 and T22
+===================================
+
+``make signoff`` (``scripts/signoff.sh``, NUM_CORES=12, SIGNOFF_CORES=4) on a
+fresh clone with ``build/`` linked to an empty folder on a new machine,
+signoff 1.6d. It started at 15:59 on dea4775. The lane's ORFS stages (14
+minutes) and its ECO (35 minutes) ended with ``lane-views`` passed after
+3,087 s. The top's RTL and SDC then changed (a0c790b, 1be745c), so the run
+was stopped in the top's placement and started again at 17:00 on 2dd319d
+with ``RESUME=1``. The lane's inputs had the same content, so its stages and
+views were kept (``resume: the lane's views kept``), and the top started from
+synthesis. The lane's signoff ran again beside the top.
+
+Lane (L11)
+----------
+
+The lane's RTL, flow and constraints are those of L10b. The routed ECO's
+check rounds route globally before they repair (5fb8a25). In the release
+runs of 0aa8f5c and ca50ab3 the third check round at SS crashed; here every
+round ran to its end.
+
+============================== ============ ============ ==========
+lane database                  setup, SS    hold, FF     slew pins
+============================== ============ ============ ==========
+routed, before the ECO         +18.0 ps     -10.0 ps     147
+after the repair's route       -32.1 ps     +13.4 ps     10
+after check round 1            -19.2 ps     +12.8 ps     3
+after check round 2            +12.7 ps     +12.8 ps     0
+============================== ============ ============ ==========
+
+Each figure is the session's own extraction at its start (the table's first
+row is the repair's start). Check round 1 repaired setup to +13.8 ps, and
+its new route of 30 nets cost 33 ps; round 2 repaired it again, and its route
+of 5 nets kept it. Round 3 found nothing to repair.
+
+The lane's signoff: ``SIGNOFF PASS ssb_lane: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record``. Setup +11.85 ps, hold
++11.2 ps, 19,466 timed endpoints, power 36.1 mW, utilization 55.1%, gatesim
+24 of 24, mutants 93.3% and 95.0% (survivors 0, 12 and control 99). The
+structure check lists 64 constant outputs, the low eight fraction bits of
+each line value, and found no other constant output. The figures are in
+``signoff.csv``; L10b had setup +10.2 ps and hold +11.2 ps. Picture: ``ssb_lane_release.png``.
+
+Top (T22)
+---------
+
+The top is 2dd319d: the checkpoint stage's abort on a beat boundary and the
+APB handshake across a core reset (a0c790b), and the SRAM macros' setup and
+hold checks derated by 10% in both modes (1be745c).
+
+Global route, judged one corner a session (``GRT_JUDGE=report``):
+
+========================= ================= ================
+figure                    T21h (68a54ad)    T22 (2dd319d)
+========================= ================= ================
+setup WNS, SS             -73.2 ps          -111.7 ps
+setup TNS, SS             -1,253.3 ps       -3,828.5 ps
+hold WNS, SS              not judged        -164.1 ps
+hold WNS, FF              -29.1 ps          -141.4 ps
+hold TNS, FF              -575.5 ps         -19,980.2 ps
+setup WNS, FF             +241.1 ps         +236.2 ps
+overflow                  0                 0
+========================= ================= ================
+
+The register reads into ``u_regs.rsp_rdata`` (T21h's worst path) are off
+the list: the response registers lost their reset with the APB repair. The
+worst setup paths at SS are the window's live flags
+(``u_window.g_buffer[1].g_slice[3].live``, -111.7 ps), the part register
+(``quarter_part_q[1951]``, -108.0 ps), the output slots' clock-gate enables
+(-104.6 ps) and lane 7's scheduler pointer (-79.2 ps). The hold misses are on
+scan inputs in the window, worst ``u_window.g_buffer[6].g_slice[3].live``
+at SI, whose clock arrives about 160 ps after the launching flop's at SS.
+These were left to the routed ECO, as the release run does.

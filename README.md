@@ -14,8 +14,8 @@ partitions, `ssb_lane`, and 52 SRAM macros.
 The routed top of run T13e (T13's layout of 0b3476c on L9's lanes, after the
 routed ECO stage), the latest to reach GDS: the eight lanes in the row at the
 south, the halo and staging SRAMs above them, cells coloured by unit. The
-design is **not signed off**. The lane, with its forwarded clock, passed
-signoff in run L10b; the top has not.
+design is **not signed off**. The lane passed signoff in the release run of
+2dd319d (run L11); the top has not.
 
 ## Targets and results
 
@@ -106,11 +106,15 @@ Closed:
   each lane with the checkpoint port's load decision in groups (dc10cb9,
   paths of run T16), the checkpoint quarter by lane column (2856ac8, run
   T18), the halo store's port from flops beside the banks (0209964, run
-  T19) and the checkpoint relay register with the beat selects per 64-bit
-  slice (70d1f96, run T20).
-- The lane with the forwarded clock, run L10b, ended `SIGNOFF PASS` with 28
-  checks passed, gate-level simulation included, and its own checks pass 7
-  of 7.
+  T19), the checkpoint relay register with the beat selects per 64-bit
+  slice (70d1f96, run T20), and two repairs at the top's ports (a0c790b): a
+  memory-side abort of a draining snapshot leaves the staging store on a
+  beat boundary, so every transfer carries its own beat's poison, and an APB
+  access met by a core reset completes once with its own response.
+- The lane ended `SIGNOFF PASS` with 28 checks passed, gate-level
+  simulation included, in the release run of 2dd319d (run L11, setup +11.85
+  ps, hold +11.2 ps), as in the development run L10b, whose own checks pass
+  7 of 7.
 - The top reaches GDS on the frozen outline. Run T11s routed clean and passed
   DRC and LVS in a whole signoff run, and the routed ECO stage took T13 to a
   clean route with the clock taps rebalanced (run T13e).
@@ -122,10 +126,11 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-- the top's timing: at global route, judged one corner a session, T21h
-  (main's RTL since 68a54ad, hold repair guarded for setup since 0aa8f5c)
-  reads setup -73.2 ps at SS, register reads into `u_regs.rsp_rdata`, and
-  hold -29.1 ps at FF on scan inputs, before the routed ECO; the routed
+- the top's timing: at global route, judged one corner a session, T22 (the
+  release run of 2dd319d, with the SRAM macros' checks derated by 10%)
+  reads setup -111.7 ps at SS, the window's live flags and part register,
+  and hold -141.4 ps at FF on the window's scan inputs, before the routed
+  ECO; the routed
   ECO took the routed T19c (ec37981's RTL) from -130.6 ps to -48.8 ps at SS,
   all of it the part-register path that the relay register removes, and
   hold at FF from -63.1 ps to -24.4 ps, on the flow's extraction with no
@@ -137,7 +142,9 @@ Open, each with its figure in `signoff/pending`:
   express,
 - the top's IR drop on a routed top with the new grid, gate-level simulation
   on a layout with the changed RTL,
-- a release run that takes both levels through their ECOs to GDS.
+- a release run that takes both levels through their ECOs to GDS: the
+  release run of 2dd319d passed the lane and had taken the top into detailed
+  route when this was written (`runs/release_run_2dd319d.rst`).
 
 Known weaknesses that are not on that list are at the end of
 `runs/history.rst`. The notes for the accelerator's top-level team are in
