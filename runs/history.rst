@@ -439,6 +439,12 @@ Weaknesses that are known and not yet answered:
   the first transfer comes at core cycle 2,071 with the mutant against
   1,759, and the test passes with its figure at 4096. A port-level test
   needs a stated latency to a snapshot's first transfer in the interface.
+- CI on 5c0513f (the RTL repairs of a0c790b and their bench tests) from a
+  clean clone with an empty HOME, held by ``taskset`` to four cores beside
+  the release run of 2dd319d at twelve threads: all eleven steps passed in
+  2,094 s, set by the top's bench, coverage and mutants (27 of 30 and 18 of
+  20 in control, the same survivors 7, 14, 15, 100 and 110; lines 99.67%,
+  branches 99.73%).
 - CI on 2cb33b0 from a clean clone with an empty HOME, held by ``taskset``
   to six cores beside three flow runs of about 24 threads together: all
   eleven steps passed in 4,570 s (76 minutes), set by the top's bench,
