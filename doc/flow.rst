@@ -29,9 +29,11 @@ need the lane's routed views (``LANE_ABSTRACT=build/flow/ssb_lane/views_final``)
 - ``lane-eco`` and ``top-eco`` are the routed ECOs, one corner a session, in
   the flow variant ``eco``: the routed database is extracted, the top's clock
   taps are measured at SS and FF and balanced, slew, setup and hold are
-  repaired, and the design is routed again with every unchanged net on its
-  own guides. The lane's ECO judges each new route again at SS and FF, up to
-  three rounds. The top's ECO skips a session whose result exists.
+  repaired, and the design is routed again. In the lane every signal net is
+  routed again, each unchanged net on its own guides. In the top only the
+  changed nets are, and every other net keeps its wires. The lane's ECO
+  judges each new route again at SS and FF, up to three rounds. The top's
+  ECO skips a session whose result exists.
 - ``CLOCK_NET_RULE=wide`` gives the top's upper clock nets wide wires with
   square-pad vias in place of double spacing (``runs/top_clock_T11.rst``).
 

@@ -490,3 +490,14 @@ Besides the records named in the table, this folder holds:
      - not routed when recorded
      - not recorded
      - ``release_run_2dd319d.rst``
+   * - L11 route trial
+     - L11's routed lane (flow of 2dd319d), trial script not in the tree
+     - ssb_lane
+     - hold repair at FF, route of the changed nets alone with every other net's wires kept
+     - +158.4 after the route (FF alone)
+     - 0
+     - +14.8 after the route (FF alone)
+     - not judged
+     - 0 after 6 iterations, 517 s on three threads
+     - 1,343 changed nets of 21,355
+     - ``lane_eco_kept_wires.rst``

@@ -2,8 +2,8 @@
 # Each session loads one corner (CORNERS) and runs one step (ECO_STEP), in
 # the order that top.mk gives. The clock taps are measured on the routed and
 # extracted top at both corners and balanced, then slew, setup and hold are
-# repaired one corner a session, and the top is routed again with every
-# unchanged net on its own guides.
+# repaired one corner a session, and the nets that changed are routed again
+# while every other net keeps its wires.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -117,6 +117,53 @@ proc read_taps {file_name} {
   }
   close $file
   return $values
+}
+
+# ROUTING OF THE CHANGED NETS
+# Unlike route_again, every unchanged net keeps its wires as well as its
+# guides, so the router has only the changed nets and the violations around
+# them to route. A whole route of the top takes hours. On a copy of run L11's
+# routed lane with the wires kept, the route after a hold repair at FF (1,343
+# changed nets) ended with no violation in 517 s on three threads, where the
+# lane's whole route takes 339 s on twelve. The databases of this script keep
+# the router's patches, because extraction runs in a session of its own.
+proc route_changed {block before report} {
+  set kept [dict create]
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_terms $net]} {
+      dict set kept $net [lmap guide [$net getGuides] {
+        list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+          [$guide isConnectedToTerm] [$guide isJumper]
+      }]
+    } else {
+      incr changed
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts $report "nets routed again: $changed, kept with their wires: [dict size $kept]"
+  flush $report
+
+  source $::env(FASTROUTE_TCL)
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -allow_congestion \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
+  dict for {net guides} $kept {
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer via_layer box congested to_term jumper
+      set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $restored setIsConnectedToTerm $to_term
+      $restored setIsJumper $jumper
+    }
+  }
+  detailed_route_again $block
 }
 
 if {$step in {measure check}} {
@@ -280,7 +327,7 @@ if {$step eq "repair"} {
     dict set before [lindex $line 0] [lindex $line 1]
   }
   close $file
-  route_again $block $before $report
+  route_changed $block $before $report
   write_db $::env(RESULTS_DIR)/5_4_eco_route.odb
   close $report
   exit
