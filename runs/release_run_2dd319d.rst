@@ -1,5 +1,5 @@
-Release run of 2dd319d: L11 and T22
-===================================
+Release run of 2dd319d and 160676f: L11 and T22
+===============================================
 
 ``make signoff`` (``scripts/signoff.sh``, NUM_CORES=12, SIGNOFF_CORES=4) on a
 fresh clone with ``build/`` linked to an empty folder on a new machine,
@@ -9,7 +9,11 @@ minutes) and its ECO (35 minutes) ended with ``lane-views`` passed after
 was stopped in the top's placement and started again at 17:00 on 2dd319d
 with ``RESUME=1``. The lane's inputs had the same content, so its stages and
 views were kept (``resume: the lane's views kept``), and the top started from
-synthesis. The lane's signoff ran again beside the top.
+synthesis. The lane's signoff ran again beside the top. Once the top was
+routed, the run was stopped again in the ECO's first route and resumed at
+160676f, which changes only the top's ECO script (the changed nets alone are
+routed again, ``lane_eco_kept_wires.rst``), so every ORFS stage of both
+levels and the lane's views were kept and the top's ECO began again.
 
 Lane (L11)
 ----------
@@ -71,3 +75,23 @@ worst setup paths at SS are the window's live flags
 scan inputs in the window, worst ``u_window.g_buffer[6].g_slice[3].live``
 at SI, whose clock arrives about 160 ps after the launching flop's at SS.
 These were left to the routed ECO, as the release run does.
+
+Detailed route took 3,958 s on twelve threads and ended with no violation
+(23,356 after the first pass). On the routed top, extracted, the ECO's SS
+session read setup -47.2 ps (TNS -534.1 ps) and hold -77.6 ps, with 92 slew
+or capacitance pins, and its FF session hold -39.9 ps (TNS -4,121.2 ps):
+
+.. code-block:: text
+
+   start                    setup  -47.2 ps  hold -77.6 ps  slew and cap violations 92
+   clock taps balanced      setup  -47.2 ps  hold -73.9 ps  slew and cap violations 92
+   slew drivers sized       setup  -43.9 ps  hold -73.9 ps  slew and cap violations 0
+   setup repaired           setup   +5.9 ps  hold -73.9 ps
+   hold repaired            setup   +5.9 ps  hold +10.1 ps
+   (FF) start               setup +255.8 ps  hold -39.9 ps  slew and cap violations 50
+   (FF) hold repaired       setup +255.8 ps  hold  -9.0 ps  (TNS -26.4 ps)
+   nets routed again: 5830, kept with their wires: 72559
+
+The FF session's hold repair stopped at -9.0 ps under its setup guard of
+400 ps and its buffer limit. The route of the changed nets took its first
+pass in about 28 minutes, with 13,435 violations after it.
