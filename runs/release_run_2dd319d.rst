@@ -93,5 +93,29 @@ or capacitance pins, and its FF session hold -39.9 ps (TNS -4,121.2 ps):
    nets routed again: 5830, kept with their wires: 72559
 
 The FF session's hold repair stopped at -9.0 ps under its setup guard of
-400 ps and its buffer limit. The route of the changed nets took its first
-pass in about 28 minutes, with 13,435 violations after it.
+400 ps and its buffer limit. The route of the changed nets (5,830 of 78,389)
+took 58 min 15 s and ended with no violation after five passes (13,435,
+then 19 after the third, 0 after the fifth); the first route of the whole
+top had taken 66 min. The ECO's check on the new extraction, which mends
+nothing:
+
+================================ ================ ================
+figure (flow extraction)         SS               FF
+================================ ================ ================
+setup WNS                        -5.1 ps          +244.4 ps
+setup TNS                        -10.1 ps         0
+hold WNS                         -8.0 ps          -24.4 ps
+hold TNS                         -16.9 ps         -278.6 ps
+slew or capacitance pins         0                82
+================================ ================ ================
+
+The setup misses at SS are the lane 7 core reset copy
+(``u_clock_unit.g_lane_core_reset[7].release_q``) into the halo ports'
+``free_we_q``. The hold misses at FF are the checkpoint relay register into
+the window's part register (``relay_data_q[254]`` to ``quarter_part_q[879]``,
+-24.4 ps), ``sten_ready`` into the halo ports' ``full_q`` (-11.6 ps) and the
+checkpoint write data into the staging SRAMs' inputs (``write_data_q[374]``
+to ``g_bank[2]``, -10.5 ps), where the macro's hold is now 55 ps with the
+check derate. The ECO variant was filled and written to GDS at 20:14
+(``top-eco: pass (4547 s)`` for the resumed ECO, fill, report and GDS).
+Picture: ``yeadon_ssb_release.png``.
