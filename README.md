@@ -9,13 +9,13 @@ checkpoint snapshots for the NoC. It is built in ASAP7 at 1.0625 GHz (SS,
 0.63 V, 100 C) as a top level, `yeadon_ssb`, with eight hardened lane
 partitions, `ssb_lane`, and 52 SRAM macros.
 
-![yeadon_ssb, run T13e](runs/yeadon_ssb_T13e.png)
+![yeadon_ssb, release run of 2dd319d](runs/yeadon_ssb_release.png)
 
-The routed top of run T13e (T13's layout of 0b3476c on L9's lanes, after the
-routed ECO stage), the latest to reach GDS: the eight lanes in the row at the
-south, the halo and staging SRAMs above them, cells coloured by unit. The
-design is **not signed off**. The lane passed signoff in the release run of
-2dd319d (run L11); the top has not.
+The routed top of the release run of 2dd319d (run T22, after its routed ECO
+of 160676f): the eight lanes in the row at the south, the halo and staging
+SRAMs above them, cells coloured by unit. The design is **not signed off**.
+The lane passed signoff in that release run (run L11); the top's signoff
+had not ended when this was written.
 
 ## Targets and results
 
@@ -115,9 +115,10 @@ Closed:
   simulation included, in the release run of 2dd319d (run L11, setup +11.85
   ps, hold +11.2 ps), as in the development run L10b, whose own checks pass
   7 of 7.
-- The top reaches GDS on the frozen outline. Run T11s routed clean and passed
-  DRC and LVS in a whole signoff run, and the routed ECO stage took T13 to a
-  clean route with the clock taps rebalanced (run T13e).
+- The top reaches GDS on the frozen outline in the release run (T22): a
+  detailed route of 66 minutes with no violation, and a routed ECO that
+  routes only the nets that it changed (58 minutes, no violation). Run T11s
+  routed clean and passed DRC and LVS in a whole signoff run.
 - The top's power is measured (244.49 mW on T13) and passes.
 - The top's global-route judge times one corner a session (6b39197), and the
   top's clk_mem registers, the reference of every fabric budget, follow the
@@ -126,25 +127,23 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-- the top's timing: at global route, judged one corner a session, T22 (the
-  release run of 2dd319d, with the SRAM macros' checks derated by 10%)
-  reads setup -111.7 ps at SS, the window's live flags and part register,
-  and hold -141.4 ps at FF on the window's scan inputs, before the routed
-  ECO; the routed
-  ECO took the routed T19c (ec37981's RTL) from -130.6 ps to -48.8 ps at SS,
-  all of it the part-register path that the relay register removes, and
-  hold at FF from -63.1 ps to -24.4 ps, on the flow's extraction with no
-  signoff run; the fabric
-  inputs pass at both corners since the top's clk_mem pads follow the
+- the top's timing: after the routed ECO of the release run (T22, with the
+  SRAM macros' checks derated by 10%) the flow's extraction reads setup
+  -5.1 ps at SS (the lane 7 core reset copy into the halo ports), hold
+  -24.4 ps at FF (the checkpoint relay register into the window's part
+  register, and 55 ps of hold at the staging SRAMs' inputs) and 82 slew
+  pins at FF, where the routed top before the ECO read -47.2 ps at SS and
+  hold -77.6 ps at SS and -39.9 ps at FF; the fabric inputs pass at both
+  corners since the top's clk_mem pads follow the
   lanes' tree (7f37cfa); insertion delay, skew and crossing offset are
   measured only on T13e,
 - the forwarded clocks' port timing, which the locked port budgets cannot
   express,
 - the top's IR drop on a routed top with the new grid, gate-level simulation
   on a layout with the changed RTL,
-- a release run that takes both levels through their ECOs to GDS: the
-  release run of 2dd319d passed the lane and had taken the top into detailed
-  route when this was written (`runs/release_run_2dd319d.rst`).
+- a release run that ends with both levels signed off: the release run of
+  2dd319d and 160676f passed the lane and took the top through its ECO to
+  GDS (`runs/release_run_2dd319d.rst`).
 
 Known weaknesses that are not on that list are at the end of
 `runs/history.rst`. The notes for the accelerator's top-level team are in
