@@ -119,3 +119,16 @@ to ``g_bank[2]``, -10.5 ps), where the macro's hold is now 55 ps with the
 check derate. The ECO variant was filled and written to GDS at 20:14
 (``top-eco: pass (4547 s)`` for the resumed ECO, fill, report and GDS).
 Picture: ``yeadon_ssb_release.png``.
+
+The top's signoff (``signoff run signoff/yeadon_ssb.toml -j 4 --record``)
+started at 20:19. Its first results, at 20:40:
+
+.. code-block:: text
+
+   PASS  size, structure, placement, design, crossings (6 of 6), lvs, grid, equiv, parasitics, corners
+   OPEN  electrical   9 of 13: slew func/shift FF 82 pins, TT 30 pins, worst _57955_/A1 0.3508 ns (at most 0.32)
+   OPEN  slack        29 of 36: setup func SS -0.005071 ns (2 endpoints),
+                      hold FF -0.024356 ns (37), TT -0.019064 ns (14), SS -0.007962 ns (4), in both modes,
+                      worst u_ckpt_stage.relay_data_q[254] to u_window.quarter_part_q[879]/SI
+
+Setup at SS and hold at FF agree with the ECO's own check to 0.1 ps.
