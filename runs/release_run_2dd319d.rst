@@ -132,3 +132,7 @@ started at 20:19. Its first results, at 20:40:
                       worst u_ckpt_stage.relay_data_q[254] to u_window.quarter_part_q[879]/SI
 
 Setup at SS and hold at FF agree with the ECO's own check to 0.1 ps.
+
+Later results of the same run, at 21:05: coverage, macros, power and bench
+pass; ir is OPEN with 2.0107% of drop on VDD against 2% (14.1 mV at
+``clkbuf_leaf_8_top_clk_core``), VSS within its limit.
