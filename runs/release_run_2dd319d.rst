@@ -136,3 +136,11 @@ Setup at SS and hold at FF agree with the ECO's own check to 0.1 ps.
 Later results of the same run, at 21:05: coverage, macros, power and bench
 pass; ir is OPEN with 2.0107% of drop on VDD against 2% (14.1 mV at
 ``clkbuf_leaf_8_top_clk_core``), VSS within its limit.
+
+At 21:22: routing, rtl, exceptions, constrained and sdc pass. gatesim ran
+24 of 24 tests on the final netlists and passed them, and failed only on
+the pending row ``yeadon_ssb:gatesim``, which had nothing left to hold, so
+that row was taken off the list after this run. clocks is OPEN: clock pin
+slew 121.5 ps at TT against 60 ps on 159 of 14,433 pins
+(``u_window.g_buffer[4].g_slice[3].halo`` at CLK), in both modes; the other
+23 clock items pass. drc, mutants, levels, goals and record had not ended.
