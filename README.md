@@ -139,8 +139,9 @@ Open, each with its figure in `signoff/pending`:
   measured only on T13e,
 - the forwarded clocks' port timing, which the locked port budgets cannot
   express,
-- the top's IR drop on a routed top with the new grid, gate-level simulation
-  on a layout with the changed RTL,
+- the top's IR drop, 2.0107% on VDD against 2% in the release run, and its
+  clock pin slew, 121.5 ps at TT against 60 ps on 159 pins (gate-level
+  simulation of its final netlists passes, 24 of 24),
 - a release run that ends with both levels signed off: the release run of
   2dd319d and 160676f passed the lane and took the top through its ECO to
   GDS (`runs/release_run_2dd319d.rst`).
