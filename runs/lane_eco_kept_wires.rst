@@ -5,8 +5,7 @@ The routed ECOs route every signal net again (``route_again``), each
 unchanged net on its own guides, because in runs L3 and L9 a route that kept
 the unchanged nets' wires stopped with broken connectivity and a
 segmentation fault. The top's ECO route of T19c took 6 h 36 min, longer than
-its first route, and a release run on a new machine does not fit a session
-with two whole routes of the top.
+its first route.
 
 The trial ran on a copy of the release run's routed lane (L11,
 ``base/5_route.odb``, fillers removed) with the flow of 2dd319d, through ORFS's
