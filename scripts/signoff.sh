@@ -61,13 +61,15 @@ keep_or_empty() {
 # to the top's own RTL keeps the lane. Each level's ECO scripts have a hash
 # of their own, so that a change there redoes only that ECO; the top follows
 # the lane's ECO, since it is built on the lane's final views.
-no_eco=(":!flow/scripts/eco_lane.tcl" ":!flow/scripts/eco_procs.tcl" ":!flow/yeadon_ssb/eco_top.tcl")
+no_eco=(":!flow/scripts/eco_lane.tcl" ":!flow/scripts/eco_procs.tcl" ":!flow/yeadon_ssb/eco_top.tcl"
+  ":!flow/yeadon_ssb/eco_mend.tcl")
 common=(flow/common.mk flow/flow.mk flow/scripts)
 lane_rtl=(rtl/ssb_lane.f $(grep -v '^\s*//' rtl/ssb_lane.f))
 lane_flow=$(inputs_hash "${common[@]}" "${lane_rtl[@]}" constraints/ssb_lane flow/ssb_lane "${no_eco[@]}")
 lane_eco=$(inputs_hash flow/scripts/eco_lane.tcl flow/scripts/eco_procs.tcl)$lane_flow
 top_flow=$(inputs_hash "${common[@]}" rtl constraints/yeadon_ssb flow/yeadon_ssb "${no_eco[@]}")$lane_eco
 top_eco=$(inputs_hash flow/yeadon_ssb/eco_top.tcl flow/scripts/eco_procs.tcl)$top_flow
+top_mend=$(inputs_hash flow/yeadon_ssb/eco_mend.tcl)$top_eco
 mkdir -p build/flow
 keep_or_empty build/flow/ssb_lane.inputs "$lane_flow" build/flow/ssb_lane
 keep_or_empty build/flow/ssb_lane.eco.inputs "$lane_eco" \
@@ -75,6 +77,20 @@ keep_or_empty build/flow/ssb_lane.eco.inputs "$lane_eco" \
 keep_or_empty build/flow/yeadon_ssb.inputs "$top_flow" build/flow/yeadon_ssb
 keep_or_empty build/flow/yeadon_ssb.eco.inputs "$top_eco" \
   build/flow/yeadon_ssb/{results,reports,logs}/asap7/yeadon_ssb/eco
+# The top's ECO ends with a mending round of its own (eco_mend.tcl): a change
+# there redoes that round and what follows it (the final check and the fill),
+# and keeps the ECO's route.
+top_eco_results=build/flow/yeadon_ssb/results/asap7/yeadon_ssb/eco
+top_eco_reports=build/flow/yeadon_ssb/reports/asap7/yeadon_ssb/eco
+if [ "${RESUME:-0}" = 1 ] && [ -d "$top_eco_results" ] && \
+   [ "$(cat build/flow/yeadon_ssb.mend.inputs 2>/dev/null)" = "$top_mend" ]; then
+  echo "resume: the top's mending round kept"
+else
+  echo "resume: the top's mending round emptied"
+  rm -f "$top_eco_results"/5_4_eco_mend* "$top_eco_results"/5_4_eco_final.spef "$top_eco_results"/6_* \
+    "$top_eco_reports"/eco_taps_final_* "$top_eco_reports"/eco_mend_* "$top_eco_reports"/eco_final_*
+fi
+echo "$top_mend" > build/flow/yeadon_ssb.mend.inputs
 
 # LANE, THEN THE TOP ON THE LANE'S ROUTED VIEWS
 # Each level ends with its routed ECO (lane-eco, top-eco), whose variant

@@ -3,7 +3,8 @@
 # the order that top.mk gives. The clock taps are measured on the routed and
 # extracted top at both corners and balanced, then slew, setup and hold are
 # repaired one corner a session, and the nets that changed are routed again
-# while every other net keeps its wires.
+# while every other net keeps its wires. The routed result is judged, mended
+# once more by the same means (eco_mend.tcl) and judged again.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -31,9 +32,14 @@ if {$step eq "extract"} {
   exit
 }
 
+# The mending round (eco_mend.tcl) starts from the routed ECO at SS and
+# goes on from that session's result at FF.
+set mend_source [dict get [list slow $::env(RESULTS_DIR)/5_4_eco_route.odb \
+  fast $::env(RESULTS_DIR)/5_4_eco_mend_slow.odb] $corner]
 set source_db [dict get [list measure $::env(ECO_SOURCE) clock $::env(ECO_SOURCE) \
   repair $::env(RESULTS_DIR)/5_4_eco_slow.odb check $::env(RESULTS_DIR)/5_4_eco_route.odb \
-  fill $::env(RESULTS_DIR)/5_4_eco_route.odb] $step]
+  mend $mend_source final $::env(RESULTS_DIR)/5_4_eco_mend.odb \
+  fill $::env(RESULTS_DIR)/5_4_eco_mend.odb] $step]
 read_db $source_db
 if {$step in {measure clock}} {
   remove_fillers
@@ -54,11 +60,16 @@ if {$step eq "fill"} {
   exit
 }
 
-if {$step eq "check"} {
-  set spef $::env(RESULTS_DIR)/5_4_eco_check.spef
+# The steps check and final extract their database in the SS session, and
+# the FF session reads that. The mending round works on the check's
+# extraction.
+if {$step in {check final}} {
+  set spef $::env(RESULTS_DIR)/5_4_eco_$step.spef
   if {$corner eq "slow"} {
     extract $spef
   }
+} elseif {$step eq "mend"} {
+  set spef $::env(RESULTS_DIR)/5_4_eco_check.spef
 } else {
   set spef $routed_spef
 }
@@ -166,7 +177,7 @@ proc route_changed {block before report} {
   detailed_route_again $block
 }
 
-if {$step in {measure check}} {
+if {$step in {measure check final}} {
   write_taps $::env(REPORTS_DIR)/eco_taps_${step}_$corner.txt $taps [pad_delay $block]
 }
 if {$step eq "measure"} {
@@ -178,6 +189,10 @@ if {$step eq "measure"} {
 set cells [dict create]
 foreach inst [$block getInsts] {
   dict set cells [$inst getName] [[$inst getMaster] getName]
+}
+
+if {$step eq "mend"} {
+  source [file join [file dirname [info script]] eco_mend.tcl]
 }
 
 if {$step eq "clock"} {
@@ -335,11 +350,21 @@ if {$step eq "repair"} {
 
 # CHECK AFTER ROUTING
 # The routed top is extracted (at SS, for both sessions) and judged at each
-# corner. A miss left here is reported, not mended, because another route
-# of the top takes hours.
+# corner: after the ECO's route (step check), whose misses the mending round
+# takes, and after the mending round's route (step final), whose misses are
+# reported, not mended.
 puts $report [format "worst setup %.1f ps, worst hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+set clock_slew 0.0
+set clock_pin ""
+foreach pin [all_registers -clock_pins] {
+  if {[pin_slew $pin] > $clock_slew} {
+    set clock_slew [pin_slew $pin]
+    set clock_pin [get_full_name $pin]
+  }
+}
+puts $report [format "worst register clock pin slew %.1f ps at %s" $clock_slew $clock_pin]
 close $report
-set paths $::env(REPORTS_DIR)/eco_check_paths_$corner.rpt
+set paths $::env(REPORTS_DIR)/eco_${step}_paths_$corner.rpt
 report_checks -path_delay [expr {$corner eq "slow" ? "max" : "min"}] -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout} -format full_clock_expanded > $paths
 report_check_types -max_slew -max_capacitance -violators >> $paths

@@ -95,10 +95,12 @@ top-clean:
 # In the variant TOP_ECO_VARIANT, one corner a session (eco_top.tcl): the
 # routed top is extracted, its clock taps are measured at FF and balanced at
 # both corners in the SS session, which then repairs slew, setup and hold;
-# the FF session repairs hold and routes the top again with the unchanged
-# nets on their own guides. The routed result is extracted and judged at SS
-# and FF, then filled, and the flow's final report and GDS follow. A session
-# whose result exists is not run again.
+# the FF session repairs hold and routes the changed nets again, while
+# every other net keeps its wires. The routed result is extracted and judged at SS
+# and FF; a mending round (eco_mend.tcl) repairs what that check finds, at SS
+# and then at FF, and routes the changed nets again; the mended result is
+# extracted and judged once more, then filled, and the flow's final report
+# and GDS follow. A session whose result exists is not run again.
 TOP_ECO_VARIANT       ?= eco
 TOP_ECO_RESULTS        = $(TOP_WORK)/results/asap7/yeadon_ssb/$(TOP_ECO_VARIANT)
 TOP_ECO_REPORTS        = $(TOP_WORK)/reports/asap7/yeadon_ssb/$(TOP_ECO_VARIANT)
@@ -109,7 +111,8 @@ TOP_ECO_HOLD_MARGIN   ?= 10
 TOP_ECO_FAST_SETUP_GUARD ?= 400
 TOP_ECO_STEPS = extract:slow:5_4_eco_routed.spef measure:fast:eco_taps_measure_fast.txt \
 	clock:slow:5_4_eco_slow.odb repair:fast:5_4_eco_route.odb check:slow:eco_taps_check_slow.txt \
-	check:fast:eco_taps_check_fast.txt fill:fast:6_1_fill.odb
+	check:fast:eco_taps_check_fast.txt mend:slow:5_4_eco_mend_slow.odb mend:fast:5_4_eco_mend.odb \
+	final:slow:eco_taps_final_slow.txt final:fast:eco_taps_final_fast.txt fill:fast:6_1_fill.odb
 
 .PHONY: top-eco
 top-eco: top-route

@@ -1,0 +1,155 @@
+# MENDING ROUND ON THE ROUTED ECO
+# Sourced by eco_top.tcl for the step 'mend', once the ECO's routed result
+# has been extracted and judged (step 'check'). It works on that extraction
+# (5_4_eco_check.spef), one corner a session, in the order of the ECO itself:
+#   mend:slow  register clock pin slew, slew and capacitance, setup and hold
+#              at SS;
+#   mend:fast  slew and capacitance at FF, then hold at FF, each hold buffer
+#              only where the fast corner's setup slack stays above
+#              ECO_MEND_SETUP_GUARD ps; then the nets that changed in either
+#              session are routed again while every other net keeps its
+#              wires.
+# The clock drivers are sized first, since a resized clock buffer moves
+# arrivals at FF too, which only the FF session's hold repair sees. The step
+# 'final' of eco_top.tcl extracts and judges the mended top.
+#
+# Run T22 (release run of 2dd319d) left after its ECO, in the check of the
+# routed database: setup -5.1 ps at SS, hold -24.4 ps at FF on 37 endpoints
+# (checkpoint relay into the window's part register at SI, the checkpoint
+# write data into the staging SRAMs, whose derated hold is 55 ps), 82 slew
+# pins at FF, where the cells' limit is lower than at SS so that the SS
+# session's repair does not see them, and register clock pins at 121.5 ps at
+# TT against signoff's 60 ps.
+#
+# Settings, each with its default here, so that a change of them redoes only
+# this round: ECO_MEND_SETUP_GUARD (ps, 150), ECO_CLOCK_SLEW (ps at SS, 75:
+# the cells' output slew at SS is about 1.45 times that at TT, so 75 ps at SS
+# is about 52 ps at TT).
+
+proc env_or {name value} {
+  expr {[info exists ::env($name)] ? $::env($name) : $value}
+}
+set mend_guard [env_or ECO_MEND_SETUP_GUARD 150]
+set clock_slew [env_or ECO_CLOCK_SLEW 75]
+set mend_terms $::env(RESULTS_DIR)/5_4_eco_mend_nets.txt
+
+# REGISTER CLOCK PIN SLEW
+# Each net that brings a register or macro clock pin a slew above the aim
+# gets the next size of the tree's buffers at its driver until the pin is
+# within the aim or the largest size is reached. A clock gate takes the next
+# ICG size. What is left is listed in the report.
+proc clock_pin_misses {aim} {
+  set misses [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [pin_slew $pin]
+    if {$slew > $aim} {
+      set net [get_nets -of_objects $pin]
+      set name [get_full_name $net]
+      if {![dict exists $misses $name] || [dict get $misses $name] < $slew} {
+        dict set misses $name $slew
+      }
+    }
+  }
+  return $misses
+}
+
+proc net_worst_clock_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [pin_slew $pin])}]
+  }
+  return $worst
+}
+
+proc size_clock_drivers {report aim} {
+  set orders {}
+  foreach flavor {L R SL} {
+    foreach {family sizes} {BUFx {2 3 4 4f 5 6f 8 10 12 12f 16f 24} ICGx {1 2 3 4 5}} {
+      lappend orders [lmap size $sizes {
+        set name $family${size}_ASAP7_75t_$flavor
+        expr {[[ord::get_db] findMaster $name] ne "NULL" ? $name : [continue]}
+      }]
+    }
+  }
+  set misses [clock_pin_misses $aim]
+  puts $report [format "register clock pins above %.1f ps at this corner: on %d nets" $aim [dict size $misses]]
+  set left 0
+  dict for {name slew} $misses {
+    set net [get_nets $name]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      puts $report [format "%s: %.1f ps, no single driver" $name $slew]
+      incr left
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set inst [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    set order {}
+    foreach candidate $orders {
+      if {[lsearch $candidate $master] >= 0} {
+        set order $candidate
+      }
+    }
+    set index [lsearch $order $master]
+    while {$index >= 0 && $index < [llength $order] - 1 && [net_worst_clock_slew $net] > $aim} {
+      incr index
+      replace_cell $inst [lindex $order $index]
+    }
+    set after [net_worst_clock_slew $net]
+    puts $report [format "%s (%s): %s to %s, worst clock pin %.1f to %.1f ps" $name $inst $master \
+      [get_property $cell ref_name] $slew $after]
+    if {$after > $aim} {
+      incr left
+    }
+  }
+  puts $report "clock nets still above the aim: $left"
+  flush $report
+}
+
+if {$corner eq "slow"} {
+  # The routed database's nets, before this round changes any.
+  set file [open $mend_terms w]
+  dict for {name terms} [block_terms $block] {
+    puts $file [list $name $terms]
+  }
+  close $file
+
+  size_clock_drivers $report $clock_slew
+  report_slack $report "clock drivers sized"
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+  report_slack $report "slew and capacitance repaired"
+  size_slew_drivers $report $::env(ECO_SLEW_MARGIN)
+  report_slack $report "slew drivers sized"
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+  report_slack $report "setup repaired"
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -max_buffer_percent 5 -verbose
+  report_slack $report "hold repaired"
+  legalize $block $cells
+  report_slack $report "legalized"
+  close $report
+  write_db $::env(RESULTS_DIR)/5_4_eco_mend_slow.odb
+  exit
+}
+
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+report_slack $report "slew and capacitance repaired"
+size_slew_drivers $report $::env(ECO_SLEW_MARGIN)
+report_slack $report "slew drivers sized"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $mend_guard \
+  -max_buffer_percent 5 -verbose
+report_slack $report "hold repaired"
+legalize $block $cells
+report_slack $report "legalized"
+
+set before [dict create]
+set file [open $mend_terms]
+while {[gets $file line] >= 0} {
+  dict set before [lindex $line 0] [lindex $line 1]
+}
+close $file
+route_changed $block $before $report
+write_db $::env(RESULTS_DIR)/5_4_eco_mend.odb
+close $report
+exit
