@@ -37,10 +37,13 @@ set mend_terms $::env(RESULTS_DIR)/5_4_eco_mend_nets.txt
 # Each net that brings a register or macro clock pin a slew above the aim
 # gets the next size of the tree's buffers at its driver until the pin is
 # within the aim or the largest size is reached. A clock gate takes the next
-# ICG size. What is left is listed in the report.
+# ICG size. A net still above the aim gets a buffer for its late pins. What
+# is left is listed in the report.
 proc clock_pin_misses {aim} {
   set misses [dict create]
+  set ::register_clock_pins [dict create]
   foreach pin [all_registers -clock_pins] {
+    dict set ::register_clock_pins [get_full_name $pin] 1
     set slew [pin_slew $pin]
     if {$slew > $aim} {
       set net [get_nets -of_objects $pin]
@@ -53,14 +56,20 @@ proc clock_pin_misses {aim} {
   return $misses
 }
 
+# Worst slew at the register clock pins of a net (a buffer's input on it
+# is not judged).
 proc net_worst_clock_slew {net} {
   set worst 0.0
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    set worst [expr {max($worst, [pin_slew $pin])}]
+    if {[dict exists $::register_clock_pins [get_full_name $pin]]} {
+      set worst [expr {max($worst, [pin_slew $pin])}]
+    }
   }
   return $worst
 }
 
+set ::clock_splits 0
+set ::clock_split_cell BUFx12_ASAP7_75t_SL
 proc size_clock_drivers {report aim} {
   set orders {}
   foreach flavor {L R SL} {
@@ -99,6 +108,37 @@ proc size_clock_drivers {report aim} {
     set after [net_worst_clock_slew $net]
     puts $report [format "%s (%s): %s to %s, worst clock pin %.1f to %.1f ps" $name $inst $master \
       [get_property $cell ref_name] $slew $after]
+
+    # A leaf that the largest size cannot take is a long wire: in run T22's
+    # tree, clknet_leaf_7_top_clk_core_regs reached 21 of the window's output
+    # registers over 101 um. Its pins above the aim get a buffer of the
+    # tree's at their centre.
+    if {$after > $aim} {
+      set loads {}
+      set x 0
+      set y 0
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        if {[dict exists $::register_clock_pins [get_full_name $load]] && [pin_slew $load] > $aim} {
+          lappend loads $load
+          lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] load_x load_y
+          set x [expr {$x + $load_x}]
+          set y [expr {$y + $load_y}]
+        }
+      }
+      set index [incr ::clock_splits]
+      set count [llength $loads]
+      insert_buffer -load_pins $loads -buffer_cell $::clock_split_cell \
+        -buffer_name eco_clock_split_$index -net_name eco_clock_split_net_$index \
+        -location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+      # insert_buffer may append a number to the names that it is given.
+      set split_net [get_nets -of_objects [lindex $loads 0]]
+      set split_buffer [get_full_name [get_cells -of_objects \
+        [get_pins -of_objects $split_net -filter "direction == output"]]]
+      [sta::sta_to_db_net $split_net] setSigType CLOCK
+      set after [expr {max([net_worst_clock_slew $net], [net_worst_clock_slew $split_net])}]
+      puts $report [format "%s: %s for %d pins above the aim, worst clock pin now %.1f ps" $name \
+        $split_buffer $count $after]
+    }
     if {$after > $aim} {
       incr left
     }
