@@ -33,7 +33,14 @@ need the lane's routed views (``LANE_ABSTRACT=build/flow/ssb_lane/views_final``)
   routed again, each unchanged net on its own guides. In the top only the
   changed nets are, and every other net keeps its wires. The lane's ECO
   judges each new route again at SS and FF, up to three rounds. The top's
-  ECO skips a session whose result exists.
+  ECO judges its route at SS and FF, then mends what it finds in one round
+  (``eco_mend.tcl``): at SS the drivers of register clock nets whose pins
+  read above 75 ps are sized up, and a leaf that the largest buffer cannot
+  take gets a buffer for its late pins, then slew, setup and hold are
+  repaired; at FF slew and hold, each hold buffer only where 150 ps of fast
+  setup slack remains. The changed nets are routed again and the result is
+  judged once more (step ``final``) before the fill. The top's ECO skips a
+  session whose result exists.
 - ``CLOCK_NET_RULE=wide`` gives the top's upper clock nets wide wires with
   square-pad vias in place of double spacing (``runs/top_clock_T11.rst``).
 
@@ -47,7 +54,7 @@ and then the own checks (``make own-checks``). ``NUM_CORES`` (default 8) pins
 the flow's threads and ``SIGNOFF_CORES`` (default 6) those of signoff.
 
 ``make signoff RESUME=1`` continues a release run that a session's end
-stopped. Four parts of the build are kept, each only while the content of
+stopped. Five parts of the build are kept, each only while the content of
 its inputs matches the hash taken when it was built:
 
 ==================== ========================================================
@@ -59,6 +66,8 @@ lane ECO and views   the lane's ECO scripts, and the part above
 top, to detailed     all RTL, the top's constraints and settings, the common
 route                flow, and the lane's ECO
 top ECO              the top's ECO scripts, and the part above
+top mending round    ``eco_mend.tcl``, and the part above; a change redoes
+                     the round, the final check and the fill
 ==================== ========================================================
 
 Kept files are given one date, so that make takes them as current. The
