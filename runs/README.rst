@@ -501,3 +501,25 @@ Besides the records named in the table, this folder holds:
      - 0 after 6 iterations, 517 s on three threads
      - 1,343 changed nets of 21,355
      - ``lane_eco_kept_wires.rst``
+   * - L12
+     - 79d1e4c (release run, clean clone; lane inputs as L11)
+     - ssb_lane
+     - routed ECO with three check rounds, GDS, SIGNOFF PASS (28 passed)
+     - +11.85 (signoff)
+     - 0
+     - +11.2 (signoff)
+     - 0
+     - 0
+     - 3,361 (55.1% utilization)
+     - ``release_run_79d1e4c.rst``
+   * - T23
+     - 79d1e4c (release run, clean clone; as T22 up to the ECO's check)
+     - yeadon_ssb on L12's lanes
+     - routed ECO and its check; mending round's route running when recorded
+     - -5.1 after the ECO's route (flow extraction), +5.2 in the mending round before its route
+     - -10.1 after the ECO's route
+     - -24.4 at FF after the ECO's route, +10.0 in the mending round before its route
+     - 0
+     - 0 after the ECO's route
+     - 9 clock leaves split and 1 slew net buffered by the mending round
+     - ``release_run_79d1e4c.rst``

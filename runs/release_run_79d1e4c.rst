@@ -1,0 +1,75 @@
+Release run of 79d1e4c: L12 and T23
+===================================
+
+``make signoff`` (``scripts/signoff.sh``, NUM_CORES=12) on a fresh clone with
+``build/`` linked to an empty folder on a new machine, signoff 1.6d. It
+started at 21:59 on 6535a4f with SIGNOFF_CORES=4. The top's ECO then gained
+its mending round (47ce223), so the run was stopped in the lane's first
+detailed route and started again at 22:15 with ``RESUME=1`` and
+SIGNOFF_CORES=6: the lane's stages were kept up to that route, and the top
+had not begun. The mending round then split long clock leaves (79d1e4c), so
+the run was stopped once more at 23:40, in the top's repair after the tree,
+and resumed at 79d1e4c, which changes only ``eco_mend.tcl``: both levels'
+stages and the lane's views were kept (``resume: the lane's views kept``),
+and the lane's signoff ran again beside the top.
+
+Lane (L12)
+----------
+
+The lane's inputs are those of L11, and so are its figures: ``SIGNOFF PASS
+ssb_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults, record``, setup +11.85 ps (SS), hold +11.2 ps (FF), power 36.1 mW,
+utilization 55.1%, static drop 0.73%, gatesim 24 of 24. ``lane-views`` passed
+after 3,109 s.
+
+Top (T23)
+---------
+
+The top's RTL, constraints and flow up to its ECO are those of T22 (run
+2dd319d), and every figure up to the ECO's check came out the same as T22's:
+global route setup WNS at FF +236.2 ps and hold -141.4 ps at FF, no
+overflow. Detailed route took 81 min 47 s on twelve threads (T22: 66 min,
+without the lane's signoff beside it) and ended with no violation.
+
+The ECO (same script as T22's), the session's own extraction at each start:
+
+.. code-block:: text
+
+   (SS) start              setup  -47.2 ps  hold -77.6 ps  slew and cap violations 92
+   (SS) legalized          setup   +5.9 ps  hold +10.1 ps  slew and cap violations 0
+   (FF) start              setup +255.8 ps  hold -39.9 ps  slew and cap violations 50
+   (FF) hold repaired      setup +255.8 ps  hold  -9.0 ps  (guard 400 ps)
+   nets routed again: 5830, kept with their wires: 72559
+   check (SS)              setup   -5.1 ps  hold  -8.0 ps  slew and cap violations 0
+                           worst register clock pin slew 124.9 ps at u_window.g_buffer[4].g_slice[3].halo$_DFF_P_/CLK
+   check (FF)              setup +244.4 ps  hold -24.4 ps  slew and cap violations 82
+                           worst register clock pin slew 121.2 ps (the same pin)
+
+The register clock pin slew is almost the same at SS and FF: it is the
+wire's, on leaves up to 100 um long in the window.
+
+The mending round (``eco_mend.tcl``) on the check's extraction:
+
+.. code-block:: text
+
+   (SS) start                        setup  -5.1 ps  hold  -8.0 ps
+        register clock pins above 75.0 ps: on 9 nets, each already BUFx24_SL; 9 leaves split
+        (clknet_leaf_39_top_clk_core_regs 124.9 ps, clknet_leaf_55 120.4 ps, the window's
+        entry leaves of buffers 4 and 5 80.5 to 117.4 ps)
+   (SS) setup repaired               setup  +5.2 ps  hold  -8.0 ps
+   (SS) hold repaired                setup  +5.2 ps  hold +10.1 ps
+   (FF) start                        setup +253.4 ps hold -23.7 ps  slew and cap violations 50
+   (FF) slew drivers sized           (one net, place25513, took a buffer for 92 loads)  0 violations
+   (FF) hold repaired                setup +258.0 ps hold +10.0 ps
+   nets routed again: 1105, kept with their wires: 77858
+
+FF repair_design left the 50 slew pins as they were (they were on one net
+of 92 loads), and the round's own slew step took them.
+
+Not yet ended
+-------------
+
+At 03:45 the round's route of the 1,105 changed nets was in its second
+detailed-route pass (2,706 violations after the first). The round's final
+check, the fill, the GDS, the top's signoff and the own checks had not run
+when this section was written; nothing of them is claimed here.
