@@ -144,7 +144,12 @@ Open, each with its figure in `signoff/pending`:
   simulation of its final netlists passes, 24 of 24),
 - a release run that ends with both levels signed off: the release run of
   2dd319d and 160676f passed the lane and took the top through its ECO to
-  GDS (`runs/release_run_2dd319d.rst`).
+  GDS (`runs/release_run_2dd319d.rst`); the release run of 79d1e4c passed the
+  lane again (L12) and took the top (T23) through the same ECO, with the
+  same figures at its check, into the ECO's new mending round
+  (`eco_mend.tcl`: clock leaves, FF slew, setup and hold mended before its
+  route, `runs/release_run_79d1e4c.rst`); the mended top's route, its check
+  and the top's signoff had not ended when this was written.
 
 Known weaknesses that are not on that list are at the end of
 `runs/history.rst`. The notes for the accelerator's top-level team are in
