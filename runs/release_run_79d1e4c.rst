@@ -66,10 +66,41 @@ The mending round (``eco_mend.tcl``) on the check's extraction:
 FF repair_design left the 50 slew pins as they were (they were on one net
 of 92 loads), and the round's own slew step took them.
 
+After the round's route (1,105 nets, 0 violations after the third
+optimization pass; about 60 minutes on twelve threads) the top was extracted
+again and judged (step ``final``):
+
+.. code-block:: text
+
+   final (SS)   setup  -0.5 ps (TNS -1.0 ps)  hold  -1.6 ps  slew and cap violations 0
+                worst register clock pin slew 76.2 ps at u_window.quarter_part_q[1812]$_DFF_P_/CLK
+   final (FF)   setup +257.6 ps  hold -10.2 ps (TNS -36.2 ps)  slew and cap violations 0
+                worst register clock pin slew 73.2 ps (the same pin)
+
+The setup misses at SS are ``u_apb_bridge.held_addr_q`` into ``cmd_addr``
+(two endpoints). The hold misses at FF (six endpoints) are the checkpoint
+port groups' ``data_q`` and ``ckpt_addr`` registers, fed by neighbours of
+the same group. The round runs once, so these are left. The clock pin slew
+is again nearly the same at SS and FF: the round's aim of 75 ps at SS was
+taken from the cells' ratio of SS to TT slew (about 1.45), which does not
+hold for a wire's slew, so at TT these pins stay above signoff's 60 ps.
+The ECO variant was filled and written to GDS (``top-eco: pass (17074 s)``
+from the resumed start at 23:40). Picture: ``yeadon_ssb_release.png``.
+
+The top's signoff
+-----------------
+
+The script's own signoff step started at 04:25 with ``-j 6``; it was stopped
+at once and the same command was run by hand with ``-j 14``, so that more of
+it would end within the session: ``signoff run signoff/yeadon_ssb.toml -j 14
+--record -D lane_views=build/flow/ssb_lane/views_final --out
+build/signoff/yeadon_ssb``, in the run's clone moved to bf983c9 beforehand.
+bf983c9 differs from 79d1e4c only in documents, run records and
+``signoff/pending`` (rows of the top's slack and clocks with T23's figures,
+the rows of electrical and levels taken off), none of which the flow reads.
+
 Not yet ended
 -------------
 
-At 03:45 the round's route of the 1,105 changed nets was in its second
-detailed-route pass (2,706 violations after the first). The round's final
-check, the fill, the GDS, the top's signoff and the own checks had not run
-when this section was written; nothing of them is claimed here.
+The top's signoff had not ended and the own checks (``make own-checks``)
+had not run when this section was written; nothing of them is claimed here.

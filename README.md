@@ -9,13 +9,13 @@ checkpoint snapshots for the NoC. It is built in ASAP7 at 1.0625 GHz (SS,
 0.63 V, 100 C) as a top level, `yeadon_ssb`, with eight hardened lane
 partitions, `ssb_lane`, and 52 SRAM macros.
 
-![yeadon_ssb, release run of 2dd319d](runs/yeadon_ssb_release.png)
+![yeadon_ssb, release run of 79d1e4c](runs/yeadon_ssb_release.png)
 
-The routed top of the release run of 2dd319d (run T22, after its routed ECO
-of 160676f): the eight lanes in the row at the south, the halo and staging
-SRAMs above them, cells coloured by unit. The design is **not signed off**.
-The lane passed signoff in that release run (run L11); the top's signoff
-had not ended when this was written.
+The routed top of the release run of 79d1e4c (run T23, after its routed ECO
+and the ECO's mending round): the eight lanes in the row at the south, the
+halo and staging SRAMs above them, cells coloured by unit. The design is
+**not signed off**. The lane passed signoff in that release run (run L12);
+the top's signoff had not ended when this was written.
 
 ## Targets and results
 
