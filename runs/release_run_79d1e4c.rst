@@ -66,9 +66,9 @@ The mending round (``eco_mend.tcl``) on the check's extraction:
 FF repair_design left the 50 slew pins as they were (they were on one net
 of 92 loads), and the round's own slew step took them.
 
-After the round's route (1,105 nets, 0 violations after the third
-optimization pass; about 60 minutes on twelve threads) the top was extracted
-again and judged (step ``final``):
+The round's route of the 1,105 changed nets took 71 min 52 s on twelve
+threads (2,706 violations after the first pass, 87, 44, then 0 after the
+fourth). The top was then extracted again and judged (step ``final``):
 
 .. code-block:: text
 
