@@ -35,9 +35,10 @@ need the lane's routed views (``LANE_ABSTRACT=build/flow/ssb_lane/views_final``)
   judges each new route again at SS and FF, up to three rounds. The top's
   ECO judges its route at SS and FF, then mends what it finds in one round
   (``eco_mend.tcl``): at SS the drivers of register clock nets whose pins
-  read above 75 ps are sized up, and a leaf that the largest buffer cannot
+  read above 55 ps are sized up, and a leaf that the largest buffer cannot
   take gets a buffer for its late pins, then slew, setup and hold are
-  repaired; at FF slew and hold, each hold buffer only where 150 ps of fast
+  repaired with margins of 15 ps (setup) and 25 ps (hold); at FF slew and
+  hold, each hold buffer only where 150 ps of fast
   setup slack remains. The changed nets are routed again and the result is
   judged once more (step ``final``) before the fill. The top's ECO skips a
   session whose result exists.

@@ -22,15 +22,27 @@
 # TT against signoff's 60 ps.
 #
 # Settings, each with its default here, so that a change of them redoes only
-# this round: ECO_MEND_SETUP_GUARD (ps, 150), ECO_CLOCK_SLEW (ps at SS, 75:
-# the cells' output slew at SS is about 1.45 times that at TT, so 75 ps at SS
-# is about 52 ps at TT).
+# this round:
+# - ECO_MEND_SETUP_GUARD (ps, 150), the fast corner's setup slack that a hold
+#   buffer must leave.
+# - ECO_CLOCK_SLEW (ps at SS, 55). These slews are the wires': in run T22 the
+#   worst register clock pin read 124.9 ps at SS, 121.2 ps at FF and 121.5 ps
+#   at TT in signoff, and in T23, after this round with an aim of 75 ps,
+#   76.2 ps at SS and 73.2 ps at FF. So the aim at SS is signoff's 60 ps at
+#   TT less a margin, not scaled by the cells' SS to TT ratio (about 1.45).
+# - ECO_MEND_SETUP_MARGIN (ps, 15) and ECO_MEND_HOLD_MARGIN (ps, 25), the
+#   margins of this round's repairs. In T23 the round's route took 5.7 ps of
+#   setup at SS (+5.2 to -0.5 ps) and 20.2 ps of hold at FF (+10.0 to
+#   -10.2 ps, the checkpoint port groups' data_q) with the ECO's own margins
+#   of 5 ps and 10 ps.
 
 proc env_or {name value} {
   expr {[info exists ::env($name)] ? $::env($name) : $value}
 }
 set mend_guard [env_or ECO_MEND_SETUP_GUARD 150]
-set clock_slew [env_or ECO_CLOCK_SLEW 75]
+set clock_slew [env_or ECO_CLOCK_SLEW 55]
+set setup_margin [env_or ECO_MEND_SETUP_MARGIN 15]
+set hold_margin [env_or ECO_MEND_HOLD_MARGIN 25]
 set mend_terms $::env(RESULTS_DIR)/5_4_eco_mend_nets.txt
 
 # REGISTER CLOCK PIN SLEW
@@ -161,9 +173,9 @@ if {$corner eq "slow"} {
   report_slack $report "slew and capacitance repaired"
   size_slew_drivers $report $::env(ECO_SLEW_MARGIN)
   report_slack $report "slew drivers sized"
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
   report_slack $report "setup repaired"
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
     -max_buffer_percent 5 -verbose
   report_slack $report "hold repaired"
   legalize $block $cells
@@ -177,7 +189,7 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_M
 report_slack $report "slew and capacitance repaired"
 size_slew_drivers $report $::env(ECO_SLEW_MARGIN)
 report_slack $report "slew drivers sized"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $mend_guard \
+repair_timing -hold -hold_margin $hold_margin -setup_margin $mend_guard \
   -max_buffer_percent 5 -verbose
 report_slack $report "hold repaired"
 legalize $block $cells
