@@ -38,10 +38,10 @@ need the lane's routed views (``LANE_ABSTRACT=build/flow/ssb_lane/views_final``)
   read above 55 ps are sized up, and a leaf that the largest buffer cannot
   take gets a buffer for its late pins, then slew, setup and hold are
   repaired with margins of 15 ps (setup) and 25 ps (hold); at FF slew and
-  hold, each hold buffer only where 150 ps of fast
-  setup slack remains. The changed nets are routed again and the result is
-  judged once more (step ``final``) before the fill. The top's ECO skips a
-  session whose result exists.
+  hold, each hold buffer only where 150 ps of fast setup slack remains. The
+  changed nets are routed again and the result is judged once more (step
+  ``final``) before the fill. The top's ECO skips a session whose result
+  exists.
 - ``CLOCK_NET_RULE=wide`` gives the top's upper clock nets wide wires with
   square-pad vias in place of double spacing (``runs/top_clock_T11.rst``).
 
