@@ -77,10 +77,12 @@ fourth). The top was then extracted again and judged (step ``final``):
    final (FF)   setup +257.6 ps  hold -10.2 ps (TNS -36.2 ps)  slew and cap violations 0
                 worst register clock pin slew 73.2 ps (the same pin)
 
-The setup misses at SS are ``u_apb_bridge.held_addr_q`` into ``cmd_addr``
-(two endpoints). The hold misses at FF (six endpoints) are the checkpoint
-port groups' ``data_q`` and ``ckpt_addr`` registers, fed by neighbours of
-the same group. The round runs once, so these are left. The clock pin slew
+The setup misses at SS are the lane 7 core reset copy
+(``u_clock_unit.g_lane_core_reset[7].release_q``) into the halo ports'
+``free_we_q`` (two endpoints), as before the round. The hold misses at FF
+(six endpoints) are the checkpoint relay register into the window's part
+register at SI (``relay_data_q[219]`` to ``quarter_part_q[1785]``). The
+round runs once, so these are left. The clock pin slew
 is again nearly the same at SS and FF: the round's aim of 75 ps at SS was
 taken from the cells' ratio of SS to TT slew (about 1.45), which does not
 hold for a wire's slew, so at TT these pins stay above signoff's 60 ps.

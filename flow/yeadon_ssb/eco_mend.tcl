@@ -33,8 +33,8 @@
 # - ECO_MEND_SETUP_MARGIN (ps, 15) and ECO_MEND_HOLD_MARGIN (ps, 25), the
 #   margins of this round's repairs. In T23 the round's route took 5.7 ps of
 #   setup at SS (+5.2 to -0.5 ps) and 20.2 ps of hold at FF (+10.0 to
-#   -10.2 ps, the checkpoint port groups' data_q) with the ECO's own margins
-#   of 5 ps and 10 ps.
+#   -10.2 ps, the checkpoint relay register into the window's part register
+#   at SI) with the ECO's own margins of 5 ps and 10 ps.
 
 proc env_or {name value} {
   expr {[info exists ::env($name)] ? $::env($name) : $value}
