@@ -27,7 +27,7 @@ the top's signoff had not ended when this was written.
 | checkpoint drain | 4096 `clk_ckpt` cycles | 4096 | L9, aef9e5e (bench) |
 | coverage | 90% of lines and branches | top 99.6% and 99.1%; lane 100% and 100% | T11s, dd84938; 0ecb117 |
 | mutants | 26 of 30, 14 of 20 in control | top 27 and 18 (survivors 7, 14 and 15 without a port-level test; control 100, which `make sec-saturation` catches outside signoff, and control 110, which breaks no bound that the specification states; reasons in `runs/history.rst`); lane 28 and 19 | 6b5f927 (main's RTL since 68a54ad); 0ecb117 |
-| setup and hold, SS and FF, both modes | no violation | lane setup +10.2 ps, hold +11.2 ps (L10b); top setup -90.7 ps at SS, hold -98.1 ps at FF (partial signoff) | L10b, fd377fd; T13, 0b3476c |
+| setup and hold, SS and FF, both modes | no violation | lane setup +11.85 ps, hold +11.2 ps (L12, as L11); top setup -0.5 ps at SS on 2 endpoints, hold -10.2 ps at FF on 6, -6.7 ps at TT, -1.6 ps at SS (signoff of T23, not ended) | L12 and T23, release run of 79d1e4c |
 | top placed WNS | within 5% of 0.941 ns (-47 ps) | -11.9 ps | T4p, de9869a |
 | lane utilization | 56% | 55.1% | L10b, fd377fd |
 | outlines | lane 1:2, top 2:1, channels at most 10 um | lane 64.80 x 129.60 um, top 585.36 x 292.68 um, widest channel 8.06 um | T11s, dd84938 |
@@ -35,7 +35,7 @@ the top's signoff had not ended when this was written.
 | clock skew | 100 ps | lane 52.0 ps (L10b); top 117.3 ps at SS and 109.1 ps at FF after the routed ECO (T13e; 145.4 ps and 170.3 ps on T13) | L10b, fd377fd; T13e, T13 |
 | insertion delay | 600 ps clk_core, 700 ps divided | lane 261.5 ps (L10b); top clk_core 635.7 ps (T13), 659.7 ps after the ECO (T13e) | L10b, fd377fd; T13, T13e |
 | crossing offset | 60 ps | lane 30.8 ps (L10b); top 87.5 ps (T13), 75.4 ps (T13e) | L10b, fd377fd; T13, T13e |
-| static IR drop | 1% lane, 2% top | lane passes (L10b; 0.73% in L8); top 27.48% VDD as routed in T13 (grid to M7), 2.78% with an M8 and M9 mesh added, 1.86% VDD and 1.74% VSS with the grid of e92c1e0 put into T13 (estimate, not routed) | L10b, fd377fd; T13, T13m, T13g |
+| static IR drop | 1% lane, 2% top | lane 0.73% (L12); top 2.0109% on VDD, VSS within its limit (T23); earlier 27.48% VDD as routed in T13 (grid to M7), 1.86% VDD with the grid of e92c1e0 put into T13 (estimate) | L12 and T23, release run of 79d1e4c; T13, T13g |
 | DRC, LVS | clean | lane pass (L10b); top pass in T11s; T13's 3 route violations gone after the ECO (T13e, 0 violations, no signoff run) | L10b, fd377fd; T11s, dd84938; T13e |
 
 Runs and commits are those of the run table in `runs/README.rst`, and each
@@ -127,21 +127,25 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-- the top's timing: after the routed ECO of the release run (T22, with the
-  SRAM macros' checks derated by 10%) the flow's extraction reads setup
-  -5.1 ps at SS (the lane 7 core reset copy into the halo ports), hold
-  -24.4 ps at FF (the checkpoint relay register into the window's part
-  register, and 55 ps of hold at the staging SRAMs' inputs) and 82 slew
-  pins at FF, where the routed top before the ECO read -47.2 ps at SS and
-  hold -77.6 ps at SS and -39.9 ps at FF; the fabric inputs pass at both
-  corners since the top's clk_mem pads follow the
-  lanes' tree (7f37cfa); insertion delay, skew and crossing offset are
-  measured only on T13e,
+- the top's timing: after the routed ECO and its mending round in the
+  release run of 79d1e4c (T23, with the SRAM macros' checks derated by
+  10%) the top's signoff reads setup -0.5 ps at SS (the lane 7 core reset
+  copy into the halo ports, 2 endpoints) and hold -10.2 ps at FF, -6.7 ps
+  at TT and -1.6 ps at SS (the checkpoint relay register into the window's
+  part register at SI, 6 endpoints at FF); its electrical check passes (no
+  slew pin), where the ECO without the round left -5.1 ps, -24.4 ps and 82
+  slew pins at FF (T22); the fabric inputs pass at both corners since the
+  top's clk_mem pads follow the lanes' tree (7f37cfa); insertion delay,
+  skew and crossing offset are measured only on T13e,
 - the forwarded clocks' port timing, which the locked port budgets cannot
   express,
-- the top's IR drop, 2.0107% on VDD against 2% in the release run, and its
-  clock pin slew, 121.5 ps at TT against 60 ps on 159 pins (gate-level
-  simulation of its final netlists passes, 24 of 24),
+- the top's IR drop, 2.0109% on VDD against 2% in T23 (2.0107% in T22),
+  at a clock leaf buffer in a window channel between two halo SRAMs, and
+  its register clock pin slew: the mending round split the window's long
+  clock leaves, and the check after its route reads 76.2 ps at SS and
+  73.2 ps at FF against 60 ps at TT, where T22's signoff read 121.5 ps at
+  TT on 159 pins (gate-level simulation of T23's final netlists passes, 24
+  of 24),
 - a release run that ends with both levels signed off: the release run of
   2dd319d and 160676f passed the lane and took the top through its ECO to
   GDS (`runs/release_run_2dd319d.rst`); the release run of 79d1e4c passed the
