@@ -104,5 +104,27 @@ the rows of electrical and levels taken off), none of which the flow reads.
 Not yet ended
 -------------
 
-The top's signoff had not ended and the own checks (``make own-checks``)
-had not run when this section was written; nothing of them is claimed here.
+Its results as they came (seconds from its start at 04:25):
+
+.. code-block:: text
+
+   PASS  lock, size, placement, design, structure, crossings (6 of 6), grid, equiv (151 s)
+   PASS  parasitics, electrical (13 of 13), corners (305 s)
+   OPEN  slack        29 of 36: setup func SS -0.5 ps (2 endpoints, the lane 7 core reset copy
+                      into u_halo_store.g_port[3].free_we_q); hold SS -1.6 ps (1), TT -6.7 ps (5),
+                      FF -10.2 ps (6), in both modes, worst u_ckpt_stage.relay_data_q[219] to
+                      u_window.quarter_part_q[1785]/SI
+   PASS  coverage, macros (11 of 11), bench (16 of 16), lvs, power, gatesim (24 of 24) (1161 s)
+   OPEN  ir           1 of 2: VDD 2.0109% (at most 2), 14.1 mV at clkbuf_leaf_8_top_clk_core
+                      (470.934, 193.59); VSS passes (1618 s)
+   PASS  rtl, routing, mutants (2398 s; survivors 7, 14, 15, control 100 and 110, as before)
+
+Setup at SS and hold at FF agree with the ECO's final check to 0.1 ps.
+Electrical passes: the round took the FF slew pins from 82 to 0. The worst IR
+point is the same clock leaf buffer as in T22; it stands in the 10 um window
+channel between halo SRAMs 12 and 13 (463.89 to 473.86 um), at the east edge
+of a VDD bump's pad.
+
+Not ended when this was written: clocks, exceptions, constrained, sdc, drc,
+levels, goals and record; the session's end stops the run. The own checks
+(``make own-checks``) did not run. Nothing of them is claimed here.
