@@ -515,11 +515,11 @@ Besides the records named in the table, this folder holds:
    * - T23
      - 79d1e4c (release run, clean clone; as T22 up to the ECO's check)
      - yeadon_ssb on L12's lanes
-     - routed ECO and its check; mending round's route running when recorded
-     - -5.1 after the ECO's route (flow extraction), +5.2 in the mending round before its route
-     - -10.1 after the ECO's route
-     - -24.4 at FF after the ECO's route, +10.0 in the mending round before its route
+     - routed ECO with its mending round, GDS; signoff not ended (slack and ir open)
+     - -0.5 (signoff); -5.1 before the mending round (flow extraction)
+     - -1.0 (signoff)
+     - -10.2 at FF (signoff); -24.4 before the mending round
      - 0
-     - 0 after the ECO's route
+     - 0 (signoff's routing check passes)
      - 9 clock leaves split and 1 slew net buffered by the mending round
      - ``release_run_79d1e4c.rst``
