@@ -120,6 +120,10 @@ Its results as they came (seconds from its start at 04:25):
    PASS  rtl, routing, mutants (2398 s; survivors 7, 14, 15, control 100 and 110, as before)
 
 Setup at SS and hold at FF agree with the ECO's final check to 0.1 ps.
+Among the hold misses at FF are the checkpoint write data into a staging
+SRAM (``write_data_q[316]`` into ``u_ckpt_stage.g_bank[2]`` at
+``wd_in[60]``, -6.9 ps, with the macro's hold derated to 55 ps), so the
+derated SRAM check is still not met at FF (and at TT, -5.3 ps).
 Electrical passes: the round took the FF slew pins from 82 to 0. The worst IR
 point is the same clock leaf buffer as in T22; it stands in the 10 um window
 channel between halo SRAMs 12 and 13 (463.89 to 473.86 um), at the east edge
