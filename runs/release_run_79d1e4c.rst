@@ -118,6 +118,7 @@ Its results as they came (seconds from its start at 04:25):
    OPEN  ir           1 of 2: VDD 2.0109% (at most 2), 14.1 mV at clkbuf_leaf_8_top_clk_core
                       (470.934, 193.59); VSS passes (1618 s)
    PASS  rtl, routing, mutants (2398 s; survivors 7, 14, 15, control 100 and 110, as before)
+   PASS  drc          3 of 3 (2575 s)
 
 Setup at SS and hold at FF agree with the ECO's final check to 0.1 ps.
 Among the hold misses at FF are the checkpoint write data into a staging
@@ -129,6 +130,6 @@ point is the same clock leaf buffer as in T22; it stands in the 10 um window
 channel between halo SRAMs 12 and 13 (463.89 to 473.86 um), at the east edge
 of a VDD bump's pad.
 
-Not ended when this was written: clocks, exceptions, constrained, sdc, drc,
+Not ended when this was written: clocks, exceptions, constrained, sdc,
 levels, goals and record; the session's end stops the run. The own checks
 (``make own-checks``) did not run. Nothing of them is claimed here.
