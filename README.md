@@ -36,7 +36,7 @@ the top's signoff had not ended when this was written.
 | insertion delay | 600 ps clk_core, 700 ps divided | lane 261.5 ps (L10b); top clk_core 635.7 ps (T13), 659.7 ps after the ECO (T13e) | L10b, fd377fd; T13, T13e |
 | crossing offset | 60 ps | lane 30.8 ps (L10b); top 87.5 ps (T13), 75.4 ps (T13e) | L10b, fd377fd; T13, T13e |
 | static IR drop | 1% lane, 2% top | lane 0.73% (L12); top 2.0109% on VDD, VSS within its limit (T23); earlier 27.48% VDD as routed in T13 (grid to M7), 1.86% VDD with the grid of e92c1e0 put into T13 (estimate) | L12 and T23, release run of 79d1e4c; T13, T13g |
-| DRC, LVS | clean | lane pass (L10b); top pass in T11s; T13's 3 route violations gone after the ECO (T13e, 0 violations, no signoff run) | L10b, fd377fd; T11s, dd84938; T13e |
+| DRC, LVS | clean | lane pass (L12); top pass (T23: DRC on 354 of 1,770 windows as signoff draws them, LVS, router check 0 violations) | L12 and T23, release run of 79d1e4c |
 
 Runs and commits are those of the run table in `runs/README.rst`, and each
 figure is in the run's record or in `runs/signoff.csv`. The macro views are typical-only, so every timing figure that rests on
