@@ -36,7 +36,9 @@ need the lane's routed views (``LANE_ABSTRACT=build/flow/ssb_lane/views_final``)
   ECO judges its route at SS and FF, then mends what it finds in one round
   (``eco_mend.tcl``): at SS the drivers of register clock nets whose pins
   read above 55 ps are sized up, and a leaf that the largest buffer cannot
-  take gets a buffer for its late pins, then slew, setup and hold are
+  take gets a buffer for its late pins; a clock cell whose current would
+  drop its supply rail by more than 1.5 mV over its distance from the rail's
+  feeds (M2 to M5 vias) is moved onto its nearest feed; then slew, setup and hold are
   repaired with margins of 15 ps (setup) and 25 ps (hold); at FF slew and
   hold, each hold buffer only where 150 ps of fast setup slack remains. The
   changed nets are routed again and the result is judged once more (step
@@ -52,7 +54,10 @@ Release run
 its views (``make lane-views``), takes the top to GDS on those views and
 through its routed ECO (``make top-eco``), runs ``signoff run`` at both levels
 and then the own checks (``make own-checks``). ``NUM_CORES`` (default 8) pins
-the flow's threads and ``SIGNOFF_CORES`` (default 6) those of signoff.
+the flow's threads and ``SIGNOFF_CORES`` (default 6) those of signoff;
+``TOP_SIGNOFF_CORES`` (default ``SIGNOFF_CORES``) sets the top's signoff
+apart, since it runs alone once both flows have ended, while the lane's
+signoff runs beside the top's flow.
 
 ``make signoff RESUME=1`` continues a release run that a session's end
 stopped. Five parts of the build are kept, each only while the content of

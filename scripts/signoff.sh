@@ -5,6 +5,8 @@ cd "$(dirname "$0")/.."
 
 NUM_CORES=${NUM_CORES:-8}
 SIGNOFF_CORES=${SIGNOFF_CORES:-6}
+# The top's signoff runs alone, after both flows, and may take more.
+TOP_SIGNOFF_CORES=${TOP_SIGNOFF_CORES:-$SIGNOFF_CORES}
 LANE_VIEWS=$PWD/build/flow/ssb_lane/views_final
 
 passed=0
@@ -121,7 +123,7 @@ step signoff-lane bash -c 'tail -40 build/signoff/ssb_lane.log; [ "$(cat build/s
 
 # SIGNOFF
 # OPEN (every failure on the pending list) exits 0, FAIL exits 1.
-step signoff-top signoff run signoff/yeadon_ssb.toml -j "$SIGNOFF_CORES" --record -D lane_views=build/flow/ssb_lane/views_final --out build/signoff/yeadon_ssb
+step signoff-top signoff run signoff/yeadon_ssb.toml -j "$TOP_SIGNOFF_CORES" --record -D lane_views=build/flow/ssb_lane/views_final --out build/signoff/yeadon_ssb
 
 # OWN CHECKS
 step own-checks make own-checks LANE_ABSTRACT="$LANE_VIEWS"

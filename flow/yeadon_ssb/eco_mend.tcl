@@ -2,8 +2,8 @@
 # Sourced by eco_top.tcl for the step 'mend', once the ECO's routed result
 # has been extracted and judged (step 'check'). It works on that extraction
 # (5_4_eco_check.spef), one corner a session, in the order of the ECO itself:
-#   mend:slow  register clock pin slew, slew and capacitance, setup and hold
-#              at SS;
+#   mend:slow  register clock pin slew, clock cells onto their supply rails'
+#              feeds (IR drop), slew and capacitance, setup and hold at SS;
 #   mend:fast  slew and capacitance at FF, then hold at FF, each hold buffer
 #              only where the fast corner's setup slack stays above
 #              ECO_MEND_SETUP_GUARD ps; then the nets that changed in either
@@ -159,6 +159,189 @@ proc size_clock_drivers {report aim} {
   flush $report
 }
 
+# SUPPLY RAIL REACH
+# Cells between two SRAMs hang on the M1 and M2 rails of their row, and in a
+# channel that holds one M5 strap the rail is fed from that strap alone. In
+# run T23 the worst VDD drop (2.01% against 2%) was at a clock leaf buffer
+# (BUFx24) 3.8 um from the one strap in the 10 um channel between halo SRAMs
+# 12 and 13: 9.1 mV at the strap and 5 mV more along the rail. The drop that
+# a cell adds along its rail is about its current times the rail's
+# resistance over its distance from the feeds: the distance to the feed
+# where the rail ends past the cell, and d1 d2 / (d1 + d2) between two feeds.
+# A clock cell whose estimate is above ECO_RAIL_DROP_MV (mV, 1.5) is moved
+# onto its nearest feed and legalized there with the round's new cells; the
+# nets of a moved cell are routed again, since its place is part of their
+# terms (net_terms). A cell that legalization puts back where it was, for
+# want of room at the feed, stays and is listed in the report. The
+# power is this corner's (SS) with the flow's activities, which give a gated
+# clock no toggles, so only the ungated trees' cells move; in T23 those held
+# the four worst points. Tried on T23's routed ECO (5_4_eco_route.odb with
+# its check's extraction): 16 cells above 1.5 mV, 13 moved by 0.9 to 5.2 um
+# onto their feeds, 3 left where they were (clkbuf_leaf_39_top_clk_core_regs
+# at 2.6 mV, clkbuf_0_top_clk_core at 2.5 mV, clkbuf_1_1_0_top_clk_core at
+# 1.7 mV by this estimate). The rails' resistance is ECO_RAIL_OHMS (ohm per um,
+# 27.9): the platform's layer RC for an 18 nm wire, 70.4 ohm per um on M1 and
+# 46.2 ohm per um on M2, in parallel.
+set rail_drop_limit [env_or ECO_RAIL_DROP_MV 1.5]
+set rail_ohms [env_or ECO_RAIL_OHMS 27.9]
+set supply_volts 0.7
+
+# Feeds (x of each M2 to M3 via) and rail pieces (x ranges of the M2 rails)
+# of each supply net, by the rail's centre line (dbu).
+proc rail_grid {block} {
+  set ::rail_feeds [dict create]
+  set ::rail_pieces [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          if {[[$via getBottomLayer] getName] eq "M2"} {
+            dict lappend ::rail_feeds [list $name $y] [expr {([$box xMin] + [$box xMax]) / 2}]
+          }
+        } elseif {[[$box getTechLayer] getName] eq "M2" && [$box getDY] < [$box getDX]} {
+          dict lappend ::rail_pieces [list $name $y] [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+}
+
+# Distance (um) over which a cell at x draws on the rail {net y}: see above.
+proc rail_reach {key x} {
+  if {![dict exists $::rail_pieces $key]} {
+    return 0.0
+  }
+  set feeds {}
+  foreach piece [dict get $::rail_pieces $key] {
+    lassign $piece low high
+    if {$x >= $low && $x <= $high && [dict exists $::rail_feeds $key]} {
+      set feeds [lsort -integer [lmap feed [dict get $::rail_feeds $key] {
+        expr {$feed >= $low && $feed <= $high ? $feed : [continue]}
+      }]]
+      break
+    }
+  }
+  if {![llength $feeds]} {
+    return 1e3
+  }
+  set left ""
+  set right ""
+  foreach feed $feeds {
+    if {$feed <= $x} {
+      set left $feed
+    } elseif {$right eq ""} {
+      set right $feed
+    }
+  }
+  if {$left eq ""} {
+    set reach [expr {$right - $x}]
+  } elseif {$right eq ""} {
+    set reach [expr {$x - $left}]
+  } else {
+    set reach [expr {double($x - $left) * ($right - $x) / ($right - $left)}]
+  }
+  expr {$reach / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Worst reach over a cell's supply pins' rails (its bottom and top edges)
+# and the nearest feed on that rail.
+proc cell_reach {inst} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set worst 0.0
+  set feed $x
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach y [list [$box yMin] [$box yMax]] {
+      set key [list [$net getName] $y]
+      set reach [rail_reach $key $x]
+      if {$reach > $worst && $reach < 1e3} {
+        set worst $reach
+        set best ""
+        foreach candidate [dict get $::rail_feeds $key] {
+          if {$best eq "" || abs($candidate - $x) < abs($best - $x)} {
+            set best $candidate
+          }
+        }
+        set feed $best
+      }
+    }
+  }
+  list $worst $feed
+}
+
+proc rail_drop {inst reach} {
+  set cell [sta::find_instance [$inst getName]]
+  if {$cell eq "NULL"} {
+    error "rail_drop: no timing instance [$inst getName]"
+  }
+  set power [lindex [sta::instance_power $cell [sta::cmd_scene]] 3]
+  expr {$power / $::supply_volts * $::rail_ohms * $reach * 1e3}
+}
+
+proc move_to_feeds {block report limit} {
+  upvar #0 cells cells
+  rail_grid $block
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set clock 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {!$clock} {
+      continue
+    }
+    lassign [cell_reach $inst] reach feed
+    set drop [rail_drop $inst $reach]
+    if {$drop <= $limit} {
+      continue
+    }
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    lassign [$inst getLocation] x y
+    lappend moved [list $inst $reach $drop $x]
+    $inst setLocation [expr {$feed - $width / 2}] $y
+    dict unset cells [$inst getName]
+  }
+  puts $report "clock cells above $limit mV of rail drop: [llength $moved], moved onto their feeds"
+  flush $report
+  return $moved
+}
+
+proc report_moves {report moved limit} {
+  set left 0
+  foreach entry $moved {
+    lassign $entry inst reach drop x
+    lassign [cell_reach $inst] after
+    set drop_after [rail_drop $inst $after]
+    if {$drop_after > $limit} {
+      incr left
+    }
+    puts $report [format "%s (%s): reach %.2f to %.2f um, rail drop %.2f to %.2f mV, moved %.2f um" \
+      [$inst getName] [[$inst getMaster] getName] $reach $after $drop $drop_after \
+      [ord::dbu_to_microns [expr {abs([lindex [$inst getLocation] 0] - $x)}]]]
+  }
+  puts $report "moved clock cells still above $limit mV: $left"
+  flush $report
+}
+
 if {$corner eq "slow"} {
   # The routed database's nets, before this round changes any.
   set file [open $mend_terms w]
@@ -169,6 +352,10 @@ if {$corner eq "slow"} {
 
   size_clock_drivers $report $clock_slew
   report_slack $report "clock drivers sized"
+  set moved [move_to_feeds $block $report $rail_drop_limit]
+  legalize $block $cells
+  report_moves $report $moved $rail_drop_limit
+  report_slack $report "clock cells moved onto their rail feeds"
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
   report_slack $report "slew and capacitance repaired"
   size_slew_drivers $report $::env(ECO_SLEW_MARGIN)
