@@ -40,7 +40,9 @@ need the lane's routed views (``LANE_ABSTRACT=build/flow/ssb_lane/views_final``)
   drop its supply rail by more than 1.5 mV over its distance from the rail's
   feeds (M2 to M5 vias) is moved onto its nearest feed; then slew, setup and hold are
   repaired with margins of 15 ps (setup) and 25 ps (hold); at FF slew and
-  hold, each hold buffer only where 150 ps of fast setup slack remains. The
+  hold, to 10 ps, and to 25 ps at the endpoints that miss hold at the start
+  of that session and at the SRAM inputs below 25 ps, each hold buffer only
+  where 150 ps of fast setup slack remains. The
   changed nets are routed again and the result is judged once more (step
   ``final``) before the fill. The top's ECO skips a session whose result
   exists.

@@ -31,7 +31,9 @@
 #   76.2 ps at SS and 73.2 ps at FF. So the aim at SS is signoff's 60 ps at
 #   TT less a margin, not scaled by the cells' SS to TT ratio (about 1.45).
 # - ECO_MEND_SETUP_MARGIN (ps, 15) and ECO_MEND_HOLD_MARGIN (ps, 25), the
-#   margins of this round's repairs. In T23 the round's route took 5.7 ps of
+#   margins of this round's repairs at SS, and at FF for the endpoints that
+#   miss hold at the start of the FF session and the SRAM inputs below it;
+#   ECO_MEND_FAST_HOLD_MARGIN (ps, 10) for every other endpoint at FF. In T23 the round's route took 5.7 ps of
 #   setup at SS (+5.2 to -0.5 ps) and 20.2 ps of hold at FF (+10.0 to
 #   -10.2 ps, the checkpoint relay register into the window's part register
 #   at SI) with the ECO's own margins of 5 ps and 10 ps.
@@ -43,6 +45,7 @@ set mend_guard [env_or ECO_MEND_SETUP_GUARD 150]
 set clock_slew [env_or ECO_CLOCK_SLEW 55]
 set setup_margin [env_or ECO_MEND_SETUP_MARGIN 15]
 set hold_margin [env_or ECO_MEND_HOLD_MARGIN 25]
+set fast_hold_margin [env_or ECO_MEND_FAST_HOLD_MARGIN 10]
 set mend_terms $::env(RESULTS_DIR)/5_4_eco_mend_nets.txt
 
 # REGISTER CLOCK PIN SLEW
@@ -376,9 +379,39 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_M
 report_slack $report "slew and capacitance repaired"
 size_slew_drivers $report $::env(ECO_SLEW_MARGIN)
 report_slack $report "slew drivers sized"
-repair_timing -hold -hold_margin $hold_margin -setup_margin $mend_guard \
-  -max_buffer_percent 5 -verbose
+# The endpoints that miss hold here have lost it in the ECO's route, and in
+# T23 the same family lost 20 ps more in this round's route. They, and the
+# SRAM inputs below the round's hold margin, are repaired each to
+# ECO_MEND_HOLD_MARGIN; every other endpoint to ECO_MEND_FAST_HOLD_MARGIN.
+# (A margin of 25 ps everywhere stopped at the buffer limit, RSZ-0060, after
+# 4,285 buffers: on this top 2,246 endpoints lie below 15 ps at FF.)
+set fragile [dict create]
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max $hold_margin] {
+  set pin [get_property $path endpoint]
+  set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+  if {[get_property $path slack] < 0 || [string match fakeram* [$master getName]]} {
+    dict set fragile [get_full_name $pin] [get_property $path slack]
+  }
+}
+puts $report "endpoints for the round's hold margin: [dict size $fragile]"
+if {[catch {repair_timing -hold -hold_margin $fast_hold_margin -setup_margin $mend_guard \
+              -max_buffer_percent 5 -verbose} message]} {
+  puts $report "hold repair stopped: $message"
+}
 report_slack $report "hold repaired"
+set units [sta::time_ui_sta 1.0]
+dict for {name start} $fragile {
+  set pin [get_pins $name]
+  if {[catch {rsz::repair_hold_pin $pin [expr {$mend_guard * $units}] [expr {$hold_margin * $units}] \
+                0 5 10} message]} {
+    puts $report "$name: $message"
+  }
+  set paths [find_timing_paths -path_delay min -to $pin]
+  puts $report [format "%s: hold %.1f ps to %.1f ps" $name $start \
+    [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "nan"}]]
+}
+report_slack $report "round's endpoints repaired"
 legalize $block $cells
 report_slack $report "legalized"
 
