@@ -18,16 +18,17 @@ ssb_lane,wire_length_um,160019
 yeadon_ssb,bench_checkpoint_cycles,4096
 yeadon_ssb,bench_halo_latency_cycles,12
 yeadon_ssb,bench_replay_cycles,641
-yeadon_ssb,bench_subvolume_cycles,543
-yeadon_ssb,cell_area_um2,7750.95
-yeadon_ssb,core_area_um2,159522
-yeadon_ssb,die_area_um2,161357
+yeadon_ssb,bench_subvolume_cycles,544
+yeadon_ssb,cell_area_um2,10909.7
+yeadon_ssb,core_area_um2,169431
+yeadon_ssb,die_area_um2,171323
 yeadon_ssb,excepted_endpoints,324
 yeadon_ssb,exceptions,14
-yeadon_ssb,hold_slack_ns,-0.065105
+yeadon_ssb,hold_slack_ns,-0.034817
 yeadon_ssb,max_delays_ns,0.941
 yeadon_ssb,period_ns,0.941
-yeadon_ssb,setup_slack_ns,-0.220786
-yeadon_ssb,synth_cells,35666
-yeadon_ssb,timed_endpoints,56908
-yeadon_ssb,wire_length_um,1.2286e+06
+yeadon_ssb,power_mw,537.755
+yeadon_ssb,setup_slack_ns,-0.015101
+yeadon_ssb,synth_cells,46235
+yeadon_ssb,timed_endpoints,76348
+yeadon_ssb,wire_length_um,1.38607e+06
