@@ -15,7 +15,7 @@ The routed top of the release run of 79d1e4c (run T23, after its routed ECO
 and the ECO's mending round): the eight lanes in the row at the south, the
 halo and staging SRAMs above them, cells coloured by unit. The design is
 **not signed off**. The lane passed signoff in that release run (run L12);
-the top's signoff had not ended when this was written.
+the top's signoff of T23 ended with slack and ir open; in the release run of 0543c15 (T24, `runs/release_run_0543c15.rst`) IR passes but timing is worse (setup -15.1 ps at SS, hold -34.8 ps at FF) and 3 slew pins fail at SS.
 
 ## Targets and results
 
@@ -35,7 +35,7 @@ the top's signoff had not ended when this was written.
 | clock skew | 100 ps | lane 52.0 ps (L10b); top 117.3 ps at SS and 109.1 ps at FF after the routed ECO (T13e; 145.4 ps and 170.3 ps on T13) | L10b, fd377fd; T13e, T13 |
 | insertion delay | 600 ps clk_core, 700 ps divided | lane 261.5 ps (L10b); top clk_core 635.7 ps (T13), 659.7 ps after the ECO (T13e) | L10b, fd377fd; T13, T13e |
 | crossing offset | 60 ps | lane 30.8 ps (L10b); top 87.5 ps (T13), 75.4 ps (T13e) | L10b, fd377fd; T13, T13e |
-| static IR drop | 1% lane, 2% top | lane 0.73% (L12); top 2.0109% on VDD, VSS within its limit (T23); earlier 27.48% VDD as routed in T13 (grid to M7), 1.86% VDD with the grid of e92c1e0 put into T13 (estimate) | L12 and T23, release run of 79d1e4c; T13, T13g |
+| static IR drop | 1% lane, 2% top | lane 0.73% (L12); top 1.93% on VDD and 1.94% on VSS (T24, release run of 0543c15, after the mending round's rail-feed moves), 2.0109% on VDD in T23; earlier 27.48% VDD as routed in T13 (grid to M7), 1.86% VDD with the grid of e92c1e0 put into T13 (estimate) | L12 and T23, release run of 79d1e4c; T13, T13g |
 | DRC, LVS | clean | lane pass (L12); top pass (T23: DRC on 354 of 1,770 windows as signoff draws them, LVS, router check 0 violations) | L12 and T23, release run of 79d1e4c |
 
 Runs and commits are those of the run table in `runs/README.rst`, and each
@@ -153,7 +153,7 @@ Open, each with its figure in `signoff/pending`:
   same figures at its check, into the ECO's new mending round
   (`eco_mend.tcl`: clock leaves, FF slew, setup and hold mended before its
   route, `runs/release_run_79d1e4c.rst`); the mended top's route, its check
-  and the top's signoff had not ended when this was written.
+  and the top's signoff of T23 ended with slack and ir open; in the release run of 0543c15 (T24, `runs/release_run_0543c15.rst`) IR passes but timing is worse (setup -15.1 ps at SS, hold -34.8 ps at FF) and 3 slew pins fail at SS.
 
 Known weaknesses that are not on that list are at the end of
 `runs/history.rst`. The notes for the accelerator's top-level team are in
