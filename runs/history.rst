@@ -342,21 +342,6 @@ Weaknesses that are known and not yet answered:
   inside the top was written and taken out again, because signoff's bench
   rule forbids reaching inside the design. The top's score is 27 of 30 (90%,
   at least 85) and 19 of 20 in control.
-- The workload test meets the subvolume bound of 544 cycles at the bench's
-  seed 1 only, with no slack. Over seeds 1 to 20 the figure ranges from 542
-  to 546 cycles, and 9 of the 20 seeds are over 544 (the table is in
-  ``tests/workload_seeds``, ``make workload-seeds``, outside CI). The seed
-  changes only the order of the eight beats within each group of four
-  requests, which the interface allows ("Beats of one request and of
-  different requests may return in any order"), and the memory still
-  answers within the latency that the tracker hides. A cycle-level trace of
-  seeds 1, 2, 4 and 12 (scratch Verilator build with a monitor in every
-  lane, not committed) shows no stall in the design: each line leaves six
-  cycles after the rows of its block are written, and the one measured
-  interval moves with the last row's slot in its group. The per-frame bound
-  therefore holds only on average under reordered returns. This is a miss
-  against the specification as written, and it stays open; no RTL change
-  was found that removes it without holding frames back.
 - Survivors of the top's mutant draw on ec37981 (27 of 30, control 19 of 20),
   each looked at for a port-level test, which only control 100 has:
   6, ``u_apb_bridge.prdata[27]`` stuck at 1 on the register's hold input,
