@@ -1,17 +1,27 @@
 # MENDING ROUND ON THE ROUTED ECO
 # Sourced by eco_top.tcl for the step 'mend', once the ECO's routed result
-# has been extracted and judged (step 'check'). It works on that extraction
-# (5_4_eco_check.spef), one corner a session, in the order of the ECO itself:
-#   mend:slow  register clock pin slew, clock cells onto their supply rails'
-#              feeds (IR drop), slew and capacitance, setup and hold at SS;
-#   mend:fast  slew and capacitance at FF, then hold at FF, each hold buffer
-#              only where the fast corner's setup slack stays above
-#              ECO_MEND_SETUP_GUARD ps; then the nets that changed in either
-#              session are routed again while every other net keeps its
-#              wires.
-# The clock drivers are sized first, since a resized clock buffer moves
-# arrivals at FF too, which only the FF session's hold repair sees. The step
-# 'final' of eco_top.tcl extracts and judges the mended top.
+# has been extracted and judged (step 'check'). It starts from that
+# extraction (5_4_eco_check.spef), one corner a session, in the order of the
+# ECO itself:
+#   mend:slow  register clock pin slew and clock cells onto their supply
+#              rails' feeds (IR drop); the clock nets that these change are
+#              routed again and the whole top is extracted once more
+#              (5_4_eco_mend_clock.spef); then slew and capacitance, setup
+#              and hold at SS on that extraction;
+#   mend:fast  on the same extraction, slew and capacitance at FF, then hold
+#              at FF, each hold buffer only where the fast corner's setup
+#              slack stays above ECO_MEND_SETUP_GUARD ps; then the nets that
+#              changed after the clock route, in either session, are routed
+#              again while every other net keeps its wires.
+# The clock cells change first, and are routed and extracted before any
+# repair, because a moved, resized or split clock buffer moves the arrivals
+# of its registers and a net keeps the extraction of its old wires in these
+# sessions. In run T24 (release run of 0543c15), whose round repaired on the
+# check's extraction after such changes, the mended top read hold +10.0 ps
+# at FF on that extraction and -34.8 ps on its own (TNS -2,813 ps): the
+# trunk buffer max_length26777 and the leaf clkbuf_leaf_8_top_clk_core,
+# both moved onto their feeds, drove their outputs 31 ps and 38 ps earlier
+# at FF than the old wires said.
 #
 # Run T22 (release run of 2dd319d) left after its ECO, in the check of the
 # routed database: setup -5.1 ps at SS, hold -24.4 ps at FF on 37 endpoints
@@ -38,6 +48,24 @@
 #   -10.2 ps, the checkpoint relay register into the window's part register
 #   at SI) with the ECO's own margins of 5 ps and 10 ps.
 
+# EXTRACTION SESSION
+# The clock route's database is extracted in a session of its own (this
+# file run as the script of a second OpenROAD process), because
+# extract_parasitics drops the router's patches from the database that it
+# reads, and the round goes on from the database with its patches.
+if {[info exists ::env(ECO_MEND_EXTRACT)]} {
+  lassign $::env(ECO_MEND_EXTRACT) odb spef
+  source $::env(SCRIPTS_DIR)/util.tcl
+  source $::env(PLATFORM_TCL)
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  set_thread_count $::env(NUM_CORES)
+  source [file join [file dirname [info script]] .. scripts eco_procs.tcl]
+  read_db $odb
+  extract $spef
+  exit
+}
+set mend_script [file normalize [info script]]
+
 proc env_or {name value} {
   expr {[info exists ::env($name)] ? $::env($name) : $value}
 }
@@ -46,7 +74,10 @@ set clock_slew [env_or ECO_CLOCK_SLEW 55]
 set setup_margin [env_or ECO_MEND_SETUP_MARGIN 15]
 set hold_margin [env_or ECO_MEND_HOLD_MARGIN 25]
 set fast_hold_margin [env_or ECO_MEND_FAST_HOLD_MARGIN 10]
+set fast_slew_aim [env_or ECO_MEND_FAST_SLEW 180]
 set mend_terms $::env(RESULTS_DIR)/5_4_eco_mend_nets.txt
+set clock_db $::env(RESULTS_DIR)/5_4_eco_mend_clock.odb
+set clock_spef $::env(RESULTS_DIR)/5_4_eco_mend_clock.spef
 
 # REGISTER CLOCK PIN SLEW
 # Each net that brings a register or macro clock pin a slew above the aim
@@ -345,20 +376,123 @@ proc report_moves {report moved limit} {
   flush $report
 }
 
+# SLEW AT SS OF THE NETS THAT THE FF SESSION CHANGES
+# No session judges at SS what the FF session's hold repair changes. In run
+# T24 a hold buffer added as a second load of an AO32x1 with a 90 um wire
+# (_26220_, 25.3 fF) took the net to 336 to 375 ps at SS against the cells'
+# 320 ps. A changed net (its terms differ from those of the clock route)
+# whose worst pin slew at FF is above ECO_MEND_FAST_SLEW ps (180; the cells'
+# slews at SS are about 1.5 to 1.7 times those at FF for a gate's own
+# slew, nearer 1 for a long wire's) has its driver take the next drive of
+# its family until it is within that aim. A net that the largest drive
+# cannot bring within the aim is listed. Tried on T24's mended top at FF
+# against the nets of its round: 3 nets above 180 ps; _26220_ went from
+# 229.2 to 182.4 ps with an AO32x2 (375.3 ps at SS before), and a BUFx24
+# already at its largest drive kept 268.1 ps on a long wire that passes at
+# SS.
+proc net_worst_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net] {
+    set worst [expr {max($worst, [pin_slew $pin])}]
+  }
+  return $worst
+}
+
+proc size_changed_drivers {block before report aim} {
+  set sized 0
+  set left 0
+  foreach db_net [$block getNets] {
+    if {[$db_net isSpecial] || [$db_net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    set name [$db_net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_terms $db_net]} {
+      continue
+    }
+    set net [sta::find_net $name]
+    if {$net eq "NULL" || $net eq ""} {
+      puts $report "$name: not in the timing network"
+      incr left
+      continue
+    }
+    set slew [net_worst_slew $net]
+    if {$slew <= $aim} {
+      continue
+    }
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      puts $report [format "%s: %.1f ps, no single driver" $name $slew]
+      incr left
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set inst [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {[regexp {^HB[0-9]xp67(_ASAP7_75t_\w+)$} $master -> flavor]} {
+      set family BUFx
+      set size 0
+    } elseif {![regexp {^(\w+?x)([0-9]+)(f?_ASAP7_75t_\w+)$} $master -> family size flavor]} {
+      puts $report [format "%s: %.1f ps, driver %s (%s) not sized" $name $slew $inst $master]
+      incr left
+      continue
+    }
+    foreach larger [dict get [drive_sizes] $family$flavor] {
+      if {$larger <= $size || [net_worst_slew $net] <= $aim} {
+        continue
+      }
+      replace_cell $inst $family$larger$flavor
+    }
+    set after [net_worst_slew $net]
+    if {$after > $aim} {
+      incr left
+    }
+    if {[get_property $cell ref_name] ne $master} {
+      incr sized
+    }
+    puts $report [format "%s: %s %s to %s, worst slew %.1f to %.1f ps" $name $inst $master \
+      [get_property $cell ref_name] $slew $after]
+  }
+  puts $report "changed nets above $aim ps at FF: $sized sized, $left still above"
+  flush $report
+}
+
 if {$corner eq "slow"} {
   # The routed database's nets, before this round changes any.
-  set file [open $mend_terms w]
-  dict for {name terms} [block_terms $block] {
-    puts $file [list $name $terms]
-  }
-  close $file
+  set before [block_terms $block]
 
   size_clock_drivers $report $clock_slew
   report_slack $report "clock drivers sized"
   set moved [move_to_feeds $block $report $rail_drop_limit]
   legalize $block $cells
   report_moves $report $moved $rail_drop_limit
-  report_slack $report "clock cells moved onto their rail feeds"
+  report_slack $report "clock cells moved (old wires)"
+
+  # The clock changes are routed and the top extracted again; the repairs
+  # that follow, in this session and at FF, work on that extraction.
+  route_changed $block $before $report
+  write_db $clock_db
+  set ::env(ECO_MEND_EXTRACT) [list $clock_db $clock_spef]
+  set status [catch {exec $::env(OPENROAD_EXE) -exit -no_splash $mend_script \
+    >@ stdout 2>@ stderr} message]
+  unset ::env(ECO_MEND_EXTRACT)
+  if {$status || ![file exists $clock_spef]} {
+    error "extraction of the clock route failed: $message"
+  }
+  read_spef $clock_spef
+  report_slack $report "clock route extracted"
+
+  # The nets after the clock route: the FF session routes again only those
+  # that change from here on.
+  set file [open $mend_terms w]
+  dict for {name terms} [block_terms $block] {
+    puts $file [list $name $terms]
+  }
+  close $file
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [[$inst getMaster] getName]
+  }
+
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
   report_slack $report "slew and capacitance repaired"
   size_slew_drivers $report $::env(ECO_SLEW_MARGIN)
@@ -375,6 +509,8 @@ if {$corner eq "slow"} {
   exit
 }
 
+read_spef $clock_spef
+report_slack $report "clock route extracted"
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 report_slack $report "slew and capacitance repaired"
 size_slew_drivers $report $::env(ECO_SLEW_MARGIN)
@@ -412,8 +548,6 @@ dict for {name start} $fragile {
     [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "nan"}]]
 }
 report_slack $report "round's endpoints repaired"
-legalize $block $cells
-report_slack $report "legalized"
 
 set before [dict create]
 set file [open $mend_terms]
@@ -421,6 +555,16 @@ while {[gets $file line] >= 0} {
   dict set before [lindex $line 0] [lindex $line 1]
 }
 close $file
+size_changed_drivers $block $before $report $fast_slew_aim
+report_slack $report "changed nets' drivers sized"
+# A larger driver speeds its paths, so hold is repaired once more.
+if {[catch {repair_timing -hold -hold_margin $fast_hold_margin -setup_margin $mend_guard \
+              -max_buffer_percent 5 -verbose} message]} {
+  puts $report "hold repair stopped: $message"
+}
+report_slack $report "hold repaired again"
+legalize $block $cells
+report_slack $report "legalized"
 route_changed $block $before $report
 write_db $::env(RESULTS_DIR)/5_4_eco_mend.odb
 close $report
