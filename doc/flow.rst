@@ -38,14 +38,18 @@ need the lane's routed views (``LANE_ABSTRACT=build/flow/ssb_lane/views_final``)
   read above 55 ps are sized up, and a leaf that the largest buffer cannot
   take gets a buffer for its late pins; a clock cell whose current would
   drop its supply rail by more than 1.5 mV over its distance from the rail's
-  feeds (M2 to M5 vias) is moved onto its nearest feed; then slew, setup and hold are
-  repaired with margins of 15 ps (setup) and 25 ps (hold); at FF slew and
-  hold, to 10 ps, and to 25 ps at the endpoints that miss hold at the start
-  of that session and at the SRAM inputs below 25 ps, each hold buffer only
-  where 150 ps of fast setup slack remains. The
-  changed nets are routed again and the result is judged once more (step
-  ``final``) before the fill. The top's ECO skips a session whose result
-  exists.
+  feeds (M2 to M5 vias) is moved onto its nearest feed; the clock nets that
+  these change are routed again and the top is extracted again, so that the
+  repairs that follow see the clock's new wires; then slew, setup and hold
+  are repaired with margins of 15 ps (setup) and 25 ps (hold); at FF slew
+  and hold, to 10 ps, and to 25 ps at the endpoints that miss hold at the
+  start of that session and at the SRAM inputs below 25 ps, each hold
+  buffer only where 150 ps of fast setup slack remains; a net changed in
+  the round whose slew at FF is above 180 ps has its driver sized up (no
+  session judges at SS what the FF session changes), and hold is repaired
+  once more. The nets changed after the clock route are routed again and
+  the result is judged once more (step ``final``) before the fill. The
+  top's ECO skips a session whose result exists.
 - ``CLOCK_NET_RULE=wide`` gives the top's upper clock nets wide wires with
   square-pad vias in place of double spacing (``runs/top_clock_T11.rst``).
 
