@@ -523,3 +523,25 @@ Besides the records named in the table, this folder holds:
      - 0 (signoff's routing check passes)
      - 9 clock leaves split and 1 slew net buffered by the mending round
      - ``release_run_79d1e4c.rst``
+   * - L13
+     - 0543c15 (release run resumed; lane inputs as L11)
+     - ssb_lane
+     - views and ECO of L12 kept, SIGNOFF PASS (28 passed)
+     - +11.85 (signoff)
+     - 0
+     - +11.2 (signoff)
+     - 0
+     - 0
+     - 3,361 (55.1% utilization)
+     - ``release_run_0543c15.rst``
+   * - T24
+     - 0543c15 (release run resumed from T23's ECO check)
+     - yeadon_ssb on L13's lanes
+     - mending round with rail-feed moves, GDS, signoff FAIL (25 passed; ir passes at 1.93%; electrical, slack, clocks not met)
+     - -15.1 (signoff)
+     - -24.3 (flow's final check)
+     - -34.8 at FF (signoff, 354 endpoints)
+     - 0
+     - 0 (signoff's drc and routing pass)
+     - 13 clock cells moved onto rail feeds, 25 leaves split, 3,320 nets routed again
+     - ``release_run_0543c15.rst``
