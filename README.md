@@ -9,13 +9,15 @@ checkpoint snapshots for the NoC. It is built in ASAP7 at 1.0625 GHz (SS,
 0.63 V, 100 C) as a top level, `yeadon_ssb`, with eight hardened lane
 partitions, `ssb_lane`, and 52 SRAM macros.
 
-![yeadon_ssb, release run of 79d1e4c](runs/yeadon_ssb_release.png)
+![yeadon_ssb, release run of 0543c15](runs/yeadon_ssb_T24.png)
 
-The routed top of the release run of 79d1e4c (run T23, after its routed ECO
+The routed top of the release run of 0543c15 (run T24, after its routed ECO
 and the ECO's mending round): the eight lanes in the row at the south, the
 halo and staging SRAMs above them, cells coloured by unit. The design is
-**not signed off**. The lane passed signoff in that release run (run L12);
-the top's signoff of T23 ended with slack and ir open; in the release run of 0543c15 (T24, `runs/release_run_0543c15.rst`) IR passes but timing is worse (setup -15.1 ps at SS, hold -34.8 ps at FF) and 3 slew pins fail at SS.
+**not signed off**. The lane passed signoff in that release run (run L13);
+the top's signoff of T24 ended SIGNOFF FAIL with 25 checks passed: slack,
+electrical (3 slew pins at SS) and clocks (port skew of clk_core) are not
+met (`runs/release_run_0543c15.rst`).
 
 ## Targets and results
 
@@ -27,16 +29,16 @@ the top's signoff of T23 ended with slack and ir open; in the release run of 054
 | checkpoint drain | 4096 `clk_ckpt` cycles | 4096 | L9, aef9e5e (bench) |
 | coverage | 90% of lines and branches | top 99.6% and 99.1%; lane 100% and 100% | T11s, dd84938; 0ecb117 |
 | mutants | 26 of 30, 14 of 20 in control | top 27 and 18 (survivors 7, 14 and 15 without a port-level test; control 100, which `make sec-saturation` catches outside signoff, and control 110, which breaks no bound that the specification states; reasons in `runs/history.rst`); lane 28 and 19 | 6b5f927 (main's RTL since 68a54ad); 0ecb117 |
-| setup and hold, SS and FF, both modes | no violation | lane setup +11.85 ps, hold +11.2 ps (L12, as L11); top setup -0.5 ps at SS on 2 endpoints, hold -10.2 ps at FF on 6, -6.7 ps at TT, -1.6 ps at SS (signoff of T23, not ended) | L12 and T23, release run of 79d1e4c |
+| setup and hold, SS and FF, both modes | no violation | lane setup +11.85 ps, hold +11.2 ps (L13, as L11 and L12); top setup -15.1 ps at SS on 3 endpoints, hold -34.8 ps at FF on 354, -24.9 ps at TT on 106, -9.2 ps at SS on 34 (signoff of T24); T23 read -0.5 ps and -10.2 ps | L13 and T24, release run of 0543c15 |
 | top placed WNS | within 5% of 0.941 ns (-47 ps) | -11.9 ps | T4p, de9869a |
 | lane utilization | 56% | 55.1% | L10b, fd377fd |
 | outlines | lane 1:2, top 2:1, channels at most 10 um | lane 64.80 x 129.60 um, top 585.36 x 292.68 um, widest channel 8.06 um | T11s, dd84938 |
 | SLVT share | at most 28% of cells | lane 8.7% (L10b), top 4.8%, whole 8.8% (T11s) | L10b, fd377fd; T11s, dd84938 |
-| clock skew | 100 ps | lane 52.0 ps (L10b); top 117.3 ps at SS and 109.1 ps at FF after the routed ECO (T13e; 145.4 ps and 170.3 ps on T13) | L10b, fd377fd; T13e, T13 |
-| insertion delay | 600 ps clk_core, 700 ps divided | lane 261.5 ps (L10b); top clk_core 635.7 ps (T13), 659.7 ps after the ECO (T13e) | L10b, fd377fd; T13, T13e |
-| crossing offset | 60 ps | lane 30.8 ps (L10b); top 87.5 ps (T13), 75.4 ps (T13e) | L10b, fd377fd; T13, T13e |
-| static IR drop | 1% lane, 2% top | lane 0.73% (L12); top 1.93% on VDD and 1.94% on VSS (T24, release run of 0543c15, after the mending round's rail-feed moves), 2.0109% on VDD in T23; earlier 27.48% VDD as routed in T13 (grid to M7), 1.86% VDD with the grid of e92c1e0 put into T13 (estimate) | L12 and T23, release run of 79d1e4c; T13, T13g |
-| DRC, LVS | clean | lane pass (L12); top pass (T23: DRC on 354 of 1,770 windows as signoff draws them, LVS, router check 0 violations) | L12 and T23, release run of 79d1e4c |
+| clock skew | 100 ps | lane 52.0 ps (L10b); top 229.6 ps (own check of T24); signoff's port skew of clk_core 56.6 ps against 47.05 ps (T24) | L10b, fd377fd; T24, release run of 0543c15 |
+| insertion delay | 600 ps clk_core, 700 ps divided | lane 261.5 ps (L10b); top 684.3 ps (own check of T24) | L10b, fd377fd; T24, release run of 0543c15 |
+| crossing offset | 60 ps | lane 30.8 ps (L10b); top 126.1 ps (own check of T24) | L10b, fd377fd; T24, release run of 0543c15 |
+| static IR drop | 1% lane, 2% top | lane 0.73% (L12); top 1.93% on VDD and 1.94% on VSS (T24, after the mending round's rail-feed moves; 2.0109% on VDD in T23 without them) | L12, release run of 79d1e4c; T24, release run of 0543c15 |
+| DRC, LVS | clean | lane pass (L13); top pass (T24: DRC as signoff draws its windows, LVS, routing) | L13 and T24, release run of 0543c15 |
 
 Runs and commits are those of the run table in `runs/README.rst`, and each
 figure is in the run's record or in `runs/signoff.csv`. The macro views are typical-only, so every timing figure that rests on
@@ -119,7 +121,7 @@ Closed:
   detailed route of 66 minutes with no violation, and a routed ECO that
   routes only the nets that it changed (58 minutes, no violation). Run T11s
   routed clean and passed DRC and LVS in a whole signoff run.
-- The top's power is measured (244.49 mW on T13) and passes.
+- The top's power is measured (537.8 mW on T24) and passes.
 - The top's global-route judge times one corner a session (6b39197), and the
   top's clk_mem registers, the reference of every fabric budget, follow the
   lanes' clk_mem registers within 3 ps at FF and 15 ps at SS (T19c), where
@@ -128,32 +130,27 @@ Closed:
 Open, each with its figure in `signoff/pending`:
 
 - the top's timing: after the routed ECO and its mending round in the
-  release run of 79d1e4c (T23, with the SRAM macros' checks derated by
-  10%) the top's signoff reads setup -0.5 ps at SS (the lane 7 core reset
-  copy into the halo ports, 2 endpoints) and hold -10.2 ps at FF, -6.7 ps
-  at TT and -1.6 ps at SS (the checkpoint relay register into the window's
-  part register at SI, 6 endpoints at FF); its electrical check passes (no
-  slew pin), where the ECO without the round left -5.1 ps, -24.4 ps and 82
-  slew pins at FF (T22); the fabric inputs pass at both corners since the
-  top's clk_mem pads follow the lanes' tree (7f37cfa); insertion delay,
-  skew and crossing offset are measured only on T13e,
+  release run of 0543c15 (T24, with the SRAM macros' checks derated by
+  10%) the top's signoff reads setup -15.1 ps at SS (3 endpoints) and hold
+  -34.8 ps at FF (354 endpoints), -24.9 ps at TT and -9.2 ps at SS; the
+  round moved clock buffers onto their rails' feeds and repaired on the
+  old extraction of their nets, so its repairs missed the new clock
+  arrivals; 22 SRAM inputs miss the derated hold at FF (-12.4 ps, flow
+  timing of the final database); the fabric inputs pass at both corners
+  since the top's clk_mem pads follow the lanes' tree (7f37cfa),
+- the top's electrical check: 3 slew pins at SS (375.3 ps against 320 ps)
+  on one net to which the round's FF session added a hold buffer,
+- the top's clocks: the port skew of clk_core, 56.6 ps against 47.05 ps at
+  SS on 366 of 4,128 port registers, after the round split 25 clock leaves
+  and moved 13 clock buffers; the register clock pin slew passes (55.3 ps
+  at SS in the flow's check); the own checks' skew (229.6 ps), insertion
+  delay (684.3 ps) and crossing offset (126.1 ps) of T24 fail,
 - the forwarded clocks' port timing, which the locked port budgets cannot
   express,
-- the top's IR drop, 2.0109% on VDD against 2% in T23 (2.0107% in T22),
-  at a clock leaf buffer in a window channel between two halo SRAMs, and
-  its register clock pin slew: the mending round split the window's long
-  clock leaves, and the check after its route reads 76.2 ps at SS and
-  73.2 ps at FF against 60 ps at TT, where T22's signoff read 121.5 ps at
-  TT on 159 pins (gate-level simulation of T23's final netlists passes, 24
-  of 24),
-- a release run that ends with both levels signed off: the release run of
-  2dd319d and 160676f passed the lane and took the top through its ECO to
-  GDS (`runs/release_run_2dd319d.rst`); the release run of 79d1e4c passed the
-  lane again (L12) and took the top (T23) through the same ECO, with the
-  same figures at its check, into the ECO's new mending round
-  (`eco_mend.tcl`: clock leaves, FF slew, setup and hold mended before its
-  route, `runs/release_run_79d1e4c.rst`); the mended top's route, its check
-  and the top's signoff of T23 ended with slack and ir open; in the release run of 0543c15 (T24, `runs/release_run_0543c15.rst`) IR passes but timing is worse (setup -15.1 ps at SS, hold -34.8 ps at FF) and 3 slew pins fail at SS.
+- a release run that ends with both levels signed off: the release runs of
+  2dd319d, 79d1e4c and 0543c15 passed the lane (L11 to L13) and took the
+  top through its ECO to GDS (T22 to T24), each with the top's signoff not
+  passed (`runs/release_run_*.rst`).
 
 Known weaknesses that are not on that list are at the end of
 `runs/history.rst`. The notes for the accelerator's top-level team are in
