@@ -886,15 +886,43 @@ if {$step eq "repair"} {
 # takes, and after the mending round's route (step final), whose misses are
 # reported, not mended.
 puts $report [format "worst setup %.1f ps, worst hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
-set clock_slew 0.0
+set worst_clock_slew 0.0
 set clock_pin ""
 foreach pin [all_registers -clock_pins] {
-  if {[pin_slew $pin] > $clock_slew} {
-    set clock_slew [pin_slew $pin]
+  if {[pin_slew $pin] > $worst_clock_slew} {
+    set worst_clock_slew [pin_slew $pin]
     set clock_pin [get_full_name $pin]
   }
 }
-puts $report [format "worst register clock pin slew %.1f ps at %s" $clock_slew $clock_pin]
+puts $report [format "worst register clock pin slew %.1f ps at %s" $worst_clock_slew $clock_pin]
+
+# STENCIL PORT REGISTERS
+# The output slots' registers launch the stencil port, the most of the top's
+# clk_core registers on port paths (T24's signoff: 4,128, with a port skew of
+# 56.6 ps against 5% of the period, u_window.g_output[7].slot0_q[102] at 451
+# ps against a mean of 507.6 ps). Their clock arrivals, for the record; the
+# flow does not act on them.
+set slot_arrivals {}
+dict for {key entry} $taps {
+  if {[string match {u_window.g_output*_gate.u_icg} $key]} {
+    set gate [$block findInst $key]
+    foreach pin [lindex [tree_sinks [[$gate findITerm GCLK] getNet]] 1] {
+      lappend slot_arrivals [list [clock_arrival $pin] $pin]
+    }
+  }
+}
+if {[llength $slot_arrivals]} {
+  set slot_arrivals [lsort -real -index 0 $slot_arrivals]
+  set slot_mean [mean [lmap entry $slot_arrivals {lindex $entry 0}]]
+  set band [expr {0.05 * 941.0}]
+  set outside [llength [lmap entry $slot_arrivals {
+    expr {abs([lindex $entry 0] - $slot_mean) > $band ? 1 : [continue]}
+  }]]
+  puts $report [format "output slot registers: %d, clock arrival %.1f (%s) to %.1f (%s) ps, mean %.1f ps, %d beyond %.2f ps of the mean" \
+    [llength $slot_arrivals] {*}[lindex $slot_arrivals 0] {*}[lindex $slot_arrivals end] $slot_mean $outside $band]
+} else {
+  puts $report "output slot registers: none found"
+}
 close $report
 set paths $::env(REPORTS_DIR)/eco_${step}_paths_$corner.rpt
 report_checks -path_delay [expr {$corner eq "slow" ? "max" : "min"}] -group_path_count 20 -endpoint_path_count 1 \
