@@ -545,3 +545,14 @@ Besides the records named in the table, this folder holds:
      - 0 (signoff's drc and routing pass)
      - 13 clock cells moved onto rail feeds, 25 leaves split, 3,320 nets routed again
      - ``release_run_0543c15.rst``
+   * - L14 route cost
+     - L14's routed lane (flow of 2877562), trial script not in the tree
+     - ssb_lane
+     - 12 gates resized, route of the 36 changed nets with every other net's wires kept
+     - not timed
+     - not timed
+     - not timed
+     - not judged
+     - 0 after 2 iterations, 541 to 664 s on three threads (pin access 272 to 276 s)
+     - 36 changed nets of 20,657; 20,620 of the other nets' wires unchanged
+     - ``eco_route_cost.rst``
