@@ -38,11 +38,14 @@ need the lane's routed views (``LANE_ABSTRACT=build/flow/ssb_lane/views_final``)
   pins read above 55 ps are sized up, and a leaf that the largest buffer
   cannot take gets a buffer for its late pins; a clock cell whose current
   would drop its supply rail by more than 1.5 mV over its distance from the
-  rail's feeds (M2 to M5 vias) is moved onto its nearest feed. Until the
-  route, the nets that these change are timed on their placement estimate,
-  merged into the routed extraction of all other nets, and each tap's FF
+  rail's feeds (M2 to M5 vias) is moved onto its nearest feed. Each tap's FF
   arrival, measured before the change, moves by its SS change scaled by the
-  pads' FF to SS delay. The top's ECO judges its route at SS and FF, then
+  pads' FF to SS delay. In every session of the ECO and of its mending
+  round, the nets that differ from the extraction that the session reads
+  (moved, resized or split cells, delay pads, repair buffers) are timed on
+  their placement estimate, written by a second OpenROAD process and merged
+  into that extraction, since a changed net otherwise keeps its old wire's
+  parasitics and a new one has none. The top's ECO judges its route at SS and FF, then
   mends what it finds in one round (``eco_mend.tcl``) on that check's
   extraction, which holds the clock's new wires: slew, setup and hold at SS
   with margins of 15 ps (setup) and 25 ps (hold); at FF slew and hold, to

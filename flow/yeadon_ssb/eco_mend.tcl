@@ -4,7 +4,8 @@
 # (5_4_eco_check.spef), one corner a session, in the order of the ECO
 # itself:
 #   mend:slow  slew and capacitance, setup and hold at SS;
-#   mend:fast  slew and capacitance at FF, then hold at FF, each hold buffer
+#   mend:fast  the SS session's changed nets on their placement estimate
+#              (estimate_changed), slew and capacitance at FF, then hold at FF, each hold buffer
 #              only where the fast corner's setup slack stays above
 #              ECO_MEND_SETUP_GUARD ps; the drivers of changed nets above
 #              ECO_MEND_FAST_SLEW ps at FF are sized up and hold is repaired
@@ -155,6 +156,11 @@ if {$corner eq "slow"} {
   exit
 }
 
+# The SS session's changes are timed on their placement estimate here
+# (estimate_changed, eco_top.tcl).
+estimate_changed $block [read_terms $mend_terms] $::env(RESULTS_DIR)/5_4_eco_check.spef \
+  $::env(RESULTS_DIR)/5_4_eco_mend_fast.spef mend $report
+report_slack $report "changed nets estimated"
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 report_slack $report "slew and capacitance repaired"
 size_slew_drivers $report $::env(ECO_SLEW_MARGIN)

@@ -90,8 +90,6 @@ if {$step in {check final}} {
   }
 } elseif {$step eq "mend"} {
   set spef $::env(RESULTS_DIR)/5_4_eco_check.spef
-} elseif {$step eq "repair"} {
-  set spef $clock_spef
 } else {
   set spef $routed_spef
 }
@@ -607,6 +605,55 @@ proc merge_spef {routed estimated changed merged} {
   list $found $dropped $missing
 }
 
+# ESTIMATES OF THE CHANGED NETS
+# Every net whose terms differ from those of an extraction (a moved, resized
+# or split clock cell, a delay pad, a repair's buffer) is timed on its
+# placement estimate, written by a second OpenROAD process (step estimate)
+# and merged into the extraction of all other nets; otherwise it keeps the
+# extraction of its old wires, or has none at all if it is new. Those nets
+# are the ones that the route takes again.
+proc read_terms {file_name} {
+  set terms [dict create]
+  set file [open $file_name]
+  while {[gets $file line] >= 0} {
+    dict set terms [lindex $line 0] [lindex $line 1]
+  }
+  close $file
+  return $terms
+}
+
+proc estimate_changed {block before base merged tag report} {
+  set changed {}
+  dict for {name terms} [block_terms $block] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
+      lappend changed $name
+    }
+  }
+  set db $::env(RESULTS_DIR)/5_4_eco_${tag}_estimate.odb
+  set estimate $::env(RESULTS_DIR)/5_4_eco_${tag}_estimate.spef
+  write_db $db
+  file delete {*}[glob -nocomplain [file rootname $estimate]*.spef]
+  set step $::env(ECO_STEP)
+  set ::env(ECO_STEP) estimate
+  set ::env(ECO_ESTIMATE) [list $db $estimate]
+  set status [catch {exec $::env(OPENROAD_EXE) -exit -no_splash $::eco_script >@ stdout 2>@ stderr} message]
+  set ::env(ECO_STEP) $step
+  unset ::env(ECO_ESTIMATE)
+  file delete $db
+  # estimate_parasitics writes one file a corner, named after the corner.
+  set written [glob -nocomplain [file rootname $estimate]*.spef]
+  if {$status || [llength $written] != 1} {
+    error "estimate of the changed nets failed ([llength $written] files): $message"
+  }
+  lassign [merge_spef $base [lindex $written 0] $changed $merged] found dropped missing
+  file delete [lindex $written 0]
+  puts $report "nets changed since the extraction: [llength $changed], estimated: $found, extraction dropped: $dropped"
+  if {[llength $missing]} {
+    error "the estimate lacks [llength $missing] of the changed nets: [lrange $missing 0 9]"
+  }
+  read_spef $merged
+}
+
 # ROUTING OF THE CHANGED NETS
 # Unlike route_again, every unchanged net keeps its wires as well as its
 # guides, so the router has only the changed nets and the violations around
@@ -711,14 +758,14 @@ if {$step eq "clock"} {
   # drop (move_to_feeds) are mended here, ahead of the balance and the
   # repairs, so that the ECO's route takes them and the check's extraction,
   # on which the mending round repairs, holds their new wires. Until then
-  # the nets that these change are timed on their placement estimate
-  # (merge_spef): a moved or split clock net keeps the extraction of its old
-  # wires otherwise, which in T24 (where the mending round made these
-  # changes) read its arrivals up to 38 ps late at FF. The SS arrival of
-  # each tap is taken before and after, and its FF arrival, measured before
-  # (step measure), moves by the same change scaled by the pads' FF to SS
-  # delay.
-  set cell_terms [block_terms $block]
+  # the nets that these change, and the balance's pads after them, are timed
+  # on their placement estimate (estimate_changed): a moved or split clock
+  # net keeps the extraction of its old wires otherwise, which in T24 (where
+  # the mending round made these changes) read its arrivals up to 38 ps late
+  # at FF, and a new pad's net has no parasitics at all. The SS arrival of
+  # each tap is taken before and after the clock cells change, and its FF
+  # arrival, measured before (step measure), moves by the same change scaled
+  # by the pads' FF to SS delay.
   set slow_before [dict create]
   dict for {key entry} $taps {
     dict set slow_before $key [tap_arrival $key $entry]
@@ -728,32 +775,8 @@ if {$step eq "clock"} {
   set moved [move_to_feeds $block $report $rail_drop_limit]
   legalize $block $cells
   report_moves $report $moved $rail_drop_limit
-  set changed {}
-  dict for {name terms} [block_terms $block] {
-    if {![dict exists $cell_terms $name] || [dict get $cell_terms $name] ne $terms} {
-      lappend changed $name
-    }
-  }
-  set cells_db $::env(RESULTS_DIR)/5_4_eco_clock_cells.odb
-  set estimate $::env(RESULTS_DIR)/5_4_eco_clock_estimate.spef
-  write_db $cells_db
-  file delete {*}[glob -nocomplain [file rootname $estimate]*.spef]
-  set ::env(ECO_STEP) estimate
-  set ::env(ECO_ESTIMATE) [list $cells_db $estimate]
-  set status [catch {exec $::env(OPENROAD_EXE) -exit -no_splash $eco_script >@ stdout 2>@ stderr} message]
-  set ::env(ECO_STEP) clock
-  unset ::env(ECO_ESTIMATE)
-  # estimate_parasitics writes one file a corner, named after the corner.
-  set written [glob -nocomplain [file rootname $estimate]*.spef]
-  if {$status || [llength $written] != 1} {
-    error "estimate of the changed clock nets failed ([llength $written] files): $message"
-  }
-  lassign [merge_spef $routed_spef [lindex $written 0] $changed $clock_spef] found dropped missing
-  puts $report "nets changed by the clock cells: [llength $changed], estimated: $found, extraction dropped: $dropped"
-  if {[llength $missing]} {
-    error "the estimate lacks [llength $missing] of the changed nets: [lrange $missing 0 9]"
-  }
-  read_spef $clock_spef
+  set routed_terms [read_terms $terms_file]
+  estimate_changed $block $routed_terms $routed_spef $clock_spef clock $report
   report_slack $report "clock cells' nets estimated"
   set fast_shift [dict create]
   dict for {key entry} $taps {
@@ -831,6 +854,8 @@ if {$step eq "clock"} {
   }
   legalize $block $cells
   report_slack $report "clock taps balanced"
+  estimate_changed $block $routed_terms $routed_spef $clock_spef clock $report
+  report_slack $report "pads' nets estimated"
 
   # REPAIR AT SS
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
@@ -854,6 +879,10 @@ if {$step eq "clock"} {
 }
 
 if {$step eq "repair"} {
+  estimate_changed $block [read_terms $terms_file] $routed_spef $::env(RESULTS_DIR)/5_4_eco_repair.spef \
+    repair $report
+  report_slack $report "changed nets estimated"
+
   # REPAIR AT FF
   # This session sees only the fast corner's setup slack, which lies a few
   # hundred ps above the slow corner's on a long path (T21 at global route:
