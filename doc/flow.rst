@@ -28,35 +28,28 @@ need the lane's routed views (``LANE_ABSTRACT=build/flow/ssb_lane/views_final``)
   ``5_1_grt_slow.rpt`` and ``5_1_grt_fast.rpt``.
 - ``lane-eco`` and ``top-eco`` are the routed ECOs, one corner a session, in
   the flow variant ``eco``: the routed database is extracted, the top's clock
-  cells are mended, its clock taps are measured at SS and FF and balanced,
-  slew, setup and hold are repaired, and the design is routed again. In the
-  lane every signal net is routed again, each unchanged net on its own
-  guides. In the top only the changed nets are, and every other net keeps
-  its wires. The lane's ECO judges each new route again at SS and FF, up to
-  three rounds. The top's clock cells are mended in its SS session before
-  the balance (``eco_top.tcl``): the drivers of register clock nets whose
-  pins read above 55 ps are sized up, and a leaf that the largest buffer
-  cannot take gets a buffer for its late pins; a clock cell whose current
-  would drop its supply rail by more than 1.5 mV over its distance from the
-  rail's feeds (M2 to M5 vias) is moved onto its nearest feed. Each tap's FF
-  arrival, measured before the change, moves by its SS change scaled by the
-  pads' FF to SS delay. In every session of the ECO and of its mending
-  round, the nets that differ from the extraction that the session reads
-  (moved, resized or split cells, delay pads, repair buffers) are timed on
-  their placement estimate, written by a second OpenROAD process and merged
-  into that extraction, since a changed net otherwise keeps its old wire's
-  parasitics and a new one has none. The top's ECO judges its route at SS and FF, then
-  mends what it finds in one round (``eco_mend.tcl``) on that check's
-  extraction, which holds the clock's new wires: slew, setup and hold at SS
-  with margins of 15 ps (setup) and 25 ps (hold); at FF slew and hold, to
-  10 ps, and to 25 ps at the endpoints that miss hold at the start of that
-  session and at the SRAM inputs below 25 ps, each hold buffer only where
-  150 ps of fast setup slack remains; a net changed in the round whose slew
-  at FF is above 180 ps has its driver sized up (no session judges at SS
-  what the FF session changes), and hold is repaired once more. The nets
-  changed in the round are routed again and the result is judged once more
-  (step ``final``) before the fill. The top's ECO skips a session whose
-  result exists.
+  taps are measured at SS and FF and balanced, slew, setup and hold are
+  repaired, and the design is routed again. In the lane every signal net is
+  routed again, each unchanged net on its own guides. In the top only the
+  changed nets are, and every other net keeps its wires. The lane's ECO
+  judges each new route again at SS and FF, up to three rounds. The top's
+  ECO judges its route at SS and FF, then mends what it finds in one round
+  (``eco_mend.tcl``): at SS the drivers of register clock nets whose pins
+  read above 55 ps are sized up, and a leaf that the largest buffer cannot
+  take gets a buffer for its late pins; a clock cell whose current would
+  drop its supply rail by more than 1.5 mV over its distance from the rail's
+  feeds (M2 to M5 vias) is moved onto its nearest feed; the clock nets that
+  these change are routed again and the top is extracted again, so that the
+  repairs that follow see the clock's new wires; then slew, setup and hold
+  are repaired with margins of 15 ps (setup) and 25 ps (hold); at FF slew
+  and hold, to 10 ps, and to 25 ps at the endpoints that miss hold at the
+  start of that session and at the SRAM inputs below 25 ps, each hold
+  buffer only where 150 ps of fast setup slack remains; a net changed in
+  the round whose slew at FF is above 180 ps has its driver sized up (no
+  session judges at SS what the FF session changes), and hold is repaired
+  once more. The nets changed after the clock route are routed again and
+  the result is judged once more (step ``final``) before the fill. The
+  top's ECO skips a session whose result exists.
 - ``CLOCK_NET_RULE=wide`` gives the top's upper clock nets wide wires with
   square-pad vias in place of double spacing (``runs/top_clock_T11.rst``).
 
