@@ -546,7 +546,7 @@ Besides the records named in the table, this folder holds:
      - 13 clock cells moved onto rail feeds, 25 leaves split, 3,320 nets routed again
      - ``release_run_0543c15.rst``
    * - L14 route cost
-     - L14's routed lane (flow of 2877562), trial script not in the tree
+     - L14's routed lane (release run of aa62a1c), trial script not in the tree
      - ssb_lane
      - 12 gates resized, route of the 36 changed nets with every other net's wires kept
      - not timed
@@ -556,3 +556,25 @@ Besides the records named in the table, this folder holds:
      - 0 after 2 iterations, 541 to 664 s on three threads (pin access 272 to 276 s)
      - 36 changed nets of 20,657; 20,620 of the other nets' wires unchanged
      - ``eco_route_cost.rst``
+   * - L14
+     - aa62a1c (release run from an empty build; lane inputs as L11)
+     - ssb_lane
+     - routed ECO with three check rounds, GDS, SIGNOFF PASS (28 passed)
+     - +11.85 (signoff)
+     - 0
+     - +11.2 (signoff)
+     - 0
+     - 0
+     - 3,361 (55.1% utilization)
+     - ``release_run_aa62a1c.rst``
+   * - T25
+     - aa62a1c (release run from an empty build; as T22 up to the ECO)
+     - yeadon_ssb on L14's lanes
+     - detailed route (77.5 min, 0 violations); the ECO's FF session stopped at the buffer limit (RSZ-0060), no GDS, no signoff
+     - -111.75 at global route (judge); -47.2 routed (flow extraction)
+     - -534.1 routed (flow extraction)
+     - -141.39 at FF at global route; -77.6 at SS routed
+     - 0
+     - 0 after the detailed route
+     - 16 clock cells moved, 25 leaves split, 4,162 hold buffers at FF before the stop
+     - ``release_run_aa62a1c.rst``

@@ -7,7 +7,7 @@ about as long as the top's whole first route: T22's ECO route of 5,830
 changed nets 58 min against 66 min, T23's round of 1,105 nets 72 min. This
 trial measures where the router's time goes when few nets change.
 
-It ran on a copy of the routed lane of the release run of 2877562 (L14,
+It ran on a copy of the routed lane of the release run of aa62a1c (L14,
 ``base/5_2_route.odb``), through ORFS's ``run`` target with
 ``NUM_CORES=3`` beside that release run, with a trial script that is not in
 the tree (the steps of ``route_changed``): 12 gates resized to the next
@@ -50,5 +50,7 @@ least that a route with any violation after the first takes. On this
 machine an ECO route of the top therefore costs most of a whole route
 (about an hour on twelve threads), whatever it changes: the count of
 routes, not their size, sets the top's ECO time. The release run of
-2877562 moves the clock cells' changes into the ECO's own route, which
-takes one such route out of the mending round.
+aa62a1c tried to take one such route out of the mending round by making
+the clock cells' changes in the ECO's own clock step; timed on their
+placement estimate until that route, they read too slow, and that run's
+ECO failed (``release_run_aa62a1c.rst``).

@@ -17,7 +17,9 @@ halo and staging SRAMs above them, cells coloured by unit. The design is
 **not signed off**. The lane passed signoff in that release run (run L13);
 the top's signoff of T24 ended SIGNOFF FAIL with 25 checks passed: slack,
 electrical (3 slew pins at SS) and clocks (port skew of clk_core) are not
-met (`runs/release_run_0543c15.rst`).
+met (`runs/release_run_0543c15.rst`). The later release run of aa62a1c
+passed the lane again (L14) but stopped in the top's ECO (T25), so T24 is
+still the last top that signoff judged (`runs/release_run_aa62a1c.rst`).
 
 ## Targets and results
 
@@ -150,7 +152,20 @@ Open, each with its figure in `signoff/pending`:
 - a release run that ends with both levels signed off: the release runs of
   2dd319d, 79d1e4c and 0543c15 passed the lane (L11 to L13) and took the
   top through its ECO to GDS (T22 to T24), each with the top's signoff not
-  passed (`runs/release_run_*.rst`).
+  passed; the release run of aa62a1c, from an empty build, passed the lane
+  again (L14) and routed the top (T25) with no violation, but its ECO,
+  which made the clock cells' changes in the ECO's own clock step and
+  timed them on placement estimates, stopped at the buffer limit at FF, so
+  T25 has no GDS and no signoff; e84d76f returns to the mending round of
+  T24's commit, which has not yet run to its end (`runs/release_run_*.rst`),
+- a release run within one session: from an empty build it takes about
+  nine hours here (the lane 69 minutes and the top to its ECO 2 h 33 min
+  in the release run of aa62a1c; the ECO and its mending round about four
+  and a half hours, from the sessions of T22 to T24, with three routes of
+  the top at about an hour each whatever they change; the top's signoff
+  about an hour), longer than a session when the machine is replaced;
+  `runs/eco_route_cost.rst` shows why each route of an ECO costs most of a
+  whole route.
 
 Known weaknesses that are not on that list are at the end of
 `runs/history.rst`. The notes for the accelerator's top-level team are in
