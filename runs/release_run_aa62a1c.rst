@@ -19,7 +19,7 @@ the routed extraction. The ECO's FF session stopped at the buffer limit
 passed, 3 failed`` (lane-views and signoff-lane passed; top-eco,
 signoff-top and own-checks failed). e84d76f returns the ECO to the
 mending round of 755aa41, and a resumed run at e84d76f started the ECO
-again at 21:25 on the same routed top; the session's end stopped it.
+again at 21:19 on the same routed top; the session's end stopped it.
 
 Trials beside the run (three threads each): the cost of an ECO route on
 the routed lane (``eco_route_cost.rst``); the merged extraction of the
@@ -85,7 +85,7 @@ The FF session (``eco_repair_fast.rpt``) started at hold -45.5 ps (TNS
 1,765 changed nets were estimated; hold repair stopped at RSZ-0060 (buffer
 limit) after 4,162 hold buffers, at -63.4 ps
 (``u_window.g_buffer[7].write_select_q`` at D), and the session ended
-with that error before its route.
+with that error at 20:49, before its route.
 
 The placement estimate of the changed clock nets is what moved setup from
 -47.2 ps to -125.4 ps (the step changed nothing else). Which nets carry the
@@ -111,7 +111,7 @@ by unit.
 The resumed run at e84d76f
 --------------------------
 
-``make signoff RESUME=1`` (same settings) started at 21:25 in the same
+``make signoff RESUME=1`` (same settings) started at 21:19 in the same
 clone: the lane's stages and views and the top's stages up to its
 detailed route were kept (``resume: ... kept``), the ECO and the mending
 round emptied, and the lane's signoff ran again beside the top's ECO. The
