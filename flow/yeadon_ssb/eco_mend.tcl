@@ -6,8 +6,9 @@
 #   mend:slow  register clock pin slew and clock cells onto their supply
 #              rails' feeds (IR drop); the clock nets that these change are
 #              routed again and the whole top is extracted once more
-#              (5_4_eco_mend_clock.spef); then slew and capacitance, setup
-#              and hold at SS on that extraction;
+#              (5_4_eco_mend_clock.spef); then the output slot gates'
+#              delay pads (port skew), slew and capacitance, setup and hold
+#              at SS on that extraction;
 #   mend:fast  on the same extraction, slew and capacitance at FF, then hold
 #              at FF, each hold buffer only where the fast corner's setup
 #              slack stays above ECO_MEND_SETUP_GUARD ps; then the nets that
@@ -40,6 +41,10 @@
 #   at TT in signoff, and in T23, after this round with an aim of 75 ps,
 #   76.2 ps at SS and 73.2 ps at FF. So the aim at SS is signoff's 60 ps at
 #   TT less a margin, not scaled by the cells' SS to TT ratio (about 1.45).
+# - ECO_PORT_SKEW_BAND (ps, 30), the distance from the output slot
+#   registers' mean clock arrival that a slot gate's registers may reach at
+#   SS, and its mean at FF, before the gate's pads change (signoff's limit
+#   is 47.05 ps at every corner).
 # - ECO_MEND_SETUP_MARGIN (ps, 15) and ECO_MEND_HOLD_MARGIN (ps, 25), the
 #   margins of this round's repairs at SS, and at FF for the endpoints that
 #   miss hold at the start of the FF session and the SRAM inputs below it;
@@ -75,6 +80,7 @@ set setup_margin [env_or ECO_MEND_SETUP_MARGIN 15]
 set hold_margin [env_or ECO_MEND_HOLD_MARGIN 25]
 set fast_hold_margin [env_or ECO_MEND_FAST_HOLD_MARGIN 10]
 set fast_slew_aim [env_or ECO_MEND_FAST_SLEW 180]
+set port_skew_band [env_or ECO_PORT_SKEW_BAND 30]
 set mend_terms $::env(RESULTS_DIR)/5_4_eco_mend_nets.txt
 set clock_db $::env(RESULTS_DIR)/5_4_eco_mend_clock.odb
 set clock_spef $::env(RESULTS_DIR)/5_4_eco_mend_clock.spef
@@ -190,6 +196,135 @@ proc size_clock_drivers {report aim} {
     }
   }
   puts $report "clock nets still above the aim: $left"
+  flush $report
+}
+
+# STENCIL PORT REGISTER SKEW
+# signoff's clocks check wants every register on a port path within 5% of
+# the period (47.05 ps) of their mean clock arrival, at every corner. The
+# output slots' registers are 4,096 of the top's 4,128 such clk_core
+# registers (T24's signoff), 256 behind each of the 16 slot gates, whose
+# taps the ECO's clock step levels against the latest tap at both corners.
+# The round's moves of clock buffers shift whole gates: in run T24 they took
+# u_window.g_output[7].slot0_q[102] to 451 ps against a mean of 507.6 ps at
+# SS (56.6 ps). Once the clock route is extracted, each slot gate whose
+# registers reach beyond ECO_PORT_SKEW_BAND ps (30) of the slot registers'
+# mean at SS, or whose mean at FF lies beyond it, takes or gives up delay
+# pads ahead of its clock pin: the count that brings its worse corner
+# closest to that corner's mean. This session loads SS alone, so a gate's FF
+# arrival is the check's (eco_taps_check_fast.txt) moved by its change at SS
+# since the check (eco_taps_check_slow.txt) times its own ratio of FF to SS
+# arrival, and a pad adds the check's mean pad delay at FF. The pads' nets
+# are timed without parasitics here and routed in the FF session.
+proc port_gate_costs {entry count slow_delay fast_delay slow_mean fast_mean} {
+  lassign $entry iterm label pads low mean high fast registers
+  expr {max($slow_mean - ($low + $count * $slow_delay), ($high + $count * $slow_delay) - $slow_mean, \
+            abs($fast + $count * $fast_delay - $fast_mean))}
+}
+
+proc port_gate_means {gates counts slow_delay fast_delay} {
+  set slow_sum 0.0
+  set fast_sum 0.0
+  set total 0
+  dict for {key entry} $gates {
+    lassign $entry iterm label pads low mean high fast registers
+    set count [dict get $counts $key]
+    set slow_sum [expr {$slow_sum + $registers * ($mean + $count * $slow_delay)}]
+    set fast_sum [expr {$fast_sum + $registers * ($fast + $count * $fast_delay)}]
+    incr total $registers
+  }
+  list [expr {$slow_sum / max(1, $total)}] [expr {$fast_sum / max(1, $total)}]
+}
+
+proc slot_gate_arrivals {block taps check_slow check_fast} {
+  set gates [dict create]
+  dict for {key entry} $taps {
+    if {![string match {u_window.g_output*_gate.u_icg} $key]} {
+      continue
+    }
+    lassign $entry iterm label kind data
+    # The gate may have been resized by this round: its pin is found again.
+    set gate [$block findInst $key]
+    set iterm [$gate findITerm CLK]
+    set arrivals [lmap pin [lindex [tree_sinks [[$gate findITerm GCLK] getNet]] 1] {clock_arrival $pin}]
+    if {![llength $arrivals] || ![dict exists $check_slow $key] || ![dict exists $check_fast $key]} {
+      error "slot gate $key: no registers or no arrival in the check's taps"
+    }
+    set mean [mean $arrivals]
+    set slow_then [lindex [dict get $check_slow $key] 1]
+    set fast_then [lindex [dict get $check_fast $key] 1]
+    set fast [expr {$fast_then + ($mean - $slow_then) * $fast_then / $slow_then}]
+    dict set gates $key [list $iterm $label [chain_pads $iterm $label] [tcl::mathfunc::min {*}$arrivals] \
+      $mean [tcl::mathfunc::max {*}$arrivals] $fast [llength $arrivals]]
+  }
+  if {[dict size $gates] != 16} {
+    error "slot gates: [dict size $gates] found, 16 expected"
+  }
+  return $gates
+}
+
+proc balance_port_gates {block taps report band check_slow_file check_fast_file} {
+  set check_slow [read_taps $check_slow_file]
+  set check_fast [read_taps $check_fast_file]
+  set slow_delay [dict get [pad_delay $block] $::pad_cell]
+  set fast_delay [dict get [dict get $check_fast pad_delay] $::pad_cell]
+  set gates [slot_gate_arrivals $block $taps $check_slow $check_fast]
+  set counts [dict map {key entry} $gates {expr 0}]
+  # Each pass keeps the means of the last one's counts; three settle them.
+  for {set pass 0} {$pass < 3} {incr pass} {
+    lassign [port_gate_means $gates $counts $slow_delay $fast_delay] slow_mean fast_mean
+    dict for {key entry} $gates {
+      set pads [lindex $entry 2]
+      set now [dict get $counts $key]
+      if {[port_gate_costs $entry $now $slow_delay $fast_delay $slow_mean $fast_mean] <= $band} {
+        continue
+      }
+      set best $now
+      set best_cost [port_gate_costs $entry $now $slow_delay $fast_delay $slow_mean $fast_mean]
+      for {set count [expr {-$pads}]} {$count <= 4} {incr count} {
+        set cost [port_gate_costs $entry $count $slow_delay $fast_delay $slow_mean $fast_mean]
+        if {$cost < $best_cost - 0.5} {
+          set best $count
+          set best_cost $cost
+        }
+      }
+      dict set counts $key $best
+    }
+  }
+  lassign [port_gate_means $gates $counts $slow_delay $fast_delay] slow_mean fast_mean
+  puts $report [format "slot gates: pad delay %.1f ps at SS, %.1f ps at FF; means %.1f ps at SS, %.1f ps at FF (estimate) after the pads below" \
+    $slow_delay $fast_delay $slow_mean $fast_mean]
+  set changed 0
+  dict for {key entry} $gates {
+    lassign $entry iterm label pads low mean high fast registers
+    set count [dict get $counts $key]
+    puts $report [format "%-44s SS %5.1f to %5.1f (mean %5.1f) FF %5.1f pads %2d %+2d, off by %4.1f ps" \
+      $key $low $high $mean $fast $pads $count \
+      [port_gate_costs $entry $count $slow_delay $fast_delay $slow_mean $fast_mean]]
+    if {$count > 0} {
+      set first [expr {[dict exists $::pad_numbers $label] ? [dict get $::pad_numbers $label] : 0}]
+      add_pads $iterm $first $count $label
+      dict set ::pad_numbers $label [expr {$first + $count}]
+      incr changed
+    } elseif {$count < 0} {
+      for {set index 0} {$index < -$count} {incr index} {
+        remove_buffer [[net_driver [$iterm getNet]] getInst]
+      }
+      incr changed
+    }
+  }
+  set arrivals {}
+  dict for {key entry} $taps {
+    if {[string match {u_window.g_output*_gate.u_icg} $key]} {
+      set gate [$block findInst $key]
+      foreach pin [lindex [tree_sinks [[$gate findITerm GCLK] getNet]] 1] {
+        lappend arrivals [clock_arrival $pin]
+      }
+    }
+  }
+  set mean [mean $arrivals]
+  puts $report [format "slot gates changed: %d; slot registers at SS %.1f to %.1f ps, mean %.1f ps (new pads without parasitics)" \
+    $changed [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
   flush $report
 }
 
@@ -492,6 +627,10 @@ if {$corner eq "slow"} {
   foreach inst [$block getInsts] {
     dict set cells [$inst getName] [[$inst getMaster] getName]
   }
+
+  balance_port_gates $block $taps $report $port_skew_band $::env(REPORTS_DIR)/eco_taps_check_slow.txt \
+    $::env(REPORTS_DIR)/eco_taps_check_fast.txt
+  report_slack $report "slot gates balanced"
 
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
   report_slack $report "slew and capacitance repaired"
