@@ -578,3 +578,25 @@ Besides the records named in the table, this folder holds:
      - 0 after the detailed route
      - 16 clock cells moved, 25 leaves split, 4,162 hold buffers at FF before the stop
      - ``release_run_aa62a1c.rst``
+   * - L15
+     - 5df4d5e and 312eab2 (release run resumed on L14's build)
+     - ssb_lane
+     - L14's views kept; signoff SIGNOFF PASS (28 passed)
+     - +11.85 (signoff)
+     - 0
+     - +11.2 (signoff)
+     - 0
+     - 0
+     - 3,361 (55.1% utilization)
+     - ``release_run_312eab2.rst``
+   * - T26
+     - 5df4d5e (ECO), 312eab2 (mending round with the slot gates' pads), on T25's routed top
+     - yeadon_ssb on L14's lanes
+     - ECO routed (0 violations); mending round's SS session; its FF session's route stopped twice on DRT-1231 and was in its third attempt at the session's end; no GDS, no signoff
+     - -5.1 after the ECO's route; +15.3 after the round's SS repairs on the clock route's extraction (flow)
+     - -10.1 after the ECO's route (flow)
+     - -24.4 at FF after the ECO's route; +10.0 at FF after the round's FF repairs before its route (flow)
+     - 0
+     - 0 after the ECO's route; round's route not ended
+     - 16 clock cells moved, 25 leaves split, 6 slot gate pads, 7,844 nets to route again
+     - ``release_run_312eab2.rst``

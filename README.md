@@ -18,8 +18,11 @@ halo and staging SRAMs above them, cells coloured by unit. The design is
 the top's signoff of T24 ended SIGNOFF FAIL with 25 checks passed: slack,
 electrical (3 slew pins at SS) and clocks (port skew of clk_core) are not
 met (`runs/release_run_0543c15.rst`). The later release run of aa62a1c
-passed the lane again (L14) but stopped in the top's ECO (T25), so T24 is
-still the last top that signoff judged (`runs/release_run_aa62a1c.rst`).
+passed the lane again (L14) but stopped in the top's ECO (T25), and its
+resumed run at 312eab2 (T26, on T25's routed top) passed the lane again
+(L15) and reached the ECO's mending round, whose last route had not ended
+when the session ended; so T24 is still the last top that signoff judged
+(`runs/release_run_aa62a1c.rst`, `runs/release_run_312eab2.rst`).
 
 ## Targets and results
 
@@ -144,7 +147,11 @@ Open, each with its figure in `signoff/pending`:
   on one net to which the round's FF session added a hold buffer,
 - the top's clocks: the port skew of clk_core, 56.6 ps against 47.05 ps at
   SS on 366 of 4,128 port registers, after the round split 25 clock leaves
-  and moved 13 clock buffers; the register clock pin slew passes (55.3 ps
+  and moved 13 clock buffers (since 312eab2 the round sets the output slot
+  gates' pads again on its clock route's extraction, where T26 showed the
+  `g_output[7]` slot registers about 63 ps before the mean at SS before
+  the pads and within 24 ps, estimated, after them; not yet judged by
+  signoff); the register clock pin slew passes (55.3 ps
   at SS in the flow's check); the own checks' skew (229.6 ps), insertion
   delay (684.3 ps) and crossing offset (126.1 ps) of T24 fail,
 - the forwarded clocks' port timing, which the locked port budgets cannot
@@ -157,7 +164,12 @@ Open, each with its figure in `signoff/pending`:
   which made the clock cells' changes in the ECO's own clock step and
   timed them on placement estimates, stopped at the buffer limit at FF, so
   T25 has no GDS and no signoff; e84d76f returns to the mending round of
-  T24's commit, which has not yet run to its end (`runs/release_run_*.rst`),
+  T24's commit, and its resumed run at 312eab2 (T26) ran the ECO and the
+  round's SS session (clock changes routed in 58 min and extracted before
+  the repairs), but the round's FF route stopped twice on DRT-1231 (a pin
+  without access point, on nets the round had not changed), about an hour
+  each, and was in its third and last attempt when the session ended
+  (`runs/release_run_*.rst`),
 - a release run within one session: from an empty build it takes about
   nine hours here (the lane 69 minutes and the top to its ECO 2 h 33 min
   in the release run of aa62a1c; the ECO and its mending round about four
