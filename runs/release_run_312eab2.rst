@@ -93,8 +93,8 @@ FF session (23:58 onward):
 
 The FF session's route of the changed nets (``detailed_route_again``,
 twelve threads) stopped twice with DRT-1231 at the start of the router's
-third iteration, each time on a pin of a net that the round had not
-changed, after pin access (2 min), iteration 0 (about 27 min) and
+third iteration, each time on one flop pin of ``u_scheduler`` (whether its
+net was among the changed ones was not read), after pin access (2 min), iteration 0 (about 27 min) and
 iteration 1 (about 27 min):
 
 ======= ============== =================== =================================================
@@ -111,7 +111,7 @@ notes give, "destroy those nets' wires too and run it again", here on a
 route of 7,844 changed nets among 82,940). A third stop ends the session
 with an error, since ``detailed_route_again`` makes three attempts.
 
-State when this record was written (02:25, before the session's end): the
+State when this record was written (02:20, before the session's end): the
 third attempt was in its first iteration; the round's route, the final
 check, the fill, the GDS and the top's signoff of T26 had not run, so T26
 has no figure past the FF session's repairs above, and T24 stays the last

@@ -167,7 +167,7 @@ Open, each with its figure in `signoff/pending`:
   T24's commit, and its resumed run at 312eab2 (T26) ran the ECO and the
   round's SS session (clock changes routed in 58 min and extracted before
   the repairs), but the round's FF route stopped twice on DRT-1231 (a pin
-  without access point, on nets the round had not changed), about an hour
+  without access point, each on one flop pin), about an hour
   each, and was in its third and last attempt when the session ended
   (`runs/release_run_*.rst`),
 - a release run within one session: from an empty build it takes about
