@@ -592,7 +592,7 @@ Besides the records named in the table, this folder holds:
    * - T26
      - 5df4d5e (ECO), 312eab2 (mending round with the slot gates' pads), on T25's routed top
      - yeadon_ssb on L14's lanes
-     - ECO routed (0 violations); mending round's SS session; its FF session's route stopped twice on DRT-1231 and was in its third attempt at the session's end; no GDS, no signoff
+     - ECO routed (0 violations); mending round's SS session; its FF session's route stopped on DRT-1231 in all three attempts (a different flop pin each time); no GDS, no signoff
      - -5.1 after the ECO's route; +15.3 after the round's SS repairs on the clock route's extraction (flow)
      - -10.1 after the ECO's route (flow)
      - -24.4 at FF after the ECO's route; +10.0 at FF after the round's FF repairs before its route (flow)

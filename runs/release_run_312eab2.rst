@@ -102,22 +102,28 @@ attempt started        after iterations    stopped on
 ======= ============== =================== =================================================
 1       about 00:09    10,361, then 737    u_scheduler.g_entry[3].widths_q[56] D
 2       about 01:05    11,096, then 1,462  u_scheduler.g_lane[2].sreq_addr_q[11] SI
-3       about 02:12    (running)
+3       about 02:12    11,745, then 2,121  u_window.quarter_part_q[1453] SI, 5 min into iteration 2
 ======= ============== =================== =================================================
 
 Each stop cost about an hour, as the route begins again from the round's
-database with only that net's wires taken away (the trap that signoff's
-notes give, "destroy those nets' wires too and run it again", here on a
-route of 7,844 changed nets among 82,940). A third stop ends the session
-with an error, since ``detailed_route_again`` makes three attempts.
+database with only that net's wires taken away (the remedy that signoff's
+notes give for DRT-1231 on an ECO route). ``detailed_route_again`` makes
+three attempts, so the third stop (about 03:14) ended the FF session with
+``Error: eco_top.tcl, 196 detailed route: DRT-1231``, and ``top-eco``
+failed. The round's route, the final check, the fill, the GDS and the
+top's signoff of T26 did not run; the script's signoff step began on the
+missing final database (gatesim reported ``there is no file ...
+6_final.odb``) and the run was stopped at 03:20. T26 has no figure past the
+FF session's repairs above, and T24 stays the last top that signoff
+judged. The build keeps the ECO and the round's SS session
+(``5_4_eco_mend_slow.odb``); a resumed run at the same scripts would meet
+the same route again.
 
-State when this record was written (02:20, before the session's end): the
-third attempt was in its first iteration; the round's route, the final
-check, the fill, the GDS and the top's signoff of T26 had not run, so T26
-has no figure past the FF session's repairs above, and T24 stays the last
-top that signoff judged. The build keeps the ECO and the round's SS
-session (``5_4_eco_mend_slow.odb``), so a resumed run on the same build at
-312eab2 starts again at the round's FF session.
+In the round's SS database the first two pins' nets (``desc_widths[56]``,
+five pins, and ``net36527``, a hold buffer into the SI pin) had not changed
+since the clock route and kept their wires; whether the FF session changed
+them was not read. The first flop sits among hold buffers (HB4xp67) within
+2 um.
 
 What the run shows so far
 -------------------------
@@ -128,5 +134,9 @@ What the run shows so far
   With the pads of 312eab2 the SS session estimates every slot gate within
   24 ps of the mean at both corners; whether the routed pads hold that is
   not yet measured.
-- The round's route, with the clock changes routed in the SS session, has
-  met DRT-1231 twice; in T24's round (one route of 3,320 nets) it had not.
+- The round's FF route met DRT-1231 in all three attempts, each time at
+  the router's third iteration and on a different flop pin; in T24's
+  round (one route of 3,320 nets) it had not. The route needs a remedy
+  that holds for the whole route (for instance the pins' access settled
+  before the first iteration, or the wires of every net near the failing
+  pin taken away), not one net per attempt.

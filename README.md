@@ -20,8 +20,8 @@ electrical (3 slew pins at SS) and clocks (port skew of clk_core) are not
 met (`runs/release_run_0543c15.rst`). The later release run of aa62a1c
 passed the lane again (L14) but stopped in the top's ECO (T25), and its
 resumed run at 312eab2 (T26, on T25's routed top) passed the lane again
-(L15) and reached the ECO's mending round, whose last route had not ended
-when the session ended; so T24 is still the last top that signoff judged
+(L15) and reached the ECO's mending round, whose last route stopped on
+DRT-1231 in each of its three attempts; so T24 is still the last top that signoff judged
 (`runs/release_run_aa62a1c.rst`, `runs/release_run_312eab2.rst`).
 
 ## Targets and results
@@ -166,9 +166,9 @@ Open, each with its figure in `signoff/pending`:
   T25 has no GDS and no signoff; e84d76f returns to the mending round of
   T24's commit, and its resumed run at 312eab2 (T26) ran the ECO and the
   round's SS session (clock changes routed in 58 min and extracted before
-  the repairs), but the round's FF route stopped twice on DRT-1231 (a pin
-  without access point, each on one flop pin), about an hour
-  each, and was in its third and last attempt when the session ended
+  the repairs), but the round's FF route stopped on DRT-1231 (a pin
+  without access point, each time on another flop pin) in all three of
+  its attempts, about an hour each, so T26 has no GDS and no signoff
   (`runs/release_run_*.rst`),
 - a release run within one session: from an empty build it takes about
   nine hours here (the lane 69 minutes and the top to its ECO 2 h 33 min
